@@ -164,7 +164,8 @@ header followed by that FCS.
 A body flit carries one or two cells of one frame. The first cell is in
 bits 255:0 and the second in bits 511:256. Cell i of a body holds frame
 bytes 64 + 32i onwards, and the body ends with the frame's own FCS. Unused
-bytes are zero.
+bytes are zero, and so are the bits of ``fab_tx_info`` that the table above
+does not list.
 
 A configuration response carries the fields below in ``fab_tx_data``, with
 ``fab_tx_queue`` at 0. All other bits are zero.
@@ -185,10 +186,11 @@ Bits       Field
 Within a queue, frames leave in the order in which their partition
 received them. A header flit is followed by its frame's body flits in cell
 order, and the queue's next header follows the body's last flit. The order
-between queues is free, but the grant is round-robin over the eight queues,
-so no queue with a flit ready waits more than seven flits of others.
-Header flits take precedence over body flits, and configuration responses
-over both. When the link has credits and nothing else is waiting, a
+between queues is free. Configuration responses take precedence over
+header flits, and header flits over body flits. Among flits of one kind the
+grant is round-robin over the eight queues, so a queue with a header ready
+waits for at most seven other headers, and a queue with a body flit ready
+waits for at most seven other body flits once no header is ready. When the link has credits and nothing else is waiting, a
 granted header is followed by its first body flit at most six cycles
 later.
 
@@ -231,13 +233,16 @@ Address Name              Type Reset        Function
 1       THRESHOLD_0       RW   192          class 0 threshold in cells, bits 8:0
 2       THRESHOLD_1       RW   224          class 1 threshold in cells, bits 8:0
 3       CREDIT_POOL       RW   32           credit pool size, bits 7:0
-4       ADMITTED          RO   0            frames given a descriptor
+4       ADMITTED          RO   0            frames given a forwarding descriptor
 5       DISCARDED         RO   0            frames given a discard descriptor
 6       NO_ROOM           RO   0            frames dropped for no free descriptor
 7       TOP_TRIMS         RO   0            frames trimmed at the top
 ======= ================= ==== ============ =====================================
 
-Other addresses read 0. A write to CREDIT_POOL changes the free credits by
+At every target, addresses that are not listed read 0 and ignore
+writes. A partition decodes the low four bits of the address, so a request
+to a partition with an address above 15 is carried out at the address
+modulo 16. A write to CREDIT_POOL changes the free credits by
 the new size less the old one, so a smaller pool sends nothing until enough
 credits have returned.
 
@@ -250,7 +255,7 @@ Targets 0 to 3 reach partition N's registers over its register bus.
 Address Name              Type Reset        Function
 ======= ================= ==== ============ =====================================
 0       CLASS_MAP         RW   0x0F0        bit k: class of PCP k; bit 8: untagged
-1       FRAMES            RO   0            frames reserved on the link
+1       FRAMES            RO   0            frames reserved on the link, of any kind
 2       BYTES             RO   0            bytes of those frames
 3       FCS_ERRORS        RO   0            frames with a wrong FCS
 4       MAC_ERRORS        RO   0            frames with MAC error or cut
@@ -284,6 +289,8 @@ one cycle                             order between ports is free, within each
                                       port it is kept
 a body write and a read on one bank   the read goes first; the write waits one
 pair                                  cycle, two at most, then goes ahead of reads
+two partitions write one bank pair    round-robin between partitions; the loser
+in one cycle                          waits, seen as ``lnk_ready`` low
 admission write and header read on    never meet: the grant skips a header in the
 one header-store pair                 pair that an admission will write
 write to THRESHOLD_c during traffic   compared from the cycle after the write;
@@ -410,8 +417,9 @@ after the top's reset synchronizer releases.
 
 A frame on MAC N is accepted only if its SOP arrives at least 4 rx_clk
 cycles after rx_rst_n_N rises and at least 8 rx_clk cycles after
-core_rst_n rises. An earlier frame is dropped whole, and counted in
-RX_DROPS when the core side is out of reset.
+core_rst_n rises. An earlier frame is dropped whole. It is counted in
+RX_DROPS only if the core side of its partition is out of reset when the
+frame's SOP arrives.
 
 8 Throughput
 ============

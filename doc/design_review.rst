@@ -1,0 +1,204 @@
+..
+   ==========================================================================
+   design_review.rst
+   Review findings, fixes and covering runs
+   ==========================================================================
+
+=============
+Design review
+=============
+
+1 Findings on the architecture
+==============================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. No flow was
+run for the review. Every finding came with a failing case and changed the
+plan. The findings are listed below, with the run that covers each.
+Bench runs are named by the testbench's +test name, and their results are
+pending until the bench and RTL are complete. The egress protocol and grant
+pipeline models are described in *Protocol models*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A frame with a bad FCS waits for admission while the next frame of its
+       queue already has cells placed behind it. Moving the tail back to drop
+       it either removes the next frame's first cells or leaves the bad
+       frame's cells at the front of the next body. A descriptor-full drop or
+       an rx reset in mid-frame does the same.
+     - serious
+     - Descriptors are reserved in frame order before any body cell (by a
+       reservation sideband since S1). Errored and cut frames get a discard
+       descriptor, and the egress frees their cells by moving the head. A
+       frame with no free descriptor places no cell. No tail moves back.
+     - Bench runs errors and order (results pending).
+   * - R2
+     - Two partitions complete headers in one cycle and one is admitted. In
+       the next cycle the other's link register takes its next body beat,
+       which is then admitted as header bytes 32 to 63.
+     - serious
+     - The ingress keeps the whole header and status in a request register
+       until admission, and holds lnk_ready low for a second header.
+     - Bench runs collide and overload_min (results pending).
+   * - R3
+     - At four ports of 96-byte frames a queue's 16 descriptors fill while
+       its FIFO holds 16 of 256 cells. lnk_above stays low and about a third
+       of the frames are dropped with their headers.
+     - serious
+     - lnk_above also rises above 12 of the queue's 16 descriptors.
+     - Bench run trim (result pending).
+   * - R4
+     - A queue's head header is read from a pair in the cycle in which
+       admission writes another queue's header to the same pair, and the
+       single-port macro gets two accesses.
+     - serious
+     - Admission's pair is registered a cycle ahead and the grant loop skips
+       a header in that pair (timing corrected by S2).
+     - Bench runs collide and overload_min with an access assertion on every
+       header-store macro (results pending). Grant pipeline model (result
+       pending).
+   * - R5
+     - The write scheduler's tail decode and arbitration would sit in series
+       with the grant loop's eligibility and pointer update in one cycle.
+     - moderate
+     - Bank-busy comes from registers, and accesses reach the banks three
+       cycles after the grant.
+     - Placed grant-loop timing at SS in the first placement run record
+       (not run yet).
+   * - R6
+     - Each header buffer is held about 8 cycles, so two buffers serve
+       281 Mpps against 390 Mpps of back-to-back 64-byte frames on one MAC
+       bus, and the rx FIFO overflows in about 2 us.
+     - serious
+     - Three header buffers, raised to five by S5.
+     - Bench run single_port_64 (result pending).
+   * - R7
+     - During a 10-cycle core reset the fabric holds 32 flits and returns 5
+       credits, which are ignored. The pool restarts at 32 and 27 flits
+       overrun the fabric.
+     - serious
+     - The fabric's receiver resets with core_rst_n, credits returned in
+       reset are ignored, and the pool restarts full.
+     - Bench runs reset_core and credit with a fabric model that checks for
+       overrun (results pending). Egress protocol model (result pending).
+   * - R8
+     - A gated head-descriptor valid bit keeps its value through core reset
+       because its gate is closed, and a header is sent from a cleared slot
+       after release.
+     - moderate
+     - igb_clock_gate opens for its domain's synchronized reset.
+     - Bench runs reset_core, reset_rx and reset_min (results pending).
+       Four-state reset simulation (not run yet).
+   * - R9
+     - With the northern third of the partition's M6 reserved as one band, a
+       FIFO macro there is fed only through M5 from 12 to 34 um away, and
+       drops 11 to 20 mV against its share.
+     - serious
+     - The reserved third lies in stripes over the full height, between the
+       partition's M6 straps.
+     - Partition sign-off ir check and the floorplan check of the free M6
+       share (not run yet).
+   * - R10
+     - About 3,400 macro input pins at the top need 50 ps of hold. Two delay
+       buffers each would take 14% of the top's cell area against 10%, and
+       the plan had the sign of the clock offset wrong.
+     - serious
+     - Each level's macros form one group clocked about 80 ps early at SS,
+       with write and address setup checked at that offset.
+     - Hold-buffer area report per level and the skew schedule at SS and FF
+       (not run yet).
+   * - R11
+     - The payload banks dissipate about 4.2 W/mm2, and scaling a measured
+       ASAP7 case gives 2.0 to 2.2% drop at the top with pad-sized feeds,
+       more than a 2.0% share.
+     - moderate
+     - Shares of 0.5% in the partition and 2.5% at the top, bumps fed over
+       their pads, M9 widened over the banks.
+     - Sign-off ir check at each level (not run yet).
+   * - R12
+     - A FIFO column a third of the way in leaves 3,190 um2 of core logic in
+       4,540 um2 east of it, about 70% utilization.
+     - moderate
+     - The column stands 8 um from the west edge, which leaves the core side
+       at about 50%.
+     - Utilization and congestion in the first placement run record (not
+       run yet).
+   * - R13
+     - With writes granted first, all four live queues are blocked in about
+       6% of cycles and the workload reaches about 535 Gb/s.
+     - moderate
+     - Reads are granted first, and a write that loses its pair waits and
+       then goes ahead of reads (bound corrected by S3).
+     - Bench run workload, FIGURE egress_gbps at 540 or more, with write
+       yields counted (result pending).
+
+2 Findings on the revised plan
+==============================
+
+The revised plan was reviewed in the same way. The cases found are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Descriptors were reserved with a frame's first link beat. A short or
+       trimmed frame sends no body, so its first link beat is its header,
+       about 11 cycles after SOP. A long next frame of the same queue sends a
+       body beat before that, takes the earlier descriptor and leaves ahead
+       of it.
+     - serious
+     - The partition sends a reservation on its own sideband when beat 1 is
+       parsed, and each header completes the partition's oldest open
+       reservation.
+     - Bench runs order and trim (results pending). Egress protocol model
+       (result pending).
+   * - S2
+     - A grant reaches the header store three cycles after it is made. The
+       grant loop skipped the admission pair in a + 1, but admission wrote in
+       a + 1, where a read granted in a - 2 could meet it in the same pair.
+     - serious
+     - The admission write is delayed to a + 4, the cycle in which the
+       skipped read would have reached the macros.
+     - Bench runs collide and overload_min (results pending). Grant pipeline
+       model (result pending).
+   * - S3
+     - A write that waited one cycle then went ahead of reads, but a read
+       granted in the cycle before the write's busy bit was visible reaches
+       the same pair in that cycle.
+     - serious
+     - The write may yield a second time, and waits at most two cycles. Later
+       grants see its busy bit.
+     - Bench runs collide and workload (results pending). Grant pipeline
+       model (result pending).
+   * - S4
+     - rx_rst_n is asserted in mid-frame after the frame's reservation. The
+       partition drops the frame without a header, the reservation is never
+       completed, and every later header of that partition completes the
+       wrong reservation.
+     - serious
+     - The partition sends both header beats of a reserved frame that it
+       drops, with the cut bit, and the top gives it a discard descriptor.
+     - Bench runs reset_rx and reset_min (results pending).
+   * - S5
+     - Counted cycle by cycle (read, parse, five cascade steps, residue
+       check, two header beats), a header buffer is held about 11 cycles, not
+       8. Three buffers then serve about 307 Mpps, short of 390 Mpps of
+       back-to-back 64-byte frames at one port.
+     - serious
+     - Five header buffers per partition.
+     - Bench run single_port_64 (result pending).

@@ -1,0 +1,897 @@
+..
+   ==========================================================================
+   specification.rst
+   Function, floorplan and clocking of Guingamp-IGB
+   ==========================================================================
+
+=============================
+Guingamp-IGB specification
+=============================
+
+1 Design
+========
+
+Guingamp-IGB is a four-port 200GbE oversubscription ingress buffer for
+ASAP7 at 1.125 GHz. Each port partition takes its MAC's 256-bit receive
+stream, moves it onto the core clock, checks the FCS, splits off the first
+64 bytes as the header and assigns one of two classes. The top stores frame
+bodies in eight per-port, per-class FIFOs in sixteen payload banks, keeps
+headers and descriptors, and sends headers ahead of bodies on a 512-bit
+egress link with credit return. When a class's body FIFO is above its
+threshold, the body is trimmed and the header goes forward alone with a trim
+flag, the original length and a recomputed FCS. The link carries 576 Gb/s
+against 800 Gb/s offered.
+
+The design is built in two levels, listed below. The partition is hardened
+once and placed four times.
+
+================ ========== ====================== ===========================
+Level            Module     Instances              Clocks
+================ ========== ====================== ===========================
+Port partition   igb_port   u_port0 to u_port3     core_clk, rx_clk
+Top              igb_top                           core_clk, rx_clk_0 to 3,
+                                                   scan_clk
+================ ========== ====================== ===========================
+
+The ports, the link and egress formats, the registers and the reset
+behaviour seen at the ports are stated in *Guingamp-IGB interface* and are
+not repeated here. Queue q serves port p and class c, with q = 2p + c, and a
+cell is 32 bytes. Cycle numbers below count core_clk cycles unless marked
+as rx_clk cycles.
+
+2 Port partition
+================
+
+2.1 Units
+---------
+
+A frame passes the units below in order. Beats arrive at most once per
+rx_clk cycle, and the core side reads at most one beat per core cycle,
+1.44 times the MAC rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Unit
+     - Clock
+     - Function
+   * - rx capture
+     - rx_clk
+     - Registers the MAC stream at the pins. Drops a frame whole when its SOP
+       finds fewer than 8 free FIFO entries or the core side not ready. An
+       open frame always leaves one entry free for its end. A frame that
+       would take that entry before its EOP, or that passes 16,383 bytes, is
+       closed there with a cut entry, and the rest of it is dropped.
+   * - rx FIFO
+     - both
+     - 64 beats in four fakeregfile_64x64 side by side (write on rx_clk,
+       read on core_clk). The sideband (sop, eop, error and the byte count
+       less one) is held in 64 x 8 flops, and one code that no accepted beat
+       uses marks a cut. 7-bit Gray pointers cross through two-flop
+       synchronizers.
+   * - CRC
+     - core_clk
+     - CRC-32 of a full beat in one cycle. The EOP beat passes a pipelined
+       cascade of 16, 8, 4, 2 and 1 byte steps, each applied when its bit of
+       the byte count is set, and the residue is checked in the next cycle.
+       The CRC of frame bytes 0 to 63 is kept for the header status.
+   * - parser
+     - core_clk
+     - Beats 0 and 1 form the header. The class comes from the VLAN PCP
+       through CLASS_MAP, or CLASS_MAP bit 8 when untagged. EtherType 0x88B5
+       marks a configuration request. A frame ending before 64 bytes is a
+       runt, and an SOP inside a frame closes the open frame as cut.
+   * - trim
+     - core_clk
+     - Samples lnk_above[class] when beat 0 is classified. A trimmed frame
+       sends no body beat.
+   * - header buffers
+     - core_clk
+     - Five 512-bit buffers, each holding one frame's header and status from
+       beat 0 until its second header beat moves on the link.
+   * - link
+     - core_clk
+     - Sends the reservation, body beats and header beats of section 2.4,
+       from registers at the east edge.
+   * - statistics and registers
+     - core_clk
+     - CLASS_MAP and the seven counters, on the register bus. The rx side's
+       drop count crosses to core_clk as a Gray count.
+
+2.2 rx side pipeline
+--------------------
+
+The rx side handles one beat per rx_clk cycle, as below. Cycle r0 is the
+cycle in which the beat is at the MAC pins.
+
+======== ================================================================
+rx cycle Step
+======== ================================================================
+r0       beat at the pins, captured in the input register at the end
+r1       frame state and SOP check against the synchronized read
+         pointer, then the macro, the sideband and the write pointers
+         written at the end of the cycle
+======== ================================================================
+
+The Gray write pointer changes at the edge that writes the macro, and the
+core side sees it two core edges later at the earliest, so a beat is in the
+macro before it can be read.
+
+2.3 Core side pipeline
+----------------------
+
+The core side is paced by the FIFO read. The table below follows a
+64-byte frame whose two beats are read back to back, with cycle 0 the cycle
+in which beat 0 is in the FIFO read register. The Gray write pointer needs
+two core cycles through its synchronizer before a beat can be read.
+
+====== =============================================================
+Cycle  Step
+====== =============================================================
+0      beat 0 in the read register (read address issued in cycle -1)
+1      beat 0 parsed and written into a header buffer, CRC step, beat 1
+       in the read register
+2      beat 1 parsed, runt check, CRC step, class known and
+       lnk_above[class] sampled
+3      reservation on the link, EOP beat in the 16-byte step, CRC of
+       bytes 0 to 63 final
+4 to 7 8, 4, 2 and 1 byte steps
+8      residue check, status register loaded
+9      header beat 0 on the link
+10     header beat 1 and status on the link, buffer freed when it moves
+====== =============================================================
+
+The EOP beat always passes all five cascade steps, so the status is ready
+seven cycles after the EOP beat is read, whatever its byte count. A body beat
+read in cycle k is on the link in cycle k + 2 unless the link register is
+held.
+
+2.4 Header buffers and link
+---------------------------
+
+The partition sends, for each frame of 64 bytes or more that it does not
+drop at SOP, one reservation when beat 1 has been parsed, its body beats as
+they arrive (beats 2 onwards, none when trimmed or a configuration request),
+and its two header beats once the status is known. Reservations and headers
+go out in frame order. A reservation waits until the previous frame's last
+body beat has moved, and a waiting header beat goes ahead of a body beat of
+a later frame. Body beats of a later frame may pass an earlier frame's
+header. The top matches them as stated in *Guingamp-IGB interface*,
+section 6.1.
+
+A buffer is held about 11 cycles for a 64-byte frame (section 2.3), plus
+any cycles in which lnk_ready is low. At the 390 Mpps that the MAC bus
+carries back to back (a frame every 2.88 core cycles) four buffers are
+busy, and the fifth absorbs about three cycles of lnk_ready low per frame.
+Three buffers would serve 3 x 1125 / 11 = 307 Mpps.
+
+When rx_rst_n falls, the core side sees it through its synchronizer, stops
+reading, and reloads its read pointer once the rx side's Gray pointer has
+returned to zero. A frame that was being read is closed as cut. If it was
+already reserved, both its header beats are sent with the cut bit, so that
+the top's reservation is completed.
+
+3 Top
+=====
+
+3.1 Units
+---------
+
+The top's units are listed below in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ingress, one per partition
+     - Link input register, reservation FIFO, beat-0 stage and the header
+       request register.
+   * - admission
+     - One admission per cycle, round-robin over the four request
+       registers. Writes the header at a + 4 and completes the descriptor.
+   * - write scheduler and crossbar
+     - Places body cells in their FIFO's next bank pair, resolves conflicts
+       with reads and between partitions.
+   * - payload
+     - PAYLOAD_BANKS fakeram_256x128 (16, even, 12 to 20 accepted).
+   * - body FIFO control
+     - Head and tail of the eight FIFOs, lnk_above.
+   * - header store
+     - Four fakeram7_64x256 as two pairs of 64 x 512 bits.
+   * - descriptor queue
+     - One fakeregfile_128x64 holding eight queues of 16, with each queue's
+       head descriptor in flops.
+   * - grant loop
+     - Picks one flit a cycle against registered busy state and credits.
+   * - egress
+     - Two address stages, macro read, pair select, output register, credit
+       counter.
+   * - configuration
+     - Carries out configuration requests from port 0 and queues read
+       responses.
+
+3.2 Ingress and reservation FIFO
+--------------------------------
+
+Each ingress registers its partition's link at the partition's east edge,
+with a skid register behind the link register. A reservation pushes an
+entry onto the partition's reservation FIFO. The FIFO has five entries,
+one for each header buffer of the partition, because a frame holds its
+buffer from beat 0 until its header has left, so a reservation never waits
+for a header queued behind it. The entry of a data frame takes the next
+descriptor slot of queue 2p + c when fewer than 16 are in use, and is
+marked no-room otherwise. A configuration reservation takes no slot. Each
+body beat is a cell of the newest entry. Header beat 0 waits in the beat-0
+stage, and header beat 1 loads the request register with the whole header
+and status, which completes the oldest entry. A header whose entry is
+no-room is dropped at the ingress and requests no admission.
+
+lnk_ready is a register output. It falls when the skid register is taken,
+which happens when the item in the link register cannot move: a second
+header beat while the request register is full, a body cell that waits in
+the write scheduler, or a reservation while the reservation FIFO is full.
+It is low during core reset.
+
+A body cell of a no-room entry is not placed. A body cell that finds its
+FIFO full marks the entry trimmed at the top, and no later cell of that
+frame is placed. A frame's cells are therefore contiguous and in
+descriptor order within its FIFO, and no tail pointer moves back.
+
+3.3 Admission
+-------------
+
+Admission decides in cycle a, round-robin over the requests. The request
+register holds the header until the header store's write data register has
+taken it. The outcome follows the status, as below.
+
+================================ ==========================================
+Request                          Outcome
+================================ ==========================================
+good frame                       header written at a + 4, descriptor
+                                 completed at the end of a + 1
+FCS error, MAC error or cut      discard descriptor, no header write
+configuration, port 0, good      passed to the configuration unit
+configuration, port 0, errored   dropped
+configuration, ports 1 to 3      dropped
+================================ ==========================================
+
+The pair of the header write is registered at the end of a, so the grant
+loop skips a header in that pair in cycle a + 1. A header granted in
+a + 1 is read from the macros in a + 4, which is why the write is delayed to
+that cycle. The descriptor reaches the grant loop in a + 2 at the
+earliest, and a header granted then is read in a + 5, after its write.
+
+3.4 Write scheduler, crossbar and payload placement
+---------------------------------------------------
+
+Bank pair j is banks 2j and 2j + 1, which hold the two 128-bit halves of a
+cell. With P = PAYLOAD_BANKS / 2, cell i of FIFO q is placed as follows.
+
+.. code-block:: text
+
+   pair = i mod P
+   row  = 32q + (i div P) mod 32          (i counted modulo 32P)
+
+A FIFO holds 32P cells (256 cells, 8 KB, at 16 banks). Consecutive cells lie
+in different pairs, so the egress can read two cells of one queue in one
+cycle. Each bank does one read or one write per cycle.
+
+A body cell in the ingress register in cycle m - 2 has bank cycle m. In
+m - 2 the scheduler compares its pair with the pairs of the grant made in
+m - 3, which reach the banks in m. Writes from two partitions into one pair
+are resolved round-robin, and the loser is retried in the next cycle. A
+write that loses to a read yields, and its
+pair is loaded into the registered bank-busy vector at the end of m - 2.
+The grant loop skips busy pairs from m - 1 onwards, and those reads reach
+the banks from m + 2. The grant of m - 2 was made before the busy bit was
+set, so the write can lose a second time at m + 1. It is written at m + 2
+at the latest, and waits at most two cycles. Placed writes and granted
+reads are loaded into the banks' input registers at the end of m - 2, and
+the banks sample them at the edge that starts m.
+
+3.5 Body FIFO control
+---------------------
+
+Each FIFO keeps a head and a tail cell index modulo 32P with a wrap bit. The
+tail moves when a cell is placed and the head when the egress reads a cell
+or retires a frame's cells. lnk_above[c] of partition p is registered, and
+is high while FIFO 2p + c holds more than THRESHOLD_c cells or more than 12
+of its 16 descriptors are in use. A write to THRESHOLD_c is compared from
+the next cycle. The thresholds must stay below 32P, or only the full FIFO
+trims.
+
+3.6 Header store and descriptor queue
+-------------------------------------
+
+The header store holds 128 headers in two pairs of fakeram7_64x256, each
+row of a pair holding one 512-bit header. Header slot s (0 to 15) of queue
+q is placed as follows, so that the consecutive headers of a queue
+alternate between the pairs.
+
+.. code-block:: text
+
+   pair = s mod 2
+   row  = 8q + (s div 2)
+
+The descriptor of slot s of queue q is word 16q + s of the
+fakeregfile_128x64. It is written once, at admission, so the single write
+port takes at most one write per cycle. A frame's cells start at its
+FIFO's head when it reaches the head of its queue, so the descriptor keeps
+only their end. The fields are given below.
+
+====== ===========================================================
+Bits   Field
+====== ===========================================================
+13:0   frame length in bytes
+14     trim (in the partition or at the top)
+15     discard
+25:16  end, the FIFO position after the frame's last placed cell
+57:26  CRC-32 of frame bytes 0 to 63
+63:58  zero
+====== ===========================================================
+
+Each queue's head descriptor is held in flops. The next one is read in the
+cycle after the grant that finishes the previous frame, and is in the head
+flops two cycles after that grant. A completion of the slot being read is
+forwarded into the head flops.
+
+3.7 Grant loop
+--------------
+
+In one cycle the grant loop picks, in order of precedence, a configuration
+response, else the first queue after its pointer with a header ready, else
+the first queue after its pointer with a body flit ready, and moves the
+pointer past the granted queue. A flit needs one free credit. The
+conditions use registered state only, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Flit
+     - Ready when
+   * - header
+     - The head descriptor is complete, not a discard, its header not yet
+       sent, and its slot's pair differs from the registered admission pair.
+   * - body, two cells
+     - The header has been sent, two or more cells remain, and both cells'
+       pairs are clear in bank-busy.
+   * - body, one cell
+     - One cell remains, or the second cell's pair is busy, and the first
+       cell's pair is clear.
+   * - retire
+     - The head descriptor is a discard. The head of its FIFO moves to the
+       descriptor's end beside any grant of the cycle, and no flit or credit
+       is used.
+
+A trimmed frame's header grant also moves the FIFO head to the end of the
+cells that were placed before the top trimmed it. A frame's last cell, in
+the ingress register in cycle x, is written by x + 4. Its header is
+admitted in x + 3 at the earliest, and the frame's first body read reaches
+the banks no earlier than x + 9, so a body read never overtakes its write.
+
+3.8 Egress pipeline and credits
+-------------------------------
+
+A grant in cycle t is on the link in t + 4, as below.
+
+====== ==================================================================
+Cycle  Step
+====== ==================================================================
+t      grant, pointer and head update, credit taken, grant register
+t + 1  rows and pairs from the placement formulas, writes placed
+       around them, macro input registers loaded
+t + 2  macro inputs held, sampled at the edge that ends the cycle
+t + 3  read data 218 ps after that edge, pair select, egress output
+       register
+t + 4  flit on fab_tx
+====== ==================================================================
+
+A header granted in t is followed by its first body cell, granted in
+t + 1, on the link in t + 5, within the bound of six cycles.
+
+The credit counter starts at CREDIT_POOL. It falls by one with each grant
+and rises by one a cycle after fab_credit_valid is captured in its input
+register. With the fabric returning each credit one cycle after its flit,
+about seven flits are in flight, well inside the 32 of the reset pool.
+Credits returned during core reset are ignored.
+
+3.9 Configuration unit
+----------------------
+
+The configuration unit takes one request at a time from admission. It reads
+the operation, target, address, tag and write data from the header at the
+offsets of *Guingamp-IGB interface*, section 5.1. Targets 0 to 3 are
+reached through the register bus of that partition, with at most one access
+every four cycles. Target 4 is the top's registers, held in this unit.
+Addresses that a target does not list read 0 and ignore writes. A read
+response waits in a four-entry queue for the grant loop. When the queue is
+full, the unit takes no request, and admission keeps the next configuration
+request in its register.
+
+4 Memories
+==========
+
+Each SRAM is reached through the wrapper named below. Access time, setup
+and hold come from the kit's abstract models, which have a single typical
+corner (0.7 V, 25 C), so figures that rest on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 16 18 22
+
+   * - Macro
+     - Wrapper
+     - Count
+     - Size
+     - Use
+   * - fakeregfile_64x64
+     - igb_ram_rf64
+     - 4 a partition
+     - 8.36 x 28 um
+     - rx FIFO (write rx_clk, read core_clk)
+   * - fakeram_256x128
+     - igb_ram_sp256x128
+     - PAYLOAD_BANKS at the top
+     - 16.72 x 84 um
+     - payload banks
+   * - fakeram7_64x256
+     - igb_ram_sp64x256
+     - 4 at the top
+     - 33.25 x 46.8 um
+     - header store
+   * - fakeregfile_128x64
+     - igb_ram_rf128
+     - 1 at the top
+     - 8.36 x 33.6 um
+     - descriptor queue
+
+At 16 payload banks the design holds 37 macros, 16 in the partitions and 21
+at the top. Each model gives 218 ps access and 50 ps setup and hold at each
+input.
+
+5 Clocking
+==========
+
+5.1 Clocks
+----------
+
+The clocks are listed below. The rx clocks are asynchronous to core_clk and
+to each other.
+
+========== ========== =========== ==================================
+Clock      Frequency  Period      Source
+========== ========== =========== ==================================
+core_clk   1.125 GHz  0.8889 ns   chip PLL
+rx_clk_N   781.25 MHz 1.28 ns     MAC N
+scan_clk   100 MHz    10 ns       tester, shift mode only
+========== ========== =========== ==================================
+
+scan_clk enters each functional tree through one igb_clock_mux beside the
+clock's port at the top, five in all (core_clk and the four rx clocks),
+selected by scan_mode. A partition has no scan clock port. Its shift-mode
+constraints name the clock on both of its clock ports scan_clk.
+
+5.2 Modes
+---------
+
+The two modes are set by case analysis, as below.
+
+====== ========= ======= =====================================
+Mode   scan_mode scan_en Clocks timed
+====== ========= ======= =====================================
+func   0         0       core_clk, rx_clk_0 to rx_clk_3
+shift  1         1       scan_clk
+====== ========= ======= =====================================
+
+5.3 Insertion delay and skew
+----------------------------
+
+Insertion delay is split between the levels as below. The partition's
+share is met by the partition's tree, and the top's share is the tree from
+the port to the partition's clock pin.
+
+=========== ============ ================= =============== ==========
+Clock       Root         To partition pin  Inside          Total
+=========== ============ ================= =============== ==========
+core_clk    south middle 380 ps            215 ps          595 ps
+rx_clk_N    die edge     100 ps            250 ps          350 ps
+=========== ============ ================= =============== ==========
+
+Skew outside scheduled groups is at most 80 ps within a partition and
+100 ps through the hierarchy. The top's registers are balanced to the
+partitions' flops within that figure, because the link and register bus
+cross between them on core_clk.
+
+5.4 Scheduled groups
+--------------------
+
+A macro input needs 50 ps of hold at both corners. The top has about
+3,400 macro input pins, and an SDFH flop gives about 34 ps clock to QN at FF
+(estimate), so two delay buffers a pin would put hold repair at about 14%
+of the top's cell area against its 10% budget. The macros of each level
+are therefore clocked early as one group (finding R10 of *Design review*),
+which covers their input hold and adds the offset to the read paths. The
+groups are listed below, and the achieved offset must agree with the target
+within 20 ps at SS and at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 10 10 24
+
+   * - Group
+     - Level
+     - Members
+     - SS
+     - FF
+     - Reason
+   * - port_macros
+     - igb_port
+     - wclk and rclk of the four fakeregfile_64x64
+     - -80 ps
+     - -45 ps
+     - macro input hold, FIFO read margin
+   * - top_macros
+     - igb_top
+     - clk of the 21 macros
+     - -80 ps
+     - -45 ps
+     - macro input hold, payload read margin
+
+At FF a register's 34 ps from clock to QN plus the 45 ps offset covers 50 ps of
+hold and 8 ps of uncertainty. Write and address setup into the macros is
+checked with the offset, and their input registers stand beside the macro
+pins. The hold repair that remains must stay under 8% of cell area in a
+partition and 10% at the top. No offset exceeds 150 ps.
+
+6 Resets
+========
+
+Each level synchronizes each reset in each domain that it reaches
+(igb_reset_sync, asynchronous assertion, release after two flops). Other
+registers reset synchronously, because the kit's scan flops have no
+asynchronous reset, and the data synchronizers have no reset.
+igb_clock_gate opens while its domain's synchronized reset is asserted, so
+gated registers reset too. The reset synchronizers are the only registers
+outside the scan chains.
+
+The effect of each reset alone is stated in *Guingamp-IGB interface*,
+section 7. When rx_rst_n_N is asserted, MAC side N resets, and the core side
+of partition N drops the frame it was reading and reloads its read pointer
+(section 2.4). When core_rst_n is asserted, the top and the core sides of
+all partitions reset, all queues empty, the credit pool restarts full, and
+each MAC side resets its FIFO write side and drops frames until its SOP
+check finds the core side ready again.
+
+The minimum length of each reset follows from the longest chain of events
+that it must complete while asserted. Both chains are counted below in
+series, with a full cycle of phase uncertainty at each crossing, which
+bounds them from above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - rx_rst_n_N
+     - core_rst_n
+   * - registers of the reset's domain reset (synchronizer, clock gate, first
+       edge)
+     - 2 rx_clk
+     - 2 core_clk
+   * - reset seen in the other domain and acted on
+     - 2 core_clk
+     - 2 rx_clk
+   * - write pointer at zero, Gray pointer through the core-side
+       synchronizer
+     - 3 core_clk
+     - 3 core_clk
+   * - read pointer reloaded, Gray pointer through the rx-side synchronizer
+     - 3 rx_clk
+     - 3 rx_clk
+   * - total in series
+     - 6.4 + 4.4 = 10.8 ns
+     - 4.4 + 6.4 = 10.8 ns
+
+The minimum length of each reset is 41 ns (32 rx_clk cycles, 46 core_clk
+cycles). This is about four times the longest chain, so that one figure
+covers a reset asserted in any cycle of a transfer between the clocks,
+from any start state, without recounting when a pipeline changes. After
+release a MAC side accepts an SOP no earlier than 4 rx_clk cycles after
+rx_rst_n_N rises and 8 after core_rst_n rises, which is the time for the
+ready indication to cross back.
+
+7 Scan
+======
+
+Every register except the reset synchronizers is on a scan chain. A chain
+holds one clock domain of one level and at most 500 flops, so no shift path
+crosses between trees that are not balanced to each other. The chains are
+listed below.
+
+============ ========= ============================= ==============
+Level        Chains    Domain                        Top ports
+============ ========= ============================= ==============
+igb_port N   2         rx_clk                        16N, 16N + 1
+igb_port N   14        core_clk                      16N + 2 to
+                                                     16N + 15
+igb_top      24        core_clk                      64 to 87
+============ ========= ============================= ==============
+
+The scan flops are SDFH cells, which have only QN, so each flop inverts and
+a chain's output is its input inverted once per flop. Clock gates
+(igb_clock_gate on ICGx1) take scan_en as their test enable and are open in
+shift mode. scan_en is distributed through a buffer tree in each level.
+
+8 Floorplan
+===========
+
+8.1 Partition
+-------------
+
+The partition is a 2:1 rectangle, twice as tall as wide, about 65 x 130 um
+at 53% starting utilization (section 10.1). The four FIFO macros stand in a
+column 8 um from the west edge with their pins facing east. The MAC bus
+crosses the column on M6 from its input buffers to the rx capture logic
+beside the macro pins. The core pipeline runs east to the link pins at about
+50% utilization. Signals route on M1 to M6. The pins are placed by edge as
+below.
+
+====== =================================================
+Edge   Pins
+====== =================================================
+west   mac_*, rx_clk
+east   lnk_*, cfg_*, core_clk
+south  core_rst_n, rx_rst_n, scan_en, scan_in, scan_out
+north  none
+====== =================================================
+
+A third of the M6 tracks carry no partition wire and are left to the top's
+egress spine. They lie in stripes spread over the full height, between the
+partition's M6 straps, which with the supply pins are also spread over the
+full height. At 64 nm pitch a 130 um partition has about 2,030 M6 tracks, so
+the spine gets about 670, enough for the 582 egress outputs.
+
+8.2 Top
+-------
+
+The top is estimated at 340 x 285 um, north up. P0 above P1 stand on the
+west edge and P2 above P3 on the east edge, mirrored about the y axis, so
+each MAC edge lies on a die edge and each link edge faces the center. A
+channel between partitions, or between a partition and the die edge, is at
+most 12 um wide. The regions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - center, two rows
+     - Payload banks as facing pairs (each row about 182 x 84 um), each
+       pair's pins on a shared logic column with its write mux and read
+       select.
+   * - above the banks
+     - Header store and descriptor queue.
+   * - band under the north edge
+     - Grant loop, egress address stages and output registers.
+   * - beside each partition's east or west edge
+     - That partition's ingress registers and register bus registers.
+   * - north edge
+     - Fabric pins, spread along the whole edge.
+   * - south edge
+     - core_clk at the middle, resets and scan ports.
+   * - die edge beside partition N
+     - macN_* and rx_clk_N.
+
+The egress spine runs east and west from the output registers over P0 and
+P2 on their reserved M6 tracks and reaches the pins on M7. The top routes
+signals up to M7.
+
+9 Power grid and IR drop
+========================
+
+The grid is built per level, as below.
+
+========= ============ ===============================================
+Level     Layers       Structure
+========= ============ ===============================================
+igb_port  M1, M2, M5,  cell rails, M5 straps, M6 straps that are the
+          M6           supply pins, spread over the full height
+igb_top   M1, M2, M5,  cell rails, M5 straps, M8 and M9 mesh, which
+          M8, M9       reaches the partitions' M6 pins through stacked vias
+                       and the macros' M4 rails through the M5 straps
+========= ============ ===============================================
+
+The grid is fed at the chip's bump array above the block, VDD and VSS each
+on a 40 um pitch, and each bump feeds the grid over its 16 um pad footprint
+on M9. M9 is widened over the payload banks, whose 128 mW in about
+2 x 182 x 84 um is the densest area of the block (about 4.2 W/mm2).
+
+The static IR drop limit of 3% per rail is shared between the levels, since
+their drops add. The shares and the macro powers assumed are listed below.
+
+========= ======== ===========================================
+Level     Share    Macro power assumed
+========= ======== ===========================================
+igb_port  0.5%     3 mW per fakeregfile_64x64
+igb_top   2.5%     8 mW per fakeram_256x128, 6 mW per
+                   fakeram7_64x256, 3 mW per fakeregfile_128x64
+========= ======== ===========================================
+
+10 Budgets
+==========
+
+10.1 Cells and outline
+----------------------
+
+The cell budgets are 24,000 per partition and 20,000 at the top, 116,000
+placed in all and 44,000 unique. PAYLOAD_BANKS moves the top by about 500
+cells a bank (write mux, read select, input registers), from about 18,000 at
+12 banks to 22,000 at 20. It is set at the first synthesis to come nearest
+the total.
+
+The partition outline is derived as below, with utilization counted as
+cell and macro area over core area.
+
+=============================================== ==============
+Item                                            Value
+=============================================== ==============
+average cell area (estimate)                    0.15 um2
+cell area, 24,000 cells                         3,540 um2
+FIFO macros, 4 x 8.36 x 28 um                   936 um2
+core area at 53% utilization                    8,445 um2
+2:1 outline                                     65 x 130 um
+utilization west of the column (rx input stage) about 34%
+utilization east of the column (core side)      about 50%
+=============================================== ==============
+
+10.2 Port budgets
+-----------------
+
+The top's budgets are counted from the mean clock arrival at the
+registers, with 27 ps of setup uncertainty. The partition's are derived
+from them. The partition's west edge lies on the die edge, so a MAC path
+keeps only 24 ps at the top for its port buffer and stub. The link and
+register bus run between registers on both sides of a channel of at most
+12 um. The top takes 60% of the period for its wire, input logic and the
+skew through the hierarchy, and the same split is used in both
+directions. The budgets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 30 32
+
+   * - Ports
+     - Level
+     - Outside (constraint)
+     - Inside
+   * - macN_*
+     - top
+     - input 576 ps (45% of 1280)
+     - 1280 - 576 - 27 = 677 ps, less setup and 5% OCV
+   * - fab_tx_*
+     - top
+     - output 444 ps (50% of 889)
+     - 889 - 444 - 27 = 418 ps
+   * - fab_credit_valid
+     - top
+     - input 400 ps (45% of 889)
+     - 889 - 400 - 27 = 462 ps
+   * - mac_*
+     - partition
+     - input 576 + 24 = 600 ps
+     - 1280 - 600 - 27 = 653 ps
+   * - lnk_* and cfg_r* outputs
+     - partition
+     - output 533 ps (60% of 889)
+     - 889 - 533 - 27 = 329 ps
+   * - lnk_ready, lnk_above and cfg_* inputs
+     - partition
+     - input 533 ps (60% of 889)
+     - 889 - 533 - 27 = 329 ps
+
+10.3 Internal paths
+-------------------
+
+The payload read and the grant loop are the two internal paths that set the
+clock. The payload read runs from the bank clock through the macro, the
+pair select and the wire to the egress register in the north band, as
+below.
+
+============================================== =========
+Item                                           ps
+============================================== =========
+period                                         889
+uncertainty                                    -27
+macro access (estimate, typical model)         -218
+pair select, wire and setup (estimate)         -340
+spare before offsets                           about 300
+early macro clock at SS                        +80
+============================================== =========
+
+The grant loop is one cycle from registered state (head descriptors,
+bank-busy, admission pair, credits and pointer) through the eligibility of
+eight queues and two round-robin picks to the pointer and head updates. Its
+placed timing at SS must come within 5% of the period at the first
+placement.
+
+11 Throughput
+=============
+
+The link carries one header or two cells per core cycle, 512 bits at
+1.125 GHz or 576 Gb/s. Four ports offer about 800 Gb/s. An untrimmed
+frame of 1,518 bytes takes one header flit and 23 body flits (46 cells, the
+last with 14 bytes), so the link's ceiling is 1,518 bytes in 24 flits of
+64 bytes, 98.8% of 576 Gb/s or 569 Gb/s.
+
+The sustained workload offers four ports of back-to-back 1,518-byte frames
+at line rate, VLAN-tagged so that both classes of every port carry traffic,
+and must reach 540 Gb/s of header and body bytes on the link (FIGURE
+egress_gbps). The 5% between 569 and 540 Gb/s is left for credit and header
+stalls. Bank conflicts are kept off the egress because reads are granted
+ahead of writes, and a write waits at most two cycles.
+
+The payload banks have room for both streams. The egress reads two pairs a
+cycle and the ingress writes about two cells a cycle, about half of the
+eight pairs' accesses at 16 banks. At 12 banks the share rises to two
+thirds and conflict stalls rise with it.
+
+12 Decisions from the design review
+===================================
+
+The design review table (*Design review*) lists each finding with its
+failing case and the run that covers it. The decisions that changed the
+design are summarized below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Finding
+     - Decision
+   * - R1, S1
+     - The partition sends a reservation for each frame when beat 1 has
+       been parsed, on a separate sideband. The top reserves descriptors in
+       that order, and each header completes the partition's oldest open
+       reservation. Errored, cut and no-room frames never move a tail back.
+   * - R2
+     - The ingress holds the whole header and status in a request register
+       until admission.
+   * - R3
+     - lnk_above also rises above 12 of a queue's 16 descriptors.
+   * - R4, S2
+     - Admission registers its pair one cycle ahead, and its header write is
+       delayed to a + 4, the cycle in which the read that the grant loop
+       skipped would have reached the macros.
+   * - R5
+     - Bank-busy and the admission pair come from registers.
+   * - R6, S5
+     - Five header buffers per partition.
+   * - R7
+     - The fabric's receiver resets with core_rst_n, and credits returned
+       in reset are ignored.
+   * - R8
+     - igb_clock_gate opens for its domain's reset.
+   * - R9
+     - The reserved M6 third lies in stripes over the full height.
+   * - R10
+     - Each level's macros form one group clocked 80 ps early at SS.
+   * - R11
+     - IR shares of 0.5% and 2.5%, pad-sized feeds, M9 widened over the
+       banks.
+   * - R12
+     - The FIFO column stands 8 um from the west edge.
+   * - R13, S3
+     - Reads go first. A write that yields may yield once more and waits at
+       most two cycles.
+   * - S4
+     - A frame cut by rx_rst_n after its reservation still sends both header
+       beats, with the cut bit.
+
+The egress protocol and the grant pipeline are model-checked before their
+RTL, as described in *Protocol models*, which also records what the models
+leave out.

@@ -190,9 +190,10 @@ between queues is free. Configuration responses take precedence over
 header flits, and header flits over body flits. Among flits of one kind the
 grant is round-robin over the eight queues, so a queue with a header ready
 waits for at most seven other headers, and a queue with a body flit ready
-waits for at most seven other body flits once no header is ready. When the link has credits and nothing else is waiting, a
-granted header is followed by its first body flit at most six cycles
-later.
+waits for at most seven other body flits once no header is ready. When the link has credits and no other flit is waiting, a header flit is
+followed by its frame's first body flit in the next cycle. The grant of a
+header and the egress of its first body cell are at most six cycles apart
+under those conditions.
 
 5 Configuration
 ===============
@@ -362,6 +363,14 @@ partition's newest one. Headers therefore follow their reservations in
 order, while body beats of a later frame may pass an earlier frame's
 header. A frame that the core side drops after its reservation, because of
 rx_rst_n, still sends both header beats, with the cut bit set.
+
+The top holds ``lnk_ready`` low during its reset, in a cycle in which a
+body write from this partition has lost its bank pair, and while a complete
+header waits for admission and the partition's next header beat is
+staged. The partition sends no body beat without an open reservation and no
+header beyond its open reservations. The header of a frame that got no
+descriptor is taken and dropped. Once a frame has been trimmed at the top,
+its later body beats are taken and dropped, even if room frees up.
 
 The fields of ``lnk_status`` are given below.
 

@@ -414,7 +414,8 @@ core_rst_n         The top and the core side of every partition reset. Every que
                    and drops frames until its SOP check finds the core side ready.
 rx_rst_n_N         MAC side N resets. The core side of partition N drops the frame
                    it was reading (sending its header beats with the cut bit if it
-                   was reserved) and reloads its read pointer. Other ports and the
+                   was reserved) and reloads its read pointer. Frames still in the
+                   rx FIFO are lost and counted nowhere. Other ports and the
                    top are not disturbed.
 ================== ===================================================================
 
@@ -424,9 +425,12 @@ fabric's receiver is held in reset with it, so the link restarts from an
 empty pipe at both ends. The egress may send from the first core_clk cycle
 after the top's reset synchronizer releases.
 
-A frame on MAC N is accepted only if its SOP arrives at least 4 rx_clk
-cycles after rx_rst_n_N rises and at least 8 rx_clk cycles after
-core_rst_n rises. An earlier frame is dropped whole. It is counted in
+After rx_rst_n_N rises, a frame on MAC N whose SOP arrives in the first 3
+rx_clk cycles is dropped whole, and one whose SOP arrives later is accepted.
+After core_rst_n rises, a frame whose SOP arrives in the first 3 rx_clk
+cycles is dropped whole, and one whose SOP arrives 8 or more cycles later is
+accepted. In between, the frame is either dropped whole or accepted, because
+the release crosses two clocks. A dropped frame never appears in part. It is counted in
 RX_DROPS only if the core side of its partition is out of reset when the
 frame's SOP arrives.
 

@@ -1,0 +1,46 @@
+..
+   ==========================================================================
+   README.rst
+   Layout runs of Guingamp-IGB
+   ==========================================================================
+
+=====================
+Guingamp-IGB runs
+=====================
+
+1 Runs
+======
+
+Each run that decided something has a record in this folder. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with ideal clocks, the functional SDC,
+its 5% derates and its uncertainty, on placement parasitics. Setup and hold
+are the worst slack over both clocks, TNS is the sum over failing setup
+endpoints, and overflow is that of a global route of the placed design.
+Area is the standard cell area after detailed placement, taps excluded.
+No run has been routed yet, so no DRC count exists. A figure that the run
+did not keep is marked so.
+
+The runs are listed below, oldest first.
+
+=============== ========== ========== =========== ======= ========= ======= =========
+Run             Stage      Setup ps   TNS ps      Hold ps Overflow  DRC     Area um2
+=============== ========== ========== =========== ======= ========= ======= =========
+port_place_01   placement  -1727.5    -179030.7   -4.6    not kept  not run not kept
+port_place_02   placement  -106.6     -15505.3    -4.6    not kept  not run not kept
+port_place_03   placement  +42.1      0.0         -4.6    0         not run 3648.5
+port_place_04   placement  +49.5      0.0         -4.6    0         not run 3647.5
+port_place_05   placement  +26.4      0.0         +20.7   0         not run 3691.7
+port_place_06   placement  +29.6      0.0         +20.6   0         not run 3691.7
+=============== ========== ========== =========== ======= ========= ======= =========
+
+2 Records
+=========
+
+- port_place_01.rst: first placement of the partition's netlist.
+- port_place_02.rst: the link inputs and the lnk_ready pins.
+- port_place_03.rst: link pins in slices or in one block.
+- port_place_04.rst: the power grid against the partition's drop share.
+- port_place_05.rst: port buffers, and the same scripts in OpenROAD.
+- port_place_06.rst: the M5 strap pitch, and the present placement.
+- port_checks.rst: the stage and target checks, each seen to fail on a
+  broken input.

@@ -31,6 +31,8 @@ port_place_03   placement  +42.1      0.0         -4.6    0         not run 3648
 port_place_04   placement  +49.5      0.0         -4.6    0         not run 3647.5
 port_place_05   placement  +26.4      0.0         +20.7   0         not run 3691.7
 port_place_06   placement  +29.6      0.0         +20.6   0         not run 3691.7
+top_place_01    placement  -73.4      -1098.9     -243.3  35        not run 7525.6
+top_place_02    placement  +31.7      0.0         +23.4   153       not run 7690.0
 =============== ========== ========== =========== ======= ========= ======= =========
 
 2 Records

@@ -1,0 +1,198 @@
+# ============================================================================
+# pdn.tcl
+# Top power grid and bump feed points
+# ============================================================================
+
+set flow_dir $::env(FLOW_DIR)
+set out_dir  $::env(OUT_DIR)
+source $::env(SETTINGS)
+
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/checks.tcl
+read_db $::env(IN_DB)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid and mesh
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch \
+  -offset $m8_strap_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
+  -offset $m9_strap_offset -starts_with GROUND -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# M5 straps cross the SRAMs' M4 rails and rise to M8. The grid's halo is
+# half that of the rows, so that the core straps still reach the last rail
+# beside a macro.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+  -halo [lrepeat 4 [expr {$macro_halo / 2.0}]]
+add_pdn_stripe -grid macros -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2.0}]
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# The partitions' supply pins are M6 straps over their full width. M9 drops
+# onto them where it crosses, and no top strap runs on M6 or M7 above them.
+define_pdn_grid -name ports -voltage_domains CORE -macro -cells $block_master
+add_pdn_connect -grid ports -layers {M6 M9} -cut_pitch $cut_pitch_m5_m8
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# M9 over the payload banks
+# ----------------------------------------------------------------------------
+
+# The banks draw about 4.2 W/mm2. Each M9 strap that crosses the bank rows
+# is widened over their height, on its own centre line.
+set bank_x0 Inf
+set bank_y0 Inf
+set bank_x1 -Inf
+set bank_y1 -Inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    set box [$inst getBBox]
+    set bank_x0 [expr {min($bank_x0, [$box xMin])}]
+    set bank_y0 [expr {min($bank_y0, [$box yMin])}]
+    set bank_x1 [expr {max($bank_x1, [$box xMax])}]
+    set bank_y1 [expr {max($bank_y1, [$box yMax])}]
+  }
+}
+set m9_layer   [[ord::get_db_tech] findLayer M9]
+set half_width [expr {round($bank_m9_width * $dbu / 2.0)}]
+set widened    0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m9_layer} {
+        continue
+      }
+      set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      if {$centre < $bank_x0 || $centre > $bank_x1} {
+        continue
+      }
+      odb::dbSBox_create $swire $m9_layer [expr {$centre - $half_width}] $bank_y0 \
+        [expr {$centre + $half_width}] $bank_y1 STRIPE
+      incr widened
+    }
+  }
+}
+puts "M9 over the banks: $widened straps widened to $bank_m9_width um"
+
+# The kit gives M8 and M9 no resistance, which stops the grid analysis.
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+
+# Each bump feeds the M9 straps of its net that cross its pad. A feed point
+# is put at the middle of each such strap piece, and at both ends of it.
+proc strap_pieces {net_name layer_name} {
+  set pieces {}
+  set net [$::block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      lappend pieces [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+    }
+  }
+  return $pieces
+}
+
+set die      [$block getDieArea]
+set die_x    [expr {double([$die xMax]) / $dbu}]
+set die_y    [expr {double([$die yMax]) / $dbu}]
+set half_pad [expr {$bump_pad / 2.0}]
+set bumps    {}
+set sources  [dict create VDD {} VSS {}]
+foreach net {VDD VSS} offset [list $bump_offset_vdd $bump_offset_vss] {
+  set pieces [strap_pieces $net M9]
+  for {set x [lindex $offset 0]} {$x < $die_x} {set x [expr {$x + $bump_pitch}]} {
+    for {set y [lindex $offset 1]} {$y < $die_y} {set y [expr {$y + $bump_pitch}]} {
+      set pad [list [expr {max(0.0, $x - $half_pad)}] [expr {max(0.0, $y - $half_pad)}] \
+                    [expr {min($die_x, $x + $half_pad)}] [expr {min($die_y, $y + $half_pad)}]]
+      set fed 0
+      foreach piece $pieces {
+        lassign [lmap value $piece {expr {double($value) / $dbu}}] x0 y0 x1 y1
+        set left   [expr {max($x0, [lindex $pad 0])}]
+        set right  [expr {min($x1, [lindex $pad 2])}]
+        set bottom [expr {max($y0, [lindex $pad 1])}]
+        set top    [expr {min($y1, [lindex $pad 3])}]
+        if {$left >= $right || $bottom >= $top} {
+          continue
+        }
+        set middle [expr {($left + $right) / 2.0}]
+        foreach point_y [list $bottom [expr {($bottom + $top) / 2.0}] $top] {
+          dict lappend sources $net [format {["M9", %.3f, %.3f]} $middle $point_y]
+        }
+        incr fed
+      }
+      if {$fed == 0} {
+        error [format "bump %s at (%.1f, %.1f) has no M9 strap of its net under its pad" $net $x $y]
+      }
+      lappend bumps [format "%s %.1f %.1f %d" $net $x $y $fed]
+    }
+  }
+}
+
+set bump_file [open $out_dir/bumps.toml w]
+puts $bump_file "# Generated by flow/igb_top/pdn.tcl: bump feed points of $design, for \[power\]."
+puts $bump_file "# Bumps (net, x, y in um, M9 straps fed):"
+foreach bump $bumps {
+  puts $bump_file "#   $bump"
+}
+dict for {net points} $sources {
+  puts $bump_file "sources.$net = \[[join $points {, }]\]"
+}
+close $bump_file
+
+# The same bumps as sources for the drop estimate: x, y, size and volts.
+foreach net {VDD VSS} volts [list $ir_supply 0.0] {
+  set source_file [open $out_dir/bumps_$net.vsrc w]
+  foreach bump $bumps {
+    lassign $bump bump_net x y
+    if {$bump_net eq $net} {
+      puts $source_file "$x, $y, $bump_pad, $volts"
+    }
+  }
+  close $source_file
+}
+puts "bumps: [llength $bumps] with [expr {[llength [dict get $sources VDD]] + [llength [dict get $sources VSS]]}] feed points, in $out_dir/bumps.toml"
+
+write_db  $out_dir/$design.odb
+write_def $out_dir/$design.def

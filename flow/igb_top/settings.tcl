@@ -1,0 +1,160 @@
+# ============================================================================
+# settings.tcl
+# Top floorplan, power grid and placement settings
+# ============================================================================
+
+set design        igb_top
+set macro_masters {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64}
+set block_master  igb_port
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The die is built up from the partition outline and the macro rows, then
+# rounded up to 1.08 um (20 sites, 4 rows). Channels are measured from the
+# die edge or the next partition to the partition outline.
+set edge_channel        5.40
+set south_channel       6.48
+set middle_channel      6.48
+set north_channel       8.64
+set outline_step        1.08
+
+# ----------------------------------------------------------------------------
+# Centre
+# ----------------------------------------------------------------------------
+
+# Ingress bands lie between each partition stack and the bank rows. Each
+# bank pair faces across its own logic column. The egress band is the top
+# of the centre, above the header store.
+set ingress_band        12.96
+set pair_column         10.80
+set header_column       16.20
+set pair_gap            1.08
+set row_gap             10.80
+set egress_band         21.60
+set macro_halo          1.08
+
+# Registers that belong in the egress band over the centre, kept there by
+# an inclusive region so that the pin spread does not pull them out to the
+# partitions' edges
+set band_registers      {^u_egress\.}
+
+# Macro origins go on a step of both the site and the M5 track in x, and of
+# both the row and the M4 track in y, so that the M4 pins land on tracks.
+set macro_grid_x        0.432
+set macro_grid_y        2.16
+
+# Pairs are found by instance name: the index in the pattern gives the pair,
+# and the half that matches west_half is placed mirrored, west of the column.
+# The database keeps the netlist's escaped brackets.
+set bank_master         fakeram_256x128
+set header_master       fakeram7_64x256
+set queue_master        fakeregfile_128x64
+set pair_pattern        {g_\w*pair\\?\[([0-9]+)\\?\]}
+set west_half           *u_low*
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# MAC pins mirror the partition pin that each one feeds, on the same layer.
+# The fabric link spreads over the whole north edge. The egress spine
+# reaches the pins above the partitions on M6 and drops to them on M7.
+set pin_layer_north     M7
+set pin_layer_south     M5
+set pin_corner_keepout  2.16
+set pins_fabric_data    {fab_tx_data}
+set pins_fabric_centre  {fab_tx_valid fab_tx_kind fab_tx_queue fab_credit_valid fab_tx_info}
+set pins_south_centre   {scan_clk scan_mode scan_en core_rst_n core_clk}
+set scan_chains_per_port 16
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set top_layer           M7
+set supply_layers       {M8 M9}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M1 and M2 rails, M5 straps down to the rails and the macros' M4 pins, and
+# the M8 and M9 mesh. No top supply runs on M6 or M7, which carry signals
+# and the spine.
+set rail_width          0.018
+set m5_strap_width      0.120
+set m5_strap_spacing    0.072
+set m5_strap_pitch      5.40
+set m5_strap_offset     0.300
+set macro_strap_pitch   2.16
+
+# Each M8 strap over a bank drops to the bank's M5 straps through M6, and
+# those via stacks take M6 tracks that the write data needs across the bank
+# rows. M8 is narrow for that reason, and dense for the drop over the banks.
+# M9 reaches the die edge, under the bumps there.
+set m8_strap_width      0.80
+set m8_strap_pitch      10.00
+set m8_strap_offset     2.00
+set m9_strap_width      1.60
+set m9_strap_pitch      10.00
+set m9_strap_offset     1.20
+set bank_m9_width       3.20
+
+# Via arrays above M5 use wider cut pitches than the generator's default,
+# which break the kit's V6 spacing and the M8 to M9 cut rules.
+set cut_pitch_m5_m8     {0.078 0.078}
+set cut_pitch_m8_m9     {0.114 0.114}
+set tap_distance        25
+
+# Resistance of the supply layers, which the kit leaves at zero (ohm/um)
+set m8_resistance       8.4e-3
+set m9_resistance       8.9e-3
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+
+# Each rail has a bump every 40 um both ways, the two rails offset by half a
+# pitch. A bump feeds the M9 straps of its net under its 16 um pad, so M9
+# starts with a ground strap at x = 1.2 um, under the VSS bumps on the west
+# edge.
+set bump_pitch          40.0
+set bump_offset_vdd     {20.0 20.0}
+set bump_offset_vss     {0.0 0.0}
+set bump_pad            16.0
+
+# ----------------------------------------------------------------------------
+# Drop estimate
+# ----------------------------------------------------------------------------
+
+# The specification's macro powers and the top's share of the drop limit.
+# Each partition draws what its own placed estimate gives. The input
+# activity is that of the partition's estimate.
+set ir_supply           0.7
+set ir_share            0.025
+set ir_macro_power      {fakeram_256x128 0.008 fakeram7_64x256 0.006 fakeregfile_128x64 0.003}
+set ir_input_activity   0.5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_keep_patterns  {*_reset_sync.*}
+set scan_tie_group      32
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density       0.55
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Registers of the one-cycle grant loop, by flat instance name
+set grant_registers     {u_grant.*}

@@ -241,9 +241,8 @@ Address Name              Type Reset        Function
 ======= ================= ==== ============ =====================================
 
 At every target, addresses that are not listed read 0 and ignore
-writes. A partition decodes the low four bits of the address, so a request
-to a partition with an address above 15 is carried out at the address
-modulo 16. A write to CREDIT_POOL changes the free credits by
+writes. A read of a partition address above 15 returns 0, and a write
+there is ignored. A write to CREDIT_POOL changes the free credits by
 the new size less the old one, so a smaller pool sends nothing until enough
 credits have returned.
 

@@ -1,0 +1,136 @@
+// ============================================================================
+// igb_payload.sv
+// Payload banks, write crossbar and read pair select
+// ============================================================================
+
+module igb_payload #(
+  parameter int PAIRS = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // registered grant: cells 0 and 1 of a body flit
+  input  logic                  read_valid,
+  input  logic [PAIRS-1:0]      read_pair0,
+  input  logic [7:0]            read_row0,
+  input  logic [PAIRS-1:0]      read_pair1,
+  input  logic [7:0]            read_row1,
+
+  // placements from the write scheduler
+  input  logic [PAIRS-1:0]      place_valid,
+  input  logic [PAIRS-1:0][7:0] place_row,
+  input  logic [PAIRS-1:0][3:0] place_source,
+  input  logic [3:0][255:0]     place_data,
+
+  // selected cells, in the cycle after the macro access
+  output logic [255:0]          cell0,
+  output logic [255:0]          cell1
+);
+
+  // ==========================================================================
+  // Address stage
+  // ==========================================================================
+
+  logic [PAIRS-1:0]      bank_enable;
+  logic [PAIRS-1:0]      bank_write;
+  logic [PAIRS-1:0][7:0] bank_address;
+  logic [PAIRS-1:0][3:0] bank_source;
+  logic [PAIRS-1:0]      access_pair0;
+  logic [PAIRS-1:0]      access_pair1;
+  logic [PAIRS-1:0]      output_pair0;
+  logic [PAIRS-1:0]      output_pair1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_enable  <= '0;
+      bank_write   <= '0;
+      bank_address <= '0;
+      bank_source  <= '0;
+      access_pair0 <= '0;
+      access_pair1 <= '0;
+      output_pair0 <= '0;
+      output_pair1 <= '0;
+    end else begin
+      for (int j = 0; j < PAIRS; j++) begin
+        logic read0;
+        logic read1;
+        read0           = read_valid & read_pair0[j];
+        read1           = read_valid & read_pair1[j];
+        bank_enable[j]  <= read0 | read1 | place_valid[j];
+        bank_write[j]   <= !read0 & !read1 & place_valid[j];
+        bank_source[j]  <= place_source[j];
+        if (read0) begin
+          bank_address[j] <= read_row0;
+        end else if (read1) begin
+          bank_address[j] <= read_row1;
+        end else begin
+          bank_address[j] <= place_row[j];
+        end
+      end
+      access_pair0 <= read_valid ? read_pair0 : '0;
+      access_pair1 <= read_valid ? read_pair1 : '0;
+      output_pair0 <= access_pair0;
+      output_pair1 <= access_pair1;
+    end
+  end
+
+  // ==========================================================================
+  // Banks
+  // ==========================================================================
+
+  logic [PAIRS-1:0][255:0] pair_write_data;
+  logic [PAIRS-1:0][255:0] pair_read_data;
+
+  always_comb begin
+    for (int j = 0; j < PAIRS; j++) begin
+      pair_write_data[j] = '0;
+      for (int p = 0; p < 4; p++) begin
+        pair_write_data[j] = pair_write_data[j] | ({256{bank_source[j][p]}} & place_data[p]);
+      end
+    end
+  end
+
+  for (genvar j = 0; j < PAIRS; j++) begin : g_pair
+    igb_ram_sp256x128 u_low (
+      .clk     (clk),
+      .en      (bank_enable[j]),
+      .wr      (bank_write[j]),
+      .addr    (bank_address[j]),
+      .wr_data (pair_write_data[j][127:0]),
+      .rd_data (pair_read_data[j][127:0])
+    );
+
+    igb_ram_sp256x128 u_high (
+      .clk     (clk),
+      .en      (bank_enable[j]),
+      .wr      (bank_write[j]),
+      .addr    (bank_address[j]),
+      .wr_data (pair_write_data[j][255:128]),
+      .rd_data (pair_read_data[j][255:128])
+    );
+  end
+
+  // ==========================================================================
+  // Pair select
+  // ==========================================================================
+
+  always_comb begin
+    cell0 = '0;
+    cell1 = '0;
+    for (int j = 0; j < PAIRS; j++) begin
+      cell0 = cell0 | ({256{output_pair0[j]}} & pair_read_data[j]);
+      cell1 = cell1 | ({256{output_pair1[j]}} & pair_read_data[j]);
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  for (genvar j = 0; j < PAIRS; j++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst)
+      !(read_valid & (read_pair0[j] | read_pair1[j]) & place_valid[j]))
+      else $error("read and write met on bank pair %0d", j);
+  end
+
+endmodule

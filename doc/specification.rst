@@ -553,7 +553,12 @@ partition and 10% at the top. No offset exceeds 150 ps.
 Each level synchronizes each reset in each domain that it reaches
 (igb_reset_sync, asynchronous assertion, release after two flops). Other
 registers reset synchronously, because the kit's scan flops have no
-asynchronous reset, and the data synchronizers have no reset.
+asynchronous reset, and the data synchronizers have no reset. Wide data
+registers whose contents are read only under a valid bit (link and skid
+data, the beat-0 stage, the request register, write data, header write
+stages and head descriptors) have no reset, and their valid bits do. This
+saves about 8,000 cells at the top, and the four-state reset simulation
+checks that no control output is unknown after reset.
 igb_clock_gate opens while its domain's synchronized reset is asserted, so
 gated registers reset too. The reset synchronizers are the only registers
 outside the scan chains.

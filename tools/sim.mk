@@ -1,0 +1,136 @@
+# ============================================================================
+# sim.mk
+# Simulator commands for the testbench runs
+# ============================================================================
+
+VERILATOR ?= verilator
+POPPY     ?= poppy
+SIM_JOBS  ?= 3
+SIM_DIR   ?= build/tb
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# Packages are read first. The cell models stand in for the kit's cells in
+# these runs only, because the sign-off command brings its own.
+SIM_RTL_ALL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv)) \
+               $(sort $(wildcard rtl/top/*.sv))
+SIM_RTL     := $(filter %_pkg.sv,$(SIM_RTL_ALL)) $(filter-out %_pkg.sv,$(SIM_RTL_ALL))
+SIM_MACROS  := $(sort $(wildcard tb/macros/*.sv))
+SIM_CELLS   := $(sort $(wildcard tb/cells/*.sv))
+SIM_BENCH   := tb/igb_ref_model.sv tb/igb_tb.sv
+SIM_SOURCES := $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH)
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+SIM_TESTS  := workload overload_min single_port_64 errors trim config credit order \
+              reset_core reset_rx reset_min collide
+SIM_PERIOD := 0.8889
+SIM_SEED   ?= 1
+
+# random start states of the design, and the runs that use them
+SIM_RANDOM_TESTS := reset_min reset_core
+SIM_RANDOM_SEEDS := 11 12 13
+
+SIM_BINARY := $(SIM_DIR)/verilator/Vigb_tb
+SIM_LOGS   := $(SIM_DIR)/logs
+
+# A run passes when its last line is BENCH PASS and nothing failed. The
+# simulator's own closing report, whose lines start with a dash, is skipped.
+define sim_verdict
+if grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE 'BENCH FAIL|%Error|^ERROR|^Error' $(1); then \
+  echo "PASS $(2)"; else echo "FAIL $(2): $$(grep -m1 -E 'BENCH FAIL|%Error|^ERROR|^Error' $(1) || tail -n 1 $(1))"; false; fi
+endef
+
+.PHONY: sim sim-verilator sim-poppy sim-random sim-files sim-build
+
+sim-files: $(SIM_DIR)/files.f
+
+$(SIM_DIR)/files.f: FORCE
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+$(SIM_BINARY): $(SIM_DIR)/files.f $(SIM_SOURCES)
+	@mkdir -p $(SIM_DIR)/verilator
+	$(VERILATOR) --binary --timing -j $(SIM_JOBS) --top-module igb_tb --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style --Mdir $(SIM_DIR)/verilator -o Vigb_tb \
+	  -f $(SIM_DIR)/files.f > $(SIM_DIR)/verilator.build.log 2>&1 \
+	  || { tail -n 30 $(SIM_DIR)/verilator.build.log; false; }
+
+sim-build: $(SIM_BINARY)
+
+# Every run goes on after a failure, and the count decides the exit.
+sim-verilator: $(SIM_BINARY)
+	@mkdir -p $(SIM_LOGS)
+	@failed=0; \
+	: > $(SIM_LOGS)/verilator.times; \
+	for test in $(SIM_TESTS); do \
+	  log=$(SIM_LOGS)/$$test.verilator.log; \
+	  start=$$(date +%s.%N); \
+	  timeout 300 $(SIM_BINARY) +test=$$test +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  awk -v name=$$test -v start=$$start -v end=$$(date +%s.%N) \
+	    'BEGIN { printf "%-16s %6.2f s\n", name, end - start }' >> $(SIM_LOGS)/verilator.times; \
+	  ( $(call sim_verdict,$$log,verilator $$test) ) || failed=$$((failed + 1)); \
+	done; \
+	cat $(SIM_LOGS)/verilator.times; \
+	echo "verilator: $$failed of $(words $(SIM_TESTS)) runs failed"; \
+	test $$failed -eq 0
+
+sim-poppy: $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_LOGS)
+	@failed=0; \
+	for test in $(SIM_TESTS); do \
+	  log=$(SIM_LOGS)/$$test.poppy.log; \
+	  timeout 1500 $(POPPY) sim -f $(SIM_DIR)/files.f --top igb_tb --seed $(SIM_SEED) \
+	    +test=$$test +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  ( $(call sim_verdict,$$log,poppy $$test) ) || failed=$$((failed + 1)); \
+	done; \
+	echo "poppy: $$failed of $(words $(SIM_TESTS)) runs failed"; \
+	test $$failed -eq 0
+
+sim:
+	@status=0; \
+	$(MAKE) --no-print-directory sim-verilator || status=1; \
+	$(MAKE) --no-print-directory sim-poppy || status=1; \
+	exit $$status
+
+# The design starts from random register and memory contents in two-state
+# runs, and from unknowns in the four-state run beside them.
+sim-random: $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_LOGS)
+	@failed=0; \
+	for test in $(SIM_RANDOM_TESTS); do \
+	  log=$(SIM_LOGS)/$$test.four_state.log; \
+	  timeout 1500 $(POPPY) sim -f $(SIM_DIR)/files.f --top igb_tb --seed 1 \
+	    +test=$$test +seed=1 +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  ( $(call sim_verdict,$$log,poppy four-state $$test) ) || failed=$$((failed + 1)); \
+	  for seed in $(SIM_RANDOM_SEEDS); do \
+	    log=$(SIM_LOGS)/$$test.random_$$seed.log; \
+	    timeout 1500 $(POPPY) sim -f $(SIM_DIR)/files.f --top igb_tb --seed $$seed \
+	      --two-state=random:$$seed --two-state-module igb_top \
+	      +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    ( $(call sim_verdict,$$log,poppy random start $$seed $$test) ) || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	echo "random starts: $$failed runs failed"; \
+	test $$failed -eq 0
+
+# One run in each simulator
+sim-%: $(SIM_BINARY)
+	@mkdir -p $(SIM_LOGS)
+	@status=0; \
+	log=$(SIM_LOGS)/$*.verilator.log; \
+	$(SIM_BINARY) +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	( $(call sim_verdict,$$log,verilator $*) ) || status=1; \
+	log=$(SIM_LOGS)/$*.poppy.log; \
+	$(POPPY) sim -f $(SIM_DIR)/files.f --top igb_tb --seed $(SIM_SEED) \
+	  +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	( $(call sim_verdict,$$log,poppy $*) ) || status=1; \
+	exit $$status

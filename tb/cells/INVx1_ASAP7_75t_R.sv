@@ -1,0 +1,15 @@
+// ============================================================================
+// INVx1_ASAP7_75t_R.sv
+// Behavioural inverter cell for simulation
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module INVx1_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule

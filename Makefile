@@ -1,0 +1,165 @@
+# ============================================================================
+# Makefile
+# Build, check and sign-off targets of Guingamp-IGB
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+PORT_RTL   := $(sort $(wildcard rtl/port/*.sv))
+TOP_RTL    := $(sort $(wildcard rtl/top/*.sv))
+
+# Payload bank count for a sizing run of the top; empty keeps the RTL's own.
+PAYLOAD_BANKS ?=
+
+# A stage's stamp is named by the hash of its inputs' content, so a fresh
+# checkout with new file dates rebuilds nothing that is still current.
+content_hash = $(shell { echo '$(2)'; cat $(sort $(1)); } | sha256sum | cut -c1-16)
+
+# ----------------------------------------------------------------------------
+# Synthesis outputs, read by the layout
+# ----------------------------------------------------------------------------
+
+PORT_SYNTH_V         = build/igb_port/synth/igb_port.v
+PORT_SYNTH_SDC       = build/igb_port/synth/igb_port.sdc
+PORT_SYNTH_SHIFT_SDC = build/igb_port/synth/igb_port.shift.sdc
+TOP_SYNTH_V          = build/igb_top/synth/igb_top.v
+TOP_SYNTH_SDC        = build/igb_top/synth/igb_top.sdc
+TOP_SYNTH_SHIFT_SDC  = build/igb_top/synth/igb_top.shift.sdc
+
+PORT_SYNTH_INPUTS := $(COMMON_RTL) $(PORT_RTL) constraints/igb_port.func.sdc \
+                     constraints/igb_port.shift.sdc tools/synth.tcl tools/tools.mk
+TOP_SYNTH_INPUTS  := $(COMMON_RTL) $(PORT_RTL) $(TOP_RTL) constraints/igb_top.func.sdc \
+                     constraints/igb_top.shift.sdc tools/synth.tcl tools/tools.mk
+
+PORT_SYNTH_STAMP := build/igb_port/synth/.inputs-$(call content_hash,$(PORT_SYNTH_INPUTS),)
+TOP_SYNTH_STAMP  := build/igb_top/synth/.inputs-$(call content_hash,$(TOP_SYNTH_INPUTS),$(PAYLOAD_BANKS))
+
+# ----------------------------------------------------------------------------
+# Layout outputs, written by the flow and read by the sign-off
+# ----------------------------------------------------------------------------
+
+PORT_PLACED_DEF ?= build/igb_port/place/igb_port.def
+PORT_PLACED_V   ?= build/igb_port/place/igb_port.v
+PORT_FINAL_DEF  ?= build/igb_port/final/igb_port.def
+PORT_FINAL_GDS  ?= build/igb_port/final/igb_port.gds
+TOP_FINAL_DEF   ?= build/igb_top/final/igb_top.def
+TOP_FINAL_GDS   ?= build/igb_top/final/igb_top.gds
+
+# The netlist that equiv-port proves against the RTL, and its pass mark
+EQUIV_NETLIST    ?= $(PORT_SYNTH_V)
+EQUIV_PORT_STAMP := build/igb_port/equiv/pass
+EQUIV_TOP_STAMP  := build/igb_top/equiv/pass
+
+# ----------------------------------------------------------------------------
+# Included stages
+# ----------------------------------------------------------------------------
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Synthesis and equivalence
+# ----------------------------------------------------------------------------
+
+.PHONY: help synth-port synth-top equiv-port equiv-top
+
+help:
+	@echo "targets: synth-port synth-top equiv-port equiv-top early-port early-top ci signoff"
+	@echo "         model sim floorplan-port place-port floorplan-top place-top check-floorplan"
+
+synth-port: $(PORT_SYNTH_STAMP)
+
+synth-top: $(TOP_SYNTH_STAMP)
+
+# A proof is a check, so it runs at every call.
+equiv-port: synth-port
+	rm -f $(EQUIV_PORT_STAMP)
+	$(MAKE) --no-print-directory $(EQUIV_PORT_STAMP)
+
+# The top is proved with igb_port as a black box, compared at its pins.
+equiv-top: synth-top
+	rm -f $(EQUIV_TOP_STAMP)
+	$(MAKE) --no-print-directory $(EQUIV_TOP_STAMP)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: early-port early-top signoff-ci signoff
+
+# The partition is judged on its placed DEF, the top on its netlist.
+early-port:
+	test -f $(PORT_PLACED_DEF) || { echo "no placed partition: $(PORT_PLACED_DEF)"; exit 1; }
+	$(SIGNOFF) run signoff/igb_port.toml -j 4 --early $(PORT_PLACED_DEF)
+
+early-top: synth-top
+	$(SIGNOFF) run signoff/igb_top.toml -j 4 --early $(TOP_SYNTH_V)
+
+# The partition is tested where it stands, by the top's bench, so its
+# mutants are drawn in the top's run.
+signoff-ci:
+	status=0; \
+	$(SIGNOFF) lock || status=1; \
+	$(SIGNOFF) run signoff/igb_port.toml -j 4 --only lock,design,bench,coverage --out build/signoff_ci/igb_port || status=1; \
+	$(SIGNOFF) run signoff/igb_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff_ci/igb_top || status=1; \
+	exit $$status
+
+# Whole runs from a clean build, one level at a time. The partition's views
+# must exist before the top is laid out and judged.
+signoff: synth-port synth-top
+	$(MAKE) --no-print-directory final-port views-port
+	$(SIGNOFF) run signoff/igb_port.toml -j 4
+	$(MAKE) --no-print-directory final-top
+	$(SIGNOFF) run signoff/igb_top.toml -j 4
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+
+# Each step runs on its own, so that a failure leaves the later ones to
+# report too. The last line counts them. The flow's own ci-place-port runs
+# the floorplan and placement with their stage checks.
+CI_STEPS := signoff-ci place-port equiv-placed early-port early-top check-floorplan
+
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-step-$$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=passed; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAILED; tail -25 build/ci/$$step.log; \
+	  fi; \
+	  echo "$$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: $(addprefix ci-step-,$(CI_STEPS))
+
+ci-step-signoff-ci: signoff-ci
+
+ci-step-place-port: synth-port
+	$(MAKE) --no-print-directory ci-place-port
+
+ci-step-equiv-placed: synth-port
+	$(MAKE) --no-print-directory equiv-port EQUIV_NETLIST=$(PORT_PLACED_V)
+
+ci-step-early-port: early-port
+
+ci-step-early-top: early-top
+
+ci-step-check-floorplan:
+	$(MAKE) --no-print-directory check-floorplan

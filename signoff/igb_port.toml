@@ -1,0 +1,139 @@
+# ============================================================================
+# igb_port.toml
+# Sign-off configuration of the port partition
+# ============================================================================
+
+include = "signoff/igb_port.limits.toml"
+design  = "designs/igb_port.json"
+
+[files]
+synth = "build/igb_port/synth/igb_port.v"
+def   = "build/igb_port/final/igb_port.def"
+gds   = "build/igb_port/final/igb_port.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/igb_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/igb_port.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The partition's budgets follow from the top's. Every input is driven by a
+# BUFx4 and every output drives 4 fF, in both modes.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# MAC receive: the top's 45% of 1.28 ns (0.576 ns) and 24 ps for the top's
+# port buffer and stub at the die edge.
+[[timing.port]]
+name     = "mac_*"
+modes    = ["func"]
+input_ns = [0, 0.600]
+
+# Link and register bus: 60% of 0.8889 ns is outside the partition, on the
+# top's side of the channel.
+[[timing.port]]
+name      = "lnk_*"
+modes     = ["func"]
+input_ns  = [0, 0.5333]
+output_ns = [0, 0.5333]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0, 0.5333]
+output_ns = [0, 0.5333]
+
+# Scan ports in the functional mode: half the period of their chain's clock.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0, 0.4444]
+output_ns = [0, 0.4444]
+
+# Scan shift: the tester takes 30% of the 10 ns period on each side.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0, 3.0]
+output_ns = [0, 3.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's fakeregfile model has the wrong ports, so the project's own
+# stands in.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# The top's memories, for the top's bench in which the partition is tested
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx_rst_n"]
+reason = "asynchronous resets, each released through igb_reset_sync in both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx.wr_gray*", "u_read.rd_gray*"]
+reason = "rx FIFO write and read pointers, Gray coded, each through a two-flop igb_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx.drop_gray*"]
+reason = "count of frames dropped at SOP, Gray coded, through a two-flop igb_sync to the RX_DROPS counter"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_up*"]
+reason = "the core side's ready flag, held for the rx side's SOP check, through a two-flop igb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.g_side*"]
+reason = "rx FIFO sideband words, written on rx_clk and read only behind the synchronized write pointer"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"

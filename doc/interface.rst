@@ -240,7 +240,9 @@ Address Name              Type Reset        Function
 7       TOP_TRIMS         RO   0            frames trimmed at the top
 ======= ================= ==== ============ =====================================
 
-At every target, addresses that are not listed read 0 and ignore
+The threshold reset values are 24P and 28P cells, with P = PAYLOAD_BANKS
+/ 2 (192 and 224 at the design's 16 banks), three quarters and seven
+eighths of a FIFO's 32P cells. At every target, addresses that are not listed read 0 and ignore
 writes. A read of a partition address above 15 returns 0, and a write
 there is ignored. A write to CREDIT_POOL changes the free credits by
 the new size less the old one, so a smaller pool sends nothing until enough

@@ -115,18 +115,20 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 # ----------------------------------------------------------------------------
 
 # The chains are idle in this mode. Each port is timed on the clock of its
-# chain's registers (chains 0 and 1 on rx_clk) with half the period outside,
-# so that no endpoint is left unconstrained.
+# chain's registers (chains 0 and 1 on rx_clk), so that no endpoint is left
+# unconstrained. A tenth of the period is left outside, because the top
+# takes the chain straight to its own scan port and the functional value
+# of these paths is never captured.
 set rx_scan_inputs    [get_ports {scan_in[0] scan_in[1]}]
 set rx_scan_outputs   [get_ports {scan_out[0] scan_out[1]}]
 set core_scan_inputs  [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_outputs [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
-set_input_delay  {*}$rx_outside   -max [expr {0.50 * $rx_period}]   $rx_scan_inputs
+set_input_delay  {*}$rx_outside   -max [expr {0.10 * $rx_period}]   $rx_scan_inputs
 set_input_delay  {*}$rx_outside   -min 0.0                          $rx_scan_inputs
-set_output_delay {*}$rx_outside   -max [expr {0.50 * $rx_period}]   $rx_scan_outputs
+set_output_delay {*}$rx_outside   -max [expr {0.10 * $rx_period}]   $rx_scan_outputs
 set_output_delay {*}$rx_outside   -min 0.0                          $rx_scan_outputs
-set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_inputs
+set_input_delay  {*}$core_outside -max [expr {0.10 * $core_period}] $core_scan_inputs
 set_input_delay  {*}$core_outside -min 0.0                          $core_scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -max [expr {0.10 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0                          $core_scan_outputs

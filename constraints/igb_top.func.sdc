@@ -99,9 +99,9 @@ set_false_path -hold -from $reset_inputs
 # ----------------------------------------------------------------------------
 
 # The chains are idle in this mode. Each port is timed on the clock of its
-# chain's registers with half the period outside, so that no endpoint is
-# left unconstrained. Chains 16N and 16N + 1 are on rx_clk_N, the rest on
-# core_clk.
+# chain's registers, so that no endpoint is left unconstrained, with a tenth
+# of the period outside, since the tester reads these ports only in shift
+# mode. Chains 16N and 16N + 1 are on rx_clk_N, the rest on core_clk.
 set core_scan_bits {}
 for {set bit 0} {$bit < 88} {incr bit} {
   lappend core_scan_bits $bit
@@ -112,15 +112,15 @@ foreach port {0 1 2 3} {
   set rx_outside [at_mean_arrival rx_clk_$port]
   set rx_scan_inputs  [get_ports [lmap bit $rx_scan_bits { format "scan_in\[%d\]" $bit }]]
   set rx_scan_outputs [get_ports [lmap bit $rx_scan_bits { format "scan_out\[%d\]" $bit }]]
-  set_input_delay  {*}$rx_outside -max [expr {0.50 * $rx_period}] $rx_scan_inputs
+  set_input_delay  {*}$rx_outside -max [expr {0.10 * $rx_period}] $rx_scan_inputs
   set_input_delay  {*}$rx_outside -min 0.0                        $rx_scan_inputs
-  set_output_delay {*}$rx_outside -max [expr {0.50 * $rx_period}] $rx_scan_outputs
+  set_output_delay {*}$rx_outside -max [expr {0.10 * $rx_period}] $rx_scan_outputs
   set_output_delay {*}$rx_outside -min 0.0                        $rx_scan_outputs
 }
 
 set core_scan_inputs  [get_ports [lmap bit $core_scan_bits { format "scan_in\[%d\]" $bit }]]
 set core_scan_outputs [get_ports [lmap bit $core_scan_bits { format "scan_out\[%d\]" $bit }]]
-set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_inputs
+set_input_delay  {*}$core_outside -max [expr {0.10 * $core_period}] $core_scan_inputs
 set_input_delay  {*}$core_outside -min 0.0                          $core_scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -max [expr {0.10 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0                          $core_scan_outputs

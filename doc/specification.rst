@@ -798,6 +798,16 @@ directions. The budgets are listed below.
      - partition
      - input 533 ps (60% of 889)
      - 889 - 533 - 27 = 329 ps
+   * - scan_in and scan_out in func mode
+     - both
+     - 10% of the chain's clock period
+     - 90% less 27 ps
+
+In func mode the chains are idle and their ports are never captured, but
+each is still timed on its chain's clock so that no endpoint is left
+unconstrained. A tenth of the period outside leaves room for a partition
+chain's last register, its pin and the top's wire to its own scan port.
+In shift mode the scan ports take 30% of the 10 ns scan_clk period outside.
 
 10.3 Internal paths
 -------------------

@@ -12,19 +12,30 @@ TOP_SDC      ?= constraints/igb_top.func.sdc
 TOP_SETTINGS ?= flow/igb_top/settings.tcl
 TOP_COMMON   := $(wildcard flow/common/*.tcl)
 
-# The partition as the top sees it: its abstract and its slow timing view.
-TOP_PORT_LEF ?= $(PORT_BUILD)/views/igb_port.lef
-TOP_PORT_LIB ?= $(PORT_BUILD)/views/igb_port_slow.lib
+# The partition as the top sees it: its abstract and its slow timing view,
+# the latter copied without its clock-tree-path arcs for placement.
+TOP_PORT_LEF  ?= $(PORT_BUILD)/views/igb_port.lef
+TOP_PORT_VIEW ?= $(PORT_BUILD)/views/igb_port_slow.lib
+TOP_PORT_LIB  ?= $(TOP_BUILD)/views/igb_port_slow.lib
 
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan/floorplan.odb
 TOP_PDN       := $(TOP_BUILD)/floorplan/igb_top.odb
 TOP_PLACE     := $(TOP_BUILD)/place/igb_top.odb
+TOP_GROUTE    := $(TOP_BUILD)/groute/igb_top.odb
 
 top_env = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(abspath $(TOP_SETTINGS)) \
   NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
   PORT_LEF=$(abspath $(TOP_PORT_LEF)) PORT_LIB=$(abspath $(TOP_PORT_LIB))
 
-.PHONY: floorplan-top place-top ir-top picture-top check-floorplan-top
+.PHONY: floorplan-top place-top groute-top ir-top picture-top check-floorplan-top
+
+# ----------------------------------------------------------------------------
+# Partition view
+# ----------------------------------------------------------------------------
+
+$(TOP_PORT_LIB): $(TOP_PORT_VIEW) flow/igb_top/port_view.tcl
+	mkdir -p $(@D)
+	tclsh flow/igb_top/port_view.tcl $< $@
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -34,6 +45,7 @@ top_env = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(abspat
 # change reruns only the stages from there on.
 floorplan-top: $(TOP_PDN)
 place-top: $(TOP_PLACE)
+groute-top: $(TOP_GROUTE)
 
 $(TOP_FLOORPLAN): $(TOP_SYNTH_STAMP) $(TOP_PORT_LEF) $(TOP_PORT_LIB) $(TOP_SDC) $(TOP_SETTINGS) \
                   flow/igb_top/floorplan.tcl $(TOP_COMMON)
@@ -44,10 +56,16 @@ $(TOP_PDN): $(TOP_FLOORPLAN) $(TOP_SETTINGS) flow/igb_top/pdn.tcl
 	env $(top_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) \
 	  $(PNR_RUN) $(PNR_LOG) $(@D)/pdn.log flow/igb_top/pdn.tcl
 
-$(TOP_PLACE): $(TOP_PDN) $(TOP_SETTINGS) flow/igb_top/place.tcl
+$(TOP_PLACE): $(TOP_PDN) $(TOP_SETTINGS) flow/igb_top/place.tcl flow/igb_top/reports.tcl
 	mkdir -p $(@D)
 	env $(top_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) PLACE_STOP= \
 	  /usr/bin/time -f "place-top: %e s, %M KB" $(PNR_RUN) $(PNR_LOG) $(@D)/place.log flow/igb_top/place.tcl
+
+# The global route and the repair on its wires, from the placed database
+$(TOP_GROUTE): $(TOP_PLACE) flow/igb_top/groute.tcl flow/igb_top/reports.tcl
+	mkdir -p $(@D)
+	env $(top_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) \
+	  /usr/bin/time -f "groute-top: %e s, %M KB" $(PNR_RUN) $(PNR_LOG) $(@D)/groute.log flow/igb_top/groute.tcl
 
 # ----------------------------------------------------------------------------
 # Drop estimate

@@ -99,7 +99,7 @@ set pair_width    [expr {2 * $bank_width + $pair_column}]
 set header_pair   [expr {2 * $header_width + $header_column}]
 set bank_row      [expr {$pairs_per_row * $pair_width + ($pairs_per_row - 1) * $pair_gap}]
 set header_row    [expr {[llength $header_pairs] * $header_pair + \
-                         [llength $queues] * ($queue_width + $pair_column) + $pair_column}]
+                         [llength $queues] * ($queue_width + $queue_column) + $queue_column}]
 set row_width     [expr {max($bank_row, $header_row)}]
 
 set die_width [snap_up [expr {2 * ($edge_channel + $port_width + $ingress_band) + $row_width}] $outline_step]
@@ -182,13 +182,22 @@ foreach pair $bank_pairs {
 # Header store and descriptor queue
 # ----------------------------------------------------------------------------
 
-# Header pairs stand at the two ends of the row above the banks. Each
-# header macro has twice a bank's pins on a shorter edge, so their column
-# is wider. The queue stands between them with its pins to the west and its
-# top level with theirs, nearest the grant loop.
+# The header store stands as two columns at the ends of the row above the
+# banks, the low halves of both pairs facing each other in the west one and
+# the high halves in the east one. A header read then selects its pair
+# within a column, and each half of the write data goes to one column only,
+# so neither crosses the centre. Each header macro has twice a bank's pins
+# on a shorter edge, so their column is wider. The queue stands between
+# them with its pins to the west and its top level with theirs, nearest the
+# grant loop.
+if {[llength $header_pairs] != 2} {
+  error "expected 2 header pairs, found [llength $header_pairs]"
+}
 set centre_east [expr {$centre_west + $row_width}]
-place_pair [lindex $header_pairs 0] $centre_west $header_y $header_width $header_column
-place_pair [lindex $header_pairs 1] [expr {$centre_east - $header_pair}] $header_y \
+lassign [lindex $header_pairs 0] low_0 high_0
+lassign [lindex $header_pairs 1] low_1 high_1
+place_pair [list $low_0 $low_1] $centre_west $header_y $header_width $header_column
+place_pair [list $high_0 $high_1] [expr {$centre_east - $header_pair}] $header_y \
   $header_width $header_column
 
 set queue_x [expr {($centre_west + $centre_east) / 2.0}]
@@ -196,7 +205,7 @@ set queue_y [expr {$header_y + $header_height - $queue_height}]
 foreach name $queues {
   place_macro -macro_name $name -orientation R0 -exact \
     -location [list [snap $queue_x $macro_grid_x] [snap $queue_y $macro_grid_y]]
-  set queue_x [expr {$queue_x + $queue_width + $pair_column}]
+  set queue_x [expr {$queue_x + $queue_width + $queue_column}]
 }
 
 foreach inst [$block getInsts] {

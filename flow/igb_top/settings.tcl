@@ -25,13 +25,17 @@ set outline_step        1.08
 # ----------------------------------------------------------------------------
 
 # Ingress bands lie between each partition stack and the bank rows. Each
-# bank pair faces across its own logic column. The egress band is the top
-# of the centre, above the header store.
+# bank pair faces across its own logic column, which takes the width that
+# the header row above leaves over, for the write mux and read select. The
+# row gaps carry most of the crossbar's east-west wires, so they take the
+# height that the partitions leave. The egress band is the top of the
+# centre, above the header store.
 set ingress_band        12.96
-set pair_column         10.80
+set pair_column         14.40
 set header_column       16.20
+set queue_column        10.80
 set pair_gap            1.08
-set row_gap             10.80
+set row_gap             15.12
 set egress_band         21.60
 set macro_halo          1.08
 
@@ -158,3 +162,7 @@ set place_density       0.55
 
 # Registers of the one-cycle grant loop, by flat instance name
 set grant_registers     {u_grant.*}
+
+# Tiles of the route map, and the layers that it counts
+set route_map_tile      10.0
+set route_map_layers    {M2 M3 M4 M5 M6 M7}

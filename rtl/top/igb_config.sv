@@ -3,7 +3,9 @@
 // Configuration requests, top registers and read responses
 // ============================================================================
 
-module igb_config (
+module igb_config #(
+  parameter int PAIRS = 8
+) (
   input  logic            clk,
   input  logic            rst,
 
@@ -46,6 +48,10 @@ module igb_config (
   localparam logic [7:0]  OP_WRITE        = 8'd1;
   localparam logic [7:0]  OP_READ         = 8'd2;
   localparam logic [7:0]  TARGET_TOP      = 8'd4;
+
+  // Reset thresholds at three quarters and seven eighths of a FIFO's 32P cells
+  localparam logic [8:0]  THRESHOLD_0_RESET = 9'(24 * PAIRS);
+  localparam logic [8:0]  THRESHOLD_1_RESET = 9'(28 * PAIRS);
   localparam logic [7:0]  REG_ID          = 8'd0;
   localparam logic [7:0]  REG_THRESHOLD_0 = 8'd1;
   localparam logic [7:0]  REG_THRESHOLD_1 = 8'd2;
@@ -135,8 +141,8 @@ module igb_config (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      threshold_0 <= 9'd192;
-      threshold_1 <= 9'd224;
+      threshold_0 <= THRESHOLD_0_RESET;
+      threshold_1 <= THRESHOLD_1_RESET;
       credit_pool <= 8'd32;
       pool_change <= 1'b0;
       pool_delta  <= 9'd0;
@@ -173,6 +179,26 @@ module igb_config (
       discarded <= discarded + 32'(count_discarded);
       no_room   <= no_room + 32'(no_room_step);
       top_trims <= top_trims + 32'(top_trim_step);
+    end
+  end
+
+  // ==========================================================================
+  // Partition read returns
+  // ==========================================================================
+
+  // Each partition's read data is registered as it arrives, in the second
+  // wait cycle, and selected in the third, so that the path across the die
+  // from the far partitions starts at a register.
+  logic [3:0]       return_valid;
+  logic [3:0][31:0] return_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_valid <= '0;
+      return_data  <= '0;
+    end else begin
+      return_valid <= cfg_rvalid;
+      return_data  <= cfg_rdata;
     end
   end
 
@@ -217,11 +243,11 @@ module igb_config (
           state <= STATE_WAIT2;
         end
         STATE_WAIT2: begin
-          read_value <= cfg_rvalid[target[1:0]] ? cfg_rdata[target[1:0]] : 32'd0;
-          state      <= STATE_WAIT3;
+          state <= STATE_WAIT3;
         end
         STATE_WAIT3: begin
-          state <= is_read ? STATE_RESPOND : STATE_IDLE;
+          read_value <= return_valid[target[1:0]] ? return_data[target[1:0]] : 32'd0;
+          state      <= is_read ? STATE_RESPOND : STATE_IDLE;
         end
         STATE_RESPOND: begin
           state <= STATE_IDLE;

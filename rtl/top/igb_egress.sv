@@ -145,20 +145,25 @@ module igb_egress (
   // ==========================================================================
 
   // The pool count may go negative after CREDIT_POOL is lowered. Returns
-  // are registered at the pin and ignored in reset.
+  // are registered at the pin and ignored in reset. credit_ok is registered
+  // from the next count, so that the grant loop starts from a flop and not
+  // from the compare.
   logic              credit_return;
   logic signed [9:0] credit_free;
+  logic signed [9:0] credit_next;
+
+  assign credit_next = credit_free + 10'(credit_return) - 10'(grant_fire) + (pool_change ? 10'(signed'(pool_delta)) : 10'sd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_return <= 1'b0;
       credit_free   <= 10'sd32;
+      credit_ok     <= 1'b1;
     end else begin
       credit_return <= fab_credit_valid;
-      credit_free   <= credit_free + 10'(credit_return) - 10'(grant_fire) + (pool_change ? 10'(signed'(pool_delta)) : 10'sd0);
+      credit_free   <= credit_next;
+      credit_ok     <= credit_next > 10'sd0;
     end
   end
-
-  assign credit_ok = credit_free > 10'sd0;
 
 endmodule

@@ -582,7 +582,9 @@ module igb_top #(
   // Configuration
   // ==========================================================================
 
-  igb_config u_config (
+  igb_config #(
+    .PAIRS (PAIRS)
+  ) u_config (
     .clk             (clk),
     .rst             (rst),
     .request_valid   (config_valid),

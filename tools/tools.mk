@@ -108,3 +108,4 @@ $(EQUIV_TOP_STAMP): $(TOP_SYNTH_STAMP)
 
 -include tools/sim.mk
 -include tools/pnr.mk
+-include tools/checks.mk

@@ -131,6 +131,15 @@ module igb_payload #(
     assert property (@(posedge clk) disable iff (rst)
       !(read_valid & (read_pair0[j] | read_pair1[j]) & place_valid[j]))
       else $error("read and write met on bank pair %0d", j);
+
+    // Pair select, every pair
+    assert property (@(posedge clk) disable iff (rst)
+      output_pair0[j] |-> (cell0 === pair_read_data[j]))
+      else $error("cell 0 not taken from bank pair %0d", j);
+
+    assert property (@(posedge clk) disable iff (rst)
+      output_pair1[j] |-> (cell1 === pair_read_data[j]))
+      else $error("cell 1 not taken from bank pair %0d", j);
   end
 
 endmodule

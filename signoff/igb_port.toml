@@ -55,12 +55,13 @@ modes     = ["func"]
 input_ns  = [0, 0.5333]
 output_ns = [0, 0.5333]
 
-# Scan ports in the functional mode: half the period of their chain's clock.
+# Scan ports in the functional mode: a tenth of their chain clock's period,
+# since their functional value is never captured.
 [[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0, 0.4444]
-output_ns = [0, 0.4444]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 10]
+output_pct = [0, 10]
 
 # Scan shift: the tester takes 30% of the 10 ns period on each side.
 [[timing.port]]
@@ -120,6 +121,20 @@ reason = "the core side's ready flag, held for the rx side's SOP check, through 
 scheme = "qualified"
 from   = ["u_fifo.g_side*"]
 reason = "rx FIFO sideband words, written on rx_clk and read only behind the synchronized write pointer"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["lnk_status[20]", "lnk_status[21]", "lnk_status[22]", "lnk_status[23]", "lnk_status[24]", "lnk_status[25]", "lnk_status[26]", "lnk_status[27]", "lnk_status[28]", "lnk_status[29]", "lnk_status[30]", "lnk_status[31]"]
+reason = "bits 31:20 of the link status word are zero (Guingamp-IGB interface, section 6.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "CLASS_MAP, the partition's only writable register, takes write data bits 8:0 (Guingamp-IGB interface, section 5.3)"
 
 # ----------------------------------------------------------------------------
 # Scan

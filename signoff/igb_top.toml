@@ -34,16 +34,17 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Scan ports in the functional mode: half the period of their chain's clock.
+# Scan ports in the functional mode: a tenth of their chain clock's period,
+# since their functional value is never captured.
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0, 0.4444]
+input_pct = [0, 10]
 
 [[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0, 0.4444]
+name       = "scan_out*"
+modes      = ["func"]
+output_pct = [0, 10]
 
 # Scan shift: the tester takes 30% of the 10 ns period on each side.
 [[timing.port]]

@@ -165,8 +165,9 @@ below.
      - The partition sends a reservation on its own sideband when beat 1 is
        parsed, and each header completes the partition's oldest open
        reservation.
-     - Bench runs order and trim (results pending). Egress protocol model
-       (result pending).
+     - Bench runs order, with a trimmed frame followed at once by a frame
+       whose body beats pass its header, and trim (results pending). Egress
+       protocol model (result pending).
    * - S2
      - A grant reaches the header store three cycles after it is made. The
        grant loop skipped the admission pair in a + 1, but admission wrote in
@@ -174,8 +175,9 @@ below.
      - serious
      - The admission write is delayed to a + 4, the cycle in which the
        skipped read would have reached the macros.
-     - Bench runs collide and overload_min (results pending). Grant pipeline
-       model (result pending).
+     - Bench runs collide and overload_min, with header slots reused while
+       credits are held back (results pending). Grant pipeline model (result
+       pending).
    * - S3
      - A write that waited one cycle then went ahead of reads, but a read
        granted in the cycle before the write's busy bit was visible reaches
@@ -183,8 +185,9 @@ below.
      - serious
      - The write may yield a second time, and waits at most two cycles. Later
        grants see its busy bit.
-     - Bench runs collide and workload (results pending). Grant pipeline
-       model (result pending).
+     - Bench runs collide, with reads of a held frame against writes of
+       port 0, and workload (results pending). Grant pipeline model (result
+       pending).
    * - S4
      - rx_rst_n is asserted in mid-frame after the frame's reservation. The
        partition drops the frame without a header, the reservation is never
@@ -193,7 +196,8 @@ below.
      - serious
      - The partition sends both header beats of a reserved frame that it
        drops, with the cut bit, and the top gives it a discard descriptor.
-     - Bench runs reset_rx and reset_min (results pending).
+     - Bench runs reset_rx, with a trimmed frame cut after its reservation
+       and then frames of both classes, and reset_min (results pending).
    * - S5
      - Counted cycle by cycle (read, parse, five cascade steps, residue
        check, two header beats), a header buffer is held about 11 cycles, not

@@ -605,9 +605,12 @@ The minimum length of each reset is 41 ns (32 rx_clk cycles, 46 core_clk
 cycles). This is about four times the longest chain, so that one figure
 covers a reset asserted in any cycle of a transfer between the clocks,
 from any start state, without recounting when a pipeline changes. After
-release a MAC side accepts an SOP no earlier than 4 rx_clk cycles after
-rx_rst_n_N rises and 8 after core_rst_n rises, which is the time for the
-ready indication to cross back.
+release, a MAC side drops an SOP in the first 3 rx_clk cycles and accepts
+one from the fourth cycle after rx_rst_n_N rises. After core_rst_n rises it
+drops an SOP in the first 3 cycles and accepts one from the eighth, and in
+between either outcome is allowed, because the core side's ready
+indication crosses two clocks on its way back (the window is stated in
+*Guingamp-IGB interface*, section 7).
 
 7 Scan
 ======

@@ -130,6 +130,7 @@ package igb_ref_pkg;
     frame_state_t state;
     bit           trimmed;
     int           removed_mask;
+    int           body_gap_max;
     logic [31:0]  header_crc;
 
     function new();
@@ -139,7 +140,7 @@ package igb_ref_pkg;
       kind            = FRAME_GOOD;
       mac_error       = 0;
       cut_after_beats = -1;
-      vlan          = 0;
+      vlan            = 0;
       pcp             = 0;
       is_config       = 0;
       queue_new       = 0;
@@ -152,6 +153,7 @@ package igb_ref_pkg;
       state           = STATE_PENDING;
       trimmed         = 0;
       removed_mask    = 0;
+      body_gap_max    = -1;
       header_crc      = 0;
     endfunction
 
@@ -706,7 +708,13 @@ package igb_ref_pkg;
         return $sformatf("queue %0d: %s: last cell byte count %0d, expected %0d", queue, frame.describe(), bytes, expected_bytes);
       end
 
-      if (first == 0) first_body_gap[queue] = now - header_cycle[queue];
+      if (first == 0) begin
+        first_body_gap[queue] = now - header_cycle[queue];
+        if (frame.body_gap_max >= 0 && first_body_gap[queue] > frame.body_gap_max) begin
+          return $sformatf("queue %0d: %s: first body flit %0d cycles after its header, at most %0d allowed",
+                           queue, frame.describe(), first_body_gap[queue], frame.body_gap_max);
+        end
+      end
       body_cell[queue] = last_index + 1;
       bodies_seen++;
       egress_bytes += (cells - 1) * CELL_BYTES + expected_bytes;

@@ -29,17 +29,49 @@ module igb_tb;
   logic core_clk    = 1'b0;
   logic rx_clk  [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   logic scan_clk    = 1'b0;
+  logic scan_mode   = 1'b0;
+  bit   clocks_held = 0;
+  bit   scan_on     = 0;
 
+  // A held clock stops high after a full high phase and restarts with one.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clocks_held && core_clk) wait (!clocks_held);
+      else core_clk = ~core_clk;
+    end
   end
 
   for (genvar n = 0; n < 4; n++) begin : g_rx_clock
     initial begin
       #(rx_phase[n]);
-      forever #(rx_period[n] / 2.0) rx_clk[n] = ~rx_clk[n];
+      forever begin
+        #(rx_period[n] / 2.0);
+        if (clocks_held && rx_clk[n]) wait (!clocks_held);
+        else rx_clk[n] = ~rx_clk[n];
+      end
     end
+  end
+
+  // scan clock, 100 MHz
+  initial begin
+    forever begin
+      wait (scan_on);
+      #5.0 scan_clk = 1'b1;
+      #5.0 scan_clk = 1'b0;
+    end
+  end
+
+  // The bench times its drivers and checks by the clock that each root
+  // should carry, so the same code runs in scan mode.
+  logic bench_core_clk;
+  logic bench_rx_clk [4];
+
+  assign bench_core_clk = scan_mode ? scan_clk : core_clk;
+
+  for (genvar n = 0; n < 4; n++) begin : g_bench_clock
+    assign bench_rx_clk[n] = scan_mode ? scan_clk : rx_clk[n];
   end
 
   // ==========================================================================
@@ -104,7 +136,7 @@ module igb_tb;
     .fab_tx_data      (fab_tx_data),
     .fab_tx_info      (fab_tx_info),
     .fab_credit_valid (fab_credit_valid),
-    .scan_mode        (1'b0),
+    .scan_mode        (scan_mode),
     .scan_en          (1'b0),
     .scan_in          (88'h0),
     .scan_out         (scan_out)
@@ -121,7 +153,7 @@ module igb_tb;
   logic [8:0]    map_old [4] = '{CLASS_MAP_RST, CLASS_MAP_RST, CLASS_MAP_RST, CLASS_MAP_RST};
   longint        core_cycles = 0;
 
-  always @(posedge core_clk) core_cycles <= core_cycles + 1;
+  always @(posedge bench_core_clk) core_cycles <= core_cycles + 1;
 
   // ==========================================================================
   // Failure reporting
@@ -153,7 +185,7 @@ module igb_tb;
   for (genvar n = 0; n < 4; n++) begin : g_mac
     initial mac_stream[n] = new(n + 101);
 
-    always @(negedge rx_clk[n]) begin
+    always @(negedge bench_rx_clk[n]) begin
       mac_beat_t beat;
       igb_frame  frame;
       beat = mac_stream[n].pop(frame);
@@ -202,20 +234,20 @@ module igb_tb;
   task automatic wait_rx(int port, int cycles);
     repeat (cycles) begin
       case (port)
-        0: @(posedge rx_clk[0]);
-        1: @(posedge rx_clk[1]);
-        2: @(posedge rx_clk[2]);
-        default: @(posedge rx_clk[3]);
+        0: @(posedge bench_rx_clk[0]);
+        1: @(posedge bench_rx_clk[1]);
+        2: @(posedge bench_rx_clk[2]);
+        default: @(posedge bench_rx_clk[3]);
       endcase
     end
   endtask
 
   task automatic wait_rx_fall(int port);
     case (port)
-      0: @(negedge rx_clk[0]);
-      1: @(negedge rx_clk[1]);
-      2: @(negedge rx_clk[2]);
-      default: @(negedge rx_clk[3]);
+      0: @(negedge bench_rx_clk[0]);
+      1: @(negedge bench_rx_clk[1]);
+      2: @(negedge bench_rx_clk[2]);
+      default: @(negedge bench_rx_clk[3]);
     endcase
   endtask
 
@@ -271,7 +303,7 @@ module igb_tb;
     initial begin
       forever begin
         if (feed_on[n] && mac_stream[n].size() < 96) feed_one(n);
-        else @(negedge rx_clk[n]);
+        else @(negedge bench_rx_clk[n]);
       end
     end
   end
@@ -302,14 +334,14 @@ module igb_tb;
   longint measure_bytes     = 0;
   longint measure_cycles    = 0;
 
-  always @(posedge core_clk) begin
+  always @(posedge bench_core_clk) begin
     if (!core_rst_n) reset_edges <= reset_edges + 1;
     else reset_edges <= 0;
   end
 
   // Outputs are sampled on the falling edge. The fabric's receiver is held
   // in reset with core_rst_n, so its credit count restarts empty.
-  always @(negedge core_clk) begin
+  always @(negedge bench_core_clk) begin
     string problem;
     if (!core_rst_n) begin
       outstanding      = 0;
@@ -436,7 +468,7 @@ module igb_tb;
     int cycles;
     cycles = 0;
     while (!cfg_done[tag]) begin
-      @(negedge core_clk);
+      @(negedge bench_core_clk);
       cycles++;
       if (cycles > 6000) fail($sformatf("no configuration response for tag %0d", tag));
     end
@@ -527,13 +559,13 @@ module igb_tb;
   // Drain and counters
   // ==========================================================================
 
-  task automatic drain(int limit_cycles = 8000);
+  task automatic drain(int limit_cycles = 8000, int idle_needed = 300);
     int cycles;
     feed_stop();
     credit_mode = CREDIT_NORMAL;
     cycles = 0;
-    while (idle_cycles < 300 || credit_owed > 0 || cfg_expect.size() > 0) begin
-      @(negedge core_clk);
+    while (idle_cycles < idle_needed || credit_owed > 0 || cfg_expect.size() > 0) begin
+      @(negedge bench_core_clk);
       cycles++;
       if (cycles > limit_cycles) begin
         fail($sformatf("egress did not drain: %0d frames still due, %0d responses due",
@@ -737,6 +769,31 @@ module igb_tb;
     $display("%10.3f ns  %s", $realtime, text);
   endfunction
 
+  task automatic wait_beat(int port, igb_frame frame, int beat);
+    while (!(mac_frame_id[port] == frame.id && mac_beat[port] >= beat)) begin
+      wait_rx_fall(port);
+      #0.05;
+    end
+  endtask
+
+  // Credits are held back and two long class 0 frames on port 3 use up the
+  // pool, so that the frames sent next stay in their FIFOs.
+  task automatic use_up_credits();
+    igb_frame frame;
+    int cycles;
+    credit_mode = CREDIT_STARVE;
+    for (int i = 0; i < 2; i++) begin
+      frame = make_frame(3, 1518, 1'b1, 1, FRAME_GOOD);
+      queue_frame(frame);
+    end
+    cycles = 0;
+    while (outstanding < pool_limit) begin
+      @(negedge bench_core_clk);
+      cycles++;
+      if (cycles > 3000) fail($sformatf("credit pool not used up: %0d of %0d outstanding", outstanding, pool_limit));
+    end
+  endtask
+
   // ==========================================================================
   // Run 1: sustained workload
   // ==========================================================================
@@ -789,7 +846,27 @@ module igb_tb;
       end
       #150;
     end
+    header_slot_reuse();
     drain();
+  endtask
+
+  // Header-only frames back to back in queue 2 with credits held back fill
+  // its descriptors. Credits then return while frames still arrive, so
+  // freed header slots are written again soon after their reads.
+  task automatic header_slot_reuse();
+    igb_frame frame;
+    feed_stop();
+    #300;
+    note("header-only frames in one queue, credits held back");
+    credit_mode = CREDIT_STARVE;
+    for (int i = 0; i < 64; i++) begin
+      frame = make_frame(1, 64, 1'b1, 2, FRAME_GOOD);
+      frame.may_drop = 1;
+      queue_frame(frame);
+    end
+    #90;
+    credit_mode = CREDIT_NORMAL;
+    wait_mac_empty(1);
   endtask
 
   // ==========================================================================
@@ -1114,6 +1191,8 @@ module igb_tb;
     int pattern [8] = '{64, 1518, 64, 64, 600, 64, 1518, 64};
     igb_frame frame;
 
+    latency_under_writes();
+
     // short then long, back to back in one class
     for (int i = 0; i < 6; i++) begin
       frame = make_frame(3, 64, 1'b1, 1, FRAME_GOOD);
@@ -1151,13 +1230,66 @@ module igb_tb;
     end
     drain();
     if (sb.trim_transitions() == 0) fail("no trimmed header was followed by an untrimmed one in its queue");
+    trim_then_body_first();
 
     // a lone frame on an idle link with credits
     frame = make_frame(3, 200, 1'b1, 6, FRAME_GOOD);
+    frame.body_gap_max = 1;
     queue_frame(frame);
     wait_required(2000);
     note($sformatf("first body flit %0d cycles after its header on an idle link", sb.first_body_gap[7]));
-    if (sb.first_body_gap[7] > 6) fail($sformatf("first body flit %0d cycles after its header, at most 6 allowed", sb.first_body_gap[7]));
+  endtask
+
+  // Three ports write the cells of long frames with a bad FCS, which leave
+  // no flit, while port 1 sends frames one at a time on an idle link. Each
+  // first body flit must follow its header in the next cycle. FIFO 2 starts
+  // at cell 0, a two-cell frame moves its head to pair 2, and frames of
+  // eight cells then keep every first flit on pairs 2 and 3.
+  task automatic latency_under_writes();
+    igb_frame frame;
+    frame = make_frame(1, 128, 1'b1, 1, FRAME_GOOD);
+    queue_frame(frame, 30);
+    for (int i = 0; i < 30; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (p != 1) begin
+          frame = make_frame(p, 1518, 1'b1, (i % 2) ? 6 : 1, FRAME_FCS);
+          queue_frame(frame);
+        end
+      end
+    end
+    for (int i = 0; i < 40; i++) begin
+      frame = make_frame(1, 320, 1'b1, 1, FRAME_GOOD);
+      frame.body_gap_max = 1;
+      queue_frame(frame, 24);
+    end
+    for (int p = 0; p < 4; p++) wait_mac_empty(p);
+    wait_required(4000);
+    note("first body flits on the next cycle during writes from three ports");
+  endtask
+
+  // A trimmed frame in queue 1 and then a frame whose body beats reach the
+  // top ahead of the trimmed frame's header. The long frame before them
+  // holds 46 cells against a threshold of 40 until credits return.
+  task automatic trim_then_body_first();
+    igb_frame held;
+    igb_frame trimmed;
+    igb_frame body_first;
+    cfg_write(TARGET_TOP, REG_THRESHOLD_1, 32'd40);
+    use_up_credits();
+    held = make_frame(0, 1518, 1'b1, 6, FRAME_GOOD);
+    queue_frame(held, 40);
+    trimmed = make_frame(0, 1518, 1'b1, 6, FRAME_GOOD);
+    queue_frame(trimmed);
+    body_first = make_frame(0, 256, 1'b1, 6, FRAME_GOOD);
+    queue_frame(body_first);
+    wait_beat(0, trimmed, 12);
+    credit_mode = CREDIT_NORMAL;
+    wait_mac_empty(0);
+    wait_required(4000);
+    if (!trimmed.trimmed) fail($sformatf("%s left untrimmed above the threshold", trimmed.describe()));
+    if (body_first.trimmed) fail($sformatf("%s trimmed below the threshold", body_first.describe()));
+    note("trimmed frame, then a frame with its body first, in queue 1");
+    cfg_write(TARGET_TOP, REG_THRESHOLD_1, 32'd224);
   endtask
 
   // ==========================================================================
@@ -1321,6 +1453,41 @@ module igb_tb;
       if (data < drops_expected[p]) missed++;
     end
     if (missed > 0) fail($sformatf("%0d ports did not count the frames dropped during and just after their reset in RX_DROPS", missed));
+    cut_trimmed_frame();
+    drain();
+  endtask
+
+  // A trimmed class 1 frame on port 0 is cut by rx_rst_n_0 after its
+  // reservation. A good class 0 frame and a class 1 frame with a body
+  // follow the release, and neither may take the cut frame's place.
+  task automatic cut_trimmed_frame();
+    igb_frame held;
+    igb_frame cut;
+    igb_frame good;
+    igb_frame body_first;
+    cfg_write(TARGET_TOP, REG_THRESHOLD_1, 32'd40);
+    use_up_credits();
+    held = make_frame(0, 1518, 1'b1, 6, FRAME_GOOD);
+    queue_frame(held, 40);
+    cut = make_frame(0, 1518, 1'b1, 6, FRAME_GOOD);
+    queue_frame(cut);
+    wait_beat(0, cut, 12);
+    note($sformatf("rx_rst_n_0 asserted in trimmed frame %0d", cut.id));
+    rx_reset_begin(0);
+    credit_mode = CREDIT_NORMAL;
+    #45;
+    wait_rx(0, 1);
+    #0.1;
+    rx_rst_n[0] = 1'b1;
+    wait_rx(0, 6);
+    good = make_frame(0, 200, 1'b1, 1, FRAME_GOOD);
+    queue_frame(good);
+    body_first = make_frame(0, 256, 1'b1, 6, FRAME_GOOD);
+    queue_frame(body_first);
+    wait_mac_empty(0);
+    wait_required(4000);
+    if (body_first.trimmed) fail($sformatf("%s trimmed below the threshold", body_first.describe()));
+    cfg_write(TARGET_TOP, REG_THRESHOLD_1, 32'd224);
   endtask
 
   // ==========================================================================
@@ -1411,6 +1578,101 @@ module igb_tb;
     credit_mode = CREDIT_NORMAL;
     #500;
     drain();
+    write_yield_twice();
+    drain();
+  endtask
+
+  // Queue 1 holds a long frame while credits are held back. When they
+  // return, its two-cell reads sweep the bank pairs on consecutive cycles
+  // while port 0 writes the cells of class 0 frames, so writes yield.
+  task automatic write_yield_twice();
+    igb_frame frame;
+    igb_frame first;
+    use_up_credits();
+    frame = make_frame(0, 1518, 1'b1, 6, FRAME_GOOD);
+    queue_frame(frame, 30);
+    for (int i = 0; i < 3; i++) begin
+      frame = make_frame(0, 1518, 1'b1, 1, FRAME_GOOD);
+      queue_frame(frame);
+      if (i == 0) first = frame;
+    end
+    wait_beat(0, first, 4);
+    credit_mode = CREDIT_NORMAL;
+    wait_mac_empty(0);
+    wait_required(4000);
+    note("reads of queue 1 against writes of queue 0");
+  endtask
+
+  // ==========================================================================
+  // Scan clock at every root
+  // ==========================================================================
+
+  // With scan_mode high and scan_en low every clock root must carry
+  // scan_clk, and the design runs its function on it. The functional clocks
+  // are held high, so a root that still passes one stops.
+  task automatic run_scan_clock();
+    igb_frame frame;
+    logic [31:0] data;
+
+    note("all resets, functional clocks held, scan_mode high");
+    core_reset_begin();
+    for (int p = 0; p < 4; p++) begin
+      rx_rst_n[p] = 1'b0;
+      sb.rx_reset(p, 0, 0);
+    end
+    #10;
+    clocks_held = 1;
+    #2;
+    scan_mode = 1'b1;
+    scan_on   = 1;
+    repeat (50) @(posedge scan_clk);
+    core_rst_n = 1'b1;
+    repeat (2) @(posedge scan_clk);
+    for (int p = 0; p < 4; p++) rx_rst_n[p] = 1'b1;
+    repeat (12) @(posedge scan_clk);
+
+    // both classes on every port, then a register read
+    for (int p = 0; p < 4; p++) begin
+      frame = make_frame(p, 64, 1'b1, 6, FRAME_GOOD);
+      queue_frame(frame);
+      frame = make_frame(p, 300, 1'b1, 1, FRAME_GOOD);
+      queue_frame(frame);
+      frame = make_frame(p, 97, 1'b1, 5, FRAME_GOOD);
+      queue_frame(frame, 4);
+    end
+    for (int p = 0; p < 4; p++) wait_mac_empty(p);
+    wait_required(4000);
+    cfg_read(TARGET_TOP, REG_ID, data);
+    if (data != ID_VALUE) fail($sformatf("ID reads %h on scan_clk", data));
+    drain(3000, 40);
+    note($sformatf("frames on scan_clk at every root, %0d headers in all", sb.headers_seen));
+
+    // back to the functional clocks, in reset
+    core_reset_begin();
+    for (int p = 0; p < 4; p++) begin
+      rx_rst_n[p] = 1'b0;
+      sb.rx_reset(p, 0, 0);
+    end
+    repeat (2) @(posedge scan_clk);
+    scan_on = 0;
+    #10;
+    scan_mode   = 1'b0;
+    clocks_held = 0;
+    #60;
+    core_rst_n = 1'b1;
+    #3;
+    for (int p = 0; p < 4; p++) rx_rst_n[p] = 1'b1;
+    #20;
+    for (int p = 0; p < 4; p++) begin
+      frame = make_frame(p, 200, 1'b1, 6, FRAME_GOOD);
+      queue_frame(frame);
+      frame = make_frame(p, 64, 1'b1, 1, FRAME_GOOD);
+      queue_frame(frame);
+    end
+    for (int p = 0; p < 4; p++) wait_mac_empty(p);
+    wait_required(2000);
+    drain();
+    note("functional clocks restarted");
   endtask
 
   // ==========================================================================
@@ -1451,6 +1713,11 @@ module igb_tb;
 
     problem = sb.final_check();
     if (problem != "") fail(problem);
+    if (test_name == "reset_core") begin
+      run_scan_clock();
+      problem = sb.final_check();
+      if (problem != "") fail(problem);
+    end
     $display("frames: %0d headers (%0d trimmed), %0d body flits, %0d lost to drops, %0d flits, %0d core cycles",
              sb.headers_seen, sb.trims_seen, sb.bodies_seen, sb.drops_seen, flits_total, core_cycles);
     $display("BENCH PASS");

@@ -15,8 +15,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. No flow was
 run for the review. Every finding came with a failing case and changed the
 plan. The findings are listed below, with the run that covers each.
-Bench runs are named by the testbench's +test name, and their results are
-pending until the bench and RTL are complete. The egress protocol and grant
+Bench runs are named by the testbench's +test name. All twelve runs pass
+in Verilator and in the four-state simulator at commit f767306. The egress protocol and grant
 pipeline models are described in *Protocol models*.
 
 .. list-table::
@@ -39,7 +39,7 @@ pipeline models are described in *Protocol models*.
        reservation sideband since S1). Errored and cut frames get a discard
        descriptor, and the egress frees their cells by moving the head. A
        frame with no free descriptor places no cell. No tail moves back.
-     - Bench runs errors and order (results pending).
+     - Bench runs errors and order (pass).
    * - R2
      - Two partitions complete headers in one cycle and one is admitted. In
        the next cycle the other's link register takes its next body beat,
@@ -47,14 +47,14 @@ pipeline models are described in *Protocol models*.
      - serious
      - The ingress keeps the whole header and status in a request register
        until admission, and holds lnk_ready low for a second header.
-     - Bench runs collide and overload_min (results pending).
+     - Bench runs collide and overload_min (pass).
    * - R3
      - At four ports of 96-byte frames a queue's 16 descriptors fill while
        its FIFO holds 16 of 256 cells. lnk_above stays low and about a third
        of the frames are dropped with their headers.
      - serious
      - lnk_above also rises above 12 of the queue's 16 descriptors.
-     - Bench run trim (result pending).
+     - Bench run trim (pass).
    * - R4
      - A queue's head header is read from a pair in the cycle in which
        admission writes another queue's header to the same pair, and the
@@ -63,23 +63,24 @@ pipeline models are described in *Protocol models*.
      - Admission's pair is registered a cycle ahead and the grant loop skips
        a header in that pair (timing corrected by S2).
      - Bench runs collide and overload_min with an access assertion on every
-       header-store macro (results pending). Grant pipeline model (result
-       pending).
+       header-store macro (pass). Grant pipeline model (passes, and
+       its unfixed variant is caught).
    * - R5
      - The write scheduler's tail decode and arbitration would sit in series
        with the grant loop's eligibility and pointer update in one cycle.
      - moderate
      - Bank-busy comes from registers, and accesses reach the banks three
        cycles after the grant.
-     - Placed grant-loop timing at SS in the first placement run record
-       (not run yet).
+     - Placed grant-loop timing at SS: +44.6 ps after placement repair
+       (run top_place_02) and +50.1 ps on global-route wires (run
+       top_place_04).
    * - R6
      - Each header buffer is held about 8 cycles, so two buffers serve
        281 Mpps against 390 Mpps of back-to-back 64-byte frames on one MAC
        bus, and the rx FIFO overflows in about 2 us.
      - serious
      - Three header buffers, raised to five by S5.
-     - Bench run single_port_64 (result pending).
+     - Bench run single_port_64 (pass).
    * - R7
      - During a 10-cycle core reset the fabric holds 32 flits and returns 5
        credits, which are ignored. The pool restarts at 32 and 27 flits
@@ -88,15 +89,16 @@ pipeline models are described in *Protocol models*.
      - The fabric's receiver resets with core_rst_n, credits returned in
        reset are ignored, and the pool restarts full.
      - Bench runs reset_core and credit with a fabric model that checks for
-       overrun (results pending). Egress protocol model (result pending).
+       overrun (pass). Egress protocol model (passes, and its
+       unfixed variants are caught).
    * - R8
      - A gated head-descriptor valid bit keeps its value through core reset
        because its gate is closed, and a header is sent from a cleared slot
        after release.
      - moderate
      - igb_clock_gate opens for its domain's synchronized reset.
-     - Bench runs reset_core, reset_rx and reset_min (results pending).
-       Four-state reset simulation (not run yet).
+     - Bench runs reset_core, reset_rx and reset_min (pass).
+       Four-state reset simulation (make reset-x, 20 of 20 runs pass).
    * - R9
      - With the northern third of the partition's M6 reserved as one band, a
        FIFO macro there is fed only through M5 from 12 to 34 um away, and
@@ -129,16 +131,16 @@ pipeline models are described in *Protocol models*.
      - moderate
      - The column stands 8 um from the west edge, which leaves the core side
        at about 50%.
-     - Utilization and congestion in the first placement run record (not
-       run yet).
+     - Partition placement (run port_place_06): 52.9% planned, 60.3% after
+       placement, no global-route overflow, tightest at the column's west
+       edge.
    * - R13
      - With writes granted first, all four live queues are blocked in about
        6% of cycles and the workload reaches about 535 Gb/s.
      - moderate
      - Reads are granted first, and a write that loses its pair waits and
        then goes ahead of reads (bound corrected by S3).
-     - Bench run workload, FIGURE egress_gbps at 540 or more, with write
-       yields counted (result pending).
+     - Bench run workload: FIGURE egress_gbps 552.7 against 540 (pass).
 
 2 Findings on the revised plan
 ==============================
@@ -166,8 +168,8 @@ below.
        parsed, and each header completes the partition's oldest open
        reservation.
      - Bench runs order, with a trimmed frame followed at once by a frame
-       whose body beats pass its header, and trim (results pending). Egress
-       protocol model (result pending).
+       whose body beats pass its header, and trim (pass). Egress
+       protocol model (pass).
    * - S2
      - A grant reaches the header store three cycles after it is made. The
        grant loop skipped the admission pair in a + 1, but admission wrote in
@@ -176,8 +178,8 @@ below.
      - The admission write is delayed to a + 4, the cycle in which the
        skipped read would have reached the macros.
      - Bench runs collide and overload_min, with header slots reused while
-       credits are held back (results pending). Grant pipeline model (result
-       pending).
+       credits are held back (pass). Grant pipeline model (passes, and
+       its unfixed variant is caught).
    * - S3
      - A write that waited one cycle then went ahead of reads, but a read
        granted in the cycle before the write's busy bit was visible reaches
@@ -186,8 +188,8 @@ below.
      - The write may yield a second time, and waits at most two cycles. Later
        grants see its busy bit.
      - Bench runs collide, with reads of a held frame against writes of
-       port 0, and workload (results pending). Grant pipeline model (result
-       pending).
+       port 0, and workload (pass). Grant pipeline model (passes, and
+       its unfixed variant is caught).
    * - S4
      - rx_rst_n is asserted in mid-frame after the frame's reservation. The
        partition drops the frame without a header, the reservation is never
@@ -197,7 +199,7 @@ below.
      - The partition sends both header beats of a reserved frame that it
        drops, with the cut bit, and the top gives it a discard descriptor.
      - Bench runs reset_rx, with a trimmed frame cut after its reservation
-       and then frames of both classes, and reset_min (results pending).
+       and then frames of both classes, and reset_min (pass).
    * - S5
      - Counted cycle by cycle (read, parse, five cascade steps, residue
        check, two header beats), a header buffer is held about 11 cycles, not
@@ -205,4 +207,4 @@ below.
        back-to-back 64-byte frames at one port.
      - serious
      - Five header buffers per partition.
-     - Bench run single_port_64 (result pending).
+     - Bench run single_port_64 (pass).

@@ -78,8 +78,8 @@ module igb_tb;
   // Design under test
   // ==========================================================================
 
-  logic         core_rst_n        = 1'b0;
-  logic         rx_rst_n      [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic         core_rst_n        = 1'b1;
+  logic         rx_rst_n      [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
   logic         mac_valid     [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   logic [255:0] mac_data      [4] = '{'0, '0, '0, '0};
   logic         mac_sop       [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
@@ -541,6 +541,14 @@ module igb_tb;
     rx_rst_n[port] = 1'b0;
     sb.rx_reset(port, mac_frame_id[port], open);
   endtask
+
+  // The resets fall once before the first clock edge, so that the reset
+  // synchronizers see an asynchronous edge from any start state.
+  initial begin
+    #0.05;
+    core_rst_n = 1'b0;
+    for (int p = 0; p < 4; p++) rx_rst_n[p] = 1'b0;
+  end
 
   task automatic start_up();
     core_rst_n = 1'b0;

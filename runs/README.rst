@@ -17,8 +17,10 @@ its 5% derates and its uncertainty, on placement parasitics. Setup and hold
 are the worst slack over both clocks, TNS is the sum over failing setup
 endpoints, and overflow is that of a global route of the placed design.
 Area is the standard cell area after detailed placement, taps excluded.
-No run has been routed yet, so no DRC count exists. A figure that the run
-did not keep is marked so.
+From port_cts_01 on, the clocks are propagated, hold is the worst of the SS
+and FF corners, and routed runs are timed on extracted parasitics. Their
+DRC count is that of the router's checker after detailed routing. A figure
+that the run did not keep is marked so.
 
 The runs are listed below, oldest first.
 
@@ -33,6 +35,11 @@ port_place_05   placement  +26.4      0.0         +20.7   0         not run 3691
 port_place_06   placement  +29.6      0.0         +20.6   0         not run 3691.7
 top_place_01    placement  -73.4      -1098.9     -243.3  35        not run 7525.6
 top_place_02    placement  +31.7      0.0         +23.4   153       not run 7690.0
+top_place_03    glob. rte. -115.6     -1756.3     -113.0  0         not run 7926.2
+top_place_04    glob. rte. -135.4     -2938.0     -115.2  0         not run 8082.9
+port_cts_01     clock tree +2.6       0.0         +8.7    not run   not run 4151.7
+port_route_01   routed     +20.6      0.0         +0.6    0         0       4208.0
+port_route_02   routed     +24.8      0.0         +10.0   0         0       4262.9
 =============== ========== ========== =========== ======= ========= ======= =========
 
 2 Records
@@ -46,3 +53,14 @@ top_place_02    placement  +31.7      0.0         +23.4   153       not run 7690
 - port_place_06.rst: the M5 strap pitch, and the present placement.
 - port_checks.rst: the stage and target checks, each seen to fail on a
   broken input.
+- port_cts_01.rst: scan chains, the clock tree and the FIFO macros' early
+  branch.
+- port_route_01.rst: routing, the first ECO and the first sign-off of the
+  routed partition.
+- port_route_02.rst: hold in the shift mode, the straps over the macros,
+  and the sign-off of the present layout.
+- top_place_03.rst: the causes of the top's congestion, the header store by
+  half, wider pair columns and row gaps.
+- top_place_04.rst: repair on the global route's wires, the scan ports'
+  budget, two RTL changes and the present placement.
+- synth_01.rst: cell counts at first synthesis and the payload bank count.

@@ -41,7 +41,26 @@ proc check_constrained {} {
   with_output_to_variable log {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
   }
-  set log [string trim $log]
+
+  # Once the tree is built, input ports that drive nothing (unused bits
+  # of cfg_wdata) are listed as unconstrained endpoints, since their delay
+  # refers to a register's clock pin. They are noted, not counted.
+  set kept {}
+  set idle {}
+  foreach line [split [string trim $log] "\n"] {
+    set name [string trim $line]
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input" &&
+        [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
+      lappend idle $name
+    } elseif {![regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} {
+      lappend kept $line
+    }
+  }
+  if {[llength $idle]} {
+    puts "check: note: [llength $idle] input ports drive nothing: $idle"
+  }
+  set log [string trim [join $kept "\n"]]
   if {$log ne ""} {
     puts $log
     error "check: check_setup reports unconstrained or unclocked points"

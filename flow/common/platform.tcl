@@ -34,17 +34,19 @@ proc read_platform_lefs {macros} {
 
 # All three thresholds are read so that any netlist of the project links.
 # Macros come last, since the first library sets the units. The macros have
-# one view for every corner.
-proc read_platform_libs {macros corner} {
+# one view for every corner. With STA_CORNER given, the files are read into
+# that timing corner, for sessions that hold SS and FF together.
+proc read_platform_libs {macros corner {sta_corner ""}} {
+  set where [expr {$sta_corner eq "" ? {} : [list -corner $sta_corner]}]
   set lib_dir $::platform_dir/lib/NLDM
   set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
   foreach vt {RVT LVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_[dict get $dates $group].lib.gz
+      read_liberty {*}$where $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_[dict get $dates $group].lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty {*}$where $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
+    read_liberty {*}$where $lib_dir/$macro.lib
   }
 }

@@ -120,7 +120,7 @@ if {$view eq "abstract"} {
 
 # One corner a session. The SDC is read with igb_views set, which leaves out
 # the input driving cells that would otherwise enter every arc.
-set corners {slow SS fast FF}
+set corners {slow SS typical TT fast FF}
 if {$view ne "abstract"} {
   if {![dict exists $corners $view]} {
     error "views: unknown view $view"
@@ -128,7 +128,25 @@ if {$view ne "abstract"} {
   read_platform_libs $macro_masters [dict get $corners $view]
   source $flow_dir/common/rc.tcl
   set ::igb_views 1
+
+  # A routed database is timed on its extracted wires and its built tree,
+  # so the port delays refer to the flops' mean clock arrival.
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  set ::clock_tree_built $routed
   read_sdc $::env(SDC)
-  estimate_parasitics -placement
+  if {$routed} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $out_dir/${design}_$view.spef
+    read_spef $out_dir/${design}_$view.spef
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${design}_$view $out_dir/${design}_$view.lib
 }

@@ -19,8 +19,25 @@ CHECKS_TOP_RTL  ?= $(CHECKS_PORT_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 # Netlist runs take their cells from the kit's Liberty, because the kit's
 # Verilog models cover the RVT cells alone and the netlists mix in LVT.
+# Timing repair may place SLVT cells, which synthesis never reads, so their
+# Liberty is unpacked here for the netlist runs alone.
+CHECKS_SLVT_LIB   := build/checks/lib
+CHECKS_SLVT_STAMP := $(CHECKS_SLVT_LIB)/.unpacked
+
+$(CHECKS_SLVT_STAMP):
+	mkdir -p $(CHECKS_SLVT_LIB)
+	for file in $(KIT_NLDM)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*; do \
+	  name=$$(basename $$file .gz); \
+	  case $$file in \
+	    *.gz) zcat $$file > $(CHECKS_SLVT_LIB)/$$name ;; \
+	    *)    cp $$file $(CHECKS_SLVT_LIB)/$$name ;; \
+	  esac; \
+	done
+	touch $@
+
 CHECKS_LIBS = $(wildcard $(KIT_LIB)/asap7sc7p5t_*_RVT_SS_*.lib) \
-              $(wildcard $(KIT_LIB)/asap7sc7p5t_*_LVT_SS_*.lib)
+              $(wildcard $(KIT_LIB)/asap7sc7p5t_*_LVT_SS_*.lib) \
+              $(wildcard $(CHECKS_SLVT_LIB)/asap7sc7p5t_*_SLVT_SS_*.lib)
 
 RESET_X_SYNTH_V     ?= build/igb_port/synth/igb_port.v
 RESET_X_FINAL_V     ?= build/igb_port/final/igb_port.v
@@ -106,7 +123,7 @@ reset-x-port:
 	$(call reset_x_runs,port_rtl,$(CHECKS_DIR)/reset_x/port_rtl.f,igb_reset_x_port_tb,igb_port,)
 
 # The netlists run with zero delays and no timing checks.
-reset-x-port-synth reset-x-port-final reset-x-top-synth: $(KIT_LIB_STAMP)
+reset-x-port-synth reset-x-port-final reset-x-top-synth: $(KIT_LIB_STAMP) $(CHECKS_SLVT_STAMP)
 
 reset-x-port-synth:
 	$(call checks_inputs,$(RESET_X_SYNTH_V) tb/macros/fakeregfile_64x64.sv)
@@ -180,7 +197,7 @@ scan-shift-port:
 	done; \
 	test $$failed -eq 0
 
-scan-shift-port-stitch scan-shift-port-final scan-shift-top: $(KIT_LIB_STAMP)
+scan-shift-port-stitch scan-shift-port-final scan-shift-top: $(KIT_LIB_STAMP) $(CHECKS_SLVT_STAMP)
 
 # In shift mode the partition's two clock ports carry the scan clock.
 SCAN_PORT_OPTIONS := --top igb_port --clock core_clk rx_clk --hold scan_en=1 core_rst_n=1 rx_rst_n=1

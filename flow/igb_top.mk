@@ -97,3 +97,89 @@ check-floorplan-top:
 	test -f $(TOP_CHECK_DEF) || { echo "no top layout: $(TOP_CHECK_DEF)"; exit 1; }
 	env $(top_env) DEF=$(abspath $(TOP_CHECK_DEF)) \
 	  $(OPENROAD) scripts/check_top_floorplan.tcl | tee $(basename $(TOP_CHECK_DEF)).check.rpt
+
+# ----------------------------------------------------------------------------
+# Scan chains, clock tree, routing and stream
+# ----------------------------------------------------------------------------
+
+# These stages run at five threads, so their results repeat on that count.
+# From the clock tree on, the partition is timed by its own routed views,
+# whose clock-tree-path arcs give the tree builder the partition's latency.
+TOP_STAGE_INPUTS := $(TOP_SETTINGS) $(TOP_SDC) $(TOP_COMMON) flow/igb_top/reports.tcl
+TOP_PORT_FAST    ?= $(PORT_BUILD)/views/igb_port_fast.lib
+TOP_STITCH       := $(TOP_BUILD)/stitch/igb_top.odb
+TOP_CTS          := $(TOP_BUILD)/cts/igb_top.odb
+TOP_ROUTE        := $(TOP_BUILD)/route/igb_top.odb
+TOP_ECO          := $(TOP_BUILD)/eco/igb_top.odb
+TOP_FINAL        := $(TOP_BUILD)/final/igb_top.odb
+
+top_timed_env = $(top_env) PORT_SLOW=$(abspath $(TOP_PORT_VIEW)) PORT_FAST=$(abspath $(TOP_PORT_FAST))
+
+.PHONY: stitch-top cts-top route-top eco-top final-top gds-top signoff-top
+
+stitch-top: $(TOP_STITCH)
+cts-top: $(TOP_CTS)
+route-top: $(TOP_ROUTE)
+eco-top: $(TOP_ECO)
+final-top: $(TOP_FINAL)
+
+$(TOP_STITCH) $(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO) $(TOP_FINAL): PNR_THREADS = 5
+
+$(TOP_STITCH): $(TOP_GROUTE) flow/igb_top/stitch.tcl $(TOP_STAGE_INPUTS)
+	mkdir -p $(@D)
+	env $(top_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/stitch.log flow/igb_top/stitch.tcl
+
+$(TOP_BUILD)/stitch/igb_top.v $(TOP_BUILD)/stitch/chains.rpt: $(TOP_STITCH) ;
+
+$(TOP_CTS): $(TOP_STITCH) flow/igb_top/cts.tcl $(TOP_STAGE_INPUTS)
+	mkdir -p $(@D)
+	env $(top_timed_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/cts.log flow/igb_top/cts.tcl
+
+$(TOP_ROUTE): $(TOP_CTS) flow/igb_top/route.tcl $(TOP_STAGE_INPUTS)
+	mkdir -p $(@D)
+	env $(top_timed_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) \
+	  /usr/bin/time -f "route-top: %e s, %M KB" $(PNR_RUN) $(PNR_LOG) $(@D)/route.log flow/igb_top/route.tcl
+
+$(TOP_ECO): $(TOP_ROUTE) flow/igb_top/eco.tcl $(TOP_STAGE_INPUTS)
+	mkdir -p $(@D)
+	env $(top_timed_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) \
+	  /usr/bin/time -f "eco-top: %e s, %M KB" $(PNR_RUN) $(PNR_LOG) $(@D)/eco.log flow/igb_top/eco.tcl
+
+$(TOP_FINAL): $(TOP_ECO) flow/igb_top/final.tcl $(TOP_STAGE_INPUTS)
+	mkdir -p $(@D)
+	env $(top_timed_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/final.log flow/igb_top/final.tcl
+
+$(TOP_BUILD)/final/igb_top.def $(TOP_BUILD)/final/igb_top.v: $(TOP_FINAL) ;
+
+# The stream merges the kit's cell layouts and the partition's own GDS
+# into the routed DEF. The SRAM macros have no layout in the kit and stay
+# empty cells.
+TOP_GDS      := $(TOP_BUILD)/final/igb_top.gds
+TOP_PORT_GDS ?= $(PORT_BUILD)/final/igb_port.gds
+TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(abspath $(TOP_PORT_LEF))
+TOP_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds-top: $(TOP_GDS)
+
+$(TOP_GDS): $(TOP_BUILD)/final/igb_top.def $(TOP_PORT_GDS) flow/igb_top/stream.py
+	klayout -zz -r flow/igb_top/stream.py -rd in_def=$(abspath $<) -rd top=igb_top \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" \
+	  -rd gds="$(TOP_GDS_CELLS)" -rd block=igb_port -rd block_gds=$(abspath $(TOP_PORT_GDS)) \
+	  -rd allow_empty='fake.*' -rd out=$(abspath $@) \
+	  > $(@D)/stream.log 2>&1 || { cat $(@D)/stream.log; exit 1; }
+	cat $(@D)/stream.log
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off of the routed top. signoff/igb_top.toml names the
+# final DEF and GDS, and the partition's views and GDS.
+signoff-top: $(TOP_GDS) $(TOP_BUILD)/final/igb_top.def
+	$(SIGNOFF) run signoff/igb_top.toml -j 4

@@ -40,6 +40,8 @@ top_place_04    glob. rte. -135.4     -2938.0     -115.2  0         not run 8082
 port_cts_01     clock tree +2.6       0.0         +8.7    not run   not run 4151.7
 port_route_01   routed     +20.6      0.0         +0.6    0         0       4208.0
 port_route_02   routed     +24.8      0.0         +10.0   0         0       4262.9
+top_cts_01      clock tree -148.7     -823.0      +8.6    not run   not run 8485.7
+top_route_01    routed     -192.0     -10617.6    -57.8   0         700     8485.7
 =============== ========== ========== =========== ======= ========= ======= =========
 
 2 Records
@@ -64,3 +66,7 @@ port_route_02   routed     +24.8      0.0         +10.0   0         0       4262
 - top_place_04.rst: repair on the global route's wires, the scan ports'
   budget, two RTL changes and the present placement.
 - synth_01.rst: cell counts at first synthesis and the payload bank count.
+- top_cts_01.rst: scan chains of the top, the clock tree and the macros'
+  branch, and the partitions moved onto the track grid.
+- top_route_01.rst: routing, the ECO stage, the stream and the first
+  sign-off checks of the top.

@@ -123,9 +123,13 @@ puts [format "outline: die %.2f x %.2f um, %d bank pairs, %d a row" \
 
 # P0 above P1 on the west edge, P2 above P3 on the east edge mirrored, so
 # each MAC edge is on a die edge and each link edge faces the centre.
-set port_low_y  $south_channel
-set port_high_y [expr {$die_height - $north_channel - $port_height}]
-set port_west_x $edge_channel
+# The partition's pins lie on its own M4 and M5 tracks, so an origin in R0
+# must be on the macro grid, or every pin falls between two of the top's
+# tracks and the router finds no access to it. MY mirrors the M5 tracks'
+# half-pitch offset, which the east edge's channel already meets.
+set port_low_y  [snap_up $south_channel $macro_grid_y]
+set port_high_y [snap_up [expr {$die_height - $north_channel - $port_height}] $macro_grid_y]
+set port_west_x [snap_up $edge_channel $macro_grid_x]
 set port_east_x [expr {$die_width - $edge_channel - $port_width}]
 
 set port_place [dict create \

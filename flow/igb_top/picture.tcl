@@ -12,8 +12,12 @@ read_platform_lefs $macro_masters
 read_lef $::env(PORT_LEF)
 read_def $::env(DEF)
 
-save_image -resolution 0.25 $::env(IMAGE)
+# About 800 pixels across the die
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set resolution [expr {([$die xMax] - [$die xMin]) / double([$block getDbUnitsPerMicron]) / 800.0}]
+save_image -resolution $resolution $::env(IMAGE)
 
 # Power straps hide the cells, so a second picture leaves them out.
-save_image -resolution 0.25 -display_option {Nets/Power false} \
+save_image -resolution $resolution -display_option {Nets/Power false} \
   [file rootname $::env(IMAGE)].cells.png

@@ -26,7 +26,7 @@ check_sdc_log $::env(SDC) $sdc_log
 
 # UNCONSTRAINED_REASON lets a trial run go on past unconstrained points, with
 # the reason printed beside the list. Only a trial's command line sets it.
-if {[catch {check_constrained} fault]} {
+if {[catch {check_constrained_top} fault]} {
   if {![info exists ::env(UNCONSTRAINED_REASON)] || $::env(UNCONSTRAINED_REASON) eq ""} {
     error $fault
   }

@@ -157,6 +157,68 @@ set scan_tie_group      32
 set place_density       0.55
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The top's own flops are all on core_clk and take the scan ports above the
+# partitions' 64. The partitions' chains are wired through in the netlist.
+set scan_chains         {core_clk {64 65 66 67 68 69 70 71 72 73 74 75 76 77 78 79 80 81 82 83 84 85 86 87}}
+set scan_chain_limit    500
+set scan_no_end         {*sync*.stage1*}
+set scan_strip          1.08
+set scan_buffer         BUFx3_ASAP7_75t_R
+
+# Stitching keeps to RVT and LVT, so that SLVT goes to setup repair alone.
+set repair_dont_use     {*_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree starts at the core clock mux and is built of LVT buffers. The
+# partitions' clock pins are sinks whose own latency comes from their
+# views. The SRAM clock pins come off the tree before it is built and hang
+# afterwards on a branch of their own, tapped from the tree net that puts
+# them the scheduled offset ahead of the top flops' mean arrival.
+set core_clock_mux      u_core_clock_mux.u_mux
+set cts_buffers         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer     BUFx12f_ASAP7_75t_L
+set cts_max_skew        60
+set macro_offset        80.0
+set macro_tolerance     10.0
+set macro_clock_driver  BUFx6f_ASAP7_75t_L
+set macro_group_driver  BUFx12f_ASAP7_75t_L
+set macro_trunk_driver  BUFx12f_ASAP7_75t_L
+set macro_clock_delay   BUFx2_ASAP7_75t_R
+
+set setup_margin        5.0
+set hold_margin         10.0
+
+# The kit's delay cells are barred with the other xp cells, and are freed
+# for hold repair alone. Without them the shift links between the top's
+# flops took 11,601 hold buffers (10.7% of the cell area), with them 6,439.
+set hold_delay_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_end_iteration 64
+set fill_cells          {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Sign-off reads the same extraction rules, so small margins serve. The
+# router gets eight minutes for the markers, and as long again over all
+# rounds of the repair.
+set eco_setup_margin    0.0
+set eco_hold_margin     5.0
+set eco_rounds          1
+set eco_route_limit     480
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

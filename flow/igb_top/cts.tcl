@@ -1,0 +1,316 @@
+# ============================================================================
+# cts.tcl
+# Top clock tree, macro group and timing repair
+# ============================================================================
+
+set flow_dir $::env(FLOW_DIR)
+set out_dir  $::env(OUT_DIR)
+source $::env(SETTINGS)
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/checks.tcl
+source $flow_dir/common/clocks.tcl
+source $flow_dir/common/report.tcl
+source $flow_dir/igb_top/reports.tcl
+
+read_db $::env(IN_DB)
+define_corners SS FF
+read_platform_libs $macro_masters SS SS
+read_platform_libs $macro_masters FF FF
+read_liberty -corner SS $::env(PORT_SLOW)
+read_liberty -corner FF $::env(PORT_FAST)
+source $flow_dir/common/rc.tcl
+set_dont_use $::dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+with_output_to_variable sdc_log { read_sdc $::env(SDC) }
+check_sdc_log $::env(SDC) $sdc_log
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set root_net [[[$block findInst $core_clock_mux] findITerm Y] getNet]
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins come off the mux net, so the tree balances the top
+# flops and the partitions alone.
+set macro_iterms {}
+foreach iterm [$root_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] && [$master getName] in $macro_masters} {
+    lappend macro_iterms $iterm
+  }
+}
+foreach iterm $macro_iterms {
+  $iterm disconnect
+}
+puts "cts: [llength $macro_iterms] macro clock pins off the tree"
+
+set stage_start [clock seconds]
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+global_connect
+estimate_parasitics -placement
+puts "time: clock tree [expr {[clock seconds] - $stage_start}] s"
+
+# The rx clocks reach one partition pin each, which the tree builder leaves
+# without a buffer.
+foreach port {0 1 2 3} {
+  set net [[[$block findInst u_rx_clock_mux_$port.u_mux] findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 2} {
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [$net getName] \
+      -buffer_name rx_clock_buffer_$port -net_name rx_clock_net_$port
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macro group
+# ----------------------------------------------------------------------------
+
+# Nets of the tree driven in true polarity by a buffer, as {net pin x y}.
+proc tree_nets {start} {
+  set front [list $start]
+  set nets  {}
+  set seen  {}
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [string match macro_clock* [$inst getName]]} {
+          continue
+        }
+        set out [$inst findITerm Y]
+        if {[$out getNet] eq "NULL"} {
+          continue
+        }
+        lappend next [$out getNet]
+        lassign [$out getAvgXY] found x y
+        lappend nets [list [$out getNet] "[$inst getName]/Y" $x $y]
+      }
+    }
+    set front $next
+  }
+  return $nets
+}
+
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc new_buffer {master name x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# The macro pins share a branch of their own. A driver stands beside each
+# pin, since a macro clock pin loads about 25 fF. The drivers of each
+# quarter of the macro area hang on a buffer at their middle, and those on
+# a trunk buffer at the middle of all. A tap buffer beside a tree net feeds
+# the trunk, so that the long trunk wire loads no tree net. The tap net
+# and the count of delay buffers behind the tap are chosen so that the
+# pins' mean arrival lands on the aim, and chosen again with the branch
+# delay measured.
+set pin_names {}
+set xs {}
+set ys {}
+foreach iterm $macro_iterms {
+  lassign [$iterm getAvgXY] found x y
+  lappend xs $x
+  lappend ys $y
+  lappend pin_names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set mid_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set mid_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+
+set trunk_net [clock_net macro_clock_trunk]
+set quarters {}
+foreach iterm $macro_iterms x $xs y $ys {
+  dict lappend quarters [expr {($x > $mid_x) + 2 * ($y > $mid_y)}] [list $iterm $x $y]
+}
+set index 0
+dict for {quarter members} $quarters {
+  set qx 0.0
+  set qy 0.0
+  foreach member $members {
+    set qx [expr {$qx + [lindex $member 1]}]
+    set qy [expr {$qy + [lindex $member 2]}]
+  }
+  set qx [expr {$qx / [llength $members]}]
+  set qy [expr {$qy / [llength $members]}]
+  set quarter_net [clock_net macro_clock_quarter_$quarter]
+  new_buffer $macro_group_driver macro_clock_quarter_$quarter $qx $qy $trunk_net $quarter_net
+  foreach member $members {
+    lassign $member iterm x y
+    set pin_net [clock_net macro_clock_pin_$index]
+    $iterm disconnect
+    $iterm connect $pin_net
+    new_buffer $macro_clock_driver macro_clock_pin_$index [expr {$x + 0.6 * $dbu}] $y $quarter_net $pin_net
+    incr index
+  }
+}
+set branch_in [clock_net macro_clock_branch]
+new_buffer $macro_trunk_driver macro_clock_trunk $mid_x $mid_y $branch_in $trunk_net
+
+set branch_delay 110.0
+set step  14.0
+set chain {}
+set tap   {}
+set previous {}
+for {set round 0} {$round < 6} {incr round} {
+  lassign [arrival_spread [flop_clock_arrivals core_clk]] flop_low flop_high flop_mean
+  set aim [expr {$flop_mean - $macro_offset}]
+  set best_cost 1e9
+  foreach candidate [tree_nets $root_net] {
+    lassign $candidate net pin cx cy
+    set arrival [pin_arrival $pin]
+    for {set depth 0} {$depth <= 12} {incr depth} {
+      set distance [expr {(abs($cx - $mid_x) + abs($cy - $mid_y)) / double($dbu)}]
+      set cost [expr {abs($arrival + $branch_delay + $depth * $step - $aim) + 0.02 * $distance}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $net $pin $arrival $cx $cy $depth]
+      }
+    }
+  }
+  if {$best eq $previous} {
+    break
+  }
+  set previous $best
+  lassign $best source source_pin source_arrival sx sy depth
+
+  # Old tap and delay chain out, new ones in, from the branch back to the
+  # tap net.
+  foreach inst [concat $tap $chain] {
+    set out [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$out ne $branch_in} {
+      odb::dbNet_destroy $out
+    }
+  }
+  set chain {}
+  set into $source
+  for {set i 0} {$i < $depth} {incr i} {
+    set net [clock_net macro_clock_delay_net_${round}_$i]
+    lappend chain [new_buffer $macro_clock_delay macro_clock_delay_${round}_$i \
+      [expr {$sx + ($i + 1) * 0.6 * $dbu}] [expr {$sy + 0.27 * $dbu}] $into $net]
+    set into $net
+  }
+  set tap [new_buffer $macro_trunk_driver macro_clock_tap_$round [expr {$sx - 1.2 * $dbu}] $sy $into $branch_in]
+  puts [format "cts: macro branch from %s (%.1f ps) with %d delay buffers" [$source getName] $source_arrival $depth]
+
+  estimate_parasitics -placement
+  set arrivals [lmap pin $pin_names {list $pin [pin_arrival $pin]}]
+  lassign [arrival_spread $arrivals] low high mean
+  lassign [arrival_spread [flop_clock_arrivals core_clk]] flop_low flop_high flop_mean
+  set tap_arrival [pin_arrival [$tap getName]/A]
+  if {$depth > 0} {
+    set step [expr {($tap_arrival - [pin_arrival [[lindex $chain 0] getName]/A]) / double($depth)}]
+  }
+  set branch_delay [expr {$mean - $tap_arrival}]
+  puts [format "cts: round %d, flops %.1f ps, macro pins %.1f to %.1f ps, offset %.1f ps" \
+    $round $flop_mean $low $high [expr {$mean - $flop_mean}]]
+  if {abs($mean - $flop_mean + $macro_offset) <= $macro_tolerance} {
+    break
+  }
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Tree report
+# ----------------------------------------------------------------------------
+
+proc report_tree {file_name} {
+  global block
+  set report [open $file_name w]
+  puts $report "# Generated by flow/igb_top/cts.tcl, SS, placement parasitics"
+  puts $report [format "%-34s %8s %8s %8s %8s" group min_ps max_ps mean_ps spread_ps]
+  lassign [arrival_spread [flop_clock_arrivals core_clk]] low high mean
+  puts $report [format "%-34s %8.1f %8.1f %8.1f %8.1f" "top flops" $low $high $mean [expr {$high - $low}]]
+  set flop_mean $mean
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "igb_port"} {
+      lappend pins [list [$inst getName]/core_clk [pin_arrival [$inst getName]/core_clk]]
+    }
+  }
+  lassign [arrival_spread $pins] low high mean
+  puts $report [format "%-34s %8.1f %8.1f %8.1f %8.1f" "partition core_clk pins" $low $high $mean [expr {$high - $low}]]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::macro_masters} {
+      foreach iterm [$inst getITerms] {
+        if {[string match *clk [[$iterm getMTerm] getName]]} {
+          lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] \
+            [pin_arrival [$inst getName]/[[$iterm getMTerm] getName]]]
+        }
+      }
+    }
+  }
+  lassign [arrival_spread $pins] low high mean
+  puts $report [format "%-34s %8.1f %8.1f %8.1f %8.1f" "macro clock pins" $low $high $mean [expr {$high - $low}]]
+  puts $report [format "%-34s %8.1f" "macro offset from top flops" [expr {$mean - $flop_mean}]]
+  close $report
+  puts [exec cat $file_name]
+}
+report_tree $out_dir/clock_tree.rpt
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Port delays follow the tree once it is built, so the SDC is read again.
+set ::clock_tree_built 1
+with_output_to_variable sdc_log { read_sdc $::env(SDC) }
+check_sdc_log $::env(SDC) $sdc_log
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners cts_tree
+
+set stage_start [clock seconds]
+# Setup repair sizes every cell together unless told otherwise, which here
+# added 34,000 buffers for 28 failing endpoints and overflowed the route,
+# so it is held to the cells of failing paths.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -few_cells
+global_connect
+puts "time: setup repair [expr {[clock seconds] - $stage_start}] s"
+
+set stage_start [clock seconds]
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+global_connect
+puts "time: hold repair [expr {[clock seconds] - $stage_start}] s"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+check_constrained_top
+check_macros
+check_supply_pins
+report_corners cts
+report_tree $out_dir/clock_tree_repaired.rpt
+
+write_db      $out_dir/$design.odb
+write_def     $out_dir/$design.def
+write_verilog $out_dir/$design.v

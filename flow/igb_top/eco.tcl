@@ -1,0 +1,82 @@
+# ============================================================================
+# eco.tcl
+# Top timing ECO and route repair on the routed database
+# ============================================================================
+
+set flow_dir $::env(FLOW_DIR)
+set out_dir  $::env(OUT_DIR)
+source $::env(SETTINGS)
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/checks.tcl
+source $flow_dir/common/report.tcl
+source $flow_dir/igb_top/reports.tcl
+
+read_db $::env(IN_DB)
+define_corners SS FF
+read_platform_libs $macro_masters SS SS
+read_platform_libs $macro_masters FF FF
+read_liberty -corner SS $::env(PORT_SLOW)
+read_liberty -corner FF $::env(PORT_FAST)
+source $flow_dir/common/rc.tcl
+set_dont_use $::dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set ::clock_tree_built 1
+with_output_to_variable sdc_log { read_sdc $::env(SDC) }
+check_sdc_log $::env(SDC) $sdc_log
+set_propagated_clock [all_clocks]
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+proc extract_and_read {name} {
+  global out_dir rules
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+  write_spef $out_dir/$name.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/$name.spef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Route markers
+# ----------------------------------------------------------------------------
+
+# The detailed route stopped with markers left in the crowded centre. The
+# router goes on from its own wires for a bounded time, and the markers it
+# leaves are mended where they stand.
+set stage_start [clock seconds]
+detailed_route -output_drc $out_dir/eco_route_drc.rpt -droute_time_limit $eco_route_limit \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_layer -verbose 1
+set markers [finish_route]
+puts "eco: $markers route markers left, [expr {[clock seconds] - $stage_start}] s"
+
+extract_and_read eco_before
+report_corners eco_before
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Each round repairs on extracted parasitics, routes the changed nets and
+# extracts again, and a round that loses is taken back. The router's time
+# is bounded for all rounds together.
+set stage_start [clock seconds]
+unset_dont_use $hold_delay_cells
+repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -extract_args [list -ext_model_file $rules -allow_connection_faults] \
+  -repair_args {-skip_pin_swap -few_cells} \
+  -route_args [list -droute_time_limit $eco_route_limit \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_layer]
+set_dont_use $hold_delay_cells
+global_connect
+puts "time: routed repair [expr {[clock seconds] - $stage_start}] s"
+
+set markers [finish_route]
+puts "eco: $markers route markers left after the repair"
+check_placement -verbose
+
+write_db $out_dir/$design.odb
+
+extract_and_read eco_after
+check_constrained_top
+report_corners eco_after

@@ -70,3 +70,5 @@ top_route_01    routed     -192.0     -10617.6    -57.8   0         700     8485
   branch, and the partitions moved onto the track grid.
 - top_route_01.rst: routing, the ECO stage, the stream and the first
   sign-off checks of the top.
+- port_signoff_01.rst: the whole sign-off run of the partition, SIGNOFF
+  PASS.

@@ -74,6 +74,7 @@ EQUIV_TOP_STAMP  := build/igb_top/equiv/pass
 help:
 	@echo "targets: synth-port synth-top equiv-port equiv-top early-port early-top ci signoff"
 	@echo "         model sim floorplan-port place-port floorplan-top place-top check-floorplan"
+	@echo "         final-port signoff-port final-top reset-x scan-shift-port scan-shift-top doc-images"
 
 synth-port: $(PORT_SYNTH_STAMP)
 
@@ -163,3 +164,15 @@ ci-step-early-top: early-top
 
 ci-step-check-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
+
+# ----------------------------------------------------------------------------
+# README pictures
+# ----------------------------------------------------------------------------
+
+# The pictures in doc/images are reduced copies of the flow's own, with a
+# small palette to keep the repository light.
+.PHONY: doc-images
+
+doc-images:
+	convert build/igb_port/final/igb_port.png -resize 320x -colors 64 PNG8:doc/images/igb_port_routed.png
+	convert build/igb_top/place/igb_top.png -resize 640x -colors 64 PNG8:doc/images/igb_top_placed.png

@@ -42,6 +42,8 @@ port_route_01   routed     +20.6      0.0         +0.6    0         0       4208
 port_route_02   routed     +24.8      0.0         +10.0   0         0       4262.9
 top_cts_01      clock tree -148.7     -823.0      +8.6    not run   not run 8485.7
 top_route_01    routed     -192.0     -10617.6    -57.8   0         700     8485.7
+top_route_02t   glob. rte. -411.6     -56968.8    -74.7   1238      not run 8485.7
+top_route_02    routed     -192.1     -10957.9    +5.7    0         718     8959.4
 =============== ========== ========== =========== ======= ========= ======= =========
 
 2 Records
@@ -72,3 +74,5 @@ top_route_01    routed     -192.0     -10617.6    -57.8   0         700     8485
   sign-off checks of the top.
 - port_signoff_01.rst: the whole sign-off run of the partition, SIGNOFF
   PASS.
+- top_route_02.rst: markers at the descriptor queue's pins, a centre
+  capacity trial, the macros' branch and hold repair on the routed layout.

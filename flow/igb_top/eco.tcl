@@ -54,6 +54,64 @@ extract_and_read eco_before
 report_corners eco_before
 
 # ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# The routed repair below can decline a route that keeps many markers, and
+# those at the queue macro's pins always stay, so hold is first repaired
+# here on the extracted parasitics of both corners. Every net of a cell
+# that the repair adds, resizes or moves loses its wires and is routed
+# again.
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+set stage_start [clock seconds]
+set states_before [cell_states]
+if {[catch {global_route -start_incremental} message]} {
+  puts "eco: $message"
+  global_route -allow_congestion
+  global_route -start_incremental
+}
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_delay_cells
+detailed_placement
+global_connect
+
+set touched {}
+dict for {name state} [cell_states] {
+  if {[dict exists $states_before $name] && [dict get $states_before $name] eq $state} {
+    continue
+  }
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "eco: [dict size $touched] nets routed again after hold repair"
+
+detailed_route -output_drc $out_dir/eco_hold_drc.rpt -droute_time_limit $eco_route_limit \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_layer -verbose 1
+set markers [finish_route]
+puts "eco: $markers route markers left after hold repair, [expr {[clock seconds] - $stage_start}] s"
+
+extract_and_read eco_hold
+report_corners eco_hold
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 

@@ -211,8 +211,8 @@ set fill_cells          {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP
 # ----------------------------------------------------------------------------
 
 # Sign-off reads the same extraction rules, so small margins serve. The
-# router gets eight minutes for the markers, and as long again over all
-# rounds of the repair.
+# router gets eight minutes for the markers, as long again for the nets of
+# the hold repair, and as long again over all rounds of the routed repair.
 set eco_setup_margin    0.0
 set eco_hold_margin     5.0
 set eco_rounds          1

@@ -21,13 +21,13 @@ and the egress band under the north edge.
 
 **Status.** The port partition is signed off: the whole sign-off run on its
 routed layout gives SIGNOFF PASS (run port_signoff_01). The top is not
-signed off. It is routed as a first pass, with 700 router markers and
-setup and hold misses, and each of its open checks stands in
-`signoff/pending` with its figure.
+signed off. It is routed as a first pass, with 718 router markers, a
+setup miss and a hold-buffer share over its budget, and each of its open
+checks stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-The figures come from commit 532c447 and the runs named beside them, in
+The figures come from commit 83e2756 and the runs named beside them, in
 `runs/`. The SRAMs have typical-only timing views, so every timing figure
 rests on them and is an estimate in that respect. Top figures are from a
 layout that is not closed.
@@ -35,7 +35,7 @@ layout that is not closed.
 | Target | Limit | igb_port | igb_top |
 |---|---|---|---|
 | Clock | 1.125 GHz, 888.9 ps | setup +25.8 ps at SS (port_signoff_01) | setup -258.4 ps at SS (top_route_01) |
-| Hold, SS and FF | 0 | +10.4 ps at FF (port_signoff_01) | -62.7 ps at FF (top_route_01) |
+| Hold, SS and FF | 0 | +10.4 ps at FF (port_signoff_01) | +5.7 ps at FF by the flow's extraction (top_route_02); -62.7 ps by the sign-off before that repair (top_route_01) |
 | Uncertainty | setup 27 ps, hold 8 ps | in the SDC, sdc check passes | in the SDC, early sdc check passes |
 | MAC input delay | 45% of 1.28 ns | 600 ps at the partition pin | 576 ps, early sdc check passes |
 | Fabric output delay | 50% of 888.9 ps | | 444 ps, early sdc check passes |
@@ -44,13 +44,13 @@ layout that is not closed.
 | rx_clk insertion | 350 ps (250 inside) | 174 to 181 ps inside | 100 ps share not measured |
 | Skew outside scheduled groups | 80 ps in a partition, 100 ps through the hierarchy | 17.1 ps (port_signoff_01) | top registers 107 ps (top_route_01), through the hierarchy about 65 ps estimated |
 | Scheduled offsets | 150 ps, SS and FF within 20 ps of target | FIFO macros -73.5 ps at SS (target -80), -43.7 ps at FF (target -45) | 21 macros -89.7 ps at SS, FF not measured |
-| Hold buffers | 8% of cell area in a partition, 10% at the top | 6.0% (port_route_02) | 6.78% (top_cts_01) |
+| Hold buffers | 8% of cell area in a partition, 10% at the top | 6.0% (port_route_02) | 11.71% (top_route_02), over |
 | SLVT share | 25% of cells | 0% | 7.19% |
 | Partition outline | 2:1, 53% starting utilization | 65.34 x 130.68 um die, 52.9% planned, 64.8% final | |
 | Top channels | 12 um | | 5.4 to 8.6 um (top_place_04, top_cts_01) |
 | Static IR drop | 3% per rail: 0.5% partition, 2.5% top | 0.443% (port_signoff_01) | not run by the sign-off; own estimate VDD 2.0%, VSS 3.1% (top_place_02) |
 | Throughput | 540 Gb/s | 552.7 Gb/s, workload run (bench) | same run |
-| Cells | about 116,000 placed in all | 23,562 placed | 58,109 after the tree; 152,000 in all |
+| Cells | about 116,000 placed in all | 23,562 placed | 65,697 routed (top_route_02); 160,000 in all |
 | Macros | 37 | 4 fakeregfile_64x64 | 16 + 4 + 1 |
 | Coverage | 90% lines and branches | 99.7% and 99.4% | 99.6% and 99.2% |
 | Mutants | 85%, control 70% | 90.0%, 85.0% | 83.3%, 85.0% (open) |
@@ -73,16 +73,19 @@ Closed:
   which pass the scan shift check on the routed netlist.
 
 Open:
-- The top's layout: 700 router markers over the crowded centre, setup
-  -258.4 ps at SS on payload-bank writes, hold -62.7 ps at FF, slew on 200
-  pins, clock skew 107 ps among top registers, and no whole sign-off run.
+- The top's layout: 718 router markers over the crowded centre (285 at
+  the descriptor-queue macro's pin edge, where its M4 rails start 24 nm
+  from its pins), setup -258.4 ps at SS on payload-bank writes, hold
+  repaired only by buffers at 11.71% of cell area against 10%, slew on
+  about 200 pins, clock skew 107 ps among top registers, and no whole
+  sign-off run.
 - Mutants at the top: 25 of 30 caught against 26. The survivors are listed
   in `signoff/pending`; four of them change nothing that the ports can see.
 - Equivalence of the top's synthesized netlist (`make equiv-top`) ends
   without an answer.
 - Flat timing across the hierarchy and the skew schedule at both levels
   are not yet run on closed layouts.
-- The cell total, about 152,000 placed cells against about 116,000, because
+- The cell total, about 160,000 placed cells against about 116,000, because
   the top holds about twice its planned cells. PAYLOAD_BANKS stays at 16:
   12 banks come nearest the cell total but miss the throughput goal, and
   14 meet it by 3.3 Gb/s only (run synth_01).

@@ -106,8 +106,9 @@ pipeline models are described in *Protocol models*.
      - serious
      - The reserved third lies in stripes over the full height, between the
        partition's M6 straps.
-     - Partition sign-off ir check and the floorplan check of the free M6
-       share (not run yet).
+     - Partition sign-off ir check: 0.443% against 0.5% (run
+       port_signoff_01). The floorplan check finds 34.4% of the M6 tracks
+       free, spread over the full height (run port_place_06).
    * - R10
      - About 3,400 macro input pins at the top need 50 ps of hold. Two delay
        buffers each would take 14% of the top's cell area against 10%, and
@@ -115,8 +116,10 @@ pipeline models are described in *Protocol models*.
      - serious
      - Each level's macros form one group clocked about 80 ps early at SS,
        with write and address setup checked at that offset.
-     - Hold-buffer area report per level and the skew schedule at SS and FF
-       (not run yet).
+     - Hold-buffer share: 6.0% in the partition (run port_route_02), 11.71%
+       at the top (run top_route_02, over its 10%, open). Macro group
+       offsets: partition -73.5 ps at SS and -43.7 ps at FF; top -89.7 ps
+       at SS, FF not measured. The skew schedule document is open.
    * - R11
      - The payload banks dissipate about 4.2 W/mm2, and scaling a measured
        ASAP7 case gives 2.0 to 2.2% drop at the top with pad-sized feeds,
@@ -124,7 +127,10 @@ pipeline models are described in *Protocol models*.
      - moderate
      - Shares of 0.5% in the partition and 2.5% at the top, bumps fed over
        their pads, M9 widened over the banks.
-     - Sign-off ir check at each level (not run yet).
+     - Partition sign-off ir check: 0.443% (run port_signoff_01). The top's
+       sign-off ir check has not run; the flow's own estimate read VDD
+       2.0% and VSS 3.1% (run top_place_02), so this finding is open at
+       the top.
    * - R12
      - A FIFO column a third of the way in leaves 3,190 um2 of core logic in
        4,540 um2 east of it, about 70% utilization.

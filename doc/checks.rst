@@ -189,3 +189,220 @@ reset-x                   20 runs passed                          38 s
 scan-shift-port           16 chains passed in each netlist        15 s
 scan-shift-top            fails, no stitched top netlist          0 s
 ========================= ======================================= ========
+
+4 Flat timing across the hierarchy
+==================================
+
+4.1 Method
+----------
+
+Sign-off times the top with the partition's Liberty view, so a path that
+runs through a partition's cells and the top's wiring is never timed whole.
+``make flat-timing`` times the flat design in each mode, with the top's
+final netlist linked to the partition's final netlist for u_port0 to
+u_port3. It runs one session a mode, with SS and FF as two corners of that
+session, and fails when any mode fails. Reports are written to
+``build/flat/``.
+
+Each session reads the kit's Liberty at both corners and the Liberty of
+every SRAM macro, then the two netlists. The partition's final SPEF is read
+once for every copy, at the copy's instance path. The top's SPEF is that of
+its final stage. The top's constraints for the mode are read after the
+parasitics, with the clock tree marked as built and all clocks propagated,
+so that the port delays refer to the routed clock arrivals. The top's SPEF
+is then read again, because a load set by the SDC is timed wrongly until
+it is. The kit has one set of extraction rules, so both corners use the
+same parasitics.
+
+The top's constraints leave the crossings between core_clk and each rx
+clock to the partition, whose constraints bound them to one core period
+with no hold check. The same bound is set in the functional mode for each
+rx clock against core_clk. The shift mode has one clock and needs no such
+rule. The partition's FIFO macros are derated by 10% both ways, as in the
+partition's constraints, because the top's constraints name only the top's
+macros.
+
+A session fails when any of the following holds:
+
+- an input file is missing, or the session stops on an error
+- a cell other than a fill or tap cell has no Liberty
+- a name in the SDC matches nothing
+- a driver with loads has no parasitics (tie cells excepted)
+- setup or hold slack is negative at either corner
+- no path crosses a partition boundary
+
+The report gives the inputs, the worst setup and hold slack with their
+totals and failing endpoint counts, and the ten worst setup and hold paths
+through the pins of any partition copy at each corner. The levels of each
+such path are named in order (for example ``top > u_port3``). The full
+worst path and the full worst boundary path of each corner are written
+beside the report (``flat_MODE.rpt.paths``).
+
+An earlier top database can be timed with ``FLAT_TOP_STAGE`` set to its
+stage (for example ``cts``). Where that stage has no SPEF and netlist of
+its own, both are written from its database into ``build/flat/STAGE/``.
+A routed database is extracted with the kit's rules, and a placed one is
+given the placement estimate, which the report names as its source.
+
+4.2 Results
+-----------
+
+The figures below were taken on the top's final netlist and SPEF, with the
+partition's final netlist and SPEF in each copy. The two modes took 45 s
+together at three threads.
+
+====== ====== ========== ========== ======== ========== ========== ========
+Mode   Corner Setup ps   TNS ps     Failing  Hold ps    Hold TNS   Failing
+====== ====== ========== ========== ======== ========== ========== ========
+func   SS     -192.1     -11562.7   294      +25.8      0.0        0
+func   FF     +142.3     0.0        0        +5.7       0.0        0
+shift  SS     +466.1     0.0        0        -139.4     -3408.2    32
+shift  FF     +722.7     0.0        0        -44.7      -848.3     32
+====== ====== ========== ========== ======== ========== ========== ========
+
+The worst setup and hold slack of the functional mode equal those of the
+top's own final report, so those paths lie within the top. Every failing
+endpoint of the shift mode lies inside a partition. The worst paths
+across a boundary are listed below.
+
+====== ====== ========= ==============================================================================
+Mode   Corner Slack ps  Path
+====== ====== ========= ==============================================================================
+func   SS     -75.2     ``u_config.operation[4]`` to ``u_port3/u_regs.class_map[3]`` (setup)
+func   SS     +41.5     ``scan_in[60]`` to a scan flop of u_port3 (hold)
+func   FF     +16.1     ``scan_in[61]`` to a scan flop of u_port3 (hold)
+shift  SS     +47.6     ``scan_in[60]`` to a scan flop of u_port3 (hold)
+shift  FF     +15.5     ``scan_in[61]`` to a scan flop of u_port3 (hold)
+====== ====== ========= ==============================================================================
+
+The register bus path from ``u_config.operation[4]`` into class_map misses
+setup in u_port3 and in u_port2 (-57.5 ps). The worst hold path of the
+shift mode lies inside u_port0, from ``core_up`` to
+``u_sync_core_up.stage1``, and the other failing endpoints are the first
+stages of the core to rx synchronizers, eight in each copy. In that mode scan_clk reaches the rx clock
+muxes through three buffers that repair put on the scan_clk net
+(rebuffer47, rebuffer43 and rebuffer9545), about 300 ps behind the core_clk
+mux. The rx registers of every partition are then clocked that much later
+than its core registers, and the paths from core to rx miss hold.
+Neither level's own timing can see this, because the path starts and ends
+in the partition while the delay lies in the top.
+
+4.3 Limits
+----------
+
+SS and FF take the same parasitics, since the kit has one set of rules.
+The top's final SPEF was extracted with connection faults allowed. The same
+extraction of the top's route stage database, run by this check, stopped on
+469 such faults, so the top's figures rest on a layout that is not clean.
+Derates are the SDC's 5% (10% on the SRAM macros), and crosstalk is not
+timed. Only the ten worst boundary paths of each copy are searched at each
+corner. The crossings between rx and core clocks and the FIFO macros'
+derate are set in the session, not read from the partition's own
+constraints, so a change there must be made in both places.
+
+4.4 Seen to fail
+----------------
+
+Each input below made the target fail.
+
+=============================================== ==========================================================
+Input                                           Result
+=============================================== ==========================================================
+copy of the top's shift SDC with scan_period    Setup at SS falls from +466.1 ps to -81.0 ps on 12
+cut from 10 ns to 1 ns                          endpoints, and the mode fails on it.
+partition SPEF path that does not exist         The target fails on the missing input.
+the top's route stage, FLAT_TOP_STAGE=route     Extraction stops on 469 faults of the layout, and the
+                                                target fails.
+=============================================== ==========================================================
+
+5 Skew schedule
+===============
+
+5.1 Method
+----------
+
+``make skew-schedule`` measures every scheduled group, insertion delay and
+skew of both levels at SS and FF, writes ``doc/skew_schedule.rst`` and fails
+when a target is missed. The groups, their reasons and their targets are
+those of *Specification*, sections 5.3 and 5.4. Each group's achieved offset
+must lie within 20 ps of its target at each corner.
+
+The partition's figures are those of scripts/clock_report.tcl on the
+partition's final database and SPEF at each corner, with the partition's
+clock limits. The flow's own reports are taken where they are newer than
+the final database, and the script is run again where they are not. The top's group and the figures through the
+hierarchy are measured on the flat design of section 4, one session a
+corner, with the functional constraints and propagated clocks. A group's
+offset is the mean latest rising clock arrival at its clock pins less the
+mean arrival at the clock pins of its own level's registers. The top's
+group is measured against the top's own registers, and no pin of a group
+may stand more than 150 ps from that mean. The checks are listed below.
+
+============================================ =========== ==================================
+Figure                                       Limit       Measured on
+============================================ =========== ==================================
+port_macros offset, SS and FF                -80, -45 ps partition (clock report)
+top_macros offset, SS and FF                 -80, -45 ps flat design
+core_clk insertion inside the partition      215 ps      partition (clock report)
+rx_clk insertion inside the partition        250 ps      partition (clock report)
+core_clk to each partition's pin             380 ps      flat design
+rx_clk_N to its partition's pin              100 ps      flat design
+core_clk insertion at partition flops        595 ps      flat design
+rx_clk_N insertion at partition flops        350 ps      flat design
+skew of each clock inside the partition      80 ps       partition (clock report)
+skew of each clock through the hierarchy     100 ps      flat design, top and all copies
+============================================ =========== ==================================
+
+Arrivals at the flops include the 5% late derate, as in the clock report.
+The top has no tree until its clock tree stage, which the session detects by
+the tree builder's buffers. The top's group then counts as missed.
+
+5.2 Results
+-----------
+
+On the final layouts the schedule missed two targets, as below. The full
+tables are in *Skew schedule*.
+
+========================================== ========== ========== ==========
+Figure                                     Target     SS         FF
+========================================== ========== ========== ==========
+top_macros offset                          -80, -45   -59.7 ps   -33.1 ps
+core_clk skew through the hierarchy        100 ps     112.0 ps   93.1 ps
+========================================== ========== ========== ==========
+
+The top's macro pins arrive 354 ps after the clock port at SS, against a
+mean of 414 ps at the top's registers. The latest top register
+(``g_ingress[1].u_ingress.request_header[10]``) is clocked at 502 ps against
+390 ps for the earliest, which sets the skew through the hierarchy. On the
+previous final layout its clock path showed 106 ps in the first buffer
+behind the clock gate ``g_ingress[1].u_ingress.u_request_gate``. Every other
+figure was met. port_macros stood at -73.5 ps (SS) and -43.7 ps (FF), and
+core_clk reached the partitions' flops at 423 ps at most.
+
+5.3 Limits
+----------
+
+Skew is the spread of latest arrivals at register clock pins, without
+common path pessimism removal. The top's group is held to the top's own
+registers, not to the partitions' flops, which the skew through the
+hierarchy ties to them. The partition's group is measured once on its own
+layout and applies to every copy.
+
+5.4 Seen to fail
+----------------
+
+Each case below used a copy of scripts/skew_schedule.tcl with one target
+tightened, and wrote its document into ``build/flat/fail/``.
+
+=============================================== ==========================================================
+Tightened target                                Result
+=============================================== ==========================================================
+top_macros agreement 5 ps in place of 20 ps,    The schedule, which passed with the real target, missed
+on the top's clock tree database                top_macros at SS (-89.7 ps) and FF (-51.5 ps).
+rx_clk insertion through the hierarchy 200 ps   All four rx clocks missed at SS (237.3 to 238.0 ps).
+in place of 350 ps, on the final layouts
+=============================================== ==========================================================
+
+With the unchanged script on the top's placed database, which has no clock
+tree, the schedule failed with top_macros missed at both corners as not
+measurable, among 14 misses.

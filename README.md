@@ -27,7 +27,7 @@ checks stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-The figures come from commit 83e2756 and the runs named beside them, in
+The figures come from commit 63518c9 and the runs named beside them, in
 `runs/`. The SRAMs have typical-only timing views, so every timing figure
 rests on them and is an estimate in that respect. Top figures are from a
 layout that is not closed.
@@ -40,10 +40,10 @@ layout that is not closed.
 | MAC input delay | 45% of 1.28 ns | 600 ps at the partition pin | 576 ps, early sdc check passes |
 | Fabric output delay | 50% of 888.9 ps | | 444 ps, early sdc check passes |
 | Credit input delay | 45% of 888.9 ps | | 400 ps, early sdc check passes |
-| core_clk insertion at partition flops | 595 ps (215 inside) | 181 to 193 ps inside (port_route_02) | partition pins 240 to 245 ps, flops 424 to 461 ps estimated (top_cts_01) |
-| rx_clk insertion | 350 ps (250 inside) | 174 to 181 ps inside | 100 ps share not measured |
-| Skew outside scheduled groups | 80 ps in a partition, 100 ps through the hierarchy | 17.1 ps (port_signoff_01) | top registers 107 ps (top_route_01), through the hierarchy about 65 ps estimated |
-| Scheduled offsets | 150 ps, SS and FF within 20 ps of target | FIFO macros -73.5 ps at SS (target -80), -43.7 ps at FF (target -45) | 21 macros -89.7 ps at SS, FF not measured |
+| core_clk insertion at partition flops | 595 ps (215 inside) | 181 to 193 ps inside (port_route_02) | 423 ps at most at partition flops (doc/skew_schedule.rst) |
+| rx_clk insertion | 350 ps (250 inside) | 174 to 181 ps inside | 238 ps at most at partition flops (doc/skew_schedule.rst) |
+| Skew outside scheduled groups | 80 ps in a partition, 100 ps through the hierarchy | 17.1 ps (port_signoff_01) | 112.0 ps through the hierarchy at SS (doc/skew_schedule.rst), missed |
+| Scheduled offsets | 150 ps, within 20 ps of target at SS and FF | FIFO macros -73.5 ps at SS (target -80), -43.7 ps at FF (target -45) | 21 macros -59.7 ps at SS (missed), -33.1 ps at FF (doc/skew_schedule.rst) |
 | Hold buffers | 8% of cell area in a partition, 10% at the top | 6.0% (port_route_02) | 11.71% (top_route_02), over |
 | SLVT share | 25% of cells | 0% | 7.19% |
 | Partition outline | 2:1, 53% starting utilization | 65.34 x 130.68 um die, 52.9% planned, 64.8% final | |
@@ -83,8 +83,11 @@ Open:
   in `signoff/pending`; four of them change nothing that the ports can see.
 - Equivalence of the top's synthesized netlist (`make equiv-top`) ends
   without an answer.
-- Flat timing across the hierarchy and the skew schedule at both levels
-  are not yet run on closed layouts.
+- Flat timing across the hierarchy (`make flat-timing`) runs on the top's
+  unclosed layout and fails: func setup -192.1 ps at SS, and shift hold
+  -139.4 ps on 32 core-to-rx synchronizer first stages behind buffers that
+  repair put on scan_clk. The skew schedule (`make skew-schedule`) misses
+  the top's macro offset and the skew through the hierarchy.
 - The cell total, about 160,000 placed cells against about 116,000, because
   the top holds about twice its planned cells. PAYLOAD_BANKS stays at 16:
   12 banks come nearest the cell total but miss the throughput goal, and

@@ -115,11 +115,23 @@ signoff-ci:
 
 # Whole runs from a clean build, one level at a time. The partition's views
 # must exist before the top is laid out and judged.
+# The project's own checks follow the sign-off of each level. Every step
+# runs, and the last line counts the failures.
+SIGNOFF_CHECKS := check-floorplan check-floorplan-top clock-report-port reset-x \
+                  scan-shift-port scan-shift-top flat-timing skew-schedule
+
 signoff: synth-port synth-top
-	$(MAKE) --no-print-directory final-port views-port
-	$(SIGNOFF) run signoff/igb_port.toml -j 4
-	$(MAKE) --no-print-directory final-top
-	$(SIGNOFF) run signoff/igb_top.toml -j 4
+	$(MAKE) --no-print-directory final-port gds-port views-port
+	@status=0; \
+	$(SIGNOFF) run signoff/igb_port.toml -j 4 || status=1; \
+	$(MAKE) --no-print-directory final-top gds-top || status=1; \
+	$(SIGNOFF) run signoff/igb_top.toml -j 4 || status=1; \
+	failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks: $$failed of $(words $(SIGNOFF_CHECKS)) failed"; \
+	test $$status -eq 0 -a $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Continuous integration

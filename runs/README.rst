@@ -44,6 +44,7 @@ top_cts_01      clock tree -148.7     -823.0      +8.6    not run   not run 8485
 top_route_01    routed     -192.0     -10617.6    -57.8   0         700     8485.7
 top_route_02t   glob. rte. -411.6     -56968.8    -74.7   1238      not run 8485.7
 top_route_02    routed     -192.1     -10957.9    +5.7    0         718     8959.4
+top_route_03    routed     -109.0     -5091.1     +9.9    not run   685     8921.3
 =============== ========== ========== =========== ======= ========= ======= =========
 
 2 Records
@@ -76,3 +77,5 @@ top_route_02    routed     -192.1     -10957.9    +5.7    0         718     8959
   PASS.
 - top_route_02.rst: markers at the descriptor queue's pins, a centre
   capacity trial, the macros' branch and hold repair on the routed layout.
+- top_route_03.rst: scan chains ordered by clock-gate group, fewer hold
+  buffers, and the macros' branch that now lands late.

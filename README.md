@@ -21,21 +21,21 @@ and the egress band under the north edge.
 
 **Status.** The port partition is signed off: the whole sign-off run on its
 routed layout gives SIGNOFF PASS (run port_signoff_01). The top is not
-signed off. It is routed as a first pass, with 718 router markers, a
+signed off. It is routed as a first pass, with 685 router markers, a
 setup miss and a hold-buffer share over its budget, and each of its open
 checks stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-The figures come from commit 63518c9 and the runs named beside them, in
+The figures come from the commit that adds run top_route_03 and the runs named beside them, in
 `runs/`. The SRAMs have typical-only timing views, so every timing figure
 rests on them and is an estimate in that respect. Top figures are from a
 layout that is not closed.
 
 | Target | Limit | igb_port | igb_top |
 |---|---|---|---|
-| Clock | 1.125 GHz, 888.9 ps | setup +25.8 ps at SS (port_signoff_01) | setup -258.4 ps at SS (top_route_01) |
-| Hold, SS and FF | 0 | +10.4 ps at FF (port_signoff_01) | +5.7 ps at FF by the flow's extraction (top_route_02); -62.7 ps by the sign-off before that repair (top_route_01) |
+| Clock | 1.125 GHz, 888.9 ps | setup +25.8 ps at SS (port_signoff_01) | setup -109.0 ps at SS by the flow's extraction (top_route_03); -258.4 ps by the sign-off on top_route_01 |
+| Hold, SS and FF | 0 | +10.4 ps at FF (port_signoff_01) | +9.9 ps at FF by the flow's extraction (top_route_03); -62.7 ps by the sign-off before hold repair (top_route_01) |
 | Uncertainty | setup 27 ps, hold 8 ps | in the SDC, sdc check passes | in the SDC, early sdc check passes |
 | MAC input delay | 45% of 1.28 ns | 600 ps at the partition pin | 576 ps, early sdc check passes |
 | Fabric output delay | 50% of 888.9 ps | | 444 ps, early sdc check passes |
@@ -43,14 +43,14 @@ layout that is not closed.
 | core_clk insertion at partition flops | 595 ps (215 inside) | 181 to 193 ps inside (port_route_02) | 423 ps at most at partition flops (doc/skew_schedule.rst) |
 | rx_clk insertion | 350 ps (250 inside) | 174 to 181 ps inside | 238 ps at most at partition flops (doc/skew_schedule.rst) |
 | Skew outside scheduled groups | 80 ps in a partition, 100 ps through the hierarchy | 17.1 ps (port_signoff_01) | 112.0 ps through the hierarchy at SS (doc/skew_schedule.rst), missed |
-| Scheduled offsets | 150 ps, within 20 ps of target at SS and FF | FIFO macros -73.5 ps at SS (target -80), -43.7 ps at FF (target -45) | 21 macros -59.7 ps at SS (missed), -33.1 ps at FF (doc/skew_schedule.rst) |
-| Hold buffers | 8% of cell area in a partition, 10% at the top | 6.0% (port_route_02) | 11.71% (top_route_02), over |
+| Scheduled offsets | 150 ps, within 20 ps of target at SS and FF | FIFO macros -73.5 ps at SS (target -80), -43.7 ps at FF (target -45) | 21 macros -59.7 ps at SS (missed), -33.1 ps at FF on top_route_02 (doc/skew_schedule.rst); +27.9 ps at SS on top_route_03, missed |
+| Hold buffers | 8% of cell area in a partition, 10% at the top | 6.0% (port_route_02) | 11.33% (top_route_03), over |
 | SLVT share | 25% of cells | 0% | 7.19% |
 | Partition outline | 2:1, 53% starting utilization | 65.34 x 130.68 um die, 52.9% planned, 64.8% final | |
 | Top channels | 12 um | | 5.4 to 8.6 um (top_place_04, top_cts_01) |
 | Static IR drop | 3% per rail: 0.5% partition, 2.5% top | 0.443% (port_signoff_01) | not run by the sign-off; own estimate VDD 2.0%, VSS 3.1% (top_place_02) |
 | Throughput | 540 Gb/s | 552.7 Gb/s, workload run (bench) | same run |
-| Cells | about 116,000 placed in all | 23,562 placed | 65,697 routed (top_route_02); 160,000 in all |
+| Cells | about 116,000 placed in all | 23,562 placed | 63,958 routed (top_route_03); 158,000 in all |
 | Macros | 37 | 4 fakeregfile_64x64 | 16 + 4 + 1 |
 | Coverage | 90% lines and branches | 99.7% and 99.4% | 99.6% and 99.2% |
 | Mutants | 85%, control 70% | 90.0%, 85.0% | 83.3%, 85.0% (open) |
@@ -73,12 +73,13 @@ Closed:
   which pass the scan shift check on the routed netlist.
 
 Open:
-- The top's layout: 718 router markers over the crowded centre (285 at
-  the descriptor-queue macro's pin edge, where its M4 rails start 24 nm
-  from its pins), setup -258.4 ps at SS on payload-bank writes, hold
-  repaired only by buffers at 11.71% of cell area against 10%, slew on
-  about 200 pins, clock skew 107 ps among top registers, and no whole
-  sign-off run.
+- The top's layout (run top_route_03): 685 router markers over the
+  crowded centre (about 285 at the descriptor-queue macro's pin edge,
+  where its M4 rails start 24 nm from its pins), setup -109.0 ps at SS by
+  the flow's extraction, hold repaired only by buffers at 11.33% of cell
+  area against 10%, the macros' clock branch landing 27.9 ps late against
+  80 ps early, slew on 187 pins, and no whole sign-off run. The skew
+  schedule document was generated on run top_route_02.
 - Mutants at the top: 25 of 30 caught against 26. The survivors are listed
   in `signoff/pending`; four of them change nothing that the ports can see.
 - Equivalence of the top's synthesized netlist (`make equiv-top`) ends
@@ -88,7 +89,7 @@ Open:
   -139.4 ps on 32 core-to-rx synchronizer first stages behind buffers that
   repair put on scan_clk. The skew schedule (`make skew-schedule`) misses
   the top's macro offset and the skew through the hierarchy.
-- The cell total, about 160,000 placed cells against about 116,000, because
+- The cell total, about 158,000 placed cells against about 116,000, because
   the top holds about twice its planned cells. PAYLOAD_BANKS stays at 16:
   12 banks come nearest the cell total but miss the throughput goal, and
   14 meet it by 3.3 Gb/s only (run synth_01).

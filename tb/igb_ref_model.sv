@@ -643,6 +643,7 @@ package igb_ref_pkg;
       if (data !== frame.header_word()) problem = "header bytes differ";
       else if (length != frame.length) problem = $sformatf("length %0d, expected %0d", length, frame.length);
       else if (info[22:16] != 7'd64) problem = $sformatf("header byte count %0d, expected 64", info[22:16]);
+      else if (info[31:23] != '0) problem = $sformatf("info bits 31:23 are %h, expected zero", info[31:23]);
       else if (info[63:32] != frame.header_crc) problem = $sformatf("header CRC %h, expected %h", info[63:32], frame.header_crc);
       else if (trim && !allow_trim) problem = "trimmed where no trim may occur";
       else if (body != (!trim && frame.body_cells() > 0)) problem = $sformatf("body flag %0d with trim %0d", body, trim);
@@ -688,6 +689,9 @@ package igb_ref_pkg;
       last_index = first + cells - 1;
       last       = info[0];
       bytes      = int'(info[7:2]);
+      if (info[63:8] != '0) begin
+        return $sformatf("queue %0d: %s: body info bits 63:8 are %h, expected zero", queue, frame.describe(), info[63:8]);
+      end
       if (last_index >= frame.body_cells()) begin
         return $sformatf("queue %0d: %s: flit holds cells %0d to %0d of %0d", queue, frame.describe(), first, last_index, frame.body_cells());
       end

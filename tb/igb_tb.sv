@@ -31,6 +31,7 @@ module igb_tb;
   logic scan_clk    = 1'b0;
   logic scan_mode   = 1'b0;
   bit   clocks_held = 0;
+  bit   core_held   = 0;
   bit   scan_on     = 0;
 
   // A held clock stops high after a full high phase and restarts with one.
@@ -38,7 +39,7 @@ module igb_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      if (clocks_held && core_clk) wait (!clocks_held);
+      if ((clocks_held || core_held) && core_clk) wait (!clocks_held && !core_held);
       else core_clk = ~core_clk;
     end
   end
@@ -1367,11 +1368,15 @@ module igb_tb;
 
     // SOPs on the first and third cycles after the release are dropped; on
     // the fifth and seventh the release is still crossing clocks, so the
-    // frame is either dropped whole or carried whole.
+    // frame is either dropped whole or carried whole. A port whose clock is
+    // low at the release samples its first beat in the second cycle, so its
+    // SOPs fall in cycles 2, 4, 6 and 8, and only the first must be dropped.
     for (int p = 0; p < 4; p++) begin
+      bit late;
+      late = !bench_rx_clk[p];
       for (int k = 0; k < 4; k++) begin
         frame = early_frame(p, 0);
-        if (k >= 2) begin
+        if (k >= 2 || (late && k == 1)) begin
           frame.forbidden = 1'b0;
           frame.may_drop  = 1'b1;
         end
@@ -1684,6 +1689,56 @@ module igb_tb;
   endtask
 
   // ==========================================================================
+  // Core clock starting after the reset release
+  // ==========================================================================
+
+  // core_rst_n is released while core_clk is stopped, so the core sides stay
+  // in reset until their synchronizers see the clock. Every MAC side must
+  // drop the frames that arrive meanwhile. Their count in RX_DROPS is not
+  // checked, because the design counts them once the core side comes up.
+  task automatic late_core_clock();
+    igb_frame frame;
+
+    note("all resets, then core_rst_n released with core_clk stopped");
+    core_reset_begin();
+    for (int p = 0; p < 4; p++) begin
+      rx_rst_n[p] = 1'b0;
+      sb.rx_reset(p, 0, 0);
+    end
+    #50;
+    core_held = 1;
+    #5;
+    core_rst_n = 1'b1;
+    #3;
+    for (int p = 0; p < 4; p++) rx_rst_n[p] = 1'b1;
+    #20;
+
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        frame = make_frame(p, (k == 1) ? 64 : 200, 1'b1, (k == 1) ? 1 : 6, FRAME_GOOD);
+        frame.forbidden      = 1'b1;
+        frame.count_optional = 1'b1;
+        queue_frame(frame, 4);
+      end
+    end
+    for (int p = 0; p < 4; p++) wait_mac_empty(p);
+    #20;
+    core_held = 0;
+    #100;
+
+    for (int p = 0; p < 4; p++) begin
+      frame = make_frame(p, 200, 1'b1, 1, FRAME_GOOD);
+      queue_frame(frame);
+      frame = make_frame(p, 64, 1'b1, 6, FRAME_GOOD);
+      queue_frame(frame);
+    end
+    for (int p = 0; p < 4; p++) wait_mac_empty(p);
+    wait_required(2000);
+    drain();
+    note("core clock started after the reset release");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1723,6 +1778,7 @@ module igb_tb;
     if (problem != "") fail(problem);
     if (test_name == "reset_core") begin
       run_scan_clock();
+      late_core_clock();
       problem = sb.final_check();
       if (problem != "") fail(problem);
     end

@@ -23,7 +23,7 @@ PORT_PLACE     := $(PORT_BUILD)/place/igb_port.odb
 
 port_env = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
   NETLIST=$(abspath $(PORT_NETLIST)) SDC=$(abspath $(PORT_SDC)) \
-  SETTINGS=$(abspath $(PORT_SETTINGS))
+  SETTINGS=$(abspath $(PORT_SETTINGS)) PNR_HOOKS=$(abspath $(PNR_HOOKS))
 
 .PHONY: floorplan-port place-port views-port abstract-port ir-port picture-port \
   check-floorplan-port check-floorplan ci-place-port
@@ -111,7 +111,7 @@ ci-place-port: $(PORT_PLACE)
 # These stages run at four threads, so their results repeat on this count.
 # The setting is private, so that a floorplan or placement rebuilt on the
 # way keeps its own count.
-PORT_STAGE_INPUTS := $(PORT_SETTINGS) $(PORT_SDC) $(PORT_COMMON)
+PORT_STAGE_INPUTS := $(PORT_SETTINGS) $(PORT_SDC) $(PORT_COMMON) $(PNR_HOOKS)
 PORT_SHIFT_SDC    ?= constraints/igb_port.shift.sdc
 
 PORT_STITCH    := $(PORT_BUILD)/stitch/igb_port.odb

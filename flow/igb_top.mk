@@ -25,7 +25,7 @@ TOP_GROUTE    := $(TOP_BUILD)/groute/igb_top.odb
 
 top_env = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(abspath $(TOP_SETTINGS)) \
   NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
-  PORT_LEF=$(abspath $(TOP_PORT_LEF)) PORT_LIB=$(abspath $(TOP_PORT_LIB))
+  PORT_LEF=$(abspath $(TOP_PORT_LEF)) PORT_LIB=$(abspath $(TOP_PORT_LIB)) PNR_HOOKS=$(abspath $(PNR_HOOKS))
 
 .PHONY: floorplan-top place-top groute-top ir-top picture-top check-floorplan-top
 
@@ -105,7 +105,7 @@ check-floorplan-top:
 # These stages run at five threads, so their results repeat on that count.
 # From the clock tree on, the partition is timed by its own routed views,
 # whose clock-tree-path arcs give the tree builder the partition's latency.
-TOP_STAGE_INPUTS := $(TOP_SETTINGS) $(TOP_SDC) $(TOP_COMMON) flow/igb_top/reports.tcl
+TOP_STAGE_INPUTS := $(TOP_SETTINGS) $(TOP_SDC) $(TOP_COMMON) flow/igb_top/reports.tcl $(PNR_HOOKS)
 TOP_PORT_FAST    ?= $(PORT_BUILD)/views/igb_port_fast.lib
 TOP_STITCH       := $(TOP_BUILD)/stitch/igb_top.odb
 TOP_CTS          := $(TOP_BUILD)/cts/igb_top.odb

@@ -10,6 +10,7 @@ source $flow_dir/common/platform.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/clocks.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/hooks.tcl
 
 read_db $::env(IN_DB)
 define_corners SS FF

@@ -9,6 +9,7 @@ source $::env(SETTINGS)
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/hooks.tcl
 source $flow_dir/common/chains.tcl
 
 read_db $::env(IN_DB)

@@ -10,6 +10,7 @@ source $flow_dir/common/platform.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/clocks.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/hooks.tcl
 source $flow_dir/igb_top/reports.tcl
 
 read_db $::env(IN_DB)
@@ -48,7 +49,7 @@ foreach iterm $macro_iterms {
 puts "cts: [llength $macro_iterms] macro clock pins off the tree"
 
 set stage_start [clock seconds]
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+flow_clock_tree $cts_buffers $cts_root_buffer $cts_max_skew
 set_propagated_clock [all_clocks]
 global_connect
 estimate_parasitics -placement
@@ -290,7 +291,7 @@ set stage_start [clock seconds]
 # Setup repair sizes every cell together unless told otherwise, which here
 # added 34,000 buffers for 28 failing endpoints and overflowed the route,
 # so it is held to the cells of failing paths.
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -few_cells
+flow_narrow_repair -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap
 global_connect
 puts "time: setup repair [expr {[clock seconds] - $stage_start}] s"
 

@@ -9,6 +9,7 @@ source $::env(SETTINGS)
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/hooks.tcl
 source $flow_dir/igb_top/reports.tcl
 
 read_db $::env(IN_DB)
@@ -30,7 +31,7 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 proc extract_and_read {name} {
   global out_dir rules
-  extract_parasitics -ext_model_file $rules -allow_connection_faults
+  flow_extract_with_faults -ext_model_file $rules
   write_spef $out_dir/$name.spef
   foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/$name.spef
@@ -45,9 +46,9 @@ proc extract_and_read {name} {
 # router goes on from its own wires for a bounded time, and the markers it
 # leaves are mended where they stand.
 set stage_start [clock seconds]
-detailed_route -output_drc $out_dir/eco_route_drc.rpt -droute_time_limit $eco_route_limit \
+flow_bounded_route $eco_route_limit -output_drc $out_dir/eco_route_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_layer -verbose 1
-set markers [finish_route]
+set markers [flow_finish_route]
 puts "eco: $markers route markers left, [expr {[clock seconds] - $stage_start}] s"
 
 extract_and_read eco_before
@@ -103,9 +104,9 @@ dict for {name net} $touched {
 global_route -end_incremental
 puts "eco: [dict size $touched] nets routed again after hold repair"
 
-detailed_route -output_drc $out_dir/eco_hold_drc.rpt -droute_time_limit $eco_route_limit \
+flow_bounded_route $eco_route_limit -output_drc $out_dir/eco_hold_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_layer -verbose 1
-set markers [finish_route]
+set markers [flow_finish_route]
 puts "eco: $markers route markers left after hold repair, [expr {[clock seconds] - $stage_start}] s"
 
 extract_and_read eco_hold
@@ -120,16 +121,13 @@ report_corners eco_hold
 # is bounded for all rounds together.
 set stage_start [clock seconds]
 unset_dont_use $hold_delay_cells
-repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -extract_args [list -ext_model_file $rules -allow_connection_faults] \
-  -repair_args {-skip_pin_swap -few_cells} \
-  -route_args [list -droute_time_limit $eco_route_limit \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_layer]
+flow_routed_repair $eco_rounds $eco_setup_margin $eco_hold_margin $rules $eco_route_limit \
+  [lindex [split $signal_layers -] 0] $top_layer
 set_dont_use $hold_delay_cells
 global_connect
 puts "time: routed repair [expr {[clock seconds] - $stage_start}] s"
 
-set markers [finish_route]
+set markers [flow_finish_route]
 puts "eco: $markers route markers left after the repair"
 check_placement -verbose
 

@@ -9,6 +9,7 @@ source $::env(SETTINGS)
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/hooks.tcl
 source $flow_dir/common/chains.tcl
 source $flow_dir/igb_top/reports.tcl
 
@@ -87,7 +88,7 @@ write_verilog -include_pwr_gnd $out_dir/$design.pg.v
 # The kit has one set of extraction rules, so both corners read the same
 # parasitics. The route's remaining markers include shorts, which the
 # extraction would otherwise refuse.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+flow_extract_with_faults -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out_dir/$design.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/$design.spef

@@ -10,6 +10,7 @@ source $flow_dir/common/platform.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/chains.tcl
 source $flow_dir/common/gated_chains.tcl
+source $flow_dir/common/hooks.tcl
 source $flow_dir/igb_top/reports.tcl
 
 read_db $::env(IN_DB)
@@ -91,7 +92,7 @@ foreach index [concat {*}[dict values $scan_chains]] {
 # into chains of small buffers and cost 200 ps there. The enable is under
 # case analysis, which repair otherwise leaves alone.
 set stage_start [clock seconds]
-repair_design -case_ports
+flow_repair_case_ports
 global_connect
 puts "time: repair_design [expr {[clock seconds] - $stage_start}] s"
 

@@ -18,8 +18,10 @@ proc flow_corner_names {} {
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# No copies of gates in the clock network: copies of the top's clock mux
+# had unbuffered select and scan clock inputs (run top_route_04).
 proc flow_clock_tree {buffers root_buffer max_skew} {
-  clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew
+  clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -no_gate_clones
 }
 
 # ----------------------------------------------------------------------------

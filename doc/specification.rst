@@ -470,9 +470,12 @@ rx_clk_N   781.25 MHz 1.28 ns     MAC N
 scan_clk   100 MHz    10 ns       tester, shift mode only
 ========== ========== =========== ==================================
 
-scan_clk enters each functional tree through one igb_clock_mux beside the
-clock's port at the top, five in all (core_clk and the four rx clocks),
-selected by scan_mode. A partition has no scan clock port. Its shift-mode
+scan_clk enters each functional tree through one igb_clock_mux at the
+tree's root, five in all (core_clk and the four rx clocks), selected by
+scan_mode. Each rx clock's mux stands beside its port. The core clock's
+mux stands at the die centre, fed from its port in the south middle, so
+that no branch of the tree, the macros' branch included, starts by
+crossing the die. A partition has no scan clock port. Its shift-mode
 constraints name the clock on both of its clock ports scan_clk.
 
 5.2 Modes
@@ -497,7 +500,7 @@ the port to the partition's clock pin.
 =========== ============ ================= =============== ==========
 Clock       Root         To partition pin  Inside          Total
 =========== ============ ================= =============== ==========
-core_clk    south middle 380 ps            215 ps          595 ps
+core_clk    die centre   380 ps            215 ps          595 ps
 rx_clk_N    die edge     100 ps            250 ps          350 ps
 =========== ============ ================= =============== ==========
 

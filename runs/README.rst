@@ -45,6 +45,7 @@ top_route_01    routed     -192.0     -10617.6    -57.8   0         700     8485
 top_route_02t   glob. rte. -411.6     -56968.8    -74.7   1238      not run 8485.7
 top_route_02    routed     -192.1     -10957.9    +5.7    0         718     8959.4
 top_route_03    routed     -109.0     -5091.1     +9.9    not run   685     8921.3
+top_route_04    routed     -239.3     -13659.0    +9.5    not run   963     8499.3
 =============== ========== ========== =========== ======= ========= ======= =========
 
 2 Records
@@ -79,3 +80,5 @@ top_route_03    routed     -109.0     -5091.1     +9.9    not run   685     8921
   capacity trial, the macros' branch and hold repair on the routed layout.
 - top_route_03.rst: scan chains ordered by clock-gate group, fewer hold
   buffers, and the macros' branch that now lands late.
+- top_route_04.rst: the core clock mux at the die centre, no copies of
+  clock gates, and the hold buffers back under 10%.

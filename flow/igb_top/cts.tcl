@@ -48,6 +48,52 @@ foreach iterm $macro_iterms {
 }
 puts "cts: [llength $macro_iterms] macro clock pins off the tree"
 
+# Clock root at the die centre
+# The placer left the core clock mux beside a partition, so every branch,
+# the macros' included, first ran back across the die. The mux and its
+# select inverter go to the centre, and the scan clock and scan mode wires
+# from the south ports get a buffer every quarter of the way.
+proc new_buffer {master name x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set die    [$block getDieArea]
+set root_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set root_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set mux    [$block findInst $core_clock_mux]
+set select [$block findInst [regsub {u_mux$} $core_clock_mux u_inv]]
+foreach inst [list $mux $select] {
+  $inst setLocation $root_x $root_y
+  $inst setPlacementStatus PLACED
+}
+foreach {pin loads} [list B1 [list [$mux findITerm B1]] B2 [list [$mux findITerm B2] [$select findITerm A]]] {
+  set net   [[$mux findITerm $pin] getNet]
+  if {[llength [$net getBTerms]]} {
+    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found port_x port_y
+  } else {
+    lassign [[$net getFirstOutput] getAvgXY] found port_x port_y
+  }
+  set into $net
+  for {set step 1} {$step <= 3} {incr step} {
+    set out [odb::dbNet_create $block root_[string tolower $pin]_net_$step]
+    new_buffer $root_feed_buffer root_[string tolower $pin]_buffer_$step \
+      [expr {$port_x + ($root_x - $port_x) * $step / 4.0}] [expr {$port_y + ($root_y - $port_y) * $step / 4.0}] $into $out
+    set into $out
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $into
+  }
+}
+detailed_placement
+set_dont_touch [list [$mux getName] [$select getName]]
+puts [format "cts: clock root at %.1f %.1f um" [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+
 set stage_start [clock seconds]
 flow_clock_tree $cts_buffers $cts_root_buffer $cts_max_skew
 set_propagated_clock [all_clocks]
@@ -72,7 +118,8 @@ foreach port {0 1 2 3} {
 # Nets of the tree driven in true polarity by a buffer, as {net pin x y}.
 proc tree_nets {start} {
   set front [list $start]
-  set nets  {}
+  set driver [$start getFirstOutput]
+  set nets  [list [list $start "[[$driver getInst] getName]/Y" {*}[lrange [$driver getAvgXY] 1 2]]]
   set seen  {}
   while {[llength $front]} {
     set next {}
@@ -105,15 +152,6 @@ proc tree_nets {start} {
 
 proc pin_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-proc new_buffer {master name x y input output} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  return $inst
 }
 
 proc clock_net {name} {

@@ -46,6 +46,7 @@ top_route_02t   glob. rte. -411.6     -56968.8    -74.7   1238      not run 8485
 top_route_02    routed     -192.1     -10957.9    +5.7    0         718     8959.4
 top_route_03    routed     -109.0     -5091.1     +9.9    not run   685     8921.3
 top_route_04    routed     -239.3     -13659.0    +9.5    not run   963     8499.3
+top_route_05    routed     -169.3     -14589.3    +9.9    not run   779     8590.5
 =============== ========== ========== =========== ======= ========= ======= =========
 
 2 Records
@@ -82,3 +83,5 @@ top_route_04    routed     -239.3     -13659.0    +9.5    not run   963     8499
   buffers, and the macros' branch that now lands late.
 - top_route_04.rst: the core clock mux at the die centre, no copies of
   clock gates, and the hold buffers back under 10%.
+- top_route_05.rst: the descriptor queue's channel and the macro branch's
+  routing allowance; the macro group meets its schedule.

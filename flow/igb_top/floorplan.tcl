@@ -192,8 +192,8 @@ foreach pair $bank_pairs {
 # within a column, and each half of the write data goes to one column only,
 # so neither crosses the centre. Each header macro has twice a bank's pins
 # on a shorter edge, so their column is wider. The queue stands between
-# them with its pins to the west and its top level with theirs, nearest the
-# grant loop.
+# them, its top level with theirs, at the east end of the gap, so that its
+# pins face one channel as wide as the gap allows.
 if {[llength $header_pairs] != 2} {
   error "expected 2 header pairs, found [llength $header_pairs]"
 }
@@ -204,7 +204,7 @@ place_pair [list $low_0 $low_1] $centre_west $header_y $header_width $header_col
 place_pair [list $high_0 $high_1] [expr {$centre_east - $header_pair}] $header_y \
   $header_width $header_column
 
-set queue_x [expr {($centre_west + $centre_east) / 2.0}]
+set queue_x [expr {$centre_east - $header_pair - [llength $queues] * ($queue_width + 2 * $macro_halo)}]
 set queue_y [expr {$header_y + $header_height - $queue_height}]
 foreach name $queues {
   place_macro -macro_name $name -orientation R0 -exact \

@@ -74,6 +74,20 @@ puts "scan: $traced flops traced on [llength [concat {*}[dict values $scan_chain
 # Views
 # ----------------------------------------------------------------------------
 
+# A Verilog module keeps nets and instances in one name space, and the
+# clock tree stage gives some of its buffers' output nets the buffer's own
+# name, so those nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed from an instance's name"
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 write_db      $out_dir/$design.odb

@@ -47,6 +47,7 @@ top_route_02    routed     -192.1     -10957.9    +5.7    0         718     8959
 top_route_03    routed     -109.0     -5091.1     +9.9    not run   685     8921.3
 top_route_04    routed     -239.3     -13659.0    +9.5    not run   963     8499.3
 top_route_05    routed     -169.3     -14589.3    +9.9    not run   779     8590.5
+top_route_06    routed     -199.5     -14232.9    +9.9    not run   444     8628.2
 =============== ========== ========== =========== ======= ========= ======= =========
 
 2 Records
@@ -85,3 +86,5 @@ top_route_05    routed     -169.3     -14589.3    +9.9    not run   779     8590
   clock gates, and the hold buffers back under 10%.
 - top_route_05.rst: the descriptor queue's channel and the macro branch's
   routing allowance; the macro group meets its schedule.
+- top_route_06.rst: the descriptor queue's pins entered along M4 under a
+  V4 blockage; route markers 779 to 444.

@@ -28,6 +28,40 @@ check_sdc_log $::env(SDC) $sdc_log
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Descriptor queue pins
+# ----------------------------------------------------------------------------
+
+# The queue macro's M4 supply rails start 24 nm from the ends of its M4
+# signal pins, so a VIA45 dropped into a pin comes 13 nm from a rail. A V4
+# blockage over the pin column makes the router enter these pins along M4
+# from outside the macro, as it enters the banks' covered pins.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $queue_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      set pin_x [[$iterm getBBox] xMin]
+      break
+    }
+  }
+  set low  [expr {[$box yMin] / double($dbu)}]
+  set high [expr {[$box yMax] / double($dbu)}]
+  if {$pin_x == [$box xMin]} {
+    set west [expr {[$box xMin] / double($dbu)}]
+    set east [expr {$west + $queue_pin_keepout}]
+  } else {
+    set east [expr {[$box xMax] / double($dbu)}]
+    set west [expr {$east - $queue_pin_keepout}]
+  }
+  create_obstruction -region [list $west $low $east $high] -layer V4
+  puts [format "route: V4 blockage over the pins of %s, x %.3f to %.3f um" [$inst getName] $west $east]
+}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 

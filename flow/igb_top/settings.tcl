@@ -209,6 +209,7 @@ set hold_delay_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_7
 # ----------------------------------------------------------------------------
 
 set route_end_iteration 64
+set queue_pin_keepout   0.048
 set fill_cells          {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------------

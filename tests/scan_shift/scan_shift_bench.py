@@ -95,8 +95,12 @@ def is_flop(cell):
     return cell.startswith("SDFH")
 
 
+def is_inverter(cell):
+    return cell.startswith("INV") or cell.startswith("CKINV")
+
+
 def is_buffer(cell):
-    return cell.startswith("BUF") or cell.startswith("INV") or cell.startswith("HB")
+    return cell.startswith("BUF") or cell.startswith("HB") or is_inverter(cell)
 
 
 def trace_chains(module, modules, chains):
@@ -148,7 +152,7 @@ def trace_chains(module, modules, chains):
                 elif is_flop(cell) and pin == "SI":
                     found.append(("flop", name, inversions))
                 elif is_buffer(cell) and pin == "A" and "Y" in connections:
-                    pending.append((net_name(connections["Y"]), inversions + cell.startswith("INV")))
+                    pending.append((net_name(connections["Y"]), inversions + is_inverter(cell)))
         return found
 
     results = {}

@@ -212,9 +212,10 @@ scan-shift-port-final:
 	$(call scan_shift_run,port_final,$(SCAN_FINAL_V),$(SCAN_FINAL_CHAINS),\
 	  tb/macros/fakeregfile_64x64.sv,$(SCAN_PORT_OPTIONS))
 
-# Every chain of the top, with the partition's final netlist in place of
-# each partition, so that chains 0 to 63 run through the top's wiring.
-SCAN_TOP_V      ?= build/igb_top/stitch/igb_top.v
+# Every chain of the top's final netlist, with the partition's final
+# netlist in place of each partition, so that chains 0 to 63 run through
+# the top's wiring.
+SCAN_TOP_V      ?= build/igb_top/final/igb_top.v
 SCAN_TOP_CHAINS ?= build/igb_top/stitch/chains.rpt
 
 scan-shift-top:

@@ -88,3 +88,5 @@ top_route_06    routed     -199.5     -14232.9    +9.9    not run   444     8628
   routing allowance; the macro group meets its schedule.
 - top_route_06.rst: the descriptor queue's pins entered along M4 under a
   V4 blockage; route markers 779 to 444.
+- clean_signoff_01.rst: make signoff on a fresh clone, both levels'
+  whole sign-off and the project's own checks.

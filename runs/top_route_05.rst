@@ -11,22 +11,24 @@ top_route_05: queue channel and the branch's routing
 1 Changes
 =========
 
-Two changes follow from top_route_04.
+The descriptor queue macro moves east within its gap in the header row,
+to 2.16 um from the header store's east column. The channel on its pin
+side widens from 15.1 to 19.5 um, and the 6.8 um strip east of it, which
+carried wires but had no room for cells, closes. The router had named the
+wires over this macro as the main cause of its markers.
 
-- The descriptor queue macro moves east within its gap in the header row,
-  to 2.16 um from the header store's east column. The channel on its pin
-  side widens from 15.1 to 19.5 um, and the 6.8 um strip east of it, which
-  carried wires but had no room for cells, closes. The router had named
-  the wires over this macro as the main cause of its markers.
-- At the tree stage the macro branch aims 34 ps further ahead of the top
-  flops than the schedule's 80 ps, as an allowance for its routing. In top_route_03 and
-  top_route_04 the branch's long trunk and quarter wires routed 33 and
-  34.6 ps slower than their placement estimate, while the top flops' mean
-  arrival matched its estimate within 1 ps.
-
-The tree stage reached -85.2 ps at its estimate with one delay buffer
-behind the mux output, against an aim of -114 ps: a branch from the mux
-through its four buffer levels cannot come earlier.
+An allowance of 34 ps for the macro branch's routing was added to the
+tree stage's aim with this change, because the branch had routed 33 and
+34.6 ps later than its placement estimate in top_route_03 and 04. This
+run's tree stage started before the allowance reached the script, so the
+run was built without it: the branch landed at -85.2 ps at the estimate,
+with one delay buffer behind the mux output, and at -71.4 ps routed.
+With the same tap, the routed branch came 34.6 ps after its estimate in
+top_route_04 and 13.8 ps after it here. On this placement the allowance
+puts the branch at -126.6 ps at the estimate (a trial of the tree stage),
+which meets the schedule only if the routed shift is near 34 ps, so the
+allowance was taken out again. The spread of that shift between runs is
+open.
 
 2 Results
 =========

@@ -216,7 +216,7 @@ set tap   {}
 set previous {}
 for {set round 0} {$round < 6} {incr round} {
   lassign [arrival_spread [flop_clock_arrivals core_clk]] flop_low flop_high flop_mean
-  set aim [expr {$flop_mean - $macro_offset - $macro_allowance}]
+  set aim [expr {$flop_mean - $macro_offset}]
   set best_cost 1e9
   foreach candidate [tree_nets $root_net] {
     lassign $candidate net pin cx cy
@@ -267,7 +267,7 @@ for {set round 0} {$round < 6} {incr round} {
   set branch_delay [expr {$mean - $tap_arrival}]
   puts [format "cts: round %d, flops %.1f ps, macro pins %.1f to %.1f ps, offset %.1f ps" \
     $round $flop_mean $low $high [expr {$mean - $flop_mean}]]
-  if {abs($mean - $flop_mean + $macro_offset + $macro_allowance) <= $macro_tolerance} {
+  if {abs($mean - $flop_mean + $macro_offset) <= $macro_tolerance} {
     break
   }
 }

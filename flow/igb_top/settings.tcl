@@ -179,10 +179,7 @@ set repair_dont_use     {*_ASAP7_75t_SL}
 # partitions' clock pins are sinks whose own latency comes from their
 # views. The SRAM clock pins come off the tree before it is built and hang
 # afterwards on a branch of their own, tapped from the tree net that puts
-# them the scheduled offset ahead of the top flops' mean arrival. The
-# branch's long wires routed 33 to 35 ps slower than their placement
-# estimate (runs top_route_03 and 04), so the tree stage aims that much
-# earlier.
+# them the scheduled offset ahead of the top flops' mean arrival.
 set core_clock_mux      u_core_clock_mux.u_mux
 set root_feed_buffer    BUFx6f_ASAP7_75t_L
 set cts_buffers         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -190,7 +187,6 @@ set cts_root_buffer     BUFx12f_ASAP7_75t_L
 set cts_max_skew        60
 set macro_offset        80.0
 set macro_tolerance     10.0
-set macro_allowance     34.0
 set macro_clock_driver  BUFx6f_ASAP7_75t_L
 set macro_group_driver  BUFx12f_ASAP7_75t_L
 set macro_trunk_driver  BUFx12f_ASAP7_75t_L

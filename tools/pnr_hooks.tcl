@@ -28,6 +28,12 @@ proc flow_clock_tree {buffers root_buffer max_skew} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# The top's repairs had taken out or turned into inverter pairs the buffers
+# behind 45 ports (sign-off electrical check, run clean_signoff_01).
+proc flow_keep_port_buffers {} {
+  set_opt_config -keep_port_buffers 1
+}
+
 proc flow_repair_case_ports {} {
   repair_design -case_ports
 }

@@ -48,6 +48,8 @@ top_route_03    routed     -109.0     -5091.1     +9.9    not run   685     8921
 top_route_04    routed     -239.3     -13659.0    +9.5    not run   963     8499.3
 top_route_05    routed     -169.3     -14589.3    +9.9    not run   779     8590.5
 top_route_06    routed     -199.5     -14232.9    +9.9    not run   444     8628.2
+top_route_07    routed     -199.5     -14269.8    +9.9    not run   444     8628.2
+top_route_08    routed     -253.8     -18826.9    +9.9    not run   34      8774.4
 =============== ========== ========== =========== ======= ========= ======= =========
 
 2 Records
@@ -90,3 +92,7 @@ top_route_06    routed     -199.5     -14232.9    +9.9    not run   444     8628
   V4 blockage; route markers 779 to 444.
 - clean_signoff_01.rst: make signoff on a fresh clone, both levels'
   whole sign-off and the project's own checks.
+- top_route_07.rst: the routed repair without its slew step (trial, not
+  kept).
+- top_route_08.rst: chains of their own for the scan clock to the rx clock
+  muxes.

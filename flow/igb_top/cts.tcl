@@ -275,6 +275,120 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Scan clock to the rx clock muxes
+# ----------------------------------------------------------------------------
+
+# In the shift mode scan_clk reaches each partition through both of its
+# clock pins, and the synchronizers inside it time one against the other.
+# The functional mode takes scan_clk for data, so repair had left it a
+# chain of small inverters that brought the rx muxes 260 ps after the core
+# mux (run top_route_06). Each rx mux now gets a chain of its own along
+# the south and edge channels, with delay buffers at its start until its
+# partition's rx_clk pin comes level with the core_clk pins.
+proc pin_net {pin} {
+  lassign [split $pin /] inst term
+  return [[[[ord::get_db_block] findInst $inst] findITerm $term] getNet]
+}
+
+# The functional constraints give scan_clk no delay, so one is set against
+# core_clk while the chains are measured.
+set scan_port  [$block findBTerm scan_clk]
+set scan_net   [$scan_port getNet]
+set_input_delay 0 -clock core_clk [get_ports scan_clk]
+estimate_parasitics -placement
+
+set old_feed {}
+set front [list $scan_net]
+while {[llength $front]} {
+  set net   [lindex $front 0]
+  set front [lrange $front 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] \
+        && ![string match root_* [$inst getName]]} {
+      lappend old_feed [$inst getName]
+      lappend front [[$inst findITerm Y] getNet]
+    }
+  }
+}
+lassign [$scan_port getFirstPinLocation] found scan_x scan_y
+set feed_y     [expr {round($scan_feed_channel * $dbu)}]
+set feed_step  [expr {round($scan_feed_spacing * $dbu)}]
+set core_pins  [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $block_master} continue
+  pin_arrival [$inst getName]/core_clk
+}]
+set core_lag   [expr {[tcl::mathop::+ {*}$core_pins] / [llength $core_pins] - [pin_arrival $core_clock_mux/Y]}]
+set core_feed  [pin_arrival $core_clock_mux/B1]
+
+foreach port {0 1 2 3} {
+  set rx_mux [$block findInst u_rx_clock_mux_$port.u_mux]
+  set load   [$rx_mux findITerm B1]
+  lassign [$load getAvgXY] found mux_x mux_y
+  set points {}
+  set length [expr {abs($mux_x - $scan_x) + abs($mux_y - $feed_y)}]
+  set count  [expr {max(1, int(ceil($length / double($feed_step))))}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$length * $i / double($count + 1)}]
+    set run   [expr {abs($mux_x - $scan_x)}]
+    if {$along <= $run} {
+      lappend points [list [expr {$scan_x + ($mux_x > $scan_x ? 1 : -1) * $along}] $feed_y]
+    } else {
+      lappend points [list $mux_x [expr {$feed_y + ($mux_y > $feed_y ? 1 : -1) * ($along - $run)}]]
+    }
+  }
+  set into $scan_net
+  set feed {}
+  set index 0
+  foreach point $points {
+    set out [clock_net scan_feed_net_${port}_$index]
+    lappend feed [new_buffer $root_feed_buffer scan_feed_${port}_$index {*}$point $into $out]
+    set into $out
+    incr index
+  }
+  $load disconnect
+  $load connect $into
+
+  # Delay buffers at the chain's start until the rx pin is level
+  set rx_lag [expr {[pin_arrival u_port$port/rx_clk] - [pin_arrival u_rx_clock_mux_$port.u_mux/Y]}]
+  set target [expr {$core_feed + $core_lag - $rx_lag}]
+  set delays 0
+  estimate_parasitics -placement
+  while {[pin_arrival u_rx_clock_mux_$port.u_mux/B1] < $target - $scan_feed_tolerance && $delays < 12} {
+    set first [lindex $feed 0]
+    set out [clock_net scan_feed_delay_net_${port}_$delays]
+    set input [[$first findITerm A] getNet]
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $out
+    new_buffer $macro_clock_delay scan_feed_delay_${port}_$delays \
+      [expr {$scan_x + (($port % 2) ? 1 : -1) * 0.6 * $dbu * ($delays + 1)}] [expr {$feed_y + 0.27 * $dbu}] $input $out
+    incr delays
+    estimate_parasitics -placement
+  }
+  puts [format "cts: scan clock to rx mux %d through %d buffers and %d delay buffers, %.1f ps against %.1f ps" \
+    $port [llength $feed] $delays [pin_arrival u_rx_clock_mux_$port.u_mux/B1] $target]
+}
+
+unset_input_delay -clock core_clk [get_ports scan_clk]
+
+# The cells that repair had put on scan_clk now drive nothing, except
+# those on the way to the core mux's own chain
+set removed 0
+foreach name [lreverse $old_feed] {
+  set inst [$block findInst $name]
+  set net  [[$inst findITerm Y] getNet]
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+    continue
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "cts: $removed of [llength $old_feed] cells of the old scan clock feed removed"
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Tree report
 # ----------------------------------------------------------------------------
 

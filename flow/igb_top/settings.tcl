@@ -182,6 +182,9 @@ set repair_dont_use     {*_ASAP7_75t_SL}
 # them the scheduled offset ahead of the top flops' mean arrival.
 set core_clock_mux      u_core_clock_mux.u_mux
 set root_feed_buffer    BUFx6f_ASAP7_75t_L
+set scan_feed_channel   3.24
+set scan_feed_spacing   60.0
+set scan_feed_tolerance 10.0
 set cts_buffers         {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer     BUFx12f_ASAP7_75t_L
 set cts_max_skew        60

@@ -50,6 +50,7 @@ top_route_05    routed     -169.3     -14589.3    +9.9    not run   779     8590
 top_route_06    routed     -199.5     -14232.9    +9.9    not run   444     8628.2
 top_route_07    routed     -199.5     -14269.8    +9.9    not run   444     8628.2
 top_route_08    routed     -253.8     -18826.9    +9.9    not run   34      8774.4
+top_route_09    routed     -189.4     -10594.4    +10.1   not run   39      8547.6
 =============== ========== ========== =========== ======= ========= ======= =========
 
 2 Records
@@ -96,3 +97,5 @@ top_route_08    routed     -253.8     -18826.9    +9.9    not run   34      8774
   kept).
 - top_route_08.rst: chains of their own for the scan clock to the rx clock
   muxes.
+- top_route_09.rst: a buffer behind every top port; the best top layout so
+  far.

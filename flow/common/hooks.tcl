@@ -30,6 +30,11 @@ proc flow_clock_tree {buffers root_buffer max_skew} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# Port buffers kept through later repairs. OpenROAD's repairs leave the
+# cells that buffer_ports put in, so nothing is needed.
+proc flow_keep_port_buffers {} {
+}
+
 # Electrical repair that also covers ports under case analysis (scan_en).
 # OpenROAD's repair_design has no such choice, so the enable tree must be
 # checked after it.

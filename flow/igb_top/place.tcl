@@ -8,6 +8,7 @@ set out_dir  $::env(OUT_DIR)
 source $::env(SETTINGS)
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/checks.tcl
+source $flow_dir/common/hooks.tcl
 source $flow_dir/igb_top/reports.tcl
 
 read_db $::env(IN_DB)
@@ -34,6 +35,17 @@ if {[catch {check_constrained_top} fault]} {
 }
 check_macros
 check_supply_pins
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port gets a buffer of its own, which later repairs keep. buffer_ports
+# leaves out the ports under case analysis: scan_mode takes one here, and
+# scan_en one when the chains are stitched.
+flow_keep_port_buffers
+buffer_ports
+insert_buffer -buffer_cell $port_buffer -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_net
 
 # ----------------------------------------------------------------------------
 # Global placement

@@ -33,6 +33,11 @@ Top              igb_top                           core_clk, rx_clk_0 to 3,
                                                    scan_clk
 ================ ========== ====================== ===========================
 
+The RTL of both levels is frozen as of commit f11447b, the last change
+under rtl/ before the first layout pass of both levels. From then on an RTL
+change must name its reason in its commit message: a sign-off or run
+report, a design review finding or a failing test.
+
 The ports, the link and egress formats, the registers and the reset
 behaviour seen at the ports are stated in *Guingamp-IGB interface* and are
 not repeated here. Queue q serves port p and class c, with q = 2p + c, and a
@@ -475,7 +480,9 @@ tree's root, five in all (core_clk and the four rx clocks), selected by
 scan_mode. Each rx clock's mux stands beside its port. The core clock's
 mux stands at the die centre, fed from its port in the south middle, so
 that no branch of the tree, the macros' branch included, starts by
-crossing the die. A partition has no scan clock port. Its shift-mode
+crossing the die. Each rx mux takes scan_clk on a buffer chain of its own
+along the south and edge channels, delayed so that in the shift mode its
+partition's rx_clk pin comes level with the core_clk pins. A partition has no scan clock port. Its shift-mode
 constraints name the clock on both of its clock ports scan_clk.
 
 5.2 Modes

@@ -187,4 +187,4 @@ ci-step-check-floorplan:
 
 doc-images:
 	convert build/igb_port/final/igb_port.png -resize 320x -colors 64 PNG8:doc/images/igb_port_routed.png
-	convert build/igb_top/place/igb_top.png -resize 640x -colors 64 PNG8:doc/images/igb_top_placed.png
+	convert build/igb_top/final/igb_top.png -resize 640x -colors 64 PNG8:doc/images/igb_top_routed.png

@@ -10,6 +10,7 @@ Layout images
 
 The pictures in this folder are generated. ``make doc-images`` reduces the
 layout pictures that the flow draws (``build/igb_port/final/igb_port.png``
-and ``build/igb_top/place/igb_top.png``) with ImageMagick. The partition's
-is of the signed-off layout of run port_signoff_01, and the top's of the
-placement of run top_place_04.
+and ``build/igb_top/final/igb_top.png``, the latter by ``make picture-top
+TOP_PICTURE_FROM=build/igb_top/final/igb_top.def``) with ImageMagick. The
+partition's is of the signed-off layout of run port_signoff_01, and the
+top's of the routed layout of run top_route_09.

@@ -75,6 +75,7 @@ help:
 	@echo "targets: synth-port synth-top equiv-port equiv-top early-port early-top ci signoff"
 	@echo "         model sim floorplan-port place-port floorplan-top place-top check-floorplan"
 	@echo "         final-port signoff-port final-top reset-x scan-shift-port scan-shift-top doc-images"
+	@echo "         views-top handoff"
 
 synth-port: $(PORT_SYNTH_STAMP)
 

@@ -48,7 +48,11 @@ set_timing_derate -late  -cell_delay 1.10 $typical_only
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written with igb_views set, because the abstract would
+# otherwise count the driving cell into every input arc.
+if {![info exists ::igb_views] || !$::igb_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -176,6 +176,48 @@ $(TOP_GDS): $(TOP_BUILD)/final/igb_top.def $(TOP_PORT_GDS) flow/igb_top/stream.p
 	cat $(@D)/stream.log
 
 # ----------------------------------------------------------------------------
+# Abstract and timing views
+# ----------------------------------------------------------------------------
+
+# One corner a session, as for the partition, on the final SPEF.
+TOP_VIEWS := $(TOP_BUILD)/top_views
+
+.PHONY: views-top handoff
+
+views-top: $(TOP_VIEWS)/igb_top.lef $(TOP_VIEWS)/igb_top_slow.lib $(TOP_VIEWS)/igb_top_typical.lib \
+  $(TOP_VIEWS)/igb_top_fast.lib
+
+$(TOP_VIEWS)/igb_top.lef $(TOP_VIEWS)/igb_top_%.lib: private PNR_THREADS = 4
+
+$(TOP_VIEWS)/igb_top.lef: $(TOP_FINAL) flow/igb_top/views.tcl
+	mkdir -p $(@D)
+	env $(top_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) VIEW=abstract \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/abstract.log flow/igb_top/views.tcl
+
+$(TOP_VIEWS)/igb_top_%.lib: $(TOP_FINAL) $(TOP_SDC) flow/igb_top/views.tcl
+	mkdir -p $(@D)
+	env $(top_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) VIEW=$* \
+	  SPEF=$(abspath $(TOP_BUILD)/final/igb_top.spef) PORT_SLOW=$(abspath $(PORT_BUILD)/views/igb_port_slow.lib) \
+	  PORT_TYPICAL=$(abspath $(PORT_BUILD)/views/igb_port_typical.lib) \
+	  PORT_FAST=$(abspath $(PORT_BUILD)/views/igb_port_fast.lib) \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/$*.log flow/igb_top/views.tcl
+
+# The hand-off set of each level: GDS, LEF, Liberty of each corner,
+# netlist, SPEF and the SDC of both modes.
+HANDOFF_DIR := build/handoff
+
+handoff: $(TOP_GDS) views-top views-port
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/igb_port $(HANDOFF_DIR)/igb_top
+	cp $(PORT_BUILD)/final/igb_port.gds $(PORT_BUILD)/views/igb_port.lef $(PORT_BUILD)/views/igb_port_*.lib \
+	  $(PORT_BUILD)/final/igb_port.v $(PORT_BUILD)/final/igb_port.spef \
+	  constraints/igb_port.func.sdc constraints/igb_port.shift.sdc $(HANDOFF_DIR)/igb_port/
+	cp $(TOP_GDS) $(TOP_VIEWS)/igb_top.lef $(TOP_VIEWS)/igb_top_*.lib \
+	  $(TOP_BUILD)/final/igb_top.v $(TOP_BUILD)/final/igb_top.spef \
+	  constraints/igb_top.func.sdc constraints/igb_top.shift.sdc $(HANDOFF_DIR)/igb_top/
+	ls -l $(HANDOFF_DIR)/igb_port $(HANDOFF_DIR)/igb_top
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

@@ -116,10 +116,13 @@ pipeline models are described in *Protocol models*.
      - serious
      - Each level's macros form one group clocked about 80 ps early at SS,
        with write and address setup checked at that offset.
-     - Hold-buffer share: 6.0% in the partition (run port_route_02), 11.71%
-       at the top (run top_route_02, over its 10%, open). Macro group
-       offsets: partition -73.5 ps at SS and -43.7 ps at FF; top -89.7 ps
-       at SS, FF not measured. The skew schedule document is open.
+     - Hold-buffer share: 6.0% in the partition (run port_route_02) and
+       5.45% at the top (run top_route_09), each under its budget. Macro
+       group offsets in *Guingamp-IGB skew schedule*: partition -73.5 ps
+       at SS and -43.7 ps at FF, met; top -46.8 ps at SS and -22.8 ps at
+       FF (run top_route_09), missed. The top's group met its schedule in
+       runs top_route_05, 06 and 08 (-71.4 to -81.7 ps at SS); its routed
+       branch varies by 31 ps between runs, which is open.
    * - R11
      - The payload banks dissipate about 4.2 W/mm2, and scaling a measured
        ASAP7 case gives 2.0 to 2.2% drop at the top with pad-sized feeds,
@@ -127,10 +130,9 @@ pipeline models are described in *Protocol models*.
      - moderate
      - Shares of 0.5% in the partition and 2.5% at the top, bumps fed over
        their pads, M9 widened over the banks.
-     - Partition sign-off ir check: 0.443% (run port_signoff_01). The top's
-       sign-off ir check has not run; the flow's own estimate read VDD
-       2.0% and VSS 3.1% (run top_place_02), so this finding is open at
-       the top.
+     - Partition sign-off ir check: 0.443% (run port_signoff_01). Top
+       sign-off ir check: VDD 1.68% and VSS 2.46% against 2.5% on run
+       top_route_09, worst at the descriptor queue macro (top_signoff_01).
    * - R12
      - A FIFO column a third of the way in leaves 3,190 um2 of core logic in
        4,540 um2 east of it, about 70% utilization.

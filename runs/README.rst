@@ -99,3 +99,5 @@ top_route_09    routed     -189.4     -10594.4    +10.1   not run   39      8547
   muxes.
 - top_route_09.rst: a buffer behind every top port; the best top layout so
   far.
+- top_signoff_01.rst: the whole sign-off runs of the routed top on
+  top_route_06 and top_route_09.

@@ -62,7 +62,7 @@ timing figure rests on them and is an estimate in that respect.
 | Coverage | 90% lines and branches | 99.7% and 99.4% | 99.6% and 99.2% |
 | Mutants | 85%, control 70% | 90.0%, 85.0% | 86.7% (26 of 30), 85.0% (17 of 20), sign-off |
 | Route | no faults | 0 | 39 shorts, 39 router markers after the ECO (top_route_09) |
-| Sign-off verdict | SIGNOFF PASS | PASS | FAIL: 23 passed; open: slack, electrical, routing, drc, lvs (top_signoff_01) |
+| Sign-off verdict | SIGNOFF PASS | PASS | FAIL: 24 passed (exceptions on a run of its own); open: slack, electrical, routing, drc, lvs (top_signoff_01) |
 
 ## Closed and open
 
@@ -79,7 +79,7 @@ Closed:
   reset check (`make reset-x`) and the scan shift check (`make
   scan-shift-port`) passing on its netlists.
 - The top from synthesis to GDS, judged whole by the sign-off, which
-  passes 23 of its checks, hold, clocks, crossings, equivalence, gate-level simulation, power and IR among them.
+  passes 24 of its checks, hold, clocks, crossings, equivalence, gate-level simulation, power and IR among them.
 - The top's scan chains pass the scan shift check on its final netlist
   (88 chains), and its hold-buffer share, skew through the hierarchy,
   insertion delays and channels meet their targets.

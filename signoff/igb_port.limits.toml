@@ -35,3 +35,8 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 65.34 x 130.68 um, 2:1, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8539

@@ -60,3 +60,8 @@ input_pct = [0, 45]
 [[goal]]
 figure = "bench_egress_gbps"
 min = 540
+
+# outline at RTL freeze: 362.88 x 282.96 um, channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 102681

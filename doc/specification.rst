@@ -297,6 +297,16 @@ at the latest, and waits at most two cycles. Placed writes and granted
 reads are loaded into the banks' input registers at the end of m - 2, and
 the banks sample them at the edge that starts m.
 
+Each pair selects its write data from the four partitions in m - 2 and
+loads it into a write data register of its own at the end of m - 2,
+together with the banks' input registers. The select follows the
+partition that wins the pair, whether its write is placed or yields, so
+it does not wait for the read comparison. A yielding write's data is then
+loaded and never written. The register stands between the crossbar and
+the banks, so the bank's setup is met from a register near its pins
+rather than through the crossbar (run top_signoff_01: bank writes through
+the crossbar missed setup by 188 ps at SS).
+
 3.5 Body FIFO control
 ---------------------
 
@@ -626,8 +636,10 @@ indication crosses two clocks on its way back (the window is stated in
 ======
 
 Every register except the reset synchronizers is on a scan chain. A chain
-holds one clock domain of one level and at most 500 flops, so no shift path
-crosses between trees that are not balanced to each other. The chains are
+holds one clock domain of one level and at most 550 flops, so no shift path
+crosses between trees that are not balanced to each other. The top's 24
+chains hold about 515 flops each since the pairs' write data registers
+were added. The chains are
 listed below.
 
 ============ ========= ============================= ==============
@@ -690,8 +702,8 @@ most 12 um wide. The regions are listed below.
      - Contents
    * - center, two rows
      - Payload banks as facing pairs (each row about 182 x 84 um), each
-       pair's pins on a shared logic column with its write mux and read
-       select.
+       pair's pins on a shared logic column with its write data register
+       and read select.
    * - above the banks
      - Header store and descriptor queue.
    * - band under the north edge

@@ -164,7 +164,7 @@ set port_buffer         BUFx4_ASAP7_75t_R
 # The top's own flops are all on core_clk and take the scan ports above the
 # partitions' 64. The partitions' chains are wired through in the netlist.
 set scan_chains         {core_clk {64 65 66 67 68 69 70 71 72 73 74 75 76 77 78 79 80 81 82 83 84 85 86 87}}
-set scan_chain_limit    500
+set scan_chain_limit    550
 set scan_no_end         {*sync*.stage1*}
 set scan_strip          1.08
 set scan_buffer         BUFx3_ASAP7_75t_R

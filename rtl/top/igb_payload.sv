@@ -16,11 +16,11 @@ module igb_payload #(
   input  logic [PAIRS-1:0]      read_pair1,
   input  logic [7:0]            read_row1,
 
-  // placements from the write scheduler
+  // placements from the write scheduler, and the partitions' write data
   input  logic [PAIRS-1:0]      place_valid,
   input  logic [PAIRS-1:0][7:0] place_row,
-  input  logic [PAIRS-1:0][3:0] place_source,
-  input  logic [3:0][255:0]     place_data,
+  input  logic [PAIRS-1:0][3:0] place_select,
+  input  logic [3:0][255:0]     write_data,
 
   // selected cells, in the cycle after the macro access
   output logic [255:0]          cell0,
@@ -34,7 +34,6 @@ module igb_payload #(
   logic [PAIRS-1:0]      bank_enable;
   logic [PAIRS-1:0]      bank_write;
   logic [PAIRS-1:0][7:0] bank_address;
-  logic [PAIRS-1:0][3:0] bank_source;
   logic [PAIRS-1:0]      access_pair0;
   logic [PAIRS-1:0]      access_pair1;
   logic [PAIRS-1:0]      output_pair0;
@@ -45,7 +44,6 @@ module igb_payload #(
       bank_enable  <= '0;
       bank_write   <= '0;
       bank_address <= '0;
-      bank_source  <= '0;
       access_pair0 <= '0;
       access_pair1 <= '0;
       output_pair0 <= '0;
@@ -58,7 +56,6 @@ module igb_payload #(
         read1           = read_valid & read_pair1[j];
         bank_enable[j]  <= read0 | read1 | place_valid[j];
         bank_write[j]   <= !read0 & !read1 & place_valid[j];
-        bank_source[j]  <= place_source[j];
         if (read0) begin
           bank_address[j] <= read_row0;
         end else if (read1) begin
@@ -75,20 +72,30 @@ module igb_payload #(
   end
 
   // ==========================================================================
+  // Write data stage
+  // ==========================================================================
+
+  // Each pair registers its own write data, selected in the placement
+  // cycle, so that the register can stand by the pair. It needs no reset,
+  // because the select is zero while the scheduler is in reset.
+  logic [PAIRS-1:0][255:0] pair_write_data;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < PAIRS; j++) begin
+      logic [255:0] selected;
+      selected = '0;
+      for (int p = 0; p < 4; p++) begin
+        selected = selected | ({256{place_select[j][p]}} & write_data[p]);
+      end
+      pair_write_data[j] <= selected;
+    end
+  end
+
+  // ==========================================================================
   // Banks
   // ==========================================================================
 
-  logic [PAIRS-1:0][255:0] pair_write_data;
   logic [PAIRS-1:0][255:0] pair_read_data;
-
-  always_comb begin
-    for (int j = 0; j < PAIRS; j++) begin
-      pair_write_data[j] = '0;
-      for (int p = 0; p < 4; p++) begin
-        pair_write_data[j] = pair_write_data[j] | ({256{bank_source[j][p]}} & place_data[p]);
-      end
-    end
-  end
 
   for (genvar j = 0; j < PAIRS; j++) begin : g_pair
     igb_ram_sp256x128 u_low (

@@ -422,8 +422,7 @@ module igb_top #(
   logic [PAIRS-1:0]       read_pairs;
   logic [PAIRS-1:0]       place_valid;
   logic [PAIRS-1:0][7:0]  place_row;
-  logic [PAIRS-1:0][3:0]  place_source;
-  logic [3:0][255:0]      place_data;
+  logic [PAIRS-1:0][3:0]  place_select;
   logic [PAIRS-1:0]       bank_busy;
 
   igb_fifo_ctrl #(
@@ -455,8 +454,7 @@ module igb_top #(
     .read_pairs   (read_pairs),
     .place_valid  (place_valid),
     .place_row    (place_row),
-    .place_source (place_source),
-    .place_data   (place_data),
+    .place_select (place_select),
     .bank_busy    (bank_busy)
   );
 
@@ -550,8 +548,8 @@ module igb_top #(
     .read_row1    (grant_row1),
     .place_valid  (place_valid),
     .place_row    (place_row),
-    .place_source (place_source),
-    .place_data   (place_data),
+    .place_select (place_select),
+    .write_data   (write_data),
     .cell0        (cell0),
     .cell1        (cell1)
   );

@@ -24,8 +24,7 @@ module igb_write_sched #(
   // placements to the payload banks
   output logic [PAIRS-1:0]      place_valid,
   output logic [PAIRS-1:0][7:0] place_row,
-  output logic [PAIRS-1:0][3:0] place_source,
-  output logic [3:0][255:0]     place_data,
+  output logic [PAIRS-1:0][3:0] place_select,
 
   // pairs of writes left waiting, to the grant loop
   output logic [PAIRS-1:0]      bank_busy
@@ -125,28 +124,31 @@ module igb_write_sched #(
 
   always_comb begin
     for (int j = 0; j < PAIRS; j++) begin
-      place_valid[j]  = 1'b0;
-      place_row[j]    = '0;
-      place_source[j] = '0;
+      place_valid[j] = 1'b0;
+      place_row[j]   = '0;
       for (int p = 0; p < 4; p++) begin
         if (write_placed[p] & target_mask[p][j]) begin
-          place_valid[j]     = 1'b1;
-          place_row[j]       = target_row[p];
-          place_source[j][p] = 1'b1;
+          place_valid[j] = 1'b1;
+          place_row[j]   = target_row[p];
         end
       end
     end
   end
 
-  // ==========================================================================
-  // Write data and busy pairs
-  // ==========================================================================
-
-  // The data stage loads every cycle. Only a placed write's copy is used,
-  // in the cycle after placement.
-  always_ff @(posedge clk) begin
-    place_data <= write_data;
+  // The data select follows the pair's winner, whether it is placed or
+  // yields, so that it does not wait for the read conflict. A yielding
+  // winner's data reaches the pair's write register, and no write uses it.
+  always_comb begin
+    for (int j = 0; j < PAIRS; j++) begin
+      for (int p = 0; p < 4; p++) begin
+        place_select[j][p] = wins[p] & target_mask[p][j];
+      end
+    end
   end
+
+  // ==========================================================================
+  // Busy pairs
+  // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (rst) begin

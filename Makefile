@@ -119,7 +119,7 @@ signoff-ci:
 # The project's own checks follow the sign-off of each level. Every step
 # runs, and the last line counts the failures.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-top clock-report-port reset-x \
-                  scan-shift-port scan-shift-top flat-timing skew-schedule
+                  scan-shift-port scan-shift-top flat-timing skew-schedule hold-buffers
 
 signoff: synth-port synth-top
 	$(MAKE) --no-print-directory final-port gds-port views-port

@@ -1,7 +1,7 @@
 ..
    ==========================================================================
    checks.rst
-   Reset and scan shift simulations of both levels
+   Reset, scan, flat timing, skew and hold buffer checks
    ==========================================================================
 
 ==============
@@ -330,13 +330,14 @@ must lie within 20 ps of its target at each corner.
 The partition's figures are those of scripts/clock_report.tcl on the
 partition's final database and SPEF at each corner, with the partition's
 clock limits. The flow's own reports are taken where they are newer than
-the final database, and the script is run again where they are not. The top's group and the figures through the
-hierarchy are measured on the flat design of section 4, one session a
-corner, with the functional constraints and propagated clocks. A group's
-offset is the mean latest rising clock arrival at its clock pins less the
-mean arrival at the clock pins of its own level's registers. The top's
-group is measured against the top's own registers, and no pin of a group
-may stand more than 150 ps from that mean. The checks are listed below.
+the final database, and the script is run again where they are not. The
+top's group and the figures through the hierarchy are measured on the flat
+design of section 4, one session a corner, with the functional constraints
+and propagated clocks. A group's offset is the mean latest rising clock
+arrival at its clock pins less the mean arrival at the clock pins of its
+own level's registers. The top's group is measured against the top's own
+registers, and no pin of a group may stand more than 150 ps from that mean.
+The checks are listed below.
 
 ============================================ =========== ==================================
 Figure                                       Limit       Measured on
@@ -357,27 +358,45 @@ Arrivals at the flops include the 5% late derate, as in the clock report.
 The top has no tree until its clock tree stage, which the session detects by
 the tree builder's buffers. The top's group then counts as missed.
 
+The flat session also counts every pin that the timing libraries mark as a
+clock pin, by the kind of its cell. Each must belong to a register, a clock
+gate, a macro of the top's group or a FIFO macro of a partition copy. The
+schedule fails on a sink of any other kind, on a register that no clock's
+figures include, on a top macro or macro clock pin that its group leaves
+out, on a partition copy whose macro clock pins differ in number from those
+of the partition's clock report, and on a copy without core_clk or with
+other than one rx clock. Each flat report is written under a temporary name
+and renamed at the end of its session, so a session that stops midway
+leaves no report, and the last step fails on the missing file. The
+document names the runs that built the layouts (``PORT_RUN`` and
+``TOP_RUN`` of the make include).
+
 5.2 Results
 -----------
 
-On the final layouts the schedule missed two targets, as below. The full
-tables are in *Skew schedule*.
+On the final layouts of runs port_route_02 and top_route_09 the schedule
+missed the top's group at both corners and met every other figure, as
+below. The full tables are in *Skew schedule*. The run took 39 s at three
+threads.
 
 ========================================== ========== ========== ==========
 Figure                                     Target     SS         FF
 ========================================== ========== ========== ==========
-top_macros offset                          -80, -45   -59.7 ps   -33.1 ps
-core_clk skew through the hierarchy        100 ps     112.0 ps   93.1 ps
+top_macros offset                          -80, -45   -46.8 ps   -22.8 ps
+port_macros offset                         -80, -45   -73.5 ps   -43.7 ps
+core_clk insertion at partition flops      595 ps     445.2 ps   271.4 ps
+rx_clk_N insertion at partition flops      350 ps     238.0 ps   136.5 ps
+core_clk skew through the hierarchy        100 ps     73.2 ps    59.4 ps
+core_clk skew inside the partition         80 ps      12.4 ps    12.3 ps
 ========================================== ========== ========== ==========
 
-The top's macro pins arrive 354 ps after the clock port at SS, against a
-mean of 414 ps at the top's registers. The latest top register
-(``g_ingress[1].u_ingress.request_header[10]``) is clocked at 502 ps against
-390 ps for the earliest, which sets the skew through the hierarchy. On the
-previous final layout its clock path showed 106 ps in the first buffer
-behind the clock gate ``g_ingress[1].u_ingress.u_request_gate``. Every other
-figure was met. port_macros stood at -73.5 ps (SS) and -43.7 ps (FF), and
-core_clk reached the partitions' flops at 423 ps at most.
+The top's macro clock pins arrive about 46 ps ahead of the top's registers
+at SS, where 80 ps is scheduled. The tree stage had placed them 84 ps
+ahead on its own estimate, and the routed branch came later (run
+top_route_09). Every clock sink of the flat design was accounted for:
+38,954 registers, 336 clock gates, the 22 clock pins of the top's 21
+macros and the 8 FIFO macro clock pins of each partition copy, with no
+sink of another kind.
 
 5.3 Limits
 ----------
@@ -386,23 +405,139 @@ Skew is the spread of latest arrivals at register clock pins, without
 common path pessimism removal. The top's group is held to the top's own
 registers, not to the partitions' flops, which the skew through the
 hierarchy ties to them. The partition's group is measured once on its own
-layout and applies to every copy.
+layout and applies to every copy. Only the functional mode is measured.
+The shift mode's single scan clock is not held to a skew figure, because
+each chain keeps to one clock domain, and its hold across domains is left
+to the flat timing of section 4. Clock gates are counted but their
+arrivals are not measured.
 
 5.4 Seen to fail
 ----------------
 
-Each case below used a copy of scripts/skew_schedule.tcl with one target
-tightened, and wrote its document into ``build/flat/fail/``.
+The present layouts fail on the top's group, as shown in section 5.2. Each
+case below also failed. The first two used a copy of scripts/skew_schedule.tcl
+with one target tightened and wrote their documents into
+``build/flat/fail/``. The others wrote theirs into
+``build/reports_dev/fail/``.
 
 =============================================== ==========================================================
-Tightened target                                Result
+Input                                           Result
 =============================================== ==========================================================
 top_macros agreement 5 ps in place of 20 ps,    The schedule, which passed with the real target, missed
 on the top's clock tree database                top_macros at SS (-89.7 ps) and FF (-51.5 ps).
 rx_clk insertion through the hierarchy 200 ps   All four rx clocks missed at SS (237.3 to 238.0 ps).
 in place of 350 ps, on the final layouts
+copy of the partition's clock limits with the   core_clk skew inside the partition missed at SS (12.4 ps)
+skew limit at 10 ps, given as                   and FF (12.3 ps), beside the top's group.
+``SKEW_PORT_LIMITS``
+copy of the SS flat report without the clock    The coverage missed 20 of 21 top macros and 21 of 22 top
+pin of ``u_desc_queue.u_store.u_macro/rclk``,   macro clock pins at SS. The last step was run alone on the
+its macro count lowered to 20                   copied reports.
 =============================================== ==========================================================
 
 With the unchanged script on the top's placed database, which has no clock
 tree, the schedule failed with top_macros missed at both corners as not
 measurable, among 14 misses.
+
+6 Hold buffer area and cell breakdown
+=====================================
+
+6.1 Method
+----------
+
+``make hold-buffers`` gives the share of each level's cell area that hold
+repair added, writes ``doc/hold_buffers.rst`` and fails when a share reaches
+its limit, 8% in the partition (its clock limits file) and 10% at the top.
+It first runs ``make cell-breakdown``, which sorts every cell of each
+level's final database into one class and writes
+``build/cells/LEVEL.cells.rpt``, with the class of each cell beside it.
+Cell area is the area of every standard cell but fill and tap cells, and
+leaves out the macros and, at the top, the partitions.
+
+The database keeps no mark of the repair step that made a cell. It does
+keep a source on every instance: cells made by a repair, the tree builder,
+port buffering or tie insertion carry TIMING, while netlist cells and the
+cells that the flow's own scripts create carry none. The cells of a step
+are therefore found by comparing databases of the same level. The
+floorplan database holds the synthesized netlist as linked, and the
+stitched database is the last before hold repair, which runs only once the
+clock tree is built. The script reads the instance names of both, and
+fails when the floorplan database holds a cell of TIMING source or when the
+stitched database already holds a cell of the final clock tree, since
+either would be the wrong reference. The first rule below that holds gives
+a cell its class.
+
+=============================== ================================================================
+Class                           Rule
+=============================== ================================================================
+logic from synthesis            held by the floorplan database
+tie cells                       LEF class TIEHIGH or TIELOW
+clock tree                      drives a net of clock type
+hold buffers                    absent from the stitched database, source TIMING, a buffer or
+                                delay cell by its Liberty function
+scan distribution               buffer or inverter from scan_en, scan_mode or a scan_in port to
+                                the first netlist cell, or back from a scan_out port
+port buffers                    first buffer or inverter behind any other port, passing hold
+                                buffers
+repair buffers and inverters    any other buffer or inverter
+logic rebuilt by setup repair   any other cell of source TIMING
+other                           none of the above
+=============================== ================================================================
+
+Setup repair buffers that the clock tree, route and ECO stages add meet
+the hold rule too, so the hold figure is an upper bound. The count was
+compared once with the name that hold repair gives its cells. All 6,023
+hold buffers of the top carry it, as many as the hold repairs of the
+clock tree stage (3,751) and the ECO (2,272) report in their logs. In the
+partition 3,367 of the 3,418 carry it, and the other 51 are setup repair
+buffers of the clock tree stage. Cells that stood before hold repair and
+that it changed into delay cells (the top's HB cells, which the flow
+allows only while hold is repaired) keep their class and are listed beside
+the share.
+
+6.2 Results
+-----------
+
+On the final layouts of runs port_route_02 and top_route_09 both levels
+met their limit, as below. The whole target took 3 s. The full breakdown
+is given in *Specification*, section 10.1.
+
+========= ========== ============ ========== ========== ======== ========
+Level     Cells      Cell area    Hold cells Hold area  Share    Limit
+========= ========== ============ ========== ========== ======== ========
+igb_port  23,562     4,262.9 um2  3,418      261.0 um2  6.12%    8%
+igb_top   58,900     8,547.6 um2  6,023      466.1 um2  5.45%    10%
+========= ========== ============ ========== ========== ======== ========
+
+The flow's own stage report, which counts cells by the hold repair's
+name, gave 6.01% for the partition and the same 5.45% for the top. At the
+top, hold repair also changed 1,070 port buffers into delay cells
+(72.3 um2), which would make the share 6.30%.
+
+6.3 Limits
+----------
+
+Buffers of setup repair in the stages that repair hold are counted as hold
+buffers. The area of cells that hold repair sized rather than inserted is
+not counted. The partition is counted once on its own layout and stands
+for each copy. A cell's class rests on the floorplan and stitched
+databases of the same run, so a final database from another run fails or
+miscounts, and the three databases must be rebuilt together.
+
+6.4 Seen to fail
+----------------
+
+Each input below made the target fail. The outputs were written into
+``build/reports_dev/fail/``.
+
+=============================================== ==========================================================
+Input                                           Result
+=============================================== ==========================================================
+copy of the partition's clock limits with the   The partition missed at 6.12% against 1.0%, and the
+hold limit at 1%, given as ``HOLD_PORT_LIMITS`` document marked it missed.
+the partition's clock tree database in place    The count stopped: it holds 362 clock tree cells, so it is
+of its stitched database                        not the stitched database.
+the partition's placed database in place of its The count stopped: it holds input1, which a repair made,
+floorplan database                              so it is not the floorplan.
+stitched database path that does not exist      The target fails on the missing input.
+=============================================== ==========================================================

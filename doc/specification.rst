@@ -758,11 +758,48 @@ igb_top   2.5%     8 mW per fakeram_256x128, 6 mW per
 10.1 Cells and outline
 ----------------------
 
-The cell budgets are 24,000 per partition and 20,000 at the top, 116,000
-placed in all and 44,000 unique. PAYLOAD_BANKS moves the top by about 500
-cells a bank (write mux, read select, input registers), from about 18,000 at
-12 banks to 22,000 at 20. It is set at the first synthesis to come nearest
-the total.
+The first plan gave 24,000 cells per partition and 20,000 at the top,
+116,000 placed in all and 44,000 unique. The routed layouts hold 23,562
+cells in the partition (run port_route_02) and 58,900 at the top (run
+top_route_09), which is 153,148 placed in all and 82,462 unique. These
+figures are now the planned size. A level's cells are its standard cells
+without fill and tap cells, and the top's count leaves out the partitions.
+
+The top's synthesized netlist holds 38,095 cells, so the logic itself was
+planned about 18,000 cells short, mainly in the payload crossbar and the
+four ingress units (run synth_01). PAYLOAD_BANKS moves it by about 620
+cells a bank, from 35,970 at 12 banks to 40,929 at 20, and is set at 16.
+The layout then adds 6,261 cells to the partition and 21,150 to the top.
+``make cell-breakdown`` sorts every cell of a level's final database into
+the classes of *Project checks*, section 6. The breakdown of the runs
+named above is given below.
+
+============================== =============== =============== =============== ===============
+Class                          Partition cells Partition um2   Top cells       Top um2
+============================== =============== =============== =============== ===============
+logic from synthesis           17,301          3,743.2         37,750          6,837.6
+tie cells                      262             11.5            71              3.1
+scan distribution              331             27.8            615             63.8
+port buffers                   639             47.3            1,652           114.9
+clock tree                     362             80.8            1,069           169.4
+hold buffers                   3,418           261.0           6,023           466.1
+repair buffers and inverters   1,155           78.8            11,720          892.5
+logic rebuilt by setup repair  94              12.7            0               0.0
+total                          23,562          4,262.9         58,900          8,547.6
+============================== =============== =============== =============== ===============
+
+The counts leave out 92,776 fill and 2,068 tap cells in the partition and
+867,285 fill and 15,068 tap cells at the top. Repair took out 223 of the
+partition's synthesized cells and 345 of the top's, so the first row is
+that much under the netlists. The synthesized cells grew in area when
+their flops became scan flops and repair sized them.
+
+Repair buffers set the top apart. The placement stage added 11,216 of the
+11,720 (850 um2), about half of them inverters. By the stage's log,
+timing-driven global placement kept 664 um2 of buffers and inverters from
+its own electrical repair, and the repair after placement added 2,117
+buffers. The hold buffers take 5.45% of the top's cell area against its
+limit of 10% (*Hold buffer area*, section 1).
 
 The partition outline is derived as below, with utilization counted as
 cell and macro area over core area.

@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Flat timing and skew schedule targets
+# Flat timing, skew schedule and cell breakdown targets
 # ============================================================================
 
 # Included from flow/flow.mk, which gives PNR_RUN, PNR_LOG, PLATFORM_DIR,
@@ -29,6 +29,10 @@ FLAT_TOP_V     ?= $(if $(FLAT_TOP_OWN),$(FLAT_TOP_DIR)/igb_top.v,$(FLAT_DIR)/$(F
 FLAT_TOP_SPEF  ?= $(if $(FLAT_TOP_OWN),$(FLAT_TOP_DIR)/igb_top.spef,$(FLAT_DIR)/$(FLAT_TOP_STAGE)/igb_top.spef)
 FLAT_PORT_V    ?= $(PORT_BUILD)/final/igb_port.v
 FLAT_PORT_SPEF ?= $(PORT_BUILD)/final/igb_port.spef
+
+# The runs that built the present layouts, named in the generated documents
+PORT_RUN ?= port_route_02
+TOP_RUN  ?= top_route_09
 
 flat_env = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
   TOP_SETTINGS=$(abspath $(TOP_SETTINGS)) PORT_SETTINGS=$(abspath $(PORT_SETTINGS)) \
@@ -118,5 +122,54 @@ skew-schedule:
 	  echo "flat clock arrivals at $$corner: exit $$?"; \
 	done
 	env STEP=write PORT_LIMITS=$(SKEW_PORT_LIMITS) SKEW_DIR=$(SKEW_DIR) DOC=$(SKEW_DOC) \
-	  PORT_INPUTS="$(FLAT_PORT_V) $(FLAT_PORT_SPEF)" \
+	  PORT_INPUTS="$(FLAT_PORT_V) $(FLAT_PORT_SPEF)" PORT_RUN=$(PORT_RUN) TOP_RUN=$(TOP_RUN) \
 	  tclsh $(SKEW_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Cell breakdown and hold buffer share
+# ----------------------------------------------------------------------------
+
+CELLS_DIR        ?= build/cells
+CELLS_SCRIPT     ?= scripts/cell_breakdown.tcl
+HOLD_SCRIPT      ?= scripts/hold_buffers.tcl
+HOLD_DOC         ?= doc/hold_buffers.rst
+HOLD_PORT_LIMITS ?= scripts/igb_port.clock_limits.tcl
+
+# One level: the instances of its floorplan database, which holds the
+# synthesized netlist, and of its stitched database, the last before hold
+# repair, then the count on its final database. Arguments: level, settings,
+# floorplan, stitched and final database.
+define cell_breakdown
+	@for file in $(3) $(4) $(5); do \
+	  test -f $$file || { echo "FAIL: missing input $$file"; exit 1; }; \
+	done
+	@rm -f $(CELLS_DIR)/$(1).cells.rpt
+	env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) STEP=names IN_DB=$(abspath $(3)) \
+	  OUT=$(abspath $(CELLS_DIR))/$(1).netlist.names \
+	  $(PNR_RUN) $(PNR_LOG) $(CELLS_DIR)/$(1).netlist.log $(CELLS_SCRIPT) > /dev/null \
+	  || { tail -n 1 $(CELLS_DIR)/$(1).netlist.log; exit 1; }
+	env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) STEP=names IN_DB=$(abspath $(4)) \
+	  OUT=$(abspath $(CELLS_DIR))/$(1).before_hold.names \
+	  $(PNR_RUN) $(PNR_LOG) $(CELLS_DIR)/$(1).before_hold.log $(CELLS_SCRIPT) > /dev/null \
+	  || { tail -n 1 $(CELLS_DIR)/$(1).before_hold.log; exit 1; }
+	env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) STEP=count SETTINGS=$(abspath $(2)) \
+	  IN_DB=$(abspath $(5)) NETLIST_NAMES=$(abspath $(CELLS_DIR))/$(1).netlist.names \
+	  HOLD_REFERENCE_NAMES=$(abspath $(CELLS_DIR))/$(1).before_hold.names \
+	  REPORT=$(abspath $(CELLS_DIR))/$(1).cells.rpt \
+	  $(PNR_RUN) $(PNR_LOG) $(CELLS_DIR)/$(1).count.log $(CELLS_SCRIPT) > /dev/null \
+	  || { tail -n 1 $(CELLS_DIR)/$(1).count.log; exit 1; }
+	@sed -n '/^class/,$$p' $(CELLS_DIR)/$(1).cells.rpt
+endef
+
+.PHONY: cell-breakdown hold-buffers
+
+# The flow's databases are read, never built, as for the flat checks.
+cell-breakdown: private PNR_THREADS = 2
+cell-breakdown:
+	@mkdir -p $(CELLS_DIR)
+	$(call cell_breakdown,igb_port,$(PORT_SETTINGS),$(PORT_FLOORPLAN),$(PORT_STITCH),$(PORT_FINAL))
+	$(call cell_breakdown,igb_top,$(TOP_SETTINGS),$(TOP_PDN),$(TOP_STITCH),$(TOP_FINAL))
+
+hold-buffers: cell-breakdown
+	env PORT_LIMITS=$(HOLD_PORT_LIMITS) CELLS_DIR=$(CELLS_DIR) DOC=$(HOLD_DOC) \
+	  PORT_RUN=$(PORT_RUN) TOP_RUN=$(TOP_RUN) tclsh $(HOLD_SCRIPT)

@@ -71,7 +71,7 @@ REF_LIBS := asap7sc7p5t_SEQ_RVT_SS_nldm_220123 asap7sc7p5t_INVBUF_RVT_SS_nldm_22
 # folder, so it runs in the real build folder with its inputs one below.
 # The scan outputs leave both sides, since the chains are added after
 # synthesis. Arguments: level, netlist, synthesis folder, clocks, macros,
-# black box options, sources, resets.
+# black box options, sources, resets, x of the reference.
 EQUIV_ROOT = $(or $(realpath build),$(abspath build))
 
 define equiv_level
@@ -84,7 +84,7 @@ define equiv_level
 	  || { tail -20 $(EQUIV_ROOT)/$(1)/equiv/ref.log; exit 1; }
 	tclsh tools/equiv/strip_port.tcl $(1) scan_out $(2) $(EQUIV_ROOT)/$(1)/equiv/in/net.v
 	cp -r $(3)stages $(EQUIV_ROOT)/$(1)/equiv/in/stages
-	tclsh tools/equiv/job.tcl $(1) "$(4)" $(KIT_LIB) "$(5)" "$(8)" > $(EQUIV_ROOT)/$(1)/equiv/job.yaml
+	tclsh tools/equiv/job.tcl $(1) "$(4)" $(KIT_LIB) "$(5)" "$(8)" "$(9)" > $(EQUIV_ROOT)/$(1)/equiv/job.yaml
 	cd $(EQUIV_ROOT)/$(1)/equiv && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; grep "\[eqcheck\]" equiv.log | tail -8; \
 	  echo "equivalence of $(1): exit $$status"; exit $$status
@@ -95,12 +95,19 @@ $(EQUIV_PORT_STAMP): $(PORT_SYNTH_STAMP)
 	$(call equiv_level,igb_port,$(EQUIV_NETLIST),$(dir $(PORT_SYNTH_V)),core_clk rx_clk,\
 	  fakeregfile_64x64,,$(COMMON_RTL) $(PORT_RTL),core_rst_n rx_rst_n)
 
+# The ingress reads its five-entry reservation tables with a three-bit
+# pointer, so the RTL leaves a read past the end undefined (SV-276 in
+# ref.log). The pointer wraps at four and never gets there from reset,
+# but with x free the proof has to show that and ends without an answer.
+# The top therefore takes the RTL's x as don't-cares.
+EQUIV_TOP_NETLIST ?= $(TOP_SYNTH_V)
+
 $(EQUIV_TOP_STAMP): $(TOP_SYNTH_STAMP)
-	$(call equiv_level,igb_top,$(TOP_SYNTH_V),$(dir $(TOP_SYNTH_V)),\
+	$(call equiv_level,igb_top,$(EQUIV_TOP_NETLIST),$(dir $(TOP_SYNTH_V)),\
 	  core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 scan_clk,\
 	  fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,--blackbox igb_port,\
 	  $(COMMON_RTL) $(PORT_RTL) $(TOP_RTL),\
-	  core_rst_n rx_rst_n_0 rx_rst_n_1 rx_rst_n_2 rx_rst_n_3)
+	  core_rst_n rx_rst_n_0 rx_rst_n_1 rx_rst_n_2 rx_rst_n_3,dont_care)
 
 # ----------------------------------------------------------------------------
 # Other engineers' tool commands

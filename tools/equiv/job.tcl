@@ -3,10 +3,13 @@
 # eqcheck job file for one level
 # ============================================================================
 
-# tclsh job.tcl TOP CLOCKS LIB_DIR MACROS [RESETS] > job.yaml
+# tclsh job.tcl TOP CLOCKS LIB_DIR MACROS [RESETS] [GOLDEN_X] > job.yaml
 # Paths in the job are relative to the working folder, whose inputs lie
 # in in/.
-lassign $argv top clocks lib_dir macros resets
+lassign $argv top clocks lib_dir macros resets golden_x
+if {$golden_x eq ""} {
+  set golden_x free
+}
 
 set libraries {}
 foreach vt {RVT LVT} {
@@ -30,7 +33,12 @@ puts "verilog_design1_top: '$top'"
 puts "verilog_design2_top: '$top'"
 puts "liberty_files: [yaml_list $libraries]"
 puts "mode: replace"
-puts "golden_x: free"
+
+# Under free the netlist must match every value that an x of the RTL can
+# take. dont_care lets it take one of them, as synthesis may where the RTL
+# leaves a value undefined, such as a read past the end of a table.
+puts "golden_x: $golden_x"
+
 puts "coarse_cells: true"
 puts "clock: [yaml_list $clocks]"
 

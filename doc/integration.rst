@@ -15,59 +15,73 @@ Guingamp-IGB is delivered as one hard block, igb_top, which the switch
 ASIC places sixteen times. It contains four instances of the port
 partition igb_port, which is hardened once and placed with mirroring. Both
 levels are timed at SS (0.63 V, 100 C) for setup and at SS and FF (0.77 V,
-0 C) for hold, in ASAP7. The ports, formats, registers and reset behaviour
-are stated in *Guingamp-IGB interface*, and the function, floorplan and
-clocking in *Guingamp-IGB specification*.
+0 C) for hold, in ASAP7, and their views are also written at TT (0.7 V,
+25 C). The ports, formats, registers and reset behaviour are stated in
+*Guingamp-IGB interface*, and the function, floorplan and clocking in
+*Guingamp-IGB specification*.
 
-2 Views
-=======
+This release is built from the partition layout of run port_route_02,
+which is signed off, and the top layout of run top_route_09, which is
+routed but not closed (section 13). Figures of the top's final layout are
+given by reference to the README's table of targets and results, which
+follows the layout.
 
-The views below are built by make from a clean checkout, and none of them
-is committed.
+2 Hand-off set
+==============
 
-================ ======== ======== ========================================
-View             igb_port igb_top  Use
-================ ======== ======== ========================================
-LEF abstract     yes      yes      placement and routing of the level above
-Liberty, SS      yes      yes      setup timing model
-Liberty, FF      yes      yes      hold timing model
-GDS              yes      yes      the top's GDS has the partitions merged
-Verilog netlist  yes      yes      simulation, equivalence, LVS
-SPEF             yes      yes      extracted parasitics
-SDC, func        yes      yes      functional mode
-SDC, shift       yes      yes      scan shift mode
-================ ======== ======== ========================================
+``make handoff`` builds the set below into ``build/handoff``, one folder a
+level named after the level (NAME), from a checkout and the routed
+layouts. It writes the views again
+whenever a layout changes, and stops unless the partition's views pass
+both checks of section 12. None of these files is committed.
 
-The timing models include the scheduled early clock of each level's macros
-(*Guingamp-IGB specification*, section 5.4). The SRAM models behind them have a
-single typical corner, so timing that runs through a macro is an estimate.
+=========================== ==============================================
+File                        Contents
+=========================== ==============================================
+NAME.gds                    layout, the top's with the partitions merged
+NAME.lef                    abstract for placement and routing
+NAME_slow.lib               Liberty timing model at SS
+NAME_typical.lib            Liberty timing model at TT
+NAME_fast.lib               Liberty timing model at FF
+NAME_slow.spef, _typical,   parasitics on which the Liberty model of that
+_fast                       corner was written
+NAME.v                      routed netlist, without supply pins
+NAME.func.sdc               constraints of the functional mode
+NAME.shift.sdc              constraints of the scan shift mode
+NAME.func.source.sdc,       the project's source constraints of each mode,
+NAME.shift.source.sdc       for reference
+=========================== ==============================================
 
-3 Pins
-======
+Each Liberty model is written in a session with its own corner alone, so
+that its clock-to-output and check arcs are those of that corner, and the
+top's model of a corner is timed with the partition's model of the same
+corner. The models are of the functional mode. They include the scheduled
+early clock of each level's macros (*Guingamp-IGB specification*, section
+5.4), and the clock-tree-path arcs on each clock pin give the insertion
+delay inside the level. ASAP7 has one set of extraction rules, so the three
+SPEF files of a level hold the same values.
 
-The top's pins are placed by edge, as below. The block is about
-340 x 285 um (estimate until the first top placement).
+The source constraints count every port budget from the mean clock arrival
+at the level's registers through a helper that the sign-off command
+provides. The SDC files of the hand-off need neither that helper nor the
+project. Each is written by the timer after the source has been read on the
+routed layout with all three corners loaded, so every number is fixed and
+each port delay names as its reference pin the register nearest the mean
+arrival at every corner. Clocks are propagated, the driving cell is named
+without its library so that a session at any corner finds it, times are in
+ps and loads in fF. On the partition layout of run port_route_02, the
+written SDC reads setup +23.7 ps at SS and hold +10.4 ps at FF in a session
+without the helper, against +24.3 ps and +10.5 ps from the source resolved
+at each corner alone. Each of the four SDC files was read at SS and FF in a
+session that held only the hand-off files of its level, and no name was
+left unmatched. The reference pins are registers of this layout, so an SDC
+must always be used with the netlist and SPEF of the same hand-off.
 
-====== ==========================================================
-Edge   Pins
-====== ==========================================================
-north  fab_tx_*, fab_credit_valid, spread along the whole edge
-west   mac0_* and rx_clk_0 beside P0, mac1_* and rx_clk_1 beside P1
-east   mac2_* and rx_clk_2 beside P2, mac3_* and rx_clk_3 beside P3
-south  core_clk at the middle, core_rst_n, rx_rst_n_0 to 3, scan_*
-====== ==========================================================
-
-Every input expects a BUFx4_ASAP7_75t_R as its driver and every output a
-4 fF load. The port budgets are given in *Guingamp-IGB interface*,
-section 2.2.
-
-4 Clocks
+3 Clocks
 ========
 
-The clocks and the insertion delay inside the block are listed below. The
-port budgets are counted from the mean clock arrival at the block's
-registers. The insertion delay is carried in the Liberty models, and the
-chip's clock plan must account for it at the MAC and fabric interfaces.
+The clocks and their insertion delay inside the block are listed below.
+The insertion delays reached by this release are in the README's table.
 
 =========== ========== ========== ========================================
 Port        Frequency  Source     Insertion inside the block
@@ -78,11 +92,102 @@ rx_clk_N    781.25 MHz MAC N      at most 350 ps
 scan_clk    100 MHz    tester     through the same trees, shift mode only
 =========== ========== ========== ========================================
 
+Each functional clock enters its tree through an igb_clock_mux that
+scan_mode selects. The core clock's mux stands at the die centre, fed from
+its pin in the south middle, and each rx clock's mux stands beside its
+pin. scan_clk reaches each rx mux on a delay chain of its own, so that in
+shift mode each partition's rx_clk pin comes level with its core_clk pin.
+
 The rx clocks are asynchronous to core_clk and to each other, and every
 crossing is inside the block. No timing path runs between the clocks at the
-block's ports.
+block's ports. The insertion delay is carried in the Liberty models, and
+the chip's clock plan must account for it at the MAC and fabric
+interfaces.
 
-5 Egress link
+4 Resets
+========
+
+core_rst_n and rx_rst_n_0 to rx_rst_n_3 are active low and asynchronous at
+the ports, and may be asserted and released in any order. Each reaches only
+reset synchronizers, which assert at once and release after two edges of
+their clock. The minimum lengths and the first transfer accepted after
+release are listed below.
+
+============ ================================== ========== =====================================
+Reset        Clears                             Minimum    First MAC frame accepted
+============ ================================== ========== =====================================
+core_rst_n   the top, the egress link, the      41 ns      from the first SOP 8 rx_clk cycles
+             core side of every partition and              or more after release
+             the write side of its rx FIFO
+rx_rst_n_N   MAC side N, and the frame that     41 ns      from the first SOP 4 rx_clk cycles
+             partition N was reading                       or more after release
+============ ================================== ========== =====================================
+
+41 ns is 32 rx_clk and 46 core_clk cycles, about four times the longest
+chain of events that a reset must complete (*Guingamp-IGB specification*,
+section 6). Frames that arrive earlier are dropped whole. A core reset also
+resets the egress link, as in section 7. Each reset input is bounded to one
+core period (888.9 ps) from its pin to the synchronizers in the functional
+mode and to 1 ns in the shift mode, with no hold check.
+
+5 Port budgets
+==============
+
+Every input expects a BUFx4_ASAP7_75t_R as its driver and every output a
+4 fF load. The budgets are listed below by interface. They are the
+specification's (*Guingamp-IGB interface*, section 2.2), and both modes
+carry 27 ps of setup and 8 ps of hold uncertainty.
+
+================= ===================== ========== ======================== ===========================
+Interface         Ports                 Clock      Outside the block        Counted from
+================= ===================== ========== ======================== ===========================
+MAC receive N     macN_*                rx_clk_N   input 576 ps, min 0      the clock edge at rx_clk_N
+Fabric egress     fab_tx_*              core_clk   output 444 ps, min 0     mean arrival at registers
+Credit return     fab_credit_valid      core_clk   input 400 ps, min 0      mean arrival at registers
+Scan, func mode   scan_in, scan_out     its        10% of its period        as for that clock above
+                                        chain's
+Scan shift        every data port       scan_clk   3 ns in and out          mean arrival at registers
+Resets            core_rst_n,           none       888.9 ps to the          the pin
+                  rx_rst_n_N                       synchronizers, no hold
+Mode              scan_mode             static     0 in func, 1 in shift    not timed
+================= ===================== ========== ======================== ===========================
+
+The top has no register on an rx clock, so the MAC budgets count from the
+clock edge at the rx_clk_N pin. In the shift mode scan_en is held at
+1 and in the functional mode at 0, by case analysis in both. The
+partition's own budgets (*Guingamp-IGB specification*, section 10.2) lie
+inside the block.
+
+6 Pin map
+=========
+
+The top is 362.88 x 282.96 um (run top_route_09), north up. Its pins are
+placed by edge as below, and the LEF gives every position exactly.
+
+====== ====== ==================================================================
+Edge   Layer  Pins
+====== ====== ==================================================================
+north  M7     fab_tx_data spread along the whole edge (x 2.4 to 360.4 um), with
+              fab_tx_valid, fab_tx_kind, fab_tx_queue, fab_credit_valid and
+              fab_tx_info grouped at the middle (x 159.9 to 203.0 um)
+west   M4     mac0_* (y 156.6 to 251.5 um) with rx_clk_0 beside P0, and mac1_*
+              (y 18.4 to 113.2 um) with rx_clk_1 beside P1
+east   M4     mac2_* with rx_clk_2 beside P2, and mac3_* with rx_clk_3 beside
+              P3, at the same heights as on the west edge
+south  M5     core_rst_n, scan_mode, core_clk, scan_clk and scan_en at the middle
+              (x 177.1 to 185.8 um), each rx_rst_n_N below the column of its
+              partition, and scan_in and scan_out spread along the edge
+top    M9     VDD and VSS on the straps under the bumps (section 8), with
+              their M1, M2 and M8 shapes also in the LEF
+====== ====== ==================================================================
+
+Each MAC pin mirrors the partition pin that it feeds, on the same layer and
+at the same height. Shapes on M1 to M3 and V0 to V4 along the north and
+south edges (cell rails and the grid's via stacks) reach up to 17 nm past
+the outline, and the LEF's obstructions, which reach 23 nm past it, cover
+them.
+
+7 Egress link
 =============
 
 The fabric's receiver must keep to the contract below, which the block
@@ -102,17 +207,38 @@ relies on for flow control.
 The egress may send from the first core_clk cycle after the top's reset
 synchronizer releases.
 
-6 Resets
-========
+8 Power grid
+============
 
-core_rst_n and rx_rst_n_0 to rx_rst_n_3 are active low and asynchronous at
-the ports, and may be asserted and released in any order. Each must stay
-low for at least 41 ns. A MAC stream is accepted from the first SOP that
-arrives at least 4 rx_clk cycles after rx_rst_n_N rises and 8 after
-core_rst_n rises. Earlier frames are dropped whole. A core reset also
-resets the egress link, as in section 5.
+VDD and VSS are brought in from the chip's bump array above the block. The
+grid of each level is listed below, from the bumps down.
 
-7 Scan
+============ ================================================================
+Level        Structure
+============ ================================================================
+bumps        each rail every 40 um both ways, VSS on the block's origin and
+             VDD offset by (20, 20) um, 143 bumps on this die; each feeds the
+             M9 straps of its net under its 16 um pad
+M9           1.6 um straps on a 10 um pitch, running north and south, widened
+             to 3.2 um over the payload banks
+M8           0.8 um straps on a 10 um pitch, running east and west
+M5 to M1     top straps of 0.12 um on a 5.4 um pitch down to the M1 and M2
+             cell rails, and on a 2.16 um pitch to the SRAMs' M4 rails
+partitions   M6 straps over the full width are the partition's supply pins,
+             reached from M9 through stacked vias with M7 pads where M9
+             crosses them, and carried down to the partition's M1 and M2
+             rails by its own M5 straps
+============ ================================================================
+
+The static IR drop limit of 3% per rail, counted from the bumps, is shared
+as 0.5% in each partition and 2.5% at the top, since the drops add. The
+partition's drop is 0.443% (run port_signoff_01), and the top's is in the
+README's table. Drop in the package and in the chip's bump distribution is
+outside these shares. The analysis assumes 8 mW per payload bank, 6 mW per
+header-store macro and 3 mW per register-file macro. The block's power is
+the sign-off's estimate in the README, which is not final.
+
+9 Scan
 ======
 
 The block has 88 scan chains of at most 500 flops, on scan_in[87:0] and
@@ -125,18 +251,188 @@ func   0         0       core_clk, rx_clk_0 to rx_clk_3
 shift  1         1       scan_clk on every tree
 ====== ========= ======= ====================================
 
-The scan flops have only an inverted output, so each chain inverts once per
-flop. The reset synchronizers are not on the chains. Every reset must be
-held high during shift, because the registers reset synchronously, and
-shifting starts two scan_clk cycles after the last reset rises.
+The chains are listed below with their lengths in this release (runs
+port_route_02 and top_route_09).
 
-8 Power
-=======
+=============== ============ ================= ==============
+Chains          Level        Functional clock  Flops
+=============== ============ ================= ==============
+16N, 16N + 1    igb_port N   rx_clk_N          417, 418
+16N + 2 to      igb_port N   core_clk          432 or 433
+16N + 15
+64 to 87        igb_top      core_clk          472 or 473
+=============== ============ ================= ==============
 
-VDD and VSS are brought in on the top's M9 mesh from the chip's bump array
-above the block, each on a 40 um pitch, with every bump feeding the mesh
-over its 16 um pad. The static IR drop limit of 3% per rail, counted from
-the bumps, is shared as 0.5% in each partition and 2.5% at the top. Drop in
-the package and in the chip's bump distribution is outside it. The analysis
-assumes 8 mW per payload bank, 6 mW per header-store macro and 3 mW per
-register-file macro. The block's total power has not been measured yet.
+Each chain holds one clock domain of one level, so no shift path crosses
+between trees that are not balanced to each other, and in the shift mode
+scan_clk drives every chain through the clock muxes. The scan flops have
+only an inverted output, so a chain of odd length (417, 433 or 473 flops)
+gives its input inverted at its output. The reset synchronizers are not on
+the chains.
+Every reset must be held high during shift, because the registers reset
+synchronously, and shifting starts two scan_clk cycles after the last
+reset rises.
+
+10 Placement and orientation
+============================
+
+The partition is 65.34 x 130.68 um. The top places its four copies as
+below.
+
+========= =================== ============ ============================
+Instance  Origin (um)         Orientation  Position
+========= =================== ============ ============================
+u_port0   (5.616, 144.720)    R0           P0, west edge, upper
+u_port1   (5.616, 6.480)      R0           P1, west edge, lower
+u_port2   (292.140, 144.720)  MY           P2, east edge, upper
+u_port3   (292.140, 6.480)    MY           P3, east edge, lower
+========= =================== ============ ============================
+
+The following rules hold for every placement of the partition:
+
+* Its MAC edge (west in R0) lies on a die edge and its link edge faces the
+  centre. Copies on the east are mirrored about the y axis and never
+  rotated, because its pins are on M4 across the east and west edges and on
+  M5 across the south edge.
+* An origin in R0 lies on the top's macro grid (0.432 um in x, 2.16 um in
+  y), so that the partition's M4 and M5 pins land on the top's tracks. MY
+  shifts the M5 pins by half a track, which the east channel takes up.
+* M1 to M5 are closed over the whole partition. On M6 the top may route
+  only in the open bands of the LEF, which hold a third of the tracks for
+  the egress spine, and the straps between them are the supply pins.
+* A channel between partitions, or between a partition and the die edge,
+  is at most 12 um wide.
+
+The top's grid and its drop analysis assume igb_top in R0 with a VSS bump
+of the array of section 8 at its origin. Other placements have not been
+analysed.
+
+11 SRAM views
+=============
+
+Every SRAM macro (fakeregfile_64x64 in the partition, fakeram_256x128,
+fakeram7_64x256 and fakeregfile_128x64 at the top) has one Liberty view, at
+typical (0.7 V, 25 C), which is read at every corner with a 10% derate both
+ways in place of the 5% on library cells. The kit has no layout for them.
+The items below rest on these views and are estimates.
+
+* Setup of every path through a macro at SS: the payload read, the header
+  store and descriptor reads at the top, and the rx FIFO read in the
+  partition. The payload read is one of the two paths that set the clock.
+* Hold at the macro inputs (50 ps in each model) at FF, and the scheduled
+  early macro clocks that cover it.
+* Every arc of either level's Liberty model whose path inside the level
+  passes a macro.
+* The macro powers in the IR drop analysis, which are the assumed values of
+  section 8, not the models'.
+* The GDS, in which an SRAM cell holds at most the pin shapes of its LEF,
+  so DRC and LVS do not reach inside the macros.
+
+12 Checks of the views
+======================
+
+12.1 Timing model against flat timing
+-------------------------------------
+
+``make check-model`` times the top at SS, TT and FF twice, each time on the
+func SDC of the hand-off: once flat, with every partition copy linked to the
+partition's routed netlist and SPEF, and once with the partition's Liberty
+model of that corner. For every pin of every copy, except the clock pins,
+it compares the worst setup slack and the worst hold slack of the paths
+through the pin. The check fails where the two differ by more than 12 ps,
+where a pin is timed in one session only, or where an input is missing or
+older than its layout. The flat session is built as that of ``make
+flat-timing``, with each copy's parasitics read by its path and the
+partition's own crossing bounds and macro derates, but both sessions read
+the hand-off SDC, so that every port delay refers to the same register in
+both. Timed with the model, the top's worst slacks on run top_route_09
+(setup -189.4 ps at SS, hold +10.1 ps at FF) equal those of ``make
+flat-timing``.
+
+The margin is the sum of the three errors that a Liberty model makes at
+its pins, listed below.
+
+============================== ======= ======================================================
+Error                          Bound   Basis
+============================== ======= ======================================================
+table interpolation and the    1 ps    inputs agree within 0.7 ps at every corner
+input pins' capacitance
+output driver seen through     3 ps    3.3 ps at the first receiver of the worst net
+the model's tables                     (u_port1/lnk_data[166] at FF)
+output slew handed to the      8 ps    0.22 ps of delay per ps of slew at that receiver
+top's first cell                       (INVx1_ASAP7_75t_SL), times 36 ps of slew, a third
+                                       more than the 27 ps by which that net's slew exceeds
+                                       the model's
+============================== ======= ======================================================
+
+A partition output whose top-side net adds more slew than that needs a
+buffer at the partition's edge before the model can stand for it. The
+results on this release are listed below, in ps, with delta the model's
+slack less the flat slack.
+
+====== ======= ================= ================= ===================
+Corner Pins    Setup delta       Hold delta        Over 12 ps
+====== ======= ================= ================= ===================
+SS     2,644   -6.1 to +0.6      -5.9 to +2.3      0
+TT     2,644   -3.2 to +8.3      -8.3 to +1.8      0
+FF     2,644   -1.6 to +10.3     -9.2 to +1.5      0
+====== ======= ================= ================= ===================
+
+Every difference over 3 ps is on lnk_data of P0 and P1, whose nets at the
+top are long. The reset pins are listed but not judged. The top bounds them
+with set_max_delay -ignore_clock_latency, which cannot remove the clock
+latency that the model counts inside its check arcs, so the model reads
+them optimistic by the partition's clock latency to its reset
+synchronizers: 142 to 145 ps at SS, 105 to 106 ps at TT and 83 to 86 ps at
+FF, on flat slacks of at least 509 ps.
+
+The check was seen to fail on three bad models. With the SS model given as
+the FF model, FF hold differed on 2,605 pins, by up to 216 ps in the
+optimistic direction. With an SS model written from the partition's clock
+tree database, which is not routed, all 2,644 pins failed at SS. With 15 ps
+added to the setup arc of lnk_ready alone, the check failed on that pin of
+all four copies and on no other.
+
+12.2 Abstract against GDS
+-------------------------
+
+``make check-abstract`` compares the partition's LEF with its GDS. The pin
+shapes of every layer must be equal, each GDS pin label must lie inside
+the LEF shapes of the pin that it names, and every LEF pin must be
+labelled. Every GDS shape on a routing layer must lie under the LEF's
+obstructions or pins of that layer, and every cut under those of both of
+its metals. The outline must equal the GDS's die area.
+
+On this release the 709 signal pins (674 on M4, 35 on M5) and the 54 M6
+supply straps are equal in both, M1 to M5 are closed over the whole
+partition, and M6 is closed over 61.7% of it. No GDS shape lies outside the
+obstructions and pins. The check was seen to fail on two bad abstracts:
+with the pin cfg_addr[0] moved by two M4 tracks, it reported the shape
+difference and the label outside its pin, and with one M6 obstruction strip
+removed, it reported the five M6 wires and ten V5 cuts under it.
+
+13 Known limits of this release
+===============================
+
+* The top is not closed. Its setup, slew, routing and DRC misses are in the
+  README's table and the sign-off's pending list, and its views, SPEF and
+  SDC come from that layout. The router left shorts, so the top's SPEF was
+  extracted past 77 connection faults, and the parasitics of those nets are
+  not those of a clean layout.
+* The Liberty models are of the functional mode only. Read with the
+  partition's model, the top's shift mode shows hold +2.3 ps at FF, where
+  flat timing of run top_route_09 misses hold on the partitions'
+  synchronizer first stages (README). The shift mode must be timed flat,
+  and its SDC is handed over for that.
+* The partition's model reads the reset pins optimistic by the clock
+  latency inside the partition (section 12.1). The top's model is written
+  the same way and was not measured. The resets must be judged against
+  their set_max_delay bound, not the models' arcs.
+* The partition's model differs from flat timing by up to 10.3 ps on
+  partition outputs with long nets at the top (section 12.1).
+* The SRAM views are typical only and the SRAMs have no layout
+  (section 11).
+* The SPEF files of the three corners hold the same values (section 2).
+* The make target checks the partition's abstract only. The same script,
+  run by hand on the top's LEF and GDS of this release, passed.
+* igb_top has been analysed only in R0 (section 10).

@@ -49,15 +49,17 @@ $(PORT_BUILD)/place/igb_port.def $(PORT_BUILD)/place/igb_port.v: $(PORT_PLACE) ;
 # ----------------------------------------------------------------------------
 
 # One corner a session, so that each view holds its own corner's delays.
-# abstract-port gives the LEF alone. The views come from the routed
-# partition, or from the database that PORT_VIEWS_FROM names.
+# Each Liberty session writes the SPEF that it timed. The SDC of each mode
+# is the source resolved on the layout. abstract-port gives the LEF alone.
+# The views come from the routed partition, or from the database that
+# PORT_VIEWS_FROM names.
 PORT_VIEWS_FROM ?= $(PORT_BUILD)/final/igb_port.odb
 PORT_VIEWS      := $(PORT_BUILD)/views
 
 views-port: $(PORT_VIEWS)/igb_port.lef $(PORT_VIEWS)/igb_port_slow.lib $(PORT_VIEWS)/igb_port_typical.lib \
-  $(PORT_VIEWS)/igb_port_fast.lib
+  $(PORT_VIEWS)/igb_port_fast.lib $(PORT_VIEWS)/igb_port.func.sdc $(PORT_VIEWS)/igb_port.shift.sdc
 
-$(PORT_VIEWS)/igb_port.lef $(PORT_VIEWS)/igb_port_%.lib: private PNR_THREADS = 4
+$(PORT_VIEWS)/igb_port.lef $(PORT_VIEWS)/igb_port_%.lib $(PORT_VIEWS)/igb_port.%.sdc: private PNR_THREADS = 4
 
 abstract-port: $(PORT_VIEWS)/igb_port.lef
 
@@ -70,6 +72,17 @@ $(PORT_VIEWS)/igb_port_%.lib: $(PORT_VIEWS_FROM) $(PORT_SDC) flow/igb_port/views
 	mkdir -p $(@D)
 	env $(port_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) VIEW=$* \
 	  $(PNR_RUN) $(PNR_LOG) $(@D)/$*.log flow/igb_port/views.tcl
+
+$(PORT_VIEWS)/igb_port_%.spef: $(PORT_VIEWS)/igb_port_%.lib ;
+
+# The SDC is resolved on the slow view's SPEF, since the kit has one set of
+# extraction rules.
+$(PORT_VIEWS)/igb_port.%.sdc: $(PORT_VIEWS_FROM) $(PORT_VIEWS)/igb_port_slow.spef constraints/igb_port.%.sdc \
+  flow/igb_port/views.tcl
+	mkdir -p $(@D)
+	env $(port_env) SDC=$(abspath constraints/igb_port.$*.sdc) SPEF=$(abspath $(PORT_VIEWS)/igb_port_slow.spef) \
+	  IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) VIEW=$* \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/$*_sdc.log flow/igb_port/views.tcl
 
 # ----------------------------------------------------------------------------
 # Static drop estimate
@@ -172,7 +185,7 @@ $(PORT_BUILD)/final/igb_port.def $(PORT_BUILD)/final/igb_port.v: $(PORT_FINAL) ;
 # ----------------------------------------------------------------------------
 
 # The stream merges the kit's cell layouts into the routed DEF. The FIFO
-# macros have no layout in the kit and stay empty cells.
+# macros have no layout in the kit, so their cells hold only their LEF pins.
 PORT_GDS       := $(PORT_BUILD)/final/igb_port.gds
 PORT_GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -179,42 +179,135 @@ $(TOP_GDS): $(TOP_BUILD)/final/igb_top.def $(TOP_PORT_GDS) flow/igb_top/stream.p
 # Abstract and timing views
 # ----------------------------------------------------------------------------
 
-# One corner a session, as for the partition, on the final SPEF.
+# One corner a session, as for the partition, each on the partition's view
+# of its corner. Each Liberty session extracts the layout and writes the
+# SPEF that it timed, and the SDC of each mode is the source resolved on
+# the layout.
 TOP_VIEWS := $(TOP_BUILD)/top_views
 
 .PHONY: views-top handoff
 
 views-top: $(TOP_VIEWS)/igb_top.lef $(TOP_VIEWS)/igb_top_slow.lib $(TOP_VIEWS)/igb_top_typical.lib \
-  $(TOP_VIEWS)/igb_top_fast.lib
+  $(TOP_VIEWS)/igb_top_fast.lib $(TOP_VIEWS)/igb_top.func.sdc $(TOP_VIEWS)/igb_top.shift.sdc
 
-$(TOP_VIEWS)/igb_top.lef $(TOP_VIEWS)/igb_top_%.lib: private PNR_THREADS = 4
+$(TOP_VIEWS)/igb_top.lef $(TOP_VIEWS)/igb_top_%.lib $(TOP_VIEWS)/igb_top.%.sdc: private PNR_THREADS = 4
 
 $(TOP_VIEWS)/igb_top.lef: $(TOP_FINAL) flow/igb_top/views.tcl
 	mkdir -p $(@D)
 	env $(top_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) VIEW=abstract \
 	  $(PNR_RUN) $(PNR_LOG) $(@D)/abstract.log flow/igb_top/views.tcl
 
-$(TOP_VIEWS)/igb_top_%.lib: $(TOP_FINAL) $(TOP_SDC) flow/igb_top/views.tcl
+top_view_env = PORT_SLOW=$(abspath $(PORT_VIEWS)/igb_port_slow.lib) \
+  PORT_TYPICAL=$(abspath $(PORT_VIEWS)/igb_port_typical.lib) PORT_FAST=$(abspath $(PORT_VIEWS)/igb_port_fast.lib)
+
+$(TOP_VIEWS)/igb_top_%.lib: $(TOP_FINAL) $(TOP_SDC) flow/igb_top/views.tcl $(PORT_VIEWS)/igb_port_%.lib
 	mkdir -p $(@D)
-	env $(top_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) VIEW=$* \
-	  SPEF=$(abspath $(TOP_BUILD)/final/igb_top.spef) PORT_SLOW=$(abspath $(PORT_BUILD)/views/igb_port_slow.lib) \
-	  PORT_TYPICAL=$(abspath $(PORT_BUILD)/views/igb_port_typical.lib) \
-	  PORT_FAST=$(abspath $(PORT_BUILD)/views/igb_port_fast.lib) \
+	env $(top_env) $(top_view_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) VIEW=$* \
 	  $(PNR_RUN) $(PNR_LOG) $(@D)/$*.log flow/igb_top/views.tcl
 
-# The hand-off set of each level: GDS, LEF, Liberty of each corner,
-# netlist, SPEF and the SDC of both modes.
-HANDOFF_DIR := build/handoff
+$(TOP_VIEWS)/igb_top_%.spef: $(TOP_VIEWS)/igb_top_%.lib ;
 
-handoff: $(TOP_GDS) views-top views-port
+$(TOP_VIEWS)/igb_top.%.sdc: $(TOP_FINAL) $(TOP_VIEWS)/igb_top_slow.spef constraints/igb_top.%.sdc flow/igb_top/views.tcl \
+  $(PORT_VIEWS)/igb_port_slow.lib $(PORT_VIEWS)/igb_port_typical.lib $(PORT_VIEWS)/igb_port_fast.lib
+	mkdir -p $(@D)
+	env $(top_env) $(top_view_env) SDC=$(abspath constraints/igb_top.$*.sdc) \
+	  SPEF=$(abspath $(TOP_VIEWS)/igb_top_slow.spef) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) VIEW=$* \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/$*_sdc.log flow/igb_top/views.tcl
+
+# ----------------------------------------------------------------------------
+# Checks of the partition's views
+# ----------------------------------------------------------------------------
+
+# The top is timed at each corner twice on the hand-off SDC of the func
+# mode, flat on the routed netlists and with the partition's Liberty, and
+# the worst setup and hold slack through every partition pin must agree
+# within MODEL_MARGIN_PS, which the integration notes derive in section
+# 12.1. The reset pins are listed but not judged, because
+# the top bounds them with set_max_delay -ignore_clock_latency, which
+# cannot reach the clock latency inside a model. As for flat-timing, no
+# layout file is a prerequisite, so that a check never starts a layout
+# stage: a missing input, or a view older than its layout, fails it.
+VIEW_CHECK_DIR  ?= build/view_checks
+MODEL_LIB_DIR   ?= $(PORT_VIEWS)
+MODEL_SDC       ?= $(TOP_VIEWS)/igb_top.func.sdc
+MODEL_MARGIN_PS ?= 12
+MODEL_EXEMPT    ?= core_rst_n rx_rst_n
+
+model_env = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
+  PORT_SETTINGS=$(abspath $(PORT_SETTINGS)) TOP_SETTINGS=$(abspath $(TOP_SETTINGS)) \
+  TOP_NETLIST=$(abspath $(TOP_BUILD)/final/igb_top.v) TOP_SPEF=$(abspath $(TOP_BUILD)/final/igb_top.spef) \
+  PORT_NETLIST=$(abspath $(PORT_BUILD)/final/igb_port.v) PORT_SPEF=$(abspath $(PORT_BUILD)/final/igb_port.spef) \
+  SDC=$(abspath $(MODEL_SDC))
+
+# Fails unless every file in $(2) exists and is newer than $(1).
+define require_newer
+	@for file in $(2); do \
+	  test -f $$file || { echo "FAIL: missing input $$file"; exit 1; }; \
+	  test $$file -nt $(1) || { echo "FAIL: $$file is older than $(1)"; exit 1; }; \
+	done
+endef
+
+.PHONY: check-model check-abstract
+
+check-model: private PNR_THREADS = 4
+check-model:
+	$(call require_newer,$(PORT_FINAL),$(foreach corner,slow typical fast,$(MODEL_LIB_DIR)/igb_port_$(corner).lib) \
+	  $(PORT_BUILD)/final/igb_port.spef)
+	$(call require_newer,$(TOP_FINAL),$(MODEL_SDC) $(TOP_BUILD)/final/igb_top.spef)
+	@mkdir -p $(VIEW_CHECK_DIR)/model
+	@for pair in SS:slow TT:typical FF:fast; do \
+	  corner=$${pair%:*}; view=$${pair#*:}; \
+	  for step in flat model; do \
+	    rm -f $(VIEW_CHECK_DIR)/model/$${step}_$$corner.tbl; \
+	    env $(model_env) STEP=$$step CORNER=$$corner PORT_LIB=$(abspath $(MODEL_LIB_DIR))/igb_port_$$view.lib \
+	      TABLE=$(abspath $(VIEW_CHECK_DIR))/model/$${step}_$$corner.tbl \
+	      $(PNR_RUN) $(PNR_LOG) $(VIEW_CHECK_DIR)/model/$${step}_$$corner.log scripts/model_vs_flat.tcl > /dev/null \
+	      || { echo "FAIL: $$step timing at $$corner: $$(grep -m1 -E 'Error|ERROR' $(VIEW_CHECK_DIR)/model/$${step}_$$corner.log)"; exit 1; }; \
+	  done; \
+	done
+	env STEP=compare CORNERS="SS TT FF" MARGIN_PS=$(MODEL_MARGIN_PS) EXEMPT="$(MODEL_EXEMPT)" \
+	  TABLE_DIR=$(VIEW_CHECK_DIR)/model REPORT=$(VIEW_CHECK_DIR)/model.rpt tclsh scripts/model_vs_flat.tcl
+
+# The partition's LEF against its GDS: the same pin shapes on the same
+# layers, each pin's label inside its own shapes, and every GDS shape of a
+# routing or cut layer under the LEF's blockages or pins.
+ABSTRACT_LEF   ?= $(PORT_VIEWS)/igb_port.lef
+ABSTRACT_GDS   ?= $(PORT_GDS)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+check-abstract:
+	$(call require_newer,$(PORT_FINAL),$(ABSTRACT_LEF) $(ABSTRACT_GDS))
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(KLAYOUT_PYTHON) scripts/check_abstract.py --lef $(ABSTRACT_LEF) --gds $(ABSTRACT_GDS) \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --report $(VIEW_CHECK_DIR)/abstract.rpt
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# The hand-off set of each level: GDS, LEF, Liberty and SPEF of each corner,
+# netlist, and the SDC of both modes as resolved on the layout, with the
+# source beside it as NAME.MODE.source.sdc. The partition's views must
+# pass both checks first.
+HANDOFF_DIR ?= build/handoff
+CORNER_VIEWS := slow typical fast
+
+handoff: $(PORT_GDS) $(TOP_GDS) $(PORT_BUILD)/final/igb_port.v $(TOP_BUILD)/final/igb_top.v views-port views-top
+	$(MAKE) --no-print-directory check-model check-abstract
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/igb_port $(HANDOFF_DIR)/igb_top
-	cp $(PORT_BUILD)/final/igb_port.gds $(PORT_BUILD)/views/igb_port.lef $(PORT_BUILD)/views/igb_port_*.lib \
-	  $(PORT_BUILD)/final/igb_port.v $(PORT_BUILD)/final/igb_port.spef \
-	  constraints/igb_port.func.sdc constraints/igb_port.shift.sdc $(HANDOFF_DIR)/igb_port/
-	cp $(TOP_GDS) $(TOP_VIEWS)/igb_top.lef $(TOP_VIEWS)/igb_top_*.lib \
-	  $(TOP_BUILD)/final/igb_top.v $(TOP_BUILD)/final/igb_top.spef \
-	  constraints/igb_top.func.sdc constraints/igb_top.shift.sdc $(HANDOFF_DIR)/igb_top/
+	cp $(PORT_GDS) $(PORT_VIEWS)/igb_port.lef $(PORT_BUILD)/final/igb_port.v \
+	  $(foreach corner,$(CORNER_VIEWS),$(PORT_VIEWS)/igb_port_$(corner).lib $(PORT_VIEWS)/igb_port_$(corner).spef) \
+	  $(PORT_VIEWS)/igb_port.func.sdc $(PORT_VIEWS)/igb_port.shift.sdc $(HANDOFF_DIR)/igb_port/
+	cp $(TOP_GDS) $(TOP_VIEWS)/igb_top.lef $(TOP_BUILD)/final/igb_top.v \
+	  $(foreach corner,$(CORNER_VIEWS),$(TOP_VIEWS)/igb_top_$(corner).lib $(TOP_VIEWS)/igb_top_$(corner).spef) \
+	  $(TOP_VIEWS)/igb_top.func.sdc $(TOP_VIEWS)/igb_top.shift.sdc $(HANDOFF_DIR)/igb_top/
+	for level in igb_port igb_top; do \
+	  for mode in func shift; do \
+	    cp constraints/$$level.$$mode.sdc $(HANDOFF_DIR)/$$level/$$level.$$mode.source.sdc; \
+	  done; \
+	done
 	ls -l $(HANDOFF_DIR)/igb_port $(HANDOFF_DIR)/igb_top
 
 # ----------------------------------------------------------------------------

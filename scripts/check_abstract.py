@@ -1,0 +1,279 @@
+# ============================================================================
+# check_abstract.py
+# Abstract pins and blockages against the block's GDS
+# ============================================================================
+
+# Run as: $PYTHON_EXE scripts/check_abstract.py --lef LEF --gds GDS
+#   --tech-lef TECH_LEF --layer-map LYT --report REPORT
+# Exits with status 1 on any miss, and when an input can't be read.
+
+import argparse
+import re
+import sys
+
+import klayout.db as kdb
+
+MAX_LISTED = 10
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+def routing_stack(tech_lef):
+    """Routing and cut layers of the technology LEF, bottom up."""
+    stack = []
+    with open(tech_lef) as handle:
+        text = handle.read()
+    for name, body in re.findall(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1", text, re.M | re.S):
+        kind = re.search(r"^\s*TYPE\s+(\w+)", body, re.M)
+        if kind and kind.group(1) in ("ROUTING", "CUT"):
+            stack.append((name, kind.group(1)))
+    return stack
+
+
+def gds_layers(layer_map):
+    """{name: (layer, datatype)} from the KLayout technology's layer map."""
+    with open(layer_map) as handle:
+        text = handle.read()
+    found = {}
+    for name, layer, datatype in re.findall(r"'([\w.]+)\s*:\s*(\d+)/(\d+)'", text):
+        found.setdefault(name, (int(layer), int(datatype)))
+    return found
+
+
+def read_abstract(path, dbu):
+    """Macro name, size, pins {name: {layer: [polygons]}} and obstructions {layer: [polygons]}."""
+    with open(path) as handle:
+        tokens = re.sub(r"#.*", "", handle.read()).replace(";", " ; ").split()
+
+    def statement(at):
+        end = tokens.index(";", at)
+        return tokens[at:end], end + 1
+
+    def polygon(words):
+        numbers = words[1:]
+        if numbers[0] == "MASK":
+            numbers = numbers[2:]
+        points = [kdb.Point(round(float(x) / dbu), round(float(y) / dbu))
+                  for x, y in zip(numbers[0::2], numbers[1::2])]
+        if words[0] == "RECT":
+            return kdb.Polygon(kdb.Box(points[0], points[1]))
+        return kdb.Polygon(points)
+
+    macro = None
+    size = None
+    pins = {}
+    obstructions = {}
+    at = tokens.index("MACRO") if "MACRO" in tokens else len(tokens)
+    if at < len(tokens):
+        macro = tokens[at + 1]
+        at += 2
+    context = ["macro"]
+    pin = None
+    layer = None
+    while at < len(tokens) and context:
+        word = tokens[at]
+        if word == "END":
+            closed = context.pop()
+            at += 2 if closed in ("macro", "pin") else 1
+        elif context[-1] == "macro" and word == "PIN":
+            pin = tokens[at + 1]
+            pins.setdefault(pin, {})
+            context.append("pin")
+            at += 2
+        elif context[-1] == "macro" and word == "OBS":
+            context.append("obs")
+            at += 1
+        elif context[-1] == "pin" and word == "PORT":
+            context.append("port")
+            at += 1
+        else:
+            words, at = statement(at)
+            if context[-1] == "macro" and word == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif context[-1] in ("port", "obs") and word == "LAYER":
+                layer = words[1]
+            elif context[-1] in ("port", "obs") and word in ("RECT", "POLYGON"):
+                target = pins[pin] if context[-1] == "port" else obstructions
+                target.setdefault(layer, []).append(polygon(words))
+    if macro is None or size is None:
+        raise ValueError(f"{path} holds no MACRO with a SIZE")
+    return macro, size, pins, obstructions
+
+
+def region(polygons):
+    result = kdb.Region()
+    for shape in polygons:
+        result.insert(shape)
+    result.merge()
+    return result
+
+
+def describe(found, dbu, count=MAX_LISTED):
+    boxes = [piece.bbox() for piece in found.each()][:count]
+    return ", ".join(f"({box.left * dbu:.3f} {box.bottom * dbu:.3f} {box.right * dbu:.3f} {box.top * dbu:.3f})"
+                     for box in boxes)
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--layer-map", required=True)
+    parser.add_argument("--report", required=True)
+    options = parser.parse_args()
+
+    layout = kdb.Layout()
+    layout.read(options.gds)
+    dbu = layout.dbu
+    stack = routing_stack(options.tech_lef)
+    numbers = gds_layers(options.layer_map)
+    macro, size, pins, obstructions = read_abstract(options.lef, dbu)
+
+    lines = ["# Generated by scripts/check_abstract.py",
+             "",
+             f"{'abstract':<12} {options.lef}",
+             f"{'layout':<12} {options.gds}",
+             ""]
+    misses = []
+
+    # Outline
+    top = layout.cell(macro)
+    if top is None:
+        misses.append(f"the GDS has no cell {macro}")
+        return finish(options.report, lines, misses)
+    outline = kdb.Box(0, 0, round(size[0] / dbu), round(size[1] / dbu))
+    die = numbers.get("DIEAREA")
+    die_shapes = kdb.Region(top.begin_shapes_rec(layout.layer(*die))) if die else kdb.Region()
+    die_box = die_shapes.bbox() if not die_shapes.is_empty() else top.bbox()
+    lines.append(f"{'outline':<12} LEF {size[0]:.3f} x {size[1]:.3f} um, GDS "
+                 f"{die_box.width() * dbu:.3f} x {die_box.height() * dbu:.3f} um at "
+                 f"({die_box.left * dbu:.3f} {die_box.bottom * dbu:.3f})")
+    if die_box != outline:
+        misses.append("the LEF's SIZE and origin differ from the GDS's die area")
+
+    # A layer without a GDS number (ASAP7's Pad) can hold nothing of the
+    # block's, so the abstract must not name it either.
+    unmapped = [name for name, kind in stack if name not in numbers]
+    named = set(obstructions) | {layer for layers in pins.values() for layer in layers}
+    if unmapped:
+        lines.append(f"{'unmapped':<12} {' '.join(unmapped)}")
+    for name in sorted(named & set(unmapped)):
+        misses.append(f"the LEF names {name}, which has no GDS number in the layer map")
+    stack = [(name, kind) for name, kind in stack if name in numbers]
+    metals = [name for name, kind in stack if kind == "ROUTING"]
+
+    # The block's own pins are shapes of its top cell. Cells inside it, the
+    # macros among them, keep their pin shapes out of the comparison.
+    def gds_region(name, nested=True):
+        index = layout.find_layer(*numbers[name]) if name in numbers else None
+        if index is None:
+            return kdb.Region()
+        found = kdb.Region(top.begin_shapes_rec(index)) if nested else kdb.Region(top.shapes(index))
+        found.merge()
+        return found
+
+    def gds_labels(name):
+        found = []
+        if name not in numbers:
+            return found
+        index = layout.find_layer(*numbers[name])
+        if index is None:
+            return found
+        for shape in top.shapes(index).each():
+            if shape.is_text():
+                found.append((shape.text.string, kdb.Point(shape.text.x, shape.text.y)))
+        return found
+
+    # Pins: the same shapes on every layer, and each label inside its own pin
+    lines.append("")
+    lines.append(f"{'layer':<8} {'lef_pins':>9} {'gds_pins':>9} {'labels':>7} {'differ_um2':>11}")
+    pin_cover = {}
+    for name in metals:
+        lef_shapes = [shape for layers in pins.values() for shape in layers.get(name, [])]
+        lef_region = region(lef_shapes)
+        pin_cover[name] = lef_region
+        gds_pin_region = gds_region(f"{name}.PIN", nested=False)
+        labels = gds_labels(f"{name}.LABEL")
+        if lef_region.is_empty() and gds_pin_region.is_empty() and not labels:
+            continue
+        differ = lef_region ^ gds_pin_region
+        lines.append(f"{name:<8} {lef_region.count():>9} {gds_pin_region.count():>9} {len(labels):>7} "
+                     f"{differ.area() * dbu * dbu:>11.4f}")
+        if not differ.is_empty():
+            misses.append(f"{name} pin shapes differ between LEF and GDS at {describe(differ, dbu)}")
+        for label, point in labels:
+            if label not in pins:
+                misses.append(f"GDS label {label} on {name} names no pin of the LEF")
+                continue
+            own = region(pins[label].get(name, []))
+            if not own.interacting(kdb.Region(kdb.Box(point, point).enlarged(1))).count():
+                misses.append(f"GDS label {label} on {name} at ({point.x * dbu:.3f} {point.y * dbu:.3f}) "
+                              f"lies outside the LEF's shapes of {label}")
+    labelled = {label for name in metals for label, _ in gds_labels(f"{name}.LABEL")}
+    unlabelled = sorted(set(pins) - labelled)
+    if unlabelled:
+        misses.append(f"{len(unlabelled)} LEF pins have no label in the GDS, first {unlabelled[:MAX_LISTED]}")
+    lines.append(f"{len(pins)} LEF pins, {len(labelled)} of them labelled in the GDS")
+
+    # Blockages: every GDS shape of a routing layer under the LEF's
+    # obstructions or pins, and every cut under both of its metals
+    lines.append("")
+    lines.append(f"{'layer':<8} {'closed_pct':>10} {'gds_um2':>12} {'uncovered_um2':>14}")
+    cover = {}
+    for name, kind in stack:
+        if kind != "ROUTING":
+            continue
+        cover[name] = region(obstructions.get(name, [])) + pin_cover[name]
+        cover[name].merge()
+    for position, (name, kind) in enumerate(stack):
+        drawn = gds_region(name)
+        if kind == "ROUTING":
+            drawn = drawn + gds_region(f"{name}.PIN")
+            drawn.merge()
+            allowed = cover[name]
+        else:
+            below = [other for other, sort in stack[:position] if sort == "ROUTING"][-1:]
+            above = [other for other, sort in stack[position + 1:] if sort == "ROUTING"][:1]
+            allowed = cover[(below + above)[0]]
+            for metal in (below + above)[1:]:
+                allowed = allowed & cover[metal]
+        if drawn.is_empty() and (kind != "ROUTING" or cover[name].is_empty()):
+            continue
+        uncovered = drawn - allowed
+        closed = "-"
+        if kind == "ROUTING":
+            closed = f"{(cover[name] & kdb.Region(outline)).area() / outline.area() * 100:.1f}"
+        lines.append(f"{name:<8} {closed:>10} {drawn.area() * dbu * dbu:>12.3f} "
+                     f"{uncovered.area() * dbu * dbu:>14.4f}")
+        if not uncovered.is_empty():
+            misses.append(f"{name}: {uncovered.count()} GDS shapes outside the LEF's blockages and pins, "
+                          f"at {describe(uncovered, dbu)}")
+
+    return finish(options.report, lines, misses)
+
+
+def finish(report, lines, misses):
+    lines.append("")
+    for miss in misses:
+        lines.append(f"FAIL {miss}")
+    lines.append("FAIL abstract against GDS" if misses else "PASS abstract against GDS")
+    text = "\n".join(lines) + "\n"
+    with open(report, "w") as handle:
+        handle.write(text)
+    print(text, end="")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError, RuntimeError) as error:
+        print(f"FAIL abstract against GDS: {error}")
+        sys.exit(1)

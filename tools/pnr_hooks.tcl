@@ -34,8 +34,8 @@ proc flow_keep_port_buffers {} {
   set_opt_config -keep_port_buffers 1
 }
 
-proc flow_repair_case_ports {} {
-  repair_design -case_ports
+proc flow_repair_case_ports {args} {
+  repair_design -case_ports {*}$args
 }
 
 proc flow_narrow_repair {args} {

@@ -38,9 +38,9 @@ proc flow_keep_port_buffers {} {
 # Electrical repair that also covers ports under case analysis (scan_en).
 # OpenROAD's repair_design has no such choice, so the enable tree must be
 # checked after it.
-proc flow_repair_case_ports {} {
+proc flow_repair_case_ports {args} {
   puts "hooks: repair_design run without ports under case analysis"
-  repair_design
+  repair_design {*}$args
 }
 
 # Setup repair held to the cells of failing paths. OpenROAD's repair_timing

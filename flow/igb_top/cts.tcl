@@ -439,11 +439,26 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners cts_tree
 
+# The tree builder moves clock gates beside their registers, away from
+# their enable logic and from the scan_en tree that the stitch built (run
+# top_route_09: gate enables of 180 um without a buffer, and 928 ps of slew
+# at the gates' test pins). Slew, load and fanout are repaired again here,
+# the nets of the mode ports included. Limits keep a margin for the
+# routes' detours: at none, scan_en nets into the gates that met their slew
+# limit here reached 457 ps once routed (run top_route_10).
 set stage_start [clock seconds]
-# Setup repair sizes every cell together unless told otherwise, which here
-# added 34,000 buffers for 28 failing endpoints and overflowed the route,
-# so it is held to the cells of failing paths.
-flow_narrow_repair -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap
+flow_repair_case_ports -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+global_connect
+puts "time: repair_design [expr {[clock seconds] - $stage_start}] s"
+estimate_parasitics -placement
+report_corners cts_design
+
+# Setup repair sizes every cell together. Held to the cells of failing
+# paths, it left the clock gates' enables 150 ps short behind chains of
+# small buffers (run top_route_10), while sizing all cells closed them for
+# 2% of area and 194 buffers. The margin is kept for the routes' detours.
+set stage_start [clock seconds]
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap
 global_connect
 puts "time: setup repair [expr {[clock seconds] - $stage_start}] s"
 

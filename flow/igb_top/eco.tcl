@@ -10,6 +10,7 @@ source $flow_dir/common/platform.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/report.tcl
 source $flow_dir/common/hooks.tcl
+source $flow_dir/common/clocks.tcl
 source $flow_dir/igb_top/reports.tcl
 
 read_db $::env(IN_DB)
@@ -77,6 +78,179 @@ if {[catch {global_route -start_incremental} message]} {
   puts "eco: $message"
   global_route -allow_congestion
   global_route -start_incremental
+}
+
+# ----------------------------------------------------------------------------
+# Macro branch tap
+# ----------------------------------------------------------------------------
+
+# The tree stage sets the macro branch on placement estimates, and the
+# routed branch came 4 to 35 ps later than that from run to run (runs
+# top_route_05 to 09). Its offset is measured here on the extracted wires.
+# A late branch loses delay buffers from its chain, or, with none left,
+# takes the net ahead of the tap's own; an early one gains delay buffers.
+# The nets that change are routed again with the hold repair's.
+proc macro_group_offset {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::macro_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match *clk [[$iterm getMTerm] getName]]} {
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        lappend pins [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+      }
+    }
+  }
+  lassign [arrival_spread $pins] low high mean
+  lassign [arrival_spread [flop_clock_arrivals core_clk]] low high flop_mean
+  return [expr {$mean - $flop_mean}]
+}
+
+set block [ord::get_db_block]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match macro_clock_tap_* [$inst getName]]} {
+    lappend taps $inst
+  }
+}
+if {[llength $taps] != 1} {
+  error "eco: [llength $taps] macro branch taps, expected one"
+}
+set tap       [lindex $taps 0]
+set tap_input [$tap findITerm A]
+set offset    [macro_group_offset]
+set error     [expr {$offset + $macro_offset}]
+set tap_nets  [list [[$tap findITerm Y] getNet]]
+puts [format "eco: macro group offset %.1f ps against %.1f ps" $offset [expr {-$macro_offset}]]
+if {$error > $eco_tap_tolerance} {
+  while {$error > $eco_tap_tolerance} {
+    set feed   [$tap_input getNet]
+    set driver [[$feed getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      puts "eco: macro branch already tapped at the root, offset left"
+      break
+    }
+    set before [[$driver findITerm A] getNet]
+    set gain   [expr {[get_property [get_pins [$tap getName]/A] arrival_max_rise] - \
+                      [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+    if {$error < $gain / 2.0} {
+      puts [format "eco: macro branch kept, %.1f ps late against a step of %.1f ps" $error $gain]
+      break
+    }
+    set error [expr {$error - $gain}]
+    lappend tap_nets $feed $before
+    $tap_input disconnect
+    $tap_input connect $before
+    if {[string match macro_clock_delay_* [$driver getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $feed
+      set tap_nets [lsearch -all -inline -not -exact $tap_nets $feed]
+      puts "eco: delay buffer [$driver getName] taken out of the macro branch"
+    } else {
+      puts "eco: macro branch tapped from [$before getName], ahead of [$driver getName]"
+      break
+    }
+  }
+} elseif {$error < -$eco_tap_tolerance} {
+  set steps [expr {max(1, round(-$error / $eco_tap_step))}]
+  lassign [$tap getLocation] tap_x tap_y
+  for {set i 0} {$i < $steps} {incr i} {
+    set feed [$tap_input getNet]
+    set net  [odb::dbNet_create $block macro_clock_eco_net_$i]
+    $net setSigType CLOCK
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_delay] macro_clock_eco_$i]
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {$tap_x - round(0.6 * ($i + 1) * [$block getDbUnitsPerMicron])}] $tap_y
+    $inst setPlacementStatus PLACED
+    $tap_input disconnect
+    $tap_input connect $net
+    lappend tap_nets $feed $net
+  }
+  puts "eco: $steps delay buffers added ahead of the macro branch tap"
+}
+
+# ----------------------------------------------------------------------------
+# Scan clock chains to the rx muxes
+# ----------------------------------------------------------------------------
+
+# In the shift mode each partition times its synchronizers between its two
+# clock pins, both on scan_clk. The tree stage set each rx chain level with
+# the core tree on estimates, and the routed core tree then came up to
+# 150 ps away from them (runs top_route_09 and 10: shift hold missed by 55
+# ps at the synchronizers). The chains are set level again here on the
+# extracted wires, a delay buffer at a time at their start. The muxes pass
+# scan_clk for the measurement as in the shift mode, and each rx pin is
+# aimed the partition's own difference of insertion ahead of its core pin.
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+set_case_analysis 1 [get_ports scan_mode]
+create_clock -name scan_level -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_level]
+lassign [[$block findBTerm scan_clk] getFirstPinLocation] found scan_x scan_y
+foreach port {0 1 2 3} {
+  set error [expr {[pin_arrival u_port$port/rx_clk] - [pin_arrival u_port$port/core_clk] - $port_rx_lead}]
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[string match scan_feed_delay_${port}_* [$inst getName]]} {
+      lappend delays $inst
+    }
+  }
+  set first [$block findInst scan_feed_${port}_0]
+  set first_input [$first findITerm A]
+  set step $eco_tap_step
+  if {[llength $delays]} {
+    set delay [lindex $delays 0]
+    set step  [expr {max($step, [pin_arrival [$delay getName]/Y] - [pin_arrival [$delay getName]/A])}]
+  }
+  if {$error > $scan_feed_tolerance} {
+    set steps [expr {min([llength $delays], round($error / $step))}]
+    for {set i 0} {$i < $steps} {incr i} {
+      set feed   [$first_input getNet]
+      set driver [[$feed getFirstOutput] getInst]
+      if {![string match scan_feed_delay_* [$driver getName]]} {
+        break
+      }
+      set before [[$driver findITerm A] getNet]
+      lappend tap_nets $before
+      $first_input disconnect
+      $first_input connect $before
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $feed
+    }
+    puts [format "eco: rx chain %d %.1f ps late, %d delay buffers taken out" $port $error $steps]
+  } elseif {$error < -$scan_feed_tolerance} {
+    set steps [expr {round(-$error / $step)}]
+    for {set i 0} {$i < $steps} {incr i} {
+      set feed [$first_input getNet]
+      set net  [odb::dbNet_create $block scan_feed_eco_net_${port}_$i]
+      $net setSigType CLOCK
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_delay] scan_feed_eco_${port}_$i]
+      [$inst findITerm A] connect $feed
+      [$inst findITerm Y] connect $net
+      $inst setLocation [expr {round($scan_x + (($port % 2) ? 1 : -1) * 0.6 * ($i + 1) * [$block getDbUnitsPerMicron])}] \
+        [expr {round(($scan_feed_channel + 0.54) * [$block getDbUnitsPerMicron])}]
+      $inst setPlacementStatus PLACED
+      $first_input disconnect
+      $first_input connect $net
+      lappend tap_nets $feed $net
+    }
+    puts [format "eco: rx chain %d %.1f ps early, %d delay buffers added" $port $error $steps]
+  } else {
+    puts [format "eco: rx chain %d within %.1f ps of the core tree" $port $error]
+  }
+}
+delete_clock [get_clocks scan_level]
+set_case_analysis 0 [get_ports scan_mode]
+
+foreach net [lsort -unique $tap_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -38,7 +38,7 @@ add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitc
   -offset $m9_strap_offset -starts_with GROUND -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # ----------------------------------------------------------------------------
@@ -53,7 +53,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters 
 add_pdn_stripe -grid macros -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2.0}]
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $stack_rows
 
 # ----------------------------------------------------------------------------
 # Partitions
@@ -61,8 +61,13 @@ add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
 
 # The partitions' supply pins are M6 straps over their full width. M9 drops
 # onto them where it crosses, and no top strap runs on M6 or M7 above them.
+# The pins are as wide as the kit's wide M6 to M7 bar via, whose cuts the
+# generator would set 34 nm apart against the 45 nm that V6 needs, so the
+# stacks take the plain cuts of the core's, eight columns wide to keep the
+# M7 pad under its width limit.
 define_pdn_grid -name ports -voltage_domains CORE -macro -cells $block_master
-add_pdn_connect -grid ports -layers {M6 M9} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid ports -layers {M6 M9} -cut_pitch $cut_pitch_m5_m8 \
+  -dont_use_vias $port_wide_via -max_columns $stack_columns
 
 pdngen
 

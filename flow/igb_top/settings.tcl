@@ -112,6 +112,14 @@ set bank_m9_width       3.20
 # which break the kit's V6 spacing and the M8 to M9 cut rules.
 set cut_pitch_m5_m8     {0.078 0.078}
 set cut_pitch_m8_m9     {0.114 0.114}
+
+# A stack under an 0.80 um M8 strap takes ten rows of cuts, which leave an
+# M6 pad 0.756 um tall against the kit's 0.640 um for M6 across its
+# direction (run top_signoff_01). Eight rows leave 0.600 um, and the same
+# count across bounds the M7 pads over the partitions' pins.
+set stack_rows          8
+set stack_columns       8
+set port_wide_via       M7_M6widePWR1p152
 set tap_distance        25
 
 # Resistance of the supply layers, which the kit leaves at zero (ohm/um)
@@ -196,8 +204,12 @@ set macro_group_driver  BUFx12f_ASAP7_75t_L
 set macro_trunk_driver  BUFx12f_ASAP7_75t_L
 set macro_clock_delay   BUFx2_ASAP7_75t_R
 
-set setup_margin        5.0
+# Routes came 60 ps slower than the tree stage's estimate (run top_route_09),
+# so setup is repaired there with half of that in hand.
+set setup_margin        30.0
 set hold_margin         10.0
+set design_slew_margin  30
+set design_cap_margin   20
 
 # The kit's delay cells are barred with the other xp cells, and are freed
 # for hold repair alone. Without them the shift links between the top's
@@ -222,6 +234,13 @@ set fill_cells          {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP
 set eco_setup_margin    0.0
 set eco_hold_margin     5.0
 set eco_rounds          1
+set eco_tap_tolerance   8.0
+set eco_tap_step        14.0
+
+# The partition's core tree is 9.4 ps deeper than its rx tree at SS on the
+# flops' mean (its own clock report, run port_route_02), so its rx pin is
+# aimed that far behind its core pin in the shift mode.
+set port_rx_lead        9.4
 set eco_route_limit     480
 
 # ----------------------------------------------------------------------------

@@ -3,10 +3,11 @@
 # Simulator commands for the testbench runs
 # ============================================================================
 
-VERILATOR ?= verilator
-POPPY     ?= poppy
-SIM_JOBS  ?= 3
-SIM_DIR   ?= build/tb
+VERILATOR   ?= verilator
+POPPY       ?= poppy
+POPPY_FLAGS ?=
+SIM_JOBS    ?= 3
+SIM_DIR     ?= build/tb
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -35,6 +36,17 @@ SIM_SEED   ?= 1
 SIM_RANDOM_TESTS := reset_min reset_core
 SIM_RANDOM_SEEDS := 11 12 13
 
+# Clock sets of the bench (+clocks=NAME) and the runs repeated in each. All
+# hold the rx clocks within 0.5% of 1.28 ns. In fifo_fill the workload fills
+# the rx FIFO of port 1 and cuts a frame.
+SIM_CLOCK_SETS  := fifo_fill lockstep rx_fast rx_slow
+SIM_CLOCK_TESTS := workload overload_min collide reset_core reset_rx reset_min
+
+# Runs with plusargs of their own, as test:plusarg,plusarg. With 16 frames
+# dropped while core_clk is stopped, RX_DROPS wrapped when the drop count
+# crossed in 4 bits; it failed so until the count crossed whole.
+SIM_ARG_RUNS := late_core_clock:+late_frames=16
+
 SIM_BINARY := $(SIM_DIR)/verilator/Vigb_tb
 SIM_LOGS   := $(SIM_DIR)/logs
 
@@ -45,7 +57,7 @@ if grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE 'BENCH F
   echo "PASS $(2)"; else echo "FAIL $(2): $$(grep -m1 -E 'BENCH FAIL|%Error|^ERROR|^Error' $(1) || tail -n 1 $(1))"; false; fi
 endef
 
-.PHONY: sim sim-verilator sim-poppy sim-random sim-files sim-build
+.PHONY: sim sim-verilator sim-poppy sim-random sim-clocks sim-args sim-files sim-build
 
 sim-files: $(SIM_DIR)/files.f
 
@@ -88,7 +100,7 @@ sim-poppy: $(SIM_DIR)/files.f
 	@failed=0; \
 	for test in $(SIM_TESTS); do \
 	  log=$(SIM_LOGS)/$$test.poppy.log; \
-	  timeout 1500 $(POPPY) sim -f $(SIM_DIR)/files.f --top igb_tb --seed $(SIM_SEED) \
+	  timeout 1500 $(POPPY) sim $(POPPY_FLAGS) -f $(SIM_DIR)/files.f --top igb_tb --seed $(SIM_SEED) \
 	    +test=$$test +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	  ( $(call sim_verdict,$$log,poppy $$test) ) || failed=$$((failed + 1)); \
 	done; \
@@ -108,18 +120,55 @@ sim-random: $(SIM_DIR)/files.f
 	@failed=0; \
 	for test in $(SIM_RANDOM_TESTS); do \
 	  log=$(SIM_LOGS)/$$test.four_state.log; \
-	  timeout 1500 $(POPPY) sim -f $(SIM_DIR)/files.f --top igb_tb --seed 1 \
+	  timeout 1500 $(POPPY) sim $(POPPY_FLAGS) -f $(SIM_DIR)/files.f --top igb_tb --seed 1 \
 	    +test=$$test +seed=1 +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	  ( $(call sim_verdict,$$log,poppy four-state $$test) ) || failed=$$((failed + 1)); \
 	  for seed in $(SIM_RANDOM_SEEDS); do \
 	    log=$(SIM_LOGS)/$$test.random_$$seed.log; \
-	    timeout 1500 $(POPPY) sim -f $(SIM_DIR)/files.f --top igb_tb --seed $$seed \
+	    timeout 1500 $(POPPY) sim $(POPPY_FLAGS) -f $(SIM_DIR)/files.f --top igb_tb --seed $$seed \
 	      --two-state=random:$$seed --two-state-module igb_top \
 	      +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	    ( $(call sim_verdict,$$log,poppy random start $$seed $$test) ) || failed=$$((failed + 1)); \
 	  done; \
 	done; \
 	echo "random starts: $$failed runs failed"; \
+	test $$failed -eq 0
+
+# The runs of each clock set, in both simulators
+sim-clocks: $(SIM_BINARY)
+	@mkdir -p $(SIM_LOGS)
+	@failed=0; \
+	for clocks in $(SIM_CLOCK_SETS); do \
+	  for test in $(SIM_CLOCK_TESTS); do \
+	    log=$(SIM_LOGS)/$$test.$$clocks.verilator.log; \
+	    timeout 300 $(SIM_BINARY) +test=$$test +seed=$(SIM_SEED) +clocks=$$clocks > $$log 2>&1; \
+	    ( $(call sim_verdict,$$log,verilator $$test $$clocks) ) || failed=$$((failed + 1)); \
+	    log=$(SIM_LOGS)/$$test.$$clocks.poppy.log; \
+	    timeout 1500 $(POPPY) sim $(POPPY_FLAGS) -f $(SIM_DIR)/files.f --top igb_tb --seed $(SIM_SEED) \
+	      +test=$$test +seed=$(SIM_SEED) +clocks=$$clocks > $$log 2>&1; \
+	    ( $(call sim_verdict,$$log,poppy $$test $$clocks) ) || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	echo "clock sets: $$failed of $$(( $(words $(SIM_CLOCK_SETS)) * $(words $(SIM_CLOCK_TESTS)) * 2 )) runs failed"; \
+	test $$failed -eq 0
+
+# The runs with plusargs of their own, in both simulators
+sim-args: $(SIM_BINARY)
+	@mkdir -p $(SIM_LOGS)
+	@failed=0; \
+	for run in $(SIM_ARG_RUNS); do \
+	  test=$${run%%:*}; \
+	  args=$$(echo $${run#*:} | tr ',' ' '); \
+	  name=args.$$(echo $$run | tr ':,=+' '.._.' | tr -s '.'); \
+	  log=$(SIM_LOGS)/$$name.verilator.log; \
+	  timeout 300 $(SIM_BINARY) +test=$$test +seed=$(SIM_SEED) $$args > $$log 2>&1; \
+	  ( $(call sim_verdict,$$log,verilator $$test $$args) ) || failed=$$((failed + 1)); \
+	  log=$(SIM_LOGS)/$$name.poppy.log; \
+	  timeout 1500 $(POPPY) sim $(POPPY_FLAGS) -f $(SIM_DIR)/files.f --top igb_tb --seed $(SIM_SEED) \
+	    +test=$$test +seed=$(SIM_SEED) $$args > $$log 2>&1; \
+	  ( $(call sim_verdict,$$log,poppy $$test $$args) ) || failed=$$((failed + 1)); \
+	done; \
+	echo "runs with plusargs: $$failed of $$(( $(words $(SIM_ARG_RUNS)) * 2 )) runs failed"; \
 	test $$failed -eq 0
 
 # One run in each simulator
@@ -130,7 +179,7 @@ sim-%: $(SIM_BINARY)
 	$(SIM_BINARY) +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	( $(call sim_verdict,$$log,verilator $*) ) || status=1; \
 	log=$(SIM_LOGS)/$*.poppy.log; \
-	$(POPPY) sim -f $(SIM_DIR)/files.f --top igb_tb --seed $(SIM_SEED) \
+	$(POPPY) sim $(POPPY_FLAGS) -f $(SIM_DIR)/files.f --top igb_tb --seed $(SIM_SEED) \
 	  +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	( $(call sim_verdict,$$log,poppy $*) ) || status=1; \
 	exit $$status

@@ -263,7 +263,7 @@ Address Name              Type Reset        Function
 4       MAC_ERRORS        RO   0            frames with MAC error or cut
 5       RUNTS             RO   0            runts
 6       TRIMS             RO   0            frames trimmed in the partition
-7       RX_DROPS          RO   0            frames dropped at SOP
+7       RX_DROPS          RO   0            frames dropped whole at SOP
 ======= ================= ==== ============ =====================================
 
 5.4 Thresholds and trimming
@@ -431,9 +431,23 @@ rx_clk cycles is dropped whole, and one whose SOP arrives later is accepted.
 After core_rst_n rises, a frame whose SOP arrives in the first 3 rx_clk
 cycles is dropped whole, and one whose SOP arrives 8 or more cycles later is
 accepted. In between, the frame is either dropped whole or accepted, because
-the release crosses two clocks. A dropped frame never appears in part. It is counted in
-RX_DROPS only if the core side of its partition is out of reset when the
-frame's SOP arrives.
+the release crosses two clocks. A dropped frame never appears in part.
+
+core_clk may stop once core_rst_n has been low for the minimum length, and
+start again after core_rst_n has risen. The core sides then stay in reset
+until core_clk starts, every MAC side drops each frame whole meanwhile, and
+the cycles above are counted from the first rising edge of core_clk.
+
+RX_DROPS of partition N counts every frame that MAC side N drops whole at
+its SOP check, because fewer than 8 rx FIFO entries are free or the core
+side is not ready. This includes the frames that arrive while rx_rst_n_N is
+low and those that arrive while the core side is held in reset by a stopped
+core_clk. The latter are counted as the core side leaves reset, before MAC
+side N accepts a frame again, so every later read of RX_DROPS returns them.
+MAC side N does not see a frame whose SOP arrives while core_rst_n is low or
+in the first 2 rx_clk cycles after it rises, so that frame is counted
+nowhere. A frame whose SOP arrives in the third cycle may be counted or not,
+because the release passes a synchronizer.
 
 8 Throughput
 ============

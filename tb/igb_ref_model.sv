@@ -125,6 +125,7 @@ package igb_ref_pkg;
     bit           expect_out;
     bit           may_drop;
     bit           count_optional;
+    bit           uncounted;
     bit           forbidden;
     int           epoch;
     frame_state_t state;
@@ -148,6 +149,7 @@ package igb_ref_pkg;
       expect_out      = 0;
       may_drop        = 0;
       count_optional  = 0;
+      uncounted       = 0;
       forbidden       = 0;
       epoch           = 0;
       state           = STATE_PENDING;
@@ -536,6 +538,10 @@ package igb_ref_pkg;
         if (frame.queue_old != frame.queue_new) queue_list[frame.queue_old].push_back(frame.id);
       end
 
+      // A frame that the MAC side does not see, because its copy of the core
+      // reset is still asserted, is in no counter.
+      if (frame.uncounted) return;
+
       t = tally[frame.port];
       if (frame.count_optional) begin
         t.offered_optional++;
@@ -759,6 +765,24 @@ package igb_ref_pkg;
       int count;
       count = 0;
       for (int q = 0; q < 8; q++) count += trim_then_full[q];
+      return count;
+    endfunction
+
+    // Frames of the port since the last core reset that a full rx FIFO may
+    // have cut. An SOP needs 8 free entries, so only a frame of more than 8
+    // beats can meet a full FIFO, and only one that may be lost is counted.
+    // A good frame must also have failed to appear.
+    function int fill_cut_candidates(int port, frame_kind_t kind);
+      int count;
+      count = 0;
+      foreach (frames[id]) begin
+        igb_frame frame;
+        frame = frames[id];
+        if (frame.port != port || frame.kind != kind || frame.epoch != epoch) continue;
+        if (frame.count_optional || !frame.may_drop || frame.length <= 8 * CELL_BYTES) continue;
+        if (kind == FRAME_GOOD && (frame.is_config || frame.state == STATE_SEEN)) continue;
+        count++;
+      end
       return count;
     endfunction
   endclass

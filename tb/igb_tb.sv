@@ -22,9 +22,13 @@ module igb_tb;
   // Clocks
   // ==========================================================================
 
-  // rx periods are multiples of 2 ps so that half periods stay exact
-  real  rx_period [4] = '{1.280, 1.284, 1.276, 1.286};
-  real  rx_phase  [4] = '{0.137, 0.491, 0.823, 1.069};
+  localparam real RX_NOMINAL_NS = 1.28;
+  localparam real RX_TOLERANCE  = 0.005;
+
+  string clock_set       = "nominal";
+  bit    clock_set_known = 1;
+  real   rx_period [4]   = '{1.280, 1.284, 1.276, 1.286};
+  real   rx_phase  [4]   = '{0.137, 0.491, 0.823, 1.069};
 
   logic core_clk    = 1'b0;
   logic rx_clk  [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
@@ -34,9 +38,70 @@ module igb_tb;
   bit   core_held   = 0;
   bit   scan_on     = 0;
 
+  // Every clock process reads the options itself before its first delay,
+  // because the order of the initial blocks at time 0 is free. A clock set
+  // gives all five clocks, and +period_ns and the rx plusargs override it.
+  // Periods are rounded to 2 ps and first edges to 1 ps, the time precision,
+  // so that both simulators run the same edges.
+  function automatic void clock_options();
+    real value;
+    void'($value$plusargs("clocks=%s", clock_set));
+    clock_set_known = 1;
+    case (clock_set)
+      "fifo_fill": begin
+        period_ns = 0.886;
+        rx_period = '{1.278, 1.274, 1.274, 1.278};
+        rx_phase  = '{0.480, 1.070, 0.413, 1.072};
+      end
+      "lockstep": begin
+        period_ns = 0.888;
+        rx_period = '{1.284, 1.284, 1.284, 1.284};
+        rx_phase  = '{0.690, 0.690, 0.690, 0.690};
+      end
+      "rx_fast": begin
+        period_ns = 0.890;
+        rx_period = '{1.274, 1.274, 1.274, 1.274};
+        rx_phase  = '{0.137, 0.491, 0.823, 1.069};
+      end
+      "rx_slow": begin
+        period_ns = 0.886;
+        rx_period = '{1.286, 1.286, 1.286, 1.286};
+        rx_phase  = '{0.137, 0.491, 0.823, 1.069};
+      end
+      default: begin
+        clock_set_known = (clock_set == "nominal");
+        period_ns = 0.8889;
+        rx_period = '{1.280, 1.284, 1.276, 1.286};
+        rx_phase  = '{0.137, 0.491, 0.823, 1.069};
+      end
+    endcase
+    void'($value$plusargs("period_ns=%f", period_ns));
+    for (int n = 0; n < 4; n++) begin
+      if ($value$plusargs($sformatf("rx_period_ns_%0d=%%f", n), value)) rx_period[n] = value;
+      if ($value$plusargs($sformatf("rx_phase_ns_%0d=%%f", n), value)) rx_phase[n] = value;
+      rx_period[n] = 0.002 * $floor(rx_period[n] / 0.002 + 0.5);
+      rx_phase[n]  = 0.001 * $floor(rx_phase[n] / 0.001 + 0.5);
+    end
+    period_ns = 0.002 * $floor(period_ns / 0.002 + 0.5);
+  endfunction
+
+  function automatic string clock_problem();
+    if (!clock_set_known) return $sformatf("unknown clock set %s", clock_set);
+    for (int n = 0; n < 4; n++) begin
+      if (rx_period[n] < RX_NOMINAL_NS * (1.0 - RX_TOLERANCE) - 1e-6 || rx_period[n] > RX_NOMINAL_NS * (1.0 + RX_TOLERANCE) + 1e-6) begin
+        return $sformatf("rx_clk_%0d period %0.4f ns outside %0.4f to %0.4f ns", n, rx_period[n],
+                         RX_NOMINAL_NS * (1.0 - RX_TOLERANCE), RX_NOMINAL_NS * (1.0 + RX_TOLERANCE));
+      end
+      if (rx_phase[n] < 0.0 || rx_phase[n] >= rx_period[n]) begin
+        return $sformatf("rx_clk_%0d first edge %0.4f ns outside one period", n, rx_phase[n]);
+      end
+    end
+    return "";
+  endfunction
+
   // A held clock stops high after a full high phase and restarts with one.
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
+    clock_options();
     forever begin
       #(period_ns / 2.0);
       if ((clocks_held || core_held) && core_clk) wait (!clocks_held && !core_held);
@@ -46,6 +111,7 @@ module igb_tb;
 
   for (genvar n = 0; n < 4; n++) begin : g_rx_clock
     initial begin
+      clock_options();
       #(rx_phase[n]);
       forever begin
         #(rx_period[n] / 2.0);
@@ -635,27 +701,29 @@ module igb_tb;
     igb_counter_model model;
     longint frames_sum;
     longint trims_sum;
-    longint drops_sum;
     longint errors_sum;
     longint seen_sum;
     longint trimmed_sum;
     longint missing;
     longint extra;
     longint configs_all;
+    longint lost_sum;
+    longint fill_cut_sum;
     string problem;
 
     model = new();
     read_counters();
     print_counters();
-    frames_sum  = 0;
-    trims_sum   = 0;
-    drops_sum   = 0;
-    errors_sum  = 0;
-    seen_sum    = 0;
-    trimmed_sum = 0;
-    missing     = 0;
-    extra       = 0;
-    configs_all = last_configs + sb.tally[1].configs + sb.tally[2].configs + sb.tally[3].configs;
+    frames_sum   = 0;
+    trims_sum    = 0;
+    errors_sum   = 0;
+    seen_sum     = 0;
+    trimmed_sum  = 0;
+    missing      = 0;
+    extra        = 0;
+    lost_sum     = 0;
+    fill_cut_sum = 0;
+    configs_all  = last_configs + sb.tally[1].configs + sb.tally[2].configs + sb.tally[3].configs;
 
     for (int p = 0; p < 4; p++) begin
       igb_port_tally t;
@@ -665,9 +733,17 @@ module igb_tb;
       longint bytes_high;
       longint drops;
       longint runts;
-      t            = sb.tally[p];
-      drops        = port_counter[p][REG_RX_DROPS];
-      runts        = port_counter[p][REG_RUNTS];
+      longint fcs_errors;
+      longint mac_errors;
+      longint good_cuttable;
+      longint fcs_cuttable;
+      t             = sb.tally[p];
+      drops         = port_counter[p][REG_RX_DROPS];
+      runts         = port_counter[p][REG_RUNTS];
+      fcs_errors    = port_counter[p][REG_FCS_ERRORS];
+      mac_errors    = port_counter[p][REG_MAC_ERRORS];
+      good_cuttable = sb.fill_cut_candidates(p, FRAME_GOOD);
+      fcs_cuttable  = sb.fill_cut_candidates(p, FRAME_FCS);
       offered_low  = (p == 0) ? read_offered[p][REG_FRAMES] : t.offered;
       offered_high = ((p == 0) ? last_offered : t.offered) + t.offered_optional;
       bytes_low    = (p == 0) ? read_bytes[p][REG_BYTES] : t.bytes_full;
@@ -679,19 +755,21 @@ module igb_tb;
                             longint'(port_counter[p][REG_FRAMES]) + drops + runts);
       if (problem != "") fail(problem);
 
-      model.set(t.fcs_errors - drops, t.fcs_errors);
-      problem = model.check($sformatf("port %0d FCS_ERRORS", p), port_counter[p][REG_FCS_ERRORS]);
+      // A frame that the rx FIFO cuts under load counts as a MAC error, and
+      // may be a good frame or one with a bad FCS.
+      model.set(t.fcs_errors - drops - fcs_cuttable, t.fcs_errors);
+      problem = model.check($sformatf("port %0d FCS_ERRORS", p), fcs_errors);
       if (problem != "") fail(problem);
 
-      model.set(t.mac_errors + t.cuts - drops, t.mac_errors + t.cuts);
-      problem = model.check($sformatf("port %0d MAC_ERRORS", p), port_counter[p][REG_MAC_ERRORS]);
+      model.set(t.mac_errors + t.cuts - drops, t.mac_errors + t.cuts + good_cuttable + fcs_cuttable);
+      problem = model.check($sformatf("port %0d MAC_ERRORS", p), mac_errors);
       if (problem != "") fail(problem);
 
       model.set(t.runts - drops, t.runts + t.optional_runts);
       problem = model.check($sformatf("port %0d RUNTS", p), runts);
       if (problem != "") fail(problem);
 
-      if (drops == 0 && t.cuts == 0 && t.offered_optional == 0) model.set(bytes_low, bytes_high);
+      if (drops == 0 && t.cuts == 0 && t.offered_optional == 0 && mac_errors == t.mac_errors) model.set(bytes_low, bytes_high);
       else model.set(t.bytes_seen, bytes_high);
       problem = model.check($sformatf("port %0d BYTES", p), port_counter[p][REG_BYTES]);
       if (problem != "") fail(problem);
@@ -700,10 +778,11 @@ module igb_tb;
       extra       += t.runts + t.fcs_errors + t.mac_errors + t.cuts + t.offered_optional;
       frames_sum  += port_counter[p][REG_FRAMES];
       trims_sum   += port_counter[p][REG_TRIMS];
-      drops_sum   += drops;
       errors_sum  += t.fcs_errors + t.mac_errors + t.cuts;
+      lost_sum    += drops + fcs_errors + mac_errors - t.fcs_errors - t.mac_errors - t.cuts;
       seen_sum    += t.forwarded + t.trimmed;
       trimmed_sum += t.trimmed;
+      if (mac_errors > t.mac_errors + t.cuts) fill_cut_sum += mac_errors - t.mac_errors - t.cuts;
     end
 
     // Descriptors: every reserved frame is admitted or finds no room. The
@@ -727,13 +806,15 @@ module igb_tb;
       if (inclusive != "" && disjoint != "") fail($sformatf("%s (or, with discards apart, %s)", inclusive, disjoint));
     end
 
-    model.set(trimmed_sum, trimmed_sum + errors_sum + configs_all + top_counter[REG_NO_ROOM]);
+    model.set(trimmed_sum, trimmed_sum + errors_sum + fill_cut_sum + configs_all + top_counter[REG_NO_ROOM]);
     problem = model.check("TRIMS + TOP_TRIMS", trims_sum + top_counter[REG_TOP_TRIMS]);
     if (problem != "") fail(problem);
 
-    // every good frame that did not appear is counted as dropped
+    // Every good frame that did not appear was dropped at SOP, cut by a full
+    // rx FIFO or found no room. An error frame dropped at SOP leaves its
+    // error count for RX_DROPS, so it adds nothing to the sum of the three.
     model.set(missing, missing + extra + configs_all);
-    problem = model.check("RX_DROPS + NO_ROOM", drops_sum + top_counter[REG_NO_ROOM]);
+    problem = model.check("RX_DROPS + NO_ROOM + FIFO cuts", lost_sum + top_counter[REG_NO_ROOM]);
     if (problem != "") fail(problem);
   endtask
 
@@ -1354,7 +1435,10 @@ module igb_tb;
     for (int p = 0; p < 4; p++) feed_on[p] = 0;
     core_reset_begin();
     #5;
-    for (int p = 0; p < 4; p++) void'(early_frame(p, 0));
+    for (int p = 0; p < 4; p++) begin
+      frame = early_frame(p, 0);
+      frame.uncounted = 1'b1;
+    end
     #5;
     credit_in_reset = 1;
     #20;
@@ -1371,11 +1455,14 @@ module igb_tb;
     // frame is either dropped whole or carried whole. A port whose clock is
     // low at the release samples its first beat in the second cycle, so its
     // SOPs fall in cycles 2, 4, 6 and 8, and only the first must be dropped.
+    // The first frame arrives while the MAC side's copy of the core reset is
+    // still asserted, so it is never counted.
     for (int p = 0; p < 4; p++) begin
       bit late;
       late = !bench_rx_clk[p];
       for (int k = 0; k < 4; k++) begin
         frame = early_frame(p, 0);
+        if (k == 0) frame.uncounted = 1'b1;
         if (k >= 2 || (late && k == 1)) begin
           frame.forbidden = 1'b0;
           frame.may_drop  = 1'b1;
@@ -1694,10 +1781,19 @@ module igb_tb;
 
   // core_rst_n is released while core_clk is stopped, so the core sides stay
   // in reset until their synchronizers see the clock. Every MAC side must
-  // drop the frames that arrive meanwhile. Their count in RX_DROPS is not
-  // checked, because the design counts them once the core side comes up.
+  // drop the frames that arrive meanwhile and those in the first cycles after
+  // the first core_clk edge, and RX_DROPS must hold exactly their number from
+  // the first read on.
   task automatic late_core_clock();
     igb_frame frame;
+    int held_frames;
+    int expected_drops;
+    realtime start_time;
+    logic [31:0] data;
+
+    held_frames = 3;
+    void'($value$plusargs("late_frames=%d", held_frames));
+    expected_drops = held_frames + 2;
 
     note("all resets, then core_rst_n released with core_clk stopped");
     core_reset_begin();
@@ -1714,17 +1810,41 @@ module igb_tb;
     #20;
 
     for (int p = 0; p < 4; p++) begin
-      for (int k = 0; k < 3; k++) begin
-        frame = make_frame(p, (k == 1) ? 64 : 200, 1'b1, (k == 1) ? 1 : 6, FRAME_GOOD);
-        frame.forbidden      = 1'b1;
-        frame.count_optional = 1'b1;
+      for (int k = 0; k < held_frames; k++) begin
+        frame = make_frame(p, (k % 3 == 1) ? 64 : 200, 1'b1, (k % 3 == 1) ? 1 : 6, FRAME_GOOD);
+        frame.forbidden = 1'b1;
         queue_frame(frame, 4);
       end
     end
     for (int p = 0; p < 4; p++) wait_mac_empty(p);
     #20;
     core_held = 0;
+    @(posedge core_clk);
+    start_time = $realtime;
+
+    // SOPs on the first and third cycles after the first edge (the second and
+    // fourth on a port whose clock is low then) are dropped, and one from the
+    // eighth cycle on is carried, as after a release with the clock running.
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        frame = make_frame(p, 64, 1'b1, 1, FRAME_GOOD);
+        frame.forbidden = 1'b1;
+        queue_frame(frame);
+      end
+    end
+    fork
+      queue_after_release(0, start_time, 8, 0);
+      queue_after_release(1, start_time, 8, 0);
+      queue_after_release(2, start_time, 8, 0);
+      queue_after_release(3, start_time, 8, 0);
+    join
     #100;
+    for (int p = 0; p < 4; p++) begin
+      cfg_read(p, REG_RX_DROPS, data);
+      if (data != expected_drops) begin
+        fail($sformatf("port %0d RX_DROPS reads %0d after the core clock started, expected %0d", p, data, expected_drops));
+      end
+    end
 
     for (int p = 0; p < 4; p++) begin
       frame = make_frame(p, 200, 1'b1, 1, FRAME_GOOD);
@@ -1735,7 +1855,13 @@ module igb_tb;
     for (int p = 0; p < 4; p++) wait_mac_empty(p);
     wait_required(2000);
     drain();
-    note("core clock started after the reset release");
+    reconcile();
+    for (int p = 0; p < 4; p++) begin
+      if (port_counter[p][REG_RX_DROPS] != expected_drops) begin
+        fail($sformatf("port %0d RX_DROPS reads %0d at the end, expected %0d", p, port_counter[p][REG_RX_DROPS], expected_drops));
+      end
+    end
+    note($sformatf("core clock started after the reset release, %0d frames a port counted in RX_DROPS", expected_drops));
   endtask
 
   // ==========================================================================
@@ -1747,26 +1873,33 @@ module igb_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random = new(seed);
-    $display("run %s seed %0d core period %0.4f ns", test_name, seed, period_ns);
+    clock_options();
+    $display("run %s seed %0d clock set %s core period %0.3f ns", test_name, seed, clock_set, period_ns);
+    for (int n = 0; n < 4; n++) begin
+      $display("rx_clk_%0d period %0.3f ns, first edge %0.3f ns", n, rx_period[n], rx_phase[n]);
+    end
+    problem = clock_problem();
+    if (problem != "") fail(problem);
 
     start_up();
     case (test_name)
-      "workload":       run_workload();
-      "overload_min":   run_overload_min();
-      "single_port_64": run_single_port_64();
-      "errors":         run_errors();
-      "trim":           run_trim();
-      "config":         run_config();
-      "credit":         run_credit();
-      "order":          run_order();
-      "reset_core":     run_reset_core();
-      "reset_rx":       run_reset_rx();
-      "reset_min":      run_reset_min();
-      "collide":        run_collide();
-      default:          fail($sformatf("unknown test %s", test_name));
+      "workload":        run_workload();
+      "overload_min":    run_overload_min();
+      "single_port_64":  run_single_port_64();
+      "errors":          run_errors();
+      "trim":            run_trim();
+      "config":          run_config();
+      "credit":          run_credit();
+      "order":           run_order();
+      "reset_core":      run_reset_core();
+      "reset_rx":        run_reset_rx();
+      "reset_min":       run_reset_min();
+      "collide":         run_collide();
+      "late_core_clock": late_core_clock();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
-    if (test_name != "reset_rx" && test_name != "reset_min") begin
+    if (test_name != "reset_rx" && test_name != "reset_min" && test_name != "late_core_clock") begin
       reconcile();
       if (test_name == "single_port_64" && (port_counter[2][REG_RX_DROPS] != 0 || top_counter[REG_NO_ROOM] != 0 || sb.drops_seen != 0)) begin
         fail($sformatf("%0d frames lost with one port: port 2 RX_DROPS %0d, NO_ROOM %0d", sb.drops_seen,

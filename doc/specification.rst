@@ -101,8 +101,9 @@ rx_clk cycle, and the core side reads at most one beat per core cycle,
        from registers at the east edge.
    * - statistics and registers
      - core_clk
-     - CLASS_MAP and the seven counters, on the register bus. The rx side's
-       drop count crosses to core_clk as a Gray count.
+     - CLASS_MAP and the seven counters, on the register bus. The rx side
+       keeps the 32-bit drop count, which crosses to core_clk whole as a
+       Gray count and is read as RX_DROPS.
 
 2.2 rx side pipeline
 --------------------

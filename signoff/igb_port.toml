@@ -110,7 +110,7 @@ reason = "rx FIFO write and read pointers, Gray coded, each through a two-flop i
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_rx.drop_gray*"]
-reason = "count of frames dropped at SOP, Gray coded, through a two-flop igb_sync to the RX_DROPS counter"
+reason = "32-bit count of frames dropped at SOP, Gray coded, through a two-flop igb_sync and read as RX_DROPS"
 
 [[crossing]]
 scheme = "synchroniser"

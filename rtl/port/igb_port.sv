@@ -99,8 +99,8 @@ module igb_port (
   logic [6:0] wr_gray_core;
   logic [6:0] rd_gray;
   logic [6:0] rd_gray_rx;
-  logic [3:0] drop_gray;
-  logic [3:0] drop_gray_core;
+  logic [31:0] drop_gray;
+  logic [31:0] drop_gray_core;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -128,7 +128,7 @@ module igb_port (
     .sync_out (wr_gray_core)
   );
 
-  igb_sync #(.WIDTH(4)) u_sync_drop_gray (
+  igb_sync #(.WIDTH(32)) u_sync_drop_gray (
     .clk      (core_clk),
     .async_in (drop_gray),
     .sync_out (drop_gray_core)

@@ -23,7 +23,7 @@ module igb_port_regs (
   input  logic        done_valid,
   input  logic [13:0] done_length,
   input  logic        done_fcs_error,
-  input  logic [3:0]  drop_gray
+  input  logic [31:0] drop_gray
 );
 
   // --------------------------------------------------------------------------
@@ -83,21 +83,13 @@ module igb_port_regs (
   // Drop count crossing
   // --------------------------------------------------------------------------
 
-  // The MAC side restarts its count with a core reset, so the previous
-  // value only follows it while the core side is in reset.
-  logic [3:0] drop_bin;
-  logic [3:0] drop_prev;
-  logic [3:0] drop_delta;
+  // The MAC side keeps the whole count and restarts it with a core reset,
+  // so RX_DROPS reads it directly.
+  logic [31:0] rx_drops;
 
-  for (genvar i = 0; i < 4; i++) begin : g_drop_bin
-    assign drop_bin[i] = ^drop_gray[3:i];
+  for (genvar i = 0; i < 32; i++) begin : g_drop_bin
+    assign rx_drops[i] = ^drop_gray[31:i];
   end
-
-  always_ff @(posedge clk) begin
-    drop_prev <= drop_bin;
-  end
-
-  assign drop_delta = rst ? 4'd0 : drop_bin - drop_prev;
 
   // --------------------------------------------------------------------------
   // Counters
@@ -109,7 +101,6 @@ module igb_port_regs (
   logic [31:0] mac_errors;
   logic [31:0] runts;
   logic [31:0] trims;
-  logic [31:0] rx_drops;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -120,7 +111,6 @@ module igb_port_regs (
       mac_errors <= 32'd0;
       runts      <= 32'd0;
       trims      <= 32'd0;
-      rx_drops   <= 32'd0;
     end else begin
       if (cfg_valid && cfg_write && cfg_addr == ADDR_CLASS_MAP) begin
         class_map <= cfg_wdata[8:0];
@@ -131,7 +121,6 @@ module igb_port_regs (
       mac_errors <= mac_errors + {31'd0, mac_q};
       runts      <= runts + {31'd0, runt_q};
       trims      <= trims + {31'd0, trim_q};
-      rx_drops   <= rx_drops + {28'd0, drop_delta};
     end
   end
 

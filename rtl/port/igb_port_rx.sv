@@ -22,7 +22,7 @@ module igb_port_rx (
   output logic [5:0]   wr_addr,
   output logic [255:0] wr_data,
   output logic [7:0]   wr_side,
-  output logic [3:0]   drop_gray
+  output logic [31:0]  drop_gray
 );
 
   // --------------------------------------------------------------------------
@@ -179,15 +179,17 @@ module igb_port_rx (
   // Drop count
   // --------------------------------------------------------------------------
 
-  logic [3:0] drop_bin;
-  logic [3:0] drop_bin_next;
+  // The whole count crosses, so that drops held while core_clk is stopped
+  // are counted in full once it starts.
+  logic [31:0] drop_bin;
+  logic [31:0] drop_bin_next;
 
-  assign drop_bin_next = drop_bin + {3'd0, drop};
+  assign drop_bin_next = drop_bin + {31'd0, drop};
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      drop_bin  <= 4'd0;
-      drop_gray <= 4'd0;
+      drop_bin  <= 32'd0;
+      drop_gray <= 32'd0;
     end else begin
       drop_bin  <= drop_bin_next;
       drop_gray <= drop_bin_next ^ (drop_bin_next >> 1);

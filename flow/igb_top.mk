@@ -111,19 +111,22 @@ TOP_STITCH       := $(TOP_BUILD)/stitch/igb_top.odb
 TOP_CTS          := $(TOP_BUILD)/cts/igb_top.odb
 TOP_ROUTE        := $(TOP_BUILD)/route/igb_top.odb
 TOP_ECO          := $(TOP_BUILD)/eco/igb_top.odb
+TOP_SHIFT        := $(TOP_BUILD)/shift/igb_top.odb
+TOP_SHIFT_SDC    ?= constraints/igb_top.shift.sdc
 TOP_FINAL        := $(TOP_BUILD)/final/igb_top.odb
 
 top_timed_env = $(top_env) PORT_SLOW=$(abspath $(TOP_PORT_VIEW)) PORT_FAST=$(abspath $(TOP_PORT_FAST))
 
-.PHONY: stitch-top cts-top route-top eco-top final-top gds-top signoff-top
+.PHONY: stitch-top cts-top route-top eco-top shift-top final-top gds-top signoff-top
 
 stitch-top: $(TOP_STITCH)
 cts-top: $(TOP_CTS)
 route-top: $(TOP_ROUTE)
 eco-top: $(TOP_ECO)
+shift-top: $(TOP_SHIFT)
 final-top: $(TOP_FINAL)
 
-$(TOP_STITCH) $(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO) $(TOP_FINAL): PNR_THREADS = 5
+$(TOP_STITCH) $(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO) $(TOP_SHIFT) $(TOP_FINAL): PNR_THREADS = 5
 
 $(TOP_STITCH): $(TOP_GROUTE) flow/igb_top/stitch.tcl $(TOP_STAGE_INPUTS)
 	mkdir -p $(@D)
@@ -147,7 +150,13 @@ $(TOP_ECO): $(TOP_ROUTE) flow/igb_top/eco.tcl $(TOP_STAGE_INPUTS)
 	env $(top_timed_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) \
 	  /usr/bin/time -f "eco-top: %e s, %M KB" $(PNR_RUN) $(PNR_LOG) $(@D)/eco.log flow/igb_top/eco.tcl
 
-$(TOP_FINAL): $(TOP_ECO) flow/igb_top/final.tcl $(TOP_STAGE_INPUTS)
+# Hold in the shift mode, on the routed database of the ECO
+$(TOP_SHIFT): $(TOP_ECO) flow/igb_top/shift.tcl $(TOP_SHIFT_SDC) $(TOP_STAGE_INPUTS)
+	mkdir -p $(@D)
+	env $(top_timed_env) SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/shift.log flow/igb_top/shift.tcl
+
+$(TOP_FINAL): $(TOP_SHIFT) flow/igb_top/final.tcl $(TOP_STAGE_INPUTS)
 	mkdir -p $(@D)
 	env $(top_timed_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) \
 	  $(PNR_RUN) $(PNR_LOG) $(@D)/final.log flow/igb_top/final.tcl

@@ -443,11 +443,21 @@ report_corners cts_tree
 # their enable logic and from the scan_en tree that the stitch built (run
 # top_route_09: gate enables of 180 um without a buffer, and 928 ps of slew
 # at the gates' test pins). Slew, load and fanout are repaired again here,
-# the nets of the mode ports included. Limits keep a margin for the
-# routes' detours: at none, scan_en nets into the gates that met their slew
-# limit here reached 457 ps once routed (run top_route_10).
+# with margins for the routes' detours. On the wires of a global route the
+# same repair added 34,797 buffers and the route failed (run
+# top_route_12), so placement parasitics serve. The mode ports are under
+# case analysis and have no arrival, so the timer gives their nets no slew
+# and repair passed 520 ps at the gates' test pins as 28 ps (run
+# top_route_11). For the repair they are freed and given an arrival, which
+# also covers the shift mode.
 set stage_start [clock seconds]
+set mode_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $mode_ports
+set_input_delay 0 -clock core_clk $mode_ports
+estimate_parasitics -placement
 flow_repair_case_ports -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+unset_input_delay -clock core_clk $mode_ports
+set_case_analysis 0 $mode_ports
 global_connect
 puts "time: repair_design [expr {[clock seconds] - $stage_start}] s"
 estimate_parasitics -placement

@@ -48,12 +48,24 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # M5 straps cross the SRAMs' M4 rails and rise to M8. The grid's halo is
 # half that of the rows, so that the core straps still reach the last rail
 # beside a macro.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells [lsearch -all -inline -not $macro_masters $queue_master] \
   -halo [lrepeat 4 [expr {$macro_halo / 2.0}]]
 add_pdn_stripe -grid macros -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2.0}]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $stack_rows
+
+# The descriptor queue is 8.4 um wide, so the macro pitch gives it two
+# straps of each rail, and with eight rows of cuts a stack its ground
+# dropped 2.73% against the top's 2.5% (run top_route_10). Its straps
+# stand at half the pitch.
+define_pdn_grid -name queue -voltage_domains CORE -macro -cells $queue_master \
+  -halo [lrepeat 4 [expr {$macro_halo / 2.0}]]
+add_pdn_stripe -grid queue -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $queue_strap_pitch -offset [expr {$queue_strap_pitch / 2.0}]
+add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $stack_rows
 
 # ----------------------------------------------------------------------------
 # Partitions

@@ -95,6 +95,7 @@ set m5_strap_spacing    0.072
 set m5_strap_pitch      5.40
 set m5_strap_offset     0.300
 set macro_strap_pitch   2.16
+set queue_strap_pitch   1.08
 
 # Each M8 strap over a bank drops to the bank's M5 straps through M6, and
 # those via stacks take M6 tracks that the write data needs across the bank
@@ -237,10 +238,10 @@ set eco_rounds          1
 set eco_tap_tolerance   8.0
 set eco_tap_step        14.0
 
-# The partition's core tree is 9.4 ps deeper than its rx tree at SS on the
-# flops' mean (its own clock report, run port_route_02), so its rx pin is
+# The partition's core tree is 6.9 ps deeper than its rx tree at SS on the
+# flops' mean (its own clock report, run port_route_03), so its rx pin is
 # aimed that far behind its core pin in the shift mode.
-set port_rx_lead        9.4
+set port_rx_lead        6.9
 set eco_route_limit     480
 
 # ----------------------------------------------------------------------------

@@ -171,6 +171,7 @@ define scan_shift_run
 	$(call checks_cell_models,$(2) $(filter %.v,$(4)),$(CHECKS_DIR)/scan_shift/$(1)_cells.v)
 	@begin=$$(date +%s); status=0; \
 	$(CHECKS_PYTHON) tests/scan_shift/scan_shift_bench.py --netlist $(2) $(filter %.v,$(4)) --report $(3) $(5) \
+	  $(call scan_force,--force-x-si,$(SCAN_FORCE_X_SI)) \
 	  -o $(CHECKS_DIR)/scan_shift/$(1)_tb.sv > $(CHECKS_DIR)/scan_shift/$(1).trace.log 2>&1 || status=1; \
 	grep -vE 'traced,' $(CHECKS_DIR)/scan_shift/$(1).trace.log; \
 	test -f $(CHECKS_DIR)/scan_shift/$(1)_tb.sv || exit 1; \
@@ -180,7 +181,7 @@ define scan_shift_run
 	timeout $(CHECKS_TIMEOUT) $(SIM) sim -f $(CHECKS_DIR)/scan_shift/$(1).f --top igb_scan_shift_tb \
 	  --timescale 1ns/1ps -nospecify > $$log 2>&1; \
 	simulation=$$?; \
-	grep -E '^scan-shift: chain .* FAIL|^SCAN-SHIFT' $$log; \
+	grep -E '^scan-shift: (chain .* FAIL|X forced)|^SCAN-SHIFT' $$log; \
 	if [ $$simulation -ne 0 ] || ! grep -q '^SCAN-SHIFT PASS' $$log || grep -qE '^(ERROR|Error)|%Error' $$log; then \
 	  echo "FAIL scan-shift $(1): simulation exit $$simulation, $$(grep -m1 -E '^(ERROR|Error)|%Error' $$log || tail -n 1 $$log)"; \
 	  status=1; \
@@ -202,6 +203,18 @@ scan-shift-port-stitch scan-shift-port-final scan-shift-top: $(KIT_LIB_STAMP) $(
 # In shift mode the partition's two clock ports carry the scan clock.
 SCAN_PORT_OPTIONS := --top igb_port --clock core_clk rx_clk --hold scan_en=1 core_rst_n=1 rx_rst_n=1
 
+# The synchronizer first stages of the final netlists shift with X forced
+# on D. A pass proves that shift never captures D there, which the shift
+# mode's hold exception on those pins rests on. The top has no data
+# synchronizer of its own. SCAN_FORCE_X_SI forces SI instead, to see a
+# chain fail.
+SCAN_FORCE_X_PORT ?= u_sync_*.stage1*
+SCAN_FORCE_X      ?= $(addprefix u_port*/,$(SCAN_FORCE_X_PORT))
+SCAN_FORCE_X_SI   ?=
+
+# Generator option with one quoted pattern each. Arguments: option, patterns.
+scan_force = $(if $(2),$(1) $(patsubst %,'%',$(2)))
+
 scan-shift-port-stitch:
 	@mkdir -p $(CHECKS_DIR)/scan_shift
 	$(call scan_shift_run,port_stitch,$(SCAN_STITCH_V),$(SCAN_STITCH_CHAINS),\
@@ -210,7 +223,7 @@ scan-shift-port-stitch:
 scan-shift-port-final:
 	@mkdir -p $(CHECKS_DIR)/scan_shift
 	$(call scan_shift_run,port_final,$(SCAN_FINAL_V),$(SCAN_FINAL_CHAINS),\
-	  tb/macros/fakeregfile_64x64.sv,$(SCAN_PORT_OPTIONS))
+	  tb/macros/fakeregfile_64x64.sv,$(SCAN_PORT_OPTIONS) $(call scan_force,--force-x,$(SCAN_FORCE_X_PORT)))
 
 # Every chain of the top's final netlist, with the partition's final
 # netlist in place of each partition, so that chains 0 to 63 run through
@@ -222,4 +235,5 @@ scan-shift-top:
 	@mkdir -p $(CHECKS_DIR)/scan_shift
 	$(call scan_shift_run,top,$(SCAN_TOP_V),$(SCAN_TOP_CHAINS),\
 	  $(CHECKS_MACROS) $(SCAN_FINAL_V),--top igb_top --clock scan_clk \
-	  --hold scan_mode=1 scan_en=1 core_rst_n=1 rx_rst_n_0=1 rx_rst_n_1=1 rx_rst_n_2=1 rx_rst_n_3=1)
+	  --hold scan_mode=1 scan_en=1 core_rst_n=1 rx_rst_n_0=1 rx_rst_n_1=1 rx_rst_n_2=1 rx_rst_n_3=1 \
+	  $(call scan_force,--force-x,$(SCAN_FORCE_X)))

@@ -114,7 +114,7 @@ The scan shift simulation shifts a pattern through every chain of a
 netlist and checks that each scan output returns it after the chain's
 length. ``make scan-shift-port`` runs it on the partition's stitched
 netlist and on its final netlist. ``make scan-shift-top`` runs it on all 88
-chains of the top's stitched netlist, with the partition's final netlist in
+chains of the top's final netlist, with the partition's final netlist in
 place of each partition, so that chains 0 to 63 also pass through the
 top's wiring. Logs and generated benches are written to
 ``build/checks/scan_shift/``.
@@ -145,20 +145,92 @@ Target                   Netlist                                Chain report
 ======================== ====================================== ======================================
 scan-shift-port-stitch   ``build/igb_port/stitch/igb_port.v``   ``build/igb_port/stitch/chains.rpt``
 scan-shift-port-final    ``build/igb_port/final/igb_port.v``    ``build/igb_port/final/chains.rpt``
-scan-shift-top           ``build/igb_top/stitch/igb_top.v``     ``build/igb_top/stitch/chains.rpt``
+scan-shift-top           ``build/igb_top/final/igb_top.v``      ``build/igb_top/stitch/chains.rpt``
 ======================== ====================================== ======================================
 
-2.2 Limits
+The top's chain report lists its own chains 64 to 87. Chains 0 to 63 are
+held to the partition's report through the partition's traced lengths.
+
+2.2 Synchronizer first stages
+-----------------------------
+
+In shift mode scan_clk reaches a partition's rx and core clock pins through
+different trees, so the top's flat timing misses hold at the first stages
+of the partition's synchronizers (section 4.2). During shift every scan
+flop takes SI, so the value at such a D pin is never captured. The
+scan-shift-port-final and scan-shift-top targets therefore force X on the
+D pin of every synchronizer first stage from time 0 to the end of the
+shift. A target passes only when every chain still returns all 128 bits
+and every forced pin still reads X at the end of the run. A pattern that
+matches no scan flop fails the target, so a renamed flop cannot pass
+unforced.
+
+The patterns are matched against the instance path of each SDFH flop of
+the level and of its partitions (for example
+``u_port0/u_sync_rd_gray.stage1[3]$_DFF_P_``). As in the timer's patterns,
+``*`` and ``?`` do not cross a ``/`` and brackets are literal. The
+partition is forced by ``SCAN_FORCE_X_PORT`` and the top by
+``SCAN_FORCE_X``, which by default applies the same pattern under every
+``u_port`` instance.
+
+============== ================================ ================================
+Target         Variable and default             Matched flops
+============== ================================ ================================
+partition      ``SCAN_FORCE_X_PORT``            47 of 6,969
+               ``u_sync_*.stage1*``
+top            ``SCAN_FORCE_X``                 188 of 40,216 (12,340 in the
+               ``u_port*/u_sync_*.stage1*``     top, 6,969 in each partition)
+============== ================================ ================================
+
+The forced flops are the first stages of the four synchronizers of each
+partition, counted below.
+
+================== ========== ============= ==========
+Synchronizer       Clock      Per partition At the top
+================== ========== ============= ==========
+u_sync_core_up     rx_clk     1             4
+u_sync_rd_gray     rx_clk     7             28
+u_sync_wr_gray     core_clk   7             28
+u_sync_drop_gray   core_clk   32            128
+Total                         47            188
+================== ========== ============= ==========
+
+The top has no data synchronizer of its own. The reset synchronizers of
+both levels (u_core_reset_sync at the top, u_rx_reset, u_rx_core_reset,
+u_core_reset and u_core_rx_reset in the partition) are DFFASRHQNx1 flops
+with D tied high, off the chains, and are not forced. No flop in either
+netlist is named in the form ``u_sync_*/stage1*``, so that form matches
+nothing and was not proved.
+
+Both targets were run with ``CHECKS_DIR=build/checks_dev`` on the final
+netlists present at the time, with the results below. The time is the
+whole target's, cell models included.
+
+====================== ============= =================== ======= ========
+Target                 Forced D pins Result              Time    Logs
+====================== ============= =================== ======= ========
+scan-shift-port-final  47            16 chains passed    6 s     ``build/checks_dev/scan_shift/port_final.*``
+scan-shift-top         188           88 chains passed    20 s    ``build/checks_dev/scan_shift/top.*``
+====================== ============= =================== ======= ========
+
+These two passes are the proof for the shift mode hold exception on the
+synchronizer first stages' D pins in the top's flat timing. The proved pin
+pattern is ``u_port*/u_sync_*.stage1*/D`` (188 pins), or its partition
+form ``u_sync_*.stage1*/D`` (47 pins). The exception holds in shift mode
+only, where scan_en is 1. It covers neither SI nor SE, nor the second
+stages, and it must be proved again by these targets whenever either final
+netlist changes.
+
+2.3 Limits
 ----------
 
 The simulation has no delays, so shift timing and hold on the chain wires
 are left to the sign-off timing in shift mode. Capture is not simulated.
-The top's layout does not yet stitch its chains, so ``make scan-shift-top``
-fails on its missing netlist. It was run on a copy of the top's synthesized
-netlist stitched into 24 chains in netlist order under
-``build/checks/top_stitch/``, where all 88 chains passed.
+The forcing proof rests on the four-state cell models written from the
+kit's Liberty functions, in which SE at 1 selects SI even when D is X. It
+holds only for the netlists it was run on.
 
-2.3 Seen to fail
+2.4 Seen to fail
 ----------------
 
 Each fault below was planted in a copy of the stitched partition netlist,
@@ -177,6 +249,42 @@ scan_in bits 14 and 15 exchanged at the top's   Tracing finds chain 14 ending at
 port 0 instance                                 at scan_out[14]. Both chains fail.
 =============================================== ==========================================================
 
+The forcing was seen to fail on the final netlists with the inputs below,
+each run under its own folder of ``build/checks_dev/``. The SI runs force X
+on the SI pin of u_sync_core_up.sync_out, which is fed by the QN of
+u_sync_core_up.stage1, as a captured X at that first stage would be. These
+are manual tests and are not part of the default run.
+
+==================================== ==============================================================
+Input                                Result
+==================================== ==============================================================
+SI forced in the partition           The simulation fails chain 0 (445 flops) on all 128 bits,
+                                     the first read as x, and the target fails.
+SI forced in u_port2 at the top      The simulation fails chain 32, the first chain of u_port2,
+                                     on all 128 bits, and the target fails.
+partition pattern matching nothing   The generator finds 0 flops for ``u_sync_*/stage1*``. The
+                                     chains pass and the target fails.
+top pattern matching nothing         The generator finds 0 flops for ``u_port*/u_sync_*/stage1*``
+                                     added to the default. The chains pass and the target fails.
+D force released at 100 ns           In a copy of the partition's bench that releases the force
+                                     on u_sync_core_up.stage1 D, the end check finds a forced pin
+                                     that does not read X, and the run fails although every chain
+                                     passed.
+==================================== ==============================================================
+
+The first four are run as follows.
+
+.. code-block:: sh
+
+   make scan-shift-port-final CHECKS_DIR=build/checks_dev/fail_si_port \
+     SCAN_FORCE_X_SI='u_sync_core_up.sync_out*'
+   make scan-shift-top CHECKS_DIR=build/checks_dev/fail_si_top \
+     SCAN_FORCE_X_SI='u_port2/u_sync_core_up.sync_out*'
+   make scan-shift-port-final CHECKS_DIR=build/checks_dev/fail_none_port \
+     SCAN_FORCE_X_PORT='u_sync_*/stage1*'
+   make scan-shift-top CHECKS_DIR=build/checks_dev/fail_none_top \
+     SCAN_FORCE_X='u_port*/u_sync_*.stage1* u_port*/u_sync_*/stage1*'
+
 3 Results
 =========
 
@@ -186,8 +294,9 @@ The results of the last runs on the current build are given below.
 Target                    Result                                  Time
 ========================= ======================================= ========
 reset-x                   20 runs passed                          38 s
-scan-shift-port           16 chains passed in each netlist        15 s
-scan-shift-top            fails, no stitched top netlist          0 s
+scan-shift-port           16 chains passed in each netlist, 47    11 s
+                          D pins at X in the final netlist
+scan-shift-top            88 chains passed, 188 D pins at X       20 s
 ========================= ======================================= ========
 
 4 Flat timing across the hierarchy

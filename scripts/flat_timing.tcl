@@ -134,6 +134,23 @@ if {[llength [get_clocks -quiet core_clk]]} {
   }
 }
 
+# In the shift mode scan_clk reaches a partition's two clock pins through
+# different trees, and the synchronizers' first stages see the skew between
+# them as hold on their functional inputs. Every scan flop takes its scan
+# input while scan_en is high, so those inputs are never captured in this
+# mode: the scan shift check forces X on them for the whole shift and every
+# chain still shifts clean (Project checks, section 2.2). Their hold checks
+# are left out in this mode alone, and the pins must be found.
+set shift_exempt {}
+if {[llength [get_clocks -quiet scan_clk]] && ![llength [get_clocks -quiet core_clk]]} {
+  set shift_exempt [get_pins -quiet u_port*/u_sync_*.stage1*/D]
+  if {![llength $shift_exempt]} {
+    error "flat: no synchronizer first stage found for the shift-mode exception"
+  }
+  set_false_path -hold -to $shift_exempt
+  puts "flat: shift-mode hold left out at [llength $shift_exempt] synchronizer first stages"
+}
+
 # The FIFO macros have a typical view only, and the partition's constraints
 # derate them by 10% both ways. The top's constraints do not name them.
 foreach master $port_macros {

@@ -202,6 +202,35 @@ def trace_chains(module, modules, chains):
     return results, on_chains
 
 
+def flop_paths(module, modules, prefix=""):
+    """Instance path of every scan flop of a level and of its blocks."""
+    _, instances, _ = modules[module]
+    for name, (cell, _) in instances.items():
+        if cell in modules:
+            yield from flop_paths(cell, modules, f"{prefix}{name}/")
+        elif is_flop(cell):
+            yield prefix + name
+
+
+def glob(pattern):
+    """As the timer's patterns: * and ? stay within one level, brackets are literal."""
+    wildcards = {"*": "[^/]*", "?": "[^/]"}
+    return re.compile("".join(wildcards.get(char, re.escape(char)) for char in pattern) + r"\Z")
+
+
+def match_flops(patterns, paths, pin):
+    """Flops matched by each pattern, with the pin to force."""
+    matched = set()
+    empty = 0
+    for pattern in patterns:
+        regex = glob(pattern)
+        found = [path for path in paths if regex.match(path)]
+        print(f"scan-shift: {len(found)} flops match {pattern}, {pin} forced to X")
+        empty += not found
+        matched |= {(path, pin) for path in found}
+    return matched, empty
+
+
 def read_report(path):
     """Flop count of each chain from the stitch stage's chains report."""
     counts = {}
@@ -233,7 +262,31 @@ def pattern_bit(chain, bit):
     return int(bit - 96 != (chain * 7 + 3) % 32)
 
 
-def write_bench(path, top, ports, clocks, holds, results):
+def reference(path, pin):
+    """Hierarchical name of a pin in the bench, with escaped instance names."""
+    names = ["u_dut"] + path.split("/")
+    names = [name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} " for name in names]
+    return ".".join(names) + f".{pin}"
+
+
+def forcing(forced):
+    """Forces held from time 0, and a check that every forced pin still reads X."""
+    if not forced:
+        return ["  function automatic bit forced_held();", "    return 1'b1;", "  endfunction", ""]
+    pins = [reference(path, pin) for path, pin in sorted(forced)]
+    kinds = sorted({pin for _, pin in forced})
+    summary = " and ".join(f"{sum(pin == kind for _, pin in forced)} {kind} pins" for kind in kinds)
+    lines = [f"  localparam int FORCED = {len(pins)};", "", "  initial begin"]
+    lines += [f"    force {pin} = 1'bx;" for pin in pins]
+    lines += [f'    $display("scan-shift: X forced on {summary}");', "  end", ""]
+    lines += ["  wire [FORCED-1:0] forced = {"]
+    lines += [",\n".join(f"    {pin}" for pin in pins), "  };", ""]
+    lines += ["  function automatic bit forced_held();", "    return forced === {FORCED{1'bx}};",
+              "  endfunction", ""]
+    return lines
+
+
+def write_bench(path, top, ports, clocks, holds, results, forced):
     chains = sorted(results)
     longest = max([length or 0 for length, _, _ in results.values()] + [1])
     cycles = longest + PATTERN_BITS + 4
@@ -283,6 +336,7 @@ def write_bench(path, top, ports, clocks, holds, results):
     lines.append("  logic [PATTERN_BITS-1:0] pattern [CHAINS] = '{"
                  + ", ".join(f"PATTERN_{position}" for position in range(count)) + "};")
     lines.append("")
+    lines += forcing(forced)
     lines.append(BENCH_BODY)
     lines.append("endmodule")
     with open(path, "w") as handle:
@@ -333,9 +387,10 @@ BENCH_BODY = """  int edges = 0;
                    length[c], invert[c], compared[c]);
         end
       end
-      if (failed == 0) $display("SCAN-SHIFT PASS: %0d chains", CHAINS);
+      if (!forced_held()) $error("scan-shift: a forced pin does not read X at the end of the shift");
+      if (failed == 0 && forced_held()) $display("SCAN-SHIFT PASS: %0d chains", CHAINS);
       else begin
-        $error("scan-shift: %0d of %0d chains failed", failed, CHAINS);
+        if (failed != 0) $error("scan-shift: %0d of %0d chains failed", failed, CHAINS);
         $display("SCAN-SHIFT FAIL");
       end
       $finish;
@@ -357,6 +412,10 @@ def main():
     parser.add_argument("--clock", nargs="+", required=True, help="ports driven by the scan clock")
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE held through the shift")
     parser.add_argument("--chains", help="FIRST-LAST, the chains of this level alone")
+    parser.add_argument("--force-x", nargs="+", action="extend", default=[], metavar="PATTERN",
+                        help="flops whose D is forced to X through the shift")
+    parser.add_argument("--force-x-si", nargs="+", action="extend", default=[], metavar="PATTERN",
+                        help="flops whose SI is forced to X, to see the check fail")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -403,8 +462,18 @@ def main():
                       f"report {args.report} gives {counts[chain]}")
                 failed += 1
 
-    write_bench(args.output, args.top, ports, set(args.clock), holds, results)
-    print(f"scan-shift: bench {args.output}, {len(chains)} chains, {failed} faults in tracing")
+    # Every matching flop of the level and its blocks, by instance path
+    forced = set()
+    if args.force_x or args.force_x_si:
+        paths = list(flop_paths(args.top, modules))
+        for patterns, pin in ((args.force_x, "D"), (args.force_x_si, "SI")):
+            matched, empty = match_flops(patterns, paths, pin)
+            forced |= matched
+            failed += empty
+        print(f"scan-shift: X forced on {len(forced)} pins of {len(paths)} scan flops")
+
+    write_bench(args.output, args.top, ports, set(args.clock), holds, results, forced)
+    print(f"scan-shift: bench {args.output}, {len(chains)} chains, {failed} faults")
     sys.exit(1 if failed else 0)
 
 

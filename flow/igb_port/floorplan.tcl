@@ -42,6 +42,9 @@ set tap_master_obj [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {[$tap_master_obj getWidth] * [$tap_master_obj getHeight] / double($dbu * $dbu)}]
 set row_height 0.27
 set die_width [expr {$outline_step * ceil(sqrt(($cell_area + $macro_area) / $target_utilization / $outline_aspect) / $outline_step)}]
+if {$frozen_die_width ne ""} {
+  set die_width $frozen_die_width
+}
 while 1 {
   set die_height  [expr {$outline_aspect * $die_width}]
   set core_width  [expr {$die_width - 2 * $core_margin}]
@@ -49,10 +52,14 @@ while 1 {
   set rows        [expr {int($core_height / $row_height)}]
   set taps        [expr {$rows * (2 + 2 * ceil($core_width / $tap_distance))}]
   set used        [expr {$cell_area + $macro_area + $taps * $tap_area}]
-  if {$used / ($core_width * $core_height) <= $target_utilization} {
+  if {$frozen_die_width ne "" || $used / ($core_width * $core_height) <= $target_utilization} {
     break
   }
   set die_width [expr {$die_width + $outline_step}]
+}
+if {$used / ($core_width * $core_height) > $frozen_utilization} {
+  error [format "outline: %.1f%% planned in the frozen outline, over %.1f%%" \
+    [expr {100.0 * $used / ($core_width * $core_height)}] [expr {100.0 * $frozen_utilization}]]
 }
 set die_width  [format %.3f $die_width]
 set die_height [format %.3f $die_height]

@@ -17,6 +17,11 @@ set outline_aspect      2.0
 set core_margin         1.08
 set outline_step        0.27
 
+# The outline is frozen with the RTL (specification, section 1), so later
+# netlists keep it and the top's pins and tracks, up to a planned 55%.
+set frozen_die_width    65.34
+set frozen_utilization  0.55
+
 # ----------------------------------------------------------------------------
 # FIFO column
 # ----------------------------------------------------------------------------

@@ -468,7 +468,7 @@ report_corners cts_design
 # small buffers (run top_route_10), while sizing all cells closed them for
 # 2% of area and 194 buffers. The margin is kept for the routes' detours.
 set stage_start [clock seconds]
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_buffering
 global_connect
 puts "time: setup repair [expr {[clock seconds] - $stage_start}] s"
 

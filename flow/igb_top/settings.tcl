@@ -238,10 +238,10 @@ set eco_rounds          1
 set eco_tap_tolerance   8.0
 set eco_tap_step        14.0
 
-# The partition's core tree is 6.9 ps deeper than its rx tree at SS on the
-# flops' mean (its own clock report, run port_route_03), so its rx pin is
+# The partition's core tree is 10.6 ps deeper than its rx tree at SS on the
+# flops' mean (its own clock report, run port_route_04), so its rx pin is
 # aimed that far behind its core pin in the shift mode.
-set port_rx_lead        6.9
+set port_rx_lead        10.6
 set eco_route_limit     480
 
 # ----------------------------------------------------------------------------

@@ -182,10 +182,18 @@ ci-step-check-floorplan:
 # README pictures
 # ----------------------------------------------------------------------------
 
-# The pictures in doc/images are reduced copies of the flow's own, with a
-# small palette to keep the repository light.
+# The pictures in doc/images are drawn from the final DEFs by
+# scripts/layout_picture.py, without wires or the supply grid: the top's
+# own cells in green, the partitions' cells in amber inside orange
+# outlines, and the SRAM macros in blue.
 .PHONY: doc-images
 
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 doc-images:
-	convert build/igb_port/final/igb_port.png -resize 320x -colors 64 PNG8:doc/images/igb_port_routed.png
-	convert build/igb_top/final/igb_top.png -resize 640x -colors 64 PNG8:doc/images/igb_top_routed.png
+	python3 scripts/layout_picture.py --def build/igb_port/final/igb_port.def --width 240 \
+	  --lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --out doc/images/igb_port_routed.png
+	python3 scripts/layout_picture.py --def build/igb_top/final/igb_top.def --width 640 \
+	  --lef $(CELL_LEFS) $(foreach m,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(m).lef) \
+	    build/igb_port/views/igb_port.lef \
+	  --part-def build/igb_port/final/igb_port.def --part-master igb_port --out doc/images/igb_top_routed.png

@@ -6,11 +6,11 @@ igb_port,core_area_um2,8188.86
 igb_port,die_area_um2,8609.34
 igb_port,excepted_endpoints,142
 igb_port,exceptions,10
-igb_port,hold_slack_ns,0.006165
+igb_port,hold_slack_ns,0.004739
 igb_port,max_delays_ns,1.8889
 igb_port,period_ns,0.8889
 igb_port,power_mw,42.4868
-igb_port,setup_slack_ns,0.041856
+igb_port,setup_slack_ns,0.02347
 igb_port,synth_cells,17711
 igb_port,timed_endpoints,29422
 igb_port,wire_length_um,144012

@@ -6,6 +6,11 @@
 include = "signoff/igb_top.limits.toml"
 design  = "designs/igb_top.json"
 
+# The constraint audit behind the clocks, sdc, constrained and exceptions
+# checks traces every top port alone, on one thread, and took over an hour
+# on this layout (run top_signoff_02), past the time-out of patience 3.
+patience = 5
+
 [files]
 synth = "build/igb_top/synth/igb_top.v"
 def   = "build/igb_top/final/igb_top.def"

@@ -20,11 +20,11 @@ levels are timed at SS (0.63 V, 100 C) for setup and at SS and FF (0.77 V,
 *Guingamp-IGB interface*, and the function, floorplan and clocking in
 *Guingamp-IGB specification*.
 
-This release is built from the partition layout of run port_route_02,
-which is signed off, and the top layout of run top_route_09, which is
-routed but not closed (section 13). Figures of the top's final layout are
-given by reference to the README's table of targets and results, which
-follows the layout.
+This release is built from the partition layout of run port_route_04 and
+the top layout of run top_route_15, each judged whole by the sign-off
+command (runs port_signoff_02 and top_signoff_02). Figures of the final
+layouts are given by reference to the README's table of targets and
+results, which follows the layout.
 
 2 Hand-off set
 ==============
@@ -69,12 +69,14 @@ routed layout with all three corners loaded, so every number is fixed and
 each port delay names as its reference pin the register nearest the mean
 arrival at every corner. Clocks are propagated, the driving cell is named
 without its library so that a session at any corner finds it, times are in
-ps and loads in fF. On the partition layout of run port_route_02, the
-written SDC reads setup +23.7 ps at SS and hold +10.4 ps at FF in a session
-without the helper, against +24.3 ps and +10.5 ps from the source resolved
-at each corner alone. Each of the four SDC files was read at SS and FF in a
-session that held only the hand-off files of its level, and no name was
-left unmatched. The reference pins are registers of this layout, so an SDC
+ps and loads in fF. On the earlier partition layout of run port_route_02,
+the written SDC read setup +23.7 ps at SS and hold +10.4 ps at FF in a
+session without the helper, against +24.3 ps and +10.5 ps from the source
+resolved at each corner alone, and each of the four SDC files was read at
+SS and FF in a session that held only the hand-off files of its level,
+with no name left unmatched. That comparison was not repeated on the
+layouts of this release; ``make check-model`` (section 12.1) reads the
+top's written func SDC on them. The reference pins are registers of this layout, so an SDC
 must always be used with the netlist and SPEF of the same hand-off.
 
 3 Clocks
@@ -161,7 +163,7 @@ inside the block.
 6 Pin map
 =========
 
-The top is 362.88 x 282.96 um (run top_route_09), north up. Its pins are
+The top is 362.88 x 282.96 um (run top_route_15), north up. Its pins are
 placed by edge as below, and the LEF gives every position exactly.
 
 ====== ====== ==================================================================
@@ -232,7 +234,7 @@ partitions   M6 straps over the full width are the partition's supply pins,
 
 The static IR drop limit of 3% per rail, counted from the bumps, is shared
 as 0.5% in each partition and 2.5% at the top, since the drops add. The
-partition's drop is 0.443% (run port_signoff_01), and the top's is in the
+partition's drop is 0.442% on VSS (run port_signoff_02), and the top's is in the
 README's table. Drop in the package and in the chip's bump distribution is
 outside these shares. The analysis assumes 8 mW per payload bank, 6 mW per
 header-store macro and 3 mW per register-file macro. The block's power is
@@ -241,7 +243,7 @@ the sign-off's estimate in the README, which is not final.
 9 Scan
 ======
 
-The block has 88 scan chains of at most 500 flops, on scan_in[87:0] and
+The block has 88 scan chains of at most 550 flops, on scan_in[87:0] and
 scan_out[87:0]. The modes are set as below.
 
 ====== ========= ======= ====================================
@@ -252,21 +254,21 @@ shift  1         1       scan_clk on every tree
 ====== ========= ======= ====================================
 
 The chains are listed below with their lengths in this release (runs
-port_route_02 and top_route_09).
+port_route_04 and top_route_15).
 
 =============== ============ ================= ==============
 Chains          Level        Functional clock  Flops
 =============== ============ ================= ==============
-16N, 16N + 1    igb_port N   rx_clk_N          417, 418
-16N + 2 to      igb_port N   core_clk          432 or 433
+16N, 16N + 1    igb_port N   rx_clk_N          445, 446
+16N + 2 to      igb_port N   core_clk          434 or 435
 16N + 15
-64 to 87        igb_top      core_clk          472 or 473
+64 to 87        igb_top      core_clk          514 or 515
 =============== ============ ================= ==============
 
 Each chain holds one clock domain of one level, so no shift path crosses
 between trees that are not balanced to each other, and in the shift mode
 scan_clk drives every chain through the clock muxes. The scan flops have
-only an inverted output, so a chain of odd length (417, 433 or 473 flops)
+only an inverted output, so a chain of odd length (445, 435 or 515 flops)
 gives its input inverted at its output. The reset synchronizers are not on
 the chains.
 Every reset must be held high during shift, because the registers reset
@@ -345,9 +347,9 @@ older than its layout. The flat session is built as that of ``make
 flat-timing``, with each copy's parasitics read by its path and the
 partition's own crossing bounds and macro derates, but both sessions read
 the hand-off SDC, so that every port delay refers to the same register in
-both. Timed with the model, the top's worst slacks on run top_route_09
-(setup -189.4 ps at SS, hold +10.1 ps at FF) equal those of ``make
-flat-timing``.
+both. On run top_route_15 the worst slacks through the partitions' pins,
+reset pins aside, are setup +193.0 ps at SS and hold +20.1 ps at FF flat,
+and +193.1 ps and +20.0 ps with the model.
 
 The margin is the sum of the three errors that a Liberty model makes at
 its pins, listed below.
@@ -373,18 +375,20 @@ slack less the flat slack.
 ====== ======= ================= ================= ===================
 Corner Pins    Setup delta       Hold delta        Over 12 ps
 ====== ======= ================= ================= ===================
-SS     2,644   -6.1 to +0.6      -5.9 to +2.3      0
-TT     2,644   -3.2 to +8.3      -8.3 to +1.8      0
-FF     2,644   -1.6 to +10.3     -9.2 to +1.5      0
+SS     2,644   -2.1 to +0.2      -0.2 to +1.6      0
+TT     2,644   -1.6 to +0.1      -0.2 to +0.9      0
+FF     2,644   -1.1 to +0.6      -0.3 to +1.0      0
 ====== ======= ================= ================= ===================
 
-Every difference over 3 ps is on lnk_data of P0 and P1, whose nets at the
-top are long. The reset pins are listed but not judged. The top bounds them
+The largest differences are on cfg_rdata and lnk_status of P1 and P3
+(build/view_checks/model.rpt). On the earlier layouts of runs
+port_route_02 and top_route_09 they reached 10.3 ps, on lnk_data of P0 and
+P1. The reset pins are listed but not judged. The top bounds them
 with set_max_delay -ignore_clock_latency, which cannot remove the clock
 latency that the model counts inside its check arcs, so the model reads
 them optimistic by the partition's clock latency to its reset
-synchronizers: 142 to 145 ps at SS, 105 to 106 ps at TT and 83 to 86 ps at
-FF, on flat slacks of at least 509 ps.
+synchronizers: 139.8 to 139.9 ps at SS, 103.9 to 104.0 ps at TT and 83.5
+to 83.8 ps at FF on run top_route_15, on flat slacks of at least 267 ps.
 
 The check was seen to fail on three bad models. With the SS model given as
 the FF model, FF hold differed on 2,605 pins, by up to 216 ps in the

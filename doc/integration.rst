@@ -418,25 +418,25 @@ removed, it reported the five M6 wires and ten V5 cuts under it.
 13 Known limits of this release
 ===============================
 
-* The top is not closed. Its setup, slew, routing and DRC misses are in the
-  README's table and the sign-off's pending list, and its views, SPEF and
-  SDC come from that layout. The router left shorts, so the top's SPEF was
-  extracted past 77 connection faults, and the parasitics of those nets are
-  not those of a clean layout.
-* The Liberty models are of the functional mode only. Read with the
-  partition's model, the top's shift mode shows hold +2.3 ps at FF, where
-  flat timing of run top_route_09 misses hold on the partitions'
-  synchronizer first stages (README). The shift mode must be timed flat,
-  and its SDC is handed over for that.
+* The Liberty models are of the functional mode only. The shift mode must
+  be timed flat, as ``make flat-timing`` does (hold +18.0 ps at SS and
+  +5.1 ps at FF on run top_route_15), and its SDC is handed over for that.
+  Flat timing of the shift mode carries one exception of its own, a hold
+  false path to the partitions' synchronizer first stages, whose value is
+  never captured during shift (*Guingamp-IGB checks*, section 2.2).
 * The partition's model reads the reset pins optimistic by the clock
   latency inside the partition (section 12.1). The top's model is written
   the same way and was not measured. The resets must be judged against
   their set_max_delay bound, not the models' arcs.
-* The partition's model differs from flat timing by up to 10.3 ps on
-  partition outputs with long nets at the top (section 12.1).
 * The SRAM views are typical only and the SRAMs have no layout
   (section 11).
 * The SPEF files of the three corners hold the same values (section 2).
-* The make target checks the partition's abstract only. The same script,
-  run by hand on the top's LEF and GDS of this release, passed.
+* The make target checks the partition's abstract only. On an earlier
+  release the same script, run by hand on the top's LEF and GDS, passed; it
+  was not run on the top of this release.
+* The stand-alone SDC files were compared with their source on the earlier
+  partition layout of run port_route_02 only (section 2).
+* The placed cell total of the block is about 154,200 (61,634 at the top
+  and 23,144 in each partition), against about 116,000 in the
+  requirements (README).
 * igb_top has been analysed only in R0 (section 10).

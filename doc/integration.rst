@@ -423,7 +423,7 @@ removed, it reported the five M6 wires and ten V5 cuts under it.
   +5.1 ps at FF on run top_route_15), and its SDC is handed over for that.
   Flat timing of the shift mode carries one exception of its own, a hold
   false path to the partitions' synchronizer first stages, whose value is
-  never captured during shift (*Guingamp-IGB checks*, section 2.2).
+  never captured during shift (*Project checks*, section 2.2).
 * The partition's model reads the reset pins optimistic by the clock
   latency inside the partition (section 12.1). The top's model is written
   the same way and was not measured. The resets must be judged against

@@ -18,7 +18,13 @@ against 2% of the period (17.8 ps). The layout had changed (the frozen
 outline and the whole drop count crossing), so the slack check was run
 again alone on the same layout with ``--record``; it passed and wrote the
 new setup and hold figures to runs/signoff.csv. The other figures lay
-within 2% of the file's.
+within 2% of the file's. The whole run was then repeated on the same
+layout in the working checkout of commit 15404e2, with the new record:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS igb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Figures read by the sign-off on this layout:
 

@@ -114,23 +114,31 @@ signoff-ci:
 	$(SIGNOFF) run signoff/igb_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff_ci/igb_top || status=1; \
 	exit $$status
 
-# Whole runs from a clean build, one level at a time. The partition's views
-# must exist before the top is laid out and judged.
-# The project's own checks follow the sign-off of each level. Every step
-# runs, and the last line counts the failures.
+# Whole runs from a clean build. The partition's views must exist before
+# the top is laid out, and its sign-off report before the top's is judged,
+# since the top's levels check reads it. Steps that read the same layouts
+# run side by side: the partition's sign-off with the top's flow, and the
+# top's sign-off with the project's own checks, which read the layouts
+# only. Each sign-off's output goes to build/signoff_logs and is printed
+# when it ends. Every step runs, and the last line counts the failures.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-top clock-report-port reset-x \
                   scan-shift-port scan-shift-top flat-timing skew-schedule hold-buffers
+SIGNOFF_LOGS   := build/signoff_logs
 
 signoff: synth-port synth-top
 	$(MAKE) --no-print-directory final-port gds-port views-port
-	@status=0; \
-	$(SIGNOFF) run signoff/igb_port.toml -j 4 || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(SIGNOFF) run signoff/igb_port.toml -j 4 > $(SIGNOFF_LOGS)/igb_port.log 2>&1 & port=$$!; \
 	$(MAKE) --no-print-directory final-top gds-top || status=1; \
-	$(SIGNOFF) run signoff/igb_top.toml -j 4 || status=1; \
+	wait $$port || status=1; \
+	cat $(SIGNOFF_LOGS)/igb_port.log; \
+	$(SIGNOFF) run signoff/igb_top.toml -j 4 > $(SIGNOFF_LOGS)/igb_top.log 2>&1 & top=$$!; \
 	failed=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
+	wait $$top || status=1; \
+	cat $(SIGNOFF_LOGS)/igb_top.log; \
 	echo "own checks: $$failed of $(words $(SIGNOFF_CHECKS)) failed"; \
 	test $$status -eq 0 -a $$failed -eq 0
 

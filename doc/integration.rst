@@ -431,9 +431,10 @@ removed, it reported the five M6 wires and ten V5 cuts under it.
 * The SRAM views are typical only and the SRAMs have no layout
   (section 11).
 * The SPEF files of the three corners hold the same values (section 2).
-* The make target checks the partition's abstract only. On an earlier
-  release the same script, run by hand on the top's LEF and GDS, passed; it
-  was not run on the top of this release.
+* The make target checks the partition's abstract only. The same script,
+  run by hand on the top's LEF and GDS of run top_route_15 (``make
+  check-abstract`` with ABSTRACT_LEF and ABSTRACT_GDS set to them), passed:
+  1,838 pins equal on M1, M2, M4, M5, M7, M8 and M9, and M1 to M9 closed.
 * The stand-alone SDC files were compared with their source on the earlier
   partition layout of run port_route_02 only (section 2).
 * The placed cell total of the block is about 154,200 (61,634 at the top

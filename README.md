@@ -14,111 +14,115 @@ length and a recomputed FCS.
 
 ![Routed top level](doc/images/igb_top_routed.png)
 
-The picture shows the routed top (run top_route_09): partitions P0 and P1
-on the west edge, P2 and P3 mirrored on the east edge, the payload banks in
-two rows of facing pairs under the M8 and M9 supply mesh, the header store
-and descriptor queue above them, and the egress band under the north edge.
+The picture shows the routed top of run top_route_15, drawn from its DEF
+by `make doc-images` (scripts/layout_picture.py) without wires or the
+supply mesh: the top's own standard cells in green, brighter where denser;
+the four partitions in orange outlines with their own cells in amber and
+their rx FIFO macros in blue, P0 and P1 on the west edge and P2 and P3
+mirrored on the east edge; the sixteen payload banks in two rows of facing
+pairs, and above them the header store and the descriptor queue, in blue.
 
 **Status.** The RTL of both levels is frozen (see the specification,
-section 1). The port partition is signed off: the whole sign-off run on its
-routed layout gives SIGNOFF PASS (runs port_signoff_01 and
-clean_signoff_01). The top is routed, streamed and judged by the whole
-sign-off run, and is not signed off (run top_signoff_01): setup, slew and
-the router's last markers stay open, and each open check stands in
-`signoff/pending` with its figure. `make signoff` has rebuilt and judged
-both levels from a clean checkout of commit ab91690 (run
-clean_signoff_01). The top's flow has changed since, and `make signoff`
-has not been run whole on the present commit; its stages and both
-levels' sign-off were run one by one.
+section 1). Both levels are routed, streamed and judged whole by the
+sign-off command: the partition gives SIGNOFF PASS on run port_route_04
+(run port_signoff_02), and the top passes every check on run top_route_15
+(run top_signoff_02). The whole top run made after the partition's gives
+SIGNOFF PASS (top_signoff_02, run c, 29 passed). `make signoff` from a
+clean checkout was last run whole on commit 22c18e2 (run clean_signoff_02),
+which built these same layouts byte for byte; it failed there on stale
+pending rows and records and on the constraint audit's time-out, which
+later commits mended without touching the layout flow. It has not yet been
+run on the final commit, and release 1.0 waits for it.
 
 ## Targets and results
 
-The figures come from commit fe2ea7a (flow of run top_route_09) and the
-runs named beside them, in `runs/`. "Sign-off" marks a figure read by the
-sign-off command; the others come from the flow's own extraction or the
-project's own checks. The SRAMs have typical-only timing views, so every
-timing figure rests on them and is an estimate in that respect.
+The figures come from the layouts of runs port_route_04 and top_route_15,
+built by the flow of commit 22c18e2, which is unchanged up to commit
+392afa5, and the runs named beside them, in `runs/`. "Sign-off" marks
+a figure read by the sign-off command; the others come from the flow's own
+extraction or the project's own checks (`make flat-timing`, `make
+skew-schedule`, `make hold-buffers`, `make check-floorplan-top`). The SRAMs
+have typical-only timing views, so every timing figure through them rests
+on those views and is an estimate in that respect.
 
 | Target | Limit | igb_port | igb_top |
 |---|---|---|---|
-| Clock | 1.125 GHz, 888.9 ps | setup +25.8 ps at SS, sign-off (port_signoff_01) | setup -188.5 ps at SS on 189 endpoints, sign-off (top_signoff_01); TT and FF met |
-| Hold, SS, TT and FF | 0 | +10.4 ps at FF, sign-off | met at every corner and mode, sign-off (top_signoff_01) |
+| Clock | 1.125 GHz, 888.9 ps | setup +23.5 ps at SS, sign-off (port_signoff_02) | setup +26.7 ps at SS, sign-off (top_signoff_02); TT +243.0 ps, FF +306.8 ps |
+| Hold, SS, TT and FF | 0 | +4.7 ps at FF (func), +7.3 ps (shift), sign-off | +4.4 ps at FF in both modes, sign-off |
+| Flat timing through the hierarchy | setup and hold met, both modes | | func setup +18.4 ps at SS, hold +5.1 ps at FF; shift hold +18.0 ps at SS, +5.1 ps at FF (`make flat-timing`, top_route_15) |
+| Slew and load | Liberty and SDC limits | worst slew 200.7 ps against 320, sign-off | worst slew 301 ps against 320, every load within limit, both modes, sign-off |
 | Uncertainty | setup 27 ps, hold 8 ps | in the SDC, sdc check passes | in the SDC, sdc check passes |
 | MAC input delay | 45% of 1.28 ns | 600 ps at the partition pin | 576 ps, sdc check passes |
 | Fabric output delay | 50% of 888.9 ps | | 444 ps, sdc check passes |
 | Credit input delay | 45% of 888.9 ps | | 400 ps, sdc check passes |
-| core_clk insertion | 595 ps at partition flops, 380 ps to the pin, 215 ps inside | 193.2 ps inside | 270.9 ps to the pin, 445.2 ps in all at SS (doc/skew_schedule.rst, top_route_09) |
-| rx_clk insertion | 350 ps, 100 ps to the pin, 250 ps inside | 181.1 ps inside | 64.0 ps to the pin, 238.0 ps in all |
-| Skew outside scheduled groups | 80 ps in a partition, 100 ps through the hierarchy | 12.4 ps | 73.2 ps at SS, 59.4 ps at FF through the hierarchy |
-| Scheduled offsets | within 20 ps of target at SS and FF, 150 ps at most | FIFO macros -73.5 ps at SS (target -80), -43.7 ps at FF (target -45) | 21 macros -46.8 ps at SS, -22.8 ps at FF, missed (top_route_09); met in top_route_05, 06 and 08 |
-| Hold buffers | 8% of cell area in a partition, 10% at the top | 6.0% (port_route_02) | 5.45% (top_route_09) |
-| SLVT share | 25% of cells | 0% | 7.17% |
-| Partition outline | 2:1, 53% starting utilization | 65.34 x 130.68 um die, 52.9% planned, 64.8% final | |
+| core_clk insertion | 595 ps at partition flops, 380 ps to the pin, 215 ps inside | 191.1 ps inside at SS | 259.0 ps to the pin, 436.3 ps in all at SS (doc/skew_schedule.rst) |
+| rx_clk insertion | 350 ps, 100 ps to the pin, 250 ps inside | 179.0 ps inside at SS | 63.3 to 63.9 ps to the pin, 235.9 ps in all at SS |
+| Skew outside scheduled groups | 80 ps in a partition, 100 ps through the hierarchy | 13.0 ps at SS, 14.0 ps at FF | 42.2 ps at SS, 36.5 ps at FF through the hierarchy |
+| Scheduled offsets | within 20 ps of target at SS and FF, 150 ps at most | FIFO macros -74.5 ps at SS (target -80), -44.8 ps at FF (target -45) | 21 macros -61.4 ps at SS (target -80), -33.3 ps at FF (target -45) |
+| Hold buffers | 8% of cell area in a partition, 10% at the top | 5.13% | 5.88% (doc/hold_buffers.rst) |
+| SLVT share | 25% of cells | 0% | 12.22% |
+| Partition outline | 2:1, 53% starting utilization, 8,539 um2 | 65.34 x 130.68 um, 8,538.6 um2, 53.3% planned, 64.6% final | |
+| Top outline | 102,681 um2 | | 362.88 x 282.96 um, 102,681 um2 |
 | Top channels | 12 um | | 5.40 to 7.56 um (make check-floorplan-top) |
-| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | 0.443%, sign-off | VDD 1.68%, VSS 2.46%, sign-off (top_signoff_01) |
+| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | VDD 0.403%, VSS 0.442%, sign-off | VDD 1.49%, VSS 2.17%, sign-off |
+| Power | estimate | 42.48 mW, workload run at TT, sign-off | 436.4 mW on the workload run at TT, sign-off: 111.5 mW of the top's cells and SRAM views, 155 mW of the limits' fixed SRAM powers, 4 x 42.5 mW of the partitions |
 | Throughput | 540 Gb/s | 552.7 Gb/s, workload run (bench) | same run |
-| Cells | about 116,000 placed in all | 23,562 placed | 58,900 routed (top_route_09), about 153,100 in all |
+| Cells | about 116,000 placed in all | 23,144 placed | 61,634 placed at the top, 154,210 in all (four partitions) |
 | Macros | 37 | 4 fakeregfile_64x64 | 16 + 4 + 1 |
 | Coverage | 90% lines and branches | 99.7% and 99.4% | 99.6% and 99.2% |
 | Mutants | 85%, control 70% | 90.0%, 85.0% | 86.7% (26 of 30), 85.0% (17 of 20), sign-off |
-| Route | no faults | 0 | 39 shorts, 39 router markers after the ECO (top_route_09) |
-| Sign-off verdict | SIGNOFF PASS | PASS | FAIL: 24 passed (exceptions on a run of its own); open: slack, electrical, routing, drc, lvs (top_signoff_01) |
+| Route | no faults | 0 | 0 router markers, lvs passes, sign-off |
+| DRC | no class beyond a stock block's | 0, sign-off | 0, sign-off (258 rules on 215 of 1,073 windows) |
+| Sign-off verdict | SIGNOFF PASS | PASS (port_signoff_02) | PASS, whole run (top_signoff_02); `make signoff` on the final commit not yet run |
 
 ## Closed and open
 
 Closed:
-- Specification, interface, design review (R1 to R13, S1 to S5) and
-  integration notes in `doc/`, and two Murphi models of the egress protocol
-  and grant pipeline (`make model`), which pass and catch their faulty
-  variants.
+- Specification, interface, design review (R1 to R13, S1 to S5),
+  integration notes, skew schedule and hold-buffer tables in `doc/`, and
+  two Murphi models of the egress protocol and grant pipeline (`make
+  model`), which pass and catch their faulty variants.
 - The whole RTL of both levels, frozen, and a self-checking testbench with
-  a reference model whose twelve runs pass in Verilator and in the
-  four-state simulator.
-- The port partition from synthesis to GDS and views, signed off by the
-  whole sign-off run, also from a clean checkout, with the four-state
-  reset check (`make reset-x`) and the scan shift check (`make
-  scan-shift-port`) passing on its netlists.
-- The top from synthesis to GDS, judged whole by the sign-off, which
-  passes 24 of its checks, hold, clocks, crossings, equivalence, gate-level simulation, power and IR among them.
-- The top's scan chains pass the scan shift check on its final netlist
-  (88 chains), and its hold-buffer share, skew through the hierarchy,
-  insertion delays and channels meet their targets.
+  a reference model whose runs pass in Verilator and in the four-state
+  simulator, at several rx clock periods and phases.
+- Both levels from synthesis to GDS and views. The partition is signed off
+  (port_signoff_02). The top passes every sign-off check on its layout,
+  setup, hold, slew, routing, lvs, drc and IR among them (top_signoff_02).
+- Flat timing across the hierarchy in both modes at SS and FF, the skew
+  schedule (every group within 20 ps of its target at both corners), the
+  hold-buffer shares, the four-state reset check, the scan shift checks of
+  both levels, and the floorplan checks.
+- Equivalence of both levels' synthesized netlists against the RTL (`make
+  equiv-port`, `make equiv-top`).
+- The hand-off set (`make handoff`) with its two checks: the partition's
+  Liberty model against flat timing within 2.1 ps at every corner (margin
+  12 ps), and its abstract against its GDS.
 
 Open:
-- Setup of the top: -188.5 ps at SS on 189 endpoints by the sign-off
-  (bank writes from the payload's source registers, bank reads into the
-  egress band, the ingress skid clock gates' enables). The repair of the
-  routed layout does not act this far from the target (run top_route_07),
-  so the paths need placement, tree or logic changes.
-- Slew over 320 ps at 175 pins at SS, worst at the ingress clock gates' SE
-  pins on the scan_en tree, and one pin over capacitance.
-- The router's last 39 markers (shorts over the banks near x = 166 um),
-  which the sign-off's routing and lvs checks count, and the drc faults
-  listed in `signoff/pending` (M6 width near the header store, V6 spacing
-  in the grid's via arrays, M4 width inside partition P1's outline).
-- The top macro group's offset: -46.8 ps at SS and -22.8 ps at FF on run
-  top_route_09 against -80 and -45. The same tree script met it in runs
-  top_route_05, 06 and 08; the routed branch comes 4 to 35 ps after its
-  placement estimate from run to run.
-- Flat timing across the hierarchy (`make flat-timing`, run top_route_09):
-  func setup -189.4 ps at SS; shift hold -46.3 ps at SS and -55.1 ps at FF
-  on the partitions' synchronizer first stages, because the routed core
-  tree's latency differs from its estimate by up to 100 ps, so the rx scan
-  clock chains cannot be set level with it at the tree stage.
-- Equivalence of the top's synthesized netlist (`make equiv-top`) ends
-  without an answer.
-- RX_DROPS counts frames that arrive while a partition's core side is held
-  in reset by a stopped core clock, which the interface document does not
-  allow; the testbench leaves that count unchecked (tb/README.rst). It
-  needs a decision on the RTL or the interface, which the freeze allows
-  with this reason.
-- The cell total, about 153,100 placed cells against about 116,000,
-  because the top holds about twice its planned cells. PAYLOAD_BANKS stays
-  at 16: 12 banks come nearest the cell total but miss the throughput goal,
+- Release 1.0. `signoff run --release` on each level, its record and the
+  release note wait for `make signoff` to give SIGNOFF PASS at both levels
+  on a clean checkout of the final commit (see Status).
+- The cell total: about 154,200 placed cells (61,634 at the top, 23,144 in
+  each partition) against about 116,000, because the top holds about twice
+  its planned cells (specification, section 10.1). PAYLOAD_BANKS stays at
+  16: 12 banks come nearest the cell total but miss the throughput goal,
   and 14 meet it by 3.3 Gb/s only (run synth_01).
-- The sign-off's power estimate of the top rose from 258.7 mW (run
-  top_route_06) to 429.5 mW (run top_route_09), not traced.
-- The top's views in `make handoff` come from a layout that is not closed.
+- Thin margins, all met: hold +4.4 ps at FF at the top and +4.7 ps in the
+  partition, and the top macro group 18.6 ps from its -80 ps target at SS
+  against the 20 ps tolerance.
+- The flow's own extraction reads 339 ps of slew at one inverter input
+  (_051616_/A, on a 100 um net to the grant logic) against 320; the
+  sign-off's reads 301 ps, which passes.
+- The SRAMs have typical-only timing views, so every path through them is
+  an estimate (doc/integration.rst, section 11).
+- The sign-off's drc judges a sample of windows (215 of the top's 1,073),
+  and its constraint audit at the top takes over an hour on one thread,
+  past the default time-out: the top runs with patience 5.
+- The stand-alone SDC files were compared with their source on an earlier
+  partition layout only (doc/integration.rst, section 13).
+- The sign-off's power estimate, 436.4 mW, seems to count the SRAMs twice,
+  by their views and by the limits' fixed powers (run top_signoff_02); no
+  limit bounds it.
 
 ## Layout of the repository
 
@@ -151,13 +155,17 @@ target checks, and ends with a line of passed and failed steps. `.ci/run`
 installs what it needs and calls it. `make help` lists the other targets:
 `make sim` runs the testbench, `make model` the Murphi models (outside CI),
 `make final-port` and `make signoff-port` build and judge the partition,
-and `make signoff` rebuilds and judges every level and then runs the
-project's own checks (113.5 minutes from a clean checkout, run
-clean_signoff_01). `make handoff` gathers each level's GDS, LEF, Liberty
-views, netlist, SPEF and SDCs into `build/handoff`.
+`make signoff` rebuilds and judges every level and runs the project's own
+checks (about 128 minutes from a clean checkout in run clean_signoff_02,
+before the partition's sign-off and the top's flow, and the top's
+sign-off and the own checks, were set to run side by side), `make handoff`
+gathers each level's GDS, LEF, Liberty views, netlist, SPEF and SDCs into
+`build/handoff` after checking the partition's views, and `make
+doc-images` draws the README's pictures from the final DEFs.
 
 The project needs the ASAP7 kit and its platform under `$FLOW_HOME`, the
 `signoff` command, which is the project's sign-off (only SIGNOFF PASS is
-signed off), OpenROAD and KLayout for pictures and the GDS merge,
-ImageMagick for `make doc-images`, rumur for `make model`, and the tools
+signed off), OpenROAD and KLayout for the GDS merge and the abstract
+check, Python 3 with NumPy for the pictures, rumur for `make model`, and
+the tools
 named in `tools/README.rst`, which also says which tool runs each step.

@@ -31,9 +31,10 @@ results, which follows the layout.
 
 ``make handoff`` builds the set below into ``build/handoff``, one folder a
 level named after the level (NAME), from a checkout and the routed
-layouts. It writes the views again
-whenever a layout changes, and stops unless the partition's views pass
-both checks of section 12. None of these files is committed.
+layouts. It writes the views again whenever a layout changes, stops
+unless the partition's views pass the checks of sections 12.1 and 12.2, and
+then checks the SDC files that it has written (section 12.3). None of these
+files is committed.
 
 =========================== ==============================================
 File                        Contents
@@ -69,14 +70,15 @@ routed layout with all three corners loaded, so every number is fixed and
 each port delay names as its reference pin the register nearest the mean
 arrival at every corner. Clocks are propagated, the driving cell is named
 without its library so that a session at any corner finds it, times are in
-ps and loads in fF. On the earlier partition layout of run port_route_02,
-the written SDC read setup +23.7 ps at SS and hold +10.4 ps at FF in a
-session without the helper, against +24.3 ps and +10.5 ps from the source
-resolved at each corner alone, and each of the four SDC files was read at
-SS and FF in a session that held only the hand-off files of its level,
-with no name left unmatched. That comparison was not repeated on the
-layouts of this release; ``make check-model`` (section 12.1) reads the
-top's written func SDC on them. The reference pins are registers of this layout, so an SDC
+ps and loads in fF. ``make check-sdc`` (section 12.3), which ``make
+handoff`` runs on the set that it has written, times each level on the
+hand-off netlist and SPEF with the hand-off SDC and with its source, and
+finds the same slack at every endpoint. On the earlier partition layout of
+run port_route_02 the written SDC was also read in a session at each corner
+alone: it gave setup +23.7 ps at SS and hold +10.4 ps at FF, against +24.3
+ps and +10.5 ps from the source resolved at that corner alone, since a
+source read at one corner picks the register nearest that corner's mean.
+The reference pins are registers of this layout, so an SDC
 must always be used with the netlist and SPEF of the same hand-off.
 
 3 Clocks
@@ -415,6 +417,30 @@ with the pin cfg_addr[0] moved by two M4 tracks, it reported the shape
 difference and the label outside its pin, and with one M6 obstruction strip
 removed, it reported the five M6 wires and ten V5 cuts under it.
 
+12.3 Hand-off SDC against its source
+------------------------------------
+
+``make check-sdc`` reads only the hand-off set of each level (the
+partition's Liberty models standing in for the partition at the top) and
+the source SDC kept beside each written one. For each level and mode it
+times the level twice in a session with SS, TT and FF loaded, as in the
+session that wrote the SDC: once with the written SDC and once with its
+source, which needs the helper. The worst setup and the worst hold slack of
+every endpoint at every corner must agree within 0.01 ps, the writer's
+rounding of each value to 0.0001 ps with room for the sums along a path,
+and no endpoint may be timed in one session only.
+
+On the layouts of runs port_route_04 and top_route_15 the two agree at
+every endpoint with a difference of 0.000 ps: 14,711 setup and 14,656 hold
+endpoints of the partition in func (14,703 hold in shift), and 29,915 setup
+and 29,905 hold endpoints of the top in both modes, at each corner
+(build/view_checks/sdc.rpt). The check was seen to fail on two bad SDC
+files: with the -max input delay of lnk_ready removed from the partition's
+func SDC, it failed on three endpoints at each corner, by up to 415 ps at
+FF; with the hold uncertainty of scan_clk in the top's shift SDC lowered
+from 8 to 7 ps, it failed on every one of the 29,905 hold endpoints by 1.0
+ps.
+
 13 Known limits of this release
 ===============================
 
@@ -435,8 +461,12 @@ removed, it reported the five M6 wires and ten V5 cuts under it.
   run by hand on the top's LEF and GDS of run top_route_15 (``make
   check-abstract`` with ABSTRACT_LEF and ABSTRACT_GDS set to them), passed:
   1,838 pins equal on M1, M2, M4, M5, M7, M8 and M9, and M1 to M9 closed.
-* The stand-alone SDC files were compared with their source on the earlier
-  partition layout of run port_route_02 only (section 2).
+* ``make check-sdc`` compares the hand-off SDC with its source in a session
+  with all three corners loaded, as it was written (section 12.3). A
+  session at one corner alone resolves the source to other reference
+  registers; that was compared on the earlier partition layout of run
+  port_route_02 only, where the worst slacks moved by 0.6 ps (setup at SS)
+  and 0.1 ps (hold at FF) (section 2).
 * The placed cell total of the block is about 154,200 (61,634 at the top
   and 23,144 in each partition), against about 116,000 in the
   requirements (README).

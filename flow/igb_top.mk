@@ -291,6 +291,43 @@ check-abstract:
 	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --report $(VIEW_CHECK_DIR)/abstract.rpt
 
+# The hand-off SDC of each level and mode against its source: both timed on
+# the hand-off netlist and SPEF in a session with SS, TT and FF loaded, as
+# the session that wrote the hand-off SDC, the top with the partition's
+# hand-off models. Every endpoint's worst setup and hold slack at every
+# corner must agree within SDC_MARGIN_PS, the writer's rounding of 0.0001
+# ps on each value with room for the sums of a path. It reads the set that
+# make handoff built.
+SDC_CHECK_DIR ?= $(VIEW_CHECK_DIR)/sdc
+SDC_MARGIN_PS ?= 0.01
+SDC_HANDOFF   ?= $(HANDOFF_DIR)
+
+.PHONY: check-sdc
+
+check-sdc: private PNR_THREADS = 4
+check-sdc:
+	@mkdir -p $(SDC_CHECK_DIR)
+	@for level in igb_port igb_top; do \
+	  settings=$$(case $$level in igb_port) echo $(abspath $(PORT_SETTINGS));; *) echo $(abspath $(TOP_SETTINGS));; esac); \
+	  for mode in func shift; do \
+	    for which in source handoff; do \
+	      sdc=$(abspath $(SDC_HANDOFF))/$$level/$$level.$$mode.sdc; \
+	      if [ $$which = source ]; then sdc=$(abspath $(SDC_HANDOFF))/$$level/$$level.$$mode.source.sdc; fi; \
+	      rm -f $(SDC_CHECK_DIR)/$${level}_$${mode}_$$which.tbl; \
+	      env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) STEP=time LEVEL=$$level SETTINGS=$$settings \
+	        NETLIST=$(abspath $(SDC_HANDOFF))/$$level/$$level.v SPEF=$(abspath $(SDC_HANDOFF))/$$level/$${level}_slow.spef \
+	        PORT_LIB_SS=$(abspath $(SDC_HANDOFF))/igb_port/igb_port_slow.lib \
+	        PORT_LIB_TT=$(abspath $(SDC_HANDOFF))/igb_port/igb_port_typical.lib \
+	        PORT_LIB_FF=$(abspath $(SDC_HANDOFF))/igb_port/igb_port_fast.lib \
+	        SDC=$$sdc TABLE=$(abspath $(SDC_CHECK_DIR))/$${level}_$${mode}_$$which.tbl \
+	        $(PNR_RUN) $(PNR_LOG) $(SDC_CHECK_DIR)/$${level}_$${mode}_$$which.log scripts/sdc_vs_source.tcl > /dev/null \
+	        || { echo "FAIL: $$level $$mode $$which: $$(grep -m1 -E 'Error|ERROR' $(SDC_CHECK_DIR)/$${level}_$${mode}_$$which.log)"; exit 1; }; \
+	    done; \
+	  done; \
+	done
+	env STEP=compare LEVELS="igb_port igb_top" MODES="func shift" MARGIN_PS=$(SDC_MARGIN_PS) \
+	  TABLE_DIR=$(SDC_CHECK_DIR) REPORT=$(SDC_CHECK_DIR).rpt tclsh scripts/sdc_vs_source.tcl
+
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
@@ -298,7 +335,7 @@ check-abstract:
 # The hand-off set of each level: GDS, LEF, Liberty and SPEF of each corner,
 # netlist, and the SDC of both modes as resolved on the layout, with the
 # source beside it as NAME.MODE.source.sdc. The partition's views must
-# pass both checks first.
+# pass both checks first, and the written set passes check-sdc.
 HANDOFF_DIR ?= build/handoff
 CORNER_VIEWS := slow typical fast
 
@@ -318,6 +355,7 @@ handoff: $(PORT_GDS) $(TOP_GDS) $(PORT_BUILD)/final/igb_port.v $(TOP_BUILD)/fina
 	  done; \
 	done
 	ls -l $(HANDOFF_DIR)/igb_port $(HANDOFF_DIR)/igb_top
+	$(MAKE) --no-print-directory check-sdc SDC_HANDOFF=$(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
 # Sign-off

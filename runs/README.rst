@@ -130,4 +130,8 @@ top_route_15  routed     +24.8    0.0       +5.1     not run  0       10328.5
   pass; the present top layout.
 - port_signoff_02.rst, top_signoff_02.rst: the whole sign-off runs of the
   present layouts.
-- clean_signoff_02.rst: make signoff on a fresh clone of the final commit.
+- clean_signoff_02.rst: make signoff on a fresh clone of commit 22c18e2.
+- clean_signoff_03.rst: make signoff on a fresh clone of the release
+  commit 1a5f860: SIGNOFF PASS at both levels, the own checks pass.
+- release_01.rst: the release runs (``signoff run --release``) of both
+  levels and make handoff on the same checkout.

@@ -53,7 +53,9 @@ Figure                        Value
 ============================= ==================================================
 setup at SS                   +26.7 ps, u_grant.fifo_head[32] to
                               u_payload.pair_write_data[2021]
-setup at TT / FF              +243.0 ps / +306.8 ps
+setup at TT / FF              +243.0 ps / +306.8 ps on register paths;
+                              +198.2 ps / +254.6 ps at the fabric outputs,
+                              the figures' worst
 hold at FF, func and shift    +4.4 ps, u_egress.fab_tx_data[312] to
                               u_egress.fab_tx_data[289] (SI)
 min period at SS              +18.4 ps at u_port0/core_clk

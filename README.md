@@ -22,23 +22,22 @@ their rx FIFO macros in blue, P0 and P1 on the west edge and P2 and P3
 mirrored on the east edge; the sixteen payload banks in two rows of facing
 pairs, and above them the header store and the descriptor queue, in blue.
 
-**Status.** The RTL of both levels is frozen (see the specification,
-section 1). Both levels are routed, streamed and judged whole by the
-sign-off command: the partition gives SIGNOFF PASS on run port_route_04
-(run port_signoff_02), and the top passes every check on run top_route_15
-(run top_signoff_02). The whole top run made after the partition's gives
-SIGNOFF PASS (top_signoff_02, run c, 29 passed). `make signoff` from a
-clean checkout was last run whole on commit 22c18e2 (run clean_signoff_02),
-which built these same layouts byte for byte; it failed there on stale
-pending rows and records and on the constraint audit's time-out, which
-later commits mended without touching the layout flow. It has not yet been
-run on the final commit, and release 1.0 waits for it.
+**Status.** Release 1.0 is commit 1a5f860 (doc/release_1.0.rst). The RTL
+of both levels is frozen (see the specification, section 1). `make
+signoff` on a fresh clone of that commit rebuilt both levels, whose DEF
+files equal those of runs port_route_04 and top_route_15 byte for byte,
+and gave SIGNOFF PASS at both levels with all nine of the project's own
+checks passing (run clean_signoff_03). `signoff run --release` on the same
+checkout gave SIGNOFF PASS at both levels too (run release_01), and `make handoff` there
+built and checked the hand-off set.
 
 ## Targets and results
 
 The figures come from the layouts of runs port_route_04 and top_route_15,
-built by the flow of commit 22c18e2, which is unchanged up to commit
-392afa5, and the runs named beside them, in `runs/`. "Sign-off" marks
+built by the flow of commit 22c18e2, which is unchanged up to the release
+commit 1a5f860, and rebuilt byte for byte by `make signoff` on a fresh
+clone of that commit (run clean_signoff_03), whose sign-off figures equal
+those of the runs named beside them, in `runs/`. "Sign-off" marks
 a figure read by the sign-off command; the others come from the flow's own
 extraction or the project's own checks (`make flat-timing`, `make
 skew-schedule`, `make hold-buffers`, `make check-floorplan-top`). The SRAMs
@@ -47,7 +46,7 @@ on those views and is an estimate in that respect.
 
 | Target | Limit | igb_port | igb_top |
 |---|---|---|---|
-| Clock | 1.125 GHz, 888.9 ps | setup +23.5 ps at SS, sign-off (port_signoff_02) | setup +26.7 ps at SS, sign-off (top_signoff_02); TT +243.0 ps, FF +306.8 ps |
+| Clock | 1.125 GHz, 888.9 ps | setup +23.5 ps at SS, sign-off (port_signoff_02) | setup +26.7 ps at SS, sign-off (top_signoff_02, clean_signoff_03); +198.2 ps at TT and +254.6 ps at FF, both at the fabric outputs (register paths +243.0 ps and +306.8 ps) |
 | Hold, SS, TT and FF | 0 | +4.7 ps at FF (func), +7.3 ps (shift), sign-off | +4.4 ps at FF in both modes, sign-off |
 | Flat timing through the hierarchy | setup and hold met, both modes | | func setup +18.4 ps at SS, hold +5.1 ps at FF; shift hold +18.0 ps at SS, +5.1 ps at FF (`make flat-timing`, top_route_15) |
 | Slew and load | Liberty and SDC limits | worst slew 200.7 ps against 320, sign-off | worst slew 301 ps against 320, every load within limit, both modes, sign-off |
@@ -73,11 +72,15 @@ on those views and is an estimate in that respect.
 | Mutants | 85%, control 70% | 90.0%, 85.0% | 86.7% (26 of 30), 85.0% (17 of 20), sign-off |
 | Route | no faults | 0 | 0 router markers, lvs passes, sign-off |
 | DRC | no class beyond a stock block's | 0, sign-off | 0, sign-off (258 rules on 215 of 1,073 windows) |
-| Sign-off verdict | SIGNOFF PASS | PASS (port_signoff_02) | PASS, whole run (top_signoff_02); `make signoff` on the final commit not yet run |
+| Sign-off verdict | SIGNOFF PASS | PASS in `make signoff` on a fresh clone of 1a5f860 (clean_signoff_03) and with `--release` (release_01) | PASS in `make signoff` on a fresh clone of 1a5f860 (clean_signoff_03) and with `--release` (release_01) |
 
 ## Closed and open
 
 Closed:
+- Release 1.0, commit 1a5f860 (doc/release_1.0.rst): `make signoff` from a
+  fresh clone gives SIGNOFF PASS at both levels with the own checks
+  passing (clean_signoff_03), `signoff run --release` passes at both levels
+  (release_01), and `make handoff` built and checked the hand-off set.
 - Specification, interface, design review (R1 to R13, S1 to S5),
   integration notes, skew schedule and hold-buffer tables in `doc/`, and
   two Murphi models of the egress protocol and grant pipeline (`make
@@ -85,23 +88,22 @@ Closed:
 - The whole RTL of both levels, frozen, and a self-checking testbench with
   a reference model whose runs pass in Verilator and in the four-state
   simulator, at several rx clock periods and phases.
-- Both levels from synthesis to GDS and views. The partition is signed off
-  (port_signoff_02). The top passes every sign-off check on its layout,
-  setup, hold, slew, routing, lvs, drc and IR among them (top_signoff_02).
+- Both levels from synthesis to GDS and views, signed off by `make
+  signoff` on a fresh clone of the release commit (clean_signoff_03), and
+  by `signoff run --release` at each level (release_01).
 - Flat timing across the hierarchy in both modes at SS and FF, the skew
   schedule (every group within 20 ps of its target at both corners), the
   hold-buffer shares, the four-state reset check, the scan shift checks of
   both levels, and the floorplan checks.
 - Equivalence of both levels' synthesized netlists against the RTL (`make
   equiv-port`, `make equiv-top`).
-- The hand-off set (`make handoff`) with its two checks: the partition's
+- The hand-off set (`make handoff`) with its checks: the partition's
   Liberty model against flat timing within 2.1 ps at every corner (margin
-  12 ps), and its abstract against its GDS.
+  12 ps), its abstract against its GDS, and each level's stand-alone SDC
+  against its source (`make check-sdc`: the same slack at every endpoint
+  of both levels, modes and corners).
 
 Open:
-- Release 1.0. `signoff run --release` on each level, its record and the
-  release note wait for `make signoff` to give SIGNOFF PASS at both levels
-  on a clean checkout of the final commit (see Status).
 - The cell total: about 154,200 placed cells (61,634 at the top, 23,144 in
   each partition) against about 116,000, because the top holds about twice
   its planned cells (specification, section 10.1). PAYLOAD_BANKS stays at
@@ -118,11 +120,16 @@ Open:
 - The sign-off's drc judges a sample of windows (215 of the top's 1,073),
   and its constraint audit at the top takes over an hour on one thread,
   past the default time-out: the top runs with patience 5.
-- The stand-alone SDC files were compared with their source on an earlier
-  partition layout only (doc/integration.rst, section 13).
-- The sign-off's power estimate, 436.4 mW, seems to count the SRAMs twice,
-  by their views and by the limits' fixed powers (run top_signoff_02); no
-  limit bounds it.
+- The stand-alone SDC files equal their source in a session with all
+  three corners loaded, as they were written; read at one corner alone,
+  the source picks other reference registers, which was compared on an
+  earlier partition layout only (doc/integration.rst, section 13).
+- The sign-off's power estimate, 436.4 mW, holds each SRAM twice over: its
+  Liberty power (71.4 mW in all) and the fixed power that the requirements
+  assume for it (155 mW), which the sign-off command adds to each macro
+  instance by its stated rule. The estimate and the IR drop computed at it
+  are therefore high by up to the SRAMs' Liberty power; no limit bounds the
+  power itself (run top_signoff_02).
 
 ## Layout of the repository
 
@@ -156,11 +163,10 @@ installs what it needs and calls it. `make help` lists the other targets:
 `make sim` runs the testbench, `make model` the Murphi models (outside CI),
 `make final-port` and `make signoff-port` build and judge the partition,
 `make signoff` rebuilds and judges every level and runs the project's own
-checks (about 128 minutes from a clean checkout in run clean_signoff_02,
-before the partition's sign-off and the top's flow, and the top's
-sign-off and the own checks, were set to run side by side), `make handoff`
-gathers each level's GDS, LEF, Liberty views, netlist, SPEF and SDCs into
-`build/handoff` after checking the partition's views, and `make
+checks (about 101 minutes from a clean checkout in run clean_signoff_03,
+most of it the top's sign-off), `make handoff` gathers each level's GDS,
+LEF, Liberty views, netlist, SPEF and SDCs into `build/handoff` after
+checking the partition's views, and checks the SDCs that it wrote, and `make
 doc-images` draws the README's pictures from the final DEFs.
 
 The project needs the ASAP7 kit and its platform under `$FLOW_HOME`, the

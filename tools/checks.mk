@@ -42,6 +42,7 @@ CHECKS_LIBS = $(wildcard $(KIT_LIB)/asap7sc7p5t_*_RVT_SS_*.lib) \
 RESET_X_SYNTH_V     ?= build/igb_port/synth/igb_port.v
 RESET_X_FINAL_V     ?= build/igb_port/final/igb_port.v
 RESET_X_TOP_SYNTH_V ?= build/igb_top/synth/igb_top.v
+RESET_X_TOP_FINAL_V ?= build/igb_top/final/igb_top.v
 
 # ----------------------------------------------------------------------------
 # Run helpers
@@ -97,10 +98,12 @@ endef
 # Four-state reset
 # ----------------------------------------------------------------------------
 
-.PHONY: reset-x reset-x-top reset-x-port reset-x-port-synth reset-x-port-final reset-x-top-synth
+.PHONY: reset-x reset-x-top reset-x-port reset-x-port-synth reset-x-port-final reset-x-top-synth \
+  reset-x-top-final
 
 # Every part runs, and the count of failed parts decides the exit.
-RESET_X_PARTS := reset-x-top reset-x-port reset-x-port-synth reset-x-port-final reset-x-top-synth
+RESET_X_PARTS := reset-x-top reset-x-port reset-x-port-synth reset-x-port-final reset-x-top-synth \
+  reset-x-top-final
 
 reset-x:
 	@failed=0; \
@@ -123,7 +126,7 @@ reset-x-port:
 	$(call reset_x_runs,port_rtl,$(CHECKS_DIR)/reset_x/port_rtl.f,igb_reset_x_port_tb,igb_port,)
 
 # The netlists run with zero delays and no timing checks.
-reset-x-port-synth reset-x-port-final reset-x-top-synth: $(KIT_LIB_STAMP) $(CHECKS_SLVT_STAMP)
+reset-x-port-synth reset-x-port-final reset-x-top-synth reset-x-top-final: $(KIT_LIB_STAMP) $(CHECKS_SLVT_STAMP)
 
 reset-x-port-synth:
 	$(call checks_inputs,$(RESET_X_SYNTH_V) tb/macros/fakeregfile_64x64.sv)
@@ -149,6 +152,16 @@ reset-x-top-synth:
 	$(call checks_file_list,$(CHECKS_DIR)/reset_x/top_synth.f,$(CHECKS_DIR)/reset_x/top_synth_cells.v \
 	  $(CHECKS_MACROS) $(RESET_X_TOP_SYNTH_V) $(RESET_X_FINAL_V) tests/reset_x/igb_reset_x_top_tb.sv)
 	$(call reset_x_runs,top_synth,$(CHECKS_DIR)/reset_x/top_synth.f,igb_reset_x_top_tb,igb_top,\
+	  --timescale 1ns/1ps -nospecify)
+
+# The routed top, with its clock tree, scan, port and repair buffers, and
+# the routed partition in each copy.
+reset-x-top-final:
+	$(call checks_inputs,$(RESET_X_TOP_FINAL_V) $(RESET_X_FINAL_V) $(CHECKS_MACROS))
+	$(call checks_cell_models,$(RESET_X_TOP_FINAL_V) $(RESET_X_FINAL_V),$(CHECKS_DIR)/reset_x/top_final_cells.v)
+	$(call checks_file_list,$(CHECKS_DIR)/reset_x/top_final.f,$(CHECKS_DIR)/reset_x/top_final_cells.v \
+	  $(CHECKS_MACROS) $(RESET_X_TOP_FINAL_V) $(RESET_X_FINAL_V) tests/reset_x/igb_reset_x_top_tb.sv)
+	$(call reset_x_runs,top_final,$(CHECKS_DIR)/reset_x/top_final.f,igb_reset_x_top_tb,igb_top,\
 	  --timescale 1ns/1ps -nospecify)
 
 # ----------------------------------------------------------------------------

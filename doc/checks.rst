@@ -45,7 +45,7 @@ their meaning, since a two-state design cannot show an unknown.
 --------
 
 Each design view is run once in four states and once from each of three
-random start states (seeds 11, 12 and 13), 20 runs in all. A run passes
+random start states (seeds 11, 12 and 13), 24 runs in all. A run passes
 only when the simulator exits 0, prints the bench's pass line and reports
 no error. The design's own assertions stay active in every run. The
 design views and their targets are listed below.
@@ -58,6 +58,7 @@ reset-x-port         igb_port RTL                          behavioural models in
 reset-x-port-synth   ``build/igb_port/synth/igb_port.v``   models written from the kit's Liberty
 reset-x-port-final   ``build/igb_port/final/igb_port.v``   models written from the kit's Liberty
 reset-x-top-synth    ``build/igb_top/synth/igb_top.v``     models written from the kit's Liberty
+reset-x-top-final    ``build/igb_top/final/igb_top.v``     models written from the kit's Liberty
 ==================== ===================================== =====================================
 
 The kit's Verilog cell models load in the simulator, but they cover the RVT
@@ -65,8 +66,10 @@ cells alone, and the netlists also use LVT cells. ``tests/reset_x/liberty_models
 therefore writes a zero-delay model of every cell that a netlist uses from
 the functions, flip-flop groups and clock gate type in the slow-corner
 Liberty. Fill and tap cells become empty modules. The macros take the
-behavioural models in ``tb/macros/``. The top's netlist holds each
-partition as a black box, which the partition's final netlist fills.
+behavioural models in ``tb/macros/``. The top's netlists hold each
+partition as a black box, which the partition's final netlist fills. The
+routed top's netlist carries its clock tree, scan muxes, port buffers and
+hold and repair buffers.
 
 1.3 Limits
 ----------
@@ -77,7 +80,6 @@ mid-traffic, one reset alone, or resets released in turn. Those cases are
 run by the self-checking testbench. Data outputs are checked only while
 their valid is 1, which with idle inputs is never. The netlist runs have no
 delays, so they show logic that fails to reset but nothing about timing.
-The top's routed netlist is not yet run.
 
 1.4 Seen to fail
 ----------------
@@ -99,6 +101,9 @@ own output
 fab_tx_valid flop of the top's    reset-x-top-synth                            all four runs fail
 synthesized netlist fed from its
 own output
+fab_tx_valid scan flop of the     reset-x-top-final                            all four runs fail: fab_tx_valid unknown
+routed top's netlist fed from its                                              in the four-state run, at 1 without
+own output (QN)                                                                traffic from seeds 11, 12 and 13
 netlist cut off in mid-file       reset-x-port-synth                           all four runs fail on the simulator's
                                                                                error
 netlist path that does not exist  reset-x-port-final                           fails on the missing input
@@ -293,7 +298,7 @@ The results of the last runs on the current build are given below.
 ========================= ======================================= ========
 Target                    Result                                  Time
 ========================= ======================================= ========
-reset-x                   20 runs passed                          38 s
+reset-x                   24 runs passed                          63 s
 scan-shift-port           16 chains passed in each netlist, 47    11 s
                           D pins at X in the final netlist
 scan-shift-top            88 chains passed, 188 D pins at X       20 s

@@ -98,7 +98,7 @@ pipeline models are described in *Protocol models*.
      - moderate
      - igb_clock_gate opens for its domain's synchronized reset.
      - Bench runs reset_core, reset_rx and reset_min (pass).
-       Four-state reset simulation (make reset-x, 20 of 20 runs pass).
+       Four-state reset simulation (make reset-x, 24 of 24 runs pass).
    * - R9
      - With the northern third of the partition's M6 reserved as one band, a
        FIFO macro there is fed only through M5 from 12 to 34 um away, and

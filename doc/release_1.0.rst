@@ -73,8 +73,11 @@ needs patience 5.
 ===============
 
 Commits after 1a5f860 add records (runs/), this note, the README's
-figures, and ``make check-sdc`` (scripts/sdc_vs_source.tcl), which compares
+figures, ``make check-sdc`` (scripts/sdc_vs_source.tcl), which compares
 each hand-off SDC with its source and which ``make handoff`` runs from
-commit 5e2bd97 on. None of them changes the RTL, the constraints, the
+commit 5e2bd97 on, and a sixth part of the four-state reset check, on the
+routed top's netlist, which ``make signoff`` runs among its own checks from
+the commit that adds it on; it passed on the release's layout (*Project
+checks*, section 1). None of them changes the RTL, the constraints, the
 layout flow or the sign-off configurations, so the release's layouts and
-verdicts stand for them too.
+sign-off verdicts stand for them too.

@@ -135,3 +135,5 @@ top_route_15  routed     +24.8    0.0       +5.1     not run  0       10328.5
   commit 1a5f860: SIGNOFF PASS at both levels, the own checks pass.
 - release_01.rst: the release runs (``signoff run --release``) of both
   levels and make handoff on the same checkout.
+- drc_review_01.rst: other draws of the sign-off's drc windows on the
+  release layouts.

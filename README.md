@@ -71,7 +71,7 @@ on those views and is an estimate in that respect.
 | Coverage | 90% lines and branches | 99.7% and 99.4% | 99.6% and 99.2% |
 | Mutants | 85%, control 70% | 90.0%, 85.0% | 86.7% (26 of 30), 85.0% (17 of 20), sign-off |
 | Route | no faults | 0 | 0 router markers, lvs passes, sign-off |
-| DRC | no class beyond a stock block's | 0, sign-off | 0, sign-off (258 rules on 215 of 1,073 windows) |
+| DRC | no class beyond a stock block's | 0, sign-off (36 of 98 windows; 0 in two more draws, drc_review_01) | 0, sign-off (258 rules on 215 of 1,073 windows; 0 in three more draws of 215, drc_review_01) |
 | Sign-off verdict | SIGNOFF PASS | PASS in `make signoff` on a fresh clone of 1a5f860 (clean_signoff_03) and with `--release` (release_01) | PASS in `make signoff` on a fresh clone of 1a5f860 (clean_signoff_03) and with `--release` (release_01) |
 
 ## Closed and open
@@ -117,9 +117,12 @@ Open:
   sign-off's reads 301 ps, which passes.
 - The SRAMs have typical-only timing views, so every path through them is
   an estimate (doc/integration.rst, section 11).
-- The sign-off's drc judges a sample of windows (215 of the top's 1,073),
-  and its constraint audit at the top takes over an hour on one thread,
-  past the default time-out: the top runs with patience 5.
+- The sign-off's drc judges a sample of windows (215 of the top's 1,073).
+  Three more draws at the top and two at the partition found no judged
+  marker either; at most 860 of the top's windows were seen, and the
+  draws' overlap was not counted (drc_review_01).
+- The sign-off's constraint audit at the top takes over an hour on one
+  thread, past the default time-out: the top runs with patience 5.
 - The stand-alone SDC files equal their source in a session with all
   three corners loaded, as they were written; read at one corner alone,
   the source picks other reference registers, which was compared on an

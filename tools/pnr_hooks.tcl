@@ -38,6 +38,12 @@ proc flow_repair_case_ports {args} {
   repair_design -case_ports {*}$args
 }
 
+# The stock price paid up to 81 times the area for a near miss: setup
+# repair after the top's tree upsized 17,751 cells for 1,283 um2.
+proc flow_area_price {price} {
+  set_opt_config -area_per_period $price
+}
+
 proc flow_narrow_repair {args} {
   repair_timing {*}$args -few_cells
 }

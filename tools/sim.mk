@@ -183,3 +183,52 @@ sim-%: $(SIM_BINARY)
 	  +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	( $(call sim_verdict,$$log,poppy $*) ) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Lockstep comparison of the clock gates against release 1.0
+# ----------------------------------------------------------------------------
+
+# Release 1.0 is taken from git into the build folder at every call, and
+# its modules and macro models are renamed, so that both copies elaborate
+# in one run. GATING_NEW_RTL names the RTL under test.
+GATING_DIR      := build/gating_compare
+GATING_RELEASE  ?= 1a5f860
+GATING_NEW_RTL  ?= rtl
+GATING_SEEDS    ?= 1 2 3
+GATING_CYCLES   ?= 20000
+GATING_TIMEOUT  ?= 600
+GATING_PYTHON   ?= python3
+GATING_BENCH    := tests/gating_compare/igb_gating_pkg.sv tests/gating_compare/igb_gating_monitors.sv \
+                   tests/gating_compare/igb_gating_compare_tb.sv
+
+.PHONY: gating-compare
+
+gating-compare:
+	@rm -rf $(GATING_DIR)/release $(GATING_DIR)/r10 $(GATING_DIR)/logs
+	@mkdir -p $(GATING_DIR)/release $(GATING_DIR)/logs
+	git archive $(GATING_RELEASE) rtl | tar -x -C $(GATING_DIR)/release
+	$(GATING_PYTHON) tests/gating_compare/rename_modules.py --prefix r10_ --out $(GATING_DIR)/r10 \
+	  $(GATING_DIR)/release/rtl/*/*.sv $(SIM_MACROS)
+	@for file in $(GATING_NEW_RTL)/common/*.sv $(GATING_NEW_RTL)/port/*.sv $(GATING_NEW_RTL)/top/*.sv; do \
+	  test -f $$file || { echo "FAIL gating-compare: no RTL in $(GATING_NEW_RTL)"; exit 1; }; \
+	done
+	@printf '%s\n' tests/gating_compare/igb_gating_pkg.sv $(SIM_CELLS) $(SIM_MACROS) \
+	  $(GATING_DIR)/r10/*.sv $(GATING_NEW_RTL)/common/*.sv $(GATING_NEW_RTL)/port/*.sv \
+	  $(GATING_NEW_RTL)/top/*.sv $(filter-out %_pkg.sv,$(GATING_BENCH)) > $(GATING_DIR)/files.f
+	@failed=0; \
+	for seed in $(GATING_SEEDS); do \
+	  log=$(GATING_DIR)/logs/seed_$$seed.log; \
+	  timeout $(GATING_TIMEOUT) $(POPPY) sim $(POPPY_FLAGS) -f $(GATING_DIR)/files.f \
+	    --top igb_gating_compare_tb --seed $$seed +seed=$$seed +cycles=$(GATING_CYCLES) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx "GATING PASS seed $$seed" $$log && ! grep -qE 'GATING FAIL|^ERROR|^Error|%Error' $$log; then \
+	    echo "PASS gating-compare seed $$seed: $$(grep -m1 '^compared:' $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    if [ $$status -eq 124 ]; then echo "FAIL gating-compare seed $$seed: no end after $(GATING_TIMEOUT) s"; \
+	    else echo "FAIL gating-compare seed $$seed (exit $$status): $$(grep -m1 -A2 'GATING FAIL' $$log || tail -n 3 $$log)"; fi; \
+	  fi; \
+	  sed -n '/^ *port /,/^descriptor /p' $$log; \
+	done; \
+	echo "gating-compare: $$failed of $(words $(GATING_SEEDS)) seeds failed"; \
+	test $$failed -eq 0

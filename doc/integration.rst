@@ -242,6 +242,31 @@ outside these shares. The analysis assumes 8 mW per payload bank, 6 mW per
 header-store macro and 3 mW per register-file macro. The block's power is
 the sign-off's estimate in the README, which is not final.
 
+8.1 Bump feed points
+--------------------
+
+The drop analysis feeds each bump at points on the M9 straps of its net
+whose centre lines cross its pad, at both ends and the middle of each strap
+under the pad. The VSS bump of column c and row r is centred at (40c, 40r)
+um and the VDD bump at (40c + 20, 40r + 20) um. The points of a bump
+centred at (x, y) are given below.
+
+===== ======= ====== ===================== ============================
+Net   Columns Rows   Strap x (um)          Point y (um)
+===== ======= ====== ===================== ============================
+VDD   0 to 8  0 to 6 x - 3.8 and x + 6.2   y - 8, y and y + 8
+VSS   0 to 9  1 to 6 x + 1.2               y - 8, y and y + 8
+VSS   0 to 9  0      x + 1.2               0, 4 and 8
+VSS   0 to 9  7      x + 1.2               272, 277.48 and 282.96
+===== ======= ====== ===================== ============================
+
+A VDD bump thus has six points and a VSS bump three, 378 and 240 in all,
+and no point belongs to two bumps. The pads of VSS rows 0 and 7 reach past
+the die and are cut back to its edge. The straps widened over the payload
+banks keep their centre lines, so they add no points. The widened VSS
+straps at x - 8.8 of columns 3 to 7 reach 0.8 um into those pads over the
+banks, but their centre lines stay outside, so they are not fed there.
+
 9 Scan
 ======
 

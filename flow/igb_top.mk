@@ -52,7 +52,7 @@ $(TOP_FLOORPLAN): $(TOP_SYNTH_STAMP) $(TOP_PORT_LEF) $(TOP_PORT_LIB) $(TOP_SDC) 
 	mkdir -p $(@D)
 	env $(top_env) OUT_DIR=$(abspath $(@D)) $(PNR_RUN) $(PNR_LOG) $(@D)/floorplan.log flow/igb_top/floorplan.tcl
 
-$(TOP_PDN): $(TOP_FLOORPLAN) $(TOP_SETTINGS) flow/igb_top/pdn.tcl
+$(TOP_PDN): $(TOP_FLOORPLAN) $(TOP_SETTINGS) flow/igb_top/pdn.tcl flow/igb_top/check_sources.tcl
 	env $(top_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) \
 	  $(PNR_RUN) $(PNR_LOG) $(@D)/pdn.log flow/igb_top/pdn.tcl
 

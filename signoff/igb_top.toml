@@ -125,138 +125,101 @@ workload = "test=workload"
 # 16 um pad, at both ends and the middle of each strap piece there. The
 # points are those that the power grid stage writes for the floorplan.
 sources.VDD = [
-  ["M9", 26.200, 12.000], ["M9", 26.200, 20.000], ["M9", 26.200, 28.000], ["M9", 16.200, 12.000],
-  ["M9", 16.200, 20.000], ["M9", 16.200, 28.000], ["M9", 26.200, 52.000], ["M9", 26.200, 60.000],
-  ["M9", 26.200, 68.000], ["M9", 16.200, 52.000], ["M9", 16.200, 60.000], ["M9", 16.200, 68.000],
-  ["M9", 26.200, 92.000], ["M9", 26.200, 100.000], ["M9", 26.200, 108.000], ["M9", 16.200, 92.000],
-  ["M9", 16.200, 100.000], ["M9", 16.200, 108.000], ["M9", 26.200, 132.000], ["M9", 26.200, 140.000],
-  ["M9", 26.200, 148.000], ["M9", 16.200, 132.000], ["M9", 16.200, 140.000], ["M9", 16.200, 148.000],
-  ["M9", 26.200, 172.000], ["M9", 26.200, 180.000], ["M9", 26.200, 188.000], ["M9", 16.200, 172.000],
-  ["M9", 16.200, 180.000], ["M9", 16.200, 188.000], ["M9", 26.200, 212.000], ["M9", 26.200, 220.000],
-  ["M9", 26.200, 228.000], ["M9", 16.200, 212.000], ["M9", 16.200, 220.000], ["M9", 16.200, 228.000],
-  ["M9", 26.200, 252.000], ["M9", 26.200, 260.000], ["M9", 26.200, 268.000], ["M9", 16.200, 252.000],
-  ["M9", 16.200, 260.000], ["M9", 16.200, 268.000], ["M9", 66.200, 12.000], ["M9", 66.200, 20.000],
-  ["M9", 66.200, 28.000], ["M9", 56.200, 12.000], ["M9", 56.200, 20.000], ["M9", 56.200, 28.000],
-  ["M9", 66.200, 52.000], ["M9", 66.200, 60.000], ["M9", 66.200, 68.000], ["M9", 56.200, 52.000],
-  ["M9", 56.200, 60.000], ["M9", 56.200, 68.000], ["M9", 66.200, 92.000], ["M9", 66.200, 100.000],
-  ["M9", 66.200, 108.000], ["M9", 56.200, 92.000], ["M9", 56.200, 100.000], ["M9", 56.200, 108.000],
-  ["M9", 66.200, 132.000], ["M9", 66.200, 140.000], ["M9", 66.200, 148.000], ["M9", 56.200, 132.000],
-  ["M9", 56.200, 140.000], ["M9", 56.200, 148.000], ["M9", 66.200, 172.000], ["M9", 66.200, 180.000],
-  ["M9", 66.200, 188.000], ["M9", 56.200, 172.000], ["M9", 56.200, 180.000], ["M9", 56.200, 188.000],
-  ["M9", 66.200, 212.000], ["M9", 66.200, 220.000], ["M9", 66.200, 228.000], ["M9", 56.200, 212.000],
-  ["M9", 56.200, 220.000], ["M9", 56.200, 228.000], ["M9", 66.200, 252.000], ["M9", 66.200, 260.000],
-  ["M9", 66.200, 268.000], ["M9", 56.200, 252.000], ["M9", 56.200, 260.000], ["M9", 56.200, 268.000],
-  ["M9", 106.200, 12.000], ["M9", 106.200, 20.000], ["M9", 106.200, 28.000], ["M9", 96.200, 12.000],
-  ["M9", 96.200, 20.000], ["M9", 96.200, 28.000], ["M9", 106.200, 17.280], ["M9", 106.200, 22.640],
-  ["M9", 106.200, 28.000], ["M9", 96.200, 17.280], ["M9", 96.200, 22.640], ["M9", 96.200, 28.000],
-  ["M9", 106.200, 52.000], ["M9", 106.200, 60.000], ["M9", 106.200, 68.000], ["M9", 96.200, 52.000],
-  ["M9", 96.200, 60.000], ["M9", 96.200, 68.000], ["M9", 106.200, 52.000], ["M9", 106.200, 60.000],
-  ["M9", 106.200, 68.000], ["M9", 96.200, 52.000], ["M9", 96.200, 60.000], ["M9", 96.200, 68.000],
-  ["M9", 106.200, 92.000], ["M9", 106.200, 100.000], ["M9", 106.200, 108.000], ["M9", 96.200, 92.000],
-  ["M9", 96.200, 100.000], ["M9", 96.200, 108.000], ["M9", 106.200, 92.000], ["M9", 106.200, 100.000],
-  ["M9", 106.200, 108.000], ["M9", 96.200, 92.000], ["M9", 96.200, 100.000], ["M9", 96.200, 108.000],
-  ["M9", 106.200, 132.000], ["M9", 106.200, 140.000], ["M9", 106.200, 148.000], ["M9", 96.200, 132.000],
-  ["M9", 96.200, 140.000], ["M9", 96.200, 148.000], ["M9", 106.200, 132.000], ["M9", 106.200, 140.000],
-  ["M9", 106.200, 148.000], ["M9", 96.200, 132.000], ["M9", 96.200, 140.000], ["M9", 96.200, 148.000],
-  ["M9", 106.200, 172.000], ["M9", 106.200, 180.000], ["M9", 106.200, 188.000], ["M9", 96.200, 172.000],
-  ["M9", 96.200, 180.000], ["M9", 96.200, 188.000], ["M9", 106.200, 172.000], ["M9", 106.200, 180.000],
-  ["M9", 106.200, 188.000], ["M9", 96.200, 172.000], ["M9", 96.200, 180.000], ["M9", 96.200, 188.000],
-  ["M9", 106.200, 212.000], ["M9", 106.200, 220.000], ["M9", 106.200, 228.000], ["M9", 96.200, 212.000],
-  ["M9", 96.200, 220.000], ["M9", 96.200, 228.000], ["M9", 106.200, 252.000], ["M9", 106.200, 260.000],
-  ["M9", 106.200, 268.000], ["M9", 96.200, 252.000], ["M9", 96.200, 260.000], ["M9", 96.200, 268.000],
-  ["M9", 146.200, 12.000], ["M9", 146.200, 20.000], ["M9", 146.200, 28.000], ["M9", 136.200, 12.000],
-  ["M9", 136.200, 20.000], ["M9", 136.200, 28.000], ["M9", 146.200, 17.280], ["M9", 146.200, 22.640],
-  ["M9", 146.200, 28.000], ["M9", 136.200, 17.280], ["M9", 136.200, 22.640], ["M9", 136.200, 28.000],
-  ["M9", 146.200, 52.000], ["M9", 146.200, 60.000], ["M9", 146.200, 68.000], ["M9", 136.200, 52.000],
-  ["M9", 136.200, 60.000], ["M9", 136.200, 68.000], ["M9", 146.200, 52.000], ["M9", 146.200, 60.000],
-  ["M9", 146.200, 68.000], ["M9", 136.200, 52.000], ["M9", 136.200, 60.000], ["M9", 136.200, 68.000],
-  ["M9", 146.200, 92.000], ["M9", 146.200, 100.000], ["M9", 146.200, 108.000], ["M9", 136.200, 92.000],
-  ["M9", 136.200, 100.000], ["M9", 136.200, 108.000], ["M9", 146.200, 92.000], ["M9", 146.200, 100.000],
-  ["M9", 146.200, 108.000], ["M9", 136.200, 92.000], ["M9", 136.200, 100.000], ["M9", 136.200, 108.000],
-  ["M9", 146.200, 132.000], ["M9", 146.200, 140.000], ["M9", 146.200, 148.000], ["M9", 136.200, 132.000],
-  ["M9", 136.200, 140.000], ["M9", 136.200, 148.000], ["M9", 146.200, 132.000], ["M9", 146.200, 140.000],
-  ["M9", 146.200, 148.000], ["M9", 136.200, 132.000], ["M9", 136.200, 140.000], ["M9", 136.200, 148.000],
-  ["M9", 146.200, 172.000], ["M9", 146.200, 180.000], ["M9", 146.200, 188.000], ["M9", 136.200, 172.000],
-  ["M9", 136.200, 180.000], ["M9", 136.200, 188.000], ["M9", 146.200, 172.000], ["M9", 146.200, 180.000],
-  ["M9", 146.200, 188.000], ["M9", 136.200, 172.000], ["M9", 136.200, 180.000], ["M9", 136.200, 188.000],
-  ["M9", 146.200, 212.000], ["M9", 146.200, 220.000], ["M9", 146.200, 228.000], ["M9", 136.200, 212.000],
-  ["M9", 136.200, 220.000], ["M9", 136.200, 228.000], ["M9", 146.200, 252.000], ["M9", 146.200, 260.000],
-  ["M9", 146.200, 268.000], ["M9", 136.200, 252.000], ["M9", 136.200, 260.000], ["M9", 136.200, 268.000],
-  ["M9", 186.200, 12.000], ["M9", 186.200, 20.000], ["M9", 186.200, 28.000], ["M9", 176.200, 12.000],
-  ["M9", 176.200, 20.000], ["M9", 176.200, 28.000], ["M9", 186.200, 17.280], ["M9", 186.200, 22.640],
-  ["M9", 186.200, 28.000], ["M9", 176.200, 17.280], ["M9", 176.200, 22.640], ["M9", 176.200, 28.000],
-  ["M9", 186.200, 52.000], ["M9", 186.200, 60.000], ["M9", 186.200, 68.000], ["M9", 176.200, 52.000],
-  ["M9", 176.200, 60.000], ["M9", 176.200, 68.000], ["M9", 186.200, 52.000], ["M9", 186.200, 60.000],
-  ["M9", 186.200, 68.000], ["M9", 176.200, 52.000], ["M9", 176.200, 60.000], ["M9", 176.200, 68.000],
-  ["M9", 186.200, 92.000], ["M9", 186.200, 100.000], ["M9", 186.200, 108.000], ["M9", 176.200, 92.000],
-  ["M9", 176.200, 100.000], ["M9", 176.200, 108.000], ["M9", 186.200, 92.000], ["M9", 186.200, 100.000],
-  ["M9", 186.200, 108.000], ["M9", 176.200, 92.000], ["M9", 176.200, 100.000], ["M9", 176.200, 108.000],
-  ["M9", 186.200, 132.000], ["M9", 186.200, 140.000], ["M9", 186.200, 148.000], ["M9", 176.200, 132.000],
-  ["M9", 176.200, 140.000], ["M9", 176.200, 148.000], ["M9", 186.200, 132.000], ["M9", 186.200, 140.000],
-  ["M9", 186.200, 148.000], ["M9", 176.200, 132.000], ["M9", 176.200, 140.000], ["M9", 176.200, 148.000],
-  ["M9", 186.200, 172.000], ["M9", 186.200, 180.000], ["M9", 186.200, 188.000], ["M9", 176.200, 172.000],
-  ["M9", 176.200, 180.000], ["M9", 176.200, 188.000], ["M9", 186.200, 172.000], ["M9", 186.200, 180.000],
-  ["M9", 186.200, 188.000], ["M9", 176.200, 172.000], ["M9", 176.200, 180.000], ["M9", 176.200, 188.000],
-  ["M9", 186.200, 212.000], ["M9", 186.200, 220.000], ["M9", 186.200, 228.000], ["M9", 176.200, 212.000],
-  ["M9", 176.200, 220.000], ["M9", 176.200, 228.000], ["M9", 186.200, 252.000], ["M9", 186.200, 260.000],
-  ["M9", 186.200, 268.000], ["M9", 176.200, 252.000], ["M9", 176.200, 260.000], ["M9", 176.200, 268.000],
-  ["M9", 226.200, 12.000], ["M9", 226.200, 20.000], ["M9", 226.200, 28.000], ["M9", 216.200, 12.000],
-  ["M9", 216.200, 20.000], ["M9", 216.200, 28.000], ["M9", 226.200, 17.280], ["M9", 226.200, 22.640],
-  ["M9", 226.200, 28.000], ["M9", 216.200, 17.280], ["M9", 216.200, 22.640], ["M9", 216.200, 28.000],
-  ["M9", 226.200, 52.000], ["M9", 226.200, 60.000], ["M9", 226.200, 68.000], ["M9", 216.200, 52.000],
-  ["M9", 216.200, 60.000], ["M9", 216.200, 68.000], ["M9", 226.200, 52.000], ["M9", 226.200, 60.000],
-  ["M9", 226.200, 68.000], ["M9", 216.200, 52.000], ["M9", 216.200, 60.000], ["M9", 216.200, 68.000],
-  ["M9", 226.200, 92.000], ["M9", 226.200, 100.000], ["M9", 226.200, 108.000], ["M9", 216.200, 92.000],
-  ["M9", 216.200, 100.000], ["M9", 216.200, 108.000], ["M9", 226.200, 92.000], ["M9", 226.200, 100.000],
-  ["M9", 226.200, 108.000], ["M9", 216.200, 92.000], ["M9", 216.200, 100.000], ["M9", 216.200, 108.000],
-  ["M9", 226.200, 132.000], ["M9", 226.200, 140.000], ["M9", 226.200, 148.000], ["M9", 216.200, 132.000],
-  ["M9", 216.200, 140.000], ["M9", 216.200, 148.000], ["M9", 226.200, 132.000], ["M9", 226.200, 140.000],
-  ["M9", 226.200, 148.000], ["M9", 216.200, 132.000], ["M9", 216.200, 140.000], ["M9", 216.200, 148.000],
-  ["M9", 226.200, 172.000], ["M9", 226.200, 180.000], ["M9", 226.200, 188.000], ["M9", 216.200, 172.000],
-  ["M9", 216.200, 180.000], ["M9", 216.200, 188.000], ["M9", 226.200, 172.000], ["M9", 226.200, 180.000],
-  ["M9", 226.200, 188.000], ["M9", 216.200, 172.000], ["M9", 216.200, 180.000], ["M9", 216.200, 188.000],
-  ["M9", 226.200, 212.000], ["M9", 226.200, 220.000], ["M9", 226.200, 228.000], ["M9", 216.200, 212.000],
-  ["M9", 216.200, 220.000], ["M9", 216.200, 228.000], ["M9", 226.200, 252.000], ["M9", 226.200, 260.000],
-  ["M9", 226.200, 268.000], ["M9", 216.200, 252.000], ["M9", 216.200, 260.000], ["M9", 216.200, 268.000],
-  ["M9", 266.200, 12.000], ["M9", 266.200, 20.000], ["M9", 266.200, 28.000], ["M9", 256.200, 12.000],
-  ["M9", 256.200, 20.000], ["M9", 256.200, 28.000], ["M9", 266.200, 17.280], ["M9", 266.200, 22.640],
-  ["M9", 266.200, 28.000], ["M9", 256.200, 17.280], ["M9", 256.200, 22.640], ["M9", 256.200, 28.000],
-  ["M9", 266.200, 52.000], ["M9", 266.200, 60.000], ["M9", 266.200, 68.000], ["M9", 256.200, 52.000],
-  ["M9", 256.200, 60.000], ["M9", 256.200, 68.000], ["M9", 266.200, 52.000], ["M9", 266.200, 60.000],
-  ["M9", 266.200, 68.000], ["M9", 256.200, 52.000], ["M9", 256.200, 60.000], ["M9", 256.200, 68.000],
-  ["M9", 266.200, 92.000], ["M9", 266.200, 100.000], ["M9", 266.200, 108.000], ["M9", 256.200, 92.000],
-  ["M9", 256.200, 100.000], ["M9", 256.200, 108.000], ["M9", 266.200, 92.000], ["M9", 266.200, 100.000],
-  ["M9", 266.200, 108.000], ["M9", 256.200, 92.000], ["M9", 256.200, 100.000], ["M9", 256.200, 108.000],
-  ["M9", 266.200, 132.000], ["M9", 266.200, 140.000], ["M9", 266.200, 148.000], ["M9", 256.200, 132.000],
-  ["M9", 256.200, 140.000], ["M9", 256.200, 148.000], ["M9", 266.200, 132.000], ["M9", 266.200, 140.000],
-  ["M9", 266.200, 148.000], ["M9", 256.200, 132.000], ["M9", 256.200, 140.000], ["M9", 256.200, 148.000],
-  ["M9", 266.200, 172.000], ["M9", 266.200, 180.000], ["M9", 266.200, 188.000], ["M9", 256.200, 172.000],
-  ["M9", 256.200, 180.000], ["M9", 256.200, 188.000], ["M9", 266.200, 172.000], ["M9", 266.200, 180.000],
-  ["M9", 266.200, 188.000], ["M9", 256.200, 172.000], ["M9", 256.200, 180.000], ["M9", 256.200, 188.000],
-  ["M9", 266.200, 212.000], ["M9", 266.200, 220.000], ["M9", 266.200, 228.000], ["M9", 256.200, 212.000],
-  ["M9", 256.200, 220.000], ["M9", 256.200, 228.000], ["M9", 266.200, 252.000], ["M9", 266.200, 260.000],
-  ["M9", 266.200, 268.000], ["M9", 256.200, 252.000], ["M9", 256.200, 260.000], ["M9", 256.200, 268.000],
-  ["M9", 306.200, 12.000], ["M9", 306.200, 20.000], ["M9", 306.200, 28.000], ["M9", 296.200, 12.000],
-  ["M9", 296.200, 20.000], ["M9", 296.200, 28.000], ["M9", 306.200, 52.000], ["M9", 306.200, 60.000],
-  ["M9", 306.200, 68.000], ["M9", 296.200, 52.000], ["M9", 296.200, 60.000], ["M9", 296.200, 68.000],
-  ["M9", 306.200, 92.000], ["M9", 306.200, 100.000], ["M9", 306.200, 108.000], ["M9", 296.200, 92.000],
-  ["M9", 296.200, 100.000], ["M9", 296.200, 108.000], ["M9", 306.200, 132.000], ["M9", 306.200, 140.000],
-  ["M9", 306.200, 148.000], ["M9", 296.200, 132.000], ["M9", 296.200, 140.000], ["M9", 296.200, 148.000],
-  ["M9", 306.200, 172.000], ["M9", 306.200, 180.000], ["M9", 306.200, 188.000], ["M9", 296.200, 172.000],
-  ["M9", 296.200, 180.000], ["M9", 296.200, 188.000], ["M9", 306.200, 212.000], ["M9", 306.200, 220.000],
-  ["M9", 306.200, 228.000], ["M9", 296.200, 212.000], ["M9", 296.200, 220.000], ["M9", 296.200, 228.000],
-  ["M9", 306.200, 252.000], ["M9", 306.200, 260.000], ["M9", 306.200, 268.000], ["M9", 296.200, 252.000],
-  ["M9", 296.200, 260.000], ["M9", 296.200, 268.000], ["M9", 346.200, 12.000], ["M9", 346.200, 20.000],
-  ["M9", 346.200, 28.000], ["M9", 336.200, 12.000], ["M9", 336.200, 20.000], ["M9", 336.200, 28.000],
-  ["M9", 346.200, 52.000], ["M9", 346.200, 60.000], ["M9", 346.200, 68.000], ["M9", 336.200, 52.000],
-  ["M9", 336.200, 60.000], ["M9", 336.200, 68.000], ["M9", 346.200, 92.000], ["M9", 346.200, 100.000],
-  ["M9", 346.200, 108.000], ["M9", 336.200, 92.000], ["M9", 336.200, 100.000], ["M9", 336.200, 108.000],
-  ["M9", 346.200, 132.000], ["M9", 346.200, 140.000], ["M9", 346.200, 148.000], ["M9", 336.200, 132.000],
-  ["M9", 336.200, 140.000], ["M9", 336.200, 148.000], ["M9", 346.200, 172.000], ["M9", 346.200, 180.000],
-  ["M9", 346.200, 188.000], ["M9", 336.200, 172.000], ["M9", 336.200, 180.000], ["M9", 336.200, 188.000],
-  ["M9", 346.200, 212.000], ["M9", 346.200, 220.000], ["M9", 346.200, 228.000], ["M9", 336.200, 212.000],
-  ["M9", 336.200, 220.000], ["M9", 336.200, 228.000], ["M9", 346.200, 252.000], ["M9", 346.200, 260.000],
-  ["M9", 346.200, 268.000], ["M9", 336.200, 252.000], ["M9", 336.200, 260.000], ["M9", 336.200, 268.000],
+  ["M9", 16.200, 12.000], ["M9", 16.200, 20.000], ["M9", 16.200, 28.000], ["M9", 26.200, 12.000],
+  ["M9", 26.200, 20.000], ["M9", 26.200, 28.000], ["M9", 16.200, 52.000], ["M9", 16.200, 60.000],
+  ["M9", 16.200, 68.000], ["M9", 26.200, 52.000], ["M9", 26.200, 60.000], ["M9", 26.200, 68.000],
+  ["M9", 16.200, 92.000], ["M9", 16.200, 100.000], ["M9", 16.200, 108.000], ["M9", 26.200, 92.000],
+  ["M9", 26.200, 100.000], ["M9", 26.200, 108.000], ["M9", 16.200, 132.000], ["M9", 16.200, 140.000],
+  ["M9", 16.200, 148.000], ["M9", 26.200, 132.000], ["M9", 26.200, 140.000], ["M9", 26.200, 148.000],
+  ["M9", 16.200, 172.000], ["M9", 16.200, 180.000], ["M9", 16.200, 188.000], ["M9", 26.200, 172.000],
+  ["M9", 26.200, 180.000], ["M9", 26.200, 188.000], ["M9", 16.200, 212.000], ["M9", 16.200, 220.000],
+  ["M9", 16.200, 228.000], ["M9", 26.200, 212.000], ["M9", 26.200, 220.000], ["M9", 26.200, 228.000],
+  ["M9", 16.200, 252.000], ["M9", 16.200, 260.000], ["M9", 16.200, 268.000], ["M9", 26.200, 252.000],
+  ["M9", 26.200, 260.000], ["M9", 26.200, 268.000], ["M9", 56.200, 12.000], ["M9", 56.200, 20.000],
+  ["M9", 56.200, 28.000], ["M9", 66.200, 12.000], ["M9", 66.200, 20.000], ["M9", 66.200, 28.000],
+  ["M9", 56.200, 52.000], ["M9", 56.200, 60.000], ["M9", 56.200, 68.000], ["M9", 66.200, 52.000],
+  ["M9", 66.200, 60.000], ["M9", 66.200, 68.000], ["M9", 56.200, 92.000], ["M9", 56.200, 100.000],
+  ["M9", 56.200, 108.000], ["M9", 66.200, 92.000], ["M9", 66.200, 100.000], ["M9", 66.200, 108.000],
+  ["M9", 56.200, 132.000], ["M9", 56.200, 140.000], ["M9", 56.200, 148.000], ["M9", 66.200, 132.000],
+  ["M9", 66.200, 140.000], ["M9", 66.200, 148.000], ["M9", 56.200, 172.000], ["M9", 56.200, 180.000],
+  ["M9", 56.200, 188.000], ["M9", 66.200, 172.000], ["M9", 66.200, 180.000], ["M9", 66.200, 188.000],
+  ["M9", 56.200, 212.000], ["M9", 56.200, 220.000], ["M9", 56.200, 228.000], ["M9", 66.200, 212.000],
+  ["M9", 66.200, 220.000], ["M9", 66.200, 228.000], ["M9", 56.200, 252.000], ["M9", 56.200, 260.000],
+  ["M9", 56.200, 268.000], ["M9", 66.200, 252.000], ["M9", 66.200, 260.000], ["M9", 66.200, 268.000],
+  ["M9", 96.200, 12.000], ["M9", 96.200, 20.000], ["M9", 96.200, 28.000], ["M9", 106.200, 12.000],
+  ["M9", 106.200, 20.000], ["M9", 106.200, 28.000], ["M9", 96.200, 52.000], ["M9", 96.200, 60.000],
+  ["M9", 96.200, 68.000], ["M9", 106.200, 52.000], ["M9", 106.200, 60.000], ["M9", 106.200, 68.000],
+  ["M9", 96.200, 92.000], ["M9", 96.200, 100.000], ["M9", 96.200, 108.000], ["M9", 106.200, 92.000],
+  ["M9", 106.200, 100.000], ["M9", 106.200, 108.000], ["M9", 96.200, 132.000], ["M9", 96.200, 140.000],
+  ["M9", 96.200, 148.000], ["M9", 106.200, 132.000], ["M9", 106.200, 140.000], ["M9", 106.200, 148.000],
+  ["M9", 96.200, 172.000], ["M9", 96.200, 180.000], ["M9", 96.200, 188.000], ["M9", 106.200, 172.000],
+  ["M9", 106.200, 180.000], ["M9", 106.200, 188.000], ["M9", 96.200, 212.000], ["M9", 96.200, 220.000],
+  ["M9", 96.200, 228.000], ["M9", 106.200, 212.000], ["M9", 106.200, 220.000], ["M9", 106.200, 228.000],
+  ["M9", 96.200, 252.000], ["M9", 96.200, 260.000], ["M9", 96.200, 268.000], ["M9", 106.200, 252.000],
+  ["M9", 106.200, 260.000], ["M9", 106.200, 268.000], ["M9", 136.200, 12.000], ["M9", 136.200, 20.000],
+  ["M9", 136.200, 28.000], ["M9", 146.200, 12.000], ["M9", 146.200, 20.000], ["M9", 146.200, 28.000],
+  ["M9", 136.200, 52.000], ["M9", 136.200, 60.000], ["M9", 136.200, 68.000], ["M9", 146.200, 52.000],
+  ["M9", 146.200, 60.000], ["M9", 146.200, 68.000], ["M9", 136.200, 92.000], ["M9", 136.200, 100.000],
+  ["M9", 136.200, 108.000], ["M9", 146.200, 92.000], ["M9", 146.200, 100.000], ["M9", 146.200, 108.000],
+  ["M9", 136.200, 132.000], ["M9", 136.200, 140.000], ["M9", 136.200, 148.000], ["M9", 146.200, 132.000],
+  ["M9", 146.200, 140.000], ["M9", 146.200, 148.000], ["M9", 136.200, 172.000], ["M9", 136.200, 180.000],
+  ["M9", 136.200, 188.000], ["M9", 146.200, 172.000], ["M9", 146.200, 180.000], ["M9", 146.200, 188.000],
+  ["M9", 136.200, 212.000], ["M9", 136.200, 220.000], ["M9", 136.200, 228.000], ["M9", 146.200, 212.000],
+  ["M9", 146.200, 220.000], ["M9", 146.200, 228.000], ["M9", 136.200, 252.000], ["M9", 136.200, 260.000],
+  ["M9", 136.200, 268.000], ["M9", 146.200, 252.000], ["M9", 146.200, 260.000], ["M9", 146.200, 268.000],
+  ["M9", 176.200, 12.000], ["M9", 176.200, 20.000], ["M9", 176.200, 28.000], ["M9", 186.200, 12.000],
+  ["M9", 186.200, 20.000], ["M9", 186.200, 28.000], ["M9", 176.200, 52.000], ["M9", 176.200, 60.000],
+  ["M9", 176.200, 68.000], ["M9", 186.200, 52.000], ["M9", 186.200, 60.000], ["M9", 186.200, 68.000],
+  ["M9", 176.200, 92.000], ["M9", 176.200, 100.000], ["M9", 176.200, 108.000], ["M9", 186.200, 92.000],
+  ["M9", 186.200, 100.000], ["M9", 186.200, 108.000], ["M9", 176.200, 132.000], ["M9", 176.200, 140.000],
+  ["M9", 176.200, 148.000], ["M9", 186.200, 132.000], ["M9", 186.200, 140.000], ["M9", 186.200, 148.000],
+  ["M9", 176.200, 172.000], ["M9", 176.200, 180.000], ["M9", 176.200, 188.000], ["M9", 186.200, 172.000],
+  ["M9", 186.200, 180.000], ["M9", 186.200, 188.000], ["M9", 176.200, 212.000], ["M9", 176.200, 220.000],
+  ["M9", 176.200, 228.000], ["M9", 186.200, 212.000], ["M9", 186.200, 220.000], ["M9", 186.200, 228.000],
+  ["M9", 176.200, 252.000], ["M9", 176.200, 260.000], ["M9", 176.200, 268.000], ["M9", 186.200, 252.000],
+  ["M9", 186.200, 260.000], ["M9", 186.200, 268.000], ["M9", 216.200, 12.000], ["M9", 216.200, 20.000],
+  ["M9", 216.200, 28.000], ["M9", 226.200, 12.000], ["M9", 226.200, 20.000], ["M9", 226.200, 28.000],
+  ["M9", 216.200, 52.000], ["M9", 216.200, 60.000], ["M9", 216.200, 68.000], ["M9", 226.200, 52.000],
+  ["M9", 226.200, 60.000], ["M9", 226.200, 68.000], ["M9", 216.200, 92.000], ["M9", 216.200, 100.000],
+  ["M9", 216.200, 108.000], ["M9", 226.200, 92.000], ["M9", 226.200, 100.000], ["M9", 226.200, 108.000],
+  ["M9", 216.200, 132.000], ["M9", 216.200, 140.000], ["M9", 216.200, 148.000], ["M9", 226.200, 132.000],
+  ["M9", 226.200, 140.000], ["M9", 226.200, 148.000], ["M9", 216.200, 172.000], ["M9", 216.200, 180.000],
+  ["M9", 216.200, 188.000], ["M9", 226.200, 172.000], ["M9", 226.200, 180.000], ["M9", 226.200, 188.000],
+  ["M9", 216.200, 212.000], ["M9", 216.200, 220.000], ["M9", 216.200, 228.000], ["M9", 226.200, 212.000],
+  ["M9", 226.200, 220.000], ["M9", 226.200, 228.000], ["M9", 216.200, 252.000], ["M9", 216.200, 260.000],
+  ["M9", 216.200, 268.000], ["M9", 226.200, 252.000], ["M9", 226.200, 260.000], ["M9", 226.200, 268.000],
+  ["M9", 256.200, 12.000], ["M9", 256.200, 20.000], ["M9", 256.200, 28.000], ["M9", 266.200, 12.000],
+  ["M9", 266.200, 20.000], ["M9", 266.200, 28.000], ["M9", 256.200, 52.000], ["M9", 256.200, 60.000],
+  ["M9", 256.200, 68.000], ["M9", 266.200, 52.000], ["M9", 266.200, 60.000], ["M9", 266.200, 68.000],
+  ["M9", 256.200, 92.000], ["M9", 256.200, 100.000], ["M9", 256.200, 108.000], ["M9", 266.200, 92.000],
+  ["M9", 266.200, 100.000], ["M9", 266.200, 108.000], ["M9", 256.200, 132.000], ["M9", 256.200, 140.000],
+  ["M9", 256.200, 148.000], ["M9", 266.200, 132.000], ["M9", 266.200, 140.000], ["M9", 266.200, 148.000],
+  ["M9", 256.200, 172.000], ["M9", 256.200, 180.000], ["M9", 256.200, 188.000], ["M9", 266.200, 172.000],
+  ["M9", 266.200, 180.000], ["M9", 266.200, 188.000], ["M9", 256.200, 212.000], ["M9", 256.200, 220.000],
+  ["M9", 256.200, 228.000], ["M9", 266.200, 212.000], ["M9", 266.200, 220.000], ["M9", 266.200, 228.000],
+  ["M9", 256.200, 252.000], ["M9", 256.200, 260.000], ["M9", 256.200, 268.000], ["M9", 266.200, 252.000],
+  ["M9", 266.200, 260.000], ["M9", 266.200, 268.000], ["M9", 296.200, 12.000], ["M9", 296.200, 20.000],
+  ["M9", 296.200, 28.000], ["M9", 306.200, 12.000], ["M9", 306.200, 20.000], ["M9", 306.200, 28.000],
+  ["M9", 296.200, 52.000], ["M9", 296.200, 60.000], ["M9", 296.200, 68.000], ["M9", 306.200, 52.000],
+  ["M9", 306.200, 60.000], ["M9", 306.200, 68.000], ["M9", 296.200, 92.000], ["M9", 296.200, 100.000],
+  ["M9", 296.200, 108.000], ["M9", 306.200, 92.000], ["M9", 306.200, 100.000], ["M9", 306.200, 108.000],
+  ["M9", 296.200, 132.000], ["M9", 296.200, 140.000], ["M9", 296.200, 148.000], ["M9", 306.200, 132.000],
+  ["M9", 306.200, 140.000], ["M9", 306.200, 148.000], ["M9", 296.200, 172.000], ["M9", 296.200, 180.000],
+  ["M9", 296.200, 188.000], ["M9", 306.200, 172.000], ["M9", 306.200, 180.000], ["M9", 306.200, 188.000],
+  ["M9", 296.200, 212.000], ["M9", 296.200, 220.000], ["M9", 296.200, 228.000], ["M9", 306.200, 212.000],
+  ["M9", 306.200, 220.000], ["M9", 306.200, 228.000], ["M9", 296.200, 252.000], ["M9", 296.200, 260.000],
+  ["M9", 296.200, 268.000], ["M9", 306.200, 252.000], ["M9", 306.200, 260.000], ["M9", 306.200, 268.000],
+  ["M9", 336.200, 12.000], ["M9", 336.200, 20.000], ["M9", 336.200, 28.000], ["M9", 346.200, 12.000],
+  ["M9", 346.200, 20.000], ["M9", 346.200, 28.000], ["M9", 336.200, 52.000], ["M9", 336.200, 60.000],
+  ["M9", 336.200, 68.000], ["M9", 346.200, 52.000], ["M9", 346.200, 60.000], ["M9", 346.200, 68.000],
+  ["M9", 336.200, 92.000], ["M9", 336.200, 100.000], ["M9", 336.200, 108.000], ["M9", 346.200, 92.000],
+  ["M9", 346.200, 100.000], ["M9", 346.200, 108.000], ["M9", 336.200, 132.000], ["M9", 336.200, 140.000],
+  ["M9", 336.200, 148.000], ["M9", 346.200, 132.000], ["M9", 346.200, 140.000], ["M9", 346.200, 148.000],
+  ["M9", 336.200, 172.000], ["M9", 336.200, 180.000], ["M9", 336.200, 188.000], ["M9", 346.200, 172.000],
+  ["M9", 346.200, 180.000], ["M9", 346.200, 188.000], ["M9", 336.200, 212.000], ["M9", 336.200, 220.000],
+  ["M9", 336.200, 228.000], ["M9", 346.200, 212.000], ["M9", 346.200, 220.000], ["M9", 346.200, 228.000],
+  ["M9", 336.200, 252.000], ["M9", 336.200, 260.000], ["M9", 336.200, 268.000], ["M9", 346.200, 252.000],
+  ["M9", 346.200, 260.000], ["M9", 346.200, 268.000],
 ]
 sources.VSS = [
   ["M9", 1.200, 0.000], ["M9", 1.200, 4.000], ["M9", 1.200, 8.000], ["M9", 1.200, 32.000],
@@ -278,79 +241,46 @@ sources.VSS = [
   ["M9", 81.200, 200.000], ["M9", 81.200, 208.000], ["M9", 81.200, 232.000], ["M9", 81.200, 240.000],
   ["M9", 81.200, 248.000], ["M9", 81.200, 272.000], ["M9", 81.200, 277.480], ["M9", 81.200, 282.960],
   ["M9", 121.200, 0.000], ["M9", 121.200, 4.000], ["M9", 121.200, 8.000], ["M9", 121.200, 32.000],
-  ["M9", 121.200, 40.000], ["M9", 121.200, 48.000], ["M9", 121.200, 32.000], ["M9", 121.200, 40.000],
-  ["M9", 121.200, 48.000], ["M9", 112.400, 32.000], ["M9", 112.400, 40.000], ["M9", 112.400, 48.000],
-  ["M9", 121.200, 72.000], ["M9", 121.200, 80.000], ["M9", 121.200, 88.000], ["M9", 121.200, 72.000],
-  ["M9", 121.200, 80.000], ["M9", 121.200, 88.000], ["M9", 112.400, 72.000], ["M9", 112.400, 80.000],
-  ["M9", 112.400, 88.000], ["M9", 121.200, 112.000], ["M9", 121.200, 120.000], ["M9", 121.200, 128.000],
-  ["M9", 121.200, 112.000], ["M9", 121.200, 120.000], ["M9", 121.200, 128.000], ["M9", 112.400, 112.000],
-  ["M9", 112.400, 120.000], ["M9", 112.400, 128.000], ["M9", 121.200, 152.000], ["M9", 121.200, 160.000],
-  ["M9", 121.200, 168.000], ["M9", 121.200, 152.000], ["M9", 121.200, 160.000], ["M9", 121.200, 168.000],
-  ["M9", 112.400, 152.000], ["M9", 112.400, 160.000], ["M9", 112.400, 168.000], ["M9", 121.200, 192.000],
-  ["M9", 121.200, 200.000], ["M9", 121.200, 208.000], ["M9", 121.200, 192.000], ["M9", 121.200, 195.240],
-  ["M9", 121.200, 198.480], ["M9", 112.400, 192.000], ["M9", 112.400, 195.240], ["M9", 112.400, 198.480],
-  ["M9", 121.200, 232.000], ["M9", 121.200, 240.000], ["M9", 121.200, 248.000], ["M9", 121.200, 272.000],
-  ["M9", 121.200, 277.480], ["M9", 121.200, 282.960], ["M9", 161.200, 0.000], ["M9", 161.200, 4.000],
-  ["M9", 161.200, 8.000], ["M9", 161.200, 32.000], ["M9", 161.200, 40.000], ["M9", 161.200, 48.000],
-  ["M9", 161.200, 32.000], ["M9", 161.200, 40.000], ["M9", 161.200, 48.000], ["M9", 152.400, 32.000],
-  ["M9", 152.400, 40.000], ["M9", 152.400, 48.000], ["M9", 161.200, 72.000], ["M9", 161.200, 80.000],
-  ["M9", 161.200, 88.000], ["M9", 161.200, 72.000], ["M9", 161.200, 80.000], ["M9", 161.200, 88.000],
-  ["M9", 152.400, 72.000], ["M9", 152.400, 80.000], ["M9", 152.400, 88.000], ["M9", 161.200, 112.000],
-  ["M9", 161.200, 120.000], ["M9", 161.200, 128.000], ["M9", 161.200, 112.000], ["M9", 161.200, 120.000],
-  ["M9", 161.200, 128.000], ["M9", 152.400, 112.000], ["M9", 152.400, 120.000], ["M9", 152.400, 128.000],
-  ["M9", 161.200, 152.000], ["M9", 161.200, 160.000], ["M9", 161.200, 168.000], ["M9", 161.200, 152.000],
-  ["M9", 161.200, 160.000], ["M9", 161.200, 168.000], ["M9", 152.400, 152.000], ["M9", 152.400, 160.000],
-  ["M9", 152.400, 168.000], ["M9", 161.200, 192.000], ["M9", 161.200, 200.000], ["M9", 161.200, 208.000],
-  ["M9", 161.200, 192.000], ["M9", 161.200, 195.240], ["M9", 161.200, 198.480], ["M9", 152.400, 192.000],
-  ["M9", 152.400, 195.240], ["M9", 152.400, 198.480], ["M9", 161.200, 232.000], ["M9", 161.200, 240.000],
+  ["M9", 121.200, 40.000], ["M9", 121.200, 48.000], ["M9", 121.200, 72.000], ["M9", 121.200, 80.000],
+  ["M9", 121.200, 88.000], ["M9", 121.200, 112.000], ["M9", 121.200, 120.000], ["M9", 121.200, 128.000],
+  ["M9", 121.200, 152.000], ["M9", 121.200, 160.000], ["M9", 121.200, 168.000], ["M9", 121.200, 192.000],
+  ["M9", 121.200, 200.000], ["M9", 121.200, 208.000], ["M9", 121.200, 232.000], ["M9", 121.200, 240.000],
+  ["M9", 121.200, 248.000], ["M9", 121.200, 272.000], ["M9", 121.200, 277.480], ["M9", 121.200, 282.960],
+  ["M9", 161.200, 0.000], ["M9", 161.200, 4.000], ["M9", 161.200, 8.000], ["M9", 161.200, 32.000],
+  ["M9", 161.200, 40.000], ["M9", 161.200, 48.000], ["M9", 161.200, 72.000], ["M9", 161.200, 80.000],
+  ["M9", 161.200, 88.000], ["M9", 161.200, 112.000], ["M9", 161.200, 120.000], ["M9", 161.200, 128.000],
+  ["M9", 161.200, 152.000], ["M9", 161.200, 160.000], ["M9", 161.200, 168.000], ["M9", 161.200, 192.000],
+  ["M9", 161.200, 200.000], ["M9", 161.200, 208.000], ["M9", 161.200, 232.000], ["M9", 161.200, 240.000],
   ["M9", 161.200, 248.000], ["M9", 161.200, 272.000], ["M9", 161.200, 277.480], ["M9", 161.200, 282.960],
   ["M9", 201.200, 0.000], ["M9", 201.200, 4.000], ["M9", 201.200, 8.000], ["M9", 201.200, 32.000],
-  ["M9", 201.200, 40.000], ["M9", 201.200, 48.000], ["M9", 201.200, 32.000], ["M9", 201.200, 40.000],
-  ["M9", 201.200, 48.000], ["M9", 192.400, 32.000], ["M9", 192.400, 40.000], ["M9", 192.400, 48.000],
-  ["M9", 201.200, 72.000], ["M9", 201.200, 80.000], ["M9", 201.200, 88.000], ["M9", 201.200, 72.000],
-  ["M9", 201.200, 80.000], ["M9", 201.200, 88.000], ["M9", 192.400, 72.000], ["M9", 192.400, 80.000],
-  ["M9", 192.400, 88.000], ["M9", 201.200, 112.000], ["M9", 201.200, 120.000], ["M9", 201.200, 128.000],
-  ["M9", 201.200, 112.000], ["M9", 201.200, 120.000], ["M9", 201.200, 128.000], ["M9", 192.400, 112.000],
-  ["M9", 192.400, 120.000], ["M9", 192.400, 128.000], ["M9", 201.200, 152.000], ["M9", 201.200, 160.000],
-  ["M9", 201.200, 168.000], ["M9", 201.200, 152.000], ["M9", 201.200, 160.000], ["M9", 201.200, 168.000],
-  ["M9", 192.400, 152.000], ["M9", 192.400, 160.000], ["M9", 192.400, 168.000], ["M9", 201.200, 192.000],
-  ["M9", 201.200, 200.000], ["M9", 201.200, 208.000], ["M9", 201.200, 192.000], ["M9", 201.200, 195.240],
-  ["M9", 201.200, 198.480], ["M9", 192.400, 192.000], ["M9", 192.400, 195.240], ["M9", 192.400, 198.480],
-  ["M9", 201.200, 232.000], ["M9", 201.200, 240.000], ["M9", 201.200, 248.000], ["M9", 201.200, 272.000],
-  ["M9", 201.200, 277.480], ["M9", 201.200, 282.960], ["M9", 241.200, 0.000], ["M9", 241.200, 4.000],
-  ["M9", 241.200, 8.000], ["M9", 241.200, 32.000], ["M9", 241.200, 40.000], ["M9", 241.200, 48.000],
-  ["M9", 241.200, 32.000], ["M9", 241.200, 40.000], ["M9", 241.200, 48.000], ["M9", 232.400, 32.000],
-  ["M9", 232.400, 40.000], ["M9", 232.400, 48.000], ["M9", 241.200, 72.000], ["M9", 241.200, 80.000],
-  ["M9", 241.200, 88.000], ["M9", 241.200, 72.000], ["M9", 241.200, 80.000], ["M9", 241.200, 88.000],
-  ["M9", 232.400, 72.000], ["M9", 232.400, 80.000], ["M9", 232.400, 88.000], ["M9", 241.200, 112.000],
-  ["M9", 241.200, 120.000], ["M9", 241.200, 128.000], ["M9", 241.200, 112.000], ["M9", 241.200, 120.000],
-  ["M9", 241.200, 128.000], ["M9", 232.400, 112.000], ["M9", 232.400, 120.000], ["M9", 232.400, 128.000],
-  ["M9", 241.200, 152.000], ["M9", 241.200, 160.000], ["M9", 241.200, 168.000], ["M9", 241.200, 152.000],
-  ["M9", 241.200, 160.000], ["M9", 241.200, 168.000], ["M9", 232.400, 152.000], ["M9", 232.400, 160.000],
-  ["M9", 232.400, 168.000], ["M9", 241.200, 192.000], ["M9", 241.200, 200.000], ["M9", 241.200, 208.000],
-  ["M9", 241.200, 192.000], ["M9", 241.200, 195.240], ["M9", 241.200, 198.480], ["M9", 232.400, 192.000],
-  ["M9", 232.400, 195.240], ["M9", 232.400, 198.480], ["M9", 241.200, 232.000], ["M9", 241.200, 240.000],
+  ["M9", 201.200, 40.000], ["M9", 201.200, 48.000], ["M9", 201.200, 72.000], ["M9", 201.200, 80.000],
+  ["M9", 201.200, 88.000], ["M9", 201.200, 112.000], ["M9", 201.200, 120.000], ["M9", 201.200, 128.000],
+  ["M9", 201.200, 152.000], ["M9", 201.200, 160.000], ["M9", 201.200, 168.000], ["M9", 201.200, 192.000],
+  ["M9", 201.200, 200.000], ["M9", 201.200, 208.000], ["M9", 201.200, 232.000], ["M9", 201.200, 240.000],
+  ["M9", 201.200, 248.000], ["M9", 201.200, 272.000], ["M9", 201.200, 277.480], ["M9", 201.200, 282.960],
+  ["M9", 241.200, 0.000], ["M9", 241.200, 4.000], ["M9", 241.200, 8.000], ["M9", 241.200, 32.000],
+  ["M9", 241.200, 40.000], ["M9", 241.200, 48.000], ["M9", 241.200, 72.000], ["M9", 241.200, 80.000],
+  ["M9", 241.200, 88.000], ["M9", 241.200, 112.000], ["M9", 241.200, 120.000], ["M9", 241.200, 128.000],
+  ["M9", 241.200, 152.000], ["M9", 241.200, 160.000], ["M9", 241.200, 168.000], ["M9", 241.200, 192.000],
+  ["M9", 241.200, 200.000], ["M9", 241.200, 208.000], ["M9", 241.200, 232.000], ["M9", 241.200, 240.000],
   ["M9", 241.200, 248.000], ["M9", 241.200, 272.000], ["M9", 241.200, 277.480], ["M9", 241.200, 282.960],
   ["M9", 281.200, 0.000], ["M9", 281.200, 4.000], ["M9", 281.200, 8.000], ["M9", 281.200, 32.000],
-  ["M9", 281.200, 40.000], ["M9", 281.200, 48.000], ["M9", 272.400, 32.000], ["M9", 272.400, 40.000],
-  ["M9", 272.400, 48.000], ["M9", 281.200, 72.000], ["M9", 281.200, 80.000], ["M9", 281.200, 88.000],
-  ["M9", 272.400, 72.000], ["M9", 272.400, 80.000], ["M9", 272.400, 88.000], ["M9", 281.200, 112.000],
-  ["M9", 281.200, 120.000], ["M9", 281.200, 128.000], ["M9", 272.400, 112.000], ["M9", 272.400, 120.000],
-  ["M9", 272.400, 128.000], ["M9", 281.200, 152.000], ["M9", 281.200, 160.000], ["M9", 281.200, 168.000],
-  ["M9", 272.400, 152.000], ["M9", 272.400, 160.000], ["M9", 272.400, 168.000], ["M9", 281.200, 192.000],
-  ["M9", 281.200, 200.000], ["M9", 281.200, 208.000], ["M9", 272.400, 192.000], ["M9", 272.400, 195.240],
-  ["M9", 272.400, 198.480], ["M9", 281.200, 232.000], ["M9", 281.200, 240.000], ["M9", 281.200, 248.000],
-  ["M9", 281.200, 272.000], ["M9", 281.200, 277.480], ["M9", 281.200, 282.960], ["M9", 321.200, 0.000],
-  ["M9", 321.200, 4.000], ["M9", 321.200, 8.000], ["M9", 321.200, 32.000], ["M9", 321.200, 40.000],
-  ["M9", 321.200, 48.000], ["M9", 321.200, 72.000], ["M9", 321.200, 80.000], ["M9", 321.200, 88.000],
-  ["M9", 321.200, 112.000], ["M9", 321.200, 120.000], ["M9", 321.200, 128.000], ["M9", 321.200, 152.000],
-  ["M9", 321.200, 160.000], ["M9", 321.200, 168.000], ["M9", 321.200, 192.000], ["M9", 321.200, 200.000],
-  ["M9", 321.200, 208.000], ["M9", 321.200, 232.000], ["M9", 321.200, 240.000], ["M9", 321.200, 248.000],
-  ["M9", 321.200, 272.000], ["M9", 321.200, 277.480], ["M9", 321.200, 282.960], ["M9", 361.200, 0.000],
-  ["M9", 361.200, 4.000], ["M9", 361.200, 8.000], ["M9", 361.200, 32.000], ["M9", 361.200, 40.000],
-  ["M9", 361.200, 48.000], ["M9", 361.200, 72.000], ["M9", 361.200, 80.000], ["M9", 361.200, 88.000],
-  ["M9", 361.200, 112.000], ["M9", 361.200, 120.000], ["M9", 361.200, 128.000], ["M9", 361.200, 152.000],
-  ["M9", 361.200, 160.000], ["M9", 361.200, 168.000], ["M9", 361.200, 192.000], ["M9", 361.200, 200.000],
-  ["M9", 361.200, 208.000], ["M9", 361.200, 232.000], ["M9", 361.200, 240.000], ["M9", 361.200, 248.000],
-  ["M9", 361.200, 272.000], ["M9", 361.200, 277.480], ["M9", 361.200, 282.960],
+  ["M9", 281.200, 40.000], ["M9", 281.200, 48.000], ["M9", 281.200, 72.000], ["M9", 281.200, 80.000],
+  ["M9", 281.200, 88.000], ["M9", 281.200, 112.000], ["M9", 281.200, 120.000], ["M9", 281.200, 128.000],
+  ["M9", 281.200, 152.000], ["M9", 281.200, 160.000], ["M9", 281.200, 168.000], ["M9", 281.200, 192.000],
+  ["M9", 281.200, 200.000], ["M9", 281.200, 208.000], ["M9", 281.200, 232.000], ["M9", 281.200, 240.000],
+  ["M9", 281.200, 248.000], ["M9", 281.200, 272.000], ["M9", 281.200, 277.480], ["M9", 281.200, 282.960],
+  ["M9", 321.200, 0.000], ["M9", 321.200, 4.000], ["M9", 321.200, 8.000], ["M9", 321.200, 32.000],
+  ["M9", 321.200, 40.000], ["M9", 321.200, 48.000], ["M9", 321.200, 72.000], ["M9", 321.200, 80.000],
+  ["M9", 321.200, 88.000], ["M9", 321.200, 112.000], ["M9", 321.200, 120.000], ["M9", 321.200, 128.000],
+  ["M9", 321.200, 152.000], ["M9", 321.200, 160.000], ["M9", 321.200, 168.000], ["M9", 321.200, 192.000],
+  ["M9", 321.200, 200.000], ["M9", 321.200, 208.000], ["M9", 321.200, 232.000], ["M9", 321.200, 240.000],
+  ["M9", 321.200, 248.000], ["M9", 321.200, 272.000], ["M9", 321.200, 277.480], ["M9", 321.200, 282.960],
+  ["M9", 361.200, 0.000], ["M9", 361.200, 4.000], ["M9", 361.200, 8.000], ["M9", 361.200, 32.000],
+  ["M9", 361.200, 40.000], ["M9", 361.200, 48.000], ["M9", 361.200, 72.000], ["M9", 361.200, 80.000],
+  ["M9", 361.200, 88.000], ["M9", 361.200, 112.000], ["M9", 361.200, 120.000], ["M9", 361.200, 128.000],
+  ["M9", 361.200, 152.000], ["M9", 361.200, 160.000], ["M9", 361.200, 168.000], ["M9", 361.200, 192.000],
+  ["M9", 361.200, 200.000], ["M9", 361.200, 208.000], ["M9", 361.200, 232.000], ["M9", 361.200, 240.000],
+  ["M9", 361.200, 248.000], ["M9", 361.200, 272.000], ["M9", 361.200, 277.480], ["M9", 361.200, 282.960],
 ]
+

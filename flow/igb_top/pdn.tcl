@@ -135,54 +135,77 @@ foreach net {VDD VSS} {
 # Bumps
 # ----------------------------------------------------------------------------
 
-# Each bump feeds the M9 straps of its net that cross its pad. A feed point
-# is put at the middle of each such strap piece, and at both ends of it.
-proc strap_pieces {net_name layer_name} {
-  set pieces {}
-  set net [$::block findNet $net_name]
-  foreach swire [$net getSWires] {
+# Each bump feeds the M9 straps of its net whose centre lines cross its pad,
+# at both ends and the middle of each strap piece under the pad. The boxes
+# of a strap are joined along its centre line first, because the widening
+# over the banks lies on top of the full-height strap. A widened strap
+# whose centre line is outside the pad can reach under its edge, and is not
+# fed there.
+proc m9_straps {net_name} {
+  set spans [dict create]
+  foreach swire [[$::block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9" || [$wire getDY] <= [$wire getDX]} {
         continue
       }
-      lappend pieces [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      dict lappend spans [expr {([$wire xMin] + [$wire xMax]) / 2}] [list [$wire yMin] [$wire yMax]]
     }
   }
-  return $pieces
+  set straps [dict create]
+  foreach centre [lsort -integer [dict keys $spans]] {
+    set pieces {}
+    foreach span [lsort -integer -index 0 [dict get $spans $centre]] {
+      lassign $span low high
+      if {[llength $pieces] > 0 && $low <= [lindex $pieces end 1]} {
+        lset pieces end 1 [expr {max($high, [lindex $pieces end 1])}]
+      } else {
+        lappend pieces $span
+      }
+    }
+    dict set straps $centre $pieces
+  }
+  return $straps
 }
 
+# Pads of the bottom and top VSS rows reach past the die and are cut back
+# to it, so their strap pieces end at the die edge.
 set die      [$block getDieArea]
-set die_x    [expr {double([$die xMax]) / $dbu}]
-set die_y    [expr {double([$die yMax]) / $dbu}]
-set half_pad [expr {$bump_pad / 2.0}]
+set half_pad [expr {round($bump_pad * $dbu / 2.0)}]
+set pitch    [expr {round($bump_pitch * $dbu)}]
 set bumps    {}
 set sources  [dict create VDD {} VSS {}]
 foreach net {VDD VSS} offset [list $bump_offset_vdd $bump_offset_vss] {
-  set pieces [strap_pieces $net M9]
-  for {set x [lindex $offset 0]} {$x < $die_x} {set x [expr {$x + $bump_pitch}]} {
-    for {set y [lindex $offset 1]} {$y < $die_y} {set y [expr {$y + $bump_pitch}]} {
-      set pad [list [expr {max(0.0, $x - $half_pad)}] [expr {max(0.0, $y - $half_pad)}] \
-                    [expr {min($die_x, $x + $half_pad)}] [expr {min($die_y, $y + $half_pad)}]]
+  set straps [m9_straps $net]
+  for {set x [expr {round([lindex $offset 0] * $dbu)}]} {$x < [$die xMax]} {incr x $pitch} {
+    for {set y [expr {round([lindex $offset 1] * $dbu)}]} {$y < [$die yMax]} {incr y $pitch} {
+      set pad_left   [expr {max([$die xMin], $x - $half_pad)}]
+      set pad_right  [expr {min([$die xMax], $x + $half_pad)}]
+      set pad_bottom [expr {max([$die yMin], $y - $half_pad)}]
+      set pad_top    [expr {min([$die yMax], $y + $half_pad)}]
       set fed 0
-      foreach piece $pieces {
-        lassign [lmap value $piece {expr {double($value) / $dbu}}] x0 y0 x1 y1
-        set left   [expr {max($x0, [lindex $pad 0])}]
-        set right  [expr {min($x1, [lindex $pad 2])}]
-        set bottom [expr {max($y0, [lindex $pad 1])}]
-        set top    [expr {min($y1, [lindex $pad 3])}]
-        if {$left >= $right || $bottom >= $top} {
+      dict for {centre pieces} $straps {
+        if {$centre <= $pad_left || $centre >= $pad_right} {
           continue
         }
-        set middle [expr {($left + $right) / 2.0}]
-        foreach point_y [list $bottom [expr {($bottom + $top) / 2.0}] $top] {
-          dict lappend sources $net [format {["M9", %.3f, %.3f]} $middle $point_y]
+        foreach piece $pieces {
+          set bottom [expr {max([lindex $piece 0], $pad_bottom)}]
+          set top    [expr {min([lindex $piece 1], $pad_top)}]
+          if {$bottom >= $top} {
+            continue
+          }
+          foreach point_y [list $bottom [expr {($bottom + $top) / 2}] $top] {
+            dict lappend sources $net [format {["M9", %.3f, %.3f]} \
+              [expr {double($centre) / $dbu}] [expr {double($point_y) / $dbu}]]
+          }
+          incr fed
         }
-        incr fed
       }
+      set centre_x [expr {double($x) / $dbu}]
+      set centre_y [expr {double($y) / $dbu}]
       if {$fed == 0} {
-        error [format "bump %s at (%.1f, %.1f) has no M9 strap of its net under its pad" $net $x $y]
+        error [format "bump %s at (%.1f, %.1f) has no M9 strap of its net under its pad" $net $centre_x $centre_y]
       }
-      lappend bumps [format "%s %.1f %.1f %d" $net $x $y $fed]
+      lappend bumps [format "%s %.1f %.1f %d" $net $centre_x $centre_y $fed]
     }
   }
 }
@@ -194,7 +217,11 @@ foreach bump $bumps {
   puts $bump_file "#   $bump"
 }
 dict for {net points} $sources {
-  puts $bump_file "sources.$net = \[[join $points {, }]\]"
+  puts $bump_file "sources.$net = \["
+  for {set first 0} {$first < [llength $points]} {incr first 4} {
+    puts $bump_file "  [join [lrange $points $first [expr {$first + 3}]] {, }],"
+  }
+  puts $bump_file "\]"
 }
 close $bump_file
 
@@ -211,5 +238,8 @@ foreach net {VDD VSS} volts [list $ir_supply 0.0] {
 }
 puts "bumps: [llength $bumps] with [expr {[llength [dict get $sources VDD]] + [llength [dict get $sources VSS]]}] feed points, in $out_dir/bumps.toml"
 
-write_db  $out_dir/$design.odb
+# The database is written only once the points pass their check on the
+# DEF, so that make reruns the stage after a failure.
 write_def $out_dir/$design.def
+exec tclsh $flow_dir/igb_top/check_sources.tcl $out_dir/$design.def $out_dir/bumps.toml >@ stdout 2>@ stderr
+write_db  $out_dir/$design.odb

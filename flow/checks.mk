@@ -173,3 +173,23 @@ cell-breakdown:
 hold-buffers: cell-breakdown
 	env PORT_LIMITS=$(HOLD_PORT_LIMITS) CELLS_DIR=$(CELLS_DIR) DOC=$(HOLD_DOC) \
 	  PORT_RUN=$(PORT_RUN) TOP_RUN=$(TOP_RUN) tclsh $(HOLD_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------------
+
+# Each level's power from its sign-off's instance report, by cell class,
+# unit and SRAM. The partition's tables come first, since the top counts
+# the partition at its own run's figure.
+POWER_SIGNOFF ?= build/signoff
+POWER_DIR     ?= build/checks
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF)/igb_port --build build \
+	  --output $(POWER_DIR)/power_igb_port.txt > /dev/null
+	python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF)/igb_top --build build \
+	  --output $(POWER_DIR)/power_igb_top.txt > /dev/null
+	@sed -n '1,/^$$/p' $(POWER_DIR)/power_igb_port.txt $(POWER_DIR)/power_igb_top.txt

@@ -120,9 +120,12 @@ signoff-ci:
 # run side by side: the partition's sign-off with the top's flow, and the
 # top's sign-off with the project's own checks, which read the layouts
 # only. Each sign-off's output goes to build/signoff_logs and is printed
-# when it ends. Every step runs, and the last line counts the failures.
+# when it ends. The power breakdown reads both sign-offs and the cell
+# breakdown, so it runs last. Every step runs, and the last line counts the
+# failures.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-top clock-report-port reset-x \
-                  scan-shift-port scan-shift-top flat-timing skew-schedule hold-buffers
+                  scan-shift-port scan-shift-top gating-compare flat-timing skew-schedule \
+                  hold-buffers
 SIGNOFF_LOGS   := build/signoff_logs
 
 signoff: synth-port synth-top
@@ -139,7 +142,8 @@ signoff: synth-port synth-top
 	done; \
 	wait $$top || status=1; \
 	cat $(SIGNOFF_LOGS)/igb_top.log; \
-	echo "own checks: $$failed of $(words $(SIGNOFF_CHECKS)) failed"; \
+	$(MAKE) --no-print-directory power-breakdown || failed=$$((failed + 1)); \
+	echo "own checks: $$failed of $(words $(SIGNOFF_CHECKS) power-breakdown) failed"; \
 	test $$status -eq 0 -a $$failed -eq 0
 
 # ----------------------------------------------------------------------------
@@ -151,7 +155,7 @@ signoff: synth-port synth-top
 # Each step runs on its own, so that a failure leaves the later ones to
 # report too. The last line counts them. The flow's own ci-place-port runs
 # the floorplan and placement with their stage checks.
-CI_STEPS := signoff-ci place-port equiv-placed early-port early-top check-floorplan
+CI_STEPS := signoff-ci place-port equiv-placed early-port early-top check-floorplan gating-compare
 
 ci:
 	@mkdir -p build/ci

@@ -216,3 +216,88 @@ below.
      - serious
      - Five header buffers per partition.
      - Bench run single_port_64 (pass).
+
+3 Findings on the clock gates of release 1.1
+============================================
+
+Release 1.1 gates the clock of every SRAM pin with the pin's own enable
+and gates wide data registers that loaded on idle cycles. The plan change
+was reviewed against the requirements alone, with figures taken from the
+kit's Liberty tables. The findings are listed below with the fix and the
+run that covers each. The runs are named in the release note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - An ICGx1 driving one macro clock pin (about 27 fF) gives a 385 ps
+       rise slew and 196 ps of delay at SS, over the SRAM views' 0.227 ns
+       transition limit, and moves 6.6 ps a femtofarad of load.
+     - serious
+     - The layout sizes each macro gate to ICGx4, which drives its pin
+       directly beside it, in place of the pin's driver of release 1.0.
+     - Sign-off electrical check at both levels; the flow's final
+       electrical report.
+   * - P2
+     - The gate's delay scales by 2.4 from FF to SS against 1.78 for the
+       tree's buffers, so a group set to -80 ps at SS with ICGx1 lands about
+       -74 ps at FF, outside 20 ps of its -45 ps target.
+     - moderate
+     - ICGx4 gates. The branch's driver and gates take the threshold
+       flavour that lands the group nearest its target, at the tree stage
+       and again on the routed wires.
+     - make skew-schedule, at SS and FF, from the routed layouts.
+   * - P3
+     - The gate's enable setup is checked at the gate's clock pin, one gate
+       delay ahead of the macro pin and with 55 to 80 ps of setup against
+       the macro's 50 ps, so the combinational enables (rd_en, wr_en, the
+       descriptor queue's read_enable) lose about 95 ps with ICGx4.
+     - moderate
+     - No change: each of these paths closed with the loss at both levels.
+     - Sign-off slack check (clock-gating setup) in both modes at SS and FF.
+   * - P4
+     - Eight gates of ICGx1 take the partition from 4,249.9 to 4,252.0 um2,
+       over its 4,250 um2 goal.
+     - serious
+     - The data1 and st_hcrc registers of the partition, which had enables,
+       are gated instead of fed back through a mux, and the repairs price
+       area lower.
+     - Sign-off cell_area_um2 goal of the partition.
+   * - P5
+     - The plan counted 45 macro gates. 16 two-clock macros in the four
+       partitions and 22 pins at the top need 54 (30 unique).
+     - minor
+     - The specification gives the counts by level.
+     - Count of gate instances in each synthesized netlist.
+   * - P6
+     - A gate of 256 flops drives a subtree, so its clock pin stands about
+       160 ps ahead of its flops, and place_valid must meet the gate's
+       setup that much earlier.
+     - moderate
+     - The register gates are ordinary sinks of the tree, balanced with the
+       other flops. place_valid met its setup at the gates.
+     - Sign-off slack and clocks checks at the top; make flat-timing.
+   * - P7
+     - No run showed that the ports and the SRAMs' contents and read data
+       are unchanged. An equivalence check against release 1.0 cannot,
+       since the gated data registers now hold on idle cycles.
+     - moderate
+     - A lockstep simulation of both releases on the same stimulus compares
+       every port each cycle and every macro access, and asserts that a
+       write implies the chip enable and that a gated pin rises only with
+       its enable.
+     - make gating-compare (tests/gating_compare), seen to fail on four
+       broken copies.
+   * - P8
+     - A single-port payload bank serves at most two reads and two writes of
+       eight pairs a cycle, so it is idle at least half its cycles, more
+       than the two fifths that the plan assumed.
+     - minor
+     - The measured enable duty (0.387) is used in place of the estimate.
+     - Power breakdown of the release's sign-off (runs/power_02.rst).

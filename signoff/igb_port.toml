@@ -152,3 +152,17 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Power and area of release 1.1, beside the locked limits: the partition's
+# workload power at TT below 40 mW, and no growth of its cell area.
+[[goal]]
+figure = "power_mw"
+max    = 40.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 4250

@@ -284,3 +284,16 @@ sources.VSS = [
   ["M9", 361.200, 248.000], ["M9", 361.200, 272.000], ["M9", 361.200, 277.480], ["M9", 361.200, 282.960],
 ]
 
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Power and area of release 1.1, beside the locked limits. The top's power
+# counts each partition at its own run's figure.
+[[goal]]
+figure = "power_mw"
+max    = 405.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 9500

@@ -42,8 +42,32 @@ proc arrival_spread {arrivals} {
   return [list [lindex $values 0] [lindex $values end] [expr {$sum / [llength $values]}]]
 }
 
+# The clock gate whose output drives ITERM's net, or an empty string.
+proc macro_pin_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver getIoType] eq "OUTPUT" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return [$driver getInst]
+    }
+  }
+  return ""
+}
+
+# The iterm by which a macro clock pin hangs on its tree: the pin itself,
+# or the clock input of the gate that drives it.
+proc macro_pin_sink {iterm} {
+  set gate [macro_pin_gate $iterm]
+  if {$gate eq ""} {
+    return $iterm
+  }
+  return [$gate findITerm CLK]
+}
+
 # Clock pins of the macros of MASTER, as a dict from pin name to the clock
-# port whose net drove the pin in the netlist.
+# port whose net drove the pin, or the pin's gate, in the netlist.
 proc macro_clock_pins {master} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -54,7 +78,7 @@ proc macro_clock_pins {master} {
       if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} {
         continue
       }
-      set net [$iterm getNet]
+      set net [[macro_pin_sink $iterm] getNet]
       if {$net eq "NULL"} {
         continue
       }
@@ -62,6 +86,34 @@ proc macro_clock_pins {master} {
     }
   }
   return $pins
+}
+
+# Hangs a macro clock pin on BRANCH at x, y. An ungated pin gets a driver
+# of DRIVER_MASTER named NAME. A gated pin keeps its gate as its driver:
+# the gate becomes GATE_MASTER, stands at x, y, and its clock input joins
+# the branch.
+proc hang_macro_pin {iterm driver_master gate_master name branch x y} {
+  set block [ord::get_db_block]
+  set gate  [macro_pin_gate $iterm]
+  if {$gate eq ""} {
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $driver_master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    [$driver findITerm Y] connect $net
+    [$driver findITerm A] connect $branch
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    return
+  }
+  [$iterm getNet] setSigType CLOCK
+  $gate swapMaster [[ord::get_db] findMaster $gate_master]
+  set clock [$gate findITerm CLK]
+  $clock disconnect
+  $clock connect $branch
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 }
 
 # ----------------------------------------------------------------------------
@@ -138,10 +190,10 @@ proc clamp_to_core {value step {axis x}} {
 # column. The branch is rebuilt with the measured delays until the
 # pins' mean arrival is within TOLERANCE of the aim. Returns the flops'
 # and the pins' mean arrival.
-proc hang_macro_pins {pins root offset tolerance budget driver_master delay_master} {
+proc hang_macro_pins {pins root offset tolerance budget branch_master driver_master gate_master delay_master} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
-  set driver [[ord::get_db] findMaster $driver_master]
+  set driver [[ord::get_db] findMaster $branch_master]
   set delay  [[ord::get_db] findMaster $delay_master]
 
   # Pins and their middle.
@@ -168,14 +220,7 @@ proc hang_macro_pins {pins root offset tolerance budget driver_master delay_mast
   set index 0
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] found x y
-    set local [odb::dbNet_create $block ${stem}_pin_net_$index]
-    $local setSigType CLOCK
-    $iterm connect $local
-    set inst [odb::dbInst_create $block $driver ${stem}_pin_$index]
-    [$inst findITerm Y] connect $local
-    [$inst findITerm A] connect $branch
-    $inst setLocation [expr {$x + round(0.5 * $dbu)}] $y
-    $inst setPlacementStatus PLACED
+    hang_macro_pin $iterm $driver_master $gate_master ${stem}_pin_$index $branch [expr {$x + round(0.5 * $dbu)}] $y
     incr index
   }
 
@@ -290,5 +335,99 @@ proc hang_macro_pins {pins root offset tolerance budget driver_master delay_mast
       puts "clocks: $root tree delayed by $root_delays buffers at the port"
     }
   }
+
+  # A delay buffer moves the pins by 12 to 40 ps, more than the
+  # tolerance, so the branch's driver and gates then take the threshold
+  # flavour that lands the pins nearest the aim.
+  set gates {}
+  foreach iterm $iterms {
+    set gate [macro_pin_gate $iterm]
+    if {$gate ne ""} {
+      lappend gates $gate
+    }
+  }
+  lassign [arrival_spread [flop_clock_arrivals $root]] flop_low flop_high flop_mean
+  set mean [tune_flavours [list [list [lindex $chain 0]] $gates] $pins [expr {$flop_mean - $offset}]]
+  puts [format "clocks: %s flavours set, macro pins %.1f ps, offset %.1f ps" $root $mean [expr {$mean - $flop_mean}]]
   return [list $flop_mean $mean]
 }
+
+# Mean arrival of PINS, each a full pin name
+proc pins_mean_arrival {pins} {
+  lassign [arrival_spread [lmap pin $pins {list $pin [get_property [get_pins $pin] arrival_max_rise]}]] low high mean
+  return $mean
+}
+
+# The master of the same cell in another threshold flavour (R, L or SL)
+proc flavour_master {master flavour} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_$flavour" name
+  return [[ord::get_db] findMaster $name]
+}
+
+# Tries every threshold flavour for each group of GROUPS (a list of
+# instance lists whose members change together) and keeps the set that
+# lands the mean arrival of PINS nearest AIM. Returns that mean.
+proc tune_flavours {groups pins aim} {
+  set groups [lsearch -all -inline -not -exact $groups {}]
+  set masters [lmap group $groups {lmap inst $group {[$inst getMaster] getName}}]
+  set best_cost 1e9
+  set best {}
+  set count [expr {round(pow(3, [llength $groups]))}]
+  for {set code 0} {$code < $count} {incr code} {
+    set choice {}
+    set rest $code
+    foreach group $groups names $masters {
+      set flavour [lindex {L SL R} [expr {$rest % 3}]]
+      set rest [expr {$rest / 3}]
+      foreach inst $group name $names {
+        set master [flavour_master $name $flavour]
+        if {$master ne "NULL" && [$master getName] ne [[$inst getMaster] getName]} {
+          $inst swapMaster $master
+        }
+      }
+      lappend choice $flavour
+    }
+    set cost [expr {abs([pins_mean_arrival $pins] - $aim)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $choice
+    }
+  }
+  foreach group $groups names $masters flavour $best {
+    foreach inst $group name $names {
+      set master [flavour_master $name $flavour]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+      }
+    }
+  }
+  return [pins_mean_arrival $pins]
+}
+
+# Sets the flavours of each macro branch of MASTER again on the present
+# parasitics: the branch's driver and the pins' gates.
+proc retune_macro_branches {master offset} {
+  set groups {}
+  dict for {pin net} [macro_clock_pins $master] {
+    dict lappend groups $net $pin
+  }
+  dict for {net pins} $groups {
+    set root [regsub {_macro_net$} $net ""]
+    set driver [[[[ord::get_db_block] findNet $net] getFirstOutput] getInst]
+    set gates {}
+    foreach pin $pins {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set pin_name  [string range $pin [expr {[string last / $pin] + 1}] end]
+      set gate [macro_pin_gate [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]]
+      if {$gate ne ""} {
+        lappend gates $gate
+      }
+    }
+    lassign [arrival_spread [flop_clock_arrivals $root]] low high flop_mean
+    set before [pins_mean_arrival $pins]
+    set mean [tune_flavours [list [list $driver] $gates] $pins [expr {$flop_mean - $offset}]]
+    puts [format "clocks: %s branch offset %.1f ps, %.1f ps with flavours set again" $root \
+      [expr {$before - $flop_mean}] [expr {$mean - $flop_mean}]]
+  }
+}
+

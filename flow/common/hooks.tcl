@@ -43,6 +43,12 @@ proc flow_repair_case_ports {args} {
   repair_design {*}$args
 }
 
+# Price of cell area against period in the repairs' sizing and buffering.
+# OpenROAD's repairs take no such price, so they run at their own.
+proc flow_area_price {price} {
+  puts "hooks: repairs run at their own area price, not $price"
+}
+
 # Setup repair held to the cells of failing paths. OpenROAD's repair_timing
 # works from the failing endpoints already and takes the arguments as given.
 proc flow_narrow_repair {args} {

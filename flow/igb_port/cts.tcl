@@ -18,6 +18,7 @@ read_platform_libs $macro_masters SS SS
 read_platform_libs $macro_masters FF FF
 source $flow_dir/common/rc.tcl
 set_dont_use [concat $::dont_use_cells $place_dont_use]
+flow_area_price $repair_area_price
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 with_output_to_variable sdc_log { read_sdc $::env(SDC) }
@@ -29,13 +30,13 @@ set block [ord::get_db_block]
 # Tree
 # ----------------------------------------------------------------------------
 
-# The macros' clock pins come off their port nets, so the tree balances the
-# flops alone.
+# The macros' clock pins, or the clock inputs of their gates, come off
+# their port nets, so the tree balances the flops alone.
 set macro_pins [macro_clock_pins $fifo_master]
 dict for {pin root} $macro_pins {
   set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
   set pin_name  [string range $pin [expr {[string last / $pin] + 1}] end]
-  [[$block findInst $inst_name] findITerm $pin_name] disconnect
+  [macro_pin_sink [[$block findInst $inst_name] findITerm $pin_name]] disconnect
 }
 puts "cts: [dict size $macro_pins] macro clock pins off the tree"
 
@@ -56,7 +57,7 @@ puts $report [format "%-10s %8s %8s %8s %8s %12s %12s" clock min_ps max_ps mean_
 foreach root [lsort -unique [dict values $macro_pins]] {
   set pins [dict keys [dict filter $macro_pins value $root]]
   hang_macro_pins $pins $root $macro_offset $macro_tolerance [dict get $clock_budget $root] \
-    $macro_clock_driver $macro_clock_delay
+    $macro_branch_driver $macro_clock_driver $macro_gate_cell $macro_clock_delay
   lassign [arrival_spread [flop_clock_arrivals $root]] low high mean
   lassign [arrival_spread [lmap pin $pins {list $pin [get_property [get_pins $pin] arrival_max_rise]}]] \
     macro_low macro_high macro_mean

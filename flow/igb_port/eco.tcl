@@ -11,6 +11,7 @@ set mode     $::env(MODE)
 source $::env(SETTINGS)
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/checks.tcl
+source $flow_dir/common/clocks.tcl
 source $flow_dir/common/report.tcl
 source $flow_dir/common/hooks.tcl
 
@@ -20,6 +21,7 @@ read_platform_libs $macro_masters SS SS
 read_platform_libs $macro_masters FF FF
 source $flow_dir/common/rc.tcl
 set_dont_use [concat $::dont_use_cells $place_dont_use]
+flow_area_price $repair_area_price
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set ::clock_tree_built 1
@@ -37,6 +39,13 @@ proc extract_and_read {name} {
 }
 
 extract_and_read eco_${mode}_before
+
+# The routed branches came about 11 ps later than on the global routes, so
+# their flavours are set once more on the extracted wires, ahead of the
+# functional mode's repair. Same-footprint swaps need no new wires.
+if {$mode eq "func"} {
+  retune_macro_branches $fifo_master $macro_offset
+}
 report_corners eco_${mode}_before
 
 set block [ord::get_db_block]

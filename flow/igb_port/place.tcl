@@ -8,11 +8,13 @@ set out_dir  $::env(OUT_DIR)
 source $::env(SETTINGS)
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/checks.tcl
+source $flow_dir/common/hooks.tcl
 
 read_db $::env(IN_DB)
 read_platform_libs $macro_masters SS
 source $flow_dir/common/rc.tcl
 set_dont_use [concat $::dont_use_cells $place_dont_use]
+flow_area_price $repair_area_price
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------

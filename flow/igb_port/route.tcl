@@ -8,6 +8,7 @@ set out_dir  $::env(OUT_DIR)
 source $::env(SETTINGS)
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/checks.tcl
+source $flow_dir/common/clocks.tcl
 source $flow_dir/common/report.tcl
 source $flow_dir/common/hooks.tcl
 
@@ -17,6 +18,7 @@ read_platform_libs $macro_masters SS SS
 read_platform_libs $macro_masters FF FF
 source $flow_dir/common/rc.tcl
 set_dont_use [concat $::dont_use_cells $place_dont_use]
+flow_area_price $repair_area_price
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set ::clock_tree_built 1
@@ -33,6 +35,10 @@ global_route -verbose -congestion_report_file $out_dir/congestion.rpt
 puts "time: global route [expr {[clock seconds] - $stage_start}] s"
 estimate_parasitics -global_routing
 report_corners global_route
+
+# The routed rx branch came about 11 ps later than the tree stage's
+# estimate, so the branches' flavours are set again on the global routes.
+retune_macro_branches $fifo_master $macro_offset
 
 # Repair on the routes' parasitics, then route again only what moved.
 set stage_start [clock seconds]

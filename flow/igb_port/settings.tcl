@@ -146,12 +146,22 @@ set cts_root_buffer     BUFx12f_ASAP7_75t_L
 set macro_offset        80.0
 set macro_tolerance     10.0
 set clock_budget        {core_clk 215.0 rx_clk 250.0}
+set macro_branch_driver BUFx12f_ASAP7_75t_L
 set macro_clock_driver  BUFx6f_ASAP7_75t_L
 set macro_clock_delay   BUFx2_ASAP7_75t_R
+
+# A gated macro pin is driven by its own gate, sized up in place of the
+# pin's driver. ICGx1 with a driver behind it put the pins 47 ps later
+# than the offset allows, even straight from the port.
+set macro_gate_cell     ICGx4_ASAP7_75t_SL
 
 # Hold is repaired to 10 ps above the limit, for the 4 to 6 ps that flat
 # timing at the top loses inside a block and the corner's own spread.
 set setup_margin        5.0
+
+# Area is priced low in the repairs' sizing and buffering, as at the top,
+# and near misses get no higher price.
+set repair_area_price   0.2
 set hold_margin         10.0
 
 # ----------------------------------------------------------------------------

@@ -21,6 +21,7 @@ read_liberty -corner SS $::env(PORT_SLOW)
 read_liberty -corner FF $::env(PORT_FAST)
 source $flow_dir/common/rc.tcl
 set_dont_use $::dont_use_cells
+flow_area_price $repair_area_price
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 with_output_to_variable sdc_log { read_sdc $::env(SDC) }
@@ -34,8 +35,8 @@ set root_net [[[$block findInst $core_clock_mux] findITerm Y] getNet]
 # Tree
 # ----------------------------------------------------------------------------
 
-# The SRAM clock pins come off the mux net, so the tree balances the top
-# flops and the partitions alone.
+# The SRAM clock pins, or the clock inputs of their gates, come off the
+# mux net, so the tree balances the top flops and the partitions alone.
 set macro_iterms {}
 foreach iterm [$root_net getITerms] {
   set master [[$iterm getInst] getMaster]
@@ -43,8 +44,19 @@ foreach iterm [$root_net getITerms] {
     lappend macro_iterms $iterm
   }
 }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set gate [macro_pin_gate $iterm]
+    if {$gate ne "" && [[[$gate findITerm CLK] getNet] getName] eq [$root_net getName]} {
+      lappend macro_iterms $iterm
+    }
+  }
+}
 foreach iterm $macro_iterms {
-  $iterm disconnect
+  [macro_pin_sink $iterm] disconnect
 }
 puts "cts: [llength $macro_iterms] macro clock pins off the tree"
 
@@ -199,10 +211,8 @@ dict for {quarter members} $quarters {
   new_buffer $macro_group_driver macro_clock_quarter_$quarter $qx $qy $trunk_net $quarter_net
   foreach member $members {
     lassign $member iterm x y
-    set pin_net [clock_net macro_clock_pin_$index]
-    $iterm disconnect
-    $iterm connect $pin_net
-    new_buffer $macro_clock_driver macro_clock_pin_$index [expr {$x + 0.6 * $dbu}] $y $quarter_net $pin_net
+    hang_macro_pin $iterm $macro_clock_driver $macro_gate_cell macro_clock_pin_$index $quarter_net \
+      [expr {round($x + 0.6 * $dbu)}] $y
     incr index
   }
 }
@@ -271,6 +281,16 @@ for {set round 0} {$round < 6} {incr round} {
     break
   }
 }
+
+# The step of a delay buffer is wider than the tolerance, so the branch's
+# drivers and the pins' gates then take the threshold flavours that land
+# the pins nearest the aim.
+set groups [list $tap [list [$block findInst macro_clock_trunk]] \
+  [lmap quarter [dict keys $quarters] {$block findInst macro_clock_quarter_$quarter}] \
+  [lsearch -all -inline -not -exact [lsort -unique [lmap iterm $macro_iterms {macro_pin_gate $iterm}]] {}]]
+lassign [arrival_spread [flop_clock_arrivals core_clk]] flop_low flop_high flop_mean
+set mean [tune_flavours $groups $pin_names [expr {$flop_mean - $macro_offset}]]
+puts [format "cts: branch flavours set, offset %.1f ps" [expr {$mean - $flop_mean}]]
 global_connect
 detailed_placement
 

@@ -21,6 +21,7 @@ read_liberty -corner SS $::env(PORT_SLOW)
 read_liberty -corner FF $::env(PORT_FAST)
 source $flow_dir/common/rc.tcl
 set_dont_use $::dont_use_cells
+flow_area_price $repair_area_price
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set ::clock_tree_built 1
@@ -171,6 +172,45 @@ if {$error > $eco_tap_tolerance} {
   }
   puts "eco: $steps delay buffers added ahead of the macro branch tap"
 }
+
+# A delay buffer moves the group by about 39 ps at SS, twice the
+# tolerance, so the branch's tap, trunk and quarter drivers and the pins'
+# gates then take the threshold flavours that land it nearest its target.
+proc macro_branch_cells {} {
+  set groups [dict create tap {} trunk {} quarter {} gate {}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match macro_clock_tap_* $name]} {
+      dict lappend groups tap $inst
+    } elseif {$name eq "macro_clock_trunk"} {
+      dict lappend groups trunk $inst
+    } elseif {[string match macro_clock_quarter_* $name]} {
+      dict lappend groups quarter $inst
+    } elseif {[[$inst getMaster] getName] in $::macro_masters} {
+      foreach iterm [$inst getITerms] {
+        set gate [macro_pin_gate $iterm]
+        if {$gate ne ""} {
+          dict lappend groups gate $gate
+        }
+      }
+    }
+  }
+  return [dict values $groups]
+}
+
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $macro_masters} {
+    foreach iterm [$inst getITerms] {
+      if {[string match *clk [[$iterm getMTerm] getName]]} {
+        lappend macro_pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+}
+lassign [arrival_spread [flop_clock_arrivals core_clk]] low high flop_mean
+tune_flavours [macro_branch_cells] $macro_pins [expr {$flop_mean - $macro_offset}]
+puts [format "eco: macro group offset %.1f ps with the branch's flavours set" [macro_group_offset]]
 
 # ----------------------------------------------------------------------------
 # Scan clock chains to the rx muxes

@@ -8,6 +8,7 @@ set out_dir  $::env(OUT_DIR)
 source $::env(SETTINGS)
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/checks.tcl
+source $flow_dir/common/hooks.tcl
 source $flow_dir/igb_top/reports.tcl
 
 read_db $::env(IN_DB)

@@ -204,6 +204,7 @@ set macro_clock_driver  BUFx6f_ASAP7_75t_L
 set macro_group_driver  BUFx12f_ASAP7_75t_L
 set macro_trunk_driver  BUFx12f_ASAP7_75t_L
 set macro_clock_delay   BUFx2_ASAP7_75t_R
+set macro_gate_cell     ICGx4_ASAP7_75t_L
 
 # Routes came 60 ps slower than the tree stage's estimate (run top_route_09),
 # so setup is repaired there with half of that in hand.
@@ -211,6 +212,13 @@ set setup_margin        30.0
 set hold_margin         10.0
 set design_slew_margin  30
 set design_cap_margin   20
+
+# From the tree stage on, area is priced at a sixth of the repairs' stock
+# far-from-target price and near misses get no higher one: at the stock
+# price the setup repair after the tree upsized 17,751 cells for 1,283 um2,
+# at 0.2 it closed the same paths for 514 um2. Placement keeps the stock
+# price, since at 0.2 its layout overflowed 105 edges in the centre.
+set repair_area_price   0.2
 
 # The kit's delay cells are barred with the other xp cells, and are freed
 # for hold repair alone. Without them the shift links between the top's

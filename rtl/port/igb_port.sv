@@ -323,6 +323,7 @@ module igb_port (
   igb_port_crc u_crc (
     .clk              (core_clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .crc_take         (crc_take),
     .crc_start        (crc_start),
     .crc_full         (crc_full),

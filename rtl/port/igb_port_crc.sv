@@ -6,6 +6,7 @@
 module igb_port_crc (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         crc_take,
   input  logic         crc_start,
@@ -152,10 +153,18 @@ module igb_port_crc (
 
   // Last beats reach this point at least two cycles apart, so the data is
   // loaded a stage early and held until the first step has used it.
-  always_ff @(posedge clk) begin
-    if (tail_valid) begin
-      data1 <= tail_data;
-    end
+  logic data1_clk;
+
+  igb_clock_gate u_data1_gate (
+    .clk       (clk),
+    .enable    (tail_valid),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .gated_clk (data1_clk)
+  );
+
+  always_ff @(posedge data1_clk) begin
+    data1 <= tail_data;
   end
 
   always_ff @(posedge clk) begin

@@ -24,13 +24,35 @@ module igb_port_fifo (
   // Beat data, four macros side by side
   // --------------------------------------------------------------------------
 
+  // Each macro clock pin has a gate of its own beside it, opened by the
+  // pin's own enable, so that the macro sees no edge on an idle cycle. The
+  // macros have no reset, so the gates do not open in reset.
   for (genvar m = 0; m < 4; m++) begin : g_ram
+    logic write_clk;
+    logic read_clk;
+
+    igb_clock_gate u_write_gate (
+      .clk       (wr_clk),
+      .enable    (wr_en),
+      .rst       (1'b0),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
+
+    igb_clock_gate u_read_gate (
+      .clk       (rd_clk),
+      .enable    (rd_en),
+      .rst       (1'b0),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk)
+    );
+
     igb_ram_rf64 u_ram (
-      .wr_clk  (wr_clk),
+      .wr_clk  (write_clk),
       .wr_en   (wr_en),
       .wr_addr (wr_addr),
       .wr_data (wr_data[64*m +: 64]),
-      .rd_clk  (rd_clk),
+      .rd_clk  (read_clk),
       .rd_en   (rd_en),
       .rd_addr (rd_addr),
       .rd_data (rd_data[64*m +: 64])

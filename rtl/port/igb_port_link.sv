@@ -128,10 +128,27 @@ module igb_port_link (
       end else if (cut_valid && cut_buffer == 3'(b)) begin
         st_cut[b]    <= 1'b1;
       end
-      if (hcrc_valid && hcrc_buffer == 3'(b)) begin
-        st_hcrc[b] <= hcrc;
-      end
     end
+  end
+
+  // Each header CRC loads once a frame, behind a gate of its own.
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_hcrc
+    logic        hcrc_clk;
+    logic [31:0] value;
+
+    igb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (hcrc_valid && hcrc_buffer == 3'(b)),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .gated_clk (hcrc_clk)
+    );
+
+    always_ff @(posedge hcrc_clk) begin
+      value <= hcrc;
+    end
+
+    assign st_hcrc[b] = value;
   end
 
   // Flags restart when the buffer is released, before it is allocated again.

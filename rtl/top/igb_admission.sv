@@ -34,6 +34,7 @@ module igb_admission (
   output logic             write_valid,
   output logic             write_pair,
   output logic [5:0]       write_row,
+  output logic             write_header_valid,
   output logic [511:0]     write_header,
 
   // configuration requests from port 0
@@ -159,6 +160,8 @@ module igb_admission (
   end
 
   // The partition admitted in the last cycle still holds its header.
+  assign write_header_valid = write_next;
+
   always_comb begin
     write_header = '0;
     for (int p = 0; p < 4; p++) begin

@@ -6,6 +6,7 @@
 module igb_desc_queue (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // reservation, one request per partition
   input  logic [3:0]       rsv_request,
@@ -81,11 +82,33 @@ module igb_desc_queue (
   logic [63:0] read_data;
   logic [7:0]  read_pending;
 
+  // Each clock pin of the store has a gate of its own, opened by the pin's
+  // own enable. The store has no reset, so the gates do not open in reset.
+  logic store_write_clk;
+  logic store_read_clk;
+
+  igb_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (complete_valid),
+    .rst       (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (store_write_clk)
+  );
+
+  igb_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_enable),
+    .rst       (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (store_read_clk)
+  );
+
   igb_ram_rf128 u_store (
-    .clk     (clk),
+    .wr_clk  (store_write_clk),
     .wr_en   (complete_valid),
     .wr_addr ({complete_queue, complete_slot}),
     .wr_data ({6'd0, complete_data}),
+    .rd_clk  (store_read_clk),
     .rd_en   (read_enable),
     .rd_addr (read_address),
     .rd_data (read_data)
@@ -165,14 +188,20 @@ module igb_desc_queue (
   end
 
   // Head descriptors are read only while head_valid is set, so they take
-  // no reset.
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 8; q++) begin
-      if (bypass[q]) begin
-        head_data[q] <= complete_data;
-      end else if (in_flight[q]) begin
-        head_data[q] <= read_data[57:0];
-      end
+  // no reset. Each loads behind a gate of its own.
+  for (genvar q = 0; q < 8; q++) begin : g_head
+    logic head_clk;
+
+    igb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (bypass[q] | in_flight[q]),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_data[q] <= bypass[q] ? complete_data : read_data[57:0];
     end
   end
 

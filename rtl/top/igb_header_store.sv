@@ -6,6 +6,7 @@
 module igb_header_store (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // registered grant
   input  logic         read_valid,
@@ -17,6 +18,7 @@ module igb_header_store (
   input  logic         write_valid,
   input  logic         write_pair,
   input  logic [5:0]   write_row,
+  input  logic         write_header_valid,
   input  logic [511:0] write_header,
 
   // selected header, in the cycle after the macro access
@@ -57,9 +59,33 @@ module igb_header_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The header stages load only for an admitted header, which the macros
+  // write in the cycle after write_data loads.
+  logic stage_clk;
+  logic data_clk;
+
+  igb_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (write_header_valid),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  igb_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (write_valid),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     write_stage <= write_header;
-    write_data  <= write_stage;
+  end
+
+  always_ff @(posedge data_clk) begin
+    write_data <= write_stage;
   end
 
   // ==========================================================================
@@ -68,9 +94,31 @@ module igb_header_store (
 
   logic [1:0][511:0] pair_read_data;
 
+  // Each macro clock pin has a gate of its own beside it, opened by the
+  // pair's registered enable. The macros have no reset, so the gates do
+  // not open in reset.
   for (genvar k = 0; k < 2; k++) begin : g_pair
+    logic low_clk;
+    logic high_clk;
+
+    igb_clock_gate u_low_gate (
+      .clk       (clk),
+      .enable    (pair_enable[k]),
+      .rst       (1'b0),
+      .scan_en   (scan_en),
+      .gated_clk (low_clk)
+    );
+
+    igb_clock_gate u_high_gate (
+      .clk       (clk),
+      .enable    (pair_enable[k]),
+      .rst       (1'b0),
+      .scan_en   (scan_en),
+      .gated_clk (high_clk)
+    );
+
     igb_ram_sp64x256 u_low (
-      .clk     (clk),
+      .clk     (low_clk),
       .en      (pair_enable[k]),
       .wr      (pair_write[k]),
       .addr    (pair_address[k]),
@@ -79,7 +127,7 @@ module igb_header_store (
     );
 
     igb_ram_sp64x256 u_high (
-      .clk     (clk),
+      .clk     (high_clk),
       .en      (pair_enable[k]),
       .wr      (pair_write[k]),
       .addr    (pair_address[k]),

@@ -8,6 +8,7 @@ module igb_payload #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // registered grant: cells 0 and 1 of a body flit
   input  logic                  read_valid,
@@ -76,12 +77,23 @@ module igb_payload #(
   // ==========================================================================
 
   // Each pair registers its own write data, selected in the placement
-  // cycle, so that the register can stand by the pair. It needs no reset,
-  // because the select is zero while the scheduler is in reset.
+  // cycle, so that the register can stand by the pair. It loads only in a
+  // placement cycle and needs no reset, because the banks read it only
+  // when bank_write is set.
   logic [PAIRS-1:0][255:0] pair_write_data;
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < PAIRS; j++) begin
+  for (genvar j = 0; j < PAIRS; j++) begin : g_write
+    logic write_clk;
+
+    igb_clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    (place_valid[j]),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
       logic [255:0] selected;
       selected = '0;
       for (int p = 0; p < 4; p++) begin
@@ -97,9 +109,31 @@ module igb_payload #(
 
   logic [PAIRS-1:0][255:0] pair_read_data;
 
+  // Each macro clock pin has a gate of its own beside it, opened by the
+  // bank's registered enable, so that the macro sees no edge on an idle
+  // cycle. The macros have no reset, so the gates do not open in reset.
   for (genvar j = 0; j < PAIRS; j++) begin : g_pair
+    logic low_clk;
+    logic high_clk;
+
+    igb_clock_gate u_low_gate (
+      .clk       (clk),
+      .enable    (bank_enable[j]),
+      .rst       (1'b0),
+      .scan_en   (scan_en),
+      .gated_clk (low_clk)
+    );
+
+    igb_clock_gate u_high_gate (
+      .clk       (clk),
+      .enable    (bank_enable[j]),
+      .rst       (1'b0),
+      .scan_en   (scan_en),
+      .gated_clk (high_clk)
+    );
+
     igb_ram_sp256x128 u_low (
-      .clk     (clk),
+      .clk     (low_clk),
       .en      (bank_enable[j]),
       .wr      (bank_write[j]),
       .addr    (bank_address[j]),
@@ -108,7 +142,7 @@ module igb_payload #(
     );
 
     igb_ram_sp256x128 u_high (
-      .clk     (clk),
+      .clk     (high_clk),
       .en      (bank_enable[j]),
       .wr      (bank_write[j]),
       .addr    (bank_address[j]),

@@ -355,6 +355,7 @@ module igb_top #(
   logic                   header_write_valid;
   logic                   header_write_pair;
   logic [5:0]             header_write_row;
+  logic                   header_data_valid;
   logic [511:0]           header_write_data;
   logic                   config_ready;
   logic                   config_valid;
@@ -367,38 +368,40 @@ module igb_top #(
   logic [7:0]             queue_high;
 
   igb_admission u_admission (
-    .clk              (clk),
-    .rst              (rst),
-    .request_valid    (request_valid),
-    .request_header   (request_header),
-    .request_status   (request_status),
-    .request_class    (request_class),
-    .request_config   (request_config),
-    .request_slot     (request_slot),
-    .request_top_trim (request_top_trim),
-    .request_end      (request_end),
-    .request_hold     (request_hold),
-    .request_take     (request_take),
-    .complete_valid   (complete_valid),
-    .complete_queue   (complete_queue),
-    .complete_slot    (complete_slot),
-    .complete_data    (complete_data),
-    .busy_valid       (header_busy_valid),
-    .busy_pair        (header_busy_pair),
-    .write_valid      (header_write_valid),
-    .write_pair       (header_write_pair),
-    .write_row        (header_write_row),
-    .write_header     (header_write_data),
-    .config_ready     (config_ready),
-    .config_valid     (config_valid),
-    .config_fields    (config_fields),
-    .count_admitted   (count_admitted),
-    .count_discarded  (count_discarded)
+    .clk                (clk),
+    .rst                (rst),
+    .request_valid      (request_valid),
+    .request_header     (request_header),
+    .request_status     (request_status),
+    .request_class      (request_class),
+    .request_config     (request_config),
+    .request_slot       (request_slot),
+    .request_top_trim   (request_top_trim),
+    .request_end        (request_end),
+    .request_hold       (request_hold),
+    .request_take       (request_take),
+    .complete_valid     (complete_valid),
+    .complete_queue     (complete_queue),
+    .complete_slot      (complete_slot),
+    .complete_data      (complete_data),
+    .busy_valid         (header_busy_valid),
+    .busy_pair          (header_busy_pair),
+    .write_valid        (header_write_valid),
+    .write_pair         (header_write_pair),
+    .write_row          (header_write_row),
+    .write_header_valid (header_data_valid),
+    .write_header       (header_write_data),
+    .config_ready       (config_ready),
+    .config_valid       (config_valid),
+    .config_fields      (config_fields),
+    .count_admitted     (count_admitted),
+    .count_discarded    (count_discarded)
   );
 
   igb_desc_queue u_desc_queue (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .rsv_request    (rsv_request),
     .rsv_class      (rsv_class),
     .rsv_room       (rsv_room),
@@ -524,16 +527,18 @@ module igb_top #(
   logic [8:0]             pool_delta;
 
   igb_header_store u_header_store (
-    .clk          (clk),
-    .rst          (rst),
-    .read_valid   (grant_header),
-    .read_pair    (grant_header_pair),
-    .read_row     (grant_header_row),
-    .write_valid  (header_write_valid),
-    .write_pair   (header_write_pair),
-    .write_row    (header_write_row),
-    .write_header (header_write_data),
-    .header       (header)
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .read_valid         (grant_header),
+    .read_pair          (grant_header_pair),
+    .read_row           (grant_header_row),
+    .write_valid        (header_write_valid),
+    .write_pair         (header_write_pair),
+    .write_row          (header_write_row),
+    .write_header_valid (header_data_valid),
+    .write_header       (header_write_data),
+    .header             (header)
   );
 
   igb_payload #(
@@ -541,6 +546,7 @@ module igb_top #(
   ) u_payload (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .read_valid   (grant_body),
     .read_pair0   (grant_pair0),
     .read_row0    (grant_row0),

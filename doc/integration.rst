@@ -343,7 +343,11 @@ Every SRAM macro (fakeregfile_64x64 in the partition, fakeram_256x128,
 fakeram7_64x256 and fakeregfile_128x64 at the top) has one Liberty view, at
 typical (0.7 V, 25 C), which is read at every corner with a 10% derate both
 ways in place of the 5% on library cells. The kit has no layout for them.
-The items below rest on these views and are estimates.
+Each clock pin of each macro is driven by a clock gate that its own enable
+opens, so a macro sees an edge only in a cycle with an access. A memory
+model that is put in place of a view must therefore hold its contents and
+read data without a clock edge, as the views' behaviour does. The items
+below rest on these views and are estimates.
 
 * Setup of every path through a macro at SS: the payload read, the header
   store and descriptor reads at the top, and the rx FIFO read in the

@@ -466,7 +466,8 @@ corner (0.7 V, 25 C), so figures that rest on them are estimates.
      - descriptor queue
 
 At 16 payload banks the design holds 37 macros, 16 in the partitions and 21
-at the top. Each model gives 218 ps access and 50 ps setup and hold at each
+at the top. Each macro clock pin is gated by the macro's own enable
+(section 5.5). Each model gives 218 ps access and 50 ps setup and hold at each
 input.
 
 5 Clocking
@@ -568,6 +569,63 @@ checked with the offset, and their input registers stand beside the macro
 pins. The hold repair that remains must stay under 8% of cell area in a
 partition and 10% at the top. No offset exceeds 150 ps.
 
+The groups are measured at the macro clock pins, behind their gates
+(section 5.5). A branch is first set in steps of one delay buffer, 12 to
+46 ps, and its driver and gates then take the threshold flavour (SLVT, LVT
+or RVT) that lands the group nearest its target, in steps of 3 to 12 ps.
+The partition sets its flavours at the tree stage, on the global routes and
+on the extracted wires, the top at the tree stage and on the extracted
+wires.
+
+5.5 Clock gates
+---------------
+
+Every clock gate is an igb_clock_gate, a wrapper of the kit's ICG cell with
+scan_en as its test enable. The gates of each level are listed below. A
+register gate opens while its domain's synchronized reset is asserted
+(section 6). An SRAM gate has its reset input tied low, because the SRAMs
+have no reset.
+
+============ ================================== ===== ==============================
+Level        Gates                              Count Enable
+============ ================================== ===== ==============================
+igb_port     rx FIFO wclk, one a macro          4     wr_en, the macros' wen_in
+igb_port     rx FIFO rclk, one a macro          4     rd_en, the macros' ren_in
+igb_port     rx FIFO sideband entries           64    write of the entry
+igb_port     header buffer halves               10    header write of the half
+igb_port     link queue entries, out, skid      6     push of the entry, move, load
+igb_port     CRC stage data (data1)             1     tail_valid
+igb_port     header CRCs (st_hcrc)              5     hcrc_valid of the buffer
+igb_top      payload bank clk, one a macro      16    bank_enable of the pair
+igb_top      header store clk, one a macro      4     pair_enable of the pair
+igb_top      descriptor store wclk and rclk     2     complete_valid, read_enable
+igb_top      payload write data, one a pair     8     place_valid of the pair
+igb_top      header write stages                2     write_header_valid, write_valid
+igb_top      head descriptors, one a queue      8     bypass or read of the queue
+igb_top      ingress registers, four a unit     16    load of the register
+============ ================================== ===== ==============================
+
+The partition holds 94 gates and the top 56, of which 54 gate SRAM pins in
+all. An SRAM gate's enable is the signal on the macro's own enable pin in
+the same cycle. An SRAM writes and updates its read data only with that
+enable high at an edge, so a cycle without an edge equals one with the
+enable low, and the ports and the SRAM contents are those of a design
+without these gates (*Project checks*, the lockstep comparison). The
+gated data registers hold their value on idle cycles where they loaded
+zero before, and are read only when their valid or write bit is set.
+
+In the layout each SRAM gate is sized to ICGx4 and stands beside its pin,
+which it drives in place of the pin's driver, with its clock input on the
+level's early macro branch. Its enable is timed against the gate's clock
+pin, one gate delay ahead of the macro pin, and with the gate's setup of
+55 to 80 ps in place of the macro's 50 ps. A register gate is a sink of
+its level's tree and is balanced with the flops.
+
+The enables' duty on the sustained workload (run power_01) sets what the
+gates save. The partition's read enables are high 51.9% of the time and
+its write enables 74.8%, the payload banks' 38.7% and those of the header
+store and descriptor queue about 4%.
+
 6 Resets
 ========
 
@@ -654,8 +712,8 @@ igb_top      24        core_clk                      64 to 87
 
 The scan flops are SDFH cells, which have only QN, so each flop inverts and
 a chain's output is its input inverted once per flop. Clock gates
-(igb_clock_gate on ICGx1) take scan_en as their test enable and are open in
-shift mode. scan_en is distributed through a buffer tree in each level.
+(igb_clock_gate, section 5.5) take scan_en as their test enable and are
+open in shift mode, the SRAM gates too. scan_en is distributed through a buffer tree in each level.
 
 8 Floorplan
 ===========

@@ -31,8 +31,8 @@ FLAT_PORT_V    ?= $(PORT_BUILD)/final/igb_port.v
 FLAT_PORT_SPEF ?= $(PORT_BUILD)/final/igb_port.spef
 
 # The runs that built the present layouts, named in the generated documents
-PORT_RUN ?= port_route_04
-TOP_RUN  ?= top_route_15
+PORT_RUN ?= port_route_05
+TOP_RUN  ?= top_route_16
 
 flat_env = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
   TOP_SETTINGS=$(abspath $(TOP_SETTINGS)) PORT_SETTINGS=$(abspath $(PORT_SETTINGS)) \

@@ -145,13 +145,13 @@ $(TOP_ROUTE): $(TOP_CTS) flow/igb_top/route.tcl $(TOP_STAGE_INPUTS)
 	env $(top_timed_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) \
 	  /usr/bin/time -f "route-top: %e s, %M KB" $(PNR_RUN) $(PNR_LOG) $(@D)/route.log flow/igb_top/route.tcl
 
-$(TOP_ECO): $(TOP_ROUTE) flow/igb_top/eco.tcl $(TOP_STAGE_INPUTS)
+$(TOP_ECO): $(TOP_ROUTE) flow/igb_top/eco.tcl flow/igb_top/limits.tcl $(TOP_STAGE_INPUTS)
 	mkdir -p $(@D)
 	env $(top_timed_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) \
 	  /usr/bin/time -f "eco-top: %e s, %M KB" $(PNR_RUN) $(PNR_LOG) $(@D)/eco.log flow/igb_top/eco.tcl
 
 # Hold in the shift mode, on the routed database of the ECO
-$(TOP_SHIFT): $(TOP_ECO) flow/igb_top/shift.tcl $(TOP_SHIFT_SDC) $(TOP_STAGE_INPUTS)
+$(TOP_SHIFT): $(TOP_ECO) flow/igb_top/shift.tcl flow/igb_top/limits.tcl $(TOP_SHIFT_SDC) $(TOP_STAGE_INPUTS)
 	mkdir -p $(@D)
 	env $(top_timed_env) SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) \
 	  $(PNR_RUN) $(PNR_LOG) $(@D)/shift.log flow/igb_top/shift.tcl

@@ -1,19 +1,19 @@
 name,figure,value
 igb_port,bench_cycles,3378
 igb_port,bench_egress_gbps,552.7
-igb_port,cell_area_um2,4215.36
-igb_port,core_area_um2,8188.86
-igb_port,die_area_um2,8609.34
+igb_port,cell_area_um2,4192.89
+igb_port,core_area_um2,8119.89
+igb_port,die_area_um2,8538.63
 igb_port,excepted_endpoints,142
 igb_port,exceptions,10
-igb_port,hold_slack_ns,0.004739
+igb_port,hold_slack_ns,0.009747
 igb_port,max_delays_ns,1.8889
 igb_port,period_ns,0.8889
-igb_port,power_mw,42.4868
-igb_port,setup_slack_ns,0.02347
-igb_port,synth_cells,17711
-igb_port,timed_endpoints,29422
-igb_port,wire_length_um,144012
+igb_port,power_mw,33.9246
+igb_port,setup_slack_ns,0.01302
+igb_port,synth_cells,17177
+igb_port,timed_endpoints,29450
+igb_port,wire_length_um,142603
 igb_top,bench_cycles,3378
 igb_top,bench_egress_gbps,552.7
 igb_top,cell_area_um2,10328.5

@@ -49,6 +49,9 @@ proc flow_area_price {price} {
   puts "hooks: repairs run at their own area price, not $price"
 }
 
+proc flow_area_price_reset {} {
+}
+
 # Setup repair held to the cells of failing paths. OpenROAD's repair_timing
 # works from the failing endpoints already and takes the arguments as given.
 proc flow_narrow_repair {args} {

@@ -21,7 +21,6 @@ read_liberty -corner SS $::env(PORT_SLOW)
 read_liberty -corner FF $::env(PORT_FAST)
 source $flow_dir/common/rc.tcl
 set_dont_use $::dont_use_cells
-flow_area_price $repair_area_price
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 with_output_to_variable sdc_log { read_sdc $::env(SDC) }
@@ -487,8 +486,13 @@ report_corners cts_design
 # paths, it left the clock gates' enables 150 ps short behind chains of
 # small buffers (run top_route_10), while sizing all cells closed them for
 # 2% of area and 194 buffers. The margin is kept for the routes' detours.
+# The sizing alone runs at the low area price, and the repairs after it at
+# the stock one: at the low price the shift mode's hold cells left 81 pins
+# over the slew limit on the routed wires.
 set stage_start [clock seconds]
+flow_area_price $repair_area_price
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_pin_swap -skip_buffering
+flow_area_price_reset
 global_connect
 puts "time: setup repair [expr {[clock seconds] - $stage_start}] s"
 

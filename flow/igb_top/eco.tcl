@@ -12,6 +12,7 @@ source $flow_dir/common/report.tcl
 source $flow_dir/common/hooks.tcl
 source $flow_dir/common/clocks.tcl
 source $flow_dir/igb_top/reports.tcl
+source $flow_dir/igb_top/limits.tcl
 
 read_db $::env(IN_DB)
 define_corners SS FF
@@ -21,7 +22,6 @@ read_liberty -corner SS $::env(PORT_SLOW)
 read_liberty -corner FF $::env(PORT_FAST)
 source $flow_dir/common/rc.tcl
 set_dont_use $::dont_use_cells
-flow_area_price $repair_area_price
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set ::clock_tree_built 1
@@ -343,6 +343,22 @@ puts "time: routed repair [expr {[clock seconds] - $stage_start}] s"
 
 set markers [flow_finish_route]
 puts "eco: $markers route markers left after the repair"
+
+# ----------------------------------------------------------------------------
+# Drivers of pins over their limits
+# ----------------------------------------------------------------------------
+
+# The routed repair is taken back when it would reroute thousands of nets
+# against neighbour switching, and with it the few pins over the library's
+# slew limit. These are long scan and repair hops whose routes detour in the
+# crowded centre (81 pins, up to 663 ps against 320, with the sizing after
+# the tree at the low area price). Each such net's driver takes the next
+# drive of its own cell, up to three times on the same extracted wires, and
+# the nets of the cells that changed or moved are routed again.
+set stage_start [clock seconds]
+extract_and_read eco_limits
+lassign [repair_limit_drivers eco $eco_route_limit] changed markers
+puts "eco: $changed cells changed for limits, $markers route markers left, [expr {[clock seconds] - $stage_start}] s"
 check_placement -verbose
 
 write_db $out_dir/$design.odb

@@ -206,18 +206,20 @@ set macro_trunk_driver  BUFx12f_ASAP7_75t_L
 set macro_clock_delay   BUFx2_ASAP7_75t_R
 set macro_gate_cell     ICGx4_ASAP7_75t_L
 
-# Routes came 60 ps slower than the tree stage's estimate (run top_route_09),
-# so setup is repaired there with half of that in hand.
-set setup_margin        30.0
+# Routes came 60 ps slower than the tree stage's estimate (run top_route_09).
+# Setup is repaired there with 15 ps in hand, and the routed repair closes
+# the rest on extracted wires: with 30 ps in hand the sizing at the low area
+# price cost 47 um2 more and the route took 17 minutes against 11.
+set setup_margin        15.0
 set hold_margin         10.0
 set design_slew_margin  30
 set design_cap_margin   20
 
-# From the tree stage on, area is priced at a sixth of the repairs' stock
-# far-from-target price and near misses get no higher one: at the stock
-# price the setup repair after the tree upsized 17,751 cells for 1,283 um2,
-# at 0.2 it closed the same paths for 514 um2. Placement keeps the stock
-# price, since at 0.2 its layout overflowed 105 edges in the centre.
+# The sizing after the tree prices area at a sixth of the repairs' stock
+# far-from-target price, and near misses get no higher one: at the stock
+# price it upsized 17,751 cells for 1,283 um2, at 0.2 it closed the same
+# paths for 514 um2. Placement keeps the stock price, since at 0.2 its
+# layout overflowed 105 edges in the centre.
 set repair_area_price   0.2
 
 # The kit's delay cells are barred with the other xp cells, and are freed
@@ -251,6 +253,10 @@ set eco_tap_step        14.0
 # aimed that far behind its core pin in the shift mode.
 set port_rx_lead        10.6
 set eco_route_limit     480
+
+# Buffer for a routed pin over its slew limit whose driver has no larger
+# drive
+set limit_buffer        BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Reports

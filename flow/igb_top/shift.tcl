@@ -10,6 +10,7 @@ source $flow_dir/common/platform.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/report.tcl
 source $flow_dir/common/hooks.tcl
+source $flow_dir/igb_top/limits.tcl
 
 read_db $::env(IN_DB)
 define_corners SS FF
@@ -19,7 +20,6 @@ read_liberty -corner SS $::env(PORT_SLOW)
 read_liberty -corner FF $::env(PORT_FAST)
 source $flow_dir/common/rc.tcl
 set_dont_use $::dont_use_cells
-flow_area_price $repair_area_price
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The earlier stages repair hold in the functional mode alone. In the shift
@@ -91,6 +91,13 @@ if {[dict size $touched]} {
 }
 set markers [flow_finish_route]
 puts "shift: $markers route markers left, [expr {[clock seconds] - $stage_start}] s"
+
+# The shift mode's hold cells can leave new pins over their slew limits,
+# which get the same repair as in the ECO stage.
+set stage_start [clock seconds]
+extract_and_read shift_limits
+lassign [repair_limit_drivers shift $eco_route_limit] changed markers
+puts "shift: $changed cells changed for limits, $markers route markers left, [expr {[clock seconds] - $stage_start}] s"
 check_placement -verbose
 
 write_db $out_dir/$design.odb

@@ -44,6 +44,10 @@ proc flow_area_price {price} {
   set_opt_config -area_per_period $price
 }
 
+proc flow_area_price_reset {} {
+  reset_opt_config -area_per_period
+}
+
 proc flow_narrow_repair {args} {
   repair_timing {*}$args -few_cells
 }

@@ -48,6 +48,11 @@ proc flow_area_price_reset {} {
   reset_opt_config -area_per_period
 }
 
+# Such nets go first in the router and give way last.
+proc flow_net_max_length {net length} {
+  set_net_routing -max_length $length [sta::db_net_to_sta $net]
+}
+
 proc flow_narrow_repair {args} {
   repair_timing {*}$args -few_cells
 }

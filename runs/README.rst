@@ -60,6 +60,8 @@ top_route_13  routed     +49.9    0.0       +9.4     not run  0       not kept
 top_route_14  clock tree +55.4    0.0       not kept not run  stopped not kept
 port_route_04 routed     +18.4    0.0       +6.1     not run  0       4249.9
 top_route_15  routed     +24.8    0.0       +5.1     not run  0       10328.5
+port_route_05 routed     +10.1    0.0       +9.8     not run  0       4192.9
+top_route_16  routed     +23.4    0.0       +5.8     13       0       9343.0
 ============= ========== ======== ========= ======== ======== ======= ========
 
 2 Records
@@ -124,12 +126,12 @@ top_route_15  routed     +24.8    0.0       +5.1     not run  0       10328.5
   repair after the tree.
 - top_route_14.rst: the tree stage's setup repair without buffers, and the
   pin access stop on the grown partition.
-- port_route_04.rst: the partition in its frozen outline; the present
-  partition layout.
+- port_route_04.rst: the partition in its frozen outline; the layout of
+  release 1.0.
 - top_route_15.rst: the top from its floorplan with every fix of this
-  pass; the present top layout.
+  pass; the layout of release 1.0.
 - port_signoff_02.rst, top_signoff_02.rst: the whole sign-off runs of the
-  present layouts.
+  release 1.0 layouts.
 - clean_signoff_02.rst: make signoff on a fresh clone of commit 22c18e2.
 - clean_signoff_03.rst: make signoff on a fresh clone of the release
   commit 1a5f860: SIGNOFF PASS at both levels, the own checks pass.
@@ -137,3 +139,12 @@ top_route_15  routed     +24.8    0.0       +5.1     not run  0       10328.5
   levels and make handoff on the same checkout.
 - drc_review_01.rst: other draws of the sign-off's drc windows on the
   release layouts.
+- power_01.rst: release 1.0's power by cell class, unit and SRAM, with
+  the SRAMs' enable duty.
+- port_route_05.rst: the partition with clock gates on its SRAMs and data
+  registers; the present partition layout, and its whole sign-off.
+- top_route_16.rst: the top with its clock gates and the area recovered;
+  the present top layout.
+- top_signoff_03.rst: the whole sign-off run of top_route_16.
+- power_02.rst: the power of both present layouts by class, unit and
+  SRAM, against release 1.0.

@@ -88,6 +88,19 @@ gds  = "build/igb_port/final/igb_port.gds"
 lib  = { slow = "build/igb_port/views/igb_port_slow.lib", typical = "build/igb_port/views/igb_port_typical.lib", fast = "build/igb_port/views/igb_port_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+
+# The locked bench again, with checks bound into every clock gate and SRAM:
+# a gate passes an edge only when opened, and an SRAM clock pin rises only
+# with its own enable high. A gate that lost its enable changes power alone,
+# which no output of the locked bench shows.
+[[extra_bench]]
+top      = "igb_tb"
+files    = ["tb/igb_ref_model.sv", "tb/igb_tb.sv", "tests/gate_checks/igb_clock_gate_check.sv"]
+plusargs = ["+test=workload", "+test=reset_core", "+test=collide"]
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 

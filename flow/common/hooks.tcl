@@ -52,6 +52,13 @@ proc flow_area_price {price} {
 proc flow_area_price_reset {} {
 }
 
+# A bound on the routed length of a net, in microns, which the router keeps
+# to as far as it can. OpenROAD's router takes none, so the net is routed
+# again without it.
+proc flow_net_max_length {net length} {
+  puts "hooks: [$net getName] routed again without a length bound of $length um"
+}
+
 # Setup repair held to the cells of failing paths. OpenROAD's repair_timing
 # works from the failing endpoints already and takes the arguments as given.
 proc flow_narrow_repair {args} {

@@ -40,15 +40,19 @@ proc limit_cell_states {} {
   return $states
 }
 
-# Each net with a pin over its limit gets its driver's next drive, up to
-# three times on the same extracted wires. Where the driver has no larger
-# drive, the pin gets a buffer of its own halfway from the driver. The
-# nets of every cell that changed or moved are then routed again. Returns
-# the count of changed cells and the route markers left.
+# A net with a pin over its limit whose route detours, more than half as
+# long again as its span, is routed again within a bound of its span (a
+# 43 um scan hop had taken 189 um round the crowded centre). Any other
+# such net gets its driver's next drive, up to three times on the same
+# extracted wires, and where the driver has no larger drive the pin gets a
+# buffer of its own halfway from the driver. The nets of every cell that
+# changed or moved are then routed again. Returns the count of changed
+# cells and nets and the route markers left.
 proc repair_limit_drivers {stage route_limit} {
   global signal_layers top_layer out_dir limit_buffer
   set block [ord::get_db_block]
   set changed {}
+  set detours {}
   set buffers 0
   set states_before [limit_cell_states]
   global_route -start_incremental
@@ -72,7 +76,19 @@ proc repair_limit_drivers {stage route_limit} {
         continue
       }
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [dict exists $detours [$net getName]]} {
+        continue
+      }
+      set box [$net getTermBBox]
+      set span [expr {([$box dx] + [$box dy]) / double([$block getDbUnitsPerMicron])}]
+      set wire [$net getWire]
+      set routed [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double([$block getDbUnitsPerMicron])}]
+      if {$routed > 1.5 * $span + 10.0} {
+        set bound [expr {round(1.2 * $span + 10.0)}]
+        puts [format "%s: %s routed %.1f um over a span of %.1f um, routed again within %d um" \
+          $stage [$net getName] $routed $span $bound]
+        flow_net_max_length $net $bound
+        dict set detours [$net getName] $net
         continue
       }
       set larger [larger_drive [[[$driver getInst] getMaster] getName]]
@@ -116,6 +132,9 @@ proc repair_limit_drivers {stage route_limit} {
       }
     }
   }
+  dict for {name net} $detours {
+    dict set touched $name $net
+  }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -126,5 +145,5 @@ proc repair_limit_drivers {stage route_limit} {
     flow_bounded_route $route_limit -output_drc $out_dir/${stage}_limit_drc.rpt \
       -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_layer -verbose 1
   }
-  return [list [expr {[dict size $changed] + $buffers}] [flow_finish_route]]
+  return [list [expr {[dict size $changed] + $buffers + [dict size $detours]}] [flow_finish_route]]
 }

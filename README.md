@@ -140,11 +140,11 @@ Open:
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `port/` the partition, `top/` the top |
 | `tb/` | testbench, reference model, behavioural macro models |
-| `tests/` | the four-state reset check and the scan shift check |
+| `tests/` | the four-state reset check, the scan shift check and the lockstep comparison of the clock gates against release 1.0 |
 | `model/` | Murphi models of the egress protocol and the grant pipeline |
 | `constraints/` | SDC per level and mode (func, shift) |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and views, one Tcl script per stage |
-| `scripts/` | the project's own layout checks (floorplan and scan targets, clock targets) |
+| `scripts/` | the project's own layout checks (floorplan and scan targets, clock targets) and the power breakdown |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
 | `doc/` | specification, interface, design review, protocol models, checks, integration notes |
@@ -160,8 +160,9 @@ The test command is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, synthesis and the partition's flow through global placement with
 its stage checks, equivalence of that netlist against the RTL, the early
-constraint and tap checks of both levels, and the floorplan and scan
-target checks, and ends with a line of passed and failed steps. `.ci/run`
+constraint and tap checks of both levels, the floorplan and scan target
+checks, and the lockstep comparison of the RTL against release 1.0 (`make
+gating-compare`), and ends with a line of passed and failed steps. `.ci/run`
 installs what it needs and calls it. `make help` lists the other targets:
 `make sim` runs the testbench, `make model` the Murphi models (outside CI),
 `make final-port` and `make signoff-port` build and judge the partition,

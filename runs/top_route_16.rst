@@ -11,7 +11,7 @@ top_route_16: clock gates and recovered area
 1 Run
 =====
 
-The top of commit 2e955bc was laid out from its floorplan with the views
+The top of commit 874e8e1 was laid out from its floorplan with the views
 of run port_route_05. Against top_route_15 it gates each SRAM clock pin by
 the macro's own enable and the payload write data, the header write stages
 and the head descriptors by their loads (*Guingamp-IGB specification*,
@@ -19,8 +19,10 @@ section 5.5), sizes the 22 SRAM gates to ICGx4 beside their pins, sets the
 macro branch's flavours at the tree stage and on the extracted wires, runs
 the sizing after the tree at a low area price with 15 ps of setup in hand,
 and repairs the routed pins over their slew limits. ``make final-top
-gds-top`` ran it in about 35 minutes at five threads, of which the
-detailed route took 989 s.
+gds-top`` ran from the floorplan to the routed database in 32 minutes at
+five threads, of which the detailed route took 989 s, and from the ECO on
+in 15 minutes. The stages before the ECO were rebuilt from the floorplan in
+a second checkout and gave a byte-equal DEF.
 
 2 Where the area went
 =====================
@@ -57,9 +59,11 @@ c     price 0.2 from the tree on,        tree stage 9,186.0 um2, +59.3 ps; route
       30 ps setup margin                 minutes; stopped in the ECO
 d     as c with 15 ps                    final 9,336.8 um2, +10.1 ps, but 79 pins over
                                          the slew limit, the worst 663 ps
-16    price 0.2 for the sizing after     final 9,343.0 um2, +23.4 ps, one pin over the
-      the tree only, 15 ps, routed       flow's slew limit (below)
-      limit repair
+e     price 0.2 for the sizing after     final 9,343.0 um2, +23.4 ps, one pin over the
+      the tree only, 15 ps, routed       flow's slew limit; sign-off failed electrical
+      limit repair by driver and buffer  on it, 355 ps at SS
+16    as e, with detoured nets routed    final 9,336.8 um2, +20.5 ps, no pin over the
+      again within a bound               flow's limits
 ===== ================================== =============================================
 
 At the low price the placement's own repair left more buffers and the
@@ -70,7 +74,13 @@ new clock gates came out of the crowded centre up to twice their limit.
 The routed repair that would have mended them was taken back with its
 round (RCX-0912, it took the wires of too many nets), so the ECO and shift
 stages now size up each such net's driver, or buffer the pin halfway where
-the driver has no larger drive, and route the changed nets again.
+the driver has no larger drive, and route the changed nets again. In run e
+one pin stayed over: the halfway buffer's input, on a hop of 43 um that the
+router took 189 um round the centre. A net whose route is more than half as
+long again as its span is now routed again within 1.2 times its span plus
+10 um. In top_route_16 the ECO so routed 15 nets (spans of 41 to 150 um
+that had taken 86 to 329 um) and sized up 34 drivers, and the shift stage
+sized up one more.
 
 4 Figures
 =========
@@ -81,14 +91,14 @@ flow's own, on its extraction.
 ================================ ============== ==============
 Figure                           top_route_15   top_route_16
 ================================ ============== ==============
-setup at SS (ps)                 +24.8          +23.4
+setup at SS (ps)                 +24.8          +20.5
 hold at SS / FF (ps)             +18.0 / +5.1   +20.4 / +5.8
 markers after the ECO            0              0
-pins over the flow's slew limit  1              1
+pins over the flow's slew limit  1              0
 macro offset at SS, ECO (ps)     -62.6          -78.6
-placed cells                     61,634         60,108
-cell area (um2)                  10,328.5       9,343.0
-SLVT share of cells              12.22%         11.57%
+placed cells                     61,634         60,012
+cell area (um2)                  10,328.5       9,336.8
+SLVT share of cells              12.22%         11.59%
 global route overflow (edges)    1              13
 ================================ ============== ==============
 
@@ -100,12 +110,16 @@ Class            15 cells        15 um2          16 cells        16 um2
 synthesis        38,833          7,494.2         38,316          7,212.4
 tie              71              3.1             71              3.1
 clock tree       990             163.2           1,043           170.3
-hold             7,990           606.8           7,852           587.8
+hold             7,990           606.8           7,756           582.1
 scan             622             107.0           635             65.1
 port buffers     1,652           153.1           1,652           127.8
-repair buffers   11,476          1,801.0         10,539          1,176.6
-total            61,634          10,328.5        60,108          9,343.0
+repair buffers   11,476          1,801.0         10,539          1,176.2
+total            61,634          10,328.5        60,012          9,336.8
 ================ =============== =============== =============== ===============
+
+Against top_route_15 the repair buffers lost 624 um2 and the synthesized
+cells 282 um2, which the sizing after the tree no longer upsized in bulk,
+and the scan distribution 42 um2.
 
 The ECO measured the macro group at -64.9 ps on the extracted wires with
 the tap's delay buffers kept, since one step is 34.4 ps, and the branch's
@@ -114,15 +128,30 @@ that brought it to -78.6 ps. The rx scan clock chains came 51 to 59 ps
 early against the new partition's insertion and took two delay buffers
 each.
 
-5 Open
+5 Checks on this layout
+=======================
+
+- ``make flat-timing``: func setup +20.5 ps at SS and +178.4 ps at FF,
+  hold +20.4 ps at SS and +5.8 ps at FF; shift setup +473.8 and +735.6 ps,
+  hold +20.4 and +5.8 ps. Both modes pass.
+- ``make skew-schedule``: every target met, the top macro group at
+  -82.0 ps at SS and -41.6 ps at FF against -80 and -45
+  (doc/skew_schedule.rst).
+- ``make hold-buffers``: 5.13% in the partition and 6.23% at the top
+  (doc/hold_buffers.rst).
+- The floorplan checks of both levels, the partition's clock report, the
+  four-state reset check, the scan shift checks of both levels and ``make
+  gating-compare`` pass.
+- The sign-off of this layout is run top_signoff_03.
+
+6 Open
 ======
 
-- The one pin over the flow's slew limit is the input of a buffer that the
-  ECO put halfway on a 150 um scan hop from ingress 3's header_beat0[189]
-  to header_beat0[124], 380 ps against 320. Its driver is an SDFHx4, the
-  largest scan flop. The hop comes from the chain order by gate group; the
-  sign-off's extraction decides whether it passes (run top_signoff_03).
 - The global route of the routing stage overflows 13 edges in the centre
   column (137% of what detailed routing fills at (148, 59) um, 16.5% of
   the die over 100%, against 1 edge and 15.1% in top_route_15). The
-  detailed route closed with no marker, in 989 s against about 240.
+  detailed route closed with no marker, in 989 s against about 240, and the
+  ECO's reroutes left 12 markers that the shift stage's route closed.
+- Long scan hops come from the chain order by gate group, which the new
+  register gates cut into more groups. Their routes were bounded in the
+  ECO, not shortened at the stitch.

@@ -20,11 +20,15 @@ levels are timed at SS (0.63 V, 100 C) for setup and at SS and FF (0.77 V,
 *Guingamp-IGB interface*, and the function, floorplan and clocking in
 *Guingamp-IGB specification*.
 
-This release is built from the partition layout of run port_route_04 and
+Release 1.0 is built from the partition layout of run port_route_04 and
 the top layout of run top_route_15, each judged whole by the sign-off
-command (runs port_signoff_02 and top_signoff_02). Figures of the final
-layouts are given by reference to the README's table of targets and
-results, which follows the layout.
+command (runs port_signoff_02 and top_signoff_02). The present layouts,
+for release 1.1, are those of runs port_route_05 and top_route_16, judged
+whole by the sign-off command (runs port_route_05 and top_signoff_03).
+The checks of the hand-off views in section 12 were run on the hand-off
+set of release 1.0 and are run again with the hand-off of release 1.1.
+Figures of the final layouts are given by reference to the README's table
+of targets and results, which follows the layout.
 
 2 Hand-off set
 ==============
@@ -236,8 +240,8 @@ partitions   M6 straps over the full width are the partition's supply pins,
 
 The static IR drop limit of 3% per rail, counted from the bumps, is shared
 as 0.5% in each partition and 2.5% at the top, since the drops add. The
-partition's drop is 0.442% on VSS (run port_signoff_02), and the top's is in the
-README's table. Drop in the package and in the chip's bump distribution is
+partition's drop is 0.336% on its worst rail (run port_route_05), and the top's
+is in the README's table. Drop in the package and in the chip's bump distribution is
 outside these shares. The analysis assumes 8 mW per payload bank, 6 mW per
 header-store macro and 3 mW per register-file macro. The block's power is
 the sign-off's estimate in the README, which is not final.
@@ -496,7 +500,7 @@ ps.
   registers; that was compared on the earlier partition layout of run
   port_route_02 only, where the worst slacks moved by 0.6 ps (setup at SS)
   and 0.1 ps (hold at FF) (section 2).
-* The placed cell total of the block is about 154,200 (61,634 at the top
-  and 23,144 in each partition), against about 116,000 in the
+* The placed cell total of the block is about 150,500 (60,012 at the top
+  and 22,612 in each partition), against about 116,000 in the
   requirements (README).
 * igb_top has been analysed only in R0 (section 10).

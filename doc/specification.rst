@@ -818,47 +818,47 @@ igb_top   2.5%     8 mW per fakeram_256x128, 6 mW per
 ----------------------
 
 The first plan gave 24,000 cells per partition and 20,000 at the top,
-116,000 placed in all and 44,000 unique. The routed layouts hold 23,562
-cells in the partition (run port_route_02) and 58,900 at the top (run
-top_route_09), which is 153,148 placed in all and 82,462 unique. These
-figures are now the planned size. A level's cells are its standard cells
-without fill and tap cells, and the top's count leaves out the partitions.
+116,000 placed in all and 44,000 unique. The routed layouts of release 1.1
+hold 22,612 cells in the partition (run port_route_05) and 60,012 at the
+top (run top_route_16), which is 150,460 placed in all and 82,624 unique.
+These figures are now the planned size. A level's cells are its standard
+cells without fill and tap cells, and the top's count leaves out the
+partitions.
 
 The top's synthesized netlist holds 38,095 cells, so the logic itself was
 planned about 18,000 cells short, mainly in the payload crossbar and the
 four ingress units (run synth_01). PAYLOAD_BANKS moves it by about 620
 cells a bank, from 35,970 at 12 banks to 40,929 at 20, and is set at 16.
-The layout then adds 6,261 cells to the partition and 21,150 to the top.
 ``make cell-breakdown`` sorts every cell of a level's final database into
 the classes of *Project checks*, section 6. The breakdown of the runs
-named above is given below.
+named above is given below, with that of release 1.0 (runs port_route_04
+and top_route_15) beside it.
 
-============================== =============== =============== =============== ===============
-Class                          Partition cells Partition um2   Top cells       Top um2
-============================== =============== =============== =============== ===============
-logic from synthesis           17,301          3,743.2         37,750          6,837.6
-tie cells                      262             11.5            71              3.1
-scan distribution              331             27.8            615             63.8
-port buffers                   639             47.3            1,652           114.9
-clock tree                     362             80.8            1,069           169.4
-hold buffers                   3,418           261.0           6,023           466.1
-repair buffers and inverters   1,155           78.8            11,720          892.5
-logic rebuilt by setup repair  94              12.7            0               0.0
-total                          23,562          4,262.9         58,900          8,547.6
-============================== =============== =============== =============== ===============
+============================== ============= ============= ============== ==============
+Class                          Partition um2 Partition um2 Top um2        Top um2
+                               1.0           1.1           1.0            1.1
+============================== ============= ============= ============== ==============
+logic from synthesis           3,784.6       3,740.2       7,494.2        7,212.4
+tie cells                      11.4          11.4          3.1            3.1
+scan distribution              28.4          28.2          107.0          65.1
+port buffers                   47.0          46.7          153.1          127.8
+clock tree                     73.4          71.6          163.2          170.3
+hold buffers                   218.1         215.3         606.8          582.1
+repair buffers and inverters   73.9          67.5          1,801.0        1,176.2
+logic rebuilt by setup repair  13.2          11.9          0.0            0.0
+total                          4,249.9       4,192.9       10,328.5       9,336.8
+cells                          23,144        22,612        61,634         60,012
+============================== ============= ============= ============== ==============
 
-The counts leave out 92,776 fill and 2,068 tap cells in the partition and
-867,285 fill and 15,068 tap cells at the top. Repair took out 223 of the
-partition's synthesized cells and 345 of the top's, so the first row is
-that much under the netlists. The synthesized cells grew in area when
-their flops became scan flops and repair sized them.
-
-Repair buffers set the top apart. The placement stage added 11,216 of the
-11,720 (850 um2), about half of them inverters. By the stage's log,
-timing-driven global placement kept 664 um2 of buffers and inverters from
-its own electrical repair, and the repair after placement added 2,117
-buffers. The hold buffers take 5.45% of the top's cell area against its
-limit of 10% (*Hold buffer area*, section 1).
+The counts leave out fill and tap cells. Repair buffers set the top apart.
+In release 1.0 the sizing after the top's tree repaired setup with 30 ps in
+hand at the repairs' stock price of area, whose near-miss price rises up
+to 81 times the far one, and upsized 17,751 cells for 1,283 um2. Release
+1.1 sizes there at a sixth of the far price with 15 ps in hand, and the
+routed repair closes the rest (run top_route_16). The goals of release 1.1
+are at most 4,250 um2 in the partition and 9,500 um2 at the top. The hold
+buffers take 5.13% of the partition's cell area against its limit of 8% and
+6.23% of the top's against 10% (*Hold buffer area*, section 1).
 
 The partition outline is derived as below, with utilization counted as
 cell and macro area over core area.

@@ -1,7 +1,7 @@
 ..
    ==========================================================================
    checks.rst
-   Reset, scan, flat timing, skew and hold buffer checks
+   Reset, scan, timing, skew, hold buffer and clock gate checks
    ==========================================================================
 
 ==============
@@ -654,4 +654,75 @@ of its stitched database                        not the stitched database.
 the partition's placed database in place of its The count stopped: it holds input1, which a repair made,
 floorplan database                              so it is not the floorplan.
 stitched database path that does not exist      The target fails on the missing input.
+=============================================== ==========================================================
+
+7 Clock gates
+=============
+
+7.1 Method
+----------
+
+Release 1.1 gates every SRAM clock pin by the macro's own enable and some
+wide data registers by their loads (*Specification*, section 5.5). A gate
+that lost its enable changes power alone: a closed SRAM or register holds,
+so no output shows it. Two checks cover the gates.
+
+``make gating-compare`` runs release 1.0 (commit 1a5f860, taken from git
+and renamed) beside the present RTL in one simulation on the same random
+stimulus, and compares every port of both tops and of their partitions each
+cycle, every SRAM access with its address and data, and every SRAM word at
+the end (tests/gating_compare, where its method and stimulus are given).
+It runs three seeds of about 20,000 core cycles each, in about 10 s, in
+``make ci`` and among the own checks of ``make signoff``.
+
+The sign-off configuration of the top adds an extra bench: the locked
+testbench with tests/gate_checks/igb_clock_gate_check.sv bound into every
+igb_clock_gate and every SRAM model. Each gate's latch is mirrored from the
+wrapper's ports, and an edge that passes while the gate is closed fails the
+run. An SRAM clock pin that rises with its own enable low fails the run
+too. The extra bench runs the workload, reset_core and collide tests and
+counts in the sign-off's coverage and mutant checks.
+
+7.2 Results
+-----------
+
+Both checks pass on the present RTL. The comparison saw, at seed 3, 20,758
+core cycles with 139,988 writes and 139,604 reads of the rx FIFO macros,
+48,526 and 28,824 of the payload banks, 1,952 and 1,664 of the header store
+and 1,110 and 430 of the descriptor queue, and every port equal. The
+sign-off's mutant check of the top, with the extra bench, caught 26 of 30
+mutants (86.7%) and 17 of 20 in control logic (85.0%) (run so_top_mut); by
+the locked bench alone it caught 25 of 30 (83.3%), the figure that binds at
+a release.
+
+7.3 Limits
+----------
+
+The comparison does not cover the shift mode, netlists, timing or a random
+start state. The extra bench does not count at a release: there the locked
+bench alone is judged, and it cannot see a gate held open. The survivor of
+the top's draw that the locked bench misses is the test pin of one rx FIFO
+write gate stuck at 1, which the sign-off sets aside by rule where its
+analysis finishes, and which here stayed undecided.
+
+7.4 Seen to fail
+----------------
+
+Each broken copy below was made in a build folder and made its check fail.
+
+=============================================== ==========================================================
+Input                                           Result
+=============================================== ==========================================================
+a payload gate enabled by bank_write in place   gating-compare: the access logs differ at cycle 319
+of bank_enable
+pair_write_data's gate enabled by 0             gating-compare: a payload write with all-zero data at
+                                                cycle 127
+the rx FIFO read gates enabled by 1             gating-compare: a gated rclk rose with ren_in low at
+                                                cycle 102
+data1's gate enabled by 0                       gating-compare: lnk_status of partition 1 partly unknown
+                                                at cycle 249
+one rx FIFO write gate enabled by wr_en or 1    extra bench, workload: 5,278 errors, the first that
+                                                u_port0's macro 3 was clocked with its enable low
+igb_clock_gate with SE tied high                extra bench, workload: a gate passed an edge while
+                                                closed, and its macro was clocked with its enable low
 =============================================== ==========================================================

@@ -955,6 +955,30 @@ eight queues and two round-robin picks to the pointer and head updates. Its
 placed timing at SS must come within 5% of the period at the first
 placement.
 
+10.4 Power
+----------
+
+Power is the sign-off's estimate at TT in the functional mode over the
+sustained workload, with the activity of the testbench's run. Each SRAM
+counts twice, with its view's Liberty power and with the fixed power that
+the requirements assume for it (8, 6 and 3 mW), and the top counts each
+partition at its own run's figure. The goals of release 1.1 and the
+estimates of both releases are given below.
+
+======== ======== =============== ============== ==============================
+Level    Goal     Release 1.0     Release 1.1    Runs
+======== ======== =============== ============== ==============================
+igb_port 40.0 mW  42.48 mW        33.92 mW       port_route_05
+igb_top  405.0 mW 436.40 mW       345.28 mW      top_signoff_03
+======== ======== =============== ============== ==============================
+
+The SRAM views charge 1.345 pJ on every clock edge, so in release 1.0 the
+clock pins carried 20.5 of the partition's 42.48 mW and 70.5 mW at the top,
+on cycles in which most SRAMs did nothing (run power_01). The clock gates
+of section 5.5 took most of it. Leakage is about 1% of either level at TT,
+so the threshold flavours do not move the figure. The breakdown of both
+releases by cell class, unit and SRAM is in run power_02.
+
 11 Throughput
 =============
 

@@ -145,6 +145,7 @@ top_route_16  routed     +23.4    0.0       +5.8     13       0       9343.0
   registers; the present partition layout, and its whole sign-off.
 - top_route_16.rst: the top with its clock gates and the area recovered;
   the present top layout.
-- top_signoff_03.rst: the whole sign-off run of top_route_16.
+- top_signoff_03.rst: the whole sign-off run of top_route_16, SIGNOFF
+  PASS.
 - power_02.rst: the power of both present layouts by class, unit and
   SRAM, against release 1.0.

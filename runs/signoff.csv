@@ -16,16 +16,16 @@ igb_port,timed_endpoints,29450
 igb_port,wire_length_um,142603
 igb_top,bench_cycles,3378
 igb_top,bench_egress_gbps,552.7
-igb_top,cell_area_um2,10328.5
+igb_top,cell_area_um2,9336.84
 igb_top,core_area_um2,102681
 igb_top,die_area_um2,102681
 igb_top,excepted_endpoints,40
 igb_top,exceptions,8
-igb_top,hold_slack_ns,0.00443
+igb_top,hold_slack_ns,0.004785
 igb_top,max_delays_ns,1.8889
 igb_top,period_ns,0.8889
-igb_top,power_mw,436.396
-igb_top,setup_slack_ns,0.026716
-igb_top,synth_cells,39260
-igb_top,timed_endpoints,59830
-igb_top,wire_length_um,1.62449e+06
+igb_top,power_mw,345.283
+igb_top,setup_slack_ns,0.03224
+igb_top,synth_cells,38710
+igb_top,timed_endpoints,59910
+igb_top,wire_length_um,1.62483e+06

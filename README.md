@@ -14,7 +14,7 @@ length and a recomputed FCS.
 
 ![Routed top level](doc/images/igb_top_routed.png)
 
-The picture shows the routed top of run top_route_15, drawn from its DEF
+The picture shows the routed top of run top_route_16, drawn from its DEF
 by `make doc-images` (scripts/layout_picture.py) without wires or the
 supply mesh: the top's own standard cells in green, brighter where denser;
 the four partitions in orange outlines with their own cells in amber and
@@ -22,57 +22,61 @@ their rx FIFO macros in blue, P0 and P1 on the west edge and P2 and P3
 mirrored on the east edge; the sixteen payload banks in two rows of facing
 pairs, and above them the header store and the descriptor queue, in blue.
 
-**Status.** Release 1.0 is commit 1a5f860 (doc/release_1.0.rst). The RTL
-of both levels is frozen (see the specification, section 1). `make
-signoff` on a fresh clone of that commit rebuilt both levels, whose DEF
-files equal those of runs port_route_04 and top_route_15 byte for byte,
-and gave SIGNOFF PASS at both levels with all nine of the project's own
-checks passing (run clean_signoff_03). `signoff run --release` on the same
-checkout gave SIGNOFF PASS at both levels too (run release_01), and `make handoff` there
-built and checked the hand-off set.
+**Status.** Release 1.0 is commit 1a5f860 (doc/release_1.0.rst): `make
+signoff` on a fresh clone of it gave SIGNOFF PASS at both levels with the
+project's own checks passing (run clean_signoff_03), `signoff run
+--release` on the same checkout passed at both levels (run release_01),
+and `make handoff` there built and checked the hand-off set. Release 1.1,
+which recovers power and area, is not made yet. Its layouts, those of runs
+port_route_05 and top_route_16, built by the flow of commit 874e8e1, gate every SRAM clock
+pin and wide data registers, and meet the power and area goals at both
+levels: the partition's whole sign-off gave SIGNOFF PASS, and the top's
+gave SIGNOFF PASS (run top_signoff_03). The fresh-clone `make signoff`
+and the release runs of 1.1 are still to run (see Closed and open).
 
 ## Targets and results
 
-The figures come from the layouts of runs port_route_04 and top_route_15,
-built by the flow of commit 22c18e2, which is unchanged up to the release
-commit 1a5f860, and rebuilt byte for byte by `make signoff` on a fresh
-clone of that commit (run clean_signoff_03), whose sign-off figures equal
-those of the runs named beside them, in `runs/`. "Sign-off" marks
-a figure read by the sign-off command; the others come from the flow's own
-extraction or the project's own checks (`make flat-timing`, `make
-skew-schedule`, `make hold-buffers`, `make check-floorplan-top`). The SRAMs
-have typical-only timing views, so every timing figure through them rests
-on those views and is an estimate in that respect.
+The table gives each figure of the present layouts (runs port_route_05
+and top_route_16, flow of commit 874e8e1) with that of release 1.0 (runs
+port_route_04 and top_route_15, commit 1a5f860) after it. "Sign-off" marks
+a figure read by the sign-off command, in the whole runs named
+(port_route_05 and top_signoff_03 for 1.1; port_signoff_02,
+top_signoff_02 and clean_signoff_03 for 1.0); the others come from the
+flow's own extraction or the project's own checks (`make flat-timing`,
+`make skew-schedule`, `make hold-buffers`, `make check-floorplan-top`).
+The SRAMs have typical-only timing views, so every timing figure through
+them rests on those views and is an estimate in that respect.
 
-| Target | Limit | igb_port | igb_top |
+| Target | Limit | igb_port, 1.1 (1.0) | igb_top, 1.1 (1.0) |
 |---|---|---|---|
-| Clock | 1.125 GHz, 888.9 ps | setup +23.5 ps at SS, sign-off (port_signoff_02) | setup +26.7 ps at SS, sign-off (top_signoff_02, clean_signoff_03); +198.2 ps at TT and +254.6 ps at FF, both at the fabric outputs (register paths +243.0 ps and +306.8 ps) |
-| Hold, SS, TT and FF | 0 | +4.7 ps at FF (func), +7.3 ps (shift), sign-off | +4.4 ps at FF in both modes, sign-off |
-| Flat timing through the hierarchy | setup and hold met, both modes | | func setup +18.4 ps at SS, hold +5.1 ps at FF; shift hold +18.0 ps at SS, +5.1 ps at FF (`make flat-timing`, top_route_15) |
-| Slew and load | Liberty and SDC limits | worst slew 200.7 ps against 320, sign-off | worst slew 301 ps against 320, every load within limit, both modes, sign-off |
+| Clock | 1.125 GHz, 888.9 ps | setup +13.0 ps at SS, sign-off (+23.5) | setup +32.2 ps at SS, +157.1 ps at TT, +194.3 ps at FF, sign-off (+26.7, +198.2, +254.6) |
+| Hold, SS, TT and FF | 0 | +9.7 ps at FF (func), +10.5 ps (shift), sign-off (+4.7, +7.3) | +4.8 ps at FF in both modes, sign-off (+4.4) |
+| Flat timing through the hierarchy | setup and hold met, both modes | | func setup +20.5 ps at SS, hold +5.8 ps at FF; shift hold +20.4 ps at SS, +5.8 ps at FF (`make flat-timing`; 1.0: +18.4, +5.1, +18.0, +5.1) |
+| Slew and load | Liberty and SDC limits | worst slew 269.6 ps against 320, sign-off (200.7) | worst slew 315.6 ps against 320, every load within limit, both modes, sign-off (301) |
 | Uncertainty | setup 27 ps, hold 8 ps | in the SDC, sdc check passes | in the SDC, sdc check passes |
 | MAC input delay | 45% of 1.28 ns | 600 ps at the partition pin | 576 ps, sdc check passes |
 | Fabric output delay | 50% of 888.9 ps | | 444 ps, sdc check passes |
 | Credit input delay | 45% of 888.9 ps | | 400 ps, sdc check passes |
-| core_clk insertion | 595 ps at partition flops, 380 ps to the pin, 215 ps inside | 191.1 ps inside at SS | 259.0 ps to the pin, 436.3 ps in all at SS (doc/skew_schedule.rst) |
-| rx_clk insertion | 350 ps, 100 ps to the pin, 250 ps inside | 179.0 ps inside at SS | 63.3 to 63.9 ps to the pin, 235.9 ps in all at SS |
-| Skew outside scheduled groups | 80 ps in a partition, 100 ps through the hierarchy | 13.0 ps at SS, 14.0 ps at FF | 42.2 ps at SS, 36.5 ps at FF through the hierarchy |
-| Scheduled offsets | within 20 ps of target at SS and FF, 150 ps at most | FIFO macros -74.5 ps at SS (target -80), -44.8 ps at FF (target -45) | 21 macros -61.4 ps at SS (target -80), -33.3 ps at FF (target -45) |
-| Hold buffers | 8% of cell area in a partition, 10% at the top | 5.13% | 5.88% (doc/hold_buffers.rst) |
-| SLVT share | 25% of cells | 0% | 12.22% |
-| Partition outline | 2:1, 53% starting utilization, 8,539 um2 | 65.34 x 130.68 um, 8,538.6 um2, 53.3% planned, 64.6% final | |
+| core_clk insertion | 595 ps at partition flops, 380 ps to the pin, 215 ps inside | 192.1 ps inside at SS (191.1) | 278.5 ps to the pin, 449.5 ps in all at SS (259.0, 436.3; doc/skew_schedule.rst) |
+| rx_clk insertion | 350 ps, 100 ps to the pin, 250 ps inside | 184.0 ps inside at SS (179.0) | 64.7 to 65.2 ps to the pin, 239.0 ps in all at SS (63.9, 235.9) |
+| Skew outside scheduled groups | 80 ps in a partition, 100 ps through the hierarchy | 12.6 ps at SS, 12.3 ps at FF (13.0, 14.0) | 43.0 ps at SS, 32.8 ps at FF through the hierarchy (42.2, 36.5) |
+| Scheduled offsets | within 20 ps of target at SS and FF, 150 ps at most | FIFO macros -75.2 ps at SS (target -80), -38.4 ps at FF (target -45); 1.0 -74.5, -44.8 | 21 macros -82.0 ps at SS, -41.6 ps at FF; 1.0 -61.4, -33.3 |
+| Hold buffers | 8% of cell area in a partition, 10% at the top | 5.13% (5.13%) | 6.23% (5.88%; doc/hold_buffers.rst) |
+| SLVT share | 25% of cells | 0.03% (0%) | 11.59% (12.22%) |
+| Partition outline | 2:1, 53% starting utilization, 8,539 um2 | 65.34 x 130.68 um, 8,538.6 um2, 53.3% planned, 63.9% final | |
 | Top outline | 102,681 um2 | | 362.88 x 282.96 um, 102,681 um2 |
 | Top channels | 12 um | | 5.40 to 7.56 um (make check-floorplan-top) |
-| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | VDD 0.403%, VSS 0.442%, sign-off | VDD 1.49%, VSS 2.17%, sign-off |
-| Power | estimate | 42.48 mW, workload run at TT, sign-off | 436.4 mW on the workload run at TT, sign-off: 111.5 mW of the top's cells and SRAM views, 155 mW of the limits' fixed SRAM powers, 4 x 42.5 mW of the partitions |
+| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | VDD 0.306%, VSS 0.336%, sign-off (0.403%, 0.442%) | VDD 1.39%, VSS 1.50%, sign-off (1.49%, 2.17%) |
+| Power, goal of 1.1 | 40.0 mW partition, 405.0 mW top | 33.92 mW on the workload run at TT, sign-off (42.48) | 345.28 mW on the workload run at TT, sign-off (436.40): 54.6 mW of the top's cells and SRAM views, 155 mW of the limits' fixed SRAM powers, 4 x 33.9 mW of the partitions |
+| Cell area, goal of 1.1 | 4,250 um2 partition, 9,500 um2 top | 4,192.9 um2, sign-off (4,249.9) | 9,336.8 um2, sign-off (10,328.5) |
 | Throughput | 540 Gb/s | 552.7 Gb/s, workload run (bench) | same run |
-| Cells | about 116,000 placed in all | 23,144 placed | 61,634 placed at the top, 154,210 in all (four partitions) |
+| Cells | about 116,000 placed in all | 22,612 placed (23,144) | 60,012 placed at the top, 150,460 in all (61,634, 154,210) |
 | Macros | 37 | 4 fakeregfile_64x64 | 16 + 4 + 1 |
-| Coverage | 90% lines and branches | 99.7% and 99.4% | 99.6% and 99.2% |
-| Mutants | 85%, control 70% | 90.0%, 85.0% | 86.7% (26 of 30), 85.0% (17 of 20), sign-off |
+| Coverage | 90% lines and branches | 99.7% and 99.3% (99.7%, 99.4%) | 99.6% and 99.2% (99.6%, 99.2%) |
+| Mutants | 85%, control 70% | 93.3%, 85.0% (90.0%, 85.0%) | 86.7% (26 of 30), 85.0% (17 of 20), sign-off, with the extra bench; 83.3% by the locked bench alone, which binds at a release (1.0: 86.7%, 85.0%) |
 | Route | no faults | 0 | 0 router markers, lvs passes, sign-off |
-| DRC | no class beyond a stock block's | 0, sign-off (36 of 98 windows; 0 in two more draws, drc_review_01) | 0, sign-off (258 rules on 215 of 1,073 windows; 0 in three more draws of 215, drc_review_01) |
-| Sign-off verdict | SIGNOFF PASS | PASS in `make signoff` on a fresh clone of 1a5f860 (clean_signoff_03) and with `--release` (release_01) | PASS in `make signoff` on a fresh clone of 1a5f860 (clean_signoff_03) and with `--release` (release_01) |
+| DRC | no class beyond a stock block's | 0, sign-off (36 of 98 windows) | 0, sign-off (258 rules on 215 of 1,073 windows) |
+| Sign-off verdict | SIGNOFF PASS | PASS on port_route_05 in the working checkout (run port_route_05); 1.0: PASS in `make signoff` on a fresh clone of 1a5f860 and with `--release` | PASS on top_route_16 in the working checkout (top_signoff_03); 1.0: PASS in `make signoff` on a fresh clone of 1a5f860 and with `--release` |
 
 ## Closed and open
 
@@ -81,58 +85,72 @@ Closed:
   fresh clone gives SIGNOFF PASS at both levels with the own checks
   passing (clean_signoff_03), `signoff run --release` passes at both levels
   (release_01), and `make handoff` built and checked the hand-off set.
-- Specification, interface, design review (R1 to R13, S1 to S5),
-  integration notes, skew schedule and hold-buffer tables in `doc/`, and
-  two Murphi models of the egress protocol and grant pipeline (`make
-  model`), which pass and catch their faulty variants.
-- The whole RTL of both levels, frozen, and a self-checking testbench with
-  a reference model whose runs pass in Verilator and in the four-state
-  simulator, at several rx clock periods and phases.
-- Both levels from synthesis to GDS and views, signed off by `make
-  signoff` on a fresh clone of the release commit (clean_signoff_03), and
-  by `signoff run --release` at each level (release_01).
+- The power and area goals of release 1.1 on the present layouts: the
+  partition at 33.92 mW and 4,192.9 um2 (goals 40.0 mW and 4,250 um2), the
+  top at 345.28 mW and 9,336.8 um2 (405.0 mW and 9,500 um2), by clock
+  gates on every SRAM clock pin and on wide data registers, and by the
+  sizing after the top's tree at a low area price (runs power_01,
+  port_route_05, top_route_16, power_02; specification, sections 5.5,
+  10.1 and 10.4).
+- The review of that change (design review, section 3, P1 to P8), and the
+  lockstep comparison against release 1.0 (`make gating-compare`), which
+  finds every port and SRAM access equal (project checks, section 7).
+- The findings of the review of release 1.0: the top's power sources are
+  each listed once under their bump and checked on the grid's DEF
+  (integration notes, section 8.1); the top macro group is tuned in steps
+  finer than its tolerance, and stands at -82.0 ps at SS; no pin is over
+  its slew limit in either extraction (the routed limit repair,
+  top_route_16); runs/signoff.csv comes from one whole run of each level.
+- Specification, interface, design review, integration notes, skew
+  schedule and hold-buffer tables in `doc/`, and two Murphi models of the
+  egress protocol and grant pipeline (`make model`), which pass and catch
+  their faulty variants.
+- A self-checking testbench with a reference model, locked, whose runs
+  pass in Verilator and in the four-state simulator.
 - Flat timing across the hierarchy in both modes at SS and FF, the skew
-  schedule (every group within 20 ps of its target at both corners), the
-  hold-buffer shares, the four-state reset check, the scan shift checks of
-  both levels, and the floorplan checks.
+  schedule, the hold-buffer shares, the four-state reset check, the scan
+  shift checks of both levels and the floorplan checks, on the present
+  layouts.
 - Equivalence of both levels' synthesized netlists against the RTL (`make
-  equiv-port`, `make equiv-top`).
-- The hand-off set (`make handoff`) with its checks: the partition's
-  Liberty model against flat timing within 2.1 ps at every corner (margin
-  12 ps), its abstract against its GDS, and each level's stand-alone SDC
-  against its source (`make check-sdc`: the same slack at every endpoint
-  of both levels, modes and corners).
+  equiv-port`, `make equiv-top`), on the present RTL.
+- `make ci` on a fresh clone with an empty HOME: 7 steps passed (commit
+  28b896c).
 
 Open:
-- The cell total: about 154,200 placed cells (61,634 at the top, 23,144 in
-  each partition) against about 116,000, because the top holds about twice
-  its planned cells (specification, section 10.1). PAYLOAD_BANKS stays at
-  16: 12 banks come nearest the cell total but miss the throughput goal,
-  and 14 meet it by 3.3 Gb/s only (run synth_01).
-- Thin margins, all met: hold +4.4 ps at FF at the top and +4.7 ps in the
-  partition, and the top macro group 18.6 ps from its -80 ps target at SS
-  against the 20 ps tolerance.
-- The flow's own extraction reads 339 ps of slew at one inverter input
-  (_051616_/A, on a 100 um net to the grant logic) against 320; the
-  sign-off's reads 301 ps, which passes.
+- Release 1.1 itself: `make signoff` on a fresh clone of the release
+  commit, `signoff run --release` at both levels, `make handoff` with its
+  checks, and its release note.
+- Mutants at a release: by the locked testbench alone the top's draw is
+  caught at 83.3% (25 of 30, bar 85%), which is what binds at a release.
+  The survivor is the test pin of one rx FIFO write gate stuck at 1: the
+  gate then stays open, which changes power alone and no output of the
+  bench, and the sign-off's own analysis, which sets such a mutant aside,
+  did not decide it. The extra bench (tests/gate_checks) catches it, so
+  ordinary runs pass at 86.7%; it does not count at a release.
+- Thin margins, all met: hold +4.8 ps at FF at the top and +9.7 ps in
+  the partition; the partition's setup +13.0 ps at SS, 10.5 ps less than
+  in release 1.0; the partition's core_clk macro branch at -69.2 ps at SS
+  on its fastest flavours, 10.8 ps inside its tolerance.
+- The top's routing-stage global route overflows 13 edges in the centre
+  column, against 1 in release 1.0; the detailed route closed with no
+  marker. The long scan hops that the chain order by gate group makes
+  were bounded in the ECO, not shortened at the stitch (top_route_16).
+- A level's GDS stream is not byte for byte the same when made again, and
+  the top's sign-off counts a partition only with a run on the same GDS:
+  a partition's GDS must not be made again after its sign-off.
+- The cell total: about 150,500 placed cells (60,012 at the top, 22,612 in
+  each partition) against about 116,000 (specification, section 10.1).
+  PAYLOAD_BANKS stays at 16 (run synth_01).
 - The SRAMs have typical-only timing views, so every path through them is
   an estimate (doc/integration.rst, section 11).
-- The sign-off's drc judges a sample of windows (215 of the top's 1,073).
-  Three more draws at the top and two at the partition found no judged
-  marker either; at most 860 of the top's windows were seen, and the
-  draws' overlap was not counted (drc_review_01).
-- The sign-off's constraint audit at the top takes over an hour on one
-  thread, past the default time-out: the top runs with patience 5.
-- The stand-alone SDC files equal their source in a session with all
-  three corners loaded, as they were written; read at one corner alone,
-  the source picks other reference registers, which was compared on an
-  earlier partition layout only (doc/integration.rst, section 13).
-- The sign-off's power estimate, 436.4 mW, holds each SRAM twice over: its
-  Liberty power (71.4 mW in all) and the fixed power that the requirements
-  assume for it (155 mW), which the sign-off command adds to each macro
-  instance by its stated rule. The estimate and the IR drop computed at it
-  are therefore high by up to the SRAMs' Liberty power; no limit bounds the
-  power itself (run top_signoff_02).
+- The sign-off's power estimate holds each SRAM twice over, with its
+  Liberty power and the fixed power that the requirements assume for it,
+  by the command's stated rule; no limit bounds the power itself, and the
+  goals of release 1.1 are judged on that estimate.
+- The sign-off's drc judges a sample of windows, and its constraint audit
+  at the top takes over an hour on one thread (patience 5).
+- The checks of the hand-off views (model, abstract, SDC) were last run on
+  release 1.0's hand-off set (integration notes, section 12).
 
 ## Layout of the repository
 

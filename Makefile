@@ -177,6 +177,8 @@ ci:
 
 ci-step-signoff-ci: signoff-ci
 
+ci-step-gating-compare: gating-compare
+
 ci-step-place-port: synth-port
 	$(MAKE) --no-print-directory ci-place-port
 

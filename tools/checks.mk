@@ -250,3 +250,52 @@ scan-shift-top:
 	  $(CHECKS_MACROS) $(SCAN_FINAL_V),--top igb_top --clock scan_clk \
 	  --hold scan_mode=1 scan_en=1 core_rst_n=1 rx_rst_n_0=1 rx_rst_n_1=1 rx_rst_n_2=1 rx_rst_n_3=1 \
 	  $(call scan_force,--force-x,$(SCAN_FORCE_X)))
+
+# ----------------------------------------------------------------------------
+# Survivor proof
+# ----------------------------------------------------------------------------
+
+# The rx FIFO as written (the golden, as synthesis's reference) against a
+# synthesized copy with the test pin of macro 3's write gate tied high,
+# which must be equivalent, and one with the test pin of sideband entry 5's
+# gate tied high, which must not be (tests/survivor_proof/README.rst). Only
+# the awaited verdict with the awaited exit passes; no answer fails.
+.PHONY: survivor-proof
+
+SURVIVOR_DIR     = $(EQUIV_ROOT)/checks/survivor_proof
+SURVIVOR_SOURCES := rtl/common/igb_clock_gate.sv rtl/common/igb_ram_rf64.sv \
+                    tb/macros/fakeregfile_64x64.sv rtl/port/igb_port_fifo.sv
+SURVIVOR_LIBS     = $(foreach group,INVBUF SIMPLE AO OA SEQ,\
+                      $(realpath $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib)))
+
+survivor-proof: $(KIT_LIB_STAMP)
+	$(call checks_inputs,$(SURVIVOR_SOURCES) tests/survivor_proof/mutate.py tools/equiv/survivor_job.tcl)
+	@test $(words $(SURVIVOR_LIBS)) -eq 5 || { echo "FAIL survivor-proof: $(words $(SURVIVOR_LIBS)) of 5 libraries found"; exit 1; }
+	@rm -rf $(SURVIVOR_DIR) && mkdir -p $(SURVIVOR_DIR)/in
+	@$(CHECKS_PYTHON) tests/survivor_proof/mutate.py --out $(SURVIVOR_DIR)/in $(SURVIVOR_SOURCES) \
+	  > $(SURVIVOR_DIR)/mutate.log 2>&1 || { cat $(SURVIVOR_DIR)/mutate.log; echo "FAIL survivor-proof: sources"; exit 1; }
+	@$(SYNTH) ref --top igb_port_fifo $(addprefix --lib ,$(SURVIVOR_LIBS)) \
+	  --findings $(SURVIVOR_DIR)/in/golden.findings -o $(SURVIVOR_DIR)/in/golden.v \
+	  $(SURVIVOR_DIR)/in/golden.sv > $(SURVIVOR_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(SURVIVOR_DIR)/ref.log; echo "FAIL survivor-proof: reference"; exit 1; }
+	@failed=0; \
+	for case in survivor:0:EQUIVALENT bad:1:NOT-EQUIVALENT; do \
+	  name=$${case%%:*}; rest=$${case#*:}; want=$${rest%%:*}; verdict=$${rest#*:}; \
+	  if ! $(SYNTH) --top igb_port_fifo $(addprefix --lib ,$(SURVIVOR_LIBS)) --threads 4 --same-polarity \
+	      -o $(SURVIVOR_DIR)/in/$$name.v $(SURVIVOR_DIR)/in/$$name.sv > $(SURVIVOR_DIR)/$$name.synth.log 2>&1; then \
+	    echo "FAIL survivor-proof $$name: synthesis, $$(tail -n 1 $(SURVIVOR_DIR)/$$name.synth.log)"; \
+	    failed=$$((failed + 1)); continue; \
+	  fi; \
+	  tclsh tools/equiv/survivor_job.tcl $$name $(SURVIVOR_LIBS) > $(SURVIVOR_DIR)/$$name.yaml; \
+	  begin=$$(date +%s); \
+	  (cd $(SURVIVOR_DIR) && $(EQUIV) --config $$name.yaml > $$name.log 2>&1); status=$$?; \
+	  seconds=$$(( $$(date +%s) - begin )); \
+	  line=$$(grep -o 'Verdict: .*' $(SURVIVOR_DIR)/$$name.log | tail -n 1); \
+	  if [ $$status -eq $$want ] && echo "$$line" | grep -q "^Verdict: $$verdict (exit $$want)"; then \
+	    echo "PASS survivor-proof $$name: $$verdict as awaited, $$seconds s"; \
+	  else \
+	    echo "FAIL survivor-proof $$name: exit $$status, awaited $$want ($$verdict): $${line:-no verdict line}"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0

@@ -75,7 +75,7 @@ help:
 	@echo "targets: synth-port synth-top equiv-port equiv-top early-port early-top ci signoff"
 	@echo "         model sim floorplan-port place-port floorplan-top place-top check-floorplan"
 	@echo "         final-port signoff-port final-top reset-x scan-shift-port scan-shift-top doc-images"
-	@echo "         views-top handoff"
+	@echo "         views-top handoff gating-compare survivor-proof"
 
 synth-port: $(PORT_SYNTH_STAMP)
 
@@ -124,8 +124,8 @@ signoff-ci:
 # breakdown, so it runs last. Every step runs, and the last line counts the
 # failures.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-top clock-report-port reset-x \
-                  scan-shift-port scan-shift-top gating-compare flat-timing skew-schedule \
-                  hold-buffers
+                  scan-shift-port scan-shift-top gating-compare survivor-proof flat-timing \
+                  skew-schedule hold-buffers
 SIGNOFF_LOGS   := build/signoff_logs
 
 signoff: synth-port synth-top
@@ -155,7 +155,8 @@ signoff: synth-port synth-top
 # Each step runs on its own, so that a failure leaves the later ones to
 # report too. The last line counts them. The flow's own ci-place-port runs
 # the floorplan and placement with their stage checks.
-CI_STEPS := signoff-ci place-port equiv-placed early-port early-top check-floorplan gating-compare
+CI_STEPS := signoff-ci place-port equiv-placed early-port early-top check-floorplan gating-compare \
+            survivor-proof
 
 ci:
 	@mkdir -p build/ci
@@ -178,6 +179,8 @@ ci:
 ci-step-signoff-ci: signoff-ci
 
 ci-step-gating-compare: gating-compare
+
+ci-step-survivor-proof: survivor-proof
 
 ci-step-place-port: synth-port
 	$(MAKE) --no-print-directory ci-place-port

@@ -1,7 +1,7 @@
 ..
    ==========================================================================
    checks.rst
-   Reset, scan, timing, skew, hold buffer and clock gate checks
+   Reset, scan, timing, skew, hold buffer, clock gate and survivor checks
    ==========================================================================
 
 ==============
@@ -702,8 +702,11 @@ The comparison does not cover the shift mode, netlists, timing or a random
 start state. The extra bench does not count at a release: there the locked
 bench alone is judged, and it cannot see a gate held open. The survivor of
 the top's draw that the locked bench misses is the test pin of one rx FIFO
-write gate stuck at 1, which the sign-off sets aside by rule where its
-analysis finishes, and which here stayed undecided.
+write gate stuck at 1. The sign-off's proof that a mutant changes no
+output stopped within its CPU limit of 20 s without an answer, and its
+analysis of the kinds that it sets aside ended at once with a
+counter-example, so the mutant stays a survivor (run mutants_01, section
+8). Section 8 proves it equivalent by the project's own means.
 
 7.4 Seen to fail
 ----------------
@@ -726,3 +729,49 @@ one rx FIFO write gate enabled by wr_en or 1    extra bench, workload: 5,278 err
 igb_clock_gate with SE tied high                extra bench, workload: a gate passed an edge while
                                                 closed, and its macro was clocked with its enable low
 =============================================== ==========================================================
+
+8 Survivor proof
+================
+
+8.1 Method
+----------
+
+``make survivor-proof`` (tests/survivor_proof, where its method is given)
+proves that the top's surviving mutant of section 7.3, the test pin of
+``u_port1.u_fifo.g_ram[3].u_write_gate.u_icg`` tied high, changes no
+output of the rx FIFO under any inputs, and that the same tie on the gate
+of sideband entry 5, whose flops have no enable of their own, does. The
+first is equivalent because the gate's enable is its macro's own write
+enable: the edges that the gate adds find the write enable low. Each proof
+takes the rx FIFO as written against a synthesized copy with the tie, from
+the first frame, with both clocks free and scan_en free, and with the
+kit's clock gate taken as the enable of the flops behind it.
+
+8.2 Results
+-----------
+
+On the present RTL the survivor copy is equivalent (7 s) and the sideband
+copy is not (23 s), as awaited. The check stands in for the sign-off's
+replacement of a mutant by proof, which did not end on the top: the
+sign-off's own verdict on the item is unchanged, and the README lists it.
+
+8.3 Attempts on the survivor
+----------------------------
+
+=============================================== ==========================================================
+Attempt                                         Result
+=============================================== ==========================================================
+extra bench with checks bound into every clock  caught (igb_tb, test workload); counts in ordinary runs
+gate and SRAM (section 7.1)                     (86.7%), not at a release, by the sign-off's rule
+patience 20 in a scratch copy of the top's      the proof's CPU limit stayed at 20 s and the set-aside
+configuration, without the extra bench (run     analysis's at 43 s: the setting does not reach them, and
+mutants_01, stopped when its proofs began)      the run was stopped
+own equivalence proof (this section)            equivalent: no bench that sees only the ports can catch it
+=============================================== ==========================================================
+
+8.4 Seen to fail
+----------------
+
+With the macro write enable of the rx FIFO tied high in a copy outside the
+checkout, so that the gate is the only write enable, the survivor copy came
+out not equivalent and ``make survivor-proof`` failed.

@@ -149,3 +149,5 @@ top_route_16  routed     +23.4    0.0       +5.8     13       0       9343.0
   PASS.
 - power_02.rst: the power of both present layouts by class, unit and
   SRAM, against release 1.0.
+- mutants_01.rst: the top's mutant draw by the locked testbench alone,
+  and the equivalence proof of its survivor on the rx FIFO's write gate.

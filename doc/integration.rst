@@ -22,11 +22,12 @@ levels are timed at SS (0.63 V, 100 C) for setup and at SS and FF (0.77 V,
 
 Release 1.0 is built from the partition layout of run port_route_04 and
 the top layout of run top_route_15, each judged whole by the sign-off
-command (runs port_signoff_02 and top_signoff_02). The present layouts,
-for release 1.1, are those of runs port_route_05 and top_route_16, judged
-whole by the sign-off command (runs port_route_05 and top_signoff_03).
-The checks of the hand-off views in section 12 were run on the hand-off
-set of release 1.0 and are run again with the hand-off of release 1.1.
+command (runs port_signoff_02 and top_signoff_02). Release 1.1 is built
+from the partition layout of run port_route_05 and the top layout of run
+top_route_16: ``make signoff`` on a fresh clone of its commit rebuilt both
+byte for byte and judged them whole (run clean_signoff_04). The checks of
+the hand-off views in section 12 were run on the hand-off set of release
+1.1, which ``make handoff`` built on that clone (run release_02).
 Figures of the final layouts are given by reference to the README's table
 of targets and results, which follows the layout.
 
@@ -169,7 +170,7 @@ inside the block.
 6 Pin map
 =========
 
-The top is 362.88 x 282.96 um (run top_route_15), north up. Its pins are
+The top is 362.88 x 282.96 um (runs top_route_15 and top_route_16), north up. Its pins are
 placed by edge as below, and the LEF gives every position exactly.
 
 ====== ====== ==================================================================
@@ -285,7 +286,8 @@ shift  1         1       scan_clk on every tree
 ====== ========= ======= ====================================
 
 The chains are listed below with their lengths in this release (runs
-port_route_04 and top_route_15).
+port_route_05 and top_route_16, the same as in runs port_route_04 and
+top_route_15).
 
 =============== ============ ================= ==============
 Chains          Level        Functional clock  Flops
@@ -382,9 +384,10 @@ older than its layout. The flat session is built as that of ``make
 flat-timing``, with each copy's parasitics read by its path and the
 partition's own crossing bounds and macro derates, but both sessions read
 the hand-off SDC, so that every port delay refers to the same register in
-both. On run top_route_15 the worst slacks through the partitions' pins,
-reset pins aside, are setup +193.0 ps at SS and hold +20.1 ps at FF flat,
-and +193.1 ps and +20.0 ps with the model.
+both. On run top_route_16 the worst slacks through the partitions' pins,
+reset pins aside, are setup +118.1 ps at SS and hold +16.7 ps at FF flat,
+and +118.6 ps and +16.3 ps with the model (release 1.0, run top_route_15:
++193.0 and +20.1 flat, +193.1 and +20.0 with the model).
 
 The margin is the sum of the three errors that a Liberty model makes at
 its pins, listed below.
@@ -404,26 +407,30 @@ top's first cell                       (INVx1_ASAP7_75t_SL), times 36 ps of slew
 
 A partition output whose top-side net adds more slew than that needs a
 buffer at the partition's edge before the model can stand for it. The
-results on this release are listed below, in ps, with delta the model's
-slack less the flat slack.
+results on this release (``make handoff`` in run release_02, on runs
+port_route_05 and top_route_16) are listed below, in ps, with delta the
+model's slack less the flat slack; release 1.0 gave -2.1 to +0.2 (setup)
+and -0.3 to +1.6 (hold) at the worst corners.
 
 ====== ======= ================= ================= ===================
 Corner Pins    Setup delta       Hold delta        Over 12 ps
 ====== ======= ================= ================= ===================
-SS     2,644   -2.1 to +0.2      -0.2 to +1.6      0
-TT     2,644   -1.6 to +0.1      -0.2 to +0.9      0
-FF     2,644   -1.1 to +0.6      -0.3 to +1.0      0
+SS     2,644   -3.2 to +0.5      -0.7 to +2.6      0
+TT     2,644   -2.0 to +0.4      -0.5 to +1.2      0
+FF     2,644   -1.6 to +1.1      -0.6 to +1.0      0
 ====== ======= ================= ================= ===================
 
-The largest differences are on cfg_rdata and lnk_status of P1 and P3
-(build/view_checks/model.rpt). On the earlier layouts of runs
+The largest differences are on cfg_rdata of P3 and P1 and on lnk_data of
+P1 (build/view_checks/model.rpt). On the earlier layouts of runs
 port_route_02 and top_route_09 they reached 10.3 ps, on lnk_data of P0 and
 P1. The reset pins are listed but not judged. The top bounds them
 with set_max_delay -ignore_clock_latency, which cannot remove the clock
 latency that the model counts inside its check arcs, so the model reads
 them optimistic by the partition's clock latency to its reset
-synchronizers: 139.8 to 139.9 ps at SS, 103.9 to 104.0 ps at TT and 83.5
-to 83.8 ps at FF on run top_route_15, on flat slacks of at least 267 ps.
+synchronizers: 135.0 to 141.2 ps at SS, 101.3 to 102.8 ps at TT and 81.4
+to 81.8 ps at FF on run top_route_16, on flat slacks of at least 387 ps
+(release 1.0: 139.8 to 139.9, 103.9 to 104.0 and 83.5 to 83.8 ps, on at
+least 267 ps).
 
 The check was seen to fail on three bad models. With the SS model given as
 the FF model, FF hold differed on 2,605 pins, by up to 216 ps in the
@@ -442,8 +449,8 @@ labelled. Every GDS shape on a routing layer must lie under the LEF's
 obstructions or pins of that layer, and every cut under those of both of
 its metals. The outline must equal the GDS's die area.
 
-On this release the 709 signal pins (674 on M4, 35 on M5) and the 54 M6
-supply straps are equal in both, M1 to M5 are closed over the whole
+On this release (run release_02) the 709 signal pins (674 on M4, 35 on
+M5) and the 54 M6 supply straps are equal in both, as in release 1.0, M1 to M5 are closed over the whole
 partition, and M6 is closed over 61.7% of it. No GDS shape lies outside the
 obstructions and pins. The check was seen to fail on two bad abstracts:
 with the pin cfg_addr[0] moved by two M4 tracks, it reported the shape
@@ -463,11 +470,13 @@ every endpoint at every corner must agree within 0.01 ps, the writer's
 rounding of each value to 0.0001 ps with room for the sums along a path,
 and no endpoint may be timed in one session only.
 
-On the layouts of runs port_route_04 and top_route_15 the two agree at
-every endpoint with a difference of 0.000 ps: 14,711 setup and 14,656 hold
-endpoints of the partition in func (14,703 hold in shift), and 29,915 setup
-and 29,905 hold endpoints of the top in both modes, at each corner
-(build/view_checks/sdc.rpt). The check was seen to fail on two bad SDC
+On the layouts of runs port_route_05 and top_route_16 (run release_02)
+the two agree at every endpoint with a difference of 0.000 ps: 14,725
+setup and 14,670 hold endpoints of the partition in func (14,717 hold in
+shift), and 29,955 setup and 29,945 hold endpoints of the top in both
+modes, at each corner (build/view_checks/sdc.rpt). On release 1.0's
+layouts (port_route_04, top_route_15) they agreed the same way on 14,711,
+14,656, 29,915 and 29,905 endpoints. The check was seen to fail on two bad SDC
 files: with the -max input delay of lnk_ready removed from the partition's
 func SDC, it failed on three endpoints at each corner, by up to 415 ps at
 FF; with the hold uncertainty of scan_clk in the top's shift SDC lowered
@@ -478,8 +487,9 @@ ps.
 ===============================
 
 * The Liberty models are of the functional mode only. The shift mode must
-  be timed flat, as ``make flat-timing`` does (hold +18.0 ps at SS and
-  +5.1 ps at FF on run top_route_15), and its SDC is handed over for that.
+  be timed flat, as ``make flat-timing`` does (hold +20.4 ps at SS and
+  +5.8 ps at FF on run top_route_16; +18.0 and +5.1 on top_route_15), and
+  its SDC is handed over for that.
   Flat timing of the shift mode carries one exception of its own, a hold
   false path to the partitions' synchronizer first stages, whose value is
   never captured during shift (*Project checks*, section 2.2).
@@ -491,9 +501,10 @@ ps.
   (section 11).
 * The SPEF files of the three corners hold the same values (section 2).
 * The make target checks the partition's abstract only. The same script,
-  run by hand on the top's LEF and GDS of run top_route_15 (``make
-  check-abstract`` with ABSTRACT_LEF and ABSTRACT_GDS set to them), passed:
-  1,838 pins equal on M1, M2, M4, M5, M7, M8 and M9, and M1 to M9 closed.
+  run by hand on the top's LEF and GDS of run top_route_16 (``make
+  check-abstract`` with ABSTRACT_LEF and ABSTRACT_GDS set to them, run
+  release_02), passed: 1,838 pins equal on M1, M2, M4, M5, M7, M8 and M9,
+  and M1 to M9 closed, as on top_route_15.
 * ``make check-sdc`` compares the hand-off SDC with its source in a session
   with all three corners loaded, as it was written (section 12.3). A
   session at one corner alone resolves the source to other reference

@@ -151,3 +151,8 @@ top_route_16  routed     +23.4    0.0       +5.8     13       0       9343.0
   SRAM, against release 1.0.
 - mutants_01.rst: the top's mutant draw by the locked testbench alone,
   and the equivalence proof of its survivor on the rx FIFO's write gate.
+- clean_signoff_04.rst: make signoff on a fresh clone of the release
+  commit e8c3ab0: SIGNOFF PASS at both levels, the goals of release 1.1
+  met, the own checks pass.
+- release_02.rst: the release runs of both levels (the top fails on its
+  mutant draw alone) and make handoff on the same checkout.

@@ -22,28 +22,30 @@ their rx FIFO macros in blue, P0 and P1 on the west edge and P2 and P3
 mirrored on the east edge; the sixteen payload banks in two rows of facing
 pairs, and above them the header store and the descriptor queue, in blue.
 
-**Status.** Release 1.0 is commit 1a5f860 (doc/release_1.0.rst): `make
-signoff` on a fresh clone of it gave SIGNOFF PASS at both levels with the
-project's own checks passing (run clean_signoff_03), `signoff run
---release` on the same checkout passed at both levels (run release_01),
-and `make handoff` there built and checked the hand-off set. Release 1.1,
-which recovers power and area, is not made yet. Its layouts, those of runs
-port_route_05 and top_route_16, built by the flow of commit 874e8e1, gate every SRAM clock
-pin and wide data registers, and meet the power and area goals at both
-levels: the partition's whole sign-off gave SIGNOFF PASS, and the top's
-gave SIGNOFF PASS (run top_signoff_03). The fresh-clone `make signoff`
-and the release runs of 1.1 are still to run (see Closed and open).
+**Status.** Release 1.1 is commit e8c3ab0 (doc/release_1.1.rst). It
+recovers power and area at both levels against release 1.0 (commit
+1a5f860, doc/release_1.0.rst) by clock gates on every SRAM clock pin and
+on wide data registers and by the top's sizing at a low area price. `make
+signoff` on a fresh clone of e8c3ab0 rebuilt the layouts of runs
+port_route_05 and top_route_16 byte for byte and gave SIGNOFF PASS at both
+levels, with the goals of release 1.1 met and the project's own checks
+passing (run clean_signoff_04). `signoff run --release` on the same
+checkout gave SIGNOFF PASS at the partition and SIGNOFF FAIL at the top on
+the mutant check alone, by one mutant that changes no output (run
+release_02; Pending below), and `make handoff` there built and checked the
+hand-off set. Release 1.0 gave SIGNOFF PASS at both levels in both kinds
+of run (runs clean_signoff_03, release_01).
 
 ## Targets and results
 
-The table gives each figure of the present layouts (runs port_route_05
-and top_route_16, flow of commit 874e8e1) with that of release 1.0 (runs
-port_route_04 and top_route_15, commit 1a5f860) after it. "Sign-off" marks
-a figure read by the sign-off command, in the whole runs named
-(port_route_05 and top_signoff_03 for 1.1; port_signoff_02,
-top_signoff_02 and clean_signoff_03 for 1.0); the others come from the
-flow's own extraction or the project's own checks (`make flat-timing`,
-`make skew-schedule`, `make hold-buffers`, `make check-floorplan-top`).
+The table gives each figure of release 1.1 (runs port_route_05 and
+top_route_16, commit e8c3ab0) with that of release 1.0 (runs port_route_04
+and top_route_15, commit 1a5f860) after it. "Sign-off" marks a figure read
+by the sign-off command in `make signoff` on a fresh clone of the
+release's commit (clean_signoff_04 for 1.1, clean_signoff_03 for 1.0);
+the others come from the flow's own extraction or the project's own checks
+in the same run (`make flat-timing`, `make skew-schedule`, `make
+hold-buffers`, `make check-floorplan-top`).
 The SRAMs have typical-only timing views, so every timing figure through
 them rests on those views and is an estimate in that respect.
 
@@ -73,25 +75,30 @@ them rests on those views and is an estimate in that respect.
 | Cells | about 116,000 placed in all | 22,612 placed (23,144) | 60,012 placed at the top, 150,460 in all (61,634, 154,210) |
 | Macros | 37 | 4 fakeregfile_64x64 | 16 + 4 + 1 |
 | Coverage | 90% lines and branches | 99.7% and 99.3% (99.7%, 99.4%) | 99.6% and 99.2% (99.6%, 99.2%) |
-| Mutants | 85%, control 70% | 93.3%, 85.0% (90.0%, 85.0%) | 86.7% (26 of 30), 85.0% (17 of 20), sign-off, with the extra bench; 83.3% by the locked bench alone, which binds at a release (1.0: 86.7%, 85.0%) |
+| Mutants | 85%, control 70% | 93.3%, 85.0% (90.0%, 85.0%) | 86.7% (26 of 30), 85.0% (17 of 20), sign-off, with the extra bench; at a release, by the locked bench alone, 83.3%, **missed** (release_02; Pending) (1.0: 86.7%, 85.0% in both) |
 | Route | no faults | 0 | 0 router markers, lvs passes, sign-off |
 | DRC | no class beyond a stock block's | 0, sign-off (36 of 98 windows) | 0, sign-off (258 rules on 215 of 1,073 windows) |
-| Sign-off verdict | SIGNOFF PASS | PASS on port_route_05 in the working checkout (run port_route_05); 1.0: PASS in `make signoff` on a fresh clone of 1a5f860 and with `--release` | PASS on top_route_16 in the working checkout (top_signoff_03); 1.0: PASS in `make signoff` on a fresh clone of 1a5f860 and with `--release` |
+| Sign-off verdict | SIGNOFF PASS | PASS in `make signoff` on a fresh clone of e8c3ab0 (clean_signoff_04) and with `--release` (release_02); 1.0: PASS in both on 1a5f860 | PASS in `make signoff` on a fresh clone of e8c3ab0 (clean_signoff_04); `--release`: **FAIL**, mutants only (release_02); 1.0: PASS in both on 1a5f860 |
 
 ## Closed and open
 
+The figures below come from commit e8c3ab0 (runs clean_signoff_04 and
+release_02) unless another run is named.
+
 Closed:
-- Release 1.0, commit 1a5f860 (doc/release_1.0.rst): `make signoff` from a
-  fresh clone gives SIGNOFF PASS at both levels with the own checks
-  passing (clean_signoff_03), `signoff run --release` passes at both levels
-  (release_01), and `make handoff` built and checked the hand-off set.
-- The power and area goals of release 1.1 on the present layouts: the
-  partition at 33.92 mW and 4,192.9 um2 (goals 40.0 mW and 4,250 um2), the
-  top at 345.28 mW and 9,336.8 um2 (405.0 mW and 9,500 um2), by clock
-  gates on every SRAM clock pin and on wide data registers, and by the
-  sizing after the top's tree at a low area price (runs power_01,
-  port_route_05, top_route_16, power_02; specification, sections 5.5,
-  10.1 and 10.4).
+- Release 1.1, commit e8c3ab0 (doc/release_1.1.rst): `make signoff` from a
+  fresh clone gives SIGNOFF PASS at both levels with the goals of release
+  1.1 met and the own checks passing (clean_signoff_04); `signoff run
+  --release` passes at the partition; `make handoff` built the hand-off
+  set and its checks passed (release_02; integration notes, section 12).
+- Release 1.0, commit 1a5f860 (doc/release_1.0.rst): `make signoff` and
+  `--release` pass at both levels (clean_signoff_03, release_01).
+- The power and area goals of release 1.1: the partition at 33.92 mW and
+  4,192.9 um2 (goals 40.0 mW and 4,250 um2), the top at 345.28 mW and
+  9,336.8 um2 (405.0 mW and 9,500 um2), by clock gates on every SRAM
+  clock pin and on wide data registers, and by the sizing after the top's
+  tree at a low area price (runs power_01, port_route_05, top_route_16,
+  power_02; specification, sections 5.5, 10.1 and 10.4).
 - The review of that change (design review, section 3, P1 to P8), and the
   lockstep comparison against release 1.0 (`make gating-compare`), which
   finds every port and SRAM access equal (project checks, section 7).
@@ -109,28 +116,30 @@ Closed:
   pass in Verilator and in the four-state simulator.
 - Flat timing across the hierarchy in both modes at SS and FF, the skew
   schedule, the hold-buffer shares, the four-state reset check, the scan
-  shift checks of both levels and the floorplan checks, on the present
+  shift checks of both levels and the floorplan checks, on the release's
   layouts.
 - Equivalence of both levels' synthesized netlists against the RTL (`make
   equiv-port`, `make equiv-top`), on the present RTL.
-- `make ci` on a fresh clone with an empty HOME: 7 steps passed (commit
-  28b896c).
+- `make ci` on a fresh clone with an empty HOME: 8 steps passed in about
+  18 minutes (commit b9fd816).
+
+Pending (open at a release):
+
+| Item | Reason |
+|---|---|
+| igb_top:mutants:all | tool: at `--release` the top's draw by the locked testbench alone is caught at 83.3% (25 of 30, bar 85%; run release_02). The one survivor beyond the bar's allowance, mutant 13, ties the test pin of the write gate of rx FIFO macro 3 in partition 1 high; the gate's enable is its macro's own write enable, so the mutant changes power alone. `make survivor-proof` proves that it changes no output of the rx FIFO under any inputs, and stands in for the sign-off's replacement of such a mutant by proof, which gave no answer within its CPU limit of 20 s on the whole top; the sign-off's analysis of the kinds that it sets aside gave a counter-example at once, and patience does not reach either limit (run mutants_01; project checks, section 8). The extra bench (tests/gate_checks) catches it in every run but a release (86.7%). |
+
+The row stands here and not in `signoff/pending`: the ordinary runs pass
+the item with the extra bench, and the sign-off fails a pending row under
+which nothing fails (seen on a scratch row), so a row there would fail
+`make signoff` and `make ci`.
 
 Open:
-- Release 1.1 itself: `make signoff` on a fresh clone of the release
-  commit, `signoff run --release` at both levels, `make handoff` with its
-  checks, and its release note.
-- Mutants at a release: by the locked testbench alone the top's draw is
-  caught at 83.3% (25 of 30, bar 85%), which is what binds at a release.
-  The survivor is the test pin of one rx FIFO write gate stuck at 1: the
-  gate then stays open, which changes power alone and no output of the
-  bench, and the sign-off's own analysis, which sets such a mutant aside,
-  did not decide it. The extra bench (tests/gate_checks) catches it, so
-  ordinary runs pass at 86.7%; it does not count at a release.
 - Thin margins, all met: hold +4.8 ps at FF at the top and +9.7 ps in
   the partition; the partition's setup +13.0 ps at SS, 10.5 ps less than
-  in release 1.0; the partition's core_clk macro branch at -69.2 ps at SS
-  on its fastest flavours, 10.8 ps inside its tolerance.
+  in release 1.0; the top's worst slew 315.6 ps against 320; the
+  partition's core_clk macro branch at -69.2 ps at SS on its fastest
+  flavours, 10.8 ps inside its tolerance.
 - The top's routing-stage global route overflows 13 edges in the centre
   column, against 1 in release 1.0; the detailed route closed with no
   marker. The long scan hops that the chain order by gate group makes
@@ -149,8 +158,8 @@ Open:
   goals of release 1.1 are judged on that estimate.
 - The sign-off's drc judges a sample of windows, and its constraint audit
   at the top takes over an hour on one thread (patience 5).
-- The checks of the hand-off views (model, abstract, SDC) were last run on
-  release 1.0's hand-off set (integration notes, section 12).
+- The top's timing model's reset arcs are not measured (integration notes,
+  section 13).
 
 ## Layout of the repository
 
@@ -158,7 +167,7 @@ Open:
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `port/` the partition, `top/` the top |
 | `tb/` | testbench, reference model, behavioural macro models |
-| `tests/` | the four-state reset check, the scan shift check and the lockstep comparison of the clock gates against release 1.0 |
+| `tests/` | the four-state reset check, the scan shift check, the lockstep comparison of the clock gates against release 1.0, the clock gate checks of the extra bench and the survivor proof |
 | `model/` | Murphi models of the egress protocol and the grant pipeline |
 | `constraints/` | SDC per level and mode (func, shift) |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and views, one Tcl script per stage |
@@ -179,13 +188,15 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, synthesis and the partition's flow through global placement with
 its stage checks, equivalence of that netlist against the RTL, the early
 constraint and tap checks of both levels, the floorplan and scan target
-checks, and the lockstep comparison of the RTL against release 1.0 (`make
-gating-compare`), and ends with a line of passed and failed steps. `.ci/run`
+checks, the lockstep comparison of the RTL against release 1.0 (`make
+gating-compare`) and the equivalence proof of the top's surviving clock
+gate mutant (`make survivor-proof`), and ends with a line of passed and
+failed steps. `.ci/run`
 installs what it needs and calls it. `make help` lists the other targets:
 `make sim` runs the testbench, `make model` the Murphi models (outside CI),
 `make final-port` and `make signoff-port` build and judge the partition,
 `make signoff` rebuilds and judges every level and runs the project's own
-checks (about 101 minutes from a clean checkout in run clean_signoff_03,
+checks (about 123 minutes from a clean checkout in run clean_signoff_04,
 most of it the top's sign-off), `make handoff` gathers each level's GDS,
 LEF, Liberty views, netlist, SPEF and SDCs into `build/handoff` after
 checking the partition's views, and checks the SDCs that it wrote, and `make

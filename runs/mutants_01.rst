@@ -55,13 +55,12 @@ that point, since the rest of it could only repeat mut_locked.
 ================
 
 ``make survivor-proof`` on the RTL of e8c3ab0 (tests/survivor_proof;
-*Project checks*, section 8):
-
-    PASS survivor-proof survivor: EQUIVALENT as awaited, 7 s
-    PASS survivor-proof bad: NOT-EQUIVALENT as awaited, 23 s
+*Project checks*, section 8) passed: the survivor copy was proved
+equivalent to the rx FIFO as written (7 s), and the sideband copy was
+shown not to be (23 s), each as awaited.
 
 With the rx FIFO's macro write enable tied high in a copy outside the
-checkout, the survivor copy came out NOT-EQUIVALENT and the check failed.
+checkout, the survivor copy came out not equivalent and the check failed.
 
 4 Conclusion
 ============

@@ -11,11 +11,16 @@ if {$golden_x eq ""} {
   set golden_x free
 }
 
+# SLVT is read where the folder holds it, as for a routed netlist whose
+# clock tree and tuned branches use it.
 set libraries {}
 foreach vt {RVT LVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
     lappend libraries {*}[glob [file normalize $lib_dir]/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib]
   }
+}
+foreach group {INVBUF SIMPLE AO OA SEQ} {
+  lappend libraries {*}[glob -nocomplain [file normalize $lib_dir]/asap7sc7p5t_${group}_SLVT_SS_nldm_*.lib]
 }
 foreach macro $macros {
   lappend libraries [file normalize $lib_dir/$macro.lib]

@@ -1,0 +1,97 @@
+# ============================================================================
+# eco.mk
+# Synthesis and equivalence of the patched RTL
+# ============================================================================
+
+# The synthesis script reads rtl/ and constraints/ from its working folder,
+# so the patched RTL is synthesized in build/eco/src, with the same script,
+# libraries and thread count as the release.
+ECO_PORT_SYNTH_V := build/eco/igb_port/synth/igb_port.v
+ECO_TOP_SYNTH_V  := build/eco/igb_top/synth/igb_top.v
+ECO_PORT_SYNTH_STAMP := build/eco/igb_port/synth/.inputs-$(call content_hash,$(ECO_RTL_INPUTS) $(PORT_SYNTH_INPUTS),)
+ECO_TOP_SYNTH_STAMP  := build/eco/igb_top/synth/.inputs-$(call content_hash,$(ECO_RTL_INPUTS) $(TOP_SYNTH_INPUTS),)
+
+define eco_synth_level
+	rm -rf $(dir $(2))
+	mkdir -p $(dir $(2))
+	rm -rf $(ECO_SRC)/constraints
+	cp -r constraints $(ECO_SRC)/constraints
+	cd $(ECO_SRC) && /usr/bin/time -f "synthesis of patched $(1): %e s, %M KB" \
+	  $(SYNTH) $(abspath tools/synth.tcl) $(1) $(abspath $(dir $(2))) $(abspath $(KIT_LIB)) $(SYNTH_THREADS) \
+	  > $(abspath $(dir $(2)))/$(1).log 2>&1 || { tail -30 $(abspath $(dir $(2)))/$(1).log; exit 1; }
+	grep -E "^(cells|registers|area|worst slack|total negative slack)|^synthesis of" $(dir $(2))$(1).log
+	cat $(dir $(2))$(1).counts.rpt
+	touch $(2)
+endef
+
+.PHONY: eco-synth-port eco-synth-top
+
+eco-synth-port: $(ECO_PORT_SYNTH_STAMP)
+eco-synth-top:  $(ECO_TOP_SYNTH_STAMP)
+
+$(ECO_PORT_SYNTH_STAMP): $(ECO_RTL_STAMP) $(KIT_LIB_STAMP)
+	$(call eco_synth_level,igb_port,$@)
+
+$(ECO_TOP_SYNTH_STAMP): $(ECO_RTL_STAMP) $(KIT_LIB_STAMP)
+	$(call eco_synth_level,igb_top,$@)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO'd netlists
+# ----------------------------------------------------------------------------
+
+# The routed netlist after the ECO is proved against the patched RTL, in a
+# folder of its own. The same proof against release 1.1's RTL must fail,
+# on the registers that the tag decode feeds and on nothing else, so that
+# the change is seen in the layout. ECO_EQUIV_RTL names the RTL copy and
+# ECO_EQUIV_NAME the folder under build.
+ECO_EQUIV_RTL       ?= $(ECO_SRC)/rtl
+ECO_KIT_LIB         := build/kit/lib_eco
+ECO_KIT_LIB_STAMP   := $(ECO_KIT_LIB)/.unpacked
+ECO_EQUIV_NAME      ?= eco
+ECO_EQUIV_PORT_NET  ?= build/eco/igb_port/final/igb_port.v
+ECO_EQUIV_TOP_NET   ?= build/eco/igb_top/final/igb_top.v
+
+.PHONY: eco-equiv-port eco-equiv-top
+
+# The routed netlists hold SLVT cells too, so the proofs read the slow
+# corner of all three flavours.
+ifneq ($(KIT_LIB),$(ECO_KIT_LIB))
+$(ECO_KIT_LIB_STAMP): $(KIT_LIB_STAMP)
+	mkdir -p $(ECO_KIT_LIB)
+	cp build/kit/lib/*.lib $(ECO_KIT_LIB)/
+	for file in $(KIT_NLDM)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*; do \
+	  name=$$(basename $$file .gz); \
+	  case $$file in \
+	    *.gz) zcat $$file > $(ECO_KIT_LIB)/$$name ;; \
+	    *)    cp $$file $(ECO_KIT_LIB)/$$name ;; \
+	  esac; \
+	done
+	touch $@
+endif
+
+# Each proof runs in a make of its own, on the libraries of all flavours,
+# and leaves its pass mark beside its folder.
+ECO_EQUIV_ROOT = $(realpath build)/$(ECO_EQUIV_NAME)
+
+eco-equiv-port: $(ECO_PORT_SYNTH_STAMP) $(ECO_EQUIV_PORT_NET) $(ECO_KIT_LIB_STAMP)
+	rm -f $(ECO_EQUIV_ROOT)/igb_port/equiv.pass
+	$(MAKE) --no-print-directory $(ECO_EQUIV_ROOT)/igb_port/equiv.pass KIT_LIB=$(ECO_KIT_LIB)
+
+eco-equiv-top: $(ECO_TOP_SYNTH_STAMP) $(ECO_EQUIV_TOP_NET) $(ECO_KIT_LIB_STAMP)
+	rm -f $(ECO_EQUIV_ROOT)/igb_top/equiv.pass
+	$(MAKE) --no-print-directory $(ECO_EQUIV_ROOT)/igb_top/equiv.pass KIT_LIB=$(ECO_KIT_LIB)
+
+$(ECO_EQUIV_ROOT)/igb_port/equiv.pass: EQUIV_ROOT = $(ECO_EQUIV_ROOT)
+$(ECO_EQUIV_ROOT)/igb_port/equiv.pass:
+	$(call equiv_level,igb_port,$(ECO_EQUIV_PORT_NET),$(dir $(ECO_PORT_SYNTH_V)),core_clk rx_clk,\
+	  fakeregfile_64x64,,$(sort $(wildcard $(ECO_EQUIV_RTL)/common/*.sv)) $(sort $(wildcard $(ECO_EQUIV_RTL)/port/*.sv)),\
+	  core_rst_n rx_rst_n)
+
+$(ECO_EQUIV_ROOT)/igb_top/equiv.pass: EQUIV_ROOT = $(ECO_EQUIV_ROOT)
+$(ECO_EQUIV_ROOT)/igb_top/equiv.pass:
+	$(call equiv_level,igb_top,$(ECO_EQUIV_TOP_NET),$(dir $(ECO_TOP_SYNTH_V)),\
+	  core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 scan_clk,\
+	  fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,--blackbox igb_port,\
+	  $(sort $(wildcard $(ECO_EQUIV_RTL)/common/*.sv)) $(sort $(wildcard $(ECO_EQUIV_RTL)/port/*.sv)) \
+	  $(sort $(wildcard $(ECO_EQUIV_RTL)/top/*.sv)),\
+	  core_rst_n rx_rst_n_0 rx_rst_n_1 rx_rst_n_2 rx_rst_n_3,dont_care)

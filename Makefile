@@ -23,6 +23,45 @@ PAYLOAD_BANKS ?=
 content_hash = $(shell { echo '$(2)'; cat $(sort $(1)); } | sha256sum | cut -c1-16)
 
 # ----------------------------------------------------------------------------
+# ECO sources
+# ----------------------------------------------------------------------------
+
+# Release 1.2 is an ECO on release 1.1, whose RTL and bench stay as they
+# are. Its RTL and bench changes are patches, applied to a copy under
+# build/eco/src. A patch that needs fuzz to apply stops the build.
+ECO_SRC := build/eco/src
+
+ECO_RTL_INPUTS := $(COMMON_RTL) $(PORT_RTL) $(TOP_RTL) eco/rtl.patch
+ECO_TB_INPUTS  := $(sort $(wildcard tb/*.sv tb/macros/*.sv tb/cells/*.sv)) eco/tb.patch
+ECO_RTL_STAMP  := $(ECO_SRC)/.rtl-$(call content_hash,$(ECO_RTL_INPUTS),)
+ECO_TB_STAMP   := $(ECO_SRC)/.tb-$(call content_hash,$(ECO_TB_INPUTS),)
+
+ECO_COMMON_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(COMMON_RTL))
+ECO_PORT_RTL   := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(PORT_RTL))
+ECO_TOP_RTL    := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+
+# Arguments: folder, patch
+define eco_apply
+	rm -rf $(ECO_SRC)/$(1) $(ECO_SRC)/.$(1)-*
+	mkdir -p $(ECO_SRC)
+	cp -r $(1) $(ECO_SRC)/$(1)
+	echo "applying $(2)"
+	patch -d $(ECO_SRC) -p1 -F0 --no-backup-if-mismatch < $(2)
+endef
+
+.PHONY: eco-sources
+
+eco-sources: $(ECO_RTL_STAMP) $(ECO_TB_STAMP)
+
+$(ECO_RTL_STAMP): $(ECO_RTL_INPUTS)
+	$(call eco_apply,rtl,eco/rtl.patch)
+	touch $@
+
+$(ECO_TB_STAMP): $(ECO_TB_INPUTS)
+	$(call eco_apply,tb,eco/tb.patch)
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Synthesis outputs, read by the layout
 # ----------------------------------------------------------------------------
 
@@ -64,6 +103,8 @@ EQUIV_TOP_STAMP  := build/igb_top/equiv/pass
 -include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+-include tools/eco.mk
+-include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis and equivalence

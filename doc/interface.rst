@@ -123,9 +123,16 @@ covers every frame of 64 bytes or more, including trimmed ones.
 3.3 Classes
 -----------
 
-A frame is VLAN-tagged when bytes 12 and 13 are 0x81 and 0x00. Its class is
-then bit PCP of the partition's CLASS_MAP register, with PCP the top three
-bits of byte 14. An untagged frame takes CLASS_MAP bit 8.
+A frame is VLAN-tagged when bytes 12 and 13 are 0x81 and 0x00 (an IEEE
+802.1Q customer tag) or 0x88 and 0xA8 (an IEEE 802.1ad service tag). Its
+class is then bit PCP of the partition's CLASS_MAP register, with PCP the top
+three bits of byte 14. An untagged frame takes CLASS_MAP bit 8. Only the
+outer tag is read, so a frame with a service tag and then a customer tag
+takes the service tag's PCP, and bytes 16 and 17 of a tagged frame are never
+read as a second tag.
+
+Releases 1.0 and 1.1 read only 0x81 0x00 as a tag. In them a frame with a
+service tag takes CLASS_MAP bit 8. Release 1.2 reads both.
 
 4 Egress link
 =============
@@ -202,8 +209,12 @@ under those conditions.
 ------------------------
 
 A frame on port 0 with EtherType 0x88B5 at bytes 12 and 13 (or at 16 and 17
-after a VLAN tag) is a configuration request. Its payload starts at the
-byte after the EtherType, at offset o.
+after a VLAN tag of either kind, section 3.3) is a configuration request.
+Its payload starts at the byte after the EtherType, at offset o, which is 14
+for an untagged request and 18 for a tagged one. Both the partition, which
+marks the frame as a request, and the top, which reads its fields, decode
+the tag by this rule. In releases 1.0 and 1.1 a request behind a service tag
+is not recognised and goes through as data.
 
 ======= ================================================
 Offset  Field

@@ -84,7 +84,8 @@ rx_clk cycle, and the core side reads at most one beat per core cycle,
    * - parser
      - core_clk
      - Beats 0 and 1 form the header. The class comes from the VLAN PCP
-       through CLASS_MAP, or CLASS_MAP bit 8 when untagged. EtherType 0x88B5
+       through CLASS_MAP, or CLASS_MAP bit 8 when untagged. A customer tag
+       (0x8100) and, from release 1.2, a service tag (0x88A8) are read. EtherType 0x88B5
        marks a configuration request. A frame ending before 64 bytes is a
        runt, and an SOP inside a frame closes the open frame as cut.
    * - trim

@@ -1,0 +1,191 @@
+# ============================================================================
+# igb_port_eco.toml
+# Sign-off configuration of the port partition's tag ECO
+# ============================================================================
+
+include = "signoff/igb_port.limits.toml"
+design  = "designs/igb_port_eco.json"
+
+# The netlist of the patched RTL is the reference of the equivalence check.
+[files]
+synth = "build/eco/igb_port/synth/igb_port.v"
+def   = "build/eco/igb_port/final/igb_port.def"
+gds   = "build/eco/igb_port/final/igb_port.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+
+# The ECO starts from release 1.1's routed partition. The gates of the old
+# tag decode drive nothing once their loads move to the new decode, so
+# they are removed.
+[frozen]
+start  = "build/igb_port/final/igb_port.def"
+keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["_27897_", "_27898_", "_27899_", "_27900_", "rebuffer837"]
+reason = "_27897_ to _27900_ and rebuffer837 formed the customer tag decode of release 1.1, which drives nothing once its loads move to the new decode"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/igb_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/igb_port.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The partition's budgets follow from the top's. Every input is driven by a
+# BUFx4 and every output drives 4 fF, in both modes.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# MAC receive: the top's 45% of 1.28 ns (0.576 ns) and 24 ps for the top's
+# port buffer and stub at the die edge.
+[[timing.port]]
+name     = "mac_*"
+modes    = ["func"]
+input_ns = [0, 0.600]
+
+# Link and register bus: 60% of 0.8889 ns is outside the partition, on the
+# top's side of the channel.
+[[timing.port]]
+name      = "lnk_*"
+modes     = ["func"]
+input_ns  = [0, 0.5333]
+output_ns = [0, 0.5333]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0, 0.5333]
+output_ns = [0, 0.5333]
+
+# Scan ports in the functional mode: a tenth of their chain clock's period,
+# since their functional value is never captured.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 10]
+output_pct = [0, 10]
+
+# Scan shift: the tester takes 30% of the 10 ns period on each side.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0, 3.0]
+output_ns = [0, 3.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's fakeregfile model has the wrong ports, so the project's own
+# stands in.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# The top's memories, for the top's bench in which the partition is tested
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx_rst_n"]
+reason = "asynchronous resets, each released through igb_reset_sync in both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx.wr_gray*", "u_read.rd_gray*"]
+reason = "rx FIFO write and read pointers, Gray coded, each through a two-flop igb_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx.drop_gray*"]
+reason = "32-bit count of frames dropped at SOP, Gray coded, through a two-flop igb_sync and read as RX_DROPS"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_up*"]
+reason = "the core side's ready flag, held for the rx side's SOP check, through a two-flop igb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.g_side*"]
+reason = "rx FIFO sideband words, written on rx_clk and read only behind the synchronized write pointer"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["lnk_status[20]", "lnk_status[21]", "lnk_status[22]", "lnk_status[23]", "lnk_status[24]", "lnk_status[25]", "lnk_status[26]", "lnk_status[27]", "lnk_status[28]", "lnk_status[29]", "lnk_status[30]", "lnk_status[31]"]
+reason = "bits 31:20 of the link status word are zero (Guingamp-IGB interface, section 6.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "CLASS_MAP, the partition's only writable register, takes write data bits 8:0 (Guingamp-IGB interface, section 5.3)"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Power and area of release 1.1, beside the locked limits: the partition's
+# workload power at TT below 40 mW, and no growth of its cell area.
+[[goal]]
+figure = "power_mw"
+max    = 40.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 4250
+
+# The ECO adds at most 100 cells and moves none of release 1.1's.
+[[goal]]
+figure = "cells_added"
+max    = 100
+
+[[goal]]
+figure = "cells_moved"
+max    = 0

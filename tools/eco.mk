@@ -95,3 +95,59 @@ $(ECO_EQUIV_ROOT)/igb_top/equiv.pass:
 	  $(sort $(wildcard $(ECO_EQUIV_RTL)/common/*.sv)) $(sort $(wildcard $(ECO_EQUIV_RTL)/port/*.sv)) \
 	  $(sort $(wildcard $(ECO_EQUIV_RTL)/top/*.sv)),\
 	  core_rst_n rx_rst_n_0 rx_rst_n_1 rx_rst_n_2 rx_rst_n_3,dont_care)
+
+# ----------------------------------------------------------------------------
+# Register by register against synthesized netlists
+# ----------------------------------------------------------------------------
+
+# The ECO'd netlist against the patched RTL's synthesized netlist must be
+# equal register by register. The same proof against release 1.1's
+# synthesized netlist must end not equivalent, with every differing point
+# a register that the tag decode feeds. The top's partitions are black
+# boxes, whose stubs the top's equivalence proof writes.
+ECO_PAIR_ROOT  = $(realpath build)/eco_pair
+ECO_FED_PORT  := u_frame.cur_* u_link.st_class* u_link.st_trim* u_link.st_config*
+ECO_FED_TOP   := u_admission.config_fields*
+ECO_PAIR_PORT_NET ?= build/eco/igb_port/final/igb_port.v
+ECO_PAIR_TOP_NET  ?= build/eco/igb_top/final/igb_top.v
+
+# Arguments: level, name, golden, candidate, clocks, macros, boxes, awaited
+# exit, registers that may differ.
+define eco_pair
+	rm -rf $(ECO_PAIR_ROOT)/$(2)
+	mkdir -p $(ECO_PAIR_ROOT)/$(2)/in
+	$(call checks_inputs,$(3) $(4) $(7))
+	tclsh tools/equiv/strip_port.tcl $(1) scan_out $(3) $(ECO_PAIR_ROOT)/$(2)/in/golden.v
+	tclsh tools/equiv/strip_port.tcl $(1) scan_out $(4) $(ECO_PAIR_ROOT)/$(2)/in/net.v
+	$(if $(7),cp $(7) $(ECO_PAIR_ROOT)/$(2)/in/boxes.v)
+	tclsh tools/equiv/pair_job.tcl $(1) "$(5)" $(ECO_KIT_LIB) "$(6)" "$(if $(7),in/boxes.v)" > $(ECO_PAIR_ROOT)/$(2)/job.yaml
+	@cd $(ECO_PAIR_ROOT)/$(2) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	verdict=$$(grep -o 'Verdict: .*' equiv.log | tail -n 1 | cut -c1-160); \
+	points=$$(grep -o 'Found difference for PO: [^ ]*' equiv.log | sed 's/Found difference for PO: //; s/:data$$//; s/\$$_[A-Z0-9_]*$$//'); \
+	stray=""; \
+	for point in $$points; do \
+	  fed=0; for pattern in $(9); do case $$point in $$pattern) fed=1;; esac; done; \
+	  [ $$fed -eq 1 ] || stray="$$stray $$point"; \
+	done; \
+	echo "$(2): exit $$status, $$(echo $$points | wc -w) differing points: $$verdict"; \
+	if [ $$status -ne $(8) ]; then echo "FAIL $(2): exit $$status, awaited $(8)"; exit 1; fi; \
+	if [ $(8) -eq 1 ] && [ -z "$$points" ]; then echo "FAIL $(2): no differing point listed"; exit 1; fi; \
+	if [ -n "$$stray" ]; then echo "FAIL $(2): points not fed by the tag decode:$$stray"; exit 1; fi; \
+	echo "PASS $(2)"
+endef
+
+.PHONY: eco-pair eco-equiv-fails
+
+eco-pair: $(ECO_KIT_LIB_STAMP) $(ECO_PORT_SYNTH_STAMP) $(ECO_TOP_SYNTH_STAMP)
+	$(call eco_pair,igb_port,port_patched,$(ECO_PORT_SYNTH_V),$(ECO_PAIR_PORT_NET),\
+	  core_clk rx_clk,fakeregfile_64x64,,0,)
+	$(call eco_pair,igb_top,top_patched,$(ECO_TOP_SYNTH_V),$(ECO_PAIR_TOP_NET),\
+	  core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 scan_clk,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,\
+	  $(realpath build)/eco/igb_top/equiv/in/ref.v.boxes,0,)
+
+eco-equiv-fails: $(ECO_KIT_LIB_STAMP)
+	$(call eco_pair,igb_port,port_release_1.1,$(PORT_SYNTH_V),$(ECO_PAIR_PORT_NET),\
+	  core_clk rx_clk,fakeregfile_64x64,,1,$(ECO_FED_PORT))
+	$(call eco_pair,igb_top,top_release_1.1,$(TOP_SYNTH_V),$(ECO_PAIR_TOP_NET),\
+	  core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 scan_clk,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,\
+	  $(realpath build)/eco/igb_top/equiv/in/ref.v.boxes,1,$(ECO_FED_TOP))

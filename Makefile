@@ -136,7 +136,7 @@ equiv-top: synth-top
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: early-port early-top signoff-ci signoff
+.PHONY: early-port early-top signoff-ci signoff signoff-release-1.1
 
 # The partition is judged on its placed DEF, the top on its netlist.
 early-port:
@@ -155,21 +155,21 @@ signoff-ci:
 	$(SIGNOFF) run signoff/igb_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff_ci/igb_top || status=1; \
 	exit $$status
 
-# Whole runs from a clean build. The partition's views must exist before
-# the top is laid out, and its sign-off report before the top's is judged,
-# since the top's levels check reads it. Steps that read the same layouts
-# run side by side: the partition's sign-off with the top's flow, and the
-# top's sign-off with the project's own checks, which read the layouts
-# only. Each sign-off's output goes to build/signoff_logs and is printed
-# when it ends. The power breakdown reads both sign-offs and the cell
-# breakdown, so it runs last. Every step runs, and the last line counts the
-# failures.
+# Release 1.1's sign-off, kept for its own rebuild (runs/clean_signoff_04).
+# The partition's views must exist before the top is laid out, and its
+# sign-off report before the top's is judged, since the top's levels check
+# reads it. Steps that read the same layouts run side by side: the
+# partition's sign-off with the top's flow, and the top's sign-off with the
+# project's own checks, which read the layouts only. Each sign-off's output
+# goes to build/signoff_logs and is printed when it ends. The power
+# breakdown reads both sign-offs and the cell breakdown, so it runs last.
+# Every step runs, and the last line counts the failures.
 SIGNOFF_CHECKS := check-floorplan check-floorplan-top clock-report-port reset-x \
                   scan-shift-port scan-shift-top gating-compare survivor-proof flat-timing \
                   skew-schedule hold-buffers
 SIGNOFF_LOGS   := build/signoff_logs
 
-signoff: synth-port synth-top
+signoff-release-1.1: synth-port synth-top
 	$(MAKE) --no-print-directory final-port gds-port views-port
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(SIGNOFF) run signoff/igb_port.toml -j 4 > $(SIGNOFF_LOGS)/igb_port.log 2>&1 & port=$$!; \
@@ -187,6 +187,39 @@ signoff: synth-port synth-top
 	echo "own checks: $$failed of $(words $(SIGNOFF_CHECKS) power-breakdown) failed"; \
 	test $$status -eq 0 -a $$failed -eq 0
 
+# Release 1.2: release 1.1's layouts are rebuilt, their DEFs are held to
+# the hashes of release 1.1, and the service tag ECO runs on them. The base
+# levels' own sign-off is release 1.1's and does not run here. The
+# partition's ECO goes first, and its sign-off runs beside the rebuild of
+# the top and the top's ECO. The top's stream merges the partition's GDS
+# once, so the top's sign-off reads the file that the partition's judged.
+# The top's sign-off then runs beside the equivalence proofs and the own
+# checks on the ECO'd layouts. Every step runs, and the last line counts
+# the failures.
+ECO_OWN_CHECKS := eco-equiv-port eco-equiv-top eco-pair eco-equiv-fails $(ECO_CHECKS)
+
+signoff: synth-port synth-top eco-sources eco-synth-port eco-synth-top
+	$(MAKE) --no-print-directory final-port views-port
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory final-top > $(SIGNOFF_LOGS)/final_top.log 2>&1 & base_top=$$!; \
+	$(MAKE) --no-print-directory tag-port tag-gds-port tag-views-port || status=1; \
+	$(SIGNOFF) run signoff/igb_port_eco.toml -j 4 > $(SIGNOFF_LOGS)/igb_port_eco.log 2>&1 & port=$$!; \
+	wait $$base_top || status=1; \
+	tail -n 20 $(SIGNOFF_LOGS)/final_top.log; \
+	$(MAKE) --no-print-directory tag-base tag-top tag-gds-top || status=1; \
+	wait $$port || status=1; \
+	cat $(SIGNOFF_LOGS)/igb_port_eco.log; \
+	$(SIGNOFF) run signoff/igb_top_eco.toml -j 4 > $(SIGNOFF_LOGS)/igb_top_eco.log 2>&1 & top=$$!; \
+	failed=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	wait $$top || status=1; \
+	cat $(SIGNOFF_LOGS)/igb_top_eco.log; \
+	$(MAKE) --no-print-directory eco-power-breakdown || failed=$$((failed + 1)); \
+	echo "own checks: $$failed of $(words $(ECO_OWN_CHECKS) eco-power-breakdown) failed"; \
+	test $$status -eq 0 -a $$failed -eq 0
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -197,7 +230,7 @@ signoff: synth-port synth-top
 # report too. The last line counts them. The flow's own ci-place-port runs
 # the floorplan and placement with their stage checks.
 CI_STEPS := signoff-ci place-port equiv-placed early-port early-top check-floorplan gating-compare \
-            survivor-proof
+            survivor-proof eco-apply eco-signoff-ci
 
 ci:
 	@mkdir -p build/ci
@@ -222,6 +255,19 @@ ci-step-signoff-ci: signoff-ci
 ci-step-gating-compare: gating-compare
 
 ci-step-survivor-proof: survivor-proof
+
+# The ECO's patches must apply to a clean copy of rtl/ and tb/, and its
+# configurations must pass the lock, design and bench checks on the
+# patched sources.
+ci-step-eco-apply:
+	rm -rf $(ECO_SRC)
+	$(MAKE) --no-print-directory eco-sources
+
+ci-step-eco-signoff-ci: eco-sources
+	status=0; \
+	$(SIGNOFF) run signoff/igb_port_eco.toml -j 4 --only lock,design,bench --out build/signoff_ci/igb_port_eco || status=1; \
+	$(SIGNOFF) run signoff/igb_top_eco.toml -j 4 --only lock,design,bench --out build/signoff_ci/igb_top_eco || status=1; \
+	exit $$status
 
 ci-step-place-port: synth-port
 	$(MAKE) --no-print-directory ci-place-port

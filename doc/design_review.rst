@@ -301,3 +301,139 @@ run that covers each. The runs are named in the release note.
      - minor
      - The measured enable duty (0.387) is used in place of the estimate.
      - Power breakdown of the release's sign-off (runs/power_02.rst).
+
+4 Findings on the service tag ECO of release 1.2
+================================================
+
+Release 1.2 reads the IEEE 802.1ad service tag as a VLAN tag at both
+levels, as an ECO on the routed databases of release 1.1. The interface
+change (*Guingamp-IGB interface*, sections 3.2, 3.3 and 5.1) and the ECO
+plan (*Guingamp-IGB release 1.2 ECO plan*) were reviewed against the
+requirements alone. The findings are listed below with the fix and the
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Byte 12 lies in bits 103:96, so the tag reads 0xA888 as a 16-bit
+       slice. An RTL patch that compares the slice with 16'h88A8, checked by
+       a bench built by the same hand, would pass every check while a real
+       service tag stays untagged.
+     - serious
+     - The RTL patch compares bytes 12 and 13 one at a time. The bench
+       patch was written from the interface document by another author and
+       builds frames byte by byte (byte 12 = 0x88, byte 13 = 0xA8). The
+       netlist patch's vectors set each byte on its own.
+     - The stag runs, which fail on release 1.1 and pass on 1.2; values one
+       bit away from either tag in stag_edge.
+   * - E2
+     - The old decode may be carried in complement, or on several nets
+       (a cloned gate or a repair buffer). Moving the loads of one net onto
+       a true-sense new decode would invert the class or leave a branch on
+       the old rule.
+     - serious
+     - Every net equal to the old match or its complement whose driver is
+       not a buffer or inverter of another such net is a cut. Each cut's
+       loads move, through an inverter where the senses differ.
+     - Equivalence of each ECO'd netlist with the patched RTL (eqcheck, and
+       the sign-off's equiv and rtl checks).
+   * - E3
+     - A repair after the route (a hold buffer, an upsized cell) could be
+       written unplaced or unrouted, with timing never read on its wires.
+     - serious
+     - After repair, new and resized cells go into fill again, every net
+       whose pins changed is routed again, and the paths through the patch
+       are extracted and reported again. A miss left stops the stage. Only
+       the patch's cells and nets may change in repair.
+     - The ECO stage's reports (runs port_eco_01, top_eco_01); the
+       sign-off's placement, routing and slack checks. Neither level needed
+       repair.
+   * - E4
+     - The routing layer limits and the partition's M6 spine bands are not
+       stored with the route settings, so a rerouted net could take a
+       reserved track or a layer above the level's top.
+     - serious
+     - The ECO stage sets the level's routing layers and passes the level's
+       bottom and top layers to the router. The spine bands are
+       obstructions in the database. The top's ECO starts only when the
+       ECO'd partition's abstract equals release 1.1's byte for byte.
+     - The floorplan checks on the ECO'd DEFs, which now trace every routed
+       wire's layers; the sign-off's routing check; the abstract comparison
+       in make.
+   * - E5
+     - Random vectors match 0x81 0x00 one time in 65,536, so a net that
+       matches 15 of the 16 bits would pass as the cut.
+     - moderate
+     - Half the vectors hold a whole tag, half of those with one of its 16
+       bits flipped.
+     - The equivalence proofs, which would reject a partial cut.
+   * - E6
+     - The 16 register nets of bytes 12 and 13 gain loads and are routed
+       again, and they also feed the link data and the header CRC.
+     - moderate
+     - Every path through a rerouted net is reported at SS and FF, and
+       repair is held to the patch.
+     - The ECO stage's path reports; the sign-off slack check.
+   * - E7
+     - The outcome table did not say which outcome a configuration request
+       takes when its class is over threshold or its queue has no free
+       descriptor, which a service-tagged request can now reach.
+     - moderate
+     - The interface states that a request is never trimmed and takes no
+       descriptor, behind either tag.
+     - stag_edge (a request under trim pressure, with either tag).
+   * - E8
+     - The runs listed could pass a design whose top still read the fields
+       at offset 14: a double-tagged request, near-miss TPIDs and the
+       response's fields were not checked.
+     - moderate
+     - stag_edge sends double-tagged requests that must go through as
+       data and values one bit away from either tag. stag_config reads
+       back every register and checks every response field.
+     - stag_config fails on a copy with only the partition patched, and on
+       one with only the top patched.
+   * - E9
+     - Fill taken out and placed again over the whole block would replace
+       thousands of start cells.
+     - moderate
+     - Only the fill under each new cell is removed, and the final stage
+       fills the gaps left. The sign-off's frozen check does not count
+       fill cells as changes.
+     - The frozen check and cells_added goal of each ECO sign-off.
+   * - E10
+     - The byte-for-byte comparison with release 1.1's DEFs had nothing to
+       compare against in a clean checkout.
+     - moderate
+     - eco/base.sha256 holds the hashes of the DEFs of port_route_05 and
+       top_route_16, and make stops the ECO when a rebuilt DEF differs.
+     - The tag-base step of make signoff.
+   * - E11
+     - A proof against release 1.1's RTL that merely fails to run would pass
+       as the required failure.
+     - moderate
+     - Only a verdict of not equivalent from a completed proof counts, and
+       the sign-off's rtl check is run once on release 1.1's design
+       description as well.
+     - make eco-equiv-fails (Project checks, section 9).
+   * - E12
+     - The plan did not name the project's own checks (flat timing, scan
+       shift, four-state reset, hold buffers, SLVT share, skew schedule) or
+       CI for the ECO levels.
+     - moderate
+     - make eco-checks runs every own check on the ECO'd layouts, and CI
+       runs the ECO configurations' lock, design and bench checks.
+     - make signoff; CI steps eco-apply and eco-signoff-ci.
+   * - E13
+     - The ID register does not tell a host whether service-tagged requests
+       are recognised.
+     - minor
+     - No change, since no register changes in this release. The interface
+       says so.
+     - None needed.

@@ -118,7 +118,10 @@ forwarded    otherwise                                    header flit, then body
 ============ ============================================ =========================
 
 A frame that is trimmed but also has an error is discarded. An FCS check
-covers every frame of 64 bytes or more, including trimmed ones.
+covers every frame of 64 bytes or more, including trimmed ones. A
+configuration request is never trimmed and takes no descriptor, so its
+outcome is config whatever its class's threshold and its queue's free
+descriptors. This holds behind either tag.
 
 3.3 Classes
 -----------
@@ -214,7 +217,9 @@ Its payload starts at the byte after the EtherType, at offset o, which is 14
 for an untagged request and 18 for a tagged one. Both the partition, which
 marks the frame as a request, and the top, which reads its fields, decode
 the tag by this rule. In releases 1.0 and 1.1 a request behind a service tag
-is not recognised and goes through as data.
+is not recognised and goes through as data. No register changes in
+release 1.2, so ID reads as in release 1.1 and does not show whether
+service-tagged requests are recognised.
 
 ======= ================================================
 Offset  Field

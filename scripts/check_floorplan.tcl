@@ -81,6 +81,20 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
+# Highest routing level that a net's wire reaches, vias included
+proc wire_top_level {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set level 0
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL"} {
+      set level [expr {max($level, [$layer getRoutingLevel])}]
+    }
+  }
+  return $level
+}
+
 proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -105,6 +119,9 @@ foreach inst [$block getInsts] {
   }
   if {![$inst isPlaced]} {
     incr unplaced
+  }
+  if {[$master isFiller] || [string match FILLER* [$master getName]]} {
+    continue
   }
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
@@ -225,12 +242,8 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend high [$net getName]
-      }
-    }
+  if {$wire ne "NULL" && [wire_top_level $wire] > $top_level} {
+    lappend high [$net getName]
   }
 }
 verdict [expr {![llength $high]}] layers "[llength [lsort -unique $high]] nets above $spec_top_layer"
@@ -325,7 +338,9 @@ foreach inst [$block getInsts] {
 if {$tied == $scan_flops} {
   puts "SKIP scan.chains: all $scan_flops scan flops have SI tied low, the chains are not stitched at this stage"
 } else {
-  verdict 0 scan.chains "$tied of $scan_flops scan flops tied; the chain check is not written yet"
+  # A stitched layout: no scan flop may keep its tie. The chains' order and
+  # length are traced by the final stage and shifted by scan-shift.
+  verdict [expr {$tied == 0}] scan.chains "$tied of $scan_flops scan flops still tied after stitching"
 }
 
 # ----------------------------------------------------------------------------

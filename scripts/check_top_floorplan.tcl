@@ -49,6 +49,20 @@ proc verdict {ok item text} {
   }
 }
 
+# Highest routing level that a net's wire reaches, vias included
+proc wire_top_level {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set level 0
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL"} {
+      set level [expr {max($level, [$layer getRoutingLevel])}]
+    }
+  }
+  return $level
+}
+
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
@@ -358,11 +372,8 @@ foreach net [$block getNets] {
     continue
   }
   incr wired_nets
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      incr high_wires
-      break
-    }
+  if {[wire_top_level $wire] > $top_level} {
+    incr high_wires
   }
 }
 verdict [expr {$high_wires == 0}] routing.signal "$high_wires of $wired_nets routed signal nets above $spec_top_layer"

@@ -1,7 +1,7 @@
 ..
    ==========================================================================
    checks.rst
-   Reset, scan, timing, skew, hold buffer, clock gate and survivor checks
+   Reset, scan, timing, skew, hold, clock gate, survivor and ECO checks
    ==========================================================================
 
 ==============
@@ -775,3 +775,83 @@ own equivalence proof (this section)            equivalent: no bench that sees o
 With the macro write enable of the rx FIFO tied high in a copy outside the
 checkout, so that the gate is the only write enable, the survivor copy came
 out not equivalent and ``make survivor-proof`` failed.
+
+9 Service tag ECO proofs
+========================
+
+9.1 Method
+----------
+
+The ECO of release 1.2 is proved at each level in three ways. ``make
+eco-equiv-port`` and ``make eco-equiv-top`` take the ECO'd routed netlist
+against the patched RTL in mode replace, as the release's own proofs do,
+on the libraries of all three flavours. ``make eco-pair`` takes the same
+netlist against the patched RTL's synthesized netlist register by
+register, the registers paired by name. ``make eco-equiv-fails`` runs the
+register-by-register proof against release 1.1's synthesized netlist. It
+passes only when the proof ends not equivalent and every differing point
+is a register that the tag decode feeds: ``u_frame.cur_*`` and
+``u_link.st_class``, ``st_trim`` and ``st_config`` in the partition, and
+``u_admission.config_fields`` at the top.
+
+9.2 Results
+-----------
+
+The table gives the results of the working checkout's ECO'd layouts
+(runs port_eco_01 and top_eco_01).
+
+========================================== ============== ================================
+Proof                                      Partition      Top
+========================================== ============== ================================
+ECO'd netlist, patched RTL, replace        equivalent     equivalent
+ECO'd netlist, patched synthesis, paired   equivalent     equivalent
+ECO'd netlist, release 1.1 synthesis,      not equivalent not equivalent, 16 points, all
+paired                                     16 points, all ``config_fields``
+                                           fed by the
+                                           decode
+ECO'd netlist, release 1.1 RTL, replace    no answer      not run
+                                           (1,500 s
+                                           budget)
+========================================== ============== ================================
+
+The proof in mode replace against release 1.1's RTL, which is the
+release's own proof with the RTL swapped, ended without an answer when its
+1,500 s budget ran out. Its diagnosis named the new decode's cells as the
+suspects, but no answer is not a failure shown, so the change is shown by
+the register-by-register proof, which decides in seconds.
+
+9.3 Limits
+----------
+
+The register-by-register proofs compare next-state functions with the
+registers paired by name. They rest on synthesis keeping every register's
+name, which the synthesis script asks for. The partitions are black boxes
+in the top's proofs, and each is proved at its own level.
+
+9.4 Seen to fail
+----------------
+
+``make eco-equiv-fails`` failed with the release 1.1 routed partition in
+place of the ECO'd one (equivalent, exit 0 against the awaited 1), and
+with the list of fed registers cut to ``u_frame.cur_*`` (the fifteen
+``u_link.st_*`` points then counted as not fed by the decode).
+
+10 Floorplan checks on routed layouts
+=====================================
+
+The floorplan checks (``scripts/check_floorplan.tcl``,
+``scripts/check_top_floorplan.tcl``) were written for placed layouts, and
+both stopped at their layer item on any routed DEF, which they had never
+been given. For the ECO'd layouts they now trace every routed wire with
+the database's wire decoder, vias included, and the partition's check
+leaves fill out of the utilization and requires, on a stitched layout,
+that no scan flop keeps its tie. On a placed layout these items give what
+they gave before. The ECO'd partition's utilization without fill is 63.9%
+against its 65% ceiling (taps counted).
+
+Both were seen to fail: the partition's on a copy of its ECO'd DEF with
+one M5 segment lifted to M7 and one flop's SI moved to a tie net (``FAIL
+layers: 1 nets above M6``, ``FAIL scan.chains: 1 of 6969 scan flops still
+tied after stitching``), and the top's on a copy with one M5 segment
+lifted to M8 (``FAIL routing.signal: 1 of 65879 routed signal nets above
+M7``).

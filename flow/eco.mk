@@ -307,3 +307,35 @@ eco-handoff: tag-gds-port tag-views-port tag-gds-top tag-views-top
 	done
 	ls -l $(ECO_HANDOFF_DIR)/igb_port $(ECO_HANDOFF_DIR)/igb_top
 	$(MAKE) --no-print-directory check-sdc SDC_HANDOFF=$(ECO_HANDOFF_DIR) SDC_CHECK_DIR=$(ECO_BUILD)/view_checks/sdc
+
+# ----------------------------------------------------------------------------
+# Paths fed by the tag decode, before and after
+# ----------------------------------------------------------------------------
+
+# The worst slack at the registers that the decode feeds, on release 1.1's
+# final databases and on the ECO's, each with its own extraction and the
+# top with the partition's views of the same release.
+ECO_ENDPOINTS_PORT := u_frame.cur_* u_link.st_class* u_link.st_trim* u_link.st_config*
+ECO_ENDPOINTS_TOP  := u_admission.config_fields*
+ECO_ENDPOINT_DIR   := $(ECO_BUILD)/endpoints
+
+.PHONY: eco-endpoints
+
+eco-endpoints: private PNR_THREADS = 4
+eco-endpoints:
+	@mkdir -p $(ECO_ENDPOINT_DIR)
+	env $(port_env) IN_DB=$(abspath $(ECO_PORT_BASE)/igb_port.odb) SPEF=$(abspath $(ECO_PORT_BASE)/igb_port.spef) \
+	  ENDPOINTS="$(ECO_ENDPOINTS_PORT)" REPORT=$(abspath $(ECO_ENDPOINT_DIR))/port_release_1.1.rpt \
+	  $(PNR_RUN) $(PNR_LOG) $(ECO_ENDPOINT_DIR)/port_release_1.1.log scripts/endpoint_slack.tcl > /dev/null
+	env $(port_env) IN_DB=$(abspath $(ECO_PORT_FINAL)) SPEF=$(abspath $(ECO_PORT)/final/igb_port.spef) \
+	  ENDPOINTS="$(ECO_ENDPOINTS_PORT)" REPORT=$(abspath $(ECO_ENDPOINT_DIR))/port_eco.rpt \
+	  $(PNR_RUN) $(PNR_LOG) $(ECO_ENDPOINT_DIR)/port_eco.log scripts/endpoint_slack.tcl > /dev/null
+	env $(top_env) IN_DB=$(abspath $(ECO_TOP_BASE)/igb_top.odb) SPEF=$(abspath $(ECO_TOP_BASE)/igb_top.spef) \
+	  PORT_SLOW=$(abspath $(ECO_PORT_BASE)/../views/igb_port_slow.lib) PORT_FAST=$(abspath $(ECO_PORT_BASE)/../views/igb_port_fast.lib) \
+	  ENDPOINTS="$(ECO_ENDPOINTS_TOP)" REPORT=$(abspath $(ECO_ENDPOINT_DIR))/top_release_1.1.rpt \
+	  $(PNR_RUN) $(PNR_LOG) $(ECO_ENDPOINT_DIR)/top_release_1.1.log scripts/endpoint_slack.tcl > /dev/null
+	env $(eco_top_env) IN_DB=$(abspath $(ECO_TOP_FINAL)) SPEF=$(abspath $(ECO_TOP)/final/igb_top.spef) \
+	  ENDPOINTS="$(ECO_ENDPOINTS_TOP)" REPORT=$(abspath $(ECO_ENDPOINT_DIR))/top_eco.rpt \
+	  $(PNR_RUN) $(PNR_LOG) $(ECO_ENDPOINT_DIR)/top_eco.log scripts/endpoint_slack.tcl > /dev/null
+	@tail -n +2 $(ECO_ENDPOINT_DIR)/port_release_1.1.rpt $(ECO_ENDPOINT_DIR)/port_eco.rpt \
+	  $(ECO_ENDPOINT_DIR)/top_release_1.1.rpt $(ECO_ENDPOINT_DIR)/top_eco.rpt

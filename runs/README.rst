@@ -62,6 +62,8 @@ port_route_04 routed     +18.4    0.0       +6.1     not run  0       4249.9
 top_route_15  routed     +24.8    0.0       +5.1     not run  0       10328.5
 port_route_05 routed     +10.1    0.0       +9.8     not run  0       4192.9
 top_route_16  routed     +23.4    0.0       +5.8     13       0       9343.0
+port_eco_01   tag ECO    +10.1    0.0       +9.8     not run  0       4193.6
+top_eco_01    tag ECO    +20.5    0.0       +5.8     not run  0       9337.3
 ============= ========== ======== ========= ======== ======== ======= ========
 
 2 Records
@@ -156,3 +158,7 @@ top_route_16  routed     +23.4    0.0       +5.8     13       0       9343.0
   met, the own checks pass.
 - release_02.rst: the release runs of both levels (the top fails on its
   mutant draw alone) and make handoff on the same checkout.
+- port_eco_01.rst: the service tag ECO of release 1.2 on the routed
+  partition of port_route_05, and its sign-off.
+- top_eco_01.rst: the service tag ECO on the routed top of top_route_16,
+  and the first attempt's unbounded repair.

@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -226,6 +226,27 @@
+@@ -226,6 +226,35 @@
                   its first edge, all dropped; frames at 8 rx cycles (carried);
                   RX_DROPS must read exactly five on every port at the first read
                   and after the drain
@@ -25,17 +25,28 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                 among them; with THRESHOLD_1 at 40 and credits held back,
 +                 service-tagged class 1 frames trimmed in the partition on every
 +                 port, a class 0 frame untrimmed and a class 1 frame with a bad FCS
-+                 discarded
++                 discarded; reads behind each tag whose TCI (02, then a target)
++                 would form another read at offset 14, with address 0x88 and tag
++                 0xB5, so that a top that misses the tag fails on the response
++                 fields; on port 0 a write and a read of THRESHOLD_0 behind each
++                 tag with class 1 PCPs, once between the trimmed frames and once
++                 after 20 header-only class 1 frames with credits held back; each
++                 read must return the write before it, no request may appear at
++                 egress or raise TRIMS, the first 16 of 24 such frames must appear
++                 and NO_ROOM must rise by exactly 8
  ================ ===================================================================
  
  A frame queued at a release has its SOP sampled in the first rx cycle only
-@@ -243,6 +264,13 @@
+@@ -243,6 +272,16 @@
  The sign-off configuration lists the runs as ``+test=NAME`` for the first
  twelve names in the table, in that order. ``late_core_clock`` is part of
  ``reset_core`` and also runs alone with more frames (section 4.2). The
 +three ``stag_`` runs check the service tag of release 1.2 (*Guingamp-IGB
-+interface*, sections 3.3 and 5.1). Release 1.1 reads a service-tagged frame
-+as untagged, so each of them fails there. Runs joined by '+' in one
++interface*, sections 3.2, 3.3 and 5.1). Release 1.1 reads a service-tagged
++frame as untagged, so each of them fails there. A top that still reads the
++request fields from offset 14 behind a service tag, beside a partition that
++marks the request, fails ``stag_edge`` on the fields of a configuration
++response. Runs joined by '+' in one
 +plusarg share one simulation, in order, with one final check
 +(``+test=config+stag_class+stag_config+stag_edge``); the sign-off
 +configurations of release 1.2 give the ``stag_`` runs so, since the
@@ -147,21 +158,26 @@ diff -ruN a/tb/igb_tb.sv b/tb/igb_tb.sv
                                    int port = 0, bit vlan = 0, bit bad_fcs = 0,
 -                                  bit carried_out = 1, int idle_after = 2);
 +                                  bit carried_out = 1, int idle_after = 2,
-+                                  logic [15:0] tpid = CUSTOMER_TPID, int pcp = 0);
++                                  logic [15:0] tpid = CUSTOMER_TPID, int pcp = 0, int tci = -1);
      igb_frame frame;
      int tag;
      tag     = cfg_tag;
-@@ -518,7 +519,8 @@
+@@ -518,7 +519,13 @@
      frame.port = port;
      frame.kind = bad_fcs ? FRAME_FCS : FRAME_CONFIG;
      next_id++;
 -    igb_generator::fill_config(frame, random, operation, target, address, tag, write_data, vlan, bad_fcs);
 +    igb_generator::fill_config(frame, random, operation, target, address, tag, write_data, vlan, bad_fcs,
 +                               tpid, pcp);
++    if (vlan && tci >= 0 && !bad_fcs) begin
++      frame.data[14] = tci[15:8];
++      frame.data[15] = tci[7:0];
++      igb_generator::seal(frame);
++    end
      cfg_done[tag] = 0;
      if (operation == OP_READ && carried_out && port == 0 && !bad_fcs) begin
        request_t request;
-@@ -1704,6 +1706,426 @@
+@@ -1704,6 +1711,539 @@
    endtask
  
    // ==========================================================================
@@ -456,6 +472,67 @@ diff -ruN a/tb/igb_tb.sv b/tb/igb_tb.sv
 +  // Run 15: double tags, near tag values, runts and trims
 +  // ==========================================================================
 +
++  // Read as untagged request fields from offset 14, a TCI of 02 and a
++  // target gives a read of that target at address 0x88 with tag 0xB5, the
++  // bytes of the request's EtherType. A top that misses the tag answers with
++  // those fields, so the response check fails on them, not on a time-out.
++  task automatic offset_decoy_reads();
++    int          target   [6] = '{TARGET_TOP, 0, TARGET_TOP, 3, TARGET_TOP, TARGET_TOP};
++    int          address  [6] = '{REG_ID, REG_CLASS_MAP, REG_THRESHOLD_1, REG_CLASS_MAP, REG_CREDIT_POOL, REG_ID};
++    logic [31:0] expected [6] = '{ID_VALUE, 32'h0F0, 32'd224, 32'h0F0, 32'd32, ID_VALUE};
++    logic [31:0] mask     [6] = '{32'hFFFFFFFF, 32'h1FF, 32'h1FF, 32'h1FF, 32'hFF, 32'hFFFFFFFF};
++    logic [7:0]  decoy    [6] = '{8'd4, 8'd4, 8'd4, 8'd0, 8'd2, 8'd4};
++    logic [15:0] tpid     [6] = '{SERVICE_TPID, SERVICE_TPID, SERVICE_TPID, SERVICE_TPID, SERVICE_TPID, CUSTOMER_TPID};
++    int tags [6];
++    logic [31:0] data;
++    bit error_bit;
++
++    for (int k = 0; k < 6; k++) begin
++      tags[k] = cfg_send(OP_READ, target[k], address[k], 32'h0, 0, 1'b1, 0, 1, 2, tpid[k], 0, {8'h02, decoy[k]});
++    end
++    for (int k = 0; k < 6; k++) begin
++      cfg_wait(tags[k], data, error_bit);
++      if (error_bit) begin
++        fail($sformatf("read of target %0d address %0d with TCI 02%h answered with the error bit",
++                       target[k], address[k], decoy[k]));
++      end
++      if ((data & mask[k]) != expected[k]) begin
++        fail($sformatf("read of target %0d address %0d with TCI 02%h gives %h, expected %h",
++                       target[k], address[k], decoy[k], data & mask[k], expected[k]));
++      end
++    end
++  endtask
++
++  // Behind each tag on port 0, a write of THRESHOLD_0 and then a read of it,
++  // all with PCPs of class 1. Each read must return the write before it.
++  logic [15:0] class1_tpid  [2] = '{SERVICE_TPID, CUSTOMER_TPID};
++  int          class1_tags  [2];
++  logic [31:0] class1_value [2];
++
++  task automatic send_class1_requests(logic [31:0] service_value, logic [31:0] customer_value);
++    class1_value[0] = service_value;
++    class1_value[1] = customer_value;
++    for (int k = 0; k < 2; k++) begin
++      void'(cfg_send(OP_WRITE, TARGET_TOP, REG_THRESHOLD_0, class1_value[k], 0, 1'b1, 0, 1, 2, class1_tpid[k], 7 - 2 * k));
++      if (frame_class(mac_stream[0].last_frame(), map_new[0]) != 1) fail("the bench sent a class 0 request");
++      class1_tags[k] = cfg_send(OP_READ, TARGET_TOP, REG_THRESHOLD_0, 32'h0, 0, 1'b1, 0, 1, 2, class1_tpid[k], 6 - 2 * k);
++      if (frame_class(mac_stream[0].last_frame(), map_new[0]) != 1) fail("the bench sent a class 0 request");
++    end
++  endtask
++
++  task automatic check_class1_requests(string state);
++    logic [31:0] data;
++    bit error_bit;
++    for (int k = 0; k < 2; k++) begin
++      cfg_wait(class1_tags[k], data, error_bit);
++      if (error_bit) fail($sformatf("%s: read of THRESHOLD_0 behind tag %h answered with the error bit", state, class1_tpid[k]));
++      if ((data & 32'h1FF) != class1_value[k]) begin
++        fail($sformatf("%s: read of THRESHOLD_0 behind tag %h gives %0d, expected %0d as just written", state,
++                       class1_tpid[k], data & 32'h1FF, class1_value[k]));
++      end
++    end
++  endtask
++
 +  task automatic run_stag_edge();
 +    int lengths [3] = '{64, 96, 150};
 +    logic [15:0] outer_tpid [3] = '{SERVICE_TPID, SERVICE_TPID, CUSTOMER_TPID};
@@ -466,10 +543,16 @@ diff -ruN a/tb/igb_tb.sv b/tb/igb_tb.sv
 +    igb_frame trimmed [4];
 +    igb_frame trimmed_short [4];
 +    igb_frame other [4];
++    igb_frame fill [24];
 +    logic [8:0] map;
 +    logic [15:0] near;
 +    int near_count;
 +    int pcp;
++    logic [31:0] trims_before;
++    logic [31:0] trims_after;
++    logic [31:0] no_room_before;
++    logic [31:0] no_room_after;
++    int trimmed_before;
 +
 +    // Under map bit 8 at 0 and then at 1, the outer PCP always takes the
 +    // class other than bit 8 and the inner PCP the class of bit 8, so a frame
@@ -550,17 +633,25 @@ diff -ruN a/tb/igb_tb.sv b/tb/igb_tb.sv
 +    expect_read(TARGET_TOP, REG_THRESHOLD_0, 32'd192, 32'h1FF);
 +    note("runts behind service tags");
 +
++    offset_decoy_reads();
++    note("reads whose TCI forms another read at offset 14");
++
 +    // With THRESHOLD_1 at 40 and credits held back, a held 1,518-byte
 +    // class 1 frame keeps its FIFO above the threshold, so the class 1
 +    // frames after it are trimmed in the partition and the class 0 frame is
-+    // not. The class 1 frame with a bad FCS is discarded.
++    // not. The class 1 frame with a bad FCS is discarded. Requests of class
++    // 1 on port 0 between the two trimmed frames are carried out, and none
++    // is trimmed.
 +    cfg_write(TARGET_TOP, REG_THRESHOLD_1, 32'd40);
++    cfg_read(0, REG_TRIMS, trims_before);
++    trimmed_before = sb.tally[0].trimmed;
 +    use_up_credits();
 +    for (int p = 0; p < 4; p++) begin
 +      held[p] = make_frame(p, 1518, 1'b1, 6, FRAME_GOOD, SERVICE_TPID);
 +      queue_frame(held[p], 40);
 +      trimmed[p] = make_frame(p, 1518, 1'b1, 7, FRAME_GOOD, SERVICE_TPID);
 +      queue_frame(trimmed[p], 4);
++      if (p == 0) send_class1_requests(32'd165, 32'd200);
 +      other[p] = make_frame(p, 256, 1'b1, 2, FRAME_GOOD, SERVICE_TPID);
 +      queue_frame(other[p], 4);
 +      frame = make_frame(p, 600, 1'b1, 5, FRAME_FCS, SERVICE_TPID);
@@ -579,8 +670,46 @@ diff -ruN a/tb/igb_tb.sv b/tb/igb_tb.sv
 +      if (other[p].trimmed) fail($sformatf("%s of class 0 trimmed", other[p].describe()));
 +    end
 +    note("service-tagged frames trimmed in the partition on every port");
++    check_class1_requests("class 1 above its threshold");
++
++    // Only the trimmed headers and the trimmed frame with a bad FCS may
++    // count in TRIMS.
++    cfg_read(0, REG_TRIMS, trims_after);
++    if (trims_after - trims_before > sb.tally[0].trimmed - trimmed_before + 1) begin
++      fail($sformatf("port 0 TRIMS rose by %0d with %0d trimmed headers and one trimmed frame with a bad FCS",
++                     trims_after - trims_before, sb.tally[0].trimmed - trimmed_before));
++    end
++    note("requests of a class above its threshold carried out behind either tag");
 +    cfg_write(TARGET_TOP, REG_THRESHOLD_1, 32'd224);
 +    drain();
++
++    // With credits held back, 24 header-only class 1 frames on port 0 use
++    // the 16 descriptors of queue 1 and leave the last 8 without one. The
++    // requests after the first 20 must still be carried out.
++    cfg_read(TARGET_TOP, REG_NO_ROOM, no_room_before);
++    use_up_credits();
++    for (int i = 0; i < 24; i++) begin
++      fill[i] = make_frame(0, 64, 1'b1, 6 + i % 2, FRAME_GOOD, class1_tpid[i % 2]);
++      fill[i].may_drop = 1;
++      queue_frame(fill[i], 2);
++      if (i == 19) send_class1_requests(32'd171, 32'd213);
++    end
++    wait_mac_empty(0);
++    #100;
++    credit_mode = CREDIT_NORMAL;
++    check_class1_requests("queue 1 without a free descriptor");
++    drain();
++    for (int i = 0; i < 24; i++) begin
++      if (i < 16 && fill[i].state != STATE_SEEN) fail($sformatf("%s did not appear with a descriptor free", fill[i].describe()));
++      if (i >= 16 && fill[i].state == STATE_SEEN) fail($sformatf("%s appeared with queue 1 full", fill[i].describe()));
++    end
++    cfg_read(TARGET_TOP, REG_NO_ROOM, no_room_after);
++    if (no_room_after - no_room_before != 8) begin
++      fail($sformatf("NO_ROOM rose by %0d with 24 frames for the 16 descriptors of queue 1", no_room_after - no_room_before));
++    end
++    note("requests carried out while queue 1 had no free descriptor");
++    cfg_write(TARGET_TOP, REG_THRESHOLD_0, 32'd192);
++    expect_read(TARGET_TOP, REG_THRESHOLD_0, 32'd192, 32'h1FF);
 +    note($sformatf("%0d frames with a value one bit away from a tag", near_count));
 +  endtask
 +
@@ -588,7 +717,7 @@ diff -ruN a/tb/igb_tb.sv b/tb/igb_tb.sv
    // Scan clock at every root
    // ==========================================================================
  
-@@ -1864,10 +2286,35 @@
+@@ -1864,10 +2404,35 @@
      note($sformatf("core clock started after the reset release, %0d frames a port counted in RX_DROPS", expected_drops));
    endtask
  
@@ -624,7 +753,7 @@ diff -ruN a/tb/igb_tb.sv b/tb/igb_tb.sv
    initial begin
      string problem;
      void'($value$plusargs("test=%s", test_name));
-@@ -1882,22 +2329,24 @@
+@@ -1882,22 +2447,24 @@
      if (problem != "") fail(problem);
  
      start_up();

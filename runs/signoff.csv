@@ -14,6 +14,21 @@ igb_port,setup_slack_ns,0.01302
 igb_port,synth_cells,17177
 igb_port,timed_endpoints,29450
 igb_port,wire_length_um,142603
+igb_port_eco,bench_cycles,3378
+igb_port_eco,bench_egress_gbps,552.7
+igb_port_eco,cell_area_um2,4193.57
+igb_port_eco,core_area_um2,8119.89
+igb_port_eco,die_area_um2,8538.63
+igb_port_eco,excepted_endpoints,142
+igb_port_eco,exceptions,10
+igb_port_eco,hold_slack_ns,0.009747
+igb_port_eco,max_delays_ns,1.8889
+igb_port_eco,period_ns,0.8889
+igb_port_eco,power_mw,33.9268
+igb_port_eco,setup_slack_ns,0.012074
+igb_port_eco,synth_cells,17128
+igb_port_eco,timed_endpoints,29450
+igb_port_eco,wire_length_um,142662
 igb_top,bench_cycles,3378
 igb_top,bench_egress_gbps,552.7
 igb_top,cell_area_um2,9336.84

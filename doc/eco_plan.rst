@@ -31,6 +31,9 @@ partition from its beat register (``u_read.beat_data``), the top from port
 registers, reset values, counters, the egress format and the constraints do
 not change. No register is added or removed.
 
+The plan below holds the fixes of its review (*Guingamp-IGB design
+review*, section 4).
+
 2 Frozen base
 =============
 
@@ -53,18 +56,21 @@ settings. Its netlist is the reference of the ECO's equivalence proofs.
 
 At each level the patch is confined to the tag decode:
 
-1. The release 1.1 routed netlist is simulated on vectors that hold bytes 12
-   and 13 of the decode's register at 0x8100, 0x88A8, 0x88B5 and random
-   values, every other register, input and macro output random. The net
-   whose value equals the 0x8100 match on every vector, or its complement,
-   and lies nearest the decode's loads, is the cut.
+1. The release 1.1 routed netlist is simulated on 4,096 vectors of bytes 12
+   and 13 of the decode's register, every other register, input and macro
+   output random. Half the vectors take each byte from 0x81, 0x00, 0x88,
+   0xA8, 0xB5 or a random value, and half hold a whole tag (0x81 0x00,
+   0x88 0xA8 or 0x88 0xB5), in half of them with one of its 16 bits
+   flipped. Every net that equals the 0x81 0x00 match on every vector, or
+   its complement, and whose driver is not a buffer or inverter of another
+   such net, is a cut.
 2. In the patched synthesized netlist the same simulation finds the net of
-   the new decode (0x8100 or 0x88A8). Its fan-in cone back to the
+   the new decode (0x81 0x00 or 0x88 0xA8). Its fan-in cone back to the
    register outputs is the new logic, a dozen gates at most.
 3. The cone is copied into the routed database, with new instance and net
-   names, and every load of the cut moves to the copied net. Gates that
-   then drive nothing are removed and listed in the sign-off
-   configuration's frozen exceptions.
+   names, and every load of every cut moves to the copy, through an
+   inverter where the senses differ. Gates that then drive nothing are
+   removed and listed in the sign-off configuration's frozen exceptions.
 4. Nothing else of the netlist changes. Registers, scan chains, clock gates
    and the clock tree are untouched.
 
@@ -74,19 +80,26 @@ At each level the patch is confined to the tag decode:
 Each level's ECO is one scripted stage on its routed database, the
 partition first and then the top:
 
-1. Filler cells are removed where new cells need room, and every start
-   cell is locked.
-2. The new cells are placed beside their loads and legalized by detailed
-   placement, so that no start cell moves.
+1. The DEF of the start database must match the hash of release 1.1's in
+   ``eco/base.sha256``, or the stage does not run.
+2. Every start cell is locked. Each new cell aims at the centre of the
+   removed gates, which release 1.1's placer put between the register and
+   the decode's loads, and takes the nearest run of fill and freed sites in
+   a row that is wide enough. Only the filler cells under it are removed.
 3. The wires of every net whose pins changed are removed, and the router
-   runs an incremental global route and a detailed route.
-4. Timing is read on the extracted wires at the slow and fast corners.
-   Repair (sizing of new cells, a hold buffer) runs only where that report
-   shows a miss.
-5. Fill is placed again, the supplies are connected, and the database, DEF,
-   netlist and GDS are written. The partition's abstract and timing views
-   are written from its ECO database, one corner a session, and the top's
-   ECO reads them.
+   runs an incremental global route and a detailed route within the
+   level's routing layers. The partition's spine bands are obstructions of
+   its database.
+4. Every path through a rerouted net is reported on the extracted wires at
+   SS and FF. Repair runs only where such a path misses its margin, and may
+   size and buffer only the patch's cells and nets. New and resized cells
+   then go into fill again, their nets are routed again, and the paths are
+   reported again. A miss left stops the stage.
+5. The release's own final stage fills the gaps, traces the scan chains
+   and writes the database, DEF, netlist and SPEF. The partition's abstract
+   and timing views are written from its ECO database, one corner a
+   session, and the top's ECO starts only when the new abstract equals
+   release 1.1's byte for byte.
 
 The partition is one master placed four times, so its patch is made once.
 The top's GDS merges the ECO'd partition's GDS. GDS streams are not byte
@@ -105,9 +118,13 @@ is the release 1.1 routed DEF and whose kept items are placement,
 clock_tree, pins, pin_order and outline.
 
 The testbench patch teaches the reference model and stimulus the rule and
-adds the runs below. Equivalence is proved at each level between the ECO'd
-netlist and the patched RTL, and the same proof is run once against release
-1.1's RTL, where it must fail.
+adds the runs below, which the sign-off configurations give in one
+simulation with the config run. Equivalence is proved at each level
+between the ECO'd netlist and the patched RTL, and register by register
+against the patched RTL's synthesized netlist. The register-by-register
+proof against release 1.1's synthesized netlist must end not equivalent on
+the registers that the decode feeds and nowhere else. The project's own
+checks run on the ECO'd layouts (``make eco-checks``).
 
 ================================ ==============================================
 Run                              Content
@@ -121,4 +138,9 @@ double tag                       0x88A8 then 0x8100, class from the outer PCP
 customer tag, 0x88A8 at byte 16  class from the customer tag, not a request
 service tag on ports 1 to 3      0x88B5 requests discarded
 service tag runts and trims      S-tagged runts and trimmed frames
+requests under pressure          requests behind either tag while their class
+                                 trims and while their queue has no free
+                                 descriptor, each carried out
+offset decoys                    reads whose TCI makes a top that reads byte 14
+                                 answer another address
 ================================ ==============================================

@@ -44,3 +44,18 @@ igb_top,setup_slack_ns,0.03224
 igb_top,synth_cells,38710
 igb_top,timed_endpoints,59910
 igb_top,wire_length_um,1.62483e+06
+igb_top_eco,bench_cycles,3378
+igb_top_eco,bench_egress_gbps,552.7
+igb_top_eco,cell_area_um2,9337.32
+igb_top_eco,core_area_um2,102681
+igb_top_eco,die_area_um2,102681
+igb_top_eco,excepted_endpoints,40
+igb_top_eco,exceptions,8
+igb_top_eco,hold_slack_ns,0.004785
+igb_top_eco,max_delays_ns,1.8889
+igb_top_eco,period_ns,0.8889
+igb_top_eco,power_mw,345.292
+igb_top_eco,setup_slack_ns,0.03224
+igb_top_eco,synth_cells,38747
+igb_top_eco,timed_endpoints,59910
+igb_top_eco,wire_length_um,1.62488e+06

@@ -1,7 +1,47 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -226,6 +226,35 @@
+@@ -160,6 +160,39 @@
+ port 0 counter is already counted. For these the range is widened by the
+ number of such frames.
+ 
++3.3 Faults that the ports do not show
++-------------------------------------
++
++Some faults inside the design leave every output of the top unchanged, so
++no check of this bench can find them. The mutation test of the sign-off
++command leaves the four below alive in release 1.2. With any of them in
++place, the twelve runs send the same flits in the same cycles as the
++unchanged design, although the first three change values inside the
++design in those runs.
++
++=================================== ==============================================
++Fault                               Reason that the ports do not show it
++=================================== ==============================================
++``igb_port_frame``: a byte past the The egress masks the frame's last cell again by
++count of an EOP beat kept in the    the length in its header. The interface does
++body beat                           not require zeros in the unused bytes of
++                                    ``lnk_data``.
++``igb_port_link``: FCS error bit    The top discards a frame with an FCS error, a
++set in the status of a cut frame    MAC error or a cut alike, and FCS_ERRORS counts
++                                    the partition's own CRC check.
++``igb_port_link``: ``lnk_last`` at  The top finds the end of a body from the frame
++0 on a last body beat               length and reads ``lnk_last`` only on header
++                                    beats.
++``igb_ingress``: a body beat taken  A partition queues each reservation ahead of
++with no reservation since core      the frame's body beats, and both sides reset
++reset                               with core_rst_n, so such a beat never arrives.
++=================================== ==============================================
++
++A check of the partition's link ports would find the third, which the
++interface defines. The bench sees the ports of the top alone, because the
++sign-off command runs it on a flat model of the top, without the
++partition's hierarchy.
++
+ 4 Runs
+ ======
+ 
+@@ -226,6 +259,35 @@
                   its first edge, all dropped; frames at 8 rx cycles (carried);
                   RX_DROPS must read exactly five on every port at the first read
                   and after the drain
@@ -37,7 +77,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ================ ===================================================================
  
  A frame queued at a release has its SOP sampled in the first rx cycle only
-@@ -243,6 +272,16 @@
+@@ -243,6 +305,16 @@
  The sign-off configuration lists the runs as ``+test=NAME`` for the first
  twelve names in the table, in that order. ``late_core_clock`` is part of
  ``reset_core`` and also runs alone with more frames (section 4.2). The

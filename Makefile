@@ -117,6 +117,8 @@ help:
 	@echo "         model sim floorplan-port place-port floorplan-top place-top check-floorplan"
 	@echo "         final-port signoff-port final-top reset-x scan-shift-port scan-shift-top doc-images"
 	@echo "         views-top handoff gating-compare survivor-proof"
+	@echo "         eco-sources eco-synth-port eco-synth-top tag-eco eco-checks eco-equiv-port eco-equiv-top"
+	@echo "         eco-pair eco-equiv-fails eco-endpoints eco-handoff sim-eco signoff-release-1.1"
 
 synth-port: $(PORT_SYNTH_STAMP)
 

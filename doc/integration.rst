@@ -28,6 +28,13 @@ top_route_16: ``make signoff`` on a fresh clone of its commit rebuilt both
 byte for byte and judged them whole (run clean_signoff_04). The checks of
 the hand-off views in section 12 were run on the hand-off set of release
 1.1, which ``make handoff`` built on that clone (run release_02).
+Release 1.2 is an ECO on release 1.1's routed databases (*Guingamp-IGB
+release 1.2*): the partition of run port_eco_01 and the top of run
+top_eco_01, judged by the configurations igb_port_eco and igb_top_eco. Its
+ports, pin shapes, pin order, outlines, clock trees and scan chains are
+those of release 1.1, and the partition's abstract is byte-equal to
+release 1.1's. ``make eco-handoff`` gathers its hand-off set into
+build/handoff_eco and runs the checks of section 12 on it.
 Figures of the final layouts are given by reference to the README's table
 of targets and results, which follows the layout.
 
@@ -482,6 +489,17 @@ func SDC, it failed on three endpoints at each corner, by up to 415 ps at
 FF; with the hold uncertainty of scan_clk in the top's shift SDC lowered
 from 8 to 7 ps, it failed on every one of the 29,905 hold endpoints by 1.0
 ps.
+
+12.4 Release 1.2
+----------------
+
+``make eco-handoff`` on the ECO'd layouts of the working checkout (runs
+port_eco_01 and top_eco_01) passed all three checks: the model against flat timing on 2,644 pins
+with worst differences of -3.2 ps (setup) and +2.6 ps (hold) at SS and
+none over 12 ps, as on release 1.1, the abstract against its GDS on 711
+pins, and the hand-off SDC against its source with a difference of 0.000
+ps at every endpoint. The release's own hand-off set is built on
+its release checkout, as for release 1.1.
 
 13 Known limits of this release
 ===============================

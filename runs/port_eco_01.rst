@@ -18,7 +18,9 @@ synthesized by the release's own script. It took 13 s at four threads, and
 the release's final stage then filled the gaps and wrote the database,
 DEF, netlist and SPEF in about a minute. The partition's ECO sign-off
 (``signoff run signoff/igb_port_eco.toml -j 4 --record``, run so_port_eco_2
-in the working checkout) gave SIGNOFF PASS with 29 checks passed.
+in the working checkout, with the bench patch as it stood before commit
+b4c7427 added the review's cases) gave SIGNOFF PASS with 29 checks
+passed. The fresh-clone run is clean_signoff_05.
 
 2 Netlist patch
 ===============

@@ -61,16 +61,19 @@ repair ran.
 4 Figures
 =========
 
-The table gives the ECO's figures and the flow's timing on extracted wires
-before and after the ECO.
+The table gives the ECO's figures, from the sign-off's frozen check where
+so marked (run so_top_eco_1 in the working checkout), and the flow's timing
+on extracted wires before and after the ECO.
 
 ====================================== ============ ============
 Figure                                 Release 1.1  ECO
 ====================================== ============ ============
 cells added                            n/a          12
 cells removed                          n/a          7
+cells resized                          n/a          0
 cells moved                            n/a          0
 nets routed again (stage)              n/a          28
+nets rerouted (sign-off)               n/a          40
 setup at SS, flow                      +20.5 ps     +20.5 ps
 hold at FF, flow                       +5.8 ps      +5.8 ps
 setup at config_fields, SS             +112.9 ps    +41.0 ps

@@ -237,9 +237,9 @@ eco-hold-buffers:
 # Each level's power from its ECO sign-off, the partition first.
 eco-power-breakdown:
 	@mkdir -p $(ECO_CHECKS_DIR)
-	python3 scripts/power_breakdown.py --signoff build/signoff/igb_port_eco --level igb_port --build build \
+	python3 scripts/power_breakdown.py --signoff build/signoff/igb_port_eco --level igb_port --build build --cells $(ECO_BUILD)/cells \
 	  --def $(ECO_PORT)/final/igb_port.def --output $(ECO_CHECKS_DIR)/power_igb_port.txt > /dev/null
-	python3 scripts/power_breakdown.py --signoff build/signoff/igb_top_eco --level igb_top --build build \
+	python3 scripts/power_breakdown.py --signoff build/signoff/igb_top_eco --level igb_top --build build --cells $(ECO_BUILD)/cells \
 	  --def $(ECO_TOP)/final/igb_top.def --partition-report igb_port=build/signoff/igb_port_eco/report.json \
 	  --output $(ECO_CHECKS_DIR)/power_igb_top.txt > /dev/null
 	@sed -n '1,/^$$/p' $(ECO_CHECKS_DIR)/power_igb_port.txt $(ECO_CHECKS_DIR)/power_igb_top.txt

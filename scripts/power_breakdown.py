@@ -179,7 +179,7 @@ def table(title, header, rows):
 def breakdown(args):
     level = args.level or args.signoff.resolve().name
     power = read_power(args.signoff / "power" / "instances.tsv")
-    classes = read_classes(args.build / "cells" / f"{level}.cells.rpt.cells")
+    classes = read_classes((args.cells or args.build / "cells") / f"{level}.cells.rpt.cells")
     check = read_json(args.signoff / "report.json")["checks"]["power"]
     with opened(args.limits or Path(__file__).resolve().parent.parent / "signoff" / f"{level}.limits.toml") as handle:
         fixed_mw = tomllib.loads(handle.read()).get("power", {}).get("macro_mw", {})
@@ -352,6 +352,7 @@ def main():
     parser.add_argument("--signoff", required=True, type=Path, help="sign-off output folder of the level")
     parser.add_argument("--build", required=True, type=Path, help="build folder")
     parser.add_argument("--level", help="level name (default: the sign-off folder's name)")
+    parser.add_argument("--cells", type=Path, help="cell breakdown folder (default: BUILD/cells)")
     parser.add_argument("--limits", type=Path, help="limits file (default: signoff/LEVEL.limits.toml)")
     parser.add_argument("--def", dest="def_file", type=Path, help="final DEF (default: BUILD/LEVEL/final/LEVEL.def)")
     parser.add_argument("--partition-report", action="append", default=[], metavar="MASTER=REPORT",

@@ -162,3 +162,8 @@ top_eco_01    tag ECO    +20.5    0.0       +5.8     not run  0       9337.3
   partition of port_route_05, and its sign-off.
 - top_eco_01.rst: the service tag ECO on the routed top of top_route_16,
   and the first attempt's unbounded repair.
+- clean_signoff_05.rst: make signoff of release 1.2 on a fresh clone of
+  55f70ad: SIGNOFF PASS for both ECO configurations, 15 of 16 own checks
+  in the run and the power breakdown after its fix.
+- release_03.rst: the release runs of release 1.2 (the partition passes,
+  the top's run did not end) and make eco-handoff on the same checkout.

@@ -22,70 +22,89 @@ their rx FIFO macros in blue, P0 and P1 on the west edge and P2 and P3
 mirrored on the east edge; the sixteen payload banks in two rows of facing
 pairs, and above them the header store and the descriptor queue, in blue.
 
-**Status.** Release 1.1 is commit e8c3ab0 (doc/release_1.1.rst). It
-recovers power and area at both levels against release 1.0 (commit
-1a5f860, doc/release_1.0.rst) by clock gates on every SRAM clock pin and
-on wide data registers and by the top's sizing at a low area price. `make
-signoff` on a fresh clone of e8c3ab0 rebuilt the layouts of runs
-port_route_05 and top_route_16 byte for byte and gave SIGNOFF PASS at both
-levels, with the goals of release 1.1 met and the project's own checks
-passing (run clean_signoff_04). `signoff run --release` on the same
-checkout gave SIGNOFF PASS at the partition and SIGNOFF FAIL at the top on
-the mutant check alone, by one mutant that changes no output (run
-release_02; Pending below), and `make handoff` there built and checked the
-hand-off set. Release 1.0 gave SIGNOFF PASS at both levels in both kinds
-of run (runs clean_signoff_03, release_01).
+**Status.** Release 1.2 reads IEEE 802.1ad service tags (TPID 0x88A8) as
+VLAN tags at both levels (doc/release_1.2.rst). It is an ECO on the routed
+databases of release 1.1 (commit e8c3ab0, doc/release_1.1.rst), whose RTL,
+bench, constraints and layout scripts stay as they were: the RTL and bench
+changes are patches in `eco/`, and each ECO'd level has its own sign-off
+configuration (`signoff/igb_port_eco.toml`, `signoff/igb_top_eco.toml`).
+`make signoff` on a fresh clone of 55f70ad (run clean_signoff_05) rebuilt
+release 1.1's layouts to the hashes of their DEFs, ran both ECO stages to
+the same DEFs as the working runs (port_eco_01, top_eco_01), and gave
+SIGNOFF PASS for igb_port_eco (30 passed) and igb_top_eco (31 passed). Its
+own checks passed but one, the ECO's power breakdown, which looked for its
+input in the wrong folder and passed once that was fixed (79f139d). On the
+same checkout `signoff run --release` gave SIGNOFF PASS for igb_port_eco;
+the top's release run was stopped by the machine's out-of-memory killer
+and is open, and by the design's own bench, which binds at a release, the
+top's mutant draw is caught at 83.3% (release_03; Pending below). Release
+1.2 is therefore not yet released.
+Release 1.1 gave SIGNOFF PASS at both levels in `make signoff` on a fresh
+clone of e8c3ab0 (run clean_signoff_04), and with `--release` at the
+partition; the top failed at a release on its mutant draw alone (run
+release_02). Release 1.0 (commit 1a5f860, doc/release_1.0.rst) gave
+SIGNOFF PASS at both levels in both kinds of run (runs clean_signoff_03,
+release_01).
 
 ## Targets and results
 
-The table gives each figure of release 1.1 (runs port_route_05 and
-top_route_16, commit e8c3ab0) with that of release 1.0 (runs port_route_04
-and top_route_15, commit 1a5f860) after it. "Sign-off" marks a figure read
-by the sign-off command in `make signoff` on a fresh clone of the
-release's commit (clean_signoff_04 for 1.1, clean_signoff_03 for 1.0);
-the others come from the flow's own extraction or the project's own checks
-in the same run (`make flat-timing`, `make skew-schedule`, `make
-hold-buffers`, `make check-floorplan-top`).
+The table gives each figure of release 1.2 (the ECO'd layouts of runs
+port_eco_01 and top_eco_01) first, then those of release 1.1 (runs
+port_route_05 and top_route_16, commit e8c3ab0) and release 1.0 (runs
+port_route_04 and top_route_15, commit 1a5f860) in parentheses, in that
+order. "Sign-off" marks a figure read by the sign-off command: for 1.2 in
+`make signoff` on a fresh clone of 55f70ad (run clean_signoff_05, configurations
+igb_port_eco and igb_top_eco), for 1.1 in clean_signoff_04 and for 1.0 in
+clean_signoff_03. The others come from the flow's own extraction or the
+project's own checks in the same run (`make eco-checks` for 1.2). A figure
+that the ECO did not change is given once for 1.2 and 1.1.
 The SRAMs have typical-only timing views, so every timing figure through
 them rests on those views and is an estimate in that respect.
 
-| Target | Limit | igb_port, 1.1 (1.0) | igb_top, 1.1 (1.0) |
+| Target | Limit | igb_port, 1.2 (1.1; 1.0) | igb_top, 1.2 (1.1; 1.0) |
 |---|---|---|---|
-| Clock | 1.125 GHz, 888.9 ps | setup +13.0 ps at SS, sign-off (+23.5) | setup +32.2 ps at SS, +157.1 ps at TT, +194.3 ps at FF, sign-off (+26.7, +198.2, +254.6) |
-| Hold, SS, TT and FF | 0 | +9.7 ps at FF (func), +10.5 ps (shift), sign-off (+4.7, +7.3) | +4.8 ps at FF in both modes, sign-off (+4.4) |
-| Flat timing through the hierarchy | setup and hold met, both modes | | func setup +20.5 ps at SS, hold +5.8 ps at FF; shift hold +20.4 ps at SS, +5.8 ps at FF (`make flat-timing`; 1.0: +18.4, +5.1, +18.0, +5.1) |
-| Slew and load | Liberty and SDC limits | worst slew 269.6 ps against 320, sign-off (200.7) | worst slew 315.6 ps against 320, every load within limit, both modes, sign-off (301) |
+| Clock | 1.125 GHz, 888.9 ps | setup +12.1 ps at SS, sign-off (+13.0; +23.5) | setup +32.2 ps at SS, +157.1 ps at TT, +194.3 ps at FF, sign-off (same; +26.7, +198.2, +254.6) |
+| Hold, SS, TT and FF | 0 | +9.7 ps at FF (func), +10.5 ps (shift), sign-off (same; +4.7, +7.3) | +4.8 ps at FF in both modes, sign-off (same; +4.4) |
+| Flat timing through the hierarchy | setup and hold met, both modes | | func setup +20.5 ps at SS, hold +5.8 ps at FF; shift hold +20.4 ps at SS, +5.8 ps at FF (same; 1.0: +18.4, +5.1, +18.0, +5.1) |
+| Slew and load | Liberty and SDC limits | worst slew 269.7 ps against 320, sign-off (269.6; 200.7) | worst slew 315.6 ps against 320, every load within limit, both modes, sign-off (same; 301) |
 | Uncertainty | setup 27 ps, hold 8 ps | in the SDC, sdc check passes | in the SDC, sdc check passes |
 | MAC input delay | 45% of 1.28 ns | 600 ps at the partition pin | 576 ps, sdc check passes |
 | Fabric output delay | 50% of 888.9 ps | | 444 ps, sdc check passes |
 | Credit input delay | 45% of 888.9 ps | | 400 ps, sdc check passes |
-| core_clk insertion | 595 ps at partition flops, 380 ps to the pin, 215 ps inside | 192.1 ps inside at SS (191.1) | 278.5 ps to the pin, 449.5 ps in all at SS (259.0, 436.3; doc/skew_schedule.rst) |
-| rx_clk insertion | 350 ps, 100 ps to the pin, 250 ps inside | 184.0 ps inside at SS (179.0) | 64.7 to 65.2 ps to the pin, 239.0 ps in all at SS (63.9, 235.9) |
-| Skew outside scheduled groups | 80 ps in a partition, 100 ps through the hierarchy | 12.6 ps at SS, 12.3 ps at FF (13.0, 14.0) | 43.0 ps at SS, 32.8 ps at FF through the hierarchy (42.2, 36.5) |
-| Scheduled offsets | within 20 ps of target at SS and FF, 150 ps at most | FIFO macros -75.2 ps at SS (target -80), -38.4 ps at FF (target -45); 1.0 -74.5, -44.8 | 21 macros -82.0 ps at SS, -41.6 ps at FF; 1.0 -61.4, -33.3 |
-| Hold buffers | 8% of cell area in a partition, 10% at the top | 5.13% (5.13%) | 6.23% (5.88%; doc/hold_buffers.rst) |
-| SLVT share | 25% of cells | 0.03% (0%) | 11.59% (12.22%) |
+| core_clk insertion | 595 ps at partition flops, 380 ps to the pin, 215 ps inside | 193.1 ps inside at SS (192.1; 191.1) | 278.5 ps to the pin, 450.5 ps in all at SS (278.5, 449.5; 259.0, 436.3; doc/skew_schedule.rst) |
+| rx_clk insertion | 350 ps, 100 ps to the pin, 250 ps inside | 184.0 ps inside at SS (same; 179.0) | 64.7 to 65.2 ps to the pin, 239.0 ps in all at SS (same; 63.9, 235.9) |
+| Skew outside scheduled groups | 80 ps in a partition, 100 ps through the hierarchy | 13.6 ps at SS, 12.3 ps at FF (12.6, 12.3; 13.0, 14.0) | 43.0 ps at SS, 32.8 ps at FF through the hierarchy (same; 42.2, 36.5) |
+| Scheduled offsets | within 20 ps of target at SS and FF, 150 ps at most | FIFO macros -75.2 ps at SS (target -80), -38.4 ps at FF (target -45) (same; -74.5, -44.8) | 21 macros -82.0 ps at SS, -41.6 ps at FF (same; -61.4, -33.3) |
+| Hold buffers | 8% of cell area in a partition, 10% at the top | 5.13% (same; 5.13%) | 6.23% (same; 5.88%; doc/hold_buffers.rst) |
+| SLVT share | 25% of cells | 0.03% (same; 0%) | 11.58% (11.59%; 12.22%) |
 | Partition outline | 2:1, 53% starting utilization, 8,539 um2 | 65.34 x 130.68 um, 8,538.6 um2, 53.3% planned, 63.9% final | |
 | Top outline | 102,681 um2 | | 362.88 x 282.96 um, 102,681 um2 |
 | Top channels | 12 um | | 5.40 to 7.56 um (make check-floorplan-top) |
-| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | VDD 0.306%, VSS 0.336%, sign-off (0.403%, 0.442%) | VDD 1.39%, VSS 1.50%, sign-off (1.49%, 2.17%) |
-| Power, goal of 1.1 | 40.0 mW partition, 405.0 mW top | 33.92 mW on the workload run at TT, sign-off (42.48) | 345.28 mW on the workload run at TT, sign-off (436.40): 54.6 mW of the top's cells and SRAM views, 155 mW of the limits' fixed SRAM powers, 4 x 33.9 mW of the partitions |
-| Cell area, goal of 1.1 | 4,250 um2 partition, 9,500 um2 top | 4,192.9 um2, sign-off (4,249.9) | 9,336.8 um2, sign-off (10,328.5) |
-| Throughput | 540 Gb/s | 552.7 Gb/s, workload run (bench) | same run |
-| Cells | about 116,000 placed in all | 22,612 placed (23,144) | 60,012 placed at the top, 150,460 in all (61,634, 154,210) |
+| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | VDD 0.306%, VSS 0.336%, sign-off (same; 0.403%, 0.442%) | VDD 1.39%, VSS 1.50%, sign-off (same; 1.49%, 2.17%) |
+| Power, goal of 1.1 | 40.0 mW partition, 405.0 mW top | 33.93 mW on the workload run at TT, sign-off (33.92; 42.48) | 345.29 mW on the workload run at TT, sign-off (345.28; 436.40) |
+| Cell area, goal of 1.1 | 4,250 um2 partition, 9,500 um2 top | 4,193.6 um2, sign-off (4,192.9; 4,249.9) | 9,337.3 um2, sign-off (9,336.8; 10,328.5) |
+| ECO, goals of 1.2 | at most 100 cells added, none moved | 14 added, 5 removed, 0 resized, 0 moved, 39 nets rerouted, sign-off | 12 added, 7 removed, 0 resized, 0 moved, 40 nets rerouted, sign-off |
+| Throughput | 540 Gb/s | 552.7 Gb/s, workload run (bench) (same; same) | same run |
+| Cells | about 116,000 placed in all | 22,621 placed (22,612; 23,144) | 60,017 placed at the top, 150,501 in all (60,012, 150,460; 61,634, 154,210) |
 | Macros | 37 | 4 fakeregfile_64x64 | 16 + 4 + 1 |
-| Coverage | 90% lines and branches | 99.7% and 99.3% (99.7%, 99.4%) | 99.6% and 99.2% (99.6%, 99.2%) |
-| Mutants | 85%, control 70% | 93.3%, 85.0% (90.0%, 85.0%) | 86.7% (26 of 30), 85.0% (17 of 20), sign-off, with the extra bench; at a release, by the locked bench alone, 83.3%, **missed** (release_02; Pending) (1.0: 86.7%, 85.0% in both) |
+| Coverage | 90% lines and branches | 100% and 100% with the patched bench (99.7%, 99.3%; 99.7%, 99.4%) | 99.6% and 99.5% (99.6%, 99.2%; same) |
+| Mutants | 85%, control 70% | 93.3%, 85.0%, also at a release (93.3%, 85.0%; 90.0%, 85.0%) | 86.7% (26 of 30), 85.0% (17 of 20), sign-off, with the extra bench; at a release, by the design's bench alone, 83.3%, **missed** (note of the ordinary run; the release run did not end) (1.1: 83.3% at a release, **missed**; 1.0: 86.7%, 85.0% in both) |
 | Route | no faults | 0 | 0 router markers, lvs passes, sign-off |
 | DRC | no class beyond a stock block's | 0, sign-off (36 of 98 windows) | 0, sign-off (258 rules on 215 of 1,073 windows) |
-| Sign-off verdict | SIGNOFF PASS | PASS in `make signoff` on a fresh clone of e8c3ab0 (clean_signoff_04) and with `--release` (release_02); 1.0: PASS in both on 1a5f860 | PASS in `make signoff` on a fresh clone of e8c3ab0 (clean_signoff_04); `--release`: **FAIL**, mutants only (release_02); 1.0: PASS in both on 1a5f860 |
+| Sign-off verdict | SIGNOFF PASS | 1.2: PASS in `make signoff` on a fresh clone of 55f70ad (clean_signoff_05) and with `--release` (release_03); 1.1: PASS in both on e8c3ab0; 1.0: PASS in both on 1a5f860 | 1.2: PASS in `make signoff` on a fresh clone of 55f70ad (clean_signoff_05); `--release`: **not ended** (out of memory), mutants 83.3% by the design's bench (release_03); 1.1: PASS, `--release` **FAIL** on mutants alone (release_02); 1.0: PASS in both on 1a5f860 |
 
 ## Closed and open
 
-The figures below come from commit e8c3ab0 (runs clean_signoff_04 and
-release_02) unless another run is named.
+The figures below come from 55f70ad (runs clean_signoff_05 and release_03)
+for release 1.2, and from the runs named for the earlier releases.
 
 Closed:
+- Release 1.2's change and ECO (doc/release_1.2.rst): service tags read at
+  both levels, made as a scripted ECO on release 1.1's routed databases
+  (14 and 12 cells added, 5 and 7 removed, none moved), with `make
+  signoff` from a fresh clone giving SIGNOFF PASS for both ECO
+  configurations (clean_signoff_05) and `--release` passing at the
+  partition (release_03).
 - Release 1.1, commit e8c3ab0 (doc/release_1.1.rst): `make signoff` from a
   fresh clone gives SIGNOFF PASS at both levels with the goals of release
   1.1 met and the own checks passing (clean_signoff_04); `signoff run
@@ -93,61 +112,61 @@ Closed:
   set and its checks passed (release_02; integration notes, section 12).
 - Release 1.0, commit 1a5f860 (doc/release_1.0.rst): `make signoff` and
   `--release` pass at both levels (clean_signoff_03, release_01).
-- The power and area goals of release 1.1: the partition at 33.92 mW and
-  4,192.9 um2 (goals 40.0 mW and 4,250 um2), the top at 345.28 mW and
-  9,336.8 um2 (405.0 mW and 9,500 um2), by clock gates on every SRAM
-  clock pin and on wide data registers, and by the sizing after the top's
-  tree at a low area price (runs power_01, port_route_05, top_route_16,
-  power_02; specification, sections 5.5, 10.1 and 10.4).
-- The review of that change (design review, section 3, P1 to P8), and the
-  lockstep comparison against release 1.0 (`make gating-compare`), which
-  finds every port and SRAM access equal (project checks, section 7).
-- The findings of the review of release 1.0: the top's power sources are
-  each listed once under their bump and checked on the grid's DEF
-  (integration notes, section 8.1); the top macro group is tuned in steps
-  finer than its tolerance, and stands at -82.0 ps at SS; no pin is over
-  its slew limit in either extraction (the routed limit repair,
-  top_route_16); runs/signoff.csv comes from one whole run of each level.
+- The power and area goals of release 1.1, held by release 1.2: the
+  partition at 33.93 mW and 4,193.6 um2 (goals 40.0 mW and 4,250 um2), the
+  top at 345.29 mW and 9,337.3 um2 (405.0 mW and 9,500 um2).
+- The reviews: of the architecture and plan (design review, sections 1 and
+  2), of release 1.1's clock gates (section 3, P1 to P8) and of release
+  1.2's change and ECO plan (section 4, E1 to E13), each finding with its
+  fix and run.
 - Specification, interface, design review, integration notes, skew
   schedule and hold-buffer tables in `doc/`, and two Murphi models of the
   egress protocol and grant pipeline (`make model`), which pass and catch
   their faulty variants.
 - A self-checking testbench with a reference model, locked, whose runs
-  pass in Verilator and in the four-state simulator.
+  pass in Verilator and in the four-state simulator, and its release 1.2
+  patch with the service tag runs.
 - Flat timing across the hierarchy in both modes at SS and FF, the skew
   schedule, the hold-buffer shares, the four-state reset check, the scan
-  shift checks of both levels and the floorplan checks, on the release's
-  layouts.
-- Equivalence of both levels' synthesized netlists against the RTL (`make
-  equiv-port`, `make equiv-top`), on the present RTL.
-- `make ci` on a fresh clone with an empty HOME: 8 steps passed in about
-  18 minutes (commit b9fd816).
+  shift checks of both levels and the floorplan checks, on the ECO'd
+  layouts (`make eco-checks`).
+- Equivalence: each level's synthesized netlist against its RTL (`make
+  equiv-port`, `make equiv-top`); each ECO'd netlist against the patched
+  RTL and, register by register, against its synthesized netlist, and not
+  equivalent to release 1.1's on exactly the registers that the tag decode
+  feeds (project checks, section 9).
+- `make ci` on a fresh clone with an empty HOME: 10 steps passed, in 21
+  minutes on a machine busy with two sign-off runs (commit e20fe29; 45e7e04
+  passed the same way in 20 minutes).
 
 Pending (open at a release):
 
 | Item | Reason |
 |---|---|
-| igb_top:mutants:all | tool: at `--release` the top's draw by the locked testbench alone is caught at 83.3% (25 of 30, bar 85%; run release_02). The one survivor beyond the bar's allowance, mutant 13, ties the test pin of the write gate of rx FIFO macro 3 in partition 1 high; the gate's enable is its macro's own write enable, so the mutant changes power alone. `make survivor-proof` proves that it changes no output of the rx FIFO under any inputs, and stands in for the sign-off's replacement of such a mutant by proof, which gave no answer within its CPU limit of 20 s on the whole top; the sign-off's analysis of the kinds that it sets aside gave a counter-example at once, and patience does not reach either limit (run mutants_01; project checks, section 8). The extra bench (tests/gate_checks) catches it in every run but a release (86.7%). |
+| igb_top_eco:mutants:all | at a release the top's draw of release 1.2 is caught at 83.3% by the design's own bench (bar 85%; note of the ordinary run in clean_signoff_05, whose release run did not end). The four survivors change no output of the top: a byte of the partition's body mask that the egress masks again, an FCS bit in a cut frame's status, `lnk_last` on a beat that the top does not read, and a body beat with no reservation since reset (patched tb/README.rst, section 3.3). Attempts: the review's cases added to the bench (commit b4c7427), a check sought from the specification for each survivor and each made by hand and run through the twelve runs (no port shows it), and the extra bench (tests/gate_checks), which counts in ordinary runs only (86.7%). |
+| igb_top:mutants:all | tool: release 1.1's row (run release_02; project checks, section 8), not tried again this session. |
 
-The row stands here and not in `signoff/pending`: the ordinary runs pass
+The rows stand here and not in `signoff/pending`: the ordinary runs pass
 the item with the extra bench, and the sign-off fails a pending row under
 which nothing fails (seen on a scratch row), so a row there would fail
 `make signoff` and `make ci`.
 
 Open:
+- Release 1.2 is not yet released: the top's `--release` run on the
+  checkout of clean_signoff_05 must be run again, with the machine free
+  of other sign-off runs (release_03). @HANDOFFOPEN@
 - Thin margins, all met: hold +4.8 ps at FF at the top and +9.7 ps in
-  the partition; the partition's setup +13.0 ps at SS, 10.5 ps less than
-  in release 1.0; the top's worst slew 315.6 ps against 320; the
-  partition's core_clk macro branch at -69.2 ps at SS on its fastest
-  flavours, 10.8 ps inside its tolerance.
-- The top's routing-stage global route overflows 13 edges in the centre
-  column, against 1 in release 1.0; the detailed route closed with no
-  marker. The long scan hops that the chain order by gate group makes
-  were bounded in the ECO, not shortened at the stitch (top_route_16).
+  the partition; the partition's setup +12.1 ps at SS; the top's worst
+  slew 315.6 ps against 320; the partition's core_clk macro branch at
+  -69.2 ps at SS on its fastest flavours, 10.8 ps inside its tolerance.
+- The top's routing-stage global route of release 1.1 overflows 13 edges
+  in the centre column; the detailed route closed with no marker. The
+  long scan hops that the chain order by gate group makes were bounded in
+  the ECO of release 1.1, not shortened at the stitch (top_route_16).
 - A level's GDS stream is not byte for byte the same when made again, and
   the top's sign-off counts a partition only with a run on the same GDS:
   a partition's GDS must not be made again after its sign-off.
-- The cell total: about 150,500 placed cells (60,012 at the top, 22,612 in
+- The cell total: about 150,500 placed cells (60,017 at the top, 22,621 in
   each partition) against about 116,000 (specification, section 10.1).
   PAYLOAD_BANKS stays at 16 (run synth_01).
 - The SRAMs have typical-only timing views, so every path through them is
@@ -170,8 +189,9 @@ Open:
 | `tests/` | the four-state reset check, the scan shift check, the lockstep comparison of the clock gates against release 1.0, the clock gate checks of the extra bench and the survivor proof |
 | `model/` | Murphi models of the egress protocol and the grant pipeline |
 | `constraints/` | SDC per level and mode (func, shift) |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and views, one Tcl script per stage |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and views, one Tcl script per stage; `flow/eco/` the service tag ECO of release 1.2 |
 | `scripts/` | the project's own layout checks (floorplan and scan targets, clock targets) and the power breakdown |
+| `eco/` | the RTL and bench patches of release 1.2 and the hashes of release 1.1's DEFs |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
 | `doc/` | specification, interface, design review, protocol models, checks, integration notes |
@@ -190,17 +210,21 @@ its stage checks, equivalence of that netlist against the RTL, the early
 constraint and tap checks of both levels, the floorplan and scan target
 checks, the lockstep comparison of the RTL against release 1.0 (`make
 gating-compare`) and the equivalence proof of the top's surviving clock
-gate mutant (`make survivor-proof`), and ends with a line of passed and
-failed steps. `.ci/run`
+gate mutant (`make survivor-proof`), applies the ECO's patches in `eco/`
+to a clean copy and runs the lock, design and bench checks of both ECO
+configurations, and ends with a line of passed and failed steps. `.ci/run`
 installs what it needs and calls it. `make help` lists the other targets:
 `make sim` runs the testbench, `make model` the Murphi models (outside CI),
 `make final-port` and `make signoff-port` build and judge the partition,
-`make signoff` rebuilds and judges every level and runs the project's own
-checks (about 123 minutes from a clean checkout in run clean_signoff_04,
-most of it the top's sign-off), `make handoff` gathers each level's GDS,
-LEF, Liberty views, netlist, SPEF and SDCs into `build/handoff` after
-checking the partition's views, and checks the SDCs that it wrote, and `make
-doc-images` draws the README's pictures from the final DEFs.
+`make signoff` rebuilds release 1.1's layouts, checks their DEF hashes,
+runs the ECO stage of both levels (`make tag-eco`), judges both ECO
+configurations and runs the project's own checks on the ECO'd layouts
+(about 131 minutes from a clean checkout in run clean_signoff_05, most of it the top's sign-off), `make eco-handoff` gathers each ECO'd level's GDS, LEF,
+Liberty views, netlist, SPEF and SDCs into `build/handoff_eco` after
+checking the partition's views, and checks the SDCs that it wrote, `make
+signoff-release-1.1` and `make handoff` do the same for release 1.1's own
+layouts, and `make doc-images` draws the README's pictures from the final
+DEFs.
 
 The project needs the ASAP7 kit and its platform under `$FLOW_HOME`, the
 `signoff` command, which is the project's sign-off (only SIGNOFF PASS is

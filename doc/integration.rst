@@ -498,8 +498,8 @@ port_eco_01 and top_eco_01) passed all three checks: the model against flat timi
 with worst differences of -3.2 ps (setup) and +2.6 ps (hold) at SS and
 none over 12 ps, as on release 1.1, the abstract against its GDS on 711
 pins, and the hand-off SDC against its source with a difference of 0.000
-ps at every endpoint. The release's own hand-off set is built on
-its release checkout, as for release 1.1.
+ps at every endpoint. On the checkout of run clean_signoff_05
+(run release_03) the same three checks passed with the same figures.
 
 13 Known limits of this release
 ===============================

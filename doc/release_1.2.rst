@@ -42,9 +42,11 @@ power breakdown stopped on a missing input, since it looked for the cell
 classes in release 1.1's folder, and passed on the same checkout once that
 was fixed (commit 79f139d). The rebuilt DEFs of release 1.1 matched their
 hashes, and the ECO'd DEFs equal those of the working runs byte for byte.
-By the design's own bench, which binds at a release, the top's mutant draw
-is caught at 83.3% against 85% (section 7), so release 1.2 is not yet
-released.
+``make eco-handoff`` on the same checkout built the ECO'd hand-off set and
+passed the model, abstract and SDC checks (run release_03; *Guingamp-IGB
+integration notes*, section 12.4). By the design's own bench, which binds
+at a release, the top's mutant draw is caught at 83.3% against 85%
+(section 7), so release 1.2 is not yet released.
 
 
 3 The change

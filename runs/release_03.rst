@@ -25,7 +25,11 @@ igb_port_eco, release   SIGNOFF PASS, 30 passed, nothing unrun; mutants 93.3% (2
 igb_top_eco, release    not ended: the kernel's out-of-memory killer stopped it at
                         15:49 UTC (exit 137), after its rtl check, while three
                         sign-off runs and the own checks shared the 47 GB machine
-make eco-handoff        @HANDOFF@
+make eco-handoff        exit 0: model against flat timing PASS (2,644 pins, worst
+                        -3.2 ps setup and +2.6 ps hold at SS, none over 12 ps),
+                        abstract against GDS PASS (711 pins), hand-off SDC
+                        against its source PASS (0.000 ps at every endpoint);
+                        set in build/handoff_eco
 ======================= ============================================================
 
 2 The top at a release

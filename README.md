@@ -14,7 +14,8 @@ length and a recomputed FCS.
 
 ![Routed top level](doc/images/igb_top_routed.png)
 
-The picture shows the routed top of run top_route_16, drawn from its DEF
+The picture shows the routed top of run top_route_16 (release 1.1), whose
+ECO in release 1.2 adds 12 cells and removes 7, drawn from its DEF
 by `make doc-images` (scripts/layout_picture.py) without wires or the
 supply mesh: the top's own standard cells in green, brighter where denser;
 the four partitions in orange outlines with their own cells in amber and
@@ -154,7 +155,9 @@ which nothing fails (seen on a scratch row), so a row there would fail
 Open:
 - Release 1.2 is not yet released: the top's `--release` run on the
   checkout of clean_signoff_05 must be run again, with the machine free
-  of other sign-off runs (release_03). @HANDOFFOPEN@
+  of other sign-off runs (release_03).
+  `make eco-handoff` on that checkout built the ECO'd hand-off set and
+  passed its model, abstract and SDC checks (release_03).
 - Thin margins, all met: hold +4.8 ps at FF at the top and +9.7 ps in
   the partition; the partition's setup +12.1 ps at SS; the top's worst
   slew 315.6 ps against 320; the partition's core_clk macro branch at

@@ -342,7 +342,7 @@ run that covers each.
      - Every net equal to the old match or its complement whose driver is
        not a buffer or inverter of another such net is a cut. Each cut's
        loads move, through an inverter where the senses differ.
-     - Equivalence of each ECO'd netlist with the patched RTL (eqcheck, and
+     - Equivalence of each ECO'd netlist with the patched RTL (the project's proof, and
        the sign-off's equiv and rtl checks).
    * - E3
      - A repair after the route (a hold buffer, an upsized cell) could be

@@ -139,7 +139,7 @@ that it builds carries a customer tag there and every configuration frame
 as on release 1.1.
 
 Equivalence (*Project checks*, section 9): each ECO'd netlist equals the
-patched RTL (eqcheck in mode replace, and the sign-off's equiv and rtl
+patched RTL (the project's proof in mode replace, and the sign-off's equiv and rtl
 checks) and the patched synthesized netlist register by register. Against
 release 1.1's synthesized netlist the register-by-register proof ends not
 equivalent on exactly the registers that the decode feeds. The proof in

@@ -93,7 +93,7 @@ worst slack did not move, and the sign-off's worst path was not traced.
 5 Checks
 ========
 
-The ECO'd netlist is equal to the patched RTL (eqcheck, mode replace) and
+The ECO'd netlist is equal to the patched RTL (make eco-equiv-port, mode replace) and
 to the patched synthesized netlist register by register. Against release
 1.1's synthesized netlist the register-by-register proof ends not
 equivalent, on ``u_frame.cur_config`` and ``u_link.st_class``,

@@ -94,7 +94,7 @@ clean_signoff_05.
 5 Checks
 ========
 
-The ECO'd netlist is equal to the patched RTL (eqcheck, mode replace, the
+The ECO'd netlist is equal to the patched RTL (make eco-equiv-top, mode replace, the
 partitions as black boxes) and to the patched synthesized netlist
 register by register. Against release 1.1's synthesized netlist the
 register-by-register proof ends not equivalent, on

@@ -118,7 +118,7 @@ help:
 	@echo "         final-port signoff-port final-top reset-x scan-shift-port scan-shift-top doc-images"
 	@echo "         views-top handoff gating-compare survivor-proof"
 	@echo "         eco-sources eco-synth-port eco-synth-top tag-eco eco-checks eco-equiv-port eco-equiv-top"
-	@echo "         eco-pair eco-equiv-fails eco-endpoints eco-handoff sim-eco signoff-release-1.1"
+	@echo "         eco-pair eco-equiv-fails eco-endpoints eco-handoff sim-eco signoff-release-1.1 eco-images"
 
 synth-port: $(PORT_SYNTH_STAMP)
 
@@ -303,3 +303,15 @@ doc-images:
 	  --lef $(CELL_LEFS) $(foreach m,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(m).lef) \
 	    build/igb_port/views/igb_port.lef \
 	  --part-def build/igb_port/final/igb_port.def --part-master igb_port --out doc/images/igb_top_routed.png
+
+# The ECO'd top of release 1.2, with the cells that the ECO added at either
+# level marked against release 1.1's DEFs.
+.PHONY: eco-images
+
+eco-images:
+	python3 scripts/layout_picture.py --def $(ECO_TOP)/final/igb_top.def --width 640 \
+	  --lef $(CELL_LEFS) $(foreach m,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(m).lef) \
+	    $(ECO_PORT_VIEWS)/igb_port.lef \
+	  --part-def $(ECO_PORT)/final/igb_port.def --part-master igb_port \
+	  --base-def $(ECO_TOP_BASE)/igb_top.def --part-base-def $(ECO_PORT_BASE)/igb_port.def \
+	  --out doc/images/igb_top_eco_routed.png

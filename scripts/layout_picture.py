@@ -5,6 +5,7 @@
 
 # Run as: python3 scripts/layout_picture.py --def TOP_DEF --lef LEF ...
 #   [--part-def PART_DEF --part-master MASTER] --out PNG [--width PIXELS]
+#   [--base-def TOP_DEF --part-base-def PART_DEF]
 #
 # The picture leaves out wires and the supply grid, so that the level's
 # parts can be told apart:
@@ -12,7 +13,10 @@
 #   - standard cells inside each hardened partition in amber, drawn from
 #     the partition's own DEF and placed by the instance's orientation,
 #   - partition outlines in orange,
-#   - SRAM macros (LEF class BLOCK, other than the partition) in blue.
+#   - SRAM macros (LEF class BLOCK, other than the partition) in blue,
+#   - with --base-def, the cells that an ECO added (named in the DEF and
+#     not in the base) as magenta squares, at every partition instance for
+#     those of --part-base-def.
 # Tap, fill and decap cells are left out. Only numpy and the standard
 # library are used; the PNG is written by hand.
 #
@@ -32,6 +36,7 @@ PART_CELLS = (235, 170, 40)
 PART_EDGE = (255, 110, 20)
 MACRO_FILL = (60, 110, 200)
 MACRO_EDGE = (170, 200, 255)
+ADDED = (255, 40, 220)
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -143,6 +148,14 @@ class Canvas:
             self.image[r0:min(r0 + 1, r1), c0:c1] = edge
             self.image[max(r1 - 1, r0):r1, c0:c1] = edge
 
+    def mark(self, x, y, w, h, color, size=5):
+        """A square of a few pixels round the cell's centre, seen at any scale."""
+        c0, r0, c1, r1 = self.span(x, y, w, h)
+        col = min(max(int((c0 + c1) / 2), 0), self.width - 1)
+        row = min(max(int((r0 + r1) / 2), 0), self.height - 1)
+        half = size // 2
+        self.image[max(row - half, 0):row + half + 1, max(col - half, 0):col + half + 1] = color
+
     def shade(self, radius=2):
         """Coverage averaged over a square of 2 * radius + 1 pixels."""
         for layer, color in (("top", TOP_CELLS), ("part", PART_CELLS)):
@@ -183,6 +196,18 @@ def draw(args):
     counts = {"top cells": 0, "partition cells": 0, "macros": 0, "partitions": 0}
     blocks = []
 
+    # Cells added by an ECO, found by name against the base layout
+    added = {"top": set(), "part": set()}
+    marks = []
+    for layer, base, now in (("top", args.base_def, comps), ("part", args.part_base_def, inner)):
+        if base:
+            before = {entry[0] for entry in read_def(base)[1]}
+            added[layer] = {entry[0] for entry in now
+                            if entry[0] not in before and not entry[1].startswith(PHYSICAL)}
+            if not added[layer]:
+                raise ValueError(f"no cell of {layer} is new against {base}")
+            counts[f"added {layer} cells"] = len(added[layer])
+
     def cell(layer, name, master, x, y, orient, place=None):
         if master not in masters:
             raise ValueError(f"no LEF for {name} ({master})")
@@ -195,6 +220,8 @@ def draw(args):
         elif not master.startswith(PHYSICAL):
             canvas.add_cell(layer, x, y, w, h)
             counts["top cells" if layer == "top" else "partition cells"] += 1
+            if name in added[layer]:
+                marks.append((x, y, w, h))
 
     partitions = []
     for name, master, x, y, orient in comps:
@@ -217,6 +244,8 @@ def draw(args):
         canvas.fill(x, y, w, h, MACRO_FILL, MACRO_EDGE)
     for x, y, w, h in partitions:
         canvas.fill(x, y, w, h, None, PART_EDGE)
+    for x, y, w, h in marks:
+        canvas.mark(x, y, w, h, ADDED)
     canvas.write_png(args.out)
     print("layout_picture: " + ", ".join(f"{v} {k}" for k, v in counts.items())
           + f", {canvas.width} x {canvas.height} pixels, {args.out}")
@@ -230,9 +259,13 @@ def main():
     parser.add_argument("--part-master")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=640)
+    parser.add_argument("--base-def")
+    parser.add_argument("--part-base-def")
     args = parser.parse_args()
     if bool(args.part_def) != bool(args.part_master):
         parser.error("--part-def and --part-master go together")
+    if args.part_base_def and not args.part_def:
+        parser.error("--part-base-def needs --part-def")
     try:
         draw(args)
     except (OSError, ValueError) as error:

@@ -12,16 +12,18 @@ against 800 Gb/s offered. A body whose class FIFO is above its threshold is
 trimmed, and its header goes forward alone with a trim flag, the original
 length and a recomputed FCS.
 
-![Routed top level](doc/images/igb_top_routed.png)
+![Routed top level](doc/images/igb_top_eco_routed.png)
 
-The picture shows the routed top of run top_route_16 (release 1.1), whose
-ECO in release 1.2 adds 12 cells and removes 7, drawn from its DEF
-by `make doc-images` (scripts/layout_picture.py) without wires or the
-supply mesh: the top's own standard cells in green, brighter where denser;
-the four partitions in orange outlines with their own cells in amber and
-their rx FIFO macros in blue, P0 and P1 on the west edge and P2 and P3
-mirrored on the east edge; the sixteen payload banks in two rows of facing
-pairs, and above them the header store and the descriptor queue, in blue.
+The picture shows the routed top of release 1.2 (runs port_eco_01 and
+top_eco_01, in the build of clean_signoff_05), drawn from its DEF by `make
+eco-images` (scripts/layout_picture.py) without wires or the supply mesh:
+the top's own standard cells in green, brighter where denser; the four
+partitions in orange outlines with their own cells in amber and their rx
+FIFO macros in blue, P0 and P1 on the west edge and P2 and P3 mirrored on
+the east edge; the sixteen payload banks in two rows of facing pairs, and
+above them the header store and the descriptor queue, in blue. The magenta
+marks are the cells that the ECO added, 12 at the top and 14 in each
+partition. Release 1.1's picture is doc/images/igb_top_routed.png.
 
 **Status.** Release 1.2 reads IEEE 802.1ad service tags (TPID 0x88A8) as
 VLAN tags at both levels (doc/release_1.2.rst). It is an ECO on the routed

@@ -33,8 +33,9 @@ Run                                 igb_port_eco             igb_top_eco
 =================================== ======================== ========================
 ``make signoff``, fresh clone of    SIGNOFF PASS, 30 passed  SIGNOFF PASS, 31 passed
 55f70ad (run clean_signoff_05)
-``signoff run --release`` on the    SIGNOFF PASS, 30 passed  not ended: stopped by
-same checkout (run release_03)                               the out-of-memory killer
+``signoff run --release`` on the    SIGNOFF PASS, 30 passed  SIGNOFF FAIL, 30 passed,
+same checkout (runs release_03      (release_03)             failed: mutants
+and release_04)                                              (release_04)
 =================================== ======================== ========================
 
 The project's own checks in ``make signoff`` passed, 15 of 16. The ECO's
@@ -44,9 +45,14 @@ was fixed (commit 79f139d). The rebuilt DEFs of release 1.1 matched their
 hashes, and the ECO'd DEFs equal those of the working runs byte for byte.
 ``make eco-handoff`` on the same checkout built the ECO'd hand-off set and
 passed the model, abstract and SDC checks (run release_03; *Guingamp-IGB
-integration notes*, section 12.4). By the design's own bench, which binds
-at a release, the top's mutant draw is caught at 83.3% against 85%
-(section 7), so release 1.2 is not yet released.
+integration notes*, section 12.4). The top's first release run was
+stopped by the machine's out-of-memory killer (release_03) and was run
+again alone on the same checkout, pulled to 9baf645 (release_04). By the
+design's own bench, which binds at a release, its mutant draw is caught at
+83.3% (25 of 30) against 85%, with the same five survivors as release
+1.1's release run, and every other check passed with the figures of the
+ordinary run. Release 1.2 is commit 9baf645, and like release 1.1 it holds
+the top's mutant item open under a reason starting 'tool:' (section 7).
 
 
 3 The change
@@ -188,12 +194,16 @@ from 12.6 to 13.6 ps at SS, on the rerouted wires beside its tree.
 7 What stayed open
 ==================
 
-- The top's ``--release`` run of release 1.2 did not end (release_03), so
-  the release is not made. Its mutant draw is caught at 83.3% by the
-  design's own bench: four survivors change no output of the top (patched
-  tb/README.rst, section 3.3), and no check at the top's ports can catch
-  them. The extra bench counts in ordinary runs only (86.7%).
-- Release 1.1's pending row on its own draw was not tried again.
+- The top's mutant draw at a release, 83.3% against 85% (release_04).
+  Survivor 14, the test pin of the rx FIFO's SRAM 3 write gate tied high,
+  changes no output of the rx FIFO by the project's own proof (``make
+  survivor-proof``), but the sign-off's proof gives no verdict on the flat
+  top within its CPU limit, so the item is pending with a reason starting
+  'tool:'. The other four survivors change no output of the top in the
+  twelve runs (patched tb/README.rst, section 3.3), which is shown by
+  simulation and not by proof, and they are within the four that the bar
+  allows. The extra bench, which catches 14, counts in ordinary runs only
+  (86.7%).
 - The margins, cell total, SRAM views, power estimate, drc sampling and
   audit time of release 1.1 stand as its release note gives them, with
   the partition's setup at +12.1 ps at SS.

@@ -53,3 +53,12 @@ The sign-off set aside three mutants of the draw by rule, without proof
 (``13, 21, 24``: each changes only a RAM's idle pins, unused reads or the
 order of words, or scan mode). Release 1.1's pending row on its own draw
 was not tried again.
+
+3 Later runs
+============
+
+The top's release run was made again in release_04, alone on the machine:
+SIGNOFF FAIL on mutants alone. Section 2 above gives four survivors at a
+release. There are five: the fifth, number 14 (the test pin of the rx
+FIFO's SRAM 3 write gate tied high), is caught in the ordinary run by the
+extra bench alone.

@@ -37,11 +37,13 @@ the same DEFs as the working runs (port_eco_01, top_eco_01), and gave
 SIGNOFF PASS for igb_port_eco (30 passed) and igb_top_eco (31 passed). Its
 own checks passed but one, the ECO's power breakdown, which looked for its
 input in the wrong folder and passed once that was fixed (79f139d). On the
-same checkout `signoff run --release` gave SIGNOFF PASS for igb_port_eco;
-the top's release run was stopped by the machine's out-of-memory killer
-and is open, and by the design's own bench, which binds at a release, the
-top's mutant draw is caught at 83.3% (release_03; Pending below). Release
-1.2 is therefore not yet released.
+same checkout `signoff run --release` gave SIGNOFF PASS for igb_port_eco
+(release_03) and SIGNOFF FAIL for igb_top_eco on its mutant draw alone
+(release_04, on 9baf645): by the design's own bench, which binds at a
+release, 25 of 30 are caught (83.3% against 85%), with the same five
+survivors as release 1.1's release run. Release 1.2 (commit 9baf645) thus
+stands as release 1.1 does, with the top's mutant item pending under a
+reason starting 'tool:' (Pending below).
 Release 1.1 gave SIGNOFF PASS at both levels in `make signoff` on a fresh
 clone of e8c3ab0 (run clean_signoff_04), and with `--release` at the
 partition; the top failed at a release on its mutant draw alone (run
@@ -91,28 +93,32 @@ them rests on those views and is an estimate in that respect.
 | Cells | about 116,000 placed in all | 22,621 placed (22,612; 23,144) | 60,017 placed at the top, 150,501 in all (60,012, 150,460; 61,634, 154,210) |
 | Macros | 37 | 4 fakeregfile_64x64 | 16 + 4 + 1 |
 | Coverage | 90% lines and branches | 100% and 100% with the patched bench (99.7%, 99.3%; 99.7%, 99.4%) | 99.6% and 99.5% (99.6%, 99.2%; same) |
-| Mutants | 85%, control 70% | 93.3%, 85.0%, also at a release (93.3%, 85.0%; 90.0%, 85.0%) | 86.7% (26 of 30), 85.0% (17 of 20), sign-off, with the extra bench; at a release, by the design's bench alone, 83.3%, **missed** (note of the ordinary run; the release run did not end) (1.1: 83.3% at a release, **missed**; 1.0: 86.7%, 85.0% in both) |
+| Mutants | 85%, control 70% | 93.3%, 85.0%, also at a release (93.3%, 85.0%; 90.0%, 85.0%) | 86.7% (26 of 30), 85.0% (17 of 20), sign-off, with the extra bench; at a release, by the design's bench alone, 83.3% (25 of 30), **missed** (release_04) (1.1: 83.3% at a release, **missed**; 1.0: 86.7%, 85.0% in both) |
 | Route | no faults | 0 | 0 router markers, lvs passes, sign-off |
 | DRC | no class beyond a stock block's | 0, sign-off (36 of 98 windows) | 0, sign-off (258 rules on 215 of 1,073 windows) |
-| Sign-off verdict | SIGNOFF PASS | 1.2: PASS in `make signoff` on a fresh clone of 55f70ad (clean_signoff_05) and with `--release` (release_03); 1.1: PASS in both on e8c3ab0; 1.0: PASS in both on 1a5f860 | 1.2: PASS in `make signoff` on a fresh clone of 55f70ad (clean_signoff_05); `--release`: **not ended** (out of memory), mutants 83.3% by the design's bench (release_03); 1.1: PASS, `--release` **FAIL** on mutants alone (release_02); 1.0: PASS in both on 1a5f860 |
+| Sign-off verdict | SIGNOFF PASS | 1.2: PASS in `make signoff` on a fresh clone of 55f70ad (clean_signoff_05) and with `--release` (release_03); 1.1: PASS in both on e8c3ab0; 1.0: PASS in both on 1a5f860 | 1.2: PASS in `make signoff` on a fresh clone of 55f70ad (clean_signoff_05); `--release` **FAIL** on mutants alone (release_04); 1.1: PASS, `--release` **FAIL** on mutants alone (release_02); 1.0: PASS in both on 1a5f860 |
 
 ## Closed and open
 
 The figures below come from 55f70ad (runs clean_signoff_05 and release_03)
-for release 1.2, and from the runs named for the earlier releases.
+and 9baf645 (release_04) for release 1.2, and from the runs named for the
+earlier releases.
 
 Closed:
 - Release 1.2's change and ECO (doc/release_1.2.rst): service tags read at
   both levels, made as a scripted ECO on release 1.1's routed databases
   (14 and 12 cells added, 5 and 7 removed, none moved), with `make
   signoff` from a fresh clone giving SIGNOFF PASS for both ECO
-  configurations (clean_signoff_05) and `--release` passing at the
-  partition (release_03).
+  configurations (clean_signoff_05), `--release` passing at the
+  partition (release_03) and failing at the top on its mutant draw alone
+  (release_04), as release 1.1's did.
 - Release 1.1, commit e8c3ab0 (doc/release_1.1.rst): `make signoff` from a
   fresh clone gives SIGNOFF PASS at both levels with the goals of release
   1.1 met and the own checks passing (clean_signoff_04); `signoff run
   --release` passes at the partition; `make handoff` built the hand-off
   set and its checks passed (release_02; integration notes, section 12).
+- `make eco-handoff` on the release checkout built release 1.2's hand-off
+  set and passed its model, abstract and SDC checks (release_03).
 - Release 1.0, commit 1a5f860 (doc/release_1.0.rst): `make signoff` and
   `--release` pass at both levels (clean_signoff_03, release_01).
 - The power and area goals of release 1.1, held by release 1.2: the
@@ -146,7 +152,7 @@ Pending (open at a release):
 
 | Item | Reason |
 |---|---|
-| igb_top_eco:mutants:all | at a release the top's draw of release 1.2 is caught at 83.3% by the design's own bench (bar 85%; note of the ordinary run in clean_signoff_05, whose release run did not end). The four survivors change no output of the top: a byte of the partition's body mask that the egress masks again, an FCS bit in a cut frame's status, `lnk_last` on a beat that the top does not read, and a body beat with no reservation since reset (patched tb/README.rst, section 3.3). Attempts: the review's cases added to the bench (commit b4c7427), a check sought from the specification for each survivor and each made by hand and run through the twelve runs (no port shows it), and the extra bench (tests/gate_checks), which counts in ordinary runs only (86.7%). |
+| igb_top_eco:mutants:all | tool: at a release the design's own bench catches 25 of the top's 30 (83.3%, bar 85%; release_04). Survivor 14, the test pin of the write gate of the rx FIFO's SRAM 3 tied high, changes no output of the rx FIFO under any inputs by the project's own proof (`make survivor-proof`, project checks, section 8, passed on the release checkout), but the sign-off's proof, which would replace it, gives no verdict on the flat top within its CPU limit of 20 s, which patience does not raise, and its set-aside rule does not take it. The other four are within the four survivors that the bar allows: a byte of the partition's body mask that the egress masks again, an FCS bit in a cut frame's status, `lnk_last` on a beat that the top does not read, and a body beat with no reservation since reset (patched tb/README.rst, section 3.3; no port shows them in the twelve runs, by simulation, not by proof). With 14 replaced, the verdict would rest on a new draw that no run shows. Attempts: the review's cases added to the bench (commit b4c7427), a check sought from the specification for each survivor, and the extra bench (tests/gate_checks), which catches 14 in ordinary runs only (86.7%). |
 | igb_top:mutants:all | tool: release 1.1's row (run release_02; project checks, section 8), not tried again this session. |
 
 The rows stand here and not in `signoff/pending`: the ordinary runs pass
@@ -155,11 +161,6 @@ which nothing fails (seen on a scratch row), so a row there would fail
 `make signoff` and `make ci`.
 
 Open:
-- Release 1.2 is not yet released: the top's `--release` run on the
-  checkout of clean_signoff_05 must be run again, with the machine free
-  of other sign-off runs (release_03).
-  `make eco-handoff` on that checkout built the ECO'd hand-off set and
-  passed its model, abstract and SDC checks (release_03).
 - Thin margins, all met: hold +4.8 ps at FF at the top and +9.7 ps in
   the partition; the partition's setup +12.1 ps at SS; the top's worst
   slew 315.6 ps against 320; the partition's core_clk macro branch at

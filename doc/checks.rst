@@ -754,6 +754,10 @@ On the present RTL the survivor copy is equivalent (7 s) and the sideband
 copy is not (23 s), as awaited. The check stands in for the sign-off's
 replacement of a mutant by proof, which did not end on the top: the
 sign-off's own verdict on the item is unchanged, and the README lists it.
+In release 1.2 the same mutant, drawn as number 14, survives the top's
+release run (run release_04). The ECO's patch leaves the sources of the
+proof unchanged, and the check passed on that run's checkout (6 s and
+25 s).
 
 8.3 Attempts on the survivor
 ----------------------------

@@ -74,7 +74,9 @@ mutants, all / control        93.3% / 85.0%            86.7% / 85.0%
 The top's mutant figure counts the extra bench. By the design's own bench
 alone, which binds at a release, its draw is caught at 83.3%: the note of
 the mutants check names four survivors (8, 28, 29 and 31), none of which
-changes an output of the top (patched tb/README.rst, section 3.3).
+changes an output of the top in the twelve runs (patched tb/README.rst,
+section 3.3). The fifth at a release is number 14, which the extra bench
+alone catches (release_04).
 
 3 Own checks
 ============

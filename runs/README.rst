@@ -167,5 +167,6 @@ top_eco_01    tag ECO    +20.5    0.0       +5.8     not run  0       9337.3
   in the run and the power breakdown after its fix.
 - release_03.rst: the release runs of release 1.2 (the partition passes,
   the top's run did not end) and make eco-handoff on the same checkout.
-- release_04.rst: the top's release run of release 1.2 made again alone;
-  it fails on its mutant draw alone, as release 1.1's did.
+- release_04.rst: the top's release runs of releases 1.2 and 1.1 made
+  again; both fail on the same mutant draw alone, with the same five
+  survivors. make ci on a fresh clone.

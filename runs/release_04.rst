@@ -1,11 +1,11 @@
 ..
    ==========================================================================
    release_04.rst
-   Top release run of release 1.2, run again
+   Top release runs of releases 1.2 and 1.1, run again
    ==========================================================================
 
 ==============================================================
-release_04: the top's release run of release 1.2
+release_04: the top's release runs of releases 1.2 and 1.1
 ==============================================================
 
 1 Release 1.2
@@ -75,3 +75,34 @@ release 1.1's does.
 
 Release_03 and the README had given four survivors at a release, leaving
 out 14, which the extra bench catches in the ordinary run.
+
+3 Release 1.1
+=============
+
+Release 1.1's pending row for the top's mutant draw, whose reason starts
+'tool:', was tried again: ``signoff run signoff/igb_top.toml --release`` on
+a fresh clone of e8c3ab0, over the build of clean_signoff_04 and
+release_02, after the run of section 1 and beside ``make ci`` (section 4).
+It took 6,027 s at four threads.
+
+::
+
+   FAIL  mutants      1 of 2 items passed, 5161 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved
+             equivalent, 3 set aside)
+   SIGNOFF FAIL igb_top (not signed off): 29 passed; failed: mutants;
+     not applicable: frozen, antenna, rebuilt, faults
+
+The survivors are those of release_02 (8, 13, 28, 29 and 31), survivor
+13's proof again ran under a CPU limit of 20 s and wrote no verdict, and
+its set-aside analysis again reported a difference in the first frame.
+Every input hash equals that of the top's run in clean_signoff_04, and
+every figure but the mutant figure and the simulator's time is the same.
+The row stands as it was.
+
+4 CI
+====
+
+``make ci`` through ``.ci/run`` on a fresh clone of 4d0971a, with an empty
+HOME, passed its 10 steps in 1,283 s, beside the run of section 3. The
+sign-off's lock, design and bench checks (signoff-ci) took 878 s of it.

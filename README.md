@@ -145,15 +145,15 @@ Closed:
   equivalent to release 1.1's on exactly the registers that the tag decode
   feeds (project checks, section 9).
 - `make ci` on a fresh clone with an empty HOME: 10 steps passed, in 21
-  minutes on a machine busy with two sign-off runs (commit e20fe29; 45e7e04
-  passed the same way in 20 minutes).
+  minutes 23 seconds beside one sign-off run (commit 4d0971a, release_04;
+  e20fe29 passed the same way in 21 minutes beside two).
 
 Pending (open at a release):
 
 | Item | Reason |
 |---|---|
 | igb_top_eco:mutants:all | tool: at a release the design's own bench catches 25 of the top's 30 (83.3%, bar 85%; release_04). Survivor 14, the test pin of the write gate of the rx FIFO's SRAM 3 tied high, changes no output of the rx FIFO under any inputs by the project's own proof (`make survivor-proof`, project checks, section 8, passed on the release checkout), but the sign-off's proof, which would replace it, gives no verdict on the flat top within its CPU limit of 20 s, which patience does not raise, and its set-aside rule does not take it. The other four are within the four survivors that the bar allows: a byte of the partition's body mask that the egress masks again, an FCS bit in a cut frame's status, `lnk_last` on a beat that the top does not read, and a body beat with no reservation since reset (patched tb/README.rst, section 3.3; no port shows them in the twelve runs, by simulation, not by proof). With 14 replaced, the verdict would rest on a new draw that no run shows. Attempts: the review's cases added to the bench (commit b4c7427), a check sought from the specification for each survivor, and the extra bench (tests/gate_checks), which catches 14 in ordinary runs only (86.7%). |
-| igb_top:mutants:all | tool: release 1.1's row (run release_02; project checks, section 8), not tried again this session. |
+| igb_top:mutants:all | tool: release 1.1's row (run release_02; project checks, section 8). Tried again with `--release` on a fresh clone of e8c3ab0 (release_04): the same five survivors and 83.3%, survivor 13's proof again without a verdict within the sign-off's CPU limit of 20 s. |
 
 The rows stand here and not in `signoff/pending`: the ordinary runs pass
 the item with the extra bench, and the sign-off fails a pending row under

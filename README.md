@@ -47,7 +47,7 @@ reason starting 'tool:' (Pending below).
 Release 1.1 gave SIGNOFF PASS at both levels in `make signoff` on a fresh
 clone of e8c3ab0 (run clean_signoff_04), and with `--release` at the
 partition; the top failed at a release on its mutant draw alone (run
-release_02). Release 1.0 (commit 1a5f860, doc/release_1.0.rst) gave
+release_02, made again with the same result in release_04). Release 1.0 (commit 1a5f860, doc/release_1.0.rst) gave
 SIGNOFF PASS at both levels in both kinds of run (runs clean_signoff_03,
 release_01).
 

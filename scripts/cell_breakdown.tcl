@@ -214,8 +214,10 @@ set port_cells [cells_behind_ports * scan_* 1]
 # Classes
 # ----------------------------------------------------------------------------
 
-# The first rule that holds gives a cell its class.
-set categories {synthesis tie clock_tree hold scan port_buffers repair_buffers repair_logic other}
+# The first rule that holds gives a cell its class. Spare cells and their
+# tie cells, which the spare stage names spare_NN_*, are a class of their
+# own, so a spare buffer is never a hold or repair buffer.
+set categories {synthesis tie clock_tree hold scan port_buffers repair_buffers repair_logic spare other}
 set excluded   {fill tap block}
 foreach name [concat $categories $excluded] {
   dict set count $name 0
@@ -238,6 +240,8 @@ foreach inst [$block getInsts] {
 
   if {$kind in $excluded} {
     set class $kind
+  } elseif {[regexp {^spare_[0-9]+_} $name]} {
+    set class spare
   } elseif {[dict exists $synthesized $name]} {
     set class synthesis
   } elseif {$kind eq "tie"} {

@@ -33,7 +33,7 @@ proc read_breakdown {file_name} {
     }
   }
   close $handle
-  foreach key {level database netlist_reference hold_reference hold total sized_to_delay_cells} {
+  foreach key {level database netlist_reference hold_reference hold spare total sized_to_delay_cells} {
     if {![dict exists $figures $key]} {
       error "hold: $file_name has no $key figure"
     }
@@ -42,7 +42,7 @@ proc read_breakdown {file_name} {
 }
 
 set misses {}
-set rows [list [list Level Run Cells "Cell area" "Hold cells" "Hold area" Share Limit Result]]
+set rows [list [list Level Run Cells "Cell area" "Spare cells" "Spare area" "Hold cells" "Hold area" Share Limit Result]]
 set inputs [list [list Level Final "Before hold repair" Netlist]]
 set notes {}
 dict for {level limit} $limits {
@@ -52,12 +52,14 @@ dict for {level limit} $limits {
   }
   lassign [dict get $figures total] cells area
   lassign [dict get $figures hold] hold_cells hold_area
+  lassign [dict get $figures spare] spare_cells spare_area
   set share [expr {100.0 * $hold_area / $area}]
   set ok [expr {$share < $limit}]
   if {!$ok} {
     lappend misses [format "%s: hold buffers %.2f%% of cell area, limit %.1f%%" $level $share $limit]
   }
-  lappend rows [list $level [dict get $runs $level] $cells [format "%.1f um2" $area] $hold_cells \
+  lappend rows [list $level [dict get $runs $level] $cells [format "%.1f um2" $area] $spare_cells \
+    [format "%.1f um2" $spare_area] $hold_cells \
     [format "%.1f um2" $hold_area] [format "%.2f%%" $share] [format "%.1f%%" $limit] \
     [expr {$ok ? "met" : "missed"}]]
   lappend inputs [list $level [dict get $figures database] [dict get $figures hold_reference] \
@@ -91,7 +93,7 @@ proc table {widths rows} {
 }
 
 set text [string map [list \
-  @SHARES@ [table {9 14 6 11 10 10 6 6 7} $rows] \
+  @SHARES@ [table {9 14 6 11 11 10 10 10 6 6 7} $rows] \
   @INPUTS@ [table {9 34 34 38} $inputs] \
   @NOTES@ [expr {[llength $notes] ? "\n[join $notes "\n\n"]\n" : ""}] \
   @VERDICT@ [expr {[llength $misses] ? "[llength $misses] of [dict size $limits] levels missed the limit." : "Both levels met the limit."}] \
@@ -116,9 +118,10 @@ A hold buffer is a buffer or delay cell of the final database that the
 stitched database of the same level does not hold, that a repair made
 (source TIMING), and that drives no clock net. Setup repair buffers
 added in the same stages meet this rule too, so the count is an upper
-bound. Cell area counts every standard cell but fill and tap cells,
-without the macros and partitions. The share must stay under the
-specification's limit at each level. The shares are given below.
+bound. Spare cells and their tie cells are a class of their own and are
+never hold buffers. Cell area counts every standard cell but fill and tap
+cells, spares included, without the macros and partitions. The share
+must stay under the specification's limit at each level. The shares are given below.
 
 @SHARES@
 

@@ -14,7 +14,8 @@ import tomllib
 from pathlib import Path
 
 ROW_OF_CLASS = {"hold": "hold buffers", "repair_buffers": "repair buffers", "repair_logic": "repair logic",
-                "port_buffers": "port buffers", "scan": "scan", "synthesis": "logic", "tie": "tie", "other": "other"}
+                "port_buffers": "port buffers", "scan": "scan", "synthesis": "logic", "tie": "tie",
+                "spare": "spare cells", "other": "other"}
 ROWS = ["SRAM macros, Liberty", "SRAM macros, fixed", "partitions", "clock tree", "clock gates",
         "flops behind a gate", "flops on a free clock"] + list(ROW_OF_CLASS.values()) + ["fill and tap"]
 HEADER = "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
@@ -246,6 +247,8 @@ def breakdown(args):
     for name, (master, cls) in classes.items():
         if cls == "block":
             row_of[name] = "partitions" if master in partition_mw else "SRAM macros, Liberty"
+        elif cls == "spare":
+            row_of[name] = "spare cells"
         elif kind[name] == "gate":
             row_of[name] = "clock gates"
         elif kind[name] == "flop":

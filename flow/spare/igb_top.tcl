@@ -48,32 +48,12 @@ global_connect
 puts "spares: [llength $centres] clusters, [llength $spares] spares, [llength $ties] ties, $removed filler cells removed"
 
 # A spare inside a placement region joins its group, as the logic around it
-# does. Every start cell is locked, so only the spares can move in
-# legalization.
+# does. The spares take whole runs of fill on the sites, so their places are
+# legal as made. Here the legalizer is not run: with every start cell locked
+# it moved 33 of them up to 71.5 um from legal places, which the placement
+# check then passes unmoved.
 spare_join_regions [concat $spares $ties]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${spare_prefix}_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set aimed {}
-foreach inst [concat $spares $ties] {
-  dict set aimed [$inst getName] [$inst getLocation]
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
-set shifted 0
-foreach inst [concat $spares $ties] {
-  if {[$inst getLocation] ne [dict get $aimed [$inst getName]]} {
-    incr shifted
-  }
-}
-puts "spares: $shifted of [llength $spares] spares and ties moved in legalization"
 
 # ----------------------------------------------------------------------------
 # Tie nets and flop clocks

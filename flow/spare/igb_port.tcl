@@ -167,5 +167,6 @@ foreach corner {SS FF} {
 }
 check_constrained
 report_corners final
+spare_slack_gate
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 puts [exec cat $out_dir/electrical.rpt]

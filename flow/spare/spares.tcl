@@ -512,6 +512,32 @@ proc spare_clock_flops {flops leaves clock_pin reach} {
 }
 set ::spare_leaves {}
 
+# ----------------------------------------------------------------------------
+# Timing after the stage
+# ----------------------------------------------------------------------------
+
+# The spares load no net of the start design but the clock leaves, so a
+# miss here lies on a path that no repair of the spares' own nets can
+# mend, and the stage stops.
+proc spare_slack_gate {} {
+  set misses {}
+  foreach corner [flow_corner_names] {
+    foreach {check delay} {setup max hold min} {
+      foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$slack < 0} {
+          lappend misses [format "%s %s %.1f ps at %s" $corner $check $slack \
+            [get_full_name [get_property $path endpoint]]]
+        }
+      }
+    }
+  }
+  if {[llength $misses]} {
+    error "spares: timing misses after the stage: [join $misses {; }]"
+  }
+  puts "spares: setup and hold met at every corner, no repair needed"
+}
+
 # One line a cell: cluster, instance, kind, master, place and the cluster's
 # centre, for the integrator's list and the run record.
 proc spare_report {path} {

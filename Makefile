@@ -105,6 +105,7 @@ EQUIV_TOP_STAMP  := build/igb_top/equiv/pass
 -include model/model.mk
 -include tools/eco.mk
 -include flow/eco.mk
+-include flow/spare.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -119,6 +120,7 @@ help:
 	@echo "         views-top handoff gating-compare survivor-proof"
 	@echo "         eco-sources eco-synth-port eco-synth-top tag-eco eco-checks eco-equiv-port eco-equiv-top"
 	@echo "         eco-pair eco-equiv-fails eco-endpoints eco-handoff sim-eco signoff-release-1.1 eco-images"
+	@echo "         signoff-release-1.2 spare-stage spare-checks spare-check spare-check-fails spare-handoff spare-images"
 
 synth-port: $(PORT_SYNTH_STAMP)
 
@@ -138,7 +140,7 @@ equiv-top: synth-top
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: early-port early-top signoff-ci signoff signoff-release-1.1
+.PHONY: early-port early-top signoff-ci signoff signoff-release-1.1 signoff-release-1.2
 
 # The partition is judged on its placed DEF, the top on its netlist.
 early-port:
@@ -189,18 +191,15 @@ signoff-release-1.1: synth-port synth-top
 	echo "own checks: $$failed of $(words $(SIGNOFF_CHECKS) power-breakdown) failed"; \
 	test $$status -eq 0 -a $$failed -eq 0
 
-# Release 1.2: release 1.1's layouts are rebuilt, their DEFs are held to
-# the hashes of release 1.1, and the service tag ECO runs on them. The base
-# levels' own sign-off is release 1.1's and does not run here. The
-# partition's ECO goes first, and its sign-off runs beside the rebuild of
-# the top and the top's ECO. The top's stream merges the partition's GDS
-# once, so the top's sign-off reads the file that the partition's judged.
-# The top's sign-off then runs beside the equivalence proofs and the own
-# checks on the ECO'd layouts. Every step runs, and the last line counts
-# the failures.
+# Release 1.2's sign-off, kept for its own rebuild (runs/clean_signoff_05).
+# Release 1.1's layouts are rebuilt, their DEFs are held to the hashes of
+# release 1.1, and the service tag ECO runs on them. The partition's ECO
+# goes first, and its sign-off runs beside the rebuild of the top and the
+# top's ECO. The top's sign-off then runs beside the equivalence proofs and
+# the own checks on the ECO'd layouts.
 ECO_OWN_CHECKS := eco-equiv-port eco-equiv-top eco-pair eco-equiv-fails $(ECO_CHECKS)
 
-signoff: synth-port synth-top eco-sources eco-synth-port eco-synth-top
+signoff-release-1.2: synth-port synth-top eco-sources eco-synth-port eco-synth-top
 	$(MAKE) --no-print-directory final-port views-port
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) --no-print-directory final-top > $(SIGNOFF_LOGS)/final_top.log 2>&1 & base_top=$$!; \
@@ -222,6 +221,40 @@ signoff: synth-port synth-top eco-sources eco-synth-port eco-synth-top
 	echo "own checks: $$failed of $(words $(ECO_OWN_CHECKS) eco-power-breakdown) failed"; \
 	test $$status -eq 0 -a $$failed -eq 0
 
+# Release 1.3: release 1.1's layouts are rebuilt and held to their hashes,
+# both tag ECO stages run on them and their DEFs are held to release 1.2's
+# hashes, and the spare stage runs on those. The ECO configurations' own
+# sign-off is release 1.2's and does not run here. The partition's spare
+# stage goes first, and its sign-off runs beside the rebuild of the top,
+# the top's ECO and the top's spare stage. The top's stream merges the
+# partition's GDS once, so the top's sign-off reads the file that the
+# partition's judged. The top's sign-off then runs beside the own checks on
+# the spare'd layouts. Every step runs, and the last line counts the
+# failures.
+SPARE_OWN_CHECKS := $(SPARE_CHECKS)
+
+signoff: synth-port synth-top eco-sources eco-synth-port eco-synth-top
+	$(MAKE) --no-print-directory final-port views-port
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory final-top > $(SIGNOFF_LOGS)/final_top.log 2>&1 & base_top=$$!; \
+	$(MAKE) --no-print-directory tag-port tag-views-port spare-port spare-gds-port spare-views-port || status=1; \
+	$(SIGNOFF) run signoff/igb_port_spares.toml -j 4 > $(SIGNOFF_LOGS)/igb_port_spares.log 2>&1 & port=$$!; \
+	wait $$base_top || status=1; \
+	tail -n 20 $(SIGNOFF_LOGS)/final_top.log; \
+	$(MAKE) --no-print-directory tag-base tag-top spare-base spare-top spare-gds-top || status=1; \
+	wait $$port || status=1; \
+	cat $(SIGNOFF_LOGS)/igb_port_spares.log; \
+	$(SIGNOFF) run signoff/igb_top_spares.toml -j 4 > $(SIGNOFF_LOGS)/igb_top_spares.log 2>&1 & top=$$!; \
+	failed=0; \
+	for check in $(SPARE_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	wait $$top || status=1; \
+	cat $(SIGNOFF_LOGS)/igb_top_spares.log; \
+	$(MAKE) --no-print-directory spare-power-breakdown || failed=$$((failed + 1)); \
+	echo "own checks: $$failed of $(words $(SPARE_OWN_CHECKS) spare-power-breakdown) failed"; \
+	test $$status -eq 0 -a $$failed -eq 0
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -232,7 +265,7 @@ signoff: synth-port synth-top eco-sources eco-synth-port eco-synth-top
 # report too. The last line counts them. The flow's own ci-place-port runs
 # the floorplan and placement with their stage checks.
 CI_STEPS := signoff-ci place-port equiv-placed early-port early-top check-floorplan gating-compare \
-            survivor-proof eco-apply eco-signoff-ci
+            survivor-proof eco-apply eco-signoff-ci spare-signoff-ci
 
 ci:
 	@mkdir -p build/ci
@@ -269,6 +302,15 @@ ci-step-eco-signoff-ci: eco-sources
 	status=0; \
 	$(SIGNOFF) run signoff/igb_port_eco.toml -j 4 --only lock,design,bench --out build/signoff_ci/igb_port_eco || status=1; \
 	$(SIGNOFF) run signoff/igb_top_eco.toml -j 4 --only lock,design,bench --out build/signoff_ci/igb_top_eco || status=1; \
+	exit $$status
+
+# The spare configurations judge the same design description as the ECO
+# configurations, whose bench the step above runs, so only their lock and
+# design checks run here.
+ci-step-spare-signoff-ci: eco-sources
+	status=0; \
+	$(SIGNOFF) run signoff/igb_port_spares.toml -j 4 --only lock,design --out build/signoff_ci/igb_port_spares || status=1; \
+	$(SIGNOFF) run signoff/igb_top_spares.toml -j 4 --only lock,design --out build/signoff_ci/igb_top_spares || status=1; \
 	exit $$status
 
 ci-step-place-port: synth-port

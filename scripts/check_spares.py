@@ -16,12 +16,11 @@ import sys
 import time
 
 PLAN_VALUES = ["spare_kinds", "spare_tie_master", "spare_prefix", "spare_radius",
-               "spare_clock_pin", "spare_clock_reach", "spare_clusters", "spare_reach_clusters",
+               "spare_clock_pin", "spare_clusters", "spare_reach_clusters",
                "spare_reach_skip"]
 SKIPPED_MASTERS = ("FILLER", "TAPCELL", "DECAP")
 FLOP_MASTERS = re.compile(r"^(SDFH|DFFH)")
 LEAF_DRIVERS = re.compile(r"^(BUF|INV|ICG)")
-TREE_BUFFERS = re.compile(r"^(BUF|INV)")
 CLOCK_GATES = re.compile(r"^ICG")
 TREE_DEPTH = 64
 ROTATED = {"E", "W", "FE", "FW"}
@@ -160,7 +159,6 @@ def read_plan(settings, level, clusters_override):
         "prefix": word("spare_prefix"),
         "radius": number("spare_radius"),
         "clock_pin": word("spare_clock_pin"),
-        "clock_reach": number("spare_clock_reach"),
         "clusters": clusters,
     }
     return plan, notes
@@ -655,72 +653,74 @@ class Check:
                 found.append(inst)
         return found
 
+    def clock_domain(self, net):
+        """The net at the top of the clock's buffer chain, past clock gates,
+        and the first clock gate on the way up (None where none stops it)."""
+        if net in self.domains:
+            return self.domains[net]
+        gate = None
+        current = net
+        for _ in range(TREE_DEPTH):
+            drivers = self.driver(current)
+            if len(drivers) != 1:
+                break
+            master_name = self.design.cells[drivers[0]][0]
+            if not LEAF_DRIVERS.match(master_name):
+                break
+            if gate is None and CLOCK_GATES.match(master_name):
+                gate = drivers[0]
+            master = self.masters[master_name]
+            pins = self.pins_of(drivers[0])
+            inputs = [pin for pin in master.signal_pins("INPUT")
+                      if not CLOCK_GATES.match(master_name) or pin == self.plan["clock_pin"]]
+            nets = [pins.get(pin) for pin in inputs if pins.get(pin)]
+            if not nets:
+                break
+            current = nets[-1]
+        self.domains[net] = (current, gate)
+        return self.domains[net]
+
     def clock_leaf(self, net):
-        """The leaf's driver and its first clock gate up the tree (None for a
-        free leaf), or a reason why the net is no leaf."""
+        """The leaf's driver, or a reason why the net is no leaf."""
         drivers = self.driver(net)
         if len(drivers) != 1:
-            return None, None, f"{net} has {len(drivers)} drivers"
+            return None, f"{net} has {len(drivers)} drivers"
         leaf_driver = drivers[0]
         master = self.design.cells[leaf_driver][0]
         if not LEAF_DRIVERS.match(master):
-            return None, None, f"{net} is driven by {leaf_driver} ({master})"
+            return None, f"{net} is driven by {leaf_driver} ({master})"
         for inst, pin in self.design.nets[net]:
             if inst == leaf_driver:
                 continue
             if inst == "PIN":
-                return None, None, f"{net} leaves through the port {pin}"
+                return None, f"{net} leaves through the port {pin}"
             if not FLOP_MASTERS.match(self.design.cells[inst][0]):
-                return None, None, f"{net} clocks {inst} ({self.design.cells[inst][0]})"
-        current = leaf_driver
-        for _ in range(TREE_DEPTH):
-            current_master = self.design.cells[current][0]
-            if CLOCK_GATES.match(current_master):
-                return leaf_driver, current, None
-            if not TREE_BUFFERS.match(current_master):
-                return leaf_driver, None, None
-            master = self.masters[current_master]
-            inputs = [self.pins_of(current).get(pin) for pin in master.signal_pins("INPUT")]
-            inputs = [input_net for input_net in inputs if input_net]
-            if not inputs:
-                return leaf_driver, None, None
-            upper = self.driver(inputs[-1])
-            if not upper:
-                return leaf_driver, None, None
-            current = upper[0]
-        return None, None, f"{net} lies more than {TREE_DEPTH} buffers down the tree"
+                return None, f"{net} clocks {inst} ({self.design.cells[inst][0]})"
+        return leaf_driver, None
 
-    def free_leaves(self):
-        """Centres of the drivers of every free leaf that clocks a flop of the
-        start design."""
+    def registers(self):
+        """Centre and clock domain of every flip-flop of the start design."""
         clock_pin = self.plan["clock_pin"]
         prefix = self.plan["prefix"] + "_"
-        nets = set()
+        found = []
         for name, cell in self.design.cells.items():
-            if FLOP_MASTERS.match(cell[0]) and not name.startswith(prefix):
+            if FLOP_MASTERS.match(cell[0]) and not name.startswith(prefix) and cell[2] is not None:
                 net = self.pins_of(name).get(clock_pin)
                 if net:
-                    nets.add(net)
-        found = []
-        for net in sorted(nets):
-            leaf_driver, gate, reason = self.clock_leaf(net)
-            if leaf_driver and gate is None and not reason:
-                found.append(self.leaf_points(net))
+                    x, y = centre(cell, self.masters, self.dbu)
+                    found.append((x, y, self.clock_domain(net)))
         return found
 
-    def leaf_points(self, net):
-        return [centre(self.design.cells[inst], self.masters, self.dbu)
-                for inst, _ in self.design.nets[net] if inst != "PIN"]
-
-    # A spare flop takes a free leaf whose driver lies within the clock reach
-    # where there is one; else any leaf, within the plan's radius.
+    # A spare flop takes the clock domain and gate that most registers
+    # within the radius share, on a leaf whose nearest pin lies within the
+    # radius.
     def flops(self):
         misses = []
         rows = []
         clock_pin = self.plan["clock_pin"]
-        reach = 2 * round(self.plan["clock_reach"] * self.dbu)
         radius = 2 * round(self.plan["radius"] * self.dbu)
-        free = self.free_leaves()
+        self.domains = {}
+        registers = self.registers()
         flops = sorted(name for name, entry in self.spares.items() if entry[1] in self.flop_kinds)
         farthest = 0
         gated = 0
@@ -730,14 +730,13 @@ class Check:
             net = pins.get(clock_pin)
             result = []
             distance = None
-            leaf_driver = None
-            gate = None
+            domain = None
             if self.design.cells[name][2] is None:
                 result.append("has no place")
             elif net is None:
                 result.append(f"{clock_pin} on no net")
             else:
-                leaf_driver, gate, reason = self.clock_leaf(net)
+                leaf_driver, reason = self.clock_leaf(net)
                 if reason:
                     result.append(reason)
                 else:
@@ -746,12 +745,20 @@ class Check:
                                    if inst not in ("PIN", name)
                                    for x, y in [centre(self.design.cells[inst], self.masters, self.dbu)])
                     farthest = max(farthest, distance)
-                    near_free = any(abs(fx - x) + abs(fy - y) <= reach for points in free for x, y in points)
-                    if gate is not None:
+                    domain = self.clock_domain(net)
+                    if domain[1] is not None:
                         gated += 1
-                    if near_free and (gate is not None or distance > reach):
-                        where = f"behind {gate}" if gate else f"{self.um(distance) / 2:.2f} um away"
-                        result.append(f"{where} with a free leaf within {self.plan['clock_reach']:.2f} um")
+                    votes = {}
+                    for x, y, register_domain in registers:
+                        if abs(fx - x) + abs(fy - y) <= radius:
+                            votes[register_domain] = votes.get(register_domain, 0) + 1
+                    if votes:
+                        most = max(votes.values())
+                        if votes.get(domain, 0) != most:
+                            majority = max(votes, key=votes.get)
+                            result.append(f"on {domain[0]} {domain[1] or 'free'} ({votes.get(domain, 0)} registers "
+                                          f"near), most registers near are on {majority[0]} "
+                                          f"{majority[1] or 'free'} ({most})")
                     if distance > radius:
                         result.append(f"{self.um(distance) / 2:.2f} um from its leaf, radius "
                                       f"{self.plan['radius']:.2f} um")
@@ -763,17 +770,18 @@ class Check:
                 output_net = pins.get(pin)
                 if output_net is not None and self.design.nets[output_net] != [(name, pin)]:
                     result.append(f"{pin} on {output_net}")
-            rows.append([name, net or "-", leaf_driver or "-", gate or "free",
+            rows.append([name, net or "-", domain[0] if domain else "-",
+                         (domain[1] or "free") if domain else "-",
                          f"{self.um(distance) / 2:.2f}" if distance is not None else "-",
                          "ok" if not result else "; ".join(result)])
             misses += [f"{name}: {reason}" for reason in result]
-        lines = table(["flop", "clock_net", "leaf_driver", "gate", "leaf_distance_um", "result"], rows)
+        lines = table(["flop", "clock_net", "root", "gate", "leaf_distance_um", "result"], rows)
         if self.plan["clusters"] and not self.flop_kinds and any(
                 FLOP_MASTERS.match(master) for _, master, _ in self.plan["kinds"]):
             misses.append(f"no flop master of the plan has the pin {clock_pin}")
-        summary = (f"{len(flops)} spare flops, {gated} on gated leaves, the farthest "
-                   f"{self.um(farthest) / 2:.2f} um from the nearest pin of its leaf; {len(free)} free leaves, "
-                   f"reach {self.plan['clock_reach']:.2f} um, radius {self.plan['radius']:.2f} um")
+        summary = (f"{len(flops)} spare flops, {gated} on gated leaves, each in the domain of most registers "
+                   f"near it, the farthest {self.um(farthest) / 2:.2f} um from the nearest pin of its leaf, "
+                   f"radius {self.plan['radius']:.2f} um")
         return summary, lines, misses
 
     # 6. Place

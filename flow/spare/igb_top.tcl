@@ -71,7 +71,7 @@ foreach inst $spares {
 set leaves [spare_clock_leaves $spare_clock_pin $spare_prefix]
 puts "spares: [llength $leaves] clock leaves"
 global_route -start_incremental
-set leaf_nets [spare_clock_flops $spare_flops $leaves $spare_clock_pin $spare_clock_reach]
+set leaf_nets [spare_clock_flops $spare_flops $leaves $spare_clock_pin $spare_radius]
 global_route -end_incremental
 flow_bounded_route $spare_route_limit -output_drc $out_dir/spare_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_layer -verbose 1

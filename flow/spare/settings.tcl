@@ -87,10 +87,9 @@ set spare_room_rows 40
 
 # Each spare flop is clocked now, so that the tree and its balance stay as
 # they are when a fix takes the flop. A flop with its clock tied would be an
-# unclocked register in timing. It takes the nearest leaf that no clock
-# gate stops within this reach, along x plus y, else the nearest gated one.
-set spare_clock_pin   CLK
-set spare_clock_reach 25.0
+# unclocked register in timing. It takes the clock domain and gate that most
+# registers within the radius share, and the nearest leaf of that domain.
+set spare_clock_pin CLK
 
 # Detailed route time limit, in seconds
 set spare_route_limit 900

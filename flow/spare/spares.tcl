@@ -382,75 +382,40 @@ proc spare_join_regions {insts} {
 # Spare flop clocks
 # ----------------------------------------------------------------------------
 
-# A leaf is a net that clocks flip-flops alone, driven by a buffer, an
-# inverter or a clock gate. Macro branches, which run early by the skew
-# schedule, clock SRAMs and clock gates and are left out. Each leaf comes
-# with the centres of its driver and sinks, and the first clock gate on its
-# way up the tree, empty for a free leaf, which is clocked in every cycle.
-proc spare_clock_leaves {clock_pin prefix} {
-  set block [ord::get_db_block]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || [string match ${prefix}_* [$inst getName]]} {
-      continue
-    }
-    set iterm [$inst findITerm $clock_pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    dict set leaves [[$iterm getNet] getName] {}
+# The domain of a clock net: the net at the top of its buffer chain, past
+# any clock gate, and the first clock gate on the way up, empty where none
+# stops the clock.
+proc spare_clock_domain {net} {
+  if {[dict exists $::spare_domains [$net getName]]} {
+    return [dict get $::spare_domains [$net getName]]
   }
-  set found {}
-  foreach name [dict keys $leaves] {
-    set net [$block findNet $name]
-    set driver [spare_net_driver $net]
+  set gate ""
+  set current $net
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [spare_net_driver $current]
     if {$driver eq "" || ![regexp {^(BUF|INV|ICG)} [[$driver getMaster] getName]]} {
-      continue
+      break
     }
-    set flops_only 1
-    foreach iterm [$net getITerms] {
-      set sink [$iterm getInst]
-      if {$sink ne $driver && ![regexp {^(SDFH|DFFH)} [[$sink getMaster] getName]]} {
-        set flops_only 0
+    if {$gate eq "" && [string match ICG* [[$driver getMaster] getName]]} {
+      set gate [$driver getName]
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+          !([string match ICG* [[$driver getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK")} {
+        set input [$iterm getNet]
       }
     }
-    if {!$flops_only} {
-      continue
+    if {$input eq ""} {
+      break
     }
-    set gate ""
-    set current $driver
-    for {set depth 0} {$depth < 64} {incr depth} {
-      if {[string match ICG* [[$current getMaster] getName]]} {
-        set gate [$current getName]
-        break
-      }
-      if {![regexp {^(BUF|INV)} [[$current getMaster] getName]]} {
-        break
-      }
-      set input ""
-      foreach iterm [$current getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set input [$iterm getNet]
-        }
-      }
-      if {$input eq ""} {
-        break
-      }
-      set upper [spare_net_driver $input]
-      if {$upper eq ""} {
-        break
-      }
-      set current $upper
-    }
-    set points {}
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    lappend found [list $name $points $gate]
+    set current $input
   }
-  return $found
+  set domain [list [$current getName] $gate]
+  dict set ::spare_domains [$net getName] $domain
+  return $domain
 }
+set ::spare_domains {}
 
 proc spare_net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -461,12 +426,60 @@ proc spare_net_driver {net} {
   return ""
 }
 
-# Each spare flop's clock joins the nearest free leaf within reach, else
-# the nearest leaf of either kind. A leaf's distance is that of its nearest
-# pin, where the new branch leaves its wire. The leaf nets lose their wires, so
-# that the incremental route takes them again with the new sink.
-proc spare_clock_flops {flops leaves clock_pin reach} {
+# A leaf is a net that clocks flip-flops alone, driven by a buffer, an
+# inverter or a clock gate. Macro branches, which run early by the skew
+# schedule, clock SRAMs and clock gates and are left out. Each leaf comes
+# with the centres of its driver and sinks and its domain. The registers
+# come with their centres and the domains of their clock nets.
+proc spare_clock_leaves {clock_pin prefix} {
   set block [ord::get_db_block]
+  set nets {}
+  set ::spare_registers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]] || [string match ${prefix}_* [$inst getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm $clock_pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set box [$inst getBBox]
+    lappend ::spare_registers [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] [spare_clock_domain $net]]
+    dict set nets [$net getName] $net
+  }
+  set found {}
+  dict for {name net} $nets {
+    set driver [spare_net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV|ICG)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set flops_only 1
+    set points {}
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {$sink ne $driver && ![regexp {^(SDFH|DFFH)} [[$sink getMaster] getName]]} {
+        set flops_only 0
+      }
+      set box [$sink getBBox]
+      lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$flops_only} {
+      lappend found [list $name $points [spare_clock_domain $net]]
+    }
+  }
+  return $found
+}
+
+# Each spare flop takes the domain that most registers within the radius
+# share, so that it serves a fix of the logic around it, and joins the
+# nearest leaf of that domain. A leaf's distance is that of its nearest
+# pin, where the new branch leaves its wire. The leaf nets lose their
+# wires, so that the incremental route takes them again with the new sink.
+proc spare_clock_flops {flops leaves clock_pin radius} {
+  set block [ord::get_db_block]
+  set limit [spare_dbu $radius]
   set touched {}
   set worst 0
   set gated 0
@@ -474,31 +487,48 @@ proc spare_clock_flops {flops leaves clock_pin reach} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_cost 1e18
-    foreach leaf $leaves {
-      lassign $leaf name points gate
-      set distance 1e18
-      foreach {lx ly} $points {
-        set distance [expr {min($distance, abs($lx - $x) + abs($ly - $y))}]
+    set votes {}
+    foreach register $::spare_registers {
+      lassign $register rx ry domain
+      if {abs($rx - $x) + abs($ry - $y) <= $limit} {
+        dict incr votes $domain
       }
-      set cost [expr {$distance + ($gate ne "" || $distance > [spare_dbu $reach] ? 1e9 : 0)}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best [list $name $distance $gate]
+    }
+    set domain {}
+    set most 0
+    dict for {candidate count} $votes {
+      if {$count > $most} {
+        set most $count
+        set domain $candidate
+      }
+    }
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      lassign $leaf name points leaf_domain
+      if {$domain ne "" && $leaf_domain ne $domain} {
+        continue
+      }
+      foreach {lx ly} $points {
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $name
+          set best_domain $leaf_domain
+        }
       }
     }
     if {$best eq ""} {
-      error "spares: no clock leaf for [$inst getName]"
+      error "spares: no clock leaf of the domain $domain for [$inst getName]"
     }
-    lassign $best name distance gate
-    [$inst findITerm $clock_pin] connect [$block findNet $name]
-    dict set touched $name 1
-    set worst [expr {max($worst, $distance)}]
+    [$inst findITerm $clock_pin] connect [$block findNet $best]
+    dict set touched $best 1
+    set worst [expr {max($worst, $best_distance)}]
+    lassign $best_domain root gate
     if {$gate ne ""} {
       incr gated
     }
-    dict set ::spare_leaves [$inst getName] [list $name [spare_um $distance] $gate]
+    dict set ::spare_leaves [$inst getName] [list $best [spare_um $best_distance] $root $gate]
   }
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -545,7 +575,7 @@ proc spare_report {path} {
   set report [open $path w]
   puts $report "# Generated by flow/spare/spares.tcl"
   puts $report [format "%-10s %-14s %-24s %-10s %10s %10s %-6s %-14s %s" \
-    cluster instance master role x_um y_um orient area "clock_leaf distance_um gate"]
+    cluster instance master role x_um y_um orient area "clock_leaf distance_um root gate"]
   dict for {cluster info} $::spare_cluster_places {
     lassign $info area origin cx cy
     foreach name [dict get $::spare_members $cluster] {
@@ -554,8 +584,8 @@ proc spare_report {path} {
       lassign [$inst getLocation] x y
       set leaf -
       if {[dict exists $::spare_leaves $name]} {
-        lassign [dict get $::spare_leaves $name] leaf_net distance gate
-        set leaf [format "%s %.2f %s" $leaf_net $distance [expr {$gate eq "" ? "free" : $gate}]]
+        lassign [dict get $::spare_leaves $name] leaf_net distance root gate
+        set leaf [format "%s %.2f %s %s" $leaf_net $distance $root [expr {$gate eq "" ? "free" : $gate}]]
       }
       puts $report [format "%-10s %-14s %-24s %-10s %10.3f %10.3f %-6s %-14s %s" $cluster $name \
         [[$inst getMaster] getName] $role [spare_um $x] [spare_um $y] [$inst getOrient] $area $leaf]

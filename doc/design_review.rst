@@ -437,3 +437,103 @@ run that covers each.
      - No change, since no register changes in this release. The interface
        says so.
      - None needed.
+
+5 Findings on the spare cells of release 1.3
+============================================
+
+The spare plan (*Guingamp-IGB specification*, section 8.3, with the skew
+schedule of section 5.4) was reviewed against the requirements, working
+concrete cases through the spare'd layouts of runs port_spare_01 and
+top_spare_01 as they stood during the review. The review's timing trials
+edited the netlist in memory in the timer and were not kept as project
+runs. The findings are listed below with the fix and the check or run
+that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A fix of one flop and four gates beside each level's tag decode.
+       The worst paths into the decode's registers hold +61.4 ps at SS in
+       the partition (u_read.beat_data[103] to u_frame.cur_trim) and
+       +40.5 ps at the top (into u_admission.config_fields[18]). Four
+       spare gates of the nearest cluster in series add 89 to 104 ps, and
+       the trial ended at -27.1 ps (partition, spare_14, 13 um away) and
+       -6.2 ps (top, spare_20). The plan had counted wire alone, on a
+       slack that was not measured on these paths.
+     - serious
+     - None in the layout, since this release resizes and moves no cell
+       of release 1.2. The plan now counts gate delay and states that a
+       fix on the decode paths can put one spare gate in series, and that
+       a deeper fix there is not a metal-only change.
+     - The review's timing trial; the slack histogram of port_spare_01.
+   * - S2
+     - spare_09_flop0, 5 um from the write data pin wd_in[0] of
+       u_payload.g_pair[6].u_low, with its QN on that pin. Its leaf behind
+       the bank pair's write gate arrives at 224.7 ps at FF and the
+       macro's clock at 231.0 ps, so the schedule's early macro branch
+       gives no margin here, and hold misses by 9.3 ps (11.0 ps through
+       the cluster's inverter). Setup has +606.7 ps.
+     - serious
+     - A spare flop that drives an SRAM input goes through the cluster's
+       buffer and both inverters as a hold stage, and the path is timed at
+       FF before the fix is taken (specification, section 8.3; integration
+       notes, section 14).
+     - The review's timing trial. The hold stage's delay was not measured.
+   * - S3
+     - Each spare flop took the nearest leaf of any clock or gate. In the
+       partition five took rx_clk leaves, and 14 core_clk registers had no
+       core_clk spare flop within 27 um (u_crc.bytes[4][0] at 33.9 um). At
+       the top 16 of 53 were behind clock gates, among them every flop
+       beside the payload banks.
+     - moderate
+     - Each spare flop takes the clock domain and gate that most
+       registers within the radius share, and the nearest leaf of that
+       domain. A fix that needs another domain moves the flop's CLK pin
+       to a leaf of that domain, a metal-only change.
+     - make spare-check, item 5, which fails when a flop's domain is not
+       that of most registers near it (seen failing on the layout before
+       the fix).
+   * - S4
+     - The plan's table gave 22 and 53 clusters while the layouts held 26
+       and 70, and said the radius bounded every cell for every kind,
+       while 5,087 top cells at the die's edges lay more than 45 um from a
+       spare flop (101 um at worst).
+     - moderate
+     - The table gives the reach clusters, which hold no flop, and the
+       flop's radius is counted from the registers. The radius is checked
+       on the final DEF.
+     - make spare-check, items 1 and 4.
+   * - S5
+     - The wire figure assumed an x2 spare on the second leg, but five of
+       the eleven gate kinds are x1 at about 5 ps/fF at SS: 2.01 ps per um
+       of distance, 54 ps at 27 um and 90 ps at 45 um, against the plan's
+       1.57 ps, 42 ps and 70 ps.
+     - moderate
+     - The plan gives both figures and adds the gates' own delay.
+     - The review's recomputation from the SS Liberty.
+   * - S6
+     - Each tie net has 24 sinks, not 25, since the flop's clock is on a
+       leaf and not on the tie.
+     - minor
+     - The table says 24.
+     - make spare-check, item 2.
+
+The review found no fault in these cases. Every spare output of the
+partition was wired to another spare's input with its tie cut (308 nets),
+and the incremental route closed with no violation and no cell moved,
+spares under the M5 and M6 straps included. No cell of release 1.2 but
+fill moved at either level, and every tie net is routed. The spares add
+about 0.2% of the partition's power, and a used flop about 1.4 uW, so the
+static drop does not move measurably. All four partitions are one master,
+so a partition fix lands in every copy, mirrored or not. Not settled: the
+same routing trial at the top did not converge within the review's ten
+minutes with the stock router (14,914 violations, 47 of them on the
+trial's nets), so the pin access of the top's spares is neither shown nor
+ruled out; no static drop run was made for the review.

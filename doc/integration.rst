@@ -531,5 +531,36 @@ ps at every endpoint. On the checkout of run clean_signoff_05
   and 0.1 ps (hold at FF) (section 2).
 * The placed cell total of the block is about 150,500 (60,012 at the top
   and 22,612 in each partition), against about 116,000 in the
-  requirements (README).
+  requirements (README). The spares of release 1.3 add 893 at the top
+  and 334 in each partition.
 * igb_top has been analysed only in R0 (section 10).
+
+14 Spare cells
+==============
+
+From release 1.3 both levels carry clusters of spare cells for a later
+fix in the metal layers alone (*Guingamp-IGB specification*, section 8.3).
+The partition holds 308 spares and 26 tie cells in 26 clusters, and the
+top 823 spares and 70 tie cells in 70 clusters (runs port_spare_01 and
+top_spare_01). ``make spare-handoff`` puts a list of each level's spares
+into its hand-off folder (NAME.spares.txt), one line a cell with its
+cluster, instance, cell, place, orientation, and for each spare flop its
+clock leaf, the distance to that leaf's nearest pin and the clock gate
+that stops the leaf, if any. The places are those of the level's own
+layout. In the top, each partition's spares lie where its placement and
+orientation put them, mirrored in P2 and P3.
+
+A fix that uses a spare is made as below, with no base-layer shape moved.
+
+* Each input that the fix uses is taken off the cluster's tie net
+  (spare_NN_low) and joined to its driver. Unused inputs stay tied.
+* The output is joined to its load. The tie-high spare (spare_NN_one0)
+  gives a constant one.
+* A spare flop is clocked already. The fix joins its D and QN and leaves
+  SE and SI tied low, so the scan chains and the test program stay as
+  they are, and the flop is not scanned. Where the flop must be
+  observed by scan, the fix stitches it into the nearest chain, and the
+  test program changes with it.
+* The partition's abstract is that of release 1.2. A fix inside the
+  partition that changes no pin keeps it, and only its timing views and
+  GDS are made again.

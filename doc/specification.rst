@@ -781,6 +781,131 @@ The egress spine runs east and west from the output registers over P0 and
 P2 on their reserved M6 tracks and reaches the pins on M7. The top routes
 signals up to M7.
 
+8.3 Spare cells
+---------------
+
+From release 1.3 both levels carry clusters of spare cells, so that a fix
+found later can be made in the metal layers alone. The spares are added by
+a stage of their own on the routed databases of release 1.2, and every
+cell of release 1.2 keeps its place. Each cluster holds the cells below,
+with every input tied low by one tie cell of its own and every output open.
+
+========== ===================== ===== ====== ===========================
+Kind       Cell                  Count Inputs Use in a fix
+========== ===================== ===== ====== ===========================
+inv        INVx2_ASAP7_75t_L     2     1      inversion, a second stage
+buf        BUFx2_ASAP7_75t_L     1     1      delay or a long leg
+nand       NAND2x1_ASAP7_75t_L   1     2      qualifier, decode
+nor        NOR2x1_ASAP7_75t_L    1     2      qualifier, decode
+and        AND2x2_ASAP7_75t_L    1     2      enable
+or         OR2x2_ASAP7_75t_L     1     2      merge of two conditions
+xnor       XNOR2x1_ASAP7_75t_L   1     2      compare of one bit
+aoi        AOI22x1_ASAP7_75t_L   1     4      select of two inputs
+oai        OAI22x1_ASAP7_75t_L   1     4      select of two inputs
+flop       SDFHx1_ASAP7_75t_L    1     3      a register stage
+one        TIEHIx1_ASAP7_75t_L   1     0      a constant one
+(tie)      TIELOx1_ASAP7_75t_L   1     0      holds the 24 inputs above
+========== ===================== ===== ====== ===========================
+
+A cluster thus holds 12 spares and one tie cell, 1.458 um2 in all, and a
+reach cluster (below) holds no flop. The gates are the LVT flavour at x1
+or x2, so that a fix on a setup-critical path is not slower than the RVT
+logic that it joins. The flop is the scan
+flop that the chains use. The families are those that a small fix needs
+and that synthesis uses most at both levels, where AO and OA cells, XOR
+and XNOR cells and two-input gates lead after the inverters and buffers.
+
+The spare flop is the one cell that is connected beyond its cluster. Its
+D, SI and SE pins are tied low, so it lies on no scan chain, and its QN
+is open. Its CLK pin is on a leaf of the clock tree, so that a fix that
+takes the flop adds no sink to the tree and leaves its balance as
+measured. A flop with its clock tied would be an unclocked register in
+timing. The flop takes the clock domain that most registers within the
+radius share (the root of their tree and the clock gate that stops it, if
+any), and the nearest leaf of that domain that clocks flip-flops alone.
+Macro branches, which run early by the skew schedule (section 5.4), are
+never used. A fix that uses the flop connects D and QN and leaves SE and
+SI tied, so the chains and the test program stay as they are and the flop
+is not scanned. Where that flop must be observed by scan, the fix
+stitches it into the nearest chain and the test program changes with it.
+A fix that needs the flop in another domain moves its CLK pin to a leaf
+of that domain, which moves one sink between two leaves, and the skew of
+both is then measured again.
+
+The clusters stand on a grid over each level's standard-cell area, with
+one more cluster at the median place of the registers of each unit where
+a change is most likely. A grid centre on an SRAM or its halo moves to the
+nearest free edge, one over a partition is dropped, and one within half
+a pitch of a kept centre is dropped. Where a logic cell is still farther
+than the radius less 5 um from every centre (at the die's edges and
+corners, and beside the macro column of the partition), a cluster is
+added at the farthest such cell, until none is left. These reach clusters
+serve port buffers and the logic beside the macros, where no register lies
+within the radius, so they hold no flop. Each spare takes the nearest run
+of fill that is wide enough, so a cluster's cells lie within a few
+micrometres of its centre. No spare lies in a macro halo, and none in a
+partition. The plan of each level is given below.
+
+===================================== ================= ================
+Item                                  igb_port          igb_top
+===================================== ================= ================
+grid pitch, at most                   21.6 um           36.0 um
+grid, kept of all                     18 of 3 x 6       49 of 11 x 8
+focus clusters                        4                 4
+reach clusters, without a flop        4                 17
+clusters                              26                70
+spares                                308               823
+tie cells                             26                70
+share of the level's cells            1.48%             1.49%
+spare and tie area                    36.45 um2         95.86 um2
+radius, along x plus y                27.0 um           45.0 um
+===================================== ================= ================
+
+The grid and focus clusters alone would be 1.1% of each level's cells. The
+focus areas are the partition's frame decode (u_frame), CRC (u_crc), trim
+(u_link.st_trim, u_frame.cur_trim, u_regs.trim) and register interface
+(u_regs), and the top's admission (u_admission), grant loop (u_grant),
+egress (u_egress) and configuration decode (u_config). The radius bounds,
+for every logic cell of the level, the distance to the nearest spare of
+each kind, and for every flip-flop the distance to the nearest spare flop.
+
+The pitch follows from the wire that a fix adds at SS. A fix that takes
+a spare at a distance d along x plus y adds about 2d of M2 and M3 wire,
+at 0.173 fF/um. The first leg is driven by the logic's own gate, an x1
+RVT gate at about 6.5 ps/fF, and the second by the spare, at about
+2.6 ps/fF for the x2 inverters and buffer and about 5 ps/fF for the x1
+gates. The wire thus costs 1.57 to 2.01 ps per um of d, 42 to 54 ps at the
+partition's radius and 70 to 90 ps at the top's. Each spare gate in
+series adds its own 15 to 32 ps at SS. A fix of one gate at the farthest
+point of the partition therefore needs up to about 80 ps of setup slack at
+SS, which all but 71 of its 14,733 endpoints have (run port_spare_01). A grid
+of pitch p leaves no point farther than p from a centre, and the radius
+of 1.25 p leaves room for the spread of a cluster's cells. The top's
+units are wider and its paths between units longer, so its pitch is 36 um
+and its radius 45 um.
+
+The paths that a change most likely touches have less slack. The worst
+path into the tag decode's registers holds +61.4 ps at SS in the
+partition (into u_frame.cur_trim) and +40.5 ps at the top (into
+u_admission.config_fields), so a fix there can put at most one spare gate
+in series, taken from the nearest cluster, and a fix of more gates in
+series on those paths is not a metal-only change (design review,
+section 5, S1). A spare flop that drives an SRAM input needs a hold stage.
+Beside the payload banks the flop's leaf and the bank's clock pin arrive
+within a few picoseconds of each other at FF, so the flop's QN reaches the
+macro's 50 ps hold window about 11 ps too early. The fix puts the
+cluster's buffer and both inverters between the flop and the SRAM pin as
+a hold stage and times the path at FF before it is taken (design review,
+section 5, S2). Their delay on such a path has not been measured.
+
+The spares fit the goals of release 1.1. At the partition the cell area
+grows from 4,193.6 to 4,230.0 um2 against 4,250 um2, and at the top from
+9,337.3 to 9,433.2 um2 against 9,500 um2 (runs port_spare_01 and
+top_spare_01). A spare draws leakage alone, and its flop the clock power
+of one sink. Wherever cells are counted (cell totals, cell area, power,
+hold buffers and the SLVT share), spares and their tie cells are a class
+of their own.
+
 9 Power grid and IR drop
 ========================
 

@@ -36,14 +36,14 @@ igb_port_spares,core_area_um2,8119.89
 igb_port_spares,die_area_um2,8538.63
 igb_port_spares,excepted_endpoints,142
 igb_port_spares,exceptions,10
-igb_port_spares,hold_slack_ns,0.009206
+igb_port_spares,hold_slack_ns,0.00982
 igb_port_spares,max_delays_ns,1.8889
 igb_port_spares,period_ns,0.8889
-igb_port_spares,power_mw,33.9691
-igb_port_spares,setup_slack_ns,0.012837
+igb_port_spares,power_mw,33.9653
+igb_port_spares,setup_slack_ns,0.013004
 igb_port_spares,synth_cells,17128
 igb_port_spares,timed_endpoints,29450
-igb_port_spares,wire_length_um,142947
+igb_port_spares,wire_length_um,142929
 igb_top,bench_cycles,3378
 igb_top,bench_egress_gbps,552.7
 igb_top,cell_area_um2,9336.84

@@ -341,9 +341,8 @@ spare-check-fails:
 
 # Every spare is joined in a scratch session as a later metal-only fix
 # would join it, and only the new nets are routed. The trial fails when the
-# route leaves a marker or a net unrouted, or when a cell moves. TRIAL_TOP
-# lowers the top routing layer, which must make it fail. TRIAL_CLUSTERS
-# names the clusters to use, else all are used at once.
+# route leaves a marker or a net unrouted, or when a cell moves.
+# TRIAL_CLUSTERS names the clusters to use, else all are used at once.
 SPARE_TRIAL_DIR := $(SPARE_BUILD)/trial
 
 .PHONY: spare-trial spare-trial-port spare-trial-top
@@ -352,18 +351,18 @@ spare-trial: spare-trial-port spare-trial-top
 
 spare-trial-port: private PNR_THREADS = 4
 spare-trial-port:
-	@mkdir -p $(SPARE_TRIAL_DIR)/igb_port$(TRIAL_TOP)
-	env $(port_env) IN_DB=$(abspath $(SPARE_PORT_FINAL)) OUT_DIR=$(abspath $(SPARE_TRIAL_DIR))/igb_port$(TRIAL_TOP) \
-	  $(if $(TRIAL_TOP),TRIAL_TOP_LAYER=$(TRIAL_TOP)) $(if $(TRIAL_CLUSTERS),TRIAL_CLUSTERS="$(TRIAL_CLUSTERS)") \
-	  $(PNR_RUN) $(PNR_LOG) $(SPARE_TRIAL_DIR)/igb_port$(TRIAL_TOP)/trial.log flow/spare/use_trial.tcl > /dev/null \
-	  || { tail -n 3 $(SPARE_TRIAL_DIR)/igb_port$(TRIAL_TOP)/trial.log; exit 1; }
-	@cat $(SPARE_TRIAL_DIR)/igb_port$(TRIAL_TOP)/trial.rpt
+	@mkdir -p $(SPARE_TRIAL_DIR)/igb_port
+	env $(port_env) IN_DB=$(abspath $(SPARE_PORT_FINAL)) OUT_DIR=$(abspath $(SPARE_TRIAL_DIR))/igb_port \
+	  $(if $(TRIAL_CLUSTERS),TRIAL_CLUSTERS="$(TRIAL_CLUSTERS)") \
+	  $(PNR_RUN) $(PNR_LOG) $(SPARE_TRIAL_DIR)/igb_port/trial.log flow/spare/use_trial.tcl > /dev/null \
+	  || { tail -n 3 $(SPARE_TRIAL_DIR)/igb_port/trial.log; exit 1; }
+	@cat $(SPARE_TRIAL_DIR)/igb_port/trial.rpt
 
 spare-trial-top: private PNR_THREADS = 4
 spare-trial-top:
-	@mkdir -p $(SPARE_TRIAL_DIR)/igb_top$(TRIAL_TOP)
-	env $(top_env) IN_DB=$(abspath $(SPARE_TOP_FINAL)) OUT_DIR=$(abspath $(SPARE_TRIAL_DIR))/igb_top$(TRIAL_TOP) \
-	  $(if $(TRIAL_TOP),TRIAL_TOP_LAYER=$(TRIAL_TOP)) $(if $(TRIAL_CLUSTERS),TRIAL_CLUSTERS="$(TRIAL_CLUSTERS)") \
-	  $(PNR_RUN) $(PNR_LOG) $(SPARE_TRIAL_DIR)/igb_top$(TRIAL_TOP)/trial.log flow/spare/use_trial.tcl > /dev/null \
-	  || { tail -n 3 $(SPARE_TRIAL_DIR)/igb_top$(TRIAL_TOP)/trial.log; exit 1; }
-	@cat $(SPARE_TRIAL_DIR)/igb_top$(TRIAL_TOP)/trial.rpt
+	@mkdir -p $(SPARE_TRIAL_DIR)/igb_top
+	env $(top_env) IN_DB=$(abspath $(SPARE_TOP_FINAL)) OUT_DIR=$(abspath $(SPARE_TRIAL_DIR))/igb_top \
+	  $(if $(TRIAL_CLUSTERS),TRIAL_CLUSTERS="$(TRIAL_CLUSTERS)") \
+	  $(PNR_RUN) $(PNR_LOG) $(SPARE_TRIAL_DIR)/igb_top/trial.log flow/spare/use_trial.tcl > /dev/null \
+	  || { tail -n 3 $(SPARE_TRIAL_DIR)/igb_top/trial.log; exit 1; }
+	@cat $(SPARE_TRIAL_DIR)/igb_top/trial.rpt

@@ -64,6 +64,8 @@ port_route_05 routed     +10.1    0.0       +9.8     not run  0       4192.9
 top_route_16  routed     +23.4    0.0       +5.8     13       0       9343.0
 port_eco_01   tag ECO    +10.1    0.0       +9.8     not run  0       4193.6
 top_eco_01    tag ECO    +20.5    0.0       +5.8     not run  0       9337.3
+port_spare_01 spares     +10.1    0.0       +9.9     not run  0       4230.0
+top_spare_01  spares     +21.8    0.0       +5.8     not run  0       9433.2
 ============= ========== ======== ========= ======== ======== ======= ========
 
 2 Records
@@ -170,3 +172,7 @@ top_eco_01    tag ECO    +20.5    0.0       +5.8     not run  0       9337.3
 - release_04.rst: the top's release runs of releases 1.2 and 1.1 made
   again; both fail on the same mutant draw alone, with the same five
   survivors. make ci on a fresh clone.
+- port_spare_01.rst: the spare cells of release 1.3 on the routed
+  partition of port_eco_01, its sign-off and the trial of a fix.
+- top_spare_01.rst: the spare cells on the routed top of top_eco_01, its
+  sign-off and the trial of a fix.

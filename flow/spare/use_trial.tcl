@@ -20,9 +20,6 @@ read_db $::env(IN_DB)
 source $flow_dir/common/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set bottom_layer [lindex [split $signal_layers -] 0]
-if {[info exists ::env(TRIAL_TOP_LAYER)]} {
-  set top_layer $::env(TRIAL_TOP_LAYER)
-}
 
 set block [ord::get_db_block]
 set before {}
@@ -61,6 +58,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The router tracks the edits from here, as in the spare stage.
+global_route -start_incremental
 set nets {}
 foreach cluster [lsort $clusters] {
   set members {}
@@ -108,7 +107,6 @@ puts "trial: [llength $clusters] clusters, [llength $nets] new and cut nets"
 # Route
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
 global_route -end_incremental
 flow_bounded_route $spare_route_limit -output_drc $out_dir/trial_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1

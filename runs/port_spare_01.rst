@@ -112,11 +112,12 @@ spare flops.
 4 Trial of a fix
 ================
 
-``make spare-trial-port`` joined every spare of the four focus clusters
-(spare_18 to spare_21) as a fix would, taking 48 inputs off their tie
-nets, and routed the 52 new and cut nets in a scratch session: no marker,
-no net unrouted and no cell changed. The same trial with all 26 clusters
-at once left 4 markers, shorts on neighbouring nets beside spare_16 and
-the FIFO's sideband flops, which the router's mending did not clear. A
-fix that uses a few clusters thus routes, and one that uses every spare of
-the partition at once has not been shown to.
+``make spare-trial-port`` joins every spare of the chosen clusters as a
+fix would (each output to the next spare's first input and the tie-high
+spare to the NAND's second input, each of those inputs taken off its tie
+net) and routes the new and cut nets in a scratch session. With the four
+focus clusters (spare_18 to spare_21), 52 nets; with all 26 clusters at
+once, 334 nets. Both routed with no marker, no net unrouted and no cell
+changed. A first version of the trial made its edits before it started
+the incremental route, unlike the stage, and then left 4 markers with all
+26 clusters; that run is the trial seen failing.

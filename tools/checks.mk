@@ -225,6 +225,9 @@ SCAN_FORCE_X_PORT ?= u_sync_*.stage1*
 SCAN_FORCE_X      ?= $(addprefix u_port*/,$(SCAN_FORCE_X_PORT))
 SCAN_FORCE_X_SI   ?=
 
+# Flops that must lie on no chain, such as the spare flops of release 1.3
+SCAN_OFF_CHAIN    ?=
+
 # Generator option with one quoted pattern each. Arguments: option, patterns.
 scan_force = $(if $(2),$(1) $(patsubst %,'%',$(2)))
 
@@ -236,7 +239,8 @@ scan-shift-port-stitch:
 scan-shift-port-final:
 	@mkdir -p $(CHECKS_DIR)/scan_shift
 	$(call scan_shift_run,port_final,$(SCAN_FINAL_V),$(SCAN_FINAL_CHAINS),\
-	  tb/macros/fakeregfile_64x64.sv,$(SCAN_PORT_OPTIONS) $(call scan_force,--force-x,$(SCAN_FORCE_X_PORT)))
+	  tb/macros/fakeregfile_64x64.sv,$(SCAN_PORT_OPTIONS) $(call scan_force,--force-x,$(SCAN_FORCE_X_PORT)) \
+	  $(call scan_force,--off-chain,$(SCAN_OFF_CHAIN)))
 
 # Every chain of the top's final netlist, with the partition's final
 # netlist in place of each partition, so that chains 0 to 63 run through
@@ -249,7 +253,7 @@ scan-shift-top:
 	$(call scan_shift_run,top,$(SCAN_TOP_V),$(SCAN_TOP_CHAINS),\
 	  $(CHECKS_MACROS) $(SCAN_FINAL_V),--top igb_top --clock scan_clk \
 	  --hold scan_mode=1 scan_en=1 core_rst_n=1 rx_rst_n_0=1 rx_rst_n_1=1 rx_rst_n_2=1 rx_rst_n_3=1 \
-	  $(call scan_force,--force-x,$(SCAN_FORCE_X)))
+	  $(call scan_force,--force-x,$(SCAN_FORCE_X)) $(call scan_force,--off-chain,$(SCAN_OFF_CHAIN)))
 
 # ----------------------------------------------------------------------------
 # Survivor proof

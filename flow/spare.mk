@@ -198,7 +198,7 @@ $(SPARE_PORT)/final/clock_%.rpt: $(SPARE_PORT_FINAL) scripts/clock_report.tcl $(
 SPARE_NETLISTS := RESET_X_SYNTH_V=$(ECO_PORT_SYNTH_V) RESET_X_FINAL_V=$(SPARE_PORT)/final/igb_port.v \
   RESET_X_TOP_SYNTH_V=$(ECO_TOP_SYNTH_V) RESET_X_TOP_FINAL_V=$(SPARE_TOP)/final/igb_top.v \
   SCAN_FINAL_V=$(SPARE_PORT)/final/igb_port.v SCAN_FINAL_CHAINS=$(SPARE_PORT)/final/chains.rpt \
-  SCAN_TOP_V=$(SPARE_TOP)/final/igb_top.v CHECKS_DIR=$(SPARE_OWN_DIR)
+  SCAN_TOP_V=$(SPARE_TOP)/final/igb_top.v SCAN_OFF_CHAIN='spare_*' CHECKS_DIR=$(SPARE_OWN_DIR)
 
 spare-reset-x:
 	$(MAKE) --no-print-directory reset-x $(SPARE_NETLISTS) \

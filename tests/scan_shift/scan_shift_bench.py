@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -416,6 +417,8 @@ def main():
                         help="flops whose D is forced to X through the shift")
     parser.add_argument("--force-x-si", nargs="+", action="extend", default=[], metavar="PATTERN",
                         help="flops whose SI is forced to X, to see the check fail")
+    parser.add_argument("--off-chain", nargs="+", action="extend", default=[], metavar="PATTERN",
+                        help="flops of the level that must lie on no chain, such as spare flops")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -445,9 +448,20 @@ def main():
 
     flops = {name for name, (cell, _) in instances.items() if is_flop(cell)}
     reached = {name for name in on_chains if isinstance(name, str)}
-    print(f"scan-shift: {len(reached)} of {len(flops)} scan flops of {args.top} on the traced chains")
-    if reached != flops:
+    off_chain = {name for name in flops if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.off_chain)}
+    for pattern in args.off_chain:
+        if not any(fnmatch.fnmatchcase(name, pattern) for name in flops):
+            print(f"scan-shift: no flop of {args.top} matches the off-chain pattern {pattern}")
+            failed += 1
+    print(f"scan-shift: {len(reached)} of {len(flops - off_chain)} scan flops of {args.top} on the traced chains")
+    if reached != flops - off_chain:
         failed += 1
+    if off_chain:
+        stray = sorted(reached & off_chain)
+        print(f"scan-shift: {len(off_chain)} flops kept off the chains, {len(stray)} of them on one")
+        if stray:
+            print(f"scan-shift: on a chain though kept off: {' '.join(stray[:5])}")
+            failed += 1
 
     # The report of a level lists its own chains, not those of its blocks.
     if args.report:

@@ -159,7 +159,7 @@ SPARE_PORT_RUN ?= port_spare_01
 SPARE_TOP_RUN  ?= top_spare_01
 SPARE_OWN_DIR  := $(SPARE_BUILD)/own
 
-SPARE_CHECKS := spare-check spare-equiv-port spare-equiv-top spare-check-floorplan spare-check-floorplan-top \
+SPARE_CHECKS := spare-check spare-check-fails spare-equiv-port spare-equiv-top spare-check-floorplan spare-check-floorplan-top \
                 spare-clock-report-port spare-reset-x spare-scan-shift-port spare-scan-shift-top \
                 eco-gating-compare survivor-proof spare-flat-timing spare-skew-schedule spare-hold-buffers
 

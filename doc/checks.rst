@@ -859,3 +859,67 @@ layers: 1 nets above M6``, ``FAIL scan.chains: 1 of 6969 scan flops still
 tied after stitching``), and the top's on a copy with one M5 segment
 lifted to M8 (``FAIL routing.signal: 1 of 65879 routed signal nets above
 M7``).
+
+11 Spare cell checks
+====================
+
+11.1 Method
+-----------
+
+``scripts/check_spares.py`` reads each spare'd DEF beside release 1.2's,
+the cell and macro LEFs and the plan (``flow/spare/settings.tcl``, read
+through tclsh), and judges six items: the count and area of each kind
+against the plan, every spare input but the flop's clock on its own
+cluster's tie net with nothing else there, every spare output open, the
+largest distance along x plus y from any logic cell to a spare of each
+kind (from any flip-flop to a spare flop) within the plan's radius, each
+spare flop on a leaf that clocks flip-flops alone, in the domain and gate
+that most registers within the radius share and within the radius of the
+leaf's nearest pin, with D, SE and SI tied and QN open, and every spare
+placed outside the macros and partitions grown by their halo. An input
+that can't be read fails every item. The scan shift check takes the
+spare flops as flops that must lie on no chain (``--off-chain``). With
+the spares the partition's utilization without fill is 64.4% against its
+ceiling of 65%, taps counted.
+
+``flow/spare/use_trial.tcl`` (``make spare-trial``) joins every spare of
+the chosen clusters as a fix would, in a scratch session, routes the new
+and cut nets and fails on any marker, unrouted net or changed cell.
+
+11.2 Results
+------------
+
+The results on runs port_spare_01 and top_spare_01 are given below.
+
+=================================== ======================= =======================
+Item                                igb_port                igb_top
+=================================== ======================= =======================
+count and area                      334 cells, 36.450 um2   893 cells, 95.864 um2
+tie nets                            612 inputs on 26 nets   1,629 inputs on 70 nets
+open outputs                        308                     823
+largest distance, radius            24.35 um, 27 um         37.58 um, 45 um
+spare flops, behind a gate          22, 4                   53, 33
+farthest leaf pin                   15.93 um                24.14 um
+scan flops off the chains           22, none on a chain     53, none on a chain
+trial, one cluster                  not run                 passed (spare_51)
+trial, focus clusters               passed                  failed, 2,266 markers
+trial, all clusters                 passed (334 nets)       not run
+=================================== ======================= =======================
+
+Each spare'd netlist is equivalent to the patched RTL (mode replace, with
+scan_en held at 0).
+
+11.3 Seen to fail
+-----------------
+
+The spare check failed on three altered copies of the partition's DEF
+(``make spare-check-fails``): with cluster spare_05 removed (count and
+reach), with one spare input off its tie net (tie nets), and with one
+spare output on a net (open outputs). Item 5 failed on the partition's
+layout from before the flops took their registers' domains (spare_02,
+spare_05 and spare_08 on another domain than most registers near them).
+The scan shift check failed on both spare'd netlists before the spare
+flops were kept off the chains (6,969 of 6,991 and 12,340 of 12,393 scan
+flops on a chain). The trial failed at the top with the four focus
+clusters, and on the partition with all 26 clusters in its first version,
+which made its edits before it started the incremental route.

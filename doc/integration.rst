@@ -35,6 +35,14 @@ ports, pin shapes, pin order, outlines, clock trees and scan chains are
 those of release 1.1, and the partition's abstract is byte-equal to
 release 1.1's. ``make eco-handoff`` gathers its hand-off set into
 build/handoff_eco and runs the checks of section 12 on it.
+Release 1.3 adds spare cells to release 1.2's routed databases
+(*Guingamp-IGB release 1.3*; section 14): the partition of run
+port_spare_01 and the top of run top_spare_01, judged by the
+configurations igb_port_spares and igb_top_spares. Its ports, pins,
+outlines, clock trees, scan chains and function are those of release 1.2,
+and the partition's abstract is byte-equal to release 1.2's. ``make
+spare-handoff`` gathers its hand-off set, with each level's list of
+spares, into build/handoff_spares and runs the checks of section 12 on it.
 Figures of the final layouts are given by reference to the README's table
 of targets and results, which follows the layout.
 

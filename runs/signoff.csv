@@ -74,3 +74,18 @@ igb_top_eco,setup_slack_ns,0.03224
 igb_top_eco,synth_cells,38747
 igb_top_eco,timed_endpoints,59910
 igb_top_eco,wire_length_um,1.62488e+06
+igb_top_spares,bench_cycles,3378
+igb_top_spares,bench_egress_gbps,552.7
+igb_top_spares,cell_area_um2,9433.19
+igb_top_spares,core_area_um2,102681
+igb_top_spares,die_area_um2,102681
+igb_top_spares,excepted_endpoints,40
+igb_top_spares,exceptions,8
+igb_top_spares,hold_slack_ns,0.004785
+igb_top_spares,max_delays_ns,1.8889
+igb_top_spares,period_ns,0.8889
+igb_top_spares,power_mw,345.506
+igb_top_spares,setup_slack_ns,0.032215
+igb_top_spares,synth_cells,38747
+igb_top_spares,timed_endpoints,59910
+igb_top_spares,wire_length_um,1.62558e+06

@@ -509,6 +509,17 @@ pins, and the hand-off SDC against its source with a difference of 0.000
 ps at every endpoint. On the checkout of run clean_signoff_05
 (run release_03) the same three checks passed with the same figures.
 
+12.5 Release 1.3
+----------------
+
+``make spare-handoff`` on the checkout of run clean_signoff_06 (run
+release_05) passed all three checks on the spare'd views: the model
+against flat timing on 2,644 pins with worst differences of -3.2 ps
+(setup) and +2.6 ps (hold) at SS and none over 12 ps, the abstract
+against its GDS on 711 pins, and the hand-off SDC against its source with
+a difference of 0.000 ps at every endpoint. The set holds each level's
+list of spares (section 14).
+
 13 Known limits of this release
 ===============================
 

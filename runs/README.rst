@@ -176,3 +176,7 @@ top_spare_01  spares     +21.8    0.0       +5.8     not run  0       9433.2
   partition of port_eco_01, its sign-off and the trial of a fix.
 - top_spare_01.rst: the spare cells on the routed top of top_eco_01, its
   sign-off and the trial of a fix.
+- clean_signoff_06.rst: make signoff of release 1.3 on a fresh clone of
+  91fa85d, with both spare configurations and the own checks.
+- release_05.rst: the release runs of release 1.3, make spare-handoff on
+  the same checkout, and make ci on a fresh clone.

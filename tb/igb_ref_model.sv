@@ -14,6 +14,8 @@ package igb_ref_pkg;
   localparam int          HEADER_BYTES    = 64;
   localparam int          CELL_BYTES      = 32;
   localparam logic [15:0] CONFIG_TYPE     = 16'h88B5;
+  localparam logic [15:0] CUSTOMER_TPID   = 16'h8100;
+  localparam logic [15:0] SERVICE_TPID    = 16'h88A8;
   localparam logic [31:0] ID_VALUE        = 32'h49474201;
   localparam int          CREDIT_POOL_RST = 32;
   localparam logic [8:0]  CLASS_MAP_RST   = 9'h0F0;
@@ -219,8 +221,12 @@ package igb_ref_pkg;
   // Frame classification
   // ==========================================================================
 
+  // Only the outer tag is read, so bytes 16 and 17 are never a second tag.
   function automatic bit frame_tagged(igb_frame frame);
-    return frame.length >= 14 && frame.data[12] == 8'h81 && frame.data[13] == 8'h00;
+    logic [15:0] tpid;
+    if (frame.length < 14) return 0;
+    tpid = {frame.data[12], frame.data[13]};
+    return tpid == CUSTOMER_TPID || tpid == SERVICE_TPID;
   endfunction
 
   function automatic int frame_class(igb_frame frame, logic [8:0] class_map);
@@ -243,7 +249,7 @@ package igb_ref_pkg;
     // The source address carries the frame's identity: 02, port, id (32 bits).
     static function void fill_frame(igb_frame frame, igb_random random, int length,
                                     bit vlan, int pcp, logic [15:0] ethertype,
-                                    bit bad_fcs);
+                                    bit bad_fcs, logic [15:0] tpid = CUSTOMER_TPID);
       int offset;
       logic [31:0] fcs;
       frame.length = length;
@@ -267,8 +273,8 @@ package igb_ref_pkg;
 
       offset = 12;
       if (vlan && length >= 16) begin
-        frame.data[12] = 8'h81;
-        frame.data[13] = 8'h00;
+        frame.data[12] = tpid[15:8];
+        frame.data[13] = tpid[7:0];
         frame.data[14] = {pcp[2:0], 1'b0, 4'h1};
         frame.data[15] = frame.id[7:0];
         offset = 16;
@@ -292,10 +298,11 @@ package igb_ref_pkg;
     // Configuration request: operation, target, address, tag, data.
     static function void fill_config(igb_frame frame, igb_random random, int operation,
                                      int target, int address, int tag,
-                                     logic [31:0] write_data, bit vlan, bit bad_fcs);
+                                     logic [31:0] write_data, bit vlan, bit bad_fcs,
+                                     logic [15:0] tpid = CUSTOMER_TPID, int pcp = 0);
       int offset;
       logic [31:0] fcs;
-      fill_frame(frame, random, HEADER_BYTES, vlan, 0, CONFIG_TYPE, 0);
+      fill_frame(frame, random, HEADER_BYTES, vlan, pcp, CONFIG_TYPE, 0, tpid);
       offset = vlan ? 18 : 14;
       frame.data[offset]     = byte'(operation);
       frame.data[offset + 1] = byte'(target);
@@ -312,6 +319,17 @@ package igb_ref_pkg;
       frame.data[frame.length - 2] = fcs[23:16];
       frame.data[frame.length - 1] = fcs[31:24];
       frame.header_crc = igb_crc::compute(frame.data, HEADER_BYTES);
+    endfunction
+
+    // A good FCS and header CRC again, after bytes of a built frame changed
+    static function void seal(igb_frame frame);
+      logic [31:0] fcs;
+      fcs = igb_crc::compute(frame.data, frame.length - 4);
+      frame.data[frame.length - 4] = fcs[7:0];
+      frame.data[frame.length - 3] = fcs[15:8];
+      frame.data[frame.length - 2] = fcs[23:16];
+      frame.data[frame.length - 1] = fcs[31:24];
+      if (frame.length >= HEADER_BYTES) frame.header_crc = igb_crc::compute(frame.data, HEADER_BYTES);
     endfunction
   endclass
 

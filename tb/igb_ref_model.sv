@@ -785,24 +785,6 @@ package igb_ref_pkg;
       for (int q = 0; q < 8; q++) count += trim_then_full[q];
       return count;
     endfunction
-
-    // Frames of the port since the last core reset that a full rx FIFO may
-    // have cut. An SOP needs 8 free entries, so only a frame of more than 8
-    // beats can meet a full FIFO, and only one that may be lost is counted.
-    // A good frame must also have failed to appear.
-    function int fill_cut_candidates(int port, frame_kind_t kind);
-      int count;
-      count = 0;
-      foreach (frames[id]) begin
-        igb_frame frame;
-        frame = frames[id];
-        if (frame.port != port || frame.kind != kind || frame.epoch != epoch) continue;
-        if (frame.count_optional || !frame.may_drop || frame.length <= 8 * CELL_BYTES) continue;
-        if (kind == FRAME_GOOD && (frame.is_config || frame.state == STATE_SEEN)) continue;
-        count++;
-      end
-      return count;
-    endfunction
   endclass
 
   // ==========================================================================

@@ -708,29 +708,27 @@ module igb_tb;
     igb_counter_model model;
     longint frames_sum;
     longint trims_sum;
+    longint drops_sum;
     longint errors_sum;
     longint seen_sum;
     longint trimmed_sum;
     longint missing;
     longint extra;
     longint configs_all;
-    longint lost_sum;
-    longint fill_cut_sum;
     string problem;
 
     model = new();
     read_counters();
     print_counters();
-    frames_sum   = 0;
-    trims_sum    = 0;
-    errors_sum   = 0;
-    seen_sum     = 0;
-    trimmed_sum  = 0;
-    missing      = 0;
-    extra        = 0;
-    lost_sum     = 0;
-    fill_cut_sum = 0;
-    configs_all  = last_configs + sb.tally[1].configs + sb.tally[2].configs + sb.tally[3].configs;
+    frames_sum  = 0;
+    trims_sum   = 0;
+    drops_sum   = 0;
+    errors_sum  = 0;
+    seen_sum    = 0;
+    trimmed_sum = 0;
+    missing     = 0;
+    extra       = 0;
+    configs_all = last_configs + sb.tally[1].configs + sb.tally[2].configs + sb.tally[3].configs;
 
     for (int p = 0; p < 4; p++) begin
       igb_port_tally t;
@@ -740,17 +738,9 @@ module igb_tb;
       longint bytes_high;
       longint drops;
       longint runts;
-      longint fcs_errors;
-      longint mac_errors;
-      longint good_cuttable;
-      longint fcs_cuttable;
-      t             = sb.tally[p];
-      drops         = port_counter[p][REG_RX_DROPS];
-      runts         = port_counter[p][REG_RUNTS];
-      fcs_errors    = port_counter[p][REG_FCS_ERRORS];
-      mac_errors    = port_counter[p][REG_MAC_ERRORS];
-      good_cuttable = sb.fill_cut_candidates(p, FRAME_GOOD);
-      fcs_cuttable  = sb.fill_cut_candidates(p, FRAME_FCS);
+      t            = sb.tally[p];
+      drops        = port_counter[p][REG_RX_DROPS];
+      runts        = port_counter[p][REG_RUNTS];
       offered_low  = (p == 0) ? read_offered[p][REG_FRAMES] : t.offered;
       offered_high = ((p == 0) ? last_offered : t.offered) + t.offered_optional;
       bytes_low    = (p == 0) ? read_bytes[p][REG_BYTES] : t.bytes_full;
@@ -762,21 +752,19 @@ module igb_tb;
                             longint'(port_counter[p][REG_FRAMES]) + drops + runts);
       if (problem != "") fail(problem);
 
-      // A frame that the rx FIFO cuts under load counts as a MAC error, and
-      // may be a good frame or one with a bad FCS.
-      model.set(t.fcs_errors - drops - fcs_cuttable, t.fcs_errors);
-      problem = model.check($sformatf("port %0d FCS_ERRORS", p), fcs_errors);
+      model.set(t.fcs_errors - drops, t.fcs_errors);
+      problem = model.check($sformatf("port %0d FCS_ERRORS", p), port_counter[p][REG_FCS_ERRORS]);
       if (problem != "") fail(problem);
 
-      model.set(t.mac_errors + t.cuts - drops, t.mac_errors + t.cuts + good_cuttable + fcs_cuttable);
-      problem = model.check($sformatf("port %0d MAC_ERRORS", p), mac_errors);
+      model.set(t.mac_errors + t.cuts - drops, t.mac_errors + t.cuts);
+      problem = model.check($sformatf("port %0d MAC_ERRORS", p), port_counter[p][REG_MAC_ERRORS]);
       if (problem != "") fail(problem);
 
       model.set(t.runts - drops, t.runts + t.optional_runts);
       problem = model.check($sformatf("port %0d RUNTS", p), runts);
       if (problem != "") fail(problem);
 
-      if (drops == 0 && t.cuts == 0 && t.offered_optional == 0 && mac_errors == t.mac_errors) model.set(bytes_low, bytes_high);
+      if (drops == 0 && t.cuts == 0 && t.offered_optional == 0) model.set(bytes_low, bytes_high);
       else model.set(t.bytes_seen, bytes_high);
       problem = model.check($sformatf("port %0d BYTES", p), port_counter[p][REG_BYTES]);
       if (problem != "") fail(problem);
@@ -785,11 +773,10 @@ module igb_tb;
       extra       += t.runts + t.fcs_errors + t.mac_errors + t.cuts + t.offered_optional;
       frames_sum  += port_counter[p][REG_FRAMES];
       trims_sum   += port_counter[p][REG_TRIMS];
+      drops_sum   += drops;
       errors_sum  += t.fcs_errors + t.mac_errors + t.cuts;
-      lost_sum    += drops + fcs_errors + mac_errors - t.fcs_errors - t.mac_errors - t.cuts;
       seen_sum    += t.forwarded + t.trimmed;
       trimmed_sum += t.trimmed;
-      if (mac_errors > t.mac_errors + t.cuts) fill_cut_sum += mac_errors - t.mac_errors - t.cuts;
     end
 
     // Descriptors: every reserved frame is admitted or finds no room. The
@@ -813,15 +800,13 @@ module igb_tb;
       if (inclusive != "" && disjoint != "") fail($sformatf("%s (or, with discards apart, %s)", inclusive, disjoint));
     end
 
-    model.set(trimmed_sum, trimmed_sum + errors_sum + fill_cut_sum + configs_all + top_counter[REG_NO_ROOM]);
+    model.set(trimmed_sum, trimmed_sum + errors_sum + configs_all + top_counter[REG_NO_ROOM]);
     problem = model.check("TRIMS + TOP_TRIMS", trims_sum + top_counter[REG_TOP_TRIMS]);
     if (problem != "") fail(problem);
 
-    // Every good frame that did not appear was dropped at SOP, cut by a full
-    // rx FIFO or found no room. An error frame dropped at SOP leaves its
-    // error count for RX_DROPS, so it adds nothing to the sum of the three.
+    // every good frame that did not appear is counted as dropped
     model.set(missing, missing + extra + configs_all);
-    problem = model.check("RX_DROPS + NO_ROOM + FIFO cuts", lost_sum + top_counter[REG_NO_ROOM]);
+    problem = model.check("RX_DROPS + NO_ROOM", drops_sum + top_counter[REG_NO_ROOM]);
     if (problem != "") fail(problem);
   endtask
 

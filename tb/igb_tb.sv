@@ -22,8 +22,9 @@ module igb_tb;
   // Clocks
   // ==========================================================================
 
-  localparam real RX_NOMINAL_NS = 1.28;
-  localparam real RX_TOLERANCE  = 0.005;
+  localparam real RX_NOMINAL_NS     = 1.28;
+  localparam real RX_TOLERANCE      = 0.005;
+  localparam real RX_LINE_TOLERANCE = 0.0001;
 
   string clock_set       = "nominal";
   bit    clock_set_known = 1;
@@ -75,6 +76,16 @@ module igb_tb;
         rx_phase  = '{0.137, 0.491, 0.823, 1.069};
       end
     endcase
+
+    // line_rate holds the rx clocks within 100 ppm of 781.25 MHz, and at the
+    // 2 ps step of a period only 1.280 ns lies there. In the nominal set it
+    // takes the first edges of fifo_fill, because no frame was lost with the
+    // nominal ones.
+    if (line_rate_clocks()) begin
+      rx_period = '{RX_NOMINAL_NS, RX_NOMINAL_NS, RX_NOMINAL_NS, RX_NOMINAL_NS};
+      if (clock_set == "nominal") rx_phase = '{0.480, 1.070, 0.413, 1.072};
+    end
+
     void'($value$plusargs("period_ns=%f", period_ns));
     for (int n = 0; n < 4; n++) begin
       if ($value$plusargs($sformatf("rx_period_ns_%0d=%%f", n), value)) rx_period[n] = value;
@@ -85,9 +96,24 @@ module igb_tb;
     period_ns = 0.002 * $floor(period_ns / 0.002 + 0.5);
   endfunction
 
+  function automatic bit line_rate_clocks();
+    string name;
+    name = "";
+    void'($value$plusargs("test=%s", name));
+    for (int k = 0; k + 9 <= name.len(); k++) begin
+      if (name.substr(k, k + 8) == "line_rate") return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic string clock_problem();
     if (!clock_set_known) return $sformatf("unknown clock set %s", clock_set);
     for (int n = 0; n < 4; n++) begin
+      if (line_rate_clocks() && (rx_period[n] < RX_NOMINAL_NS * (1.0 - RX_LINE_TOLERANCE) - 1e-6 ||
+                                 rx_period[n] > RX_NOMINAL_NS * (1.0 + RX_LINE_TOLERANCE) + 1e-6)) begin
+        return $sformatf("rx_clk_%0d period %0.4f ns outside 100 ppm of %0.4f ns, which line_rate needs", n,
+                         rx_period[n], RX_NOMINAL_NS);
+      end
       if (rx_period[n] < RX_NOMINAL_NS * (1.0 - RX_TOLERANCE) - 1e-6 || rx_period[n] > RX_NOMINAL_NS * (1.0 + RX_TOLERANCE) + 1e-6) begin
         return $sformatf("rx_clk_%0d period %0.4f ns outside %0.4f to %0.4f ns", n, rx_period[n],
                          RX_NOMINAL_NS * (1.0 - RX_TOLERANCE), RX_NOMINAL_NS * (1.0 + RX_TOLERANCE));
@@ -232,10 +258,11 @@ module igb_tb;
     $finish;
   endtask
 
+  // A run may move the limit on while it waits.
   initial begin
     #1;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns) #(watchdog_ns - $realtime);
     fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
   end
 
@@ -337,7 +364,8 @@ module igb_tb;
   int  feed_count    [4] = '{0, 0, 0, 0};
   real feed_slack    [4] = '{0.0, 0.0, 0.0, 0.0};
 
-  // feed_pcp: 0 to 7 fixed, -1 alternates PCP 1 and 6 (both classes), -2 walks 0 to 7
+  // feed_pcp: 0 to 7 fixed, -1 alternates PCP 1 and 6 (both classes), -2 walks 0 to 7,
+  // -3 alternates PCP 0 and 7 (both classes)
   // feed_gap: idle beats after each frame, -1 for line rate with 20 bytes of gap
   function automatic void feed_one(int port);
     igb_frame frame;
@@ -349,6 +377,7 @@ module igb_tb;
     case (feed_pcp[port])
       -1:      pcp = (feed_count[port] % 2 == 0) ? 1 : 6;
       -2:      pcp = feed_count[port] % 8;
+      -3:      pcp = (feed_count[port] % 2 == 0) ? 0 : 7;
       default: pcp = feed_pcp[port];
     endcase
     frame = make_frame(port, length, 1'b1, pcp, FRAME_GOOD);
@@ -1696,6 +1725,149 @@ module igb_tb;
   endtask
 
   // ==========================================================================
+  // Run 13: three ports at line rate
+  // ==========================================================================
+
+  localparam real LINE_RATE_NS = 24000.0;
+
+  // Ports 1 to 3 send 1,518-byte frames back to back from the first SOP
+  // after reset, PCP 0 and 7 in turn, while port 0 stays idle. No frame may
+  // be dropped at SOP or cut by a full rx FIFO, so every frame must appear,
+  // trimmed or not.
+  task automatic run_line_rate();
+    realtime start;
+    realtime first_loss;
+    int drops_before;
+    logic [31:0] drops [4];
+    logic [31:0] mac_errors [4];
+    int missing [4];
+    bit lost;
+
+    // The scoreboard lets these frames drop, so that a loss is reported with
+    // the counters after the drain rather than at the next header.
+    watchdog_ns += LINE_RATE_NS;
+    for (int p = 1; p < 4; p++) begin
+      set_feed(p, 1518, 1518, 0, -3);
+      feed_on[p] = 1;
+    end
+
+    // A lost frame shows when a later header of its queue passes it.
+    start        = $realtime;
+    first_loss   = -1.0;
+    drops_before = sb.drops_seen;
+    while ($realtime - start < LINE_RATE_NS) begin
+      #10;
+      if (first_loss < 0.0 && sb.drops_seen > drops_before) begin
+        first_loss = $realtime;
+        note("first frame seen missing at egress");
+      end
+    end
+    note($sformatf("%0d, %0d and %0d frames sent on ports 1 to 3", feed_count[1], feed_count[2], feed_count[3]));
+    drain();
+
+    lost = 0;
+    for (int p = 0; p < 4; p++) begin
+      cfg_read(p, REG_RX_DROPS, drops[p]);
+      cfg_read(p, REG_MAC_ERRORS, mac_errors[p]);
+      missing[p] = sb.tally[p].good - sb.tally[p].forwarded - sb.tally[p].trimmed;
+      if (drops[p] != 0 || mac_errors[p] != 0 || missing[p] != 0) lost = 1;
+    end
+    if (lost) begin
+      fail($sformatf("frames lost at line rate, ports 0 to 3: RX_DROPS %0d %0d %0d %0d, MAC_ERRORS %0d %0d %0d %0d, never seen %0d %0d %0d %0d (%s)",
+                     drops[0], drops[1], drops[2], drops[3], mac_errors[0], mac_errors[1], mac_errors[2], mac_errors[3],
+                     missing[0], missing[1], missing[2], missing[3],
+                     (first_loss < 0.0) ? "none missed at egress" :
+                     $sformatf("first missed at egress %0.0f ns after the first SOP", first_loss - start)));
+    end
+    note($sformatf("no frame lost at line rate, %0d of %0d headers trimmed", sb.trims_seen, sb.headers_seen));
+  endtask
+
+  // ==========================================================================
+  // Run 14: CREDIT_POOL written with 0
+  // ==========================================================================
+
+  // A write of 0 to CREDIT_POOL is ignored, so the pool keeps its value and
+  // the reads behind the write are still answered.
+  task automatic run_config_pool();
+    pool_zero_then_reads(4);
+    pool_zero_then_reads(5);
+    pool_zero_after_eight();
+  endtask
+
+  // Every read queued on port 0 must be answered within 2,000 core cycles
+  // of the last request.
+  task automatic wait_answers(string phase);
+    longint flits_before;
+    int cycles;
+    wait_mac_empty(0);
+    flits_before = flits_total;
+    cycles       = 0;
+    while (cfg_expect.size() > 0 && cycles < 2000) begin
+      @(negedge bench_core_clk);
+      cycles++;
+    end
+    if (cfg_expect.size() > 0) begin
+      fail($sformatf("%s: %0d reads unanswered and %0d flits sent in the 2000 core cycles after the last request",
+                     phase, cfg_expect.size(), flits_total - flits_before));
+    end
+  endtask
+
+  task automatic check_pool_reads(string phase, int tags[$], logic [31:0] expected);
+    foreach (tags[k]) begin
+      if (cfg_error[tags[k]] || cfg_data[tags[k]] != expected) begin
+        fail($sformatf("%s: read %0d of CREDIT_POOL gives %0d (error bit %0d), expected %0d",
+                       phase, k + 1, cfg_data[tags[k]], cfg_error[tags[k]], expected));
+      end
+    end
+  endtask
+
+  // write 0, the reads, write 32, one more read
+  task automatic pool_zero_then_reads(int reads);
+    int tags [$];
+    int last [$];
+    string phase;
+    phase = $sformatf("CREDIT_POOL written with 0, then %0d reads", reads);
+    void'(cfg_send(OP_WRITE, TARGET_TOP, REG_CREDIT_POOL, 32'd0, 0, 0, 0, 1, 6));
+    for (int k = 0; k < reads; k++) tags.push_back(cfg_send(OP_READ, TARGET_TOP, REG_CREDIT_POOL, 32'h0, 0, 0, 0, 1, 6));
+    void'(cfg_send(OP_WRITE, TARGET_TOP, REG_CREDIT_POOL, 32'd32, 0, 0, 0, 1, 6));
+    last.push_back(cfg_send(OP_READ, TARGET_TOP, REG_CREDIT_POOL, 32'h0, 0, 0, 0, 1, 6));
+    wait_answers(phase);
+    check_pool_reads(phase, tags, 32);
+    check_pool_reads({phase, " and a write of 32"}, last, 32);
+    note($sformatf("%s answered", phase));
+  endtask
+
+  // With credits held back, exactly as many flits as the pool in force leave.
+  task automatic pool_zero_after_eight();
+    int tags [$];
+    string phase;
+    int cycles;
+    phase = "CREDIT_POOL written with 8, then 0";
+    set_credit_pool(8);
+    void'(cfg_send(OP_WRITE, TARGET_TOP, REG_CREDIT_POOL, 32'd0, 0, 0, 0, 1, 6));
+    tags.push_back(cfg_send(OP_READ, TARGET_TOP, REG_CREDIT_POOL, 32'h0, 0, 0, 0, 1, 6));
+    wait_answers(phase);
+    check_pool_reads(phase, tags, 8);
+
+    credit_mode = CREDIT_STARVE;
+    for (int k = 0; k < 4; k++) queue_frame(make_frame(1, 256, 1'b1, 1, FRAME_GOOD));
+    wait_mac_empty(1);
+    cycles = 0;
+    while (outstanding < 8 && cycles < 2000) begin
+      @(negedge bench_core_clk);
+      cycles++;
+    end
+    repeat (100) @(negedge bench_core_clk);
+    if (outstanding != 8) fail($sformatf("%s: %0d flits sent with credits held back, expected 8", phase, outstanding));
+
+    credit_mode = CREDIT_NORMAL;
+    wait_required(2000);
+    set_credit_pool(32);
+    expect_read(TARGET_TOP, REG_CREDIT_POOL, 32'd32);
+    note($sformatf("%s: the pool stayed 8", phase));
+  endtask
+
+  // ==========================================================================
   // Service tag helpers
   // ==========================================================================
 
@@ -2404,6 +2576,8 @@ module igb_tb;
       "reset_rx":        run_reset_rx();
       "reset_min":       run_reset_min();
       "collide":         run_collide();
+      "line_rate":       run_line_rate();
+      "config_pool":     run_config_pool();
       "late_core_clock": late_core_clock();
       "stag_class":      run_stag_class();
       "stag_config":     run_stag_config();

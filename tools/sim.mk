@@ -28,7 +28,7 @@ SIM_SOURCES := $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH)
 # ----------------------------------------------------------------------------
 
 SIM_TESTS  := workload overload_min single_port_64 errors trim config credit order \
-              reset_core reset_rx reset_min collide
+              reset_core reset_rx reset_min collide line_rate config_pool
 SIM_PERIOD := 0.8889
 SIM_SEED   ?= 1
 
@@ -37,10 +37,11 @@ SIM_RANDOM_TESTS := reset_min reset_core
 SIM_RANDOM_SEEDS := 11 12 13
 
 # Clock sets of the bench (+clocks=NAME) and the runs repeated in each. All
-# hold the rx clocks within 0.5% of 1.28 ns. In fifo_fill the workload fills
-# the rx FIFO of port 1 and cuts a frame.
+# hold the rx clocks within 0.5% of 1.28 ns, and line_rate sets them to
+# 1.28 ns in each. In fifo_fill the workload fills the rx FIFO of port 1 and
+# cuts a frame.
 SIM_CLOCK_SETS  := fifo_fill lockstep rx_fast rx_slow
-SIM_CLOCK_TESTS := workload overload_min collide reset_core reset_rx reset_min
+SIM_CLOCK_TESTS := workload overload_min collide reset_core reset_rx reset_min line_rate
 
 # Runs with plusargs of their own, as test:plusarg,plusarg. With 16 frames
 # dropped while core_clk is stopped, RX_DROPS wrapped when the drop count

@@ -101,7 +101,7 @@ Every frame that enters port N ends in exactly one of the outcomes below.
 ============ ============================================ =========================
 Outcome      Condition                                    Seen at egress
 ============ ============================================ =========================
-runt         shorter than 64 bytes                        nothing
+runt         shorter than 64 bytes, ended by its own EOP  nothing
 rx drop      SOP meets fewer than 8 free rx FIFO entries, nothing
              or the port is not ready (section 7)
 cut          the rx FIFO fills in mid-frame, a new SOP    nothing
@@ -117,11 +117,12 @@ trimmed      class threshold exceeded (section 5.4)       header flit, trim flag
 forwarded    otherwise                                    header flit, then body
 ============ ============================================ =========================
 
-A frame that is trimmed but also has an error is discarded. An FCS check
-covers every frame of 64 bytes or more, including trimmed ones. A
-configuration request is never trimmed and takes no descriptor, so its
-outcome is config whatever its class's threshold and its queue's free
-descriptors. This holds behind either tag.
+A frame closed by an SOP or by the rx FIFO is cut, whatever its length. A
+frame that is trimmed but also has an error is discarded. An FCS check
+covers every frame of 64 bytes or more that ends with its own EOP,
+including trimmed ones. A configuration request is never trimmed and takes
+no descriptor, so its outcome is config whatever its class's threshold and
+its queue's free descriptors. This holds behind either tag.
 
 3.3 Classes
 -----------
@@ -258,9 +259,10 @@ Address Name              Type Reset        Function
 
 The threshold reset values are 24P and 28P cells, with P = PAYLOAD_BANKS
 / 2 (192 and 224 at the design's 16 banks), three quarters and seven
-eighths of a FIFO's 32P cells. At every target, addresses that are not listed read 0 and ignore
-writes. A read of a partition address above 15 returns 0, and a write
-there is ignored. A write to CREDIT_POOL changes the free credits by
+eighths of a FIFO's 32P cells. At every target, addresses that are not
+listed read 0 and ignore writes. Bits above a register's field read 0 and
+ignore writes. A read of a partition address above 15 returns 0, and a
+write there is ignored. A write to CREDIT_POOL changes the free credits by
 the new size less the old one, so a smaller pool sends nothing until enough
 credits have returned.
 
@@ -281,6 +283,17 @@ Address Name              Type Reset        Function
 6       TRIMS             RO   0            frames trimmed in the partition
 7       RX_DROPS          RO   0            frames dropped whole at SOP
 ======= ================= ==== ============ =====================================
+
+A frame counts in each of FCS_ERRORS and MAC_ERRORS whose condition it
+meets. A runt counts in RUNTS alone of the three, and a cut frame in
+MAC_ERRORS alone. A cut frame adds nothing to BYTES, even when it was
+reserved and so counts in FRAMES. TRIMS counts a frame trimmed when its
+first beat is classified, and TOP_TRIMS a frame whose body met a full FIFO,
+even if the frame is then discarded or finds no room.
+
+A read returns the register's value when the request is carried out, so on
+port 0 FRAMES and BYTES already count the reading request and may count
+frames that arrived after it.
 
 5.4 Thresholds and trimming
 ---------------------------
@@ -437,10 +450,11 @@ rx_rst_n_N         MAC side N resets. The core side of partition N drops the fra
 ================== ===================================================================
 
 No port accepts a transfer while the logic behind it is in reset. While
-core_rst_n is low the egress sends no flit, credits are ignored and the
-fabric's receiver is held in reset with it, so the link restarts from an
-empty pipe at both ends. The egress may send from the first core_clk cycle
-after the top's reset synchronizer releases.
+core_rst_n is low the egress sends no flit, and ``fab_tx_valid`` is 0 from
+the first core_clk edge after core_rst_n falls. Credits are ignored
+meanwhile, and the fabric's receiver is held in reset with core_rst_n, so
+the link restarts from an empty pipe at both ends. The egress may send from
+the first core_clk cycle after the top's reset synchronizer releases.
 
 After rx_rst_n_N rises, a frame on MAC N whose SOP arrives in the first 3
 rx_clk cycles is dropped whole, and one whose SOP arrives later is accepted.
@@ -449,17 +463,21 @@ cycles is dropped whole, and one whose SOP arrives 8 or more cycles later is
 accepted. In between, the frame is either dropped whole or accepted, because
 the release crosses two clocks. A dropped frame never appears in part.
 
-core_clk may stop once core_rst_n has been low for the minimum length, and
-start again after core_rst_n has risen. The core sides then stay in reset
-until core_clk starts, every MAC side drops each frame whole meanwhile, and
-the cycles above are counted from the first rising edge of core_clk.
+An SOP arrives in cycle k when it is sampled at the k-th rising edge of
+rx_clk_N after the reset rises. core_clk may stop once core_rst_n has been
+low for the minimum length, and start again after core_rst_n has risen. The
+core sides then stay in reset until core_clk starts, every MAC side drops
+each frame whole meanwhile, and k is counted from the first rising edge
+of core_clk instead.
 
 RX_DROPS of partition N counts every frame that MAC side N drops whole at
 its SOP check, because fewer than 8 rx FIFO entries are free or the core
 side is not ready. This includes the frames that arrive while rx_rst_n_N is
-low and those that arrive while the core side is held in reset by a stopped
-core_clk. The latter are counted as the core side leaves reset, before MAC
-side N accepts a frame again, so every later read of RX_DROPS returns them.
+low or in the first 3 rx_clk cycles after it rises. rx_rst_n_N leaves
+RX_DROPS as it is, and core_rst_n restarts it. Frames that arrive while the
+core side is held in reset by a stopped core_clk are counted too, as the
+core side leaves reset and before MAC side N accepts a frame again, so
+every later read of RX_DROPS returns them.
 MAC side N does not see a frame whose SOP arrives while core_rst_n is low or
 in the first 2 rx_clk cycles after it rises, so that frame is counted
 nowhere. A frame whose SOP arrives in the third cycle may be counted or not,

@@ -86,8 +86,9 @@ rx_clk cycle, and the core side reads at most one beat per core cycle,
      - Beats 0 and 1 form the header. The class comes from the VLAN PCP
        through CLASS_MAP, or CLASS_MAP bit 8 when untagged. A customer tag
        (0x8100) and, from release 1.2, a service tag (0x88A8) are read. EtherType 0x88B5
-       marks a configuration request. A frame ending before 64 bytes is a
-       runt, and an SOP inside a frame closes the open frame as cut.
+       marks a configuration request. A frame ended by its own EOP before
+       64 bytes is a runt, and an SOP inside a frame closes the open frame
+       as cut.
    * - trim
      - core_clk
      - Samples lnk_above[class] when beat 0 is classified. A trimmed frame
@@ -103,8 +104,8 @@ rx_clk cycle, and the core side reads at most one beat per core cycle,
    * - statistics and registers
      - core_clk
      - CLASS_MAP and the seven counters, on the register bus. The rx side
-       keeps the 32-bit drop count, which crosses to core_clk whole as a
-       Gray count and is read as RX_DROPS.
+       keeps the 32-bit drop count, which resets with core_rst_n alone,
+       crosses to core_clk whole as a Gray count and is read as RX_DROPS.
 
 2.2 rx side pipeline
 --------------------
@@ -644,12 +645,14 @@ gated registers reset too. The reset synchronizers are the only registers
 outside the scan chains.
 
 The effect of each reset alone is stated in *Guingamp-IGB interface*,
-section 7. When rx_rst_n_N is asserted, MAC side N resets, and the core side
-of partition N drops the frame it was reading and reloads its read pointer
-(section 2.4). When core_rst_n is asserted, the top and the core sides of
-all partitions reset, all queues empty, the credit pool restarts full, and
-each MAC side resets its FIFO write side and drops frames until its SOP
-check finds the core side ready again.
+section 7. When rx_rst_n_N is asserted, MAC side N resets except for its
+input register and drop count, which reset with core_rst_n alone so that
+the frames it drops meanwhile are counted. The core side of partition N
+drops the frame it was reading and reloads its read pointer (section 2.4).
+When core_rst_n is asserted, the top and the core sides of all partitions
+reset, all queues empty, the credit pool restarts full, and each MAC side
+resets its FIFO write side, restarts its drop count and drops frames until
+its SOP check finds the core side ready again.
 
 The minimum length of each reset follows from the longest chain of events
 that it must complete while asserted. Both chains are counted below in

@@ -28,7 +28,8 @@ SIM_SOURCES := $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH)
 # ----------------------------------------------------------------------------
 
 SIM_TESTS  := workload overload_min single_port_64 errors trim config credit order \
-              reset_core reset_rx reset_min collide line_rate config_pool
+              reset_core reset_rx reset_min collide stag_class stag_config stag_edge \
+              line_rate config_pool
 SIM_PERIOD := 0.8889
 SIM_SEED   ?= 1
 
@@ -184,19 +185,6 @@ sim-%: $(SIM_BINARY)
 	  +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	( $(call sim_verdict,$$log,poppy $*) ) || status=1; \
 	exit $$status
-
-# Every run with the service tag runs of release 1.2, on the patched bench.
-# ECO_SIM_RTL names the RTL copy, the patched one unless set.
-ECO_SIM_DIR   ?= build/eco_tb/sim
-ECO_SIM_RTL   ?= build/eco/src/rtl
-ECO_SIM_TESTS := $(SIM_TESTS) stag_class stag_config stag_edge
-
-.PHONY: sim-eco
-
-sim-eco: eco-sources
-	@$(MAKE) --no-print-directory sim-verilator SIM_DIR=$(ECO_SIM_DIR) SIM_TESTS="$(ECO_SIM_TESTS)" \
-	  SIM_RTL_ALL="$(patsubst rtl/%,$(ECO_SIM_RTL)/%,$(SIM_RTL_ALL))" \
-	  SIM_BENCH="build/eco/src/tb/igb_ref_model.sv build/eco/src/tb/igb_tb.sv"
 
 # ----------------------------------------------------------------------------
 # Lockstep comparison of the clock gates against release 1.0

@@ -1733,7 +1733,8 @@ module igb_tb;
   // Ports 1 to 3 send 1,518-byte frames back to back from the first SOP
   // after reset, PCP 0 and 7 in turn, while port 0 stays idle. No frame may
   // be dropped at SOP or cut by a full rx FIFO, so every frame must appear,
-  // trimmed or not.
+  // trimmed or not. +line_bytes sets another frame length, and
+  // +line_threshold writes both thresholds before the first frame.
   task automatic run_line_rate();
     realtime start;
     realtime first_loss;
@@ -1742,12 +1743,30 @@ module igb_tb;
     logic [31:0] mac_errors [4];
     int missing [4];
     bit lost;
+    int line_bytes;
+    int line_threshold;
+    string thresholds;
+
+    // frame length and thresholds
+    line_bytes = 1518;
+    void'($value$plusargs("line_bytes=%d", line_bytes));
+    if (line_bytes < 64 || line_bytes > 16383) fail($sformatf("+line_bytes=%0d outside 64 to 16383", line_bytes));
+    thresholds = "at reset";
+    if ($value$plusargs("line_threshold=%d", line_threshold)) begin
+      if (line_threshold < 0 || line_threshold > 511) fail($sformatf("+line_threshold=%0d outside 0 to 511", line_threshold));
+      cfg_write(TARGET_TOP, REG_THRESHOLD_0, line_threshold);
+      cfg_write(TARGET_TOP, REG_THRESHOLD_1, line_threshold);
+      expect_read(TARGET_TOP, REG_THRESHOLD_0, line_threshold, 32'h1FF);
+      expect_read(TARGET_TOP, REG_THRESHOLD_1, line_threshold, 32'h1FF);
+      thresholds = $sformatf("%0d and %0d", line_threshold, line_threshold);
+    end
+    note($sformatf("line_rate with %0d-byte frames, thresholds %s", line_bytes, thresholds));
 
     // The scoreboard lets these frames drop, so that a loss is reported with
     // the counters after the drain rather than at the next header.
     watchdog_ns += LINE_RATE_NS;
     for (int p = 1; p < 4; p++) begin
-      set_feed(p, 1518, 1518, 0, -3);
+      set_feed(p, line_bytes, line_bytes, 0, -3);
       feed_on[p] = 1;
     end
 
@@ -1772,6 +1791,9 @@ module igb_tb;
       missing[p] = sb.tally[p].good - sb.tally[p].forwarded - sb.tally[p].trimmed;
       if (drops[p] != 0 || mac_errors[p] != 0 || missing[p] != 0) lost = 1;
     end
+    note($sformatf("ports 0 to 3: RX_DROPS %0d %0d %0d %0d, MAC_ERRORS %0d %0d %0d %0d, never seen %0d %0d %0d %0d",
+                   drops[0], drops[1], drops[2], drops[3], mac_errors[0], mac_errors[1], mac_errors[2], mac_errors[3],
+                   missing[0], missing[1], missing[2], missing[3]));
     if (lost) begin
       fail($sformatf("frames lost at line rate, ports 0 to 3: RX_DROPS %0d %0d %0d %0d, MAC_ERRORS %0d %0d %0d %0d, never seen %0d %0d %0d %0d (%s)",
                      drops[0], drops[1], drops[2], drops[3], mac_errors[0], mac_errors[1], mac_errors[2], mac_errors[3],

@@ -1,0 +1,223 @@
+#!/usr/bin/env python3
+# ============================================================================
+# sweep.py
+# line_rate over random clock combinations
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import pathlib
+import random
+import re
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+CORE_PERIODS = (0.8856, 0.8889, 0.8922)
+RX_NOMINAL = 1.28
+RX_TOLERANCE = 100e-6
+OWN_PLUSARGS = ("+test=", "+seed=", "+clocks=", "+period_ns=", "+rx_period_ns_", "+rx_phase_ns_")
+
+COUNTERS = re.compile(r"ports 0 to 3: RX_DROPS (\d+) (\d+) (\d+) (\d+), "
+                      r"MAC_ERRORS (\d+) (\d+) (\d+) (\d+), never seen (\d+) (\d+) (\d+) (\d+)")
+SETTINGS = re.compile(r"line_rate with (\d+)-byte frames, thresholds (at reset|\d+ and \d+)")
+CORE_LINE = re.compile(r"^run line_rate seed \d+ clock set \S+ core period ([0-9.]+) ns$", re.M)
+RX_LINE = re.compile(r"^rx_clk_(\d) period ([0-9.]+) ns, first edge ([0-9.]+) ns$", re.M)
+FAILURE = re.compile(r"BENCH FAIL|%Error|^ERROR|^Error", re.M)
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--binary", default=str(ROOT / "build/tb/verilator/Vigb_tb"))
+    parser.add_argument("--count", type=int, default=40)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=float, default=300.0)
+    parser.add_argument("--out", default=None)
+    parser.add_argument("plusargs", nargs="*")
+    args = parser.parse_args()
+
+    if args.count < 1 or args.jobs < 1:
+        parser.error("--count and --jobs must be at least 1")
+    for plusarg in args.plusargs:
+        if not plusarg.startswith("+"):
+            parser.error(f"not a plusarg: {plusarg}")
+        if plusarg.startswith(OWN_PLUSARGS):
+            parser.error(f"{plusarg} is set by the sweep itself")
+    return args
+
+
+def expected_settings(plusargs):
+    length = "1518"
+    thresholds = "at reset"
+    for plusarg in plusargs:
+        if plusarg.startswith("+line_bytes="):
+            length = str(int(plusarg.split("=", 1)[1]))
+        if plusarg.startswith("+line_threshold="):
+            value = int(plusarg.split("=", 1)[1])
+            thresholds = f"{value} and {value}"
+    return length, thresholds
+
+
+# Periods and first edges are drawn on the bench's own grid (2 ps and 1 ps),
+# so that the values asked for are the values that run.
+def draw_combinations(count, seed):
+    generator = random.Random(seed)
+    combinations = []
+    for index in range(count):
+        core = generator.choice(CORE_PERIODS)
+        periods = []
+        edges = []
+        for port in range(4):
+            period = generator.uniform(RX_NOMINAL * (1 - RX_TOLERANCE), RX_NOMINAL * (1 + RX_TOLERANCE))
+            period = round(period / 0.002) * 0.002
+            periods.append(period)
+            edges.append(int(generator.random() * round(period * 1000)) / 1000)
+        if index % 4 == 3:
+            edges = [edges[0]] * 4
+        combinations.append((core, periods, edges))
+    return combinations
+
+
+def clock_plusargs(core, periods, edges):
+    words = [f"+period_ns={core}"]
+    words += [f"+rx_period_ns_{port}={periods[port]:.3f}" for port in range(4)]
+    words += [f"+rx_phase_ns_{port}={edges[port]:.3f}" for port in range(4)]
+    return words
+
+
+def bench_period(value):
+    return round(value / 0.002) * 0.002
+
+
+# A run is judged from its log alone, and a log that does not show every
+# line looked for is an error, never a pass.
+def judge(log, returncode, timed_out, core, periods, edges, settings):
+    result = {"verdict": "ERROR", "reason": "", "drops": None, "cuts": None, "missing": None, "lost": 0}
+    if timed_out:
+        result["reason"] = "timed out"
+        return result
+
+    core_match = CORE_LINE.search(log)
+    rx_lines = {int(m.group(1)): (float(m.group(2)), float(m.group(3))) for m in RX_LINE.finditer(log)}
+    if not core_match or sorted(rx_lines) != [0, 1, 2, 3]:
+        result["reason"] = f"no clock lines in the log (exit {returncode})"
+        return result
+    if abs(float(core_match.group(1)) - bench_period(core)) > 1e-6:
+        result["reason"] = f"core period {core_match.group(1)} ns in force, {core} asked for"
+        return result
+    for port in range(4):
+        period, edge = rx_lines[port]
+        if abs(period - periods[port]) > 1e-6 or abs(edge - edges[port]) > 1e-6:
+            result["reason"] = f"rx_clk_{port} runs {period} ns from {edge} ns, other than asked for"
+            return result
+
+    passed = (returncode == 0
+              and [line for line in log.splitlines() if not line.startswith("- ")][-1:] == ["BENCH PASS"]
+              and not FAILURE.search(log))
+    failure = FAILURE.search(log)
+    first_error = log[failure.start():].splitlines()[0] if failure else ""
+
+    settings_match = SETTINGS.search(log)
+    if settings_match and settings_match.groups() != settings:
+        result["reason"] = f"ran {settings_match.group(1)}-byte frames, thresholds {settings_match.group(2)}"
+        return result
+    counters = COUNTERS.search(log)
+    if not settings_match or not counters:
+        if passed:
+            result["reason"] = "BENCH PASS without the settings or counter lines"
+        else:
+            result["reason"] = first_error or f"exit {returncode} before the counters were read"
+        return result
+
+    figures = [int(value) for value in counters.groups()]
+    result["drops"] = figures[0:4]
+    result["cuts"] = figures[4:8]
+    result["missing"] = figures[8:12]
+    result["lost"] = sum(max(result["drops"][p] + result["cuts"][p], result["missing"][p]) for p in range(4))
+
+    if passed and result["lost"] == 0:
+        result["verdict"] = "PASS"
+    elif passed:
+        result["reason"] = "BENCH PASS with frames lost"
+    elif result["lost"] > 0:
+        result["verdict"] = "LOST"
+        result["reason"] = first_error
+    else:
+        result["verdict"] = "FAIL"
+        result["reason"] = first_error or f"exit {returncode}"
+    return result
+
+
+def run_one(index, combination, args, out):
+    core, periods, edges = combination
+    plusargs = ["+test=line_rate", "+seed=1"] + clock_plusargs(core, periods, edges) + args.plusargs
+    log_path = out / f"combination_{index:03d}.log"
+    timed_out = False
+    try:
+        with open(log_path, "w") as log_file:
+            process = subprocess.run([args.binary] + plusargs, cwd=out, stdout=log_file,
+                                     stderr=subprocess.STDOUT, timeout=args.timeout)
+        returncode = process.returncode
+    except subprocess.TimeoutExpired:
+        timed_out = True
+        returncode = None
+    except OSError as error:
+        return plusargs, {"verdict": "ERROR", "reason": str(error), "drops": None, "cuts": None,
+                          "missing": None, "lost": 0}
+    log = log_path.read_text(errors="replace")
+    settings = expected_settings(args.plusargs)
+    return plusargs, judge(log, returncode, timed_out, core, periods, edges, settings)
+
+
+def main():
+    args = parse_arguments()
+    binary = pathlib.Path(args.binary)
+    if not binary.is_file():
+        sys.exit(f"FAIL line_rate sweep: no binary {binary} (make sim-build)")
+    args.binary = str(binary.resolve())
+    try:
+        expected_settings(args.plusargs)
+    except ValueError as error:
+        sys.exit(f"FAIL line_rate sweep: {error}")
+
+    if args.out:
+        out = pathlib.Path(args.out)
+    else:
+        name = "_".join(word.lstrip("+").replace("=", "_") for word in args.plusargs) or "default"
+        out = ROOT / "build/line_rate_sweep" / f"{name}_seed{args.seed}"
+    out.mkdir(parents=True, exist_ok=True)
+    for old_log in out.glob("combination_*.log"):
+        old_log.unlink()
+
+    combinations = draw_combinations(args.count, args.seed)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run_one, index, combination, args, out)
+                   for index, combination in enumerate(combinations)]
+        results = [future.result() for future in futures]
+
+    # one line per combination
+    for index, (plusargs, result) in enumerate(results):
+        words = [f"{index:03d}", " ".join(plusargs[1:]), result["verdict"]]
+        if result["drops"] is not None:
+            words.append("RX_DROPS " + " ".join(str(value) for value in result["drops"]))
+            words.append("MAC_ERRORS " + " ".join(str(value) for value in result["cuts"]))
+            words.append("never seen " + " ".join(str(value) for value in result["missing"]))
+        if result["reason"]:
+            words.append(f"({result['reason']})")
+        print("  ".join(words))
+
+    # summary
+    lost = [result for _, result in results if result["verdict"] == "LOST"]
+    failed = [result for _, result in results if result["verdict"] == "FAIL"]
+    unjudged = [result for _, result in results if result["verdict"] == "ERROR"]
+    frames = sum(result["lost"] for _, result in results)
+    print(f"logs in {out}")
+    if failed or unjudged:
+        print(f"{len(failed)} combinations failed another check, {len(unjudged)} could not be judged")
+    print(f"{len(lost)} of {len(results)} combinations lost frames, {frames} frames in all")
+    return 1 if lost or failed or unjudged else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

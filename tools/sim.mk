@@ -187,6 +187,25 @@ sim-%: $(SIM_BINARY)
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# line_rate over random clock combinations
+# ----------------------------------------------------------------------------
+
+# LINE_RATE_ARGS goes to every run, for example
+# LINE_RATE_ARGS="+line_bytes=600 +line_threshold=511".
+LINE_RATE_COUNT  ?= 40
+LINE_RATE_SEED   ?= 1
+LINE_RATE_JOBS   ?= 4
+LINE_RATE_ARGS   ?=
+LINE_RATE_BINARY ?= $(SIM_BINARY)
+LINE_RATE_PYTHON ?= python3
+
+.PHONY: line-rate-sweep
+
+line-rate-sweep: $(SIM_BINARY)
+	$(LINE_RATE_PYTHON) tests/line_rate_sweep/sweep.py --binary $(LINE_RATE_BINARY) \
+	  --count $(LINE_RATE_COUNT) --seed $(LINE_RATE_SEED) --jobs $(LINE_RATE_JOBS) $(LINE_RATE_ARGS)
+
+# ----------------------------------------------------------------------------
 # Lockstep comparison of the clock gates against release 1.0
 # ----------------------------------------------------------------------------
 

@@ -180,3 +180,6 @@ top_spare_01  spares     +21.8    0.0       +5.8     not run  0       9433.2
   91fa85d, with both spare configurations and the own checks.
 - release_05.rst: the release runs of release 1.3, make spare-handoff on
   the same checkout, and make ci on a fresh clone.
+- rx_drop_01.rst: ``line_rate`` over 40 random clock combinations, at
+  1,518 and 600 bytes and with both thresholds at 511, before and after the
+  body FIFOs' start pairs were spread.

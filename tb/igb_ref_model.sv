@@ -14,8 +14,6 @@ package igb_ref_pkg;
   localparam int          HEADER_BYTES    = 64;
   localparam int          CELL_BYTES      = 32;
   localparam logic [15:0] CONFIG_TYPE     = 16'h88B5;
-  localparam logic [15:0] CUSTOMER_TPID   = 16'h8100;
-  localparam logic [15:0] SERVICE_TPID    = 16'h88A8;
   localparam logic [31:0] ID_VALUE        = 32'h49474201;
   localparam int          CREDIT_POOL_RST = 32;
   localparam logic [8:0]  CLASS_MAP_RST   = 9'h0F0;
@@ -221,12 +219,8 @@ package igb_ref_pkg;
   // Frame classification
   // ==========================================================================
 
-  // Only the outer tag is read, so bytes 16 and 17 are never a second tag.
   function automatic bit frame_tagged(igb_frame frame);
-    logic [15:0] tpid;
-    if (frame.length < 14) return 0;
-    tpid = {frame.data[12], frame.data[13]};
-    return tpid == CUSTOMER_TPID || tpid == SERVICE_TPID;
+    return frame.length >= 14 && frame.data[12] == 8'h81 && frame.data[13] == 8'h00;
   endfunction
 
   function automatic int frame_class(igb_frame frame, logic [8:0] class_map);
@@ -249,7 +243,7 @@ package igb_ref_pkg;
     // The source address carries the frame's identity: 02, port, id (32 bits).
     static function void fill_frame(igb_frame frame, igb_random random, int length,
                                     bit vlan, int pcp, logic [15:0] ethertype,
-                                    bit bad_fcs, logic [15:0] tpid = CUSTOMER_TPID);
+                                    bit bad_fcs);
       int offset;
       logic [31:0] fcs;
       frame.length = length;
@@ -273,8 +267,8 @@ package igb_ref_pkg;
 
       offset = 12;
       if (vlan && length >= 16) begin
-        frame.data[12] = tpid[15:8];
-        frame.data[13] = tpid[7:0];
+        frame.data[12] = 8'h81;
+        frame.data[13] = 8'h00;
         frame.data[14] = {pcp[2:0], 1'b0, 4'h1};
         frame.data[15] = frame.id[7:0];
         offset = 16;
@@ -298,11 +292,10 @@ package igb_ref_pkg;
     // Configuration request: operation, target, address, tag, data.
     static function void fill_config(igb_frame frame, igb_random random, int operation,
                                      int target, int address, int tag,
-                                     logic [31:0] write_data, bit vlan, bit bad_fcs,
-                                     logic [15:0] tpid = CUSTOMER_TPID, int pcp = 0);
+                                     logic [31:0] write_data, bit vlan, bit bad_fcs);
       int offset;
       logic [31:0] fcs;
-      fill_frame(frame, random, HEADER_BYTES, vlan, pcp, CONFIG_TYPE, 0, tpid);
+      fill_frame(frame, random, HEADER_BYTES, vlan, 0, CONFIG_TYPE, 0);
       offset = vlan ? 18 : 14;
       frame.data[offset]     = byte'(operation);
       frame.data[offset + 1] = byte'(target);
@@ -319,17 +312,6 @@ package igb_ref_pkg;
       frame.data[frame.length - 2] = fcs[23:16];
       frame.data[frame.length - 1] = fcs[31:24];
       frame.header_crc = igb_crc::compute(frame.data, HEADER_BYTES);
-    endfunction
-
-    // A good FCS and header CRC again, after bytes of a built frame changed
-    static function void seal(igb_frame frame);
-      logic [31:0] fcs;
-      fcs = igb_crc::compute(frame.data, frame.length - 4);
-      frame.data[frame.length - 4] = fcs[7:0];
-      frame.data[frame.length - 3] = fcs[15:8];
-      frame.data[frame.length - 2] = fcs[23:16];
-      frame.data[frame.length - 1] = fcs[31:24];
-      if (frame.length >= HEADER_BYTES) frame.header_crc = igb_crc::compute(frame.data, HEADER_BYTES);
     endfunction
   endclass
 
@@ -783,6 +765,24 @@ package igb_ref_pkg;
       int count;
       count = 0;
       for (int q = 0; q < 8; q++) count += trim_then_full[q];
+      return count;
+    endfunction
+
+    // Frames of the port since the last core reset that a full rx FIFO may
+    // have cut. An SOP needs 8 free entries, so only a frame of more than 8
+    // beats can meet a full FIFO, and only one that may be lost is counted.
+    // A good frame must also have failed to appear.
+    function int fill_cut_candidates(int port, frame_kind_t kind);
+      int count;
+      count = 0;
+      foreach (frames[id]) begin
+        igb_frame frame;
+        frame = frames[id];
+        if (frame.port != port || frame.kind != kind || frame.epoch != epoch) continue;
+        if (frame.count_optional || !frame.may_drop || frame.length <= 8 * CELL_BYTES) continue;
+        if (kind == FRAME_GOOD && (frame.is_config || frame.state == STATE_SEEN)) continue;
+        count++;
+      end
       return count;
     endfunction
   endclass

@@ -108,8 +108,6 @@ module igb_port_frame (
   logic [2:0] pcp;
   logic [7:0] byte16;
   logic [7:0] byte17;
-  logic       customer_tag;
-  logic       service_tag;
   logic       vlan_tagged;
   logic       config_frame;
   logic       frame_class;
@@ -120,11 +118,7 @@ module igb_port_frame (
   assign byte16 = beat_data[8*16 +: 8];
   assign byte17 = beat_data[8*17 +: 8];
 
-  // Only the outer tag is read: an 802.1Q customer tag or an 802.1ad
-  // service tag.
-  assign customer_tag = (byte12 == 8'h81) && (byte13 == 8'h00);
-  assign service_tag  = (byte12 == 8'h88) && (byte13 == 8'hA8);
-  assign vlan_tagged  = customer_tag || service_tag;
+  assign vlan_tagged       = (byte12 == 8'h81) && (byte13 == 8'h00);
   assign config_frame = vlan_tagged ? ((byte16 == 8'h88) && (byte17 == 8'hB5))
                                : ((byte12 == 8'h88) && (byte13 == 8'hB5));
   assign frame_class  = vlan_tagged ? class_map[{1'b0, pcp}] : class_map[8];

@@ -174,16 +174,12 @@ module igb_admission (
   // ==========================================================================
 
   // The fields follow the EtherType, which sits four bytes later behind a
-  // customer or service tag. Both places lie in header beat 0.
+  // VLAN tag. Both places lie in header beat 0.
   logic [255:0] beat0;
-  logic         customer_tag;
-  logic         service_tag;
   logic         vlan_tagged;
 
-  assign beat0        = request_header[0][255:0];
-  assign customer_tag = (beat0[103:96] == 8'h81) & (beat0[111:104] == 8'h00);
-  assign service_tag  = (beat0[103:96] == 8'h88) & (beat0[111:104] == 8'hA8);
-  assign vlan_tagged  = customer_tag | service_tag;
+  assign beat0  = request_header[0][255:0];
+  assign vlan_tagged = (beat0[103:96] == 8'h81) & (beat0[111:104] == 8'h00);
 
   always_ff @(posedge clk) begin
     if (rst) begin

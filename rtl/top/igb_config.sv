@@ -154,9 +154,7 @@ module igb_config #(
       if (top_write & (address == REG_THRESHOLD_1)) begin
         threshold_1 <= write_value[8:0];
       end
-      // A pool of 0 would hold back every response, the answer to this
-      // write's own reads included, so a write of 0 is ignored.
-      if (top_write & (address == REG_CREDIT_POOL) & (write_value[7:0] != 8'd0)) begin
+      if (top_write & (address == REG_CREDIT_POOL)) begin
         credit_pool <= write_value[7:0];
         pool_change <= 1'b1;
         pool_delta  <= {1'b0, write_value[7:0]} - {1'b0, credit_pool};

@@ -41,15 +41,6 @@ module igb_fifo_ctrl #(
     return result;
   endfunction
 
-  // Start pairs are spread from reset. The two classes of a partition start
-  // half the pairs apart, so that the egress reading one class does not
-  // meet the partition writing the other in step, and partitions start two
-  // pairs apart, so that partitions writing at one rate do not meet on one
-  // pair cycle after cycle.
-  function automatic logic [9:0] start_cell(input int queue);
-    return 10'(((queue % 2) * (PAIRS / 2) + 2 * (queue / 2)) % PAIRS);
-  endfunction
-
   function automatic logic [9:0] linear(input logic [9:0] position);
     return 10'(position[8:4]) * 10'(PAIRS) + 10'(position[3:0]);
   endfunction
@@ -71,9 +62,7 @@ module igb_fifo_ctrl #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int q = 0; q < 8; q++) begin
-        fifo_tail[q] <= start_cell(q);
-      end
+      fifo_tail <= '0;
     end else begin
       for (int q = 0; q < 8; q++) begin
         if (advance[q]) begin

@@ -85,10 +85,6 @@ module igb_grant #(
     return mask;
   endfunction
 
-  function automatic logic [9:0] start_cell(input int queue);
-    return 10'(((queue % 2) * (PAIRS / 2) + 2 * (queue / 2)) % PAIRS);
-  endfunction
-
   function automatic logic [PAIRS-1:0] rotate(input logic [PAIRS-1:0] mask);
     return {mask[PAIRS-2:0], mask[PAIRS-1]};
   endfunction
@@ -234,12 +230,12 @@ module igb_grant #(
       above       <= 8'hFF;
       header_sent <= '0;
       slot        <= '0;
+      fifo_head   <= '0;
       for (int q = 0; q < 8; q++) begin
-        fifo_head[q]  <= start_cell(q);
-        head_plus1[q] <= next_cell(start_cell(q));
-        head_plus2[q] <= skip_cell(start_cell(q));
-        mask0[q]      <= pair_mask(start_cell(q));
-        mask1[q]      <= pair_mask(next_cell(start_cell(q)));
+        head_plus1[q] <= next_cell(10'd0);
+        head_plus2[q] <= skip_cell(10'd0);
+        mask0[q]      <= pair_mask(10'd0);
+        mask1[q]      <= pair_mask(next_cell(10'd0));
       end
     end else begin
       if (|granted) begin

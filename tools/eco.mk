@@ -151,3 +151,43 @@ eco-equiv-fails: $(ECO_KIT_LIB_STAMP)
 	$(call eco_pair,igb_top,top_release_1.1,$(TOP_SYNTH_V),$(ECO_PAIR_TOP_NET),\
 	  core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 scan_clk,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,\
 	  $(realpath build)/eco/igb_top/equiv/in/ref.v.boxes,1,$(ECO_FED_TOP))
+
+# ----------------------------------------------------------------------------
+# Release 1.4: synthesis and equivalence of the fixed RTL
+# ----------------------------------------------------------------------------
+
+# The top of release 1.4's RTL is synthesized under build/fix/src as the
+# patched RTL is above, for the reference of the ECO'd top's proofs. The
+# partition's RTL is release 1.2's.
+FIX_TOP_SYNTH_V     := build/fix/igb_top/synth/igb_top.v
+FIX_TOP_SYNTH_STAMP := build/fix/igb_top/synth/.inputs-$(call content_hash,$(FIX_RTL_INPUTS) $(TOP_SYNTH_INPUTS),)
+FIX_EQUIV_ROOT       = $(realpath build)/fix_equiv
+
+.PHONY: fix-synth-top fix-equiv-top-proof
+
+fix-synth-top: $(FIX_TOP_SYNTH_STAMP)
+
+$(FIX_TOP_SYNTH_STAMP): $(FIX_RTL_STAMP) $(KIT_LIB_STAMP)
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	rm -rf $(FIX_SRC)/constraints
+	cp -r constraints $(FIX_SRC)/constraints
+	cd $(FIX_SRC) && /usr/bin/time -f "synthesis of fixed igb_top: %e s, %M KB" \
+	  $(SYNTH) $(abspath tools/synth.tcl) igb_top $(abspath $(dir $@)) $(abspath $(KIT_LIB)) $(SYNTH_THREADS) \
+	  > $(abspath $(dir $@))/igb_top.log 2>&1 || { tail -30 $(abspath $(dir $@))/igb_top.log; exit 1; }
+	grep -E "^(cells|registers|area|worst slack|total negative slack)|^synthesis of" $(dir $@)igb_top.log
+	cat $(dir $@)igb_top.counts.rpt
+	touch $@
+
+# The ECO'd top against the fixed RTL, on the libraries of all flavours
+fix-equiv-top-proof: $(FIX_TOP_SYNTH_STAMP) $(FIX_TOP)/final/igb_top.v $(ECO_KIT_LIB_STAMP)
+	rm -f $(FIX_EQUIV_ROOT)/igb_top/equiv.pass
+	$(MAKE) --no-print-directory $(FIX_EQUIV_ROOT)/igb_top/equiv.pass KIT_LIB=$(ECO_KIT_LIB)
+
+$(FIX_EQUIV_ROOT)/igb_top/equiv.pass: EQUIV_ROOT = $(FIX_EQUIV_ROOT)
+$(FIX_EQUIV_ROOT)/igb_top/equiv.pass:
+	$(call equiv_level,igb_top,$(FIX_TOP)/final/igb_top.v,$(dir $(FIX_TOP_SYNTH_V)),\
+	  core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 scan_clk,\
+	  fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,--blackbox igb_port,\
+	  $(FIX_COMMON_RTL) $(FIX_PORT_RTL) $(FIX_TOP_RTL),\
+	  core_rst_n rx_rst_n_0 rx_rst_n_1 rx_rst_n_2 rx_rst_n_3,dont_care)

@@ -28,8 +28,7 @@ SIM_SOURCES := $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH)
 # ----------------------------------------------------------------------------
 
 SIM_TESTS  := workload overload_min single_port_64 errors trim config credit order \
-              reset_core reset_rx reset_min collide stag_class stag_config stag_edge \
-              line_rate config_pool
+              reset_core reset_rx reset_min collide
 SIM_PERIOD := 0.8889
 SIM_SEED   ?= 1
 
@@ -38,11 +37,10 @@ SIM_RANDOM_TESTS := reset_min reset_core
 SIM_RANDOM_SEEDS := 11 12 13
 
 # Clock sets of the bench (+clocks=NAME) and the runs repeated in each. All
-# hold the rx clocks within 0.5% of 1.28 ns, and line_rate sets them to
-# 1.28 ns in each. In fifo_fill the workload fills the rx FIFO of port 1 and
-# cuts a frame.
+# hold the rx clocks within 0.5% of 1.28 ns. In fifo_fill the workload fills
+# the rx FIFO of port 1 and cuts a frame.
 SIM_CLOCK_SETS  := fifo_fill lockstep rx_fast rx_slow
-SIM_CLOCK_TESTS := workload overload_min collide reset_core reset_rx reset_min line_rate
+SIM_CLOCK_TESTS := workload overload_min collide reset_core reset_rx reset_min
 
 # Runs with plusargs of their own, as test:plusarg,plusarg. With 16 frames
 # dropped while core_clk is stopped, RX_DROPS wrapped when the drop count
@@ -186,22 +184,62 @@ sim-%: $(SIM_BINARY)
 	( $(call sim_verdict,$$log,poppy $*) ) || status=1; \
 	exit $$status
 
+# Every run with the service tag runs of release 1.2, on the patched bench.
+# ECO_SIM_RTL names the RTL copy, the patched one unless set.
+ECO_SIM_DIR   ?= build/eco_tb/sim
+ECO_SIM_RTL   ?= build/eco/src/rtl
+ECO_SIM_TESTS := $(SIM_TESTS) stag_class stag_config stag_edge
+
+.PHONY: sim-eco
+
+sim-eco: eco-sources
+	@$(MAKE) --no-print-directory sim-verilator SIM_DIR=$(ECO_SIM_DIR) SIM_TESTS="$(ECO_SIM_TESTS)" \
+	  SIM_RTL_ALL="$(patsubst rtl/%,$(ECO_SIM_RTL)/%,$(SIM_RTL_ALL))" \
+	  SIM_BENCH="build/eco/src/tb/igb_ref_model.sv build/eco/src/tb/igb_tb.sv"
+
+# Release 1.4's RTL and bench, under build/fix/src: every run in both
+# simulators, the clock sets with line_rate among their runs, and the runs
+# with plusargs of their own. In the clock sets line_rate holds every rx
+# clock at 1.28 ns.
+FIX_SIM_DIR   ?= build/fix_tb/sim
+FIX_SIM_TESTS := $(ECO_SIM_TESTS) line_rate config_pool
+FIX_SIM_ARGS   = SIM_DIR=$(FIX_SIM_DIR) SIM_RTL_ALL="$(patsubst rtl/%,build/fix/src/rtl/%,$(SIM_RTL_ALL))" \
+  SIM_BENCH="build/fix/src/tb/igb_ref_model.sv build/fix/src/tb/igb_tb.sv"
+
+.PHONY: sim-fix sim-fix-poppy sim-fix-clocks sim-fix-random sim-fix-args
+
+sim-fix: fix-sources
+	@$(MAKE) --no-print-directory sim-verilator $(FIX_SIM_ARGS) SIM_TESTS="$(FIX_SIM_TESTS)"
+
+sim-fix-poppy: fix-sources
+	@$(MAKE) --no-print-directory sim-poppy $(FIX_SIM_ARGS) SIM_TESTS="$(FIX_SIM_TESTS)"
+
+sim-fix-clocks: fix-sources
+	@$(MAKE) --no-print-directory sim-clocks $(FIX_SIM_ARGS) SIM_CLOCK_TESTS="$(SIM_CLOCK_TESTS) line_rate"
+
+sim-fix-random: fix-sources
+	@$(MAKE) --no-print-directory sim-random $(FIX_SIM_ARGS)
+
+sim-fix-args: fix-sources
+	@$(MAKE) --no-print-directory sim-args $(FIX_SIM_ARGS)
+
 # ----------------------------------------------------------------------------
 # line_rate over random clock combinations
 # ----------------------------------------------------------------------------
 
-# LINE_RATE_ARGS goes to every run, for example
+# On release 1.4's bench. LINE_RATE_ARGS goes to every run, for example
 # LINE_RATE_ARGS="+line_bytes=600 +line_threshold=511".
 LINE_RATE_COUNT  ?= 40
 LINE_RATE_SEED   ?= 1
 LINE_RATE_JOBS   ?= 4
 LINE_RATE_ARGS   ?=
-LINE_RATE_BINARY ?= $(SIM_BINARY)
+LINE_RATE_BINARY ?= $(FIX_SIM_DIR)/verilator/Vigb_tb
 LINE_RATE_PYTHON ?= python3
 
 .PHONY: line-rate-sweep
 
-line-rate-sweep: $(SIM_BINARY)
+line-rate-sweep: fix-sources
+	@$(MAKE) --no-print-directory sim-build $(FIX_SIM_ARGS)
 	$(LINE_RATE_PYTHON) tests/line_rate_sweep/sweep.py --binary $(LINE_RATE_BINARY) \
 	  --count $(LINE_RATE_COUNT) --seed $(LINE_RATE_SEED) --jobs $(LINE_RATE_JOBS) $(LINE_RATE_ARGS)
 
@@ -214,6 +252,14 @@ line-rate-sweep: $(SIM_BINARY)
 # in one run. GATING_NEW_RTL names the RTL under test.
 GATING_DIR      := build/gating_compare
 GATING_RELEASE  ?= 1a5f860
+
+# Release 1.4 changes the body FIFOs' start pairs and the pool's write of
+# 0, in units that releases 1.1 to 1.3 left as release 1.0 had them. With
+# GATING_TAKEN set, the release copy takes those units from GATING_NEW_RTL,
+# once they are shown equal in releases 1.0 and 1.3, so that both copies
+# place cells alike.
+GATING_TAKEN    ?=
+GATING_SAME_IN  := fb044c2
 GATING_NEW_RTL  ?= rtl
 GATING_SEEDS    ?= 1 2 3
 GATING_CYCLES   ?= 20000
@@ -228,6 +274,11 @@ gating-compare:
 	@rm -rf $(GATING_DIR)/release $(GATING_DIR)/r10 $(GATING_DIR)/logs
 	@mkdir -p $(GATING_DIR)/release $(GATING_DIR)/logs
 	git archive $(GATING_RELEASE) rtl | tar -x -C $(GATING_DIR)/release
+	@for file in $(GATING_TAKEN); do \
+	  git show $(GATING_SAME_IN):rtl/$$file | cmp -s - $(GATING_DIR)/release/rtl/$$file \
+	    || { echo "FAIL gating-compare: rtl/$$file differs between $(GATING_RELEASE) and $(GATING_SAME_IN)"; exit 1; }; \
+	  cp $(GATING_NEW_RTL)/$$file $(GATING_DIR)/release/rtl/$$file; \
+	done
 	$(GATING_PYTHON) tests/gating_compare/rename_modules.py --prefix r10_ --out $(GATING_DIR)/r10 \
 	  $(GATING_DIR)/release/rtl/*/*.sv $(SIM_MACROS)
 	@for file in $(GATING_NEW_RTL)/common/*.sv $(GATING_NEW_RTL)/port/*.sv $(GATING_NEW_RTL)/top/*.sv; do \

@@ -61,6 +61,42 @@ $(ECO_TB_STAMP): $(ECO_TB_INPUTS)
 	$(call eco_apply,tb,eco/tb.patch)
 	touch $@
 
+# Release 1.4 changes the top's FIFO start pairs and its CREDIT_POOL write
+# as an ECO on release 1.3. Its RTL and bench changes are patches applied
+# after release 1.2's, to a copy under build/fix/src.
+FIX_SRC := build/fix/src
+
+FIX_RTL_INPUTS := $(ECO_RTL_INPUTS) eco/rtl_fix.patch
+FIX_TB_INPUTS  := $(ECO_TB_INPUTS) eco/tb_fix.patch
+FIX_RTL_STAMP  := $(FIX_SRC)/.rtl-$(call content_hash,$(FIX_RTL_INPUTS),)
+FIX_TB_STAMP   := $(FIX_SRC)/.tb-$(call content_hash,$(FIX_TB_INPUTS),)
+
+FIX_COMMON_RTL := $(patsubst rtl/%,$(FIX_SRC)/rtl/%,$(COMMON_RTL))
+FIX_PORT_RTL   := $(patsubst rtl/%,$(FIX_SRC)/rtl/%,$(PORT_RTL))
+FIX_TOP_RTL    := $(patsubst rtl/%,$(FIX_SRC)/rtl/%,$(TOP_RTL))
+
+# Arguments: folder, release 1.2's patch, this release's patch
+define fix_apply
+	rm -rf $(FIX_SRC)/$(1) $(FIX_SRC)/.$(1)-*
+	mkdir -p $(FIX_SRC)
+	cp -r $(1) $(FIX_SRC)/$(1)
+	echo "applying $(2) and $(3)"
+	patch -d $(FIX_SRC) -p1 -F0 --no-backup-if-mismatch < $(2)
+	patch -d $(FIX_SRC) -p1 -F0 --no-backup-if-mismatch < $(3)
+endef
+
+.PHONY: fix-sources
+
+fix-sources: $(FIX_RTL_STAMP) $(FIX_TB_STAMP)
+
+$(FIX_RTL_STAMP): $(FIX_RTL_INPUTS)
+	$(call fix_apply,rtl,eco/rtl.patch,eco/rtl_fix.patch)
+	touch $@
+
+$(FIX_TB_STAMP): $(FIX_TB_INPUTS)
+	$(call fix_apply,tb,eco/tb.patch,eco/tb_fix.patch)
+	touch $@
+
 # ----------------------------------------------------------------------------
 # Synthesis outputs, read by the layout
 # ----------------------------------------------------------------------------
@@ -106,6 +142,7 @@ EQUIV_TOP_STAMP  := build/igb_top/equiv/pass
 -include tools/eco.mk
 -include flow/eco.mk
 -include flow/spare.mk
+-include flow/fix.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -121,6 +158,7 @@ help:
 	@echo "         eco-sources eco-synth-port eco-synth-top tag-eco eco-checks eco-equiv-port eco-equiv-top"
 	@echo "         eco-pair eco-equiv-fails eco-endpoints eco-handoff sim-eco signoff-release-1.1 eco-images"
 	@echo "         signoff-release-1.2 spare-stage spare-checks spare-check spare-check-fails spare-handoff spare-images"
+	@echo "         signoff-release-1.3 fix-sources fix-synth-top fix-stage fix-checks fix-handoff fix-images"
 
 synth-port: $(PORT_SYNTH_STAMP)
 
@@ -140,7 +178,7 @@ equiv-top: synth-top
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: early-port early-top signoff-ci signoff signoff-release-1.1 signoff-release-1.2
+.PHONY: early-port early-top signoff-ci signoff signoff-release-1.1 signoff-release-1.2 signoff-release-1.3
 
 # The partition is judged on its placed DEF, the top on its netlist.
 early-port:
@@ -221,7 +259,8 @@ signoff-release-1.2: synth-port synth-top eco-sources eco-synth-port eco-synth-t
 	echo "own checks: $$failed of $(words $(ECO_OWN_CHECKS) eco-power-breakdown) failed"; \
 	test $$status -eq 0 -a $$failed -eq 0
 
-# Release 1.3: release 1.1's layouts are rebuilt and held to their hashes,
+# Release 1.3's sign-off, kept for its own rebuild (runs/clean_signoff_06).
+# Release 1.1's layouts are rebuilt and held to their hashes,
 # both tag ECO stages run on them and their DEFs are held to release 1.2's
 # hashes, and the spare stage runs on those. The ECO configurations' own
 # sign-off is release 1.2's and does not run here. The partition's spare
@@ -233,7 +272,7 @@ signoff-release-1.2: synth-port synth-top eco-sources eco-synth-port eco-synth-t
 # failures.
 SPARE_OWN_CHECKS := $(SPARE_CHECKS)
 
-signoff: synth-port synth-top eco-sources eco-synth-port eco-synth-top
+signoff-release-1.3: synth-port synth-top eco-sources eco-synth-port eco-synth-top
 	$(MAKE) --no-print-directory final-port views-port
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) --no-print-directory final-top > $(SIGNOFF_LOGS)/final_top.log 2>&1 & base_top=$$!; \
@@ -255,6 +294,35 @@ signoff: synth-port synth-top eco-sources eco-synth-port eco-synth-top
 	echo "own checks: $$failed of $(words $(SPARE_OWN_CHECKS) spare-power-breakdown) failed"; \
 	test $$status -eq 0 -a $$failed -eq 0
 
+# Release 1.4: release 1.3's layouts are rebuilt as above, held to the
+# hashes of releases 1.1 and 1.2, and the ECO of flow/eco/fix_patch.tcl
+# runs on the spare'd top. The partition is release 1.3's spare'd
+# partition, signed off again with this release's bench beside the rebuild
+# of the top, its ECOs and its spare stage. The top's sign-off then runs
+# beside the own checks on the ECO'd top. Every step runs, and the last
+# line counts the failures.
+signoff: synth-port synth-top eco-sources eco-synth-port eco-synth-top fix-sources fix-synth-top
+	$(MAKE) --no-print-directory final-port views-port
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory final-top > $(SIGNOFF_LOGS)/final_top.log 2>&1 & base_top=$$!; \
+	$(MAKE) --no-print-directory tag-port tag-views-port spare-port spare-gds-port spare-views-port || status=1; \
+	$(SIGNOFF) run signoff/igb_port_fix.toml -j 4 > $(SIGNOFF_LOGS)/igb_port_fix.log 2>&1 & port=$$!; \
+	wait $$base_top || status=1; \
+	tail -n 20 $(SIGNOFF_LOGS)/final_top.log; \
+	$(MAKE) --no-print-directory tag-base tag-top spare-base spare-top fix-top fix-gds-top || status=1; \
+	wait $$port || status=1; \
+	cat $(SIGNOFF_LOGS)/igb_port_fix.log; \
+	$(SIGNOFF) run signoff/igb_top_fix.toml -j 4 > $(SIGNOFF_LOGS)/igb_top_fix.log 2>&1 & top=$$!; \
+	failed=0; \
+	for check in $(FIX_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	wait $$top || status=1; \
+	cat $(SIGNOFF_LOGS)/igb_top_fix.log; \
+	$(MAKE) --no-print-directory fix-power-breakdown || failed=$$((failed + 1)); \
+	echo "own checks: $$failed of $(words $(FIX_CHECKS) fix-power-breakdown) failed"; \
+	test $$status -eq 0 -a $$failed -eq 0
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -265,7 +333,7 @@ signoff: synth-port synth-top eco-sources eco-synth-port eco-synth-top
 # report too. The last line counts them. The flow's own ci-place-port runs
 # the floorplan and placement with their stage checks.
 CI_STEPS := signoff-ci place-port equiv-placed early-port early-top check-floorplan gating-compare \
-            survivor-proof eco-apply eco-signoff-ci spare-signoff-ci
+            survivor-proof eco-apply fix-signoff-ci
 
 ci:
 	@mkdir -p build/ci
@@ -291,12 +359,19 @@ ci-step-gating-compare: gating-compare
 
 ci-step-survivor-proof: survivor-proof
 
-# The ECO's patches must apply to a clean copy of rtl/ and tb/, and its
-# configurations must pass the lock, design and bench checks on the
-# patched sources.
+# The ECO patches must apply to a clean copy of rtl/ and tb/, and this
+# release's configurations must pass the lock, design and bench checks on
+# the patched sources. Those of releases 1.2 and 1.3 judge a design that
+# this release replaces, and run in their own rebuilds.
 ci-step-eco-apply:
-	rm -rf $(ECO_SRC)
-	$(MAKE) --no-print-directory eco-sources
+	rm -rf $(ECO_SRC) $(FIX_SRC)
+	$(MAKE) --no-print-directory eco-sources fix-sources
+
+ci-step-fix-signoff-ci: fix-sources
+	status=0; \
+	$(SIGNOFF) run signoff/igb_port_fix.toml -j 4 --only lock,design,bench --out build/signoff_ci/igb_port_fix || status=1; \
+	$(SIGNOFF) run signoff/igb_top_fix.toml -j 4 --only lock,design,bench --out build/signoff_ci/igb_top_fix || status=1; \
+	exit $$status
 
 ci-step-eco-signoff-ci: eco-sources
 	status=0; \

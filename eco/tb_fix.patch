@@ -1,8 +1,6 @@
-diff --git a/tb/README.rst b/tb/README.rst
-index 6a6f521..cd5277c 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -81,6 +81,16 @@ an rx period lies outside 0.5% of 1.28 ns or a first edge outside one
+@@ -81,6 +81,16 @@
  period. The specification states no tolerance for the rx clocks, so this
  band is the bench's own.
  
@@ -19,7 +17,7 @@ index 6a6f521..cd5277c 100644
  Every run starts with all resets low for 50 ns. scan_en and the scan
  inputs are held at 0, and scan_mode is 0 except in the last part of
  ``reset_core``. There all resets are asserted, the functional clocks are
-@@ -134,24 +144,18 @@ Identity                                        Range
+@@ -134,24 +144,18 @@
  =============================================== ==========================================
  FRAMES + RX_DROPS + RUNTS                       frames offered
  FCS_ERRORS, MAC_ERRORS, RUNTS                   frames offered of that kind, less RX_DROPS
@@ -49,7 +47,7 @@ index 6a6f521..cd5277c 100644
  
  The specification does not say whether ADMITTED includes the frames that
  get a discard descriptor, so either pair of identities is accepted. Nor
-@@ -288,6 +292,17 @@ stag_edge        two tags (service then customer, service then service, customer
+@@ -288,6 +292,17 @@
                   read must return the write before it, no request may appear at
                   egress or raise TRIMS, the first 16 of 24 such frames must appear
                   and NO_ROOM must rise by exactly 8
@@ -67,10 +65,12 @@ index 6a6f521..cd5277c 100644
  ================ ===================================================================
  
  A frame queued at a release has its SOP sampled in the first rx cycle only
-@@ -302,8 +317,31 @@ The frames held in their FIFOs by ``order``, ``reset_rx`` and ``collide``
+@@ -302,8 +317,33 @@
  stay there because credits are held back and two 1,518-byte frames on port
  3 use up the pool first.
  
+-The sign-off configuration lists the runs as ``+test=NAME`` for the first
+-twelve names in the table, in that order. ``late_core_clock`` is part of
 +``config_pool`` checks a change of the interface by which a write of 0 to
 +CREDIT_POOL is ignored, so that the pool keeps its value and never falls
 +to 0. A read left unanswered 2,000 core cycles after the last request fails
@@ -78,8 +78,9 @@ index 6a6f521..cd5277c 100644
 +``line_rate`` moves the watchdog on by its 24 us of traffic. In Verilator
 +``line_rate`` takes about 2.5 s and ``config_pool`` well under 1 s.
 +
-+The runs below fail on the RTL at commit 6d0f959. Their first error lines
-+are given without the time.
++The runs below fail on release 1.3's RTL, release 1.1's with the service
++tag patch alone, and pass on release 1.4's. Their first error lines are
++given without the time.
 +
 +=========== ============ ===================================================
 +Run         Clock set    First error
@@ -92,18 +93,33 @@ index 6a6f521..cd5277c 100644
 +workload    fifo_fill    port 1 MAC_ERRORS reads 1, expected 0
 +=========== ============ ===================================================
 +
- The sign-off configuration lists the runs as ``+test=NAME`` for the first
--twelve names in the table, in that order. ``late_core_clock`` is part of
-+twelve names in the table, in that order, and the top's extra bench runs
-+``workload``, ``reset_core``, ``collide``, ``line_rate`` and
-+``config_pool``. ``late_core_clock`` is part of
++The sign-off configurations of release 1.4 list the runs as ``+test=NAME``
++for the first twelve names in the table, in that order, with ``line_rate``
++joined ahead of ``single_port_64`` and ``config_pool`` after the ``stag_``
++runs, and the top's extra bench runs ``workload``, ``reset_core`` and
++``collide``. ``late_core_clock`` is part of
  ``reset_core`` and also runs alone with more frames (section 4.2). The
  three ``stag_`` runs check the service tag of release 1.2 (*Guingamp-IGB
  interface*, sections 3.2, 3.3 and 5.1). Release 1.1 reads a service-tagged
-@@ -322,25 +360,18 @@ simulator commands and the targets ``sim``, ``sim-NAME``, ``sim-random``,
+@@ -312,40 +352,33 @@
+ marks the request, fails ``stag_edge`` on the fields of a configuration
+ response. Runs joined by '+' in one
+ plusarg share one simulation, in order, with one final check
+-(``+test=config+stag_class+stag_config+stag_edge``); the sign-off
+-configurations of release 1.2 give the ``stag_`` runs so, since the
+-command takes at most twelve runs. The
+-simulator commands and the targets ``sim``, ``sim-NAME``, ``sim-random``,
+-``sim-clocks`` and ``sim-args`` are in ``tools/sim.mk``.
++(``+test=config+stag_class+stag_config+stag_edge+config_pool``), since
++the command takes at most twelve runs. The simulator commands are in
++``tools/sim.mk``, where ``sim-fix``, ``sim-fix-poppy``, ``sim-fix-clocks``,
++``sim-fix-random`` and ``sim-fix-args`` run this bench on release 1.4's
++RTL.
+ 
+ 4.1 Clock sets
  --------------
  
- ``sim-clocks`` repeats ``workload``, ``overload_min``, ``collide``,
+-``sim-clocks`` repeats ``workload``, ``overload_min``, ``collide``,
 -``reset_core``, ``reset_rx`` and ``reset_min`` in each set of section 2
 -other than ``nominal``, in both simulators.
 -
@@ -123,22 +139,29 @@ index 6a6f521..cd5277c 100644
 -progress there is cut at 2080.9 ns. The interface allows that outcome, so the run
 -now passes with the cut counted in MAC_ERRORS. With the nominal clocks the
 -fullest rx FIFO holds 37 entries.
++``sim-fix-clocks`` repeats ``workload``, ``overload_min``, ``collide``,
 +``reset_core``, ``reset_rx``, ``reset_min`` and ``line_rate`` in each set of
 +section 2 other than ``nominal``, in both simulators.
 +
-+``fifo_fill`` is the only combination in which a run failed among 150
-+random clock combinations within the band (core periods of 0.8856, 0.8889
-+and 0.8922 ns, rx periods of 1.274 to 1.286 ns, random first edges), each
-+with the twelve runs. In it the egress of ``workload`` carries 562.3 Gb/s,
-+against 552.7 with the nominal clocks, and lnk_ready stays low in 28% to
-+35% of every 113-cycle window from 1.5 us on. The rx FIFO of port 1 fills
-+in mid-frame and the frame in progress is cut, so ``workload`` fails on
-+MAC_ERRORS (section 3.2). With the nominal clocks the fullest rx FIFO holds
-+37 entries.
++``fifo_fill`` is the only combination in which a run failed on release
++1.3's RTL among 150 random clock combinations within the band (core periods
++of 0.8856, 0.8889 and 0.8922 ns, rx periods of 1.274 to 1.286 ns, random
++first edges), each with the twelve runs. There the egress of ``workload``
++carries 562.3 Gb/s, against 552.7 with the nominal clocks, and lnk_ready
++stays low in 28% to 35% of every 113-cycle window from 1.5 us on. The rx
++FIFO of port 1 fills in mid-frame and the frame in progress is cut, so
++``workload`` fails on MAC_ERRORS (section 3.2). On release 1.4's RTL it
++passes.
  
  4.2 Runs with plusargs of their own
  -----------------------------------
-@@ -358,6 +389,15 @@ Run                                 Check
+ 
+-``sim-args`` runs the runs below in both simulators.
++``sim-fix-args`` runs the runs below in both simulators.
+ 
+ =================================== =============================================
+ Run                                 Check
+@@ -358,6 +391,15 @@
                                      whole 32-bit count crosses.
  =================================== =============================================
  
@@ -154,11 +177,9 @@ index 6a6f521..cd5277c 100644
  The testbench cases of *Protocol models*, section 6, are covered as listed
  below. The bench cannot see the macros, so the access checks of those cases
  rest on the contents and order of every flit.
-diff --git a/tb/igb_ref_model.sv b/tb/igb_ref_model.sv
-index 3e8a6b9..beed940 100644
 --- a/tb/igb_ref_model.sv
 +++ b/tb/igb_ref_model.sv
-@@ -785,24 +785,6 @@ package igb_ref_pkg;
+@@ -785,24 +785,6 @@
        for (int q = 0; q < 8; q++) count += trim_then_full[q];
        return count;
      endfunction
@@ -183,11 +204,9 @@ index 3e8a6b9..beed940 100644
    endclass
  
    // ==========================================================================
-diff --git a/tb/igb_tb.sv b/tb/igb_tb.sv
-index e6c60f3..ebc5015 100644
 --- a/tb/igb_tb.sv
 +++ b/tb/igb_tb.sv
-@@ -22,8 +22,9 @@ module igb_tb;
+@@ -22,8 +22,9 @@
    // Clocks
    // ==========================================================================
  
@@ -199,7 +218,7 @@ index e6c60f3..ebc5015 100644
  
    string clock_set       = "nominal";
    bit    clock_set_known = 1;
-@@ -75,6 +76,16 @@ module igb_tb;
+@@ -75,6 +76,16 @@
          rx_phase  = '{0.137, 0.491, 0.823, 1.069};
        end
      endcase
@@ -216,7 +235,7 @@ index e6c60f3..ebc5015 100644
      void'($value$plusargs("period_ns=%f", period_ns));
      for (int n = 0; n < 4; n++) begin
        if ($value$plusargs($sformatf("rx_period_ns_%0d=%%f", n), value)) rx_period[n] = value;
-@@ -85,9 +96,24 @@ module igb_tb;
+@@ -85,9 +96,24 @@
      period_ns = 0.002 * $floor(period_ns / 0.002 + 0.5);
    endfunction
  
@@ -241,7 +260,7 @@ index e6c60f3..ebc5015 100644
        if (rx_period[n] < RX_NOMINAL_NS * (1.0 - RX_TOLERANCE) - 1e-6 || rx_period[n] > RX_NOMINAL_NS * (1.0 + RX_TOLERANCE) + 1e-6) begin
          return $sformatf("rx_clk_%0d period %0.4f ns outside %0.4f to %0.4f ns", n, rx_period[n],
                           RX_NOMINAL_NS * (1.0 - RX_TOLERANCE), RX_NOMINAL_NS * (1.0 + RX_TOLERANCE));
-@@ -232,10 +258,11 @@ module igb_tb;
+@@ -232,10 +258,11 @@
      $finish;
    endtask
  
@@ -254,7 +273,7 @@ index e6c60f3..ebc5015 100644
      fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
    end
  
-@@ -337,7 +364,8 @@ module igb_tb;
+@@ -337,7 +364,8 @@
    int  feed_count    [4] = '{0, 0, 0, 0};
    real feed_slack    [4] = '{0.0, 0.0, 0.0, 0.0};
  
@@ -264,7 +283,7 @@ index e6c60f3..ebc5015 100644
    // feed_gap: idle beats after each frame, -1 for line rate with 20 bytes of gap
    function automatic void feed_one(int port);
      igb_frame frame;
-@@ -349,6 +377,7 @@ module igb_tb;
+@@ -349,6 +377,7 @@
      case (feed_pcp[port])
        -1:      pcp = (feed_count[port] % 2 == 0) ? 1 : 6;
        -2:      pcp = feed_count[port] % 8;
@@ -272,7 +291,7 @@ index e6c60f3..ebc5015 100644
        default: pcp = feed_pcp[port];
      endcase
      frame = make_frame(port, length, 1'b1, pcp, FRAME_GOOD);
-@@ -708,29 +737,27 @@ module igb_tb;
+@@ -708,29 +737,27 @@
      igb_counter_model model;
      longint frames_sum;
      longint trims_sum;
@@ -312,7 +331,7 @@ index e6c60f3..ebc5015 100644
  
      for (int p = 0; p < 4; p++) begin
        igb_port_tally t;
-@@ -740,17 +767,9 @@ module igb_tb;
+@@ -740,17 +767,9 @@
        longint bytes_high;
        longint drops;
        longint runts;
@@ -333,7 +352,7 @@ index e6c60f3..ebc5015 100644
        offered_low  = (p == 0) ? read_offered[p][REG_FRAMES] : t.offered;
        offered_high = ((p == 0) ? last_offered : t.offered) + t.offered_optional;
        bytes_low    = (p == 0) ? read_bytes[p][REG_BYTES] : t.bytes_full;
-@@ -762,21 +781,19 @@ module igb_tb;
+@@ -762,21 +781,19 @@
                              longint'(port_counter[p][REG_FRAMES]) + drops + runts);
        if (problem != "") fail(problem);
  
@@ -360,7 +379,7 @@ index e6c60f3..ebc5015 100644
        else model.set(t.bytes_seen, bytes_high);
        problem = model.check($sformatf("port %0d BYTES", p), port_counter[p][REG_BYTES]);
        if (problem != "") fail(problem);
-@@ -785,11 +802,10 @@ module igb_tb;
+@@ -785,11 +802,10 @@
        extra       += t.runts + t.fcs_errors + t.mac_errors + t.cuts + t.offered_optional;
        frames_sum  += port_counter[p][REG_FRAMES];
        trims_sum   += port_counter[p][REG_TRIMS];
@@ -373,7 +392,7 @@ index e6c60f3..ebc5015 100644
      end
  
      // Descriptors: every reserved frame is admitted or finds no room. The
-@@ -813,15 +829,13 @@ module igb_tb;
+@@ -813,15 +829,13 @@
        if (inclusive != "" && disjoint != "") fail($sformatf("%s (or, with discards apart, %s)", inclusive, disjoint));
      end
  
@@ -392,11 +411,10 @@ index e6c60f3..ebc5015 100644
      if (problem != "") fail(problem);
    endtask
  
-@@ -1710,6 +1724,171 @@ module igb_tb;
-     note("reads of queue 1 against writes of queue 0");
+@@ -1711,6 +1725,171 @@
    endtask
  
-+  // ==========================================================================
+   // ==========================================================================
 +  // Run 13: three ports at line rate
 +  // ==========================================================================
 +
@@ -561,10 +579,11 @@ index e6c60f3..ebc5015 100644
 +    note($sformatf("%s: the pool stayed 8", phase));
 +  endtask
 +
-   // ==========================================================================
++  // ==========================================================================
    // Service tag helpers
    // ==========================================================================
-@@ -2419,6 +2598,8 @@ module igb_tb;
+ 
+@@ -2419,6 +2598,8 @@
        "reset_rx":        run_reset_rx();
        "reset_min":       run_reset_min();
        "collide":         run_collide();

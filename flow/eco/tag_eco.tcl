@@ -1,10 +1,16 @@
 # ============================================================================
 # tag_eco.tcl
-# Service tag ECO on a routed database
+# Netlist ECO on a routed database
 # ============================================================================
 
 set flow_dir $::env(FLOW_DIR)
 set out_dir  $::env(OUT_DIR)
+
+# Reports and parasitics are named after the ECO.
+set eco_name tag
+if {[info exists ::env(ECO_NAME)]} {
+  set eco_name $::env(ECO_NAME)
+}
 source $::env(SETTINGS)
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/checks.tcl
@@ -47,8 +53,8 @@ proc extract_and_read {name} {
   }
 }
 
-extract_and_read tag_before
-report_corners tag_before
+extract_and_read ${eco_name}_before
+report_corners ${eco_name}_before
 
 # ----------------------------------------------------------------------------
 # Netlist patch
@@ -319,7 +325,7 @@ dict for {name flag} $::eco_touched {
 global_route -end_incremental
 puts "eco: $rerouted nets routed again: [lsort [dict keys $::eco_touched]]"
 
-flow_bounded_route $eco_route_limit -output_drc $out_dir/tag_drc.rpt \
+flow_bounded_route $eco_route_limit -output_drc $out_dir/${eco_name}_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_layer -verbose 1
 set markers [flow_finish_route]
 puts "eco: $markers route markers left"
@@ -327,9 +333,9 @@ if {$markers > 0} {
   error "eco: the route keeps $markers markers"
 }
 
-extract_and_read tag_after
+extract_and_read ${eco_name}_after
 $constrained_check
-report_corners tag_after
+report_corners ${eco_name}_after
 
 # ----------------------------------------------------------------------------
 # Paths through the patch
@@ -368,7 +374,7 @@ proc report_patch_paths {name} {
   return $kinds
 }
 
-set miss_kinds [report_patch_paths tag_paths]
+set miss_kinds [report_patch_paths ${eco_name}_paths]
 set misses [expr {[dict exists $miss_kinds setup] ? [dict get $miss_kinds setup] : 0}]
 incr misses [expr {[dict exists $miss_kinds hold] ? [dict get $miss_kinds hold] : 0}]
 puts "eco: $misses paths through the patch miss their margin"
@@ -467,16 +473,16 @@ if {$misses > 0} {
   }
   global_route -end_incremental
   puts "eco: repair: [dict size $touched] nets routed again"
-  flow_bounded_route $eco_route_limit -output_drc $out_dir/tag_repair_drc.rpt \
+  flow_bounded_route $eco_route_limit -output_drc $out_dir/${eco_name}_repair_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_layer -verbose 1
   set markers [flow_finish_route]
   if {$markers > 0} {
     error "eco: the route keeps $markers markers after repair"
   }
-  extract_and_read tag_repair
+  extract_and_read ${eco_name}_repair
   $constrained_check
-  report_corners tag_repair
-  set left [report_patch_paths tag_paths_repair]
+  report_corners ${eco_name}_repair
+  set left [report_patch_paths ${eco_name}_paths_repair]
   if {[dict size $left] > 0} {
     error "eco: paths through the patch still miss after repair: $left"
   }

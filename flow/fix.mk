@@ -30,7 +30,7 @@ $(FIX_TOP)/fix/igb_top.odb: $(SPARE_TOP_FINAL) $(FIX_SETTINGS) $(TOP_STAGE_INPUT
 
 $(FIX_TOP_FINAL): $(FIX_TOP)/fix/igb_top.odb flow/igb_top/final.tcl
 	mkdir -p $(@D)
-	env $(spare_top_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) \
+	env $(spare_top_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) SCAN_OFF_CHAIN='spare_*' \
 	  $(PNR_RUN) $(PNR_LOG) $(@D)/final.log flow/igb_top/final.tcl
 
 $(FIX_TOP)/final/igb_top.def $(FIX_TOP)/final/igb_top.v $(FIX_TOP)/final/igb_top.spef: $(FIX_TOP_FINAL) ;

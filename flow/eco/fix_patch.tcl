@@ -9,10 +9,20 @@
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set pairs [expr {[llength [lsearch -all -inline -glob [lmap inst [$block getInsts] {[[$inst getMaster] getName]}] fakeram_256x128]] / 2}]
+set banks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    incr banks
+  }
+}
+set pairs [expr {$banks / 2}]
 if {$pairs != 8} {
   error "fix: $pairs payload bank pairs, the patch is written for 8"
 }
+
+# Each gate ahead of a register aims at that register. The reset nets that
+# the gates take have loads all over the die, so the mean of their pins
+# would draw the gates away.
 
 # ----------------------------------------------------------------------------
 # Registers by name
@@ -173,11 +183,14 @@ proc reset_value_edit {name value} {
   incr ::edits
   set new  fix_d_$::edits
   if {$value} {
-    eco_add_cell fix_set_$::edits [usable OR2x2_ASAP7_75t_SL] [list A [$old getName] B [nearest_reset $flop 1] Y $new]
+    set cell fix_set_$::edits
+    eco_add_cell $cell [usable OR2x2_ASAP7_75t_SL] [list A [$old getName] B [nearest_reset $flop 1] Y $new]
   } else {
-    eco_add_cell fix_clear_$::edits [usable AND2x2_ASAP7_75t_SL] [list A [$old getName] B [nearest_reset $flop 0] Y $new]
+    set cell fix_clear_$::edits
+    eco_add_cell $cell [usable AND2x2_ASAP7_75t_SL] [list A [$old getName] B [nearest_reset $flop 0] Y $new]
   }
   eco_move_load [$flop getName] D [$old getName] $new
+  dict set ::eco_aims $cell [centre $flop]
 }
 
 proc pointer_edits {register_name queue width old new} {
@@ -216,6 +229,23 @@ for {set bit 0} {$bit < 8} {incr bit} {
 set pool0 [register "u_config.credit_pool\[0\]"]
 set reset_high [nearest_reset $pool0 1]
 
+# The byte test aims at the middle of the eight value registers, and the
+# select at the pool registers.
+set sum_x 0
+set sum_y 0
+for {set bit 0} {$bit < 8} {incr bit} {
+  lassign [centre [register "u_config.write_value\[$bit\]"]] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set value_centre [list [expr {$sum_x / 8}] [expr {$sum_y / 8}]]
+foreach cell {fix_pool_low fix_pool_high fix_pool_any} {
+  dict set ::eco_aims $cell $value_centre
+}
+foreach cell {fix_pool_load fix_pool_keep} {
+  dict set ::eco_aims $cell [centre $pool0]
+}
+
 eco_add_cell fix_pool_low   [usable AND4x1_ASAP7_75t_SL] [list A [lindex $value_qn 0] B [lindex $value_qn 1] C [lindex $value_qn 2] D [lindex $value_qn 3] Y fix_pool_low_zero]
 eco_add_cell fix_pool_high  [usable AND4x1_ASAP7_75t_SL] [list A [lindex $value_qn 4] B [lindex $value_qn 5] C [lindex $value_qn 6] D [lindex $value_qn 7] Y fix_pool_high_zero]
 eco_add_cell fix_pool_any   [usable NAND2x1_ASAP7_75t_SL] [list A fix_pool_low_zero B fix_pool_high_zero Y fix_pool_nonzero]
@@ -230,9 +260,12 @@ for {set bit 0} {$bit < 8} {incr bit} {
   eco_add_cell fix_pool_d_$bit [usable AO22x1_ASAP7_75t_SL] \
     [list A1 fix_pool_take A2 [$old getName] B1 fix_pool_hold B2 fix_pool_q_$bit Y fix_pool_d_$bit]
   eco_move_load [$flop getName] D [$old getName] fix_pool_d_$bit
+  dict set ::eco_aims fix_pool_q_$bit [centre $flop]
+  dict set ::eco_aims fix_pool_d_$bit [centre $flop]
 }
 
 set change [register u_config.pool_change]
 set old    [pin_net $change D]
 eco_add_cell fix_pool_change [usable AND2x2_ASAP7_75t_SL] [list A [$old getName] B fix_pool_nonzero Y fix_pool_change_d]
 eco_move_load [$change getName] D [$old getName] fix_pool_change_d
+dict set ::eco_aims fix_pool_change [centre $change]

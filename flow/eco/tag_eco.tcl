@@ -118,6 +118,10 @@ proc eco_remove_cell {name} {
 set ::eco_removed {}
 set ::eco_freed   {}
 
+# A patch may give a cell its aim, in database units, in place of the
+# mean of its pins.
+set ::eco_aims [dict create]
+
 source $::env(PATCH)
 
 # Nets left with no pin at all are removed.
@@ -153,7 +157,19 @@ proc pin_mean {inst placed} {
     }
     foreach other [$net getITerms] {
       set peer [$other getInst]
-      if {$peer eq $inst || ([lsearch -exact $::eco_cells $peer] >= 0 && ![dict exists $placed [$peer getName]])} {
+      if {$peer eq $inst} {
+        continue
+      }
+      # A new cell stands at the origin until it is placed, so its aim
+      # counts in its place, and one without an aim yet is left out.
+      if {[lsearch -exact $::eco_cells $peer] >= 0} {
+        if {![dict exists $placed [$peer getName]]} {
+          continue
+        }
+        lassign [dict get $placed [$peer getName]] peer_x peer_y
+        set sum_x [expr {$sum_x + $peer_x}]
+        set sum_y [expr {$sum_y + $peer_y}]
+        incr count
         continue
       }
       set box [$peer getBBox]
@@ -196,6 +212,9 @@ if {[llength $::eco_freed]} {
       }
     }
   }
+}
+dict for {name aim} $::eco_aims {
+  dict set placed $name $aim
 }
 foreach inst $::eco_cells {
   if {![dict exists $placed [$inst getName]]} {

@@ -162,6 +162,7 @@ eco-equiv-fails: $(ECO_KIT_LIB_STAMP)
 FIX_TOP_SYNTH_V     := build/fix/igb_top/synth/igb_top.v
 FIX_TOP_SYNTH_STAMP := build/fix/igb_top/synth/.inputs-$(call content_hash,$(FIX_RTL_INPUTS) $(TOP_SYNTH_INPUTS),)
 FIX_EQUIV_ROOT       = $(realpath build)/fix_equiv
+FIX_EQUIV_TOP_NET   ?= build/fix/igb_top/final/igb_top.v
 
 .PHONY: fix-synth-top fix-equiv-top-proof
 
@@ -180,13 +181,13 @@ $(FIX_TOP_SYNTH_STAMP): $(FIX_RTL_STAMP) $(KIT_LIB_STAMP)
 	touch $@
 
 # The ECO'd top against the fixed RTL, on the libraries of all flavours
-fix-equiv-top-proof: $(FIX_TOP_SYNTH_STAMP) $(FIX_TOP)/final/igb_top.v $(ECO_KIT_LIB_STAMP)
+fix-equiv-top-proof: $(FIX_TOP_SYNTH_STAMP) $(FIX_EQUIV_TOP_NET) $(ECO_KIT_LIB_STAMP)
 	rm -f $(FIX_EQUIV_ROOT)/igb_top/equiv.pass
 	$(MAKE) --no-print-directory $(FIX_EQUIV_ROOT)/igb_top/equiv.pass KIT_LIB=$(ECO_KIT_LIB)
 
 $(FIX_EQUIV_ROOT)/igb_top/equiv.pass: EQUIV_ROOT = $(FIX_EQUIV_ROOT)
 $(FIX_EQUIV_ROOT)/igb_top/equiv.pass:
-	$(call equiv_level,igb_top,$(FIX_TOP)/final/igb_top.v,$(dir $(FIX_TOP_SYNTH_V)),\
+	$(call equiv_level,igb_top,$(FIX_EQUIV_TOP_NET),$(dir $(FIX_TOP_SYNTH_V)),\
 	  core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 scan_clk,\
 	  fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,--blackbox igb_port,\
 	  $(FIX_COMMON_RTL) $(FIX_PORT_RTL) $(FIX_TOP_RTL),\

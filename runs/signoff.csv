@@ -29,6 +29,21 @@ igb_port_eco,setup_slack_ns,0.012074
 igb_port_eco,synth_cells,17128
 igb_port_eco,timed_endpoints,29450
 igb_port_eco,wire_length_um,142662
+igb_port_fix,bench_cycles,3378
+igb_port_fix,bench_egress_gbps,552.8
+igb_port_fix,cell_area_um2,4230.02
+igb_port_fix,core_area_um2,8119.89
+igb_port_fix,die_area_um2,8538.63
+igb_port_fix,excepted_endpoints,142
+igb_port_fix,exceptions,10
+igb_port_fix,hold_slack_ns,0.00982
+igb_port_fix,max_delays_ns,1.8889
+igb_port_fix,period_ns,0.8889
+igb_port_fix,power_mw,34.0717
+igb_port_fix,setup_slack_ns,0.013004
+igb_port_fix,synth_cells,17128
+igb_port_fix,timed_endpoints,29450
+igb_port_fix,wire_length_um,142929
 igb_port_spares,bench_cycles,3378
 igb_port_spares,bench_egress_gbps,552.7
 igb_port_spares,cell_area_um2,4230.02

@@ -250,7 +250,7 @@ Address Name              Type Reset        Function
 0       ID                RO   0x49474201   identification
 1       THRESHOLD_0       RW   192          class 0 threshold in cells, bits 8:0
 2       THRESHOLD_1       RW   224          class 1 threshold in cells, bits 8:0
-3       CREDIT_POOL       RW   32           credit pool size, bits 7:0
+3       CREDIT_POOL       RW   32           credit pool size, 1 to 255, bits 7:0
 4       ADMITTED          RO   0            frames given a forwarding descriptor
 5       DISCARDED         RO   0            frames given a discard descriptor
 6       NO_ROOM           RO   0            frames dropped for no free descriptor
@@ -264,7 +264,9 @@ listed read 0 and ignore writes. Bits above a register's field read 0 and
 ignore writes. A read of a partition address above 15 returns 0, and a
 write there is ignored. A write to CREDIT_POOL changes the free credits by
 the new size less the old one, so a smaller pool sends nothing until enough
-credits have returned.
+credits have returned. A write of 0 to CREDIT_POOL is ignored and leaves
+the pool as it was, because a pool of 0 would hold back every read
+response and so stop the configuration unit.
 
 5.3 Partition registers
 -----------------------

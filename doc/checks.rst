@@ -923,3 +923,66 @@ flops were kept off the chains (6,969 of 6,991 and 12,340 of 12,393 scan
 flops on a chain). The trial failed at the top with the four focus
 clusters, and on the partition with all 26 clusters in its first version,
 which made its edits before it started the incremental route.
+
+12 Checks of release 1.4
+========================
+
+12.1 Method
+-----------
+
+Release 1.4 changes the top's FIFO start pairs and its CREDIT_POOL write
+as an ECO on release 1.3's spare'd top (*Guingamp-IGB release 1.4*). The
+checks below cover what the ECO changes. ``make fix-checks`` runs them
+with the checks of sections 1 to 11 pointed at the ECO'd top and the
+spare'd partition, and ``make signoff`` runs it.
+
+``make fix-equiv-top`` proves the ECO'd routed netlist equal to release
+1.4's RTL (release 1.1's with ``eco/rtl.patch`` and ``eco/rtl_fix.patch``)
+in mode replace, on the libraries of all three flavours, with the
+synthesis of that RTL as hints. The ECO keeps each register whose reset
+value changes, and synthesis names a register's cell kind, which holds
+its reset value, after its RTL bit. In the proof's copy of the netlist
+alone, tools/equiv/register_kinds.tcl gives each register whose kind
+differs from the synthesis the synthesis's kind, and stops the proof
+unless exactly 58 registers are renamed.
+
+``make gating-compare`` compares the RTL against release 1.0 in lockstep
+(section 7). The start pairs move every cell to another bank pair, so for
+release 1.4 the release 1.0 copy takes the fixed RTL's FIFO control, grant
+loop and configuration unit, after the check has shown each of those
+three files equal in releases 1.0 and 1.3.
+
+``make line-rate-sweep`` runs the bench's ``line_rate`` over random clock
+combinations within 100 ppm and fails when any combination loses a frame
+or cannot be judged (tests/line_rate_sweep; run rx_drop_01).
+
+The spare check of section 11 runs on the ECO'd top against release
+1.2's DEF as before, since the ECO takes no spare.
+
+12.2 Results
+------------
+
+The results on the ECO'd top of run top_fix_01 are given below.
+
+=================================== ===========================================
+Check                               Result
+=================================== ===========================================
+``make fix-equiv-top``              equivalent, 58 registers renamed
+``make gating-compare``, 3 seeds    every port, SRAM access and word equal;
+                                    48,462 to 50,878 payload writes a seed
+spare check of the ECO'd top        PASS, 893 spares and ties as in release 1.3
+``make line-rate-sweep``, 40        fails: 3 of 40 combinations lose frames
+combinations                        (8 in all), 19 of 40 with 600-byte frames
+                                    and both thresholds at 511 (rx_drop_01)
+=================================== ===========================================
+
+12.3 Seen to fail
+-----------------
+
+The proof of the ECO'd top without the renaming ended without an answer
+(no relation between the registers, 10,731 points undecided), and
+register_kinds.tcl stopped it when told to expect 57. The lockstep
+comparison without the taken units failed at core cycle 132 on the
+accesses of payload pair 4, which release 1.0 writes five cycles later at
+the same row with other data. The sweep failed on the RTL from before the
+start pairs were spread (33 of 40 combinations, run rx_drop_01).

@@ -537,3 +537,74 @@ same routing trial at the top did not converge within the review's ten
 minutes with the stock router (14,914 violations, 47 of them on the
 trial's nets), so the pin access of the top's spares is neither shown nor
 ruled out; no static drop run was made for the review.
+
+6 Findings on the start pairs and pool write of release 1.4
+===========================================================
+
+The change of release 1.4 (*Guingamp-IGB specification*, sections 3.4,
+3.5, 3.9 and 11; *Guingamp-IGB interface*, section 5.2) was reviewed
+against the requirements in its RTL patch and in the ECO script that
+makes it on the routed top, working concrete cases through both. The
+review read the gate netlists and the Liberty files and ran no timing or
+simulation. The findings are listed below with the fix and the check or
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - At 12 banks (P = 6) the formula c * P/2 + 2p gave FIFOs 0 and 6
+       start pair 0, and FIFOs 1 and 7 start pair 3. Ports 0 and 3
+       receiving alike from reset then write the same pair in the same
+       cycles, as every port did before the change.
+     - moderate
+     - The partitions' spread is P div 4, so the starts are
+       (c * (P div 2) + p * (P div 4)) mod P. At 16 banks the starts are
+       those of the former formula, so the layout and the figures of run
+       rx_drop_01 stand. At 12 banks each class's four starts differ.
+     - The review's recomputation for P = 6 to 10. No 12-bank layout or
+       run was made.
+   * - F2
+     - 50 of the ECO's new gates stand ahead of the D pins of grant loop
+       registers, among them u_grant.head_plus1[32], the loop's worst
+       endpoint in run top_place_04. An OR2 in SLVT adds 25 to 32 ps at
+       SS against the top's +32.2 ps.
+     - moderate
+     - The ECO reports every path through its nets at SS and FF and
+       repairs its own cells where a path misses its margin, and the
+       sign-off times the ECO'd top.
+     - Run top_fix_01; the sign-off's timing checks.
+   * - F3
+     - Two gates of the ECO, NAND2xp5 and NOR2xp33, were of the kinds
+       that the flow does not use, and the NOR2xp33 drove eight gates.
+     - minor
+     - NAND2x1 and NOR2x1 in their place, and the script refuses any
+       master among the cells that the flow does not use.
+     - The ECO's log.
+   * - F4
+     - The formula wrote P/2, while 14 and 18 banks are accepted and the
+       RTL divides whole numbers. Section 3.5 called the pointers a cell
+       index, while they hold i + s.
+     - minor
+     - The formula uses div, and section 3.5 names the position.
+     - Reading of the specification.
+
+The review found no fault in these cases. With the new starts a FIFO is
+empty and full where it was, its level and lnk_above follow, a frame's end
+and a retire or trim load the head with its derived registers, a read of
+two cells across a row wraps to the next row, all 32P cells are used, and
+a core reset in mid-traffic brings head and tail back to the start
+together. With CREDIT_POOL lowered to 1 while 32 or 255 credits are out,
+the free count stays within its range and returns to 1, and since the pool
+is never 0 a queued read always finds a credit in the end. A write of 0
+with four reads queued changes neither the pool nor the count. The ECO's
+58 changed reset bits are those that synthesis gives for the patched RTL,
+each OR takes a reset net that is 1 in reset and each AND one that is 0,
+the affected registers are clocked without a gate, and scan shift does not
+use the new gates.

@@ -43,6 +43,14 @@ outlines, clock trees, scan chains and function are those of release 1.2,
 and the partition's abstract is byte-equal to release 1.2's. ``make
 spare-handoff`` gathers its hand-off set, with each level's list of
 spares, into build/handoff_spares and runs the checks of section 12 on it.
+Release 1.4 is an ECO on release 1.3's spare'd top (*Guingamp-IGB release
+1.4*): the top of run top_fix_01, judged by igb_top_fix, with release
+1.3's spare'd partition, judged again with release 1.4's bench by
+igb_port_fix. The partition's views and GDS are release 1.3's. The top's
+ports, pins, outline, clock tree, scan chains and spares are release
+1.3's, and its netlist holds 80 cells more. ``make fix-handoff`` gathers
+its hand-off set into build/handoff_fix and runs the checks of section 12
+on it.
 Figures of the final layouts are given by reference to the README's table
 of targets and results, which follows the layout.
 

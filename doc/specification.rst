@@ -276,16 +276,28 @@ earliest, and a header granted then is read in a + 5, after its write.
 ---------------------------------------------------
 
 Bank pair j is banks 2j and 2j + 1, which hold the two 128-bit halves of a
-cell. With P = PAYLOAD_BANKS / 2, cell i of FIFO q is placed as follows.
+cell. With P = PAYLOAD_BANKS / 2, FIFO q = 2p + c of partition p and class
+c starts at pair s, and its cell i is placed as follows.
 
 .. code-block:: text
 
-   pair = i mod P
-   row  = 32q + (i div P) mod 32          (i counted modulo 32P)
+   s    = (c * (P div 2) + p * (P div 4)) mod P
+   pair = (i + s) mod P
+   row  = 32q + ((i + s) div P) mod 32    (i counted modulo 32P)
 
 A FIFO holds 32P cells (256 cells, 8 KB, at 16 banks). Consecutive cells lie
 in different pairs, so the egress can read two cells of one queue in one
 cycle. Each bank does one read or one write per cycle.
+
+The start pairs keep FIFOs that fill at one rate apart. Partitions that
+receive alike from reset write on pairs a quarter of the pairs apart (two
+at 16 banks) rather than on one pair, where they would lose to each other
+cycle after cycle. The two classes of
+a partition start half the pairs apart, because the egress reads one class
+of a partition while that partition writes the next frame into the other,
+at about the same rate. With a common start the read pairs and the write
+pair advance in step and meet again and again. Section 11 gives the
+figures.
 
 A body cell in the ingress register in cycle m - 2 has bank cycle m. In
 m - 2 the scheduler compares its pair with the pairs of the grant made in
@@ -313,8 +325,8 @@ the crossbar missed setup by 188 ps at SS).
 3.5 Body FIFO control
 ---------------------
 
-Each FIFO keeps a head and a tail cell index modulo 32P with a wrap bit. The
-tail moves when a cell is placed and the head when the egress reads a cell
+Each FIFO keeps a head and a tail position, (i + s) mod 32P of section 3.4,
+with a wrap bit, and both start at s after reset. The tail moves when a cell is placed and the head when the egress reads a cell
 or retires a frame's cells. lnk_above[c] of partition p is registered, and
 is high while FIFO 2p + c holds more than THRESHOLD_c cells or more than 12
 of its 16 descriptors are in use. A write to THRESHOLD_c is compared from
@@ -428,7 +440,9 @@ every four cycles. Target 4 is the top's registers, held in this unit.
 Addresses that a target does not list read 0 and ignore writes. A read
 response waits in a four-entry queue for the grant loop. When the queue is
 full, the unit takes no request, and admission keeps the next configuration
-request in its register.
+request in its register. A response leaves only with a free credit, so a
+write of 0 to CREDIT_POOL is ignored. A pool of 0 would keep a full queue
+full, and the write that restores the pool could never be taken.
 
 4 Memories
 ==========
@@ -1126,10 +1140,26 @@ egress_gbps). The 5% between 569 and 540 Gb/s is left for credit and header
 stalls. Bank conflicts are kept off the egress because reads are granted
 ahead of writes, and a write waits at most two cycles.
 
-The payload banks have room for both streams. The egress reads two pairs a
-cycle and the ingress writes about two cells a cycle, about half of the
-eight pairs' accesses at 16 banks. At 12 banks the share rises to two
-thirds and conflict stalls rise with it.
+The payload banks have room for both streams on average. The egress reads
+two pairs a cycle and the ingress writes about two cells a cycle, about
+half of the eight pairs' accesses at 16 banks. At 12 banks the share rises
+to two thirds and conflict stalls rise with it.
+
+A single partition is served more thinly. It places at most one cell a
+cycle, and a write that loses its pair to a read or to another partition
+holds its link for that cycle, so the rx FIFO drains only while the cells
+of a frame, its header beats and its waits fit into the core cycles of its
+beats. The core side has 1.44 core cycles for each MAC beat, so frames
+are dropped at SOP once the waits outgrow the other 0.44, and a short
+frame, whose header beats weigh more, has less in hand. The start pairs of section 3.4 keep ports that
+receive alike from waiting on each other in step. In the bench's
+``line_rate`` run, three ports sending back-to-back 1,518-byte frames from
+reset, frames were dropped at SOP in 33 of 40 random clock combinations
+with a common start pair, and in 3 of 40 with the start pairs of section
+3.4, each time after 16 us or more. With 600-byte frames and both
+thresholds at 511, 19 of 40 combinations still dropped frames (run
+rx_drop_01). Below the thresholds, such losses at the rx FIFO are a known
+limit of the 16-bank payload, listed in the README.
 
 12 Decisions from the design review
 ===================================

@@ -130,7 +130,8 @@ fix-power-breakdown:
 # ----------------------------------------------------------------------------
 
 # The ECO'd top, with the cells that the ECO added marked against the
-# spare'd top.
+# spare'd top. The partition is release 1.3's, so none of its cells is
+# marked.
 .PHONY: fix-images
 
 fix-images:
@@ -138,8 +139,7 @@ fix-images:
 	  --lef $(CELL_LEFS) $(foreach m,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(m).lef) \
 	    $(SPARE_PORT_VIEWS)/igb_port.lef \
 	  --part-def $(SPARE_PORT)/final/igb_port.def --part-master igb_port \
-	  --base-def $(SPARE_TOP)/final/igb_top.def --part-base-def $(SPARE_PORT)/final/igb_port.def \
-	  --out doc/images/igb_top_fix_routed.png
+	  --base-def $(SPARE_TOP)/final/igb_top.def --out doc/images/igb_top_fix_routed.png
 
 # ----------------------------------------------------------------------------
 # Hand-off

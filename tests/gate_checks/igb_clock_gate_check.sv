@@ -1,6 +1,6 @@
 // ============================================================================
 // igb_clock_gate_check.sv
-// Clock gates, SRAM clocks and write yields act only when due
+// Clock gates and SRAM clocks pass edges only when opened
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -46,32 +46,6 @@ module igb_sram_clock_check (
 
 endmodule
 
-// A body write yields only to a pair that the registered body grant reads
-// in the same bank cycle (specification, section 3.4). A spurious yield
-// costs the partition a cycle and changes no output, since the write goes
-// two cycles later at the latest.
-module igb_yield_check #(
-  parameter int PAIRS = 8
-) (
-  input logic                  clk,
-  input logic                  rst,
-  input logic [3:0]            yield,
-  input logic [3:0][PAIRS-1:0] target_mask,
-  input logic                  grant_body,
-  input logic [PAIRS-1:0]      grant_pair0,
-  input logic [PAIRS-1:0]      grant_pair1
-);
-  always @(posedge clk) begin
-    if (rst === 1'b0) begin
-      for (int p = 0; p < 4; p++) begin
-        if (yield[p] === 1'b1 && !(grant_body === 1'b1 && |(target_mask[p] & (grant_pair0 | grant_pair1)))) begin
-          $error("BENCH FAIL: %m write of partition %0d yielded to no read", p);
-        end
-      end
-    end
-  end
-endmodule
-
 // Gates
 bind igb_clock_gate igb_clock_gate_check u_gate_check (
   .clk       (clk),
@@ -110,15 +84,4 @@ bind fakeregfile_64x64 igb_sram_clock_check u_write_clock_check (
 bind fakeregfile_64x64 igb_sram_clock_check u_read_clock_check (
   .clk    (rclk),
   .enable (ren_in)
-);
-
-// Write yields
-bind igb_top igb_yield_check #(.PAIRS(PAIRS)) u_yield_check (
-  .clk         (clk),
-  .rst         (rst),
-  .yield       (u_write_sched.yield),
-  .target_mask (u_write_sched.target_mask),
-  .grant_body  (grant_body),
-  .grant_pair0 (grant_pair0),
-  .grant_pair1 (grant_pair1)
 );

@@ -89,6 +89,21 @@ igb_top_eco,setup_slack_ns,0.03224
 igb_top_eco,synth_cells,38747
 igb_top_eco,timed_endpoints,59910
 igb_top_eco,wire_length_um,1.62488e+06
+igb_top_fix,bench_cycles,3378
+igb_top_fix,bench_egress_gbps,552.8
+igb_top_fix,cell_area_um2,9440.21
+igb_top_fix,core_area_um2,102681
+igb_top_fix,die_area_um2,102681
+igb_top_fix,excepted_endpoints,40
+igb_top_fix,exceptions,8
+igb_top_fix,hold_slack_ns,0.004785
+igb_top_fix,max_delays_ns,1.8889
+igb_top_fix,period_ns,0.8889
+igb_top_fix,power_mw,346.242
+igb_top_fix,setup_slack_ns,0.032038
+igb_top_fix,synth_cells,38736
+igb_top_fix,timed_endpoints,59910
+igb_top_fix,wire_length_um,1.62611e+06
 igb_top_spares,bench_cycles,3378
 igb_top_spares,bench_egress_gbps,552.7
 igb_top_spares,cell_area_um2,9433.19

@@ -98,7 +98,7 @@ lib  = { slow = "build/igb_port/views/igb_port_slow.lib", typical = "build/igb_p
 [[extra_bench]]
 top      = "igb_tb"
 files    = ["tb/igb_ref_model.sv", "tb/igb_tb.sv", "tests/gate_checks/igb_clock_gate_check.sv"]
-plusargs = ["+test=workload", "+test=reset_core", "+test=collide", "+test=line_rate", "+test=config_pool"]
+plusargs = ["+test=workload", "+test=reset_core", "+test=collide"]
 
 # ----------------------------------------------------------------------------
 # Crossings

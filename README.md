@@ -12,106 +12,119 @@ against 800 Gb/s offered. A body whose class FIFO is above its threshold is
 trimmed, and its header goes forward alone with a trim flag, the original
 length and a recomputed FCS.
 
-![Routed top level](doc/images/igb_top_spares_routed.png)
+![Routed top level](doc/images/igb_top_fix_routed.png)
 
-The picture shows the routed top of release 1.3 (runs port_spare_01 and
-top_spare_01), drawn from its DEF by `make spare-images`
+The picture shows the routed top of release 1.4 (runs port_spare_01 and
+top_fix_01), drawn from its DEF by `make fix-images`
 (scripts/layout_picture.py) without wires or the supply mesh: the top's
 own standard cells in green, brighter where denser; the four partitions in
 orange outlines with their own cells in amber and their rx FIFO macros in
 blue, P0 and P1 on the west edge and P2 and P3 mirrored on the east edge;
 the sixteen payload banks in two rows of facing pairs, and above them the
 header store and the descriptor queue, in blue. The magenta marks are the
-spare cells and their tie cells that release 1.3 added, 893 at the top and
-334 in each partition. Release 1.2's picture is
-doc/images/igb_top_eco_routed.png and release 1.1's
-doc/images/igb_top_routed.png.
+80 cells that release 1.4's ECO added at the top, beside the grant loop,
+the FIFO control and the configuration unit. The pictures of earlier
+releases are listed in doc/images/README.rst.
 
-**Status.** Release 1.3 adds spare cells at both levels for a later fix
-in the metal layers alone, and changes no function (doc/release_1.3.rst).
-The spares are placed by a scripted stage (`flow/spare`) on release 1.2's
-routed databases, which `make signoff` rebuilds and holds to their hashes;
-each spare'd level has its own sign-off configuration
-(`signoff/igb_port_spares.toml`, `signoff/igb_top_spares.toml`). `make
-signoff` on a fresh clone of 91fa85d (run clean_signoff_06) gave SIGNOFF
-PASS for igb_port_spares (30 passed) and igb_top_spares (31 passed), with
-all 16 own checks passing and the spare'd DEFs byte-equal to the working
-runs'.
-On the same checkout `signoff run --release` gave SIGNOFF PASS for
-igb_port_spares and SIGNOFF FAIL for igb_top_spares on its mutant draw
-alone (release_05): by the design's own bench, which binds at a release,
-25 of 30 are caught (83.3% against 85%), with the same five survivors as
-releases 1.1 and 1.2, so release 1.3 stands as they do, with the top's
-mutant item pending under a reason starting 'tool:' (Pending below). `make
-spare-handoff` on that checkout built the hand-off set with each level's
-list of spares and passed its model, abstract and SDC checks.
-Release 1.2 (commit 9baf645, doc/release_1.2.rst) reads IEEE 802.1ad
-service tags, as an ECO on release 1.1's routed databases: SIGNOFF PASS
-for both ECO configurations in `make signoff` (clean_signoff_05) and with
-`--release` at the partition (release_03), and SIGNOFF FAIL at the top at
-a release on its mutant draw alone (release_04). Release 1.1 (commit
-e8c3ab0) stands the same way (clean_signoff_04, release_02), and release
-1.0 (commit 1a5f860) gave SIGNOFF PASS at both levels in both kinds of run
-(clean_signoff_03, release_01).
+**Status.** Release 1.4 (doc/release_1.4.rst) mends two faults of the
+top. The body FIFOs start on spread bank pairs, so that ports receiving
+alike from reset no longer drop frames at their rx FIFOs while every class
+FIFO is below its threshold, and a write of 0 to CREDIT_POOL is ignored,
+so that the configuration unit can no longer stop for good. The bench
+gains the runs `line_rate` and `config_pool`, which fail on release 1.3's
+RTL, and has its counter identities of release 1.1 back, so that a good
+frame cut at an rx FIFO fails every run. The change is an ECO on release
+1.3's routed top (flow/eco/fix_patch.tcl, run top_fix_01: 80 cells added,
+none removed, moved or resized), with the RTL and bench changes as
+patches after release 1.2's (`eco/rtl_fix.patch`, `eco/tb_fix.patch`);
+the partition is release 1.3's. Each level has its own sign-off
+configuration (`signoff/igb_port_fix.toml`, `signoff/igb_top_fix.toml`).
+`make signoff` on a fresh clone of fd0c7a1 (run clean_signoff_07) gave SIGNOFF PASS for igb_port_fix (30 passed) and SIGNOFF FAIL for igb_top_fix on its mutant item alone (30 passed), with all 17 own checks passing and both DEFs byte-equal to the working runs'. `make ci` on a fresh clone of c6b4973 passed all 10 steps. The design is therefore not signed off at the top. The top's mutant item is open in `signoff/pending`: the
+fixed RTL's new draw leaves five survivors (8, 23, 28, 29 and 31), 83.3%
+against 85% with the extra bench and 80.0% by the design's bench alone,
+and none of the five changes an output that the bench reads (Pending
+below). Frames can still be dropped at an rx FIFO below the thresholds in
+some clock combinations (Open below). Releases 1.3 (commit 2673235), 1.2
+(9baf645), 1.1 (e8c3ab0) and 1.0 (1a5f860) stay buildable from their
+commits, and release 1.3's `make signoff` is kept as `make
+signoff-release-1.3`.
 
 ## Targets and results
 
-The table gives each figure of release 1.3 (the spare'd layouts of runs
-port_spare_01 and top_spare_01, commit 91fa85d) first, then those of
-release 1.2 (runs port_eco_01 and top_eco_01, commit 9baf645), release 1.1
-(runs port_route_05 and top_route_16, commit e8c3ab0) and release 1.0
-(runs port_route_04 and top_route_15, commit 1a5f860) in parentheses, in
-that order. "Sign-off" marks a figure read by the sign-off command: for
-1.3 in `make signoff` on a fresh clone of 91fa85d (run clean_signoff_06,
-configurations igb_port_spares and igb_top_spares), for 1.2 in
-clean_signoff_05, for 1.1 in clean_signoff_04 and for 1.0 in
-clean_signoff_03. The others come from the flow's own extraction or the
-project's own checks in the same run (`make spare-checks` for 1.3). A
-figure that a release did not change is given once with "same".
+The table gives each figure of release 1.4 (the partition of run
+port_spare_01 and the ECO'd top of run top_fix_01, commit c6b4973) first, then
+those of release 1.3 (runs port_spare_01 and top_spare_01, commit
+91fa85d), release 1.2 (runs port_eco_01 and top_eco_01, commit 9baf645),
+release 1.1 (runs port_route_05 and top_route_16, commit e8c3ab0) and
+release 1.0 (runs port_route_04 and top_route_15, commit 1a5f860) in
+parentheses, in that order. "Sign-off" marks a figure read by the
+sign-off command: for 1.4 in `make signoff` on a fresh clone of fd0c7a1 (run clean_signoff_07) (configurations igb_port_fix
+and igb_top_fix), for 1.3 in `make signoff` on a fresh clone of 91fa85d
+(run clean_signoff_06), for 1.2 in clean_signoff_05, for 1.1 in
+clean_signoff_04 and for 1.0 in clean_signoff_03. The others come from
+the flow's own extraction or the project's own checks in the same run
+(`make fix-checks` for 1.4). A figure that a release did not change is
+given once with "same".
 The SRAMs have typical-only timing views, so every timing figure through
 them rests on those views and is an estimate in that respect.
 
-| Target | Limit | igb_port, 1.3 (1.2; 1.1; 1.0) | igb_top, 1.3 (1.2; 1.1; 1.0) |
+| Target | Limit | igb_port, 1.4 (1.3; 1.2; 1.1; 1.0) | igb_top, 1.4 (1.3; 1.2; 1.1; 1.0) |
 |---|---|---|---|
-| Clock | 1.125 GHz, 888.9 ps | setup +13.0 ps at SS, sign-off (+12.1; +13.0; +23.5) | setup +32.2 ps at SS, +157.1 ps at TT, +194.3 ps at FF, sign-off (same; same; +26.7, +198.2, +254.6) |
-| Hold, SS, TT and FF | 0 | +9.8 ps at FF (func), +10.6 ps (shift), sign-off (+9.7, +10.5; same; +4.7, +7.3) | +4.8 ps at FF in both modes, sign-off (same; same; +4.4) |
-| Flat timing through the hierarchy | setup and hold met, both modes | | func setup +21.8 ps at SS, hold +5.8 ps at FF; shift hold +20.4 ps at SS, +5.8 ps at FF (+20.5, +5.8, +20.4, +5.8; same; +18.4, +5.1, +18.0, +5.1) |
-| Slew and load | Liberty and SDC limits | worst slew 269.7 ps against 320, sign-off (same; 269.6; 200.7) | worst slew 315.4 ps against 320, every load within limit, both modes, sign-off (315.6; same; 301) |
+| Clock | 1.125 GHz, 888.9 ps | setup +13.0 ps at SS, sign-off (same; +12.1; +13.0; +23.5) | setup +32.0 ps at SS, +157.0 ps at TT, +194.2 ps at FF, sign-off (+32.2, +157.1, +194.3; same; same; +26.7, +198.2, +254.6) |
+| Hold, SS, TT and FF | 0 | +9.8 ps at FF (func), +10.6 ps (shift), sign-off (same; +9.7, +10.5; same; +4.7, +7.3) | +4.8 ps at FF in both modes, sign-off (same; same; same; +4.4) |
+| Flat timing through the hierarchy | setup and hold met, both modes | | func setup +21.8 ps at SS, hold +5.8 ps at FF; shift hold +20.4 ps at SS, +5.8 ps at FF (same; +20.5, +5.8, +20.4, +5.8; same; +18.4, +5.1, +18.0, +5.1) |
+| Slew and load | Liberty and SDC limits | worst slew 269.7 ps against 320, sign-off (same; same; 269.6; 200.7) | worst slew 315.4 ps against 320, every load within limit, both modes, sign-off (same; 315.6; same; 301) |
 | Uncertainty | setup 27 ps, hold 8 ps | in the SDC, sdc check passes | in the SDC, sdc check passes |
 | MAC input delay | 45% of 1.28 ns | 600 ps at the partition pin | 576 ps, sdc check passes |
 | Fabric output delay | 50% of 888.9 ps | | 444 ps, sdc check passes |
 | Credit input delay | 45% of 888.9 ps | | 400 ps, sdc check passes |
-| core_clk insertion | 595 ps at partition flops, 380 ps to the pin, 215 ps inside | 193.1 ps inside at SS (same; 192.1; 191.1) | 278.5 ps to the pin, 450.5 ps in all at SS (same; 278.5, 449.5; 259.0, 436.3; doc/skew_schedule.rst) |
-| rx_clk insertion | 350 ps, 100 ps to the pin, 250 ps inside | 184.0 ps inside at SS (same; same; 179.0) | 64.7 to 65.2 ps to the pin, 239.0 ps in all at SS (same; same; 63.9, 235.9) |
-| Skew outside scheduled groups | 80 ps in a partition, 100 ps through the hierarchy | 13.6 ps at SS, 12.3 ps at FF (same; 12.6, 12.3; 13.0, 14.0) | 43.0 ps at SS, 32.8 ps at FF through the hierarchy (same; same; 42.2, 36.5) |
-| Scheduled offsets | within 20 ps of target at SS and FF, 150 ps at most | FIFO macros -75.3 ps at SS (target -80), -38.4 ps at FF (target -45) (-75.2, -38.4; same; -74.5, -44.8) | 21 macros -82.1 ps at SS, -41.7 ps at FF (-82.0, -41.6; same; -61.4, -33.3) |
-| Hold buffers | 8% of cell area in a partition, 10% at the top | 5.09%, spares counted apart (5.13%; 5.13%; 5.13%) | 6.17% (6.23%; 6.23%; 5.88%; doc/hold_buffers.rst) |
-| SLVT share | 25% of cells | 0.03% (same; same; 0%) | 11.45% (11.58%; 11.59%; 12.22%) |
+| core_clk insertion | 595 ps at partition flops, 380 ps to the pin, 215 ps inside | 193.1 ps inside at SS (same; same; 192.1; 191.1) | 278.5 ps to the pin, 450.5 ps in all at SS (same; same; 278.5, 449.5; 259.0, 436.3; doc/skew_schedule.rst) |
+| rx_clk insertion | 350 ps, 100 ps to the pin, 250 ps inside | 184.0 ps inside at SS (same; same; same; 179.0) | 64.7 to 65.2 ps to the pin, 239.0 ps in all at SS (same; same; same; 63.9, 235.9) |
+| Skew outside scheduled groups | 80 ps in a partition, 100 ps through the hierarchy | 13.6 ps at SS, 12.3 ps at FF (same; same; 12.6, 12.3; 13.0, 14.0) | 43.0 ps at SS, 32.8 ps at FF through the hierarchy (same; same; same; 42.2, 36.5) |
+| Scheduled offsets | within 20 ps of target at SS and FF, 150 ps at most | FIFO macros -75.3 ps at SS (target -80), -38.4 ps at FF (target -45) (same; -75.2, -38.4; same; -74.5, -44.8) | 21 macros -82.1 ps at SS, -41.7 ps at FF (same; -82.0, -41.6; same; -61.4, -33.3) |
+| Hold buffers | 8% of cell area in a partition, 10% at the top | 5.09%, spares counted apart (same; 5.13%; 5.13%; 5.13%) | 6.17% (same; 6.23%; 6.23%; 5.88%; doc/hold_buffers.rst) |
+| SLVT share | 25% of cells | 0.03% (same; same; same; 0%) | 11.53% (11.45%; 11.58%; 11.59%; 12.22%) |
 | Partition outline | 2:1, 53% starting utilization, 8,539 um2 | 65.34 x 130.68 um, 8,538.6 um2, 53.3% planned, 64.4% final | |
 | Top outline | 102,681 um2 | | 362.88 x 282.96 um, 102,681 um2 |
 | Top channels | 12 um | | 5.40 to 7.56 um (make check-floorplan-top) |
-| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | VDD 0.306%, VSS 0.336%, sign-off (same; same; 0.403%, 0.442%) | VDD 1.39%, VSS 1.50%, sign-off (same; same; 1.49%, 2.17%) |
-| Power, goal of 1.1 | 40.0 mW partition, 405.0 mW top | 33.97 mW on the workload run at TT, sign-off (33.93; 33.92; 42.48) | 345.51 mW on the workload run at TT, sign-off (345.29; 345.28; 436.40) |
-| Cell area, goal of 1.1 | 4,250 um2 partition, 9,500 um2 top | 4,230.0 um2, sign-off (4,193.6; 4,192.9; 4,249.9) | 9,433.2 um2, sign-off (9,337.3; 9,336.8; 10,328.5) |
-| Spares, plan of 1.3 | spares and ties of the plan, none removed, moved or resized | 308 spares and 26 ties in 26 clusters, 36.45 um2, 1.48% of cells; 0 removed, resized, moved; 77 nets rerouted, sign-off; reach 24.35 um against 27 (make spare-check) | 823 spares and 70 ties in 70 clusters, 95.86 um2, 1.49% of cells; 0 removed, resized, moved; 404 nets rerouted, sign-off; reach 37.58 um against 45 |
-| ECO, goals of 1.2 | at most 100 cells added, none moved | (1.2: 14 added, 5 removed, 0 resized, 0 moved, 39 nets rerouted) | (1.2: 12 added, 7 removed, 0 resized, 0 moved, 40 nets rerouted) |
-| Throughput | 540 Gb/s | 552.7 Gb/s, workload run (bench) (same; same; same) | same run |
-| Cells | about 116,000 placed in all | 22,955 placed (22,621; 22,612; 23,144) | 60,910 placed at the top, 152,730 in all (60,017, 150,501; 60,012, 150,460; 61,634, 154,210) |
+| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | VDD 0.306%, VSS 0.336%, sign-off (same; same; same; 0.403%, 0.442%) | VDD 1.39%, VSS 1.51%, sign-off (1.39%, 1.50%; same; same; 1.49%, 2.17%) |
+| Power, goal of 1.1 | 40.0 mW partition, 405.0 mW top | 34.07 mW on the workload run at TT, sign-off (33.97; 33.93; 33.92; 42.48) | 346.24 mW on the workload run at TT, sign-off (345.51; 345.29; 345.28; 436.40) |
+| Cell area, goal of 1.1 | 4,250 um2 partition, 9,500 um2 top | 4,230.0 um2, sign-off (same; 4,193.6; 4,192.9; 4,249.9) | 9,440.2 um2, sign-off (9,433.2; 9,337.3; 9,336.8; 10,328.5) |
+| Spares, plan of 1.3 | spares and ties of the plan, none removed, moved or resized | as in 1.3, the same layout: 308 spares and 26 ties in 26 clusters, 36.45 um2, 1.48% of cells; 0 removed, resized, moved; 77 nets rerouted, sign-off; reach 24.35 um against 27 (make spare-check) | as in 1.3, none taken by the ECO: 823 spares and 70 ties in 70 clusters, 95.86 um2; reach 37.58 um against 45 (make fix-spare-check-top) |
+| ECO, goals of 1.2 | at most 100 cells added, none moved | (1.2: 14 added, 5 removed, 0 resized, 0 moved, 39 nets rerouted) | 1.4: 80 added, 0 removed, resized or moved, 465 nets rerouted, sign-off (1.2: 12 added, 7 removed, 0 resized, 0 moved, 40 nets rerouted) |
+| Throughput | 540 Gb/s | 552.8 Gb/s, workload run (bench) (552.7; same; same; same) | same run |
+| Cells | about 116,000 placed in all | 22,955 placed (same; 22,621; 22,612; 23,144) | 60,990 placed at the top, 152,810 in all (60,910, 152,730; 60,017, 150,501; 60,012, 150,460; 61,634, 154,210) |
 | Macros | 37 | 4 fakeregfile_64x64 | 16 + 4 + 1 |
-| Coverage | 90% lines and branches | 100% and 100% with the patched bench (same; 99.7%, 99.3%; 99.7%, 99.4%) | 99.6% and 99.5% (same; 99.6%, 99.2%; same) |
-| Mutants | 85%, control 70% | 93.3%, 85.0%, also at a release (same; 93.3%, 85.0%; 90.0%, 85.0%) | 86.7% (26 of 30), 85.0% (17 of 20), sign-off, with the extra bench; by the design's bench alone 83.3% (25 of 30), **missed** at a release (release_05) (1.2 and 1.1: 83.3% at a release, **missed**; 1.0: 86.7%, 85.0% in both) |
+| Coverage | 90% lines and branches | 100% and 100% with the bench of 1.4 (same; same; 99.7%, 99.3%; 99.7%, 99.4%) | 99.6% and 99.5% (same; same; 99.6%, 99.2%; same) |
+| Mutants | 85%, control 70% | 93.3%, 85.0%, sign-off (same, also at a release; same; 93.3%, 85.0%; 90.0%, 85.0%) | 83.3% (25 of 30), 85.0% (17 of 20) with the extra bench, **missed**, sign-off; 80.0% by the design's bench alone, a new draw of the fixed RTL (1.3: 86.7% with the extra bench, 83.3% alone, **missed** at a release; 1.2 and 1.1 the same; 1.0: 86.7%, 85.0% in both) |
 | Route | no faults | 0 | 0 router markers, lvs passes, sign-off |
 | DRC | no class beyond a stock block's | 0, sign-off (36 of 98 windows) | 0, sign-off (sampled windows) |
-| Sign-off verdict | SIGNOFF PASS | 1.3: PASS in `make signoff` on a fresh clone of 91fa85d (clean_signoff_06) and with `--release` (release_05); 1.2: PASS in `make signoff` (clean_signoff_05) and with `--release` (release_03); 1.1 and 1.0: PASS in both | 1.3: PASS in `make signoff` on a fresh clone of 91fa85d (clean_signoff_06); `--release` **FAIL** on mutants alone (release_05); 1.2: PASS, `--release` **FAIL** on mutants alone (release_04); 1.1: PASS, `--release` **FAIL** on mutants alone (release_02); 1.0: PASS in both on 1a5f860 |
+| Sign-off verdict | SIGNOFF PASS | 1.4: PASS in `make signoff` on a fresh clone of fd0c7a1 (clean_signoff_07); 1.3: PASS in `make signoff` (clean_signoff_06) and with `--release` (release_05); 1.2: PASS in `make signoff` (clean_signoff_05) and with `--release` (release_03); 1.1 and 1.0: PASS in both | 1.4: **FAIL** in `make signoff` on a fresh clone of fd0c7a1 on mutants alone (clean_signoff_07); 1.3: PASS in `make signoff` (clean_signoff_06), `--release` **FAIL** on mutants alone (release_05); 1.2: PASS, `--release` **FAIL** on mutants alone (release_04); 1.1: PASS, `--release` **FAIL** on mutants alone (release_02); 1.0: PASS in both on 1a5f860 |
 
 ## Closed and open
 
-The figures below come from 91fa85d (run clean_signoff_06, pulled to
-2673235 for its record row) and the release runs on that checkout
-(release_05) for release 1.3, and from the runs named for the earlier
-releases.
+The figures below come from fd0c7a1 (run clean_signoff_07, pulled to aff8d7b for the top's record rows) and the working runs top_fix_01 and rx_drop_01 for release 1.4, from 91fa85d
+(run clean_signoff_06) and the release runs on that checkout (release_05)
+for release 1.3, and from the runs named for the earlier releases.
 
 Closed:
+- Release 1.4's change and ECO (doc/release_1.4.rst): the body FIFOs'
+  start pairs (specification, section 3.4) and the ignored write of 0 to
+  CREDIT_POOL (interface, section 5.2), made by a scripted ECO on release
+  1.3's routed top with 80 cells added and none removed, moved or resized;
+  the ECO'd top proved equal to the fixed RTL by the project's own proof
+  and the sign-off's equiv check; the new runs `line_rate` and
+  `config_pool` and the restored counter identities pass on the fixed RTL
+  in both simulators, every clock set, random starts and the runs with
+  plusargs, and fail on release 1.3's; the goals of release 1.1 hold
+  (34.07 mW and 4,230.0 um2 in the partition, 346.24 mW and 9,440.2 um2
+  at the top).
+- The interface settles a cut frame against a runt, the counters of a
+  frame with several conditions, BYTES of a cut frame, TRIMS and
+  TOP_TRIMS of a discarded frame, what a counter read covers, the bits
+  above a field, RX_DROPS around rx_rst_n_N, fab_tx_valid in core reset
+  and how the cycles after a reset release are counted (interface,
+  sections 3.2, 5.1 to 5.3 and 7).
 - Release 1.3's spares (doc/release_1.3.rst): 26 clusters in the
   partition and 70 at the top, placed by a scripted stage on release 1.2's
   routed databases with no cell of release 1.2 removed, moved or resized,
@@ -141,45 +154,65 @@ Closed:
   top at 345.29 mW and 9,337.3 um2 (405.0 mW and 9,500 um2).
 - The reviews: of the architecture and plan (design review, sections 1 and
   2), of release 1.1's clock gates (section 3, P1 to P8), of release
-  1.2's change and ECO plan (section 4, E1 to E13) and of release 1.3's
-  spare plan (section 5, S1 to S6), each finding with its fix and run.
+  1.2's change and ECO plan (section 4, E1 to E13), of release 1.3's
+  spare plan (section 5, S1 to S6) and of release 1.4's change and ECO
+  (section 6, F1 to F4), each finding with its fix and run.
 - Specification, interface, design review, integration notes, skew
   schedule and hold-buffer tables in `doc/`, and two Murphi models of the
   egress protocol and grant pipeline (`make model`), which pass and catch
   their faulty variants.
-- A self-checking testbench with a reference model, locked, whose runs
-  pass in Verilator and in the four-state simulator, and its release 1.2
-  patch with the service tag runs.
+- A self-checking testbench with a reference model, whose runs pass in
+  Verilator and in the four-state simulator, its release 1.2 patch with
+  the service tag runs and its release 1.4 patch with `line_rate`,
+  `config_pool` and the counter identities of release 1.1.
 - Flat timing across the hierarchy in both modes at SS and FF, the skew
   schedule, the hold-buffer shares, the four-state reset check, the scan
-  shift checks of both levels (the spare flops held off every chain) and
-  the floorplan checks, on the spare'd layouts (`make spare-checks`).
+  shift checks of both levels (the spare flops held off every chain), the
+  floorplan checks and the spare check, on the ECO'd top and the spare'd
+  partition (`make fix-checks`).
 - Equivalence: each level's synthesized netlist against its RTL (`make
   equiv-port`, `make equiv-top`); each ECO'd netlist against the patched
   RTL and, register by register, against its synthesized netlist, and not
   equivalent to release 1.1's on exactly the registers that the tag decode
   feeds (project checks, section 9); each spare'd netlist against the
-  patched RTL (`make spare-equiv-port`, `make spare-equiv-top`).
-- `make ci` on a fresh clone of a209863 with an empty HOME: 11 steps
-  passed, in 20 minutes 35 seconds beside two sign-off runs (release_05).
-  The new step runs the lock and design checks of the two spare
-  configurations, whose bench is that of the ECO configurations on the
-  same design description, which the step before it runs.
+  patched RTL (`make spare-equiv-port`, `make spare-equiv-top`); the
+  ECO'd top against the fixed RTL (`make fix-equiv-top`, project checks,
+  section 12).
+- `make ci` on a fresh clone of c6b4973 with an empty HOME: 10 steps passed, in 19 minutes 22 seconds beside a sign-off run. The step for release 1.4 runs the lock, design and bench checks of igb_port_fix and igb_top_fix on the patched sources, in place of those of releases 1.2 and 1.3.
 
-Pending (open at a release):
+Pending:
 
 | Item | Reason |
 |---|---|
-| igb_top_spares:mutants:all | tool: release 1.2's row, on the same RTL and bench: at a release the design's own bench catches 25 of the top's 30 (83.3%, bar 85%; release_05), with the same five survivors 8, 14, 28, 29 and 31. Survivor 14, the test pin of the write gate of the rx FIFO's SRAM 3 tied high, changes no output by the project's own proof (`make survivor-proof`, which passed in clean_signoff_06), but the sign-off's proof gives no verdict within its CPU limit of 20 s. The spares change no RTL, so the draw and its survivors are release 1.2's. |
-| igb_top_eco:mutants:all | tool: at a release the design's own bench catches 25 of the top's 30 (83.3%, bar 85%; release_04). Survivor 14, the test pin of the write gate of the rx FIFO's SRAM 3 tied high, changes no output of the rx FIFO under any inputs by the project's own proof (`make survivor-proof`, project checks, section 8, passed on the release checkout), but the sign-off's proof, which would replace it, gives no verdict on the flat top within its CPU limit of 20 s, which patience does not raise, and its set-aside rule does not take it. The other four are within the four survivors that the bar allows: a byte of the partition's body mask that the egress masks again, an FCS bit in a cut frame's status, `lnk_last` on a beat that the top does not read, and a body beat with no reservation since reset (patched tb/README.rst, section 3.3; no port shows them in the twelve runs, by simulation, not by proof). With 14 replaced, the verdict would rest on a new draw that no run shows. Attempts: the review's cases added to the bench (commit b4c7427), a check sought from the specification for each survivor, and the extra bench (tests/gate_checks), which catches 14 in ordinary runs only (86.7%). |
-| igb_top:mutants:all | tool: release 1.1's row (run release_02; project checks, section 8). Tried again with `--release` on a fresh clone of e8c3ab0 (release_04): the same five survivors and 83.3%, survivor 13's proof again without a verdict within the sign-off's CPU limit of 20 s. |
+| igb_top_fix:mutants:all | In `signoff/pending`. The fixed RTL gives the top a new draw, of which the ordinary sign-off catches 25 of 30 (83.3%, bar 85%) with the extra bench and 24 (80.0%) by the design's bench alone, which binds at a release. Survivors 8 (a byte of the partition's body mask that the egress masks again), 28 (an FCS bit in a cut frame's status), 29 (a body beat with no reservation since reset) and 31 (`lnk_last` on a beat that the top does not read) are release 1.3's, which no port shows (release 1.2's tb/README.rst, section 3.3). Survivor 23 makes the write scheduler see a read of pair 2 when no body grant is made, so writes there yield to no read and go two cycles later at the latest, which changes no output. A check of the extra bench that fails such a yield caught it on the RTL, but could not be built into the sign-off's flattened mutants, and was taken out again (commit 9c33931). |
+| igb_top_spares:mutants:all | tool: release 1.3's row, at a release 83.3% by the design's bench with survivors 8, 14, 28, 29 and 31 (release_05); survivor 14's proof gives no verdict within the sign-off's CPU limit of 20 s, while the project's own proof (`make survivor-proof`) shows it changes no output. Release 1.4 replaces this configuration. |
+| igb_top_eco:mutants:all | tool: release 1.2's row, the same draw and survivors at a release (release_04). |
+| igb_top:mutants:all | tool: release 1.1's row (runs release_02 and release_04). |
 
-The rows stand here and not in `signoff/pending`: the ordinary runs pass
-the item with the extra bench, and the sign-off fails a pending row under
-which nothing fails (seen on a scratch row), so a row there would fail
-`make signoff` and `make ci`.
+The rows of releases 1.1 to 1.3 stand here and not in `signoff/pending`,
+since their ordinary runs pass the item and the sign-off fails a pending
+row under which nothing fails.
 
 Open:
+- Frames can still be dropped at an rx FIFO while every class FIFO is
+  below its threshold. Over 40 random clock combinations within 100 ppm,
+  `line_rate` lost frames in 3 (8 frames, 16 us or more into the run),
+  against 33 before the change, and with 600-byte frames and both
+  thresholds at 511 in 19 (79 frames), against 21 (run rx_drop_01;
+  `make line-rate-sweep`). The bench's own clock sets all pass. A
+  partition places one cell a cycle, and a write that waits for a read or
+  another partition holds its link, so three ports at line rate leave the
+  core side little in hand, the less the shorter the frames
+  (specification, section 11).
+- The release runs (`signoff run --release`) and `make fix-handoff` were
+  not run for release 1.4, for want of time in the session; the ordinary
+  sign-off already fails the top's mutant item (Pending).
+- At 12 banks the start pairs are distinct within each class, but no
+  12-bank layout or run was made (design review, F1).
+- A layout of both levels anew from the changed RTL came out over release
+  1.1's area goals (4,276.4 um2 in the partition and 9,707.6 um2 at the
+  top before spares, against 4,250 and 9,500) with 1 ps of setup at the
+  top; its cause was not looked into (run route_17).
 - A metal-only use of several of the top's spare clusters at once is not
   shown: in the trial (`make spare-trial-top`) one cluster routed clean,
   but the four focus clusters at once left 2,266 markers after the
@@ -206,7 +239,7 @@ Open:
 - A level's GDS stream is not byte for byte the same when made again, and
   the top's sign-off counts a partition only with a run on the same GDS:
   a partition's GDS must not be made again after its sign-off.
-- The cell total: about 152,700 placed cells (60,910 at the top, 22,955 in
+- The cell total: about 152,800 placed cells (60,990 at the top, 22,955 in
   each partition, spares included) against about 116,000 (specification,
   section 10.1).
   PAYLOAD_BANKS stays at 16 (run synth_01).
@@ -227,12 +260,12 @@ Open:
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `port/` the partition, `top/` the top |
 | `tb/` | testbench, reference model, behavioural macro models |
-| `tests/` | the four-state reset check, the scan shift check, the lockstep comparison of the clock gates against release 1.0, the clock gate checks of the extra bench, the survivor proof and the bad DEFs of the spare check |
+| `tests/` | the four-state reset check, the scan shift check, the lockstep comparison of the clock gates against release 1.0, the clock gate checks of the extra bench, the survivor proof, the bad DEFs of the spare check and the sweep of `line_rate` over clock combinations |
 | `model/` | Murphi models of the egress protocol and the grant pipeline |
 | `constraints/` | SDC per level and mode (func, shift) |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and views, one Tcl script per stage; `flow/eco/` the service tag ECO of release 1.2; `flow/spare/` the spare stage of release 1.3 and its trial |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and views, one Tcl script per stage; `flow/eco/` the ECO engine, the service tag ECO of release 1.2 and the start pair and pool write ECO of release 1.4 (`fix_patch.tcl`, run by `flow/fix.mk`); `flow/spare/` the spare stage of release 1.3 and its trial |
 | `scripts/` | the project's own layout checks (floorplan and scan targets, clock targets, the spare check) and the power breakdown |
-| `eco/` | the RTL and bench patches of release 1.2 and the hashes of release 1.1's and release 1.2's DEFs |
+| `eco/` | the RTL and bench patches of releases 1.2 and 1.4, and the hashes of release 1.1's and release 1.2's DEFs |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
 | `doc/` | specification, interface, design review, protocol models, checks, integration notes |
@@ -251,26 +284,26 @@ its stage checks, equivalence of that netlist against the RTL, the early
 constraint and tap checks of both levels, the floorplan and scan target
 checks, the lockstep comparison of the RTL against release 1.0 (`make
 gating-compare`) and the equivalence proof of the top's surviving clock
-gate mutant (`make survivor-proof`), applies the ECO's patches in `eco/`
-to a clean copy and runs the lock, design and bench checks of both ECO
-configurations, runs the lock and design checks of both spare
-configurations, and ends with a line of passed and failed steps.
-`.ci/run` installs what it needs and calls it. `make help` lists the
-other targets: `make sim` runs the testbench, `make model` the Murphi
-models (outside CI), `make final-port` and `make signoff-port` build and
-judge the partition, `make signoff` rebuilds release 1.1's layouts and
-both tag ECO stages, checks their DEF hashes, runs the spare stage of both
-levels (`make spare-stage`), judges both spare configurations and runs
-the project's own checks on the spare'd layouts (about 153 minutes from a clean
-checkout in run clean_signoff_06, most of it the top's sign-off), `make
-spare-handoff` gathers each spare'd level's GDS, LEF, Liberty views,
-netlist, SPEF, SDCs and list of spares into `build/handoff_spares` after
-checking the partition's views, and checks the SDCs that it wrote, `make
-spare-trial` routes a metal-only use of the spares in a scratch copy,
-`make signoff-release-1.2` with `make eco-handoff`, and `make
-signoff-release-1.1` with `make handoff`, do the same for the earlier
-releases, and `make doc-images`, `make eco-images` and `make spare-images`
-draw the README's pictures from the final DEFs.
+gate mutant (`make survivor-proof`), applies the patches in `eco/` to a
+clean copy and runs the lock, design and bench checks of release 1.4's
+configurations on the patched sources, and ends with a line of passed
+and failed steps. `.ci/run` installs what it needs and calls it. `make
+help` lists the other targets: `make sim` runs release 1.1's testbench
+and `make sim-fix` release 1.4's (with `sim-fix-poppy`,
+`sim-fix-clocks`, `sim-fix-random` and `sim-fix-args`), `make model` the
+Murphi models (outside CI), `make signoff` rebuilds release 1.1's layouts
+and both tag ECO stages, checks their DEF hashes, runs the spare stage of
+both levels and the ECO of release 1.4 on the spare'd top, judges
+igb_port_fix and igb_top_fix and runs the project's own checks (`make
+fix-checks`; about 152 minutes from a clean checkout in run clean_signoff_07, most of it the top's sign-off), `make fix-handoff` gathers each level's
+GDS, LEF, Liberty views, netlist, SPEF, SDCs and list of spares into
+`build/handoff_fix` after checking the views, `make line-rate-sweep` runs
+`line_rate` over random clock combinations, `make signoff-release-1.3`,
+`make signoff-release-1.2` and `make signoff-release-1.1` (with `make
+spare-handoff`, `make eco-handoff` and `make handoff`) do the same for
+the earlier releases, and `make doc-images`, `make eco-images`, `make
+spare-images` and `make fix-images` draw the pictures from the final
+DEFs.
 
 The project needs the ASAP7 kit and its platform under `$FLOW_HOME`, the
 `signoff` command, which is the project's sign-off (only SIGNOFF PASS is

@@ -26,47 +26,52 @@ header store and the descriptor queue, in blue. The magenta marks are the
 the FIFO control and the configuration unit. The pictures of earlier
 releases are listed in doc/images/README.rst.
 
-**Status.** Release 1.4 (doc/release_1.4.rst) mends two faults of the
-top. The body FIFOs start on spread bank pairs, so that ports receiving
-alike from reset no longer drop frames at their rx FIFOs while every class
-FIFO is below its threshold, and a write of 0 to CREDIT_POOL is ignored,
-so that the configuration unit can no longer stop for good. The bench
-gains the runs `line_rate` and `config_pool`, which fail on release 1.3's
-RTL, and has its counter identities of release 1.1 back, so that a good
-frame cut at an rx FIFO fails every run. The change is an ECO on release
-1.3's routed top (flow/eco/fix_patch.tcl, run top_fix_01: 80 cells added,
-none removed, moved or resized), with the RTL and bench changes as
-patches after release 1.2's (`eco/rtl_fix.patch`, `eco/tb_fix.patch`);
-the partition is release 1.3's. Each level has its own sign-off
-configuration (`signoff/igb_port_fix.toml`, `signoff/igb_top_fix.toml`).
-`make signoff` on a fresh clone of fd0c7a1 (run clean_signoff_07) gave SIGNOFF PASS for igb_port_fix (30 passed) and SIGNOFF FAIL for igb_top_fix on its mutant item alone (30 passed), with all 17 own checks passing and both DEFs byte-equal to the working runs'. `make ci` on a fresh clone of c6b4973 passed all 10 steps. The design is therefore not signed off at the top. The top's mutant item is open in `signoff/pending`: the
-fixed RTL's new draw leaves five survivors (8, 23, 28, 29 and 31), 83.3%
-against 85% with the extra bench and 80.0% by the design's bench alone,
-and none of the five changes an output that the bench reads (Pending
-below). Frames can still be dropped at an rx FIFO below the thresholds in
-some clock combinations (Open below). Releases 1.3 (commit 2673235), 1.2
-(9baf645), 1.1 (e8c3ab0) and 1.0 (1a5f860) stay buildable from their
-commits, and release 1.3's `make signoff` is kept as `make
-signoff-release-1.3`.
+**Status.** Release 1.4 (doc/release_1.4.rst) mends two faults of the top.
+The body FIFOs start on spread bank pairs, so that ports receiving alike
+from reset no longer drop frames at their rx FIFOs while every class FIFO
+is below its threshold, and a write of 0 to CREDIT_POOL is ignored, so
+that the configuration unit can no longer stop for good. The bench gains
+the runs `line_rate` and `config_pool`, which fail on release 1.3's RTL,
+and has its counter identities of release 1.1 back, so that a good frame
+cut at an rx FIFO fails every run. The change is an ECO on release 1.3's
+routed top (flow/eco/fix_patch.tcl, run top_fix_01: 80 cells added, none
+removed, moved or resized), with the RTL and bench changes as patches
+after release 1.2's (`eco/rtl_fix.patch`, `eco/tb_fix.patch`); the
+partition is release 1.3's. Each level has its own sign-off configuration
+(`signoff/igb_port_fix.toml`, `signoff/igb_top_fix.toml`). `make signoff`
+on a fresh clone of fd0c7a1 (run clean_signoff_07) gave SIGNOFF PASS for
+igb_port_fix (30 passed) and SIGNOFF FAIL for igb_top_fix on its mutant
+item alone (30 passed), with all 17 own checks passing and both DEFs
+byte-equal to the working runs'. `make ci` on a fresh clone of c6b4973
+passed all 10 steps. The design is therefore not signed off at the top.
+The top's mutant item is open in `signoff/pending`: the fixed RTL's new
+draw leaves five survivors (8, 23, 28, 29 and 31), 83.3% against 85% with
+the extra bench and 80.0% by the design's bench alone, and none of the
+five changes an output that the bench reads (Pending below). Frames can
+still be dropped at an rx FIFO below the thresholds in some clock
+combinations (Open below). Releases 1.3 (commit 2673235), 1.2 (9baf645),
+1.1 (e8c3ab0) and 1.0 (1a5f860) stay buildable from their commits, and
+release 1.3's `make signoff` is kept as `make signoff-release-1.3`.
 
 ## Targets and results
 
 The table gives each figure of release 1.4 (the partition of run
-port_spare_01 and the ECO'd top of run top_fix_01, commit c6b4973) first, then
-those of release 1.3 (runs port_spare_01 and top_spare_01, commit
-91fa85d), release 1.2 (runs port_eco_01 and top_eco_01, commit 9baf645),
-release 1.1 (runs port_route_05 and top_route_16, commit e8c3ab0) and
-release 1.0 (runs port_route_04 and top_route_15, commit 1a5f860) in
-parentheses, in that order. "Sign-off" marks a figure read by the
-sign-off command: for 1.4 in `make signoff` on a fresh clone of fd0c7a1 (run clean_signoff_07) (configurations igb_port_fix
-and igb_top_fix), for 1.3 in `make signoff` on a fresh clone of 91fa85d
-(run clean_signoff_06), for 1.2 in clean_signoff_05, for 1.1 in
-clean_signoff_04 and for 1.0 in clean_signoff_03. The others come from
-the flow's own extraction or the project's own checks in the same run
-(`make fix-checks` for 1.4). A figure that a release did not change is
-given once with "same".
-The SRAMs have typical-only timing views, so every timing figure through
-them rests on those views and is an estimate in that respect.
+port_spare_01 and the ECO'd top of run top_fix_01, built by commit
+fd0c7a1) first, then those of release 1.3 (runs port_spare_01 and
+top_spare_01, commit 91fa85d), release 1.2 (runs port_eco_01 and
+top_eco_01, commit 9baf645), release 1.1 (runs port_route_05 and
+top_route_16, commit e8c3ab0) and release 1.0 (runs port_route_04 and
+top_route_15, commit 1a5f860) in parentheses, in that order. "Sign-off"
+marks a figure read by the sign-off command: for 1.4 in `make signoff` on
+a fresh clone of fd0c7a1 (run clean_signoff_07, configurations
+igb_port_fix and igb_top_fix), for 1.3 in `make signoff` on a fresh clone
+of 91fa85d (run clean_signoff_06), for 1.2 in clean_signoff_05, for 1.1 in
+clean_signoff_04 and for 1.0 in clean_signoff_03. The others come from the
+flow's own extraction or the project's own checks in the same run (`make
+fix-checks` for 1.4). A figure that a release did not change is given once
+with "same". The SRAMs have typical-only timing views, so every timing
+figure through them rests on those views and is an estimate in that
+respect.
 
 | Target | Limit | igb_port, 1.4 (1.3; 1.2; 1.1; 1.0) | igb_top, 1.4 (1.3; 1.2; 1.1; 1.0) |
 |---|---|---|---|

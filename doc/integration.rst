@@ -528,6 +528,18 @@ against its GDS on 711 pins, and the hand-off SDC against its source with
 a difference of 0.000 ps at every endpoint. The set holds each level's
 list of spares (section 14).
 
+12.6 Release 1.4
+----------------
+
+``make fix-handoff`` on the checkout of run clean_signoff_07 passed all
+three checks: the partition's model against flat timing on 2,644 pins
+with worst differences of -3.2 ps (setup) and +2.6 ps (hold) at SS and
+none over 12 ps, the abstract against its GDS on 711 pins, and the
+hand-off SDC against its source with a difference of 0.000 ps at every
+endpoint. The partition's views are release 1.3's, and the set holds the
+ECO'd top's GDS, LEF, Liberty views, netlist, SPEF and SDCs with each
+level's list of spares.
+
 13 Known limits of this release
 ===============================
 

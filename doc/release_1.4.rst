@@ -167,8 +167,10 @@ fixed top. The mutant draw of the top is new, since the RTL changed.
   extra bench that caught survivor 23 on the RTL could not be built into
   the sign-off's flattened mutants and was taken out again. The item
   stands in signoff/pending.
-* The release runs (``signoff run --release``) and ``make fix-handoff``
-  were not run for this release.
+* The release runs (``signoff run --release``) were not run for this
+  release. ``make fix-handoff`` on the checkout of clean_signoff_07 built
+  the hand-off set and passed its model, abstract and SDC checks
+  (*Guingamp-IGB integration notes*, section 12.6).
 * At 12 banks the start pairs are distinct within each class, but no
   12-bank layout or run was made (design review, F1).
 * The limits of releases 1.1 to 1.3 stand (README, Closed and open).

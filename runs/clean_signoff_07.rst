@@ -82,8 +82,10 @@ the changed units taken in (3 seeds), the survivor proof, flat timing in
 both modes, the skew schedule and the hold buffer shares, whose generated
 tables came out equal to the committed ones, and the power breakdown.
 
-4 Not run
-=========
+4 Hand-off and what was not run
+===============================
 
-The release runs (``--release``) and ``make fix-handoff`` were not run on
-this checkout.
+``make fix-handoff`` on this checkout, pulled to f837d6c, built the
+hand-off set and passed the model check (2,644 pins, worst -3.2 ps setup
+and +2.6 ps hold at SS, none over 12 ps), the abstract check (711 pins)
+and the SDC check. The release runs (``--release``) were not run.

@@ -209,9 +209,11 @@ Open:
   another partition holds its link, so three ports at line rate leave the
   core side little in hand, the less the shorter the frames
   (specification, section 11).
-- The release runs (`signoff run --release`) and `make fix-handoff` were
-  not run for release 1.4, for want of time in the session; the ordinary
-  sign-off already fails the top's mutant item (Pending).
+- The release runs (`signoff run --release`) were not run for release
+  1.4, for want of time in the session; the ordinary sign-off already
+  fails the top's mutant item (Pending). `make fix-handoff` on the
+  checkout of clean_signoff_07 built the hand-off set and passed its
+  model, abstract and SDC checks (integration notes, section 12.6).
 - At 12 banks the start pairs are distinct within each class, but no
   12-bank layout or run was made (design review, F1).
 - A layout of both levels anew from the changed RTL came out over release
@@ -291,24 +293,24 @@ checks, the lockstep comparison of the RTL against release 1.0 (`make
 gating-compare`) and the equivalence proof of the top's surviving clock
 gate mutant (`make survivor-proof`), applies the patches in `eco/` to a
 clean copy and runs the lock, design and bench checks of release 1.4's
-configurations on the patched sources, and ends with a line of passed
-and failed steps. `.ci/run` installs what it needs and calls it. `make
-help` lists the other targets: `make sim` runs release 1.1's testbench
-and `make sim-fix` release 1.4's (with `sim-fix-poppy`,
-`sim-fix-clocks`, `sim-fix-random` and `sim-fix-args`), `make model` the
-Murphi models (outside CI), `make signoff` rebuilds release 1.1's layouts
-and both tag ECO stages, checks their DEF hashes, runs the spare stage of
-both levels and the ECO of release 1.4 on the spare'd top, judges
-igb_port_fix and igb_top_fix and runs the project's own checks (`make
-fix-checks`; about 152 minutes from a clean checkout in run clean_signoff_07, most of it the top's sign-off), `make fix-handoff` gathers each level's
-GDS, LEF, Liberty views, netlist, SPEF, SDCs and list of spares into
-`build/handoff_fix` after checking the views, `make line-rate-sweep` runs
-`line_rate` over random clock combinations, `make signoff-release-1.3`,
-`make signoff-release-1.2` and `make signoff-release-1.1` (with `make
-spare-handoff`, `make eco-handoff` and `make handoff`) do the same for
-the earlier releases, and `make doc-images`, `make eco-images`, `make
-spare-images` and `make fix-images` draw the pictures from the final
-DEFs.
+configurations on the patched sources, and ends with a line of passed and
+failed steps. `.ci/run` installs what it needs and calls it. `make help`
+lists the other targets: `make sim` runs release 1.1's testbench and `make
+sim-fix` release 1.4's (with `sim-fix-poppy`, `sim-fix-clocks`,
+`sim-fix-random` and `sim-fix-args`), `make model` the Murphi models
+(outside CI), `make signoff` rebuilds release 1.1's layouts and both tag
+ECO stages, checks their DEF hashes, runs the spare stage of both levels
+and the ECO of release 1.4 on the spare'd top, judges igb_port_fix and
+igb_top_fix and runs the project's own checks (`make fix-checks`; about
+152 minutes from a clean checkout in run clean_signoff_07, most of it the
+top's sign-off), `make fix-handoff` gathers each level's GDS, LEF, Liberty
+views, netlist, SPEF, SDCs and list of spares into `build/handoff_fix` and
+checks the views and SDCs, `make line-rate-sweep` runs `line_rate` over
+random clock combinations, `make signoff-release-1.3`, `make
+signoff-release-1.2` and `make signoff-release-1.1` (with `make
+spare-handoff`, `make eco-handoff` and `make handoff`) do the same for the
+earlier releases, and `make doc-images`, `make eco-images`, `make
+spare-images` and `make fix-images` draw the pictures from the final DEFs.
 
 The project needs the ASAP7 kit and its platform under `$FLOW_HOME`, the
 `signoff` command, which is the project's sign-off (only SIGNOFF PASS is

@@ -206,12 +206,12 @@ FIX_SIM_TESTS := $(ECO_SIM_TESTS) line_rate config_pool
 FIX_SIM_ARGS   = SIM_DIR=$(FIX_SIM_DIR) SIM_RTL_ALL="$(patsubst rtl/%,build/fix/src/rtl/%,$(SIM_RTL_ALL))" \
   SIM_BENCH="build/fix/src/tb/igb_ref_model.sv build/fix/src/tb/igb_tb.sv"
 
-.PHONY: sim-fix sim-fix-poppy sim-fix-clocks sim-fix-random sim-fix-args
+.PHONY: sim-fix sim-fix-four-state sim-fix-clocks sim-fix-random sim-fix-args
 
 sim-fix: fix-sources
 	@$(MAKE) --no-print-directory sim-verilator $(FIX_SIM_ARGS) SIM_TESTS="$(FIX_SIM_TESTS)"
 
-sim-fix-poppy: fix-sources
+sim-fix-four-state: fix-sources
 	@$(MAKE) --no-print-directory sim-poppy $(FIX_SIM_ARGS) SIM_TESTS="$(FIX_SIM_TESTS)"
 
 sim-fix-clocks: fix-sources

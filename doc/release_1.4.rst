@@ -104,7 +104,7 @@ Both fail on release 1.3's RTL and pass on release 1.4's, and the
 workload in the ``fifo_fill`` clock set fails there on MAC_ERRORS and
 passes here. Every run of the bench passes on release 1.4's RTL in both
 simulators, in the four clock sets, from random start states and with its
-plusargs (``make sim-fix``, ``sim-fix-poppy``, ``sim-fix-clocks``,
+plusargs (``make sim-fix``, ``sim-fix-four-state``, ``sim-fix-clocks``,
 ``sim-fix-random``, ``sim-fix-args``). The sign-off's bench lists join
 ``line_rate`` ahead of ``single_port_64`` and ``config_pool`` after the
 tag runs.

@@ -112,7 +112,7 @@
 -``sim-clocks`` and ``sim-args`` are in ``tools/sim.mk``.
 +(``+test=config+stag_class+stag_config+stag_edge+config_pool``), since
 +the command takes at most twelve runs. The simulator commands are in
-+``tools/sim.mk``, where ``sim-fix``, ``sim-fix-poppy``, ``sim-fix-clocks``,
++``tools/sim.mk``, where ``sim-fix``, ``sim-fix-four-state``, ``sim-fix-clocks``,
 +``sim-fix-random`` and ``sim-fix-args`` run this bench on release 1.4's
 +RTL.
  

@@ -296,7 +296,7 @@ clean copy and runs the lock, design and bench checks of release 1.4's
 configurations on the patched sources, and ends with a line of passed and
 failed steps. `.ci/run` installs what it needs and calls it. `make help`
 lists the other targets: `make sim` runs release 1.1's testbench and `make
-sim-fix` release 1.4's (with `sim-fix-poppy`, `sim-fix-clocks`,
+sim-fix` release 1.4's (with `sim-fix-four-state`, `sim-fix-clocks`,
 `sim-fix-random` and `sim-fix-args`), `make model` the Murphi models
 (outside CI), `make signoff` rebuilds release 1.1's layouts and both tag
 ECO stages, checks their DEF hashes, runs the spare stage of both levels

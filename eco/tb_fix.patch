@@ -47,7 +47,21 @@
  
  The specification does not say whether ADMITTED includes the frames that
  get a discard descriptor, so either pair of identities is accepted. Nor
-@@ -288,6 +292,17 @@
+@@ -224,9 +228,10 @@
+                  tagged request, and CLASS_MAP changed during traffic
+ credit           starvation, slow return and CREDIT_POOL lowered to 8 during traffic;
+                  the pool in force must be used up exactly
+-order            40 frames of eight cells, one at a time on port 1, while ports 0, 2
+-                 and 3 write 1,518-byte frames with a bad FCS; each first body flit
+-                 must follow its header in the next cycle; then 64-byte then
++order            40 frames of eight cells, one at a time on port 1 with every first
++                 body flit on bank pairs 2 and 3, while ports 0, 2 and 3 write
++                 1,518-byte frames with a bad FCS; each first body flit must
++                 follow its header in the next cycle; then 64-byte then
+                  1,518-byte frames in one class, header-only frames among long
+                  ones, trimmed frames followed by untrimmed ones; then a frame
+                  trimmed in the partition followed at once by a 256-byte frame of
+@@ -288,6 +293,17 @@
                   read must return the write before it, no request may appear at
                   egress or raise TRIMS, the first 16 of 24 such frames must appear
                   and NO_ROOM must rise by exactly 8
@@ -65,7 +79,7 @@
  ================ ===================================================================
  
  A frame queued at a release has its SOP sampled in the first rx cycle only
-@@ -302,8 +317,33 @@
+@@ -302,8 +318,33 @@
  stay there because credits are held back and two 1,518-byte frames on port
  3 use up the pool first.
  
@@ -101,7 +115,7 @@
  ``reset_core`` and also runs alone with more frames (section 4.2). The
  three ``stag_`` runs check the service tag of release 1.2 (*Guingamp-IGB
  interface*, sections 3.2, 3.3 and 5.1). Release 1.1 reads a service-tagged
-@@ -312,40 +352,33 @@
+@@ -312,40 +353,33 @@
  marks the request, fails ``stag_edge`` on the fields of a configuration
  response. Runs joined by '+' in one
  plusarg share one simulation, in order, with one final check
@@ -161,7 +175,7 @@
  
  =================================== =============================================
  Run                                 Check
-@@ -358,6 +391,15 @@
+@@ -358,6 +392,15 @@
                                      whole 32-bit count crosses.
  =================================== =============================================
  
@@ -411,7 +425,38 @@
      if (problem != "") fail(problem);
    endtask
  
-@@ -1711,6 +1725,171 @@
+@@ -1337,14 +1351,26 @@
+     note($sformatf("first body flit %0d cycles after its header on an idle link", sb.first_body_gap[7]));
+   endtask
+ 
++  // Bank pairs at the design's 16 payload banks, and the start pair of
++  // FIFO 2p + c (specification, section 3.4).
++  localparam int BENCH_PAIRS  = 8;
++  localparam int LATENCY_PAIR = 2;
++
++  function automatic int start_pair(int port, int cls);
++    return (cls * (BENCH_PAIRS / 2) + port * (BENCH_PAIRS / 4)) % BENCH_PAIRS;
++  endfunction
++
+   // Three ports write the cells of long frames with a bad FCS, which leave
+   // no flit, while port 1 sends frames one at a time on an idle link. Each
+-  // first body flit must follow its header in the next cycle. FIFO 2 starts
+-  // at cell 0, a two-cell frame moves its head to pair 2, and frames of
+-  // eight cells then keep every first flit on pairs 2 and 3.
++  // first body flit must follow its header in the next cycle. A lead frame
++  // of one to eight cells moves the head of FIFO 2 from its start pair to
++  // pair 2, and frames of eight cells then keep every first flit on pairs 2
++  // and 3.
+   task automatic latency_under_writes();
+     igb_frame frame;
+-    frame = make_frame(1, 128, 1'b1, 1, FRAME_GOOD);
++    int lead_cells;
++    lead_cells = (LATENCY_PAIR - start_pair(1, 0) + 2 * BENCH_PAIRS - 1) % BENCH_PAIRS + 1;
++    frame = make_frame(1, 64 + 32 * lead_cells, 1'b1, 1, FRAME_GOOD);
+     queue_frame(frame, 30);
+     for (int i = 0; i < 30; i++) begin
+       for (int p = 0; p < 4; p++) begin
+@@ -1711,6 +1737,171 @@
    endtask
  
    // ==========================================================================
@@ -583,7 +628,7 @@
    // Service tag helpers
    // ==========================================================================
  
-@@ -2419,6 +2598,8 @@
+@@ -2419,6 +2610,8 @@
        "reset_rx":        run_reset_rx();
        "reset_min":       run_reset_min();
        "collide":         run_collide();

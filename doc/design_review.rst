@@ -568,8 +568,11 @@ run that covers each.
        (c * (P div 2) + p * (P div 4)) mod P. At 16 banks the starts are
        those of the former formula, so the layout and the figures of run
        rx_drop_01 stand. At 12 banks each class's four starts differ.
-     - The review's recomputation for P = 6 to 10. No 12-bank layout or
-       run was made.
+     - The review's recomputation for P = 6 to 10, and the bench's runs
+       with the top at 12 banks (run bank12_01), in which every run that
+       reads no threshold's reset value passes except ``workload``,
+       ``line_rate`` and ``trim``, which fall short of line rate or lose
+       frames at an rx FIFO there. No 12-bank layout was made.
    * - F2
      - 50 of the ECO's new gates stand ahead of the D pins of grant loop
        registers, among them u_grant.head_plus1[32], the loop's worst

@@ -192,3 +192,7 @@ top_fix_01    fix ECO    +21.8    0.0       +5.8     not run  0        9440.2
 - top_fix_01.rst: the start pair and pool write ECO of release 1.4 on the
   spare'd top, its three attempts and its figures.
 - clean_signoff_07.rst: make signoff of release 1.4 on a fresh clone.
+- mutants_02.rst: the top's survivor 23 and the lead frame of run order,
+  which no longer read pair 2 under the spread start pairs; line_rate
+  with the mutant.
+- bank12_01.rst: the bench's runs with the top at 12 payload banks.

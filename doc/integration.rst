@@ -531,8 +531,8 @@ list of spares (section 14).
 12.6 Release 1.4
 ----------------
 
-``make fix-handoff`` on the checkout of run clean_signoff_07 passed all
-three checks: the partition's model against flat timing on 2,644 pins
+``make fix-handoff`` on the checkout of run clean_signoff_08 (run
+release_06) passed all three checks: the partition's model against flat timing on 2,644 pins
 with worst differences of -3.2 ps (setup) and +2.6 ps (hold) at SS and
 none over 12 ps, the abstract against its GDS on 711 pins, and the
 hand-off SDC against its source with a difference of 0.000 ps at every

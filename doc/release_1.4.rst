@@ -50,18 +50,21 @@ The verdicts are given below.
 =================================== ======================== ========================
 Run                                 igb_port_fix             igb_top_fix
 =================================== ======================== ========================
-``make signoff``, fresh clone of    SIGNOFF PASS, 30 passed  SIGNOFF FAIL, 30 passed,
-fd0c7a1 (run clean_signoff_07)                               failed: mutants
+``make signoff``, fresh clone of    SIGNOFF PASS, 30 passed  SIGNOFF PASS, 31 passed
+533567c (run clean_signoff_08)
+``signoff run --release``, same     SIGNOFF PASS, 30 passed  SIGNOFF FAIL, 30 passed,
+checkout (run release_06)                                    failed: mutants
 =================================== ======================== ========================
 
 All 17 of the project's own checks in ``make signoff`` passed. The
 rebuilt DEFs of releases 1.1 and 1.2 matched their hashes, and the
 spare'd partition's and the ECO'd top's DEFs equal those of the working
-runs byte for byte. The top's only failing item is its mutant draw, which
-is new since the RTL changed: 25 of 30 caught with the extra bench (83.3%
-against 85%) and 24 by the design's bench alone (80.0%). The item stands
-in signoff/pending (section 6), so release 1.4 is not signed off at the
-top. ``make ci`` on a fresh clone of c6b4973 passed all 10 steps.
+runs byte for byte. The top's mutant draw is new since the RTL changed:
+26 of 30 caught with the extra bench (86.7% against 85%) and 25 by the
+design's bench alone (83.3%), which is what a release judges, so the
+top's release run fails on that item alone (section 6). ``make
+fix-handoff`` on the same checkout passed its model, abstract and SDC
+checks, and ``make ci`` on a fresh clone of 533567c passed all 10 steps.
 
 3 The change
 ============
@@ -105,7 +108,12 @@ workload in the ``fifo_fill`` clock set fails there on MAC_ERRORS and
 passes here. Every run of the bench passes on release 1.4's RTL in both
 simulators, in the four clock sets, from random start states and with its
 plusargs (``make sim-fix``, ``sim-fix-four-state``, ``sim-fix-clocks``,
-``sim-fix-random``, ``sim-fix-args``). The sign-off's bench lists join
+``sim-fix-random``, ``sim-fix-args``). The lead frame of ``order``'s
+latency check takes its length from the start pair formula, so that the
+first body flits of that check read bank pairs 2 and 3 under the new
+start pairs too; the check fails on a copy of the RTL with the top's
+mutant 23, a read of pair 2 seen by the write scheduler when no body grant
+is made (run mutants_02). The sign-off's bench lists join
 ``line_rate`` ahead of ``single_port_64`` and ``config_pool`` after the
 tag runs.
 
@@ -114,7 +122,7 @@ tag runs.
 
 The table gives the sign-off's figures of release 1.3 (run
 clean_signoff_06) and of release 1.4 (the working runs of top_fix_01 and
-igb_port_fix, which run clean_signoff_07 repeated with the same figures), with the flat timing and hold buffer
+igb_port_fix, which run clean_signoff_08 repeated with the same figures), with the flat timing and hold buffer
 rows from the project's own checks and the SLVT row from the flow's
 final report.
 
@@ -139,7 +147,7 @@ hold buffers, share of cell area    5.09, 5.09%        6.17, 6.17%
 SLVT share                          0.03, 0.03%        11.45, 11.53%
 coverage, lines and branches        100, 100%          99.6, 99.5%
 mutants, all and control            93.3, 85.0%        86.7, 85.0% (1.3);
-                                                       83.3, 85.0% (1.4)
+                                                       86.7, 85.0% (1.4)
 throughput, workload run            552.7, 552.8 Gb/s  same run
 =================================== ================== ==================
 
@@ -160,17 +168,14 @@ fixed top. The mutant draw of the top is new, since the RTL changed.
   waits for a read or another port holds its link, so short frames at
   line rate on three ports leave the core side little in hand
   (specification, section 11). The bench's own clock sets all pass.
-* The top's mutant item fails the ordinary sign-off: 25 of 30 caught
-  (83.3% against 85%) with the extra bench, 24 (80.0%) by the design's
-  bench alone. The survivors are 8, 23, 28, 29 and 31, none of which
-  changes an output that the bench reads (README, Pending). A check of the
-  extra bench that caught survivor 23 on the RTL could not be built into
-  the sign-off's flattened mutants and was taken out again. The item
-  stands in signoff/pending.
-* The release runs (``signoff run --release``) were not run for this
-  release. ``make fix-handoff`` on the checkout of clean_signoff_07 built
-  the hand-off set and passed its model, abstract and SDC checks
-  (*Guingamp-IGB integration notes*, section 12.6).
-* At 12 banks the start pairs are distinct within each class, but no
-  12-bank layout or run was made (design review, F1).
+* At a release the top's mutant item fails: the design's bench alone
+  catches 25 of 30 (83.3% against 85%). Its survivors are 8, 14, 28, 29
+  and 31. Survivor 14, the test pin of an rx FIFO SRAM's write gate tied
+  high, changes power alone; the extra bench catches it in the ordinary
+  run, and the project's own proof shows that it changes no output, while
+  the sign-off's analysis, which would set it aside, ends without a
+  verdict (run release_06; README, Pending). No port shows the other four.
+* At 12 banks the start pairs are distinct within each class; the bench's
+  runs with the top at 12 banks fall short of line rate (run bank12_01),
+  and no 12-bank layout was made (design review, F1).
 * The limits of releases 1.1 to 1.3 stand (README, Closed and open).

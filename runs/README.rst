@@ -196,3 +196,9 @@ top_fix_01    fix ECO    +21.8    0.0       +5.8     not run  0        9440.2
   which no longer read pair 2 under the spread start pairs; line_rate
   with the mutant.
 - bank12_01.rst: the bench's runs with the top at 12 payload banks.
+- clean_signoff_08.rst: make signoff of release 1.4 on a fresh clone of
+  533567c, with run order's pair 2 check: SIGNOFF PASS at both levels, the
+  own checks pass.
+- release_06.rst: the release runs of release 1.4 (the top fails on its
+  mutant draw alone), make fix-handoff on the same checkout, and make ci
+  on a fresh clone.

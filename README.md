@@ -32,38 +32,38 @@ from reset no longer drop frames at their rx FIFOs while every class FIFO
 is below its threshold, and a write of 0 to CREDIT_POOL is ignored, so
 that the configuration unit can no longer stop for good. The bench gains
 the runs `line_rate` and `config_pool`, which fail on release 1.3's RTL,
-and has its counter identities of release 1.1 back, so that a good frame
-cut at an rx FIFO fails every run. The change is an ECO on release 1.3's
-routed top (flow/eco/fix_patch.tcl, run top_fix_01: 80 cells added, none
+has its counter identities of release 1.1 back, so that a good frame cut
+at an rx FIFO fails every run, and sizes the lead frame of `order`'s
+latency check from the start pairs, so that its first body flits read
+bank pairs 2 and 3 again. The change is an ECO on release 1.3's routed
+top (flow/eco/fix_patch.tcl, run top_fix_01: 80 cells added, none
 removed, moved or resized), with the RTL and bench changes as patches
 after release 1.2's (`eco/rtl_fix.patch`, `eco/tb_fix.patch`); the
 partition is release 1.3's. Each level has its own sign-off configuration
 (`signoff/igb_port_fix.toml`, `signoff/igb_top_fix.toml`). `make signoff`
-on a fresh clone of fd0c7a1 (run clean_signoff_07) gave SIGNOFF PASS for
-igb_port_fix (30 passed) and SIGNOFF FAIL for igb_top_fix on its mutant
-item alone (30 passed), with all 17 own checks passing and both DEFs
-byte-equal to the working runs'. `make ci` on a fresh clone of c6b4973
-passed all 10 steps. The design is therefore not signed off at the top.
-The top's mutant item is open in `signoff/pending`: the fixed RTL's new
-draw leaves five survivors (8, 23, 28, 29 and 31), 83.3% against 85% with
-the extra bench and 80.0% by the design's bench alone, and none of the
-five changes an output that the bench reads (Pending below). Frames can
-still be dropped at an rx FIFO below the thresholds in some clock
-combinations (Open below). Releases 1.3 (commit 2673235), 1.2 (9baf645),
-1.1 (e8c3ab0) and 1.0 (1a5f860) stay buildable from their commits, and
-release 1.3's `make signoff` is kept as `make signoff-release-1.3`.
+on a fresh clone of 533567c (run clean_signoff_08) gave SIGNOFF PASS for
+igb_port_fix (30 passed) and for igb_top_fix (31 passed), with all 17 own
+checks passing and both DEFs byte-equal to the working runs'. The release
+runs on the same checkout (run release_06) passed at the partition and
+failed at the top on its mutant item alone, where the design's bench by
+itself catches 25 of 30 (Pending below). `make ci` on a fresh clone of
+533567c passed all 10 steps. Frames can still be dropped at an rx FIFO
+below the thresholds in some clock combinations (Open below). Releases
+1.3 (commit 2673235), 1.2 (9baf645), 1.1 (e8c3ab0) and 1.0 (1a5f860) stay
+buildable from their commits, and release 1.3's `make signoff` is kept as
+`make signoff-release-1.3`.
 
 ## Targets and results
 
 The table gives each figure of release 1.4 (the partition of run
-port_spare_01 and the ECO'd top of run top_fix_01, built by commit
-fd0c7a1) first, then those of release 1.3 (runs port_spare_01 and
+port_spare_01 and the ECO'd top of run top_fix_01, built again by commit
+533567c) first, then those of release 1.3 (runs port_spare_01 and
 top_spare_01, commit 91fa85d), release 1.2 (runs port_eco_01 and
 top_eco_01, commit 9baf645), release 1.1 (runs port_route_05 and
 top_route_16, commit e8c3ab0) and release 1.0 (runs port_route_04 and
 top_route_15, commit 1a5f860) in parentheses, in that order. "Sign-off"
 marks a figure read by the sign-off command: for 1.4 in `make signoff` on
-a fresh clone of fd0c7a1 (run clean_signoff_07, configurations
+a fresh clone of 533567c (run clean_signoff_08, configurations
 igb_port_fix and igb_top_fix), for 1.3 in `make signoff` on a fresh clone
 of 91fa85d (run clean_signoff_06), for 1.2 in clean_signoff_05, for 1.1 in
 clean_signoff_04 and for 1.0 in clean_signoff_03. The others come from the
@@ -101,14 +101,16 @@ respect.
 | Cells | about 116,000 placed in all | 22,955 placed (same; 22,621; 22,612; 23,144) | 60,990 placed at the top, 152,810 in all (60,910, 152,730; 60,017, 150,501; 60,012, 150,460; 61,634, 154,210) |
 | Macros | 37 | 4 fakeregfile_64x64 | 16 + 4 + 1 |
 | Coverage | 90% lines and branches | 100% and 100% with the bench of 1.4 (same; same; 99.7%, 99.3%; 99.7%, 99.4%) | 99.6% and 99.5% (same; same; 99.6%, 99.2%; same) |
-| Mutants | 85%, control 70% | 93.3%, 85.0%, sign-off (same, also at a release; same; 93.3%, 85.0%; 90.0%, 85.0%) | 83.3% (25 of 30), 85.0% (17 of 20) with the extra bench, **missed**, sign-off; 80.0% by the design's bench alone, a new draw of the fixed RTL (1.3: 86.7% with the extra bench, 83.3% alone, **missed** at a release; 1.2 and 1.1 the same; 1.0: 86.7%, 85.0% in both) |
+| Mutants | 85%, control 70% | 93.3%, 85.0%, sign-off, also at a release (same; same; 93.3%, 85.0%; 90.0%, 85.0%) | 86.7% (26 of 30), 85.0% (17 of 20) with the extra bench, sign-off; 83.3% by the design's bench alone, **missed** at a release (release_06); a new draw of the fixed RTL (1.3: 86.7% with the extra bench, 83.3% alone, **missed** at a release; 1.2 and 1.1 the same; 1.0: 86.7%, 85.0% in both) |
 | Route | no faults | 0 | 0 router markers, lvs passes, sign-off |
 | DRC | no class beyond a stock block's | 0, sign-off (36 of 98 windows) | 0, sign-off (sampled windows) |
-| Sign-off verdict | SIGNOFF PASS | 1.4: PASS in `make signoff` on a fresh clone of fd0c7a1 (clean_signoff_07); 1.3: PASS in `make signoff` (clean_signoff_06) and with `--release` (release_05); 1.2: PASS in `make signoff` (clean_signoff_05) and with `--release` (release_03); 1.1 and 1.0: PASS in both | 1.4: **FAIL** in `make signoff` on a fresh clone of fd0c7a1 on mutants alone (clean_signoff_07); 1.3: PASS in `make signoff` (clean_signoff_06), `--release` **FAIL** on mutants alone (release_05); 1.2: PASS, `--release` **FAIL** on mutants alone (release_04); 1.1: PASS, `--release` **FAIL** on mutants alone (release_02); 1.0: PASS in both on 1a5f860 |
+| Sign-off verdict | SIGNOFF PASS | 1.4: PASS in `make signoff` on a fresh clone of 533567c (clean_signoff_08) and with `--release` (release_06); 1.3: PASS in `make signoff` (clean_signoff_06) and with `--release` (release_05); 1.2: PASS in `make signoff` (clean_signoff_05) and with `--release` (release_03); 1.1 and 1.0: PASS in both | 1.4: PASS in `make signoff` on a fresh clone of 533567c (clean_signoff_08), `--release` **FAIL** on mutants alone (release_06); 1.3: PASS in `make signoff` (clean_signoff_06), `--release` **FAIL** on mutants alone (release_05); 1.2: PASS, `--release` **FAIL** on mutants alone (release_04); 1.1: PASS, `--release` **FAIL** on mutants alone (release_02); 1.0: PASS in both on 1a5f860 |
 
 ## Closed and open
 
-The figures below come from fd0c7a1 (run clean_signoff_07, pulled to aff8d7b for the top's record rows) and the working runs top_fix_01 and rx_drop_01 for release 1.4, from 91fa85d
+The figures below come from 533567c (run clean_signoff_08 and the release
+runs and hand-off on its checkout, release_06) and the working runs
+top_fix_01, rx_drop_01, mutants_02 and bank12_01 for release 1.4, from 91fa85d
 (run clean_signoff_06) and the release runs on that checkout (release_05)
 for release 1.3, and from the runs named for the earlier releases.
 
@@ -123,7 +125,16 @@ Closed:
   in both simulators, every clock set, random starts and the runs with
   plusargs, and fail on release 1.3's; the goals of release 1.1 hold
   (34.07 mW and 4,230.0 um2 in the partition, 346.24 mW and 9,440.2 um2
-  at the top).
+  at the top); `make signoff` on a fresh clone of 533567c gives SIGNOFF
+  PASS for igb_port_fix and igb_top_fix with all 17 own checks passing
+  (clean_signoff_08), `--release` passes at the partition (release_06),
+  and `make fix-handoff` on the same checkout passed its model, abstract
+  and SDC checks (integration notes, section 12.6).
+- The top's survivor 23 of the fixed RTL's draw: run `order`'s latency
+  check had lost its reads of bank pair 2 when the start pairs moved, and
+  its lead frame now takes its length from the start pair formula; the
+  check fails on the mutant in 15 of 15 clock set and seed combinations
+  and passes on the design (run mutants_02).
 - The interface settles a cut frame against a runt, the counters of a
   frame with several conditions, BYTES of a cut frame, TRIMS and
   TOP_TRIMS of a discarded frame, what a counter read covers, the bits
@@ -183,20 +194,20 @@ Closed:
   patched RTL (`make spare-equiv-port`, `make spare-equiv-top`); the
   ECO'd top against the fixed RTL (`make fix-equiv-top`, project checks,
   section 12).
-- `make ci` on a fresh clone of c6b4973 with an empty HOME: 10 steps passed, in 19 minutes 22 seconds beside a sign-off run. The step for release 1.4 runs the lock, design and bench checks of igb_port_fix and igb_top_fix on the patched sources, in place of those of releases 1.2 and 1.3.
+- `make ci` on a fresh clone of 533567c with an empty HOME: 10 steps passed, in 17 minutes 33 seconds beside a sign-off run (release_06). The step for release 1.4 runs the lock, design and bench checks of igb_port_fix and igb_top_fix on the patched sources, in place of those of releases 1.2 and 1.3.
 
 Pending:
 
 | Item | Reason |
 |---|---|
-| igb_top_fix:mutants:all | In `signoff/pending`. The fixed RTL gives the top a new draw, of which the ordinary sign-off catches 25 of 30 (83.3%, bar 85%) with the extra bench and 24 (80.0%) by the design's bench alone, which binds at a release. Survivors 8 (a byte of the partition's body mask that the egress masks again), 28 (an FCS bit in a cut frame's status), 29 (a body beat with no reservation since reset) and 31 (`lnk_last` on a beat that the top does not read) are release 1.3's, which no port shows (release 1.2's tb/README.rst, section 3.3). Survivor 23 makes the write scheduler see a read of pair 2 when no body grant is made, so writes there yield to no read and go two cycles later at the latest, which changes no output. A check of the extra bench that fails such a yield caught it on the RTL, but could not be built into the sign-off's flattened mutants, and was taken out again (commit 9c33931). |
-| igb_top_spares:mutants:all | tool: release 1.3's row, at a release 83.3% by the design's bench with survivors 8, 14, 28, 29 and 31 (release_05); survivor 14's proof gives no verdict within the sign-off's CPU limit of 20 s, while the project's own proof (`make survivor-proof`) shows it changes no output. Release 1.4 replaces this configuration. |
-| igb_top_eco:mutants:all | tool: release 1.2's row, the same draw and survivors at a release (release_04). |
-| igb_top:mutants:all | tool: release 1.1's row (runs release_02 and release_04). |
+| igb_top_fix:mutants:all | tool: at a release only, where the design's bench alone counts: 83.3% (25 of 30, bar 85%) with survivors 8, 14, 28, 29 and 31 (release_06); the ordinary run passes the item (86.7%). Survivor 14 ties high the test pin of the write gate on partition 1's rx FIFO SRAM 3, which the sign-off's rule sets aside when its analysis ends; its proof left an empty log under the command's CPU limit of 20 s and the analysis stopped on "The network is combinational" with a miter output asserted in frame 0, while the project's own proof (`make survivor-proof`) shows that it changes no output. Survivors 8 (a byte of the partition's body mask that the egress masks again), 28 (an FCS bit in a cut frame's status), 29 (a body beat with no reservation since reset) and 31 (`lnk_last` on a beat that the top does not read) no port shows (release 1.2's tb/README.rst, section 3.3). |
+| igb_top_spares:mutants:all | tool: release 1.3's row, not run again after release_05; the same survivor 14 failed in the same way in release 1.4's release run (release_06); at a release 83.3% by the design's bench with survivors 8, 14, 28, 29 and 31 (release_05); survivor 14's proof gives no verdict within the sign-off's CPU limit of 20 s, while the project's own proof (`make survivor-proof`) shows it changes no output. Release 1.4 replaces this configuration. |
+| igb_top_eco:mutants:all | tool: release 1.2's row, the same draw and survivors at a release (release_04), not run again. |
+| igb_top:mutants:all | tool: release 1.1's row (runs release_02 and release_04), not run again; its survivor 13 is the same gate's mutant. |
 
-The rows of releases 1.1 to 1.3 stand here and not in `signoff/pending`,
-since their ordinary runs pass the item and the sign-off fails a pending
-row under which nothing fails.
+These rows stand here and not in `signoff/pending`, since their ordinary
+runs pass the item and the sign-off fails a pending row under which
+nothing fails; `signoff/pending` is empty.
 
 Open:
 - Frames can still be dropped at an rx FIFO while every class FIFO is
@@ -208,14 +219,18 @@ Open:
   partition places one cell a cycle, and a write that waits for a read or
   another partition holds its link, so three ports at line rate leave the
   core side little in hand, the less the shorter the frames
-  (specification, section 11).
-- The release runs (`signoff run --release`) were not run for release
-  1.4, for want of time in the session; the ordinary sign-off already
-  fails the top's mutant item (Pending). `make fix-handoff` on the
-  checkout of clean_signoff_07 built the hand-off set and passed its
-  model, abstract and SDC checks (integration notes, section 12.6).
-- At 12 banks the start pairs are distinct within each class, but no
-  12-bank layout or run was made (design review, F1).
+  (specification, section 11). The losses hang on the phases in which
+  writes and reads meet: a copy of the RTL with the top's mutant 23,
+  which adds waits on pair 2, lost frames in 1 of the 40 combinations at
+  600 bytes but in 8 at 1,518 bytes with both thresholds at 511, against
+  19 and 3 for the design (mutants_02). No fix of ECO size was found.
+- At a release the top's mutant item fails by the design's bench alone
+  (Pending, igb_top_fix:mutants:all).
+- At 12 banks the start pairs are distinct within each class, and the
+  bench's runs with the top at 12 banks pass but for four that expect the
+  16-bank threshold reset values and three that lose line rate or frames
+  (workload 529.7 Gb/s, line_rate 68 frames lost, trim; run bank12_01).
+  No 12-bank layout was made (design review, F1).
 - A layout of both levels anew from the changed RTL came out over release
   1.1's area goals (4,276.4 um2 in the partition and 9,707.6 um2 at the
   top before spares, against 4,250 and 9,500) with 1 ps of setup at the
@@ -302,7 +317,7 @@ sim-fix` release 1.4's (with `sim-fix-four-state`, `sim-fix-clocks`,
 ECO stages, checks their DEF hashes, runs the spare stage of both levels
 and the ECO of release 1.4 on the spare'd top, judges igb_port_fix and
 igb_top_fix and runs the project's own checks (`make fix-checks`; about
-152 minutes from a clean checkout in run clean_signoff_07, most of it the
+107 minutes from a clean checkout in run clean_signoff_08, most of it the
 top's sign-off), `make fix-handoff` gathers each level's GDS, LEF, Liberty
 views, netlist, SPEF, SDCs and list of spares into `build/handoff_fix` and
 checks the views and SDCs, `make line-rate-sweep` runs `line_rate` over

@@ -223,7 +223,11 @@ Open:
   writes and reads meet: a copy of the RTL with the top's mutant 23,
   which adds waits on pair 2, lost frames in 1 of the 40 combinations at
   600 bytes but in 8 at 1,518 bytes with both thresholds at 511, against
-  19 and 3 for the design (mutants_02). No fix of ECO size was found.
+  19 and 3 for the design (mutants_02). No fix of ECO size was found. By
+  reckoning, not tried: a body queue at the top that let header beats and
+  reservations pass a waiting write would leave a 600-byte frame about 10
+  core cycles in hand for waits rather than about 7, for a new layout of
+  the top.
 - At a release the top's mutant item fails by the design's bench alone
   (Pending, igb_top_fix:mutants:all).
 - At 12 banks the start pairs are distinct within each class, and the

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # sweep.py
-# line_rate over random clock combinations
+# line_rate runs over clock combinations
 # ============================================================================
 
 import argparse
@@ -18,10 +18,20 @@ RX_NOMINAL = 1.28
 RX_TOLERANCE = 100e-6
 OWN_PLUSARGS = ("+test=", "+seed=", "+clocks=", "+period_ns=", "+rx_period_ns_", "+rx_phase_ns_")
 
+# frame length, thresholds, idle port and traffic time of each run
+RUNS = {
+    "line_rate":            (1518, "at reset",    0, 24000),
+    "line_rate_short":      (600,  "at reset",    3, 10000),
+    "line_rate_short_full": (600,  "511 and 511", 3, 10000),
+}
+
 COUNTERS = re.compile(r"ports 0 to 3: RX_DROPS (\d+) (\d+) (\d+) (\d+), "
-                      r"MAC_ERRORS (\d+) (\d+) (\d+) (\d+), never seen (\d+) (\d+) (\d+) (\d+)")
-SETTINGS = re.compile(r"line_rate with (\d+)-byte frames, thresholds (at reset|\d+ and \d+)")
-CORE_LINE = re.compile(r"^run line_rate seed \d+ clock set \S+ core period ([0-9.]+) ns$", re.M)
+                      r"MAC_ERRORS (\d+) (\d+) (\d+) (\d+), never seen (\d+) (\d+) (\d+) (\d+)"
+                      r"(?:, NO_ROOM (\d+))?")
+SETTINGS = re.compile(r"  (line_rate\w*) with (\d+)-byte frames, thresholds (at reset|\d+ and \d+)"
+                      r"(?:, port (\d) idle, (\d+) ns of traffic)?$", re.M)
+CORE_LINE = re.compile(r"^run (\S+) seed \d+ clock set \S+ core period ([0-9.]+) ns$", re.M)
+BANKS_LINE = re.compile(r"^payload banks (\d+), ", re.M)
 RX_LINE = re.compile(r"^rx_clk_(\d) period ([0-9.]+) ns, first edge ([0-9.]+) ns$", re.M)
 FAILURE = re.compile(r"BENCH FAIL|%Error|^ERROR|^Error", re.M)
 
@@ -29,8 +39,12 @@ FAILURE = re.compile(r"BENCH FAIL|%Error|^ERROR|^Error", re.M)
 def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--binary", default=str(ROOT / "build/tb/verilator/Vigb_tb"))
+    parser.add_argument("--test", default="line_rate", choices=sorted(RUNS))
+    parser.add_argument("--banks", type=int, default=None)
     parser.add_argument("--count", type=int, default=40)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--combinations", default=None)
+    parser.add_argument("--case", default=None)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=300.0)
     parser.add_argument("--out", default=None)
@@ -39,6 +53,8 @@ def parse_arguments():
 
     if args.count < 1 or args.jobs < 1:
         parser.error("--count and --jobs must be at least 1")
+    if (args.combinations is None) != (args.case is None):
+        parser.error("--combinations and --case go together")
     for plusarg in args.plusargs:
         if not plusarg.startswith("+"):
             parser.error(f"not a plusarg: {plusarg}")
@@ -47,16 +63,19 @@ def parse_arguments():
     return args
 
 
-def expected_settings(plusargs):
-    length = "1518"
-    thresholds = "at reset"
+def expected_settings(test, plusargs):
+    length, thresholds, idle, traffic = RUNS[test]
+    length = str(length)
+    idle = str(idle)
     for plusarg in plusargs:
         if plusarg.startswith("+line_bytes="):
             length = str(int(plusarg.split("=", 1)[1]))
         if plusarg.startswith("+line_threshold="):
             value = int(plusarg.split("=", 1)[1])
             thresholds = f"{value} and {value}"
-    return length, thresholds
+        if plusarg.startswith("+line_idle="):
+            idle = str(int(plusarg.split("=", 1)[1]))
+    return test, length, thresholds, idle, str(traffic)
 
 
 # Periods and first edges are drawn on the bench's own grid (2 ps and 1 ps),
@@ -79,6 +98,43 @@ def draw_combinations(count, seed):
     return combinations
 
 
+def on_grid(value, step):
+    return abs(value / step - round(value / step)) < 1e-6
+
+
+# A listed combination runs exactly as written, so a value off the bench's
+# grid or outside the band of the random draw is refused.
+def read_combinations(path, case):
+    core_low = bench_period(min(CORE_PERIODS))
+    core_high = bench_period(max(CORE_PERIODS))
+    combinations = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        where = f"{path}, line {number}"
+        if len(words) != 10:
+            raise ValueError(f"{where}: {len(words)} fields, expected case, core period, 4 rx periods, 4 first edges")
+        if words[0] != case:
+            continue
+        try:
+            values = [float(word) for word in words[1:]]
+        except ValueError:
+            raise ValueError(f"{where}: not a number")
+        core, periods, edges = values[0], values[1:5], values[5:9]
+        if not on_grid(core, 0.002) or not core_low - 1e-9 <= core <= core_high + 1e-9:
+            raise ValueError(f"{where}: core period {core} ns off the 2 ps grid or outside {core_low} to {core_high} ns")
+        for port in range(4):
+            if not on_grid(periods[port], 0.002) or abs(periods[port] / RX_NOMINAL - 1) > RX_TOLERANCE + 1e-9:
+                raise ValueError(f"{where}: rx_clk_{port} period {periods[port]} ns off the grid or outside 100 ppm")
+            if not on_grid(edges[port], 0.001) or not 0 <= edges[port] < periods[port]:
+                raise ValueError(f"{where}: rx_clk_{port} first edge {edges[port]} ns off the grid or outside one period")
+        combinations.append((core, periods, edges))
+    if not combinations:
+        raise ValueError(f"{path}: no combination of case {case}")
+    return combinations
+
+
 def clock_plusargs(core, periods, edges):
     words = [f"+period_ns={core}"]
     words += [f"+rx_period_ns_{port}={periods[port]:.3f}" for port in range(4)]
@@ -92,8 +148,9 @@ def bench_period(value):
 
 # A run is judged from its log alone, and a log that does not show every
 # line looked for is an error, never a pass.
-def judge(log, returncode, timed_out, core, periods, edges, settings):
-    result = {"verdict": "ERROR", "reason": "", "drops": None, "cuts": None, "missing": None, "lost": 0}
+def judge(log, returncode, timed_out, core, periods, edges, settings, banks):
+    result = {"verdict": "ERROR", "reason": "", "drops": None, "cuts": None, "missing": None, "no_room": None,
+              "lost": 0}
     if timed_out:
         result["reason"] = "timed out"
         return result
@@ -103,14 +160,22 @@ def judge(log, returncode, timed_out, core, periods, edges, settings):
     if not core_match or sorted(rx_lines) != [0, 1, 2, 3]:
         result["reason"] = f"no clock lines in the log (exit {returncode})"
         return result
-    if abs(float(core_match.group(1)) - bench_period(core)) > 1e-6:
-        result["reason"] = f"core period {core_match.group(1)} ns in force, {core} asked for"
+    if core_match.group(1) != settings[0]:
+        result["reason"] = f"ran {core_match.group(1)}, {settings[0]} asked for"
+        return result
+    if abs(float(core_match.group(2)) - bench_period(core)) > 1e-6:
+        result["reason"] = f"core period {core_match.group(2)} ns in force, {core} asked for"
         return result
     for port in range(4):
         period, edge = rx_lines[port]
         if abs(period - periods[port]) > 1e-6 or abs(edge - edges[port]) > 1e-6:
             result["reason"] = f"rx_clk_{port} runs {period} ns from {edge} ns, other than asked for"
             return result
+    banks_match = BANKS_LINE.search(log)
+    if banks is not None and (not banks_match or int(banks_match.group(1)) != banks):
+        shown = banks_match.group(1) if banks_match else "no"
+        result["reason"] = f"{shown} payload banks in the log, {banks} asked for"
+        return result
 
     passed = (returncode == 0
               and [line for line in log.splitlines() if not line.startswith("- ")][-1:] == ["BENCH PASS"]
@@ -118,10 +183,17 @@ def judge(log, returncode, timed_out, core, periods, edges, settings):
     failure = FAILURE.search(log)
     first_error = log[failure.start():].splitlines()[0] if failure else ""
 
+    # A bench without the idle port and traffic time in its line runs
+    # line_rate's own.
     settings_match = SETTINGS.search(log)
-    if settings_match and settings_match.groups() != settings:
-        result["reason"] = f"ran {settings_match.group(1)}-byte frames, thresholds {settings_match.group(2)}"
-        return result
+    if settings_match:
+        shown = list(settings_match.groups())
+        if shown[3] is None:
+            shown[3:5] = [str(RUNS["line_rate"][2]), str(RUNS["line_rate"][3])]
+        if tuple(shown) != settings:
+            result["reason"] = (f"ran {shown[0]} with {shown[1]}-byte frames, thresholds {shown[2]}, "
+                                f"port {shown[3]} idle, {shown[4]} ns")
+            return result
     counters = COUNTERS.search(log)
     if not settings_match or not counters:
         if passed:
@@ -130,10 +202,12 @@ def judge(log, returncode, timed_out, core, periods, edges, settings):
             result["reason"] = first_error or f"exit {returncode} before the counters were read"
         return result
 
-    figures = [int(value) for value in counters.groups()]
+    figures = [int(value) for value in counters.groups()[0:12]]
     result["drops"] = figures[0:4]
     result["cuts"] = figures[4:8]
     result["missing"] = figures[8:12]
+    if counters.group(13) is not None:
+        result["no_room"] = int(counters.group(13))
     result["lost"] = sum(max(result["drops"][p] + result["cuts"][p], result["missing"][p]) for p in range(4))
 
     if passed and result["lost"] == 0:
@@ -151,7 +225,7 @@ def judge(log, returncode, timed_out, core, periods, edges, settings):
 
 def run_one(index, combination, args, out):
     core, periods, edges = combination
-    plusargs = ["+test=line_rate", "+seed=1"] + clock_plusargs(core, periods, edges) + args.plusargs
+    plusargs = [f"+test={args.test}", "+seed=1"] + clock_plusargs(core, periods, edges) + args.plusargs
     log_path = out / f"combination_{index:03d}.log"
     timed_out = False
     try:
@@ -164,10 +238,10 @@ def run_one(index, combination, args, out):
         returncode = None
     except OSError as error:
         return plusargs, {"verdict": "ERROR", "reason": str(error), "drops": None, "cuts": None,
-                          "missing": None, "lost": 0}
+                          "missing": None, "no_room": None, "lost": 0}
     log = log_path.read_text(errors="replace")
-    settings = expected_settings(args.plusargs)
-    return plusargs, judge(log, returncode, timed_out, core, periods, edges, settings)
+    settings = expected_settings(args.test, args.plusargs)
+    return plusargs, judge(log, returncode, timed_out, core, periods, edges, settings, args.banks)
 
 
 def main():
@@ -177,20 +251,24 @@ def main():
         sys.exit(f"FAIL line_rate sweep: no binary {binary} (make sim-build)")
     args.binary = str(binary.resolve())
     try:
-        expected_settings(args.plusargs)
-    except ValueError as error:
+        expected_settings(args.test, args.plusargs)
+        if args.combinations:
+            combinations = read_combinations(args.combinations, args.case)
+        else:
+            combinations = draw_combinations(args.count, args.seed)
+    except (ValueError, OSError) as error:
         sys.exit(f"FAIL line_rate sweep: {error}")
 
     if args.out:
         out = pathlib.Path(args.out)
     else:
-        name = "_".join(word.lstrip("+").replace("=", "_") for word in args.plusargs) or "default"
-        out = ROOT / "build/line_rate_sweep" / f"{name}_seed{args.seed}"
+        words = [args.test] + [word.lstrip("+").replace("=", "_") for word in args.plusargs]
+        source = f"case_{args.case}" if args.case else f"seed{args.seed}"
+        out = ROOT / "build/line_rate_sweep" / f"{'_'.join(words)}_{source}"
     out.mkdir(parents=True, exist_ok=True)
     for old_log in out.glob("combination_*.log"):
         old_log.unlink()
 
-    combinations = draw_combinations(args.count, args.seed)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_one, index, combination, args, out)
                    for index, combination in enumerate(combinations)]
@@ -203,6 +281,8 @@ def main():
             words.append("RX_DROPS " + " ".join(str(value) for value in result["drops"]))
             words.append("MAC_ERRORS " + " ".join(str(value) for value in result["cuts"]))
             words.append("never seen " + " ".join(str(value) for value in result["missing"]))
+        if result["no_room"] is not None:
+            words.append(f"NO_ROOM {result['no_room']}")
         if result["reason"]:
             words.append(f"({result['reason']})")
         print("  ".join(words))

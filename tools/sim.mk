@@ -8,6 +8,7 @@ POPPY       ?= poppy
 POPPY_FLAGS ?=
 SIM_JOBS    ?= 3
 SIM_DIR     ?= build/tb
+SIM_PARAMS  ?=
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -71,7 +72,7 @@ FORCE:
 $(SIM_BINARY): $(SIM_DIR)/files.f $(SIM_SOURCES)
 	@mkdir -p $(SIM_DIR)/verilator
 	$(VERILATOR) --binary --timing -j $(SIM_JOBS) --top-module igb_tb --timescale 1ns/1ps \
-	  --x-initial unique --x-assign unique \
+	  --x-initial unique --x-assign unique $(SIM_PARAMS) \
 	  -Wno-fatal -Wno-lint -Wno-style --Mdir $(SIM_DIR)/verilator -o Vigb_tb \
 	  -f $(SIM_DIR)/files.f > $(SIM_DIR)/verilator.build.log 2>&1 \
 	  || { tail -n 30 $(SIM_DIR)/verilator.build.log; false; }
@@ -242,6 +243,54 @@ line-rate-sweep: fix-sources
 	@$(MAKE) --no-print-directory sim-build $(FIX_SIM_ARGS)
 	$(LINE_RATE_PYTHON) tests/line_rate_sweep/sweep.py --binary $(LINE_RATE_BINARY) \
 	  --count $(LINE_RATE_COUNT) --seed $(LINE_RATE_SEED) --jobs $(LINE_RATE_JOBS) $(LINE_RATE_ARGS)
+
+# ----------------------------------------------------------------------------
+# Line rate cases over fixed clock combinations
+# ----------------------------------------------------------------------------
+
+# Each case is banks:run:list:plusarg, run over the combinations of its list
+# in tests/line_rate_sweep/combinations.txt. The bench is built once for each
+# bank count, in a folder of its own, from the RTL and bench copies named by
+# LINE_CASES_RTL and LINE_CASES_TB.
+LINE_CASES_RTL    ?= build/relayout/src/rtl
+LINE_CASES_TB     ?= build/relayout/src/tb
+LINE_CASES_DIR    ?= build/line_cases
+LINE_CASES_PYTHON ?= python3
+LINE_CASES_LIST   := tests/line_rate_sweep/combinations.txt
+LINE_CASES_JOBS   := 4
+LINE_CASES        := 20:line_rate:a:+line_idle=0 20:line_rate:a:+line_idle=3 \
+                     16:line_rate_short:b: 16:line_rate_short_full:b:
+LINE_CASES_BANKS  := $(sort $(foreach case,$(LINE_CASES),$(word 1,$(subst :, ,$(case)))))
+
+LINE_CASES_RTL_FILES = $(strip $(foreach folder,common port top,$(sort $(wildcard $(LINE_CASES_RTL)/$(folder)/*.sv))))
+
+.PHONY: sim-line-cases sim-line-cases-build
+
+sim-line-cases-build:
+	@test -n "$(LINE_CASES_RTL_FILES)" || { echo "FAIL sim-line-cases: no RTL in $(LINE_CASES_RTL)"; exit 1; }
+	@test -f $(LINE_CASES_TB)/igb_tb.sv || { echo "FAIL sim-line-cases: no bench in $(LINE_CASES_TB)"; exit 1; }
+	@for banks in $(LINE_CASES_BANKS); do \
+	  $(MAKE) --no-print-directory sim-build SIM_DIR=$(LINE_CASES_DIR)/banks_$$banks \
+	    SIM_PARAMS=-GPAYLOAD_BANKS=$$banks SIM_RTL_ALL="$(LINE_CASES_RTL_FILES)" \
+	    SIM_BENCH="$(LINE_CASES_TB)/igb_ref_model.sv $(LINE_CASES_TB)/igb_tb.sv" || exit 1; \
+	done
+
+# Every case runs, and the count of failed cases decides the exit.
+sim-line-cases: sim-line-cases-build
+	@failed=0; \
+	for case in $(LINE_CASES); do \
+	  banks=$$(echo $$case | cut -d: -f1); \
+	  run=$$(echo $$case | cut -d: -f2); \
+	  list=$$(echo $$case | cut -d: -f3); \
+	  plusarg=$$(echo $$case | cut -d: -f4); \
+	  name=$$(echo $$case | tr ':=+' '._.' | sed 's/\.*$$//; s/\.\.*/./g'); \
+	  echo "case $$name: $$run at $$banks banks, list $$list $$plusarg"; \
+	  $(LINE_CASES_PYTHON) tests/line_rate_sweep/sweep.py --binary $(LINE_CASES_DIR)/banks_$$banks/verilator/Vigb_tb \
+	    --banks $$banks --test $$run --combinations $(LINE_CASES_LIST) --case $$list --jobs $(LINE_CASES_JOBS) \
+	    --out $(LINE_CASES_DIR)/logs/$$name $$plusarg || failed=$$((failed + 1)); \
+	done; \
+	echo "line rate cases: $$failed of $(words $(LINE_CASES)) failed"; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Lockstep comparison of the clock gates against release 1.0

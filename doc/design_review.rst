@@ -611,3 +611,88 @@ with four reads queued changes neither the pool nor the count. The ECO's
 each OR takes a reset net that is 1 in reset and each AND one that is 0,
 the affected registers are clocked without a gate, and scan shift does not
 use the new gates.
+
+7 Findings on the write register of release 1.5
+================================================
+
+The change of release 1.5 (*Guingamp-IGB specification*, sections 3.4,
+3.5, 3.7 and 11; *Guingamp-IGB interface*, sections 5.4 and 6.1) was
+reviewed against the requirements in its RTL patch, working concrete
+cases through the write scheduler, the payload's address stage and the
+grant loop, and in the bench's runs of run rx_drop_02. The findings are
+listed below with the fix and the check or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A first form of the change let each cell claim its pair a cycle
+       ahead and had the grant loop read around the claims. The workload
+       fell to 508.5 Gb/s, because the second cell of a flit often met a
+       claim and the flit left with one cell, and a first body flit came
+       two cycles after its header while other ports wrote.
+     - serious
+     - Reads keep their precedence. A cell that meets a read waits in its
+       pair's write register, which already stood between the crossbar and
+       the bank, so the link goes on.
+     - Runs ``workload`` (550.7 Gb/s) and ``order`` (first body flits in
+       the next cycle during writes from three ports).
+   * - G2
+     - A cell waiting in the write register is lost if the next cell for
+       that pair loads the register, and a read of its frame must not come
+       before it is written.
+     - serious
+     - The scheduler places no cell in a pair whose register holds one,
+       and the waiting cell is written by m + 2 as a yielding write was,
+       so the bound of section 3.7 holds.
+     - The payload's assertions (no placement into a held register, every
+       held cell written within two cycles) in every run, and the bench's
+       check of every cell against the model. The first assertion was seen
+       to fail with the held check taken out of the scheduler, and the
+       second with the held pairs kept from the grant loop.
+   * - G3
+     - The bank's address register takes the read's row in the cycle in
+       which a cell waits, so the cell's own row is lost.
+     - serious
+     - Each pair keeps the row of its last placed cell, and a waiting cell
+       is written there.
+     - The bench's check of every cell against the model.
+   * - G4
+     - With three ports of 300- or 600-byte frames and both thresholds at
+       511, trimmed frames take descriptors behind the bodies queued ahead
+       of them. A queue reached 15 or 16 descriptors after lnk_above rose
+       at 12, and frames were dropped whole for no descriptor (NO_ROOM),
+       in release 1.4 too.
+     - serious
+     - lnk_above rises above 8 of a queue's 16 descriptors. The runs then
+       peaked at 11 to 13 descriptors.
+     - Runs ``line_rate_short_full`` over the combinations of list b and
+       the sweeps of run rx_drop_02.
+   * - G5
+     - The pair arbitration started from the ingress's class select and
+       the FIFO tails, at the head of the path through the crossbar select
+       to the pair's write register, which missed setup by 21.2 ps at SS
+       in a layout of this change (run top_relayout_01).
+     - moderate
+     - Each ingress registers its cell's pair a cycle ahead, from the item
+       that its register takes and the tail that the placement leaves.
+     - The write scheduler's assertion that the registered pair is the
+       FIFO's tail pair, in every run; seen to fail at 92 ns of
+       ``workload`` when the pair was taken from the old tail.
+   * - G6
+     - The link can still stop when two partitions' cells meet on a pair,
+       or when a cell finds its pair's register holding a cell. No bound
+       on such stops per frame is proved; the figures of section 11 are
+       measured.
+     - moderate
+     - A held cell goes first on its pair, so a meeting delays one
+       partition by a cycle and leaves the two FIFOs a pair apart.
+     - The counts of run rx_drop_02, and the line rate runs over their
+       clock combinations at 12, 16 and 20 banks. Listed as open in the
+       README.

@@ -301,7 +301,7 @@ frames that arrived after it.
 ---------------------------
 
 The top raises ``lnk_above[c]`` of partition p while FIFO 2p + c holds more
-cells than THRESHOLD_c, or more than 12 of its 16 descriptors are in use.
+cells than THRESHOLD_c, or more than 8 of its 16 descriptors are in use.
 The partition samples ``lnk_above[class]`` when the frame's first beat is
 classified. When it is 1 the frame is trimmed: its header goes forward alone
 with the trim flag, and no body cell is stored. A frame whose body meets a
@@ -397,7 +397,8 @@ header. A frame that the core side drops after its reservation, because of
 rx_rst_n, still sends both header beats, with the cut bit set.
 
 The top holds ``lnk_ready`` low during its reset, in a cycle in which a
-body write from this partition has lost its bank pair, and while a complete
+body write from this partition has lost its bank pair to another
+partition's write or to a cell still waiting in that pair, and while a complete
 header waits for admission and the partition's next header beat is
 staged. The partition sends no body beat without an open reservation and no
 header beyond its open reservations. The header of a frame that got no

@@ -299,28 +299,37 @@ at about the same rate. With a common start the read pairs and the write
 pair advance in step and meet again and again. Section 11 gives the
 figures.
 
-A body cell in the ingress register in cycle m - 2 has bank cycle m. In
-m - 2 the scheduler compares its pair with the pairs of the grant made in
-m - 3, which reach the banks in m. Writes from two partitions into one pair
-are resolved round-robin, and the loser is retried in the next cycle. A
-write that loses to a read yields, and its
-pair is loaded into the registered bank-busy vector at the end of m - 2.
-The grant loop skips busy pairs from m - 1 onwards, and those reads reach
-the banks from m + 2. The grant of m - 2 was made before the busy bit was
-set, so the write can lose a second time at m + 1. It is written at m + 2
-at the latest, and waits at most two cycles. Placed writes and granted
-reads are loaded into the banks' input registers at the end of m - 2, and
-the banks sample them at the edge that starts m.
+A body cell in the ingress register in cycle m - 2 has bank cycle m. Its
+pair is registered in m - 3, from the item that the ingress register takes
+and the tail that the placement of m - 3 leaves, so that the pair
+arbitration starts from flops. In m - 2 the scheduler places the cell in
+its pair unless another partition's cell takes that pair or the pair's
+write register still holds a cell. Writes
+from two partitions into one pair are resolved round-robin, a write held
+from the cycle before going first, and the loser is retried in the next
+cycle. A placed cell leaves the ingress register at once. Placed writes
+and granted reads are loaded into the banks' input registers at the end
+of m - 2, and the banks sample them at the edge that starts m.
 
 Each pair selects its write data from the four partitions in m - 2 and
 loads it into a write data register of its own at the end of m - 2,
 together with the banks' input registers. The select follows the
-partition that wins the pair, whether its write is placed or yields, so
-it does not wait for the read comparison. A yielding write's data is then
-loaded and never written. The register stands between the crossbar and
-the banks, so the bank's setup is met from a register near its pins
-rather than through the crossbar (run top_signoff_01: bank writes through
-the crossbar missed setup by 188 ps at SS).
+partition that wins the pair, so it does not wait for the check of the
+write register. The register stands between the crossbar and the banks,
+so the bank's setup is met from a register near its pins rather than
+through the crossbar (run top_signoff_01: bank writes through the
+crossbar missed setup by 188 ps at SS).
+
+The write register also holds a cell whose pair the grant made in m - 3
+reads in bank cycle m. The cell then waits there, and the pair is loaded
+into the registered bank-busy vector at the end of m - 2. The grant loop
+skips busy pairs from m - 1 onwards, and those reads reach the banks from
+m + 2. The grant of m - 2 was made before the busy bit was set, so the
+cell can wait a second time at m + 1. It is written at m + 2 at the
+latest, and waits at most two cycles. While it waits, its pair takes no
+new cell. A read therefore never holds a partition's link. The link stops
+only in a cycle in which its cell loses the pair to another partition's
+cell, or finds the pair's write register still holding a cell.
 
 3.5 Body FIFO control
 ---------------------
@@ -328,9 +337,12 @@ the crossbar missed setup by 188 ps at SS).
 Each FIFO keeps a head and a tail position, (i + s) mod 32P of section 3.4,
 with a wrap bit, and both start at s after reset. The tail moves when a cell is placed and the head when the egress reads a cell
 or retires a frame's cells. lnk_above[c] of partition p is registered, and
-is high while FIFO 2p + c holds more than THRESHOLD_c cells or more than 12
-of its 16 descriptors are in use. A write to THRESHOLD_c is compared from
-the next cycle. The thresholds must stay below 32P, or only the full FIFO
+is high while FIFO 2p + c holds more than THRESHOLD_c cells or more than 8
+of its 16 descriptors are in use. A trimmed frame still takes a
+descriptor and frees it only after the bodies queued ahead of it have
+left, so a queue under overload gains up to four more descriptors after
+lnk_above rises (run rx_drop_02). The limit of 8 leaves room for them. A
+write to THRESHOLD_c is compared from the next cycle. The thresholds must stay below 32P, or only the full FIFO
 trims.
 
 3.6 Header store and descriptor queue
@@ -398,8 +410,8 @@ conditions use registered state only, as below.
        is used.
 
 A trimmed frame's header grant also moves the FIFO head to the end of the
-cells that were placed before the top trimmed it. A frame's last cell, in
-the ingress register in cycle x, is written by x + 4. Its header is
+cells that were placed before the top trimmed it. A frame's last cell,
+placed from the ingress register in cycle x, is written by x + 4. Its header is
 admitted in x + 3 at the earliest, and the frame's first body read reaches
 the banks no earlier than x + 9, so a body read never overtakes its write.
 
@@ -1146,21 +1158,22 @@ two pairs a cycle and the ingress writes about two cells a cycle, about
 half of the eight pairs' accesses at 16 banks. At 12 banks the share rises
 to two thirds and conflict stalls rise with it.
 
-A single partition is served more thinly. It places at most one cell a
-cycle, and a write that loses its pair to a read or to another partition
-holds its link for that cycle, so the rx FIFO drains only while the cells
-of a frame, its header beats and its waits fit into the core cycles of its
-beats. The core side has 1.44 core cycles for each MAC beat, so frames
-are dropped at SOP once the waits outgrow the other 0.44, and a short
-frame, whose header beats weigh more, has less in hand. The start pairs of section 3.4 keep ports that
-receive alike from waiting on each other in step. In the bench's
-``line_rate`` run, three ports sending back-to-back 1,518-byte frames from
-reset, frames were dropped at SOP in 33 of 40 random clock combinations
-with a common start pair, and in 3 of 40 with the start pairs of section
-3.4, each time after 16 us or more. With 600-byte frames and both
-thresholds at 511, 19 of 40 combinations still dropped frames (run
-rx_drop_01). Below the thresholds, such losses at the rx FIFO are a known
-limit of the 16-bank payload, listed in the README.
+A single partition places at most one cell a cycle, and its rx FIFO drains
+only while the cells of a frame, its header beats and the cycles in which
+its link stops fit into the core cycles of its beats. The core side has
+1.44 core cycles for each MAC beat, so a frame's waits must stay below the
+other 0.44 of its beats. A read never stops the link, because a cell that
+meets a read waits in its pair's write register (section 3.4). The link
+stops only when two partitions' cells meet on one pair in one cycle, or
+when a cell finds its pair's write register still holding a cell placed
+in the two cycles before. A held cell goes ahead of new ones on its pair,
+so a meeting delays one partition by a cycle and leaves the two FIFOs a
+pair apart. In the bench's line rate runs (run rx_drop_02) a
+partition's link stopped for 0.013 cycles a cell on average and 0.073 at
+most with 1,518-byte frames at 20 banks, and for 0.035 and 0.119 with
+600-byte frames at 16 banks and both thresholds at 511, against 0.46 and
+0.49 cycles a cell in hand. No frame was dropped or cut at an rx FIFO in
+any of those runs.
 
 12 Decisions from the design review
 ===================================
@@ -1184,7 +1197,7 @@ design are summarized below.
      - The ingress holds the whole header and status in a request register
        until admission.
    * - R3
-     - lnk_above also rises above 12 of a queue's 16 descriptors.
+     - lnk_above also rises above 8 of a queue's 16 descriptors.
    * - R4, S2
      - Admission registers its pair one cycle ahead, and its header write is
        delayed to a + 4, the cycle in which the read that the grant loop

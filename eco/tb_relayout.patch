@@ -1,5 +1,5 @@
 --- a/tb/README.rst
-+++ b/tb/README.rst
++++ c/tb/README.rst
 @@ -11,9 +11,8 @@
  1 Design
  ========
@@ -12,19 +12,24 @@
  Four MAC drivers send frames built by the reference model, a fabric model
  takes the egress flits and returns credits, and a configuration driver
  sends register requests as configuration frames on port 0. Every flit is
-@@ -33,6 +32,23 @@
+@@ -33,6 +32,28 @@
                          model, configuration driver and the runs
  ======================= ==============================================
  
-+The bench's parameter ``PAYLOAD_BANKS`` is passed to the top and is 16,
-+the design's own count, unless it is set when the bench is built
-+(``SIM_PARAMS`` in ``tools/sim.mk``). The threshold reset values (24P and
-+28P cells) and the body FIFO size (32P cells) follow it, with P =
++The bench's parameter ``PAYLOAD_BANKS`` names the payload bank count of
++the top that it drives. It is 16, the design's own count, unless it is set
++when the bench is built (``SIM_PARAMS`` in ``tools/sim.mk``). The top keeps
++its own parameter, since the sign-off allows neither an override of the
++design's parameters nor a reference into the design, so a bench for another
++count drives a copy of the RTL whose default is changed, and ``make
++sim-line-cases`` checks that copy. The threshold reset values (24P and 28P
++cells) and the body FIFO size (32P cells) follow the parameter, with P =
 +PAYLOAD_BANKS / 2 (*Guingamp-IGB interface*, section 5.2), and so do the
-+start pairs and the frame length that ``order`` uses. Every run prints the
-+bank count and these values at its start, and fails at once on a count that
-+is odd or lies outside 12 to 20. The values at 16 and 20 banks are listed
-+below.
++start pairs and the frame length that ``order`` uses. A run that reads a
++threshold's reset value fails when the top has another count. Every run
++prints the bank count and these values at its start, and fails at once on a
++count that is odd or lies outside 12 to 20. The values at 16 and 20
++banks are listed below.
 +
 +============= ============ =========== ===========
 +Payload banks FIFO (cells) THRESHOLD_0 THRESHOLD_1
@@ -36,7 +41,7 @@
  The models in ``tb/cells`` stand in for the three kit cells of the clock
  gate and clock mux wrappers in the project's own simulations. They are not
  bench files, because the sign-off command supplies the kit's cells itself.
-@@ -81,15 +97,15 @@
+@@ -81,15 +102,15 @@
  period. The specification states no tolerance for the rx clocks, so this
  band is the bench's own.
  
@@ -61,7 +66,7 @@
  
  Every run starts with all resets low for 50 ns. scan_en and the scan
  inputs are held at 0, and scan_mode is 0 except in the last part of
-@@ -228,7 +244,7 @@
+@@ -228,7 +249,7 @@
                   tagged request, and CLASS_MAP changed during traffic
  credit           starvation, slow return and CREDIT_POOL lowered to 8 during traffic;
                   the pool in force must be used up exactly
@@ -70,7 +75,7 @@
                   body flit on bank pairs 2 and 3, while ports 0, 2 and 3 write
                   1,518-byte frames with a bad FCS; each first body flit must
                   follow its header in the next cycle; then 64-byte then
-@@ -295,9 +311,15 @@
+@@ -295,9 +316,15 @@
                   and NO_ROOM must rise by exactly 8
  line_rate        back-to-back 1,518-byte frames with a customer tag, PCP 0 and 7 in
                   turn, on ports 1 to 3 from the first SOP after reset for 24 us,
@@ -89,7 +94,7 @@
  config_pool      on port 0 with no other traffic, a write of 0 to CREDIT_POOL, four
                   reads of it, a write of 32 and a read; every read must give 32
                   within 2,000 core cycles of the last request; the same with five
-@@ -322,7 +344,7 @@
+@@ -322,7 +349,7 @@
  CREDIT_POOL is ignored, so that the pool keeps its value and never falls
  to 0. A read left unanswered 2,000 core cycles after the last request fails
  the run at once, so a design that stops does not wait for the watchdog.
@@ -98,7 +103,7 @@
  ``line_rate`` takes about 2.5 s and ``config_pool`` well under 1 s.
  
  The runs below fail on release 1.3's RTL, release 1.1's with the service
-@@ -392,14 +414,54 @@
+@@ -392,14 +419,54 @@
                                      whole 32-bit count crosses.
  =================================== =============================================
  
@@ -161,7 +166,7 @@
  
  The testbench cases of *Protocol models*, section 6, are covered as listed
  below. The bench cannot see the macros, so the access checks of those cases
-@@ -416,6 +478,6 @@
+@@ -416,6 +483,6 @@
  tb_write_yield_twice     ``collide``, held frame in queue 1
  tb_header_slot_reuse     ``overload_min``, header-only frames with
                           credits held back
@@ -170,7 +175,7 @@
                           writes, and the lone frame
  ======================== ==========================================
 --- a/tb/igb_tb.sv
-+++ b/tb/igb_tb.sv
++++ c/tb/igb_tb.sv
 @@ -5,7 +5,9 @@
  
  `timescale 1ns/1ps
@@ -200,18 +205,7 @@
    // Clocks
    // ==========================================================================
  
-@@ -187,7 +200,9 @@
-   logic         fab_credit_valid  = 1'b0;
-   logic [87:0]  scan_out;
- 
--  igb_top dut (
-+  igb_top #(
-+    .PAYLOAD_BANKS (PAYLOAD_BANKS)
-+  ) dut (
-     .core_clk         (core_clk),
-     .rx_clk_0         (rx_clk[0]),
-     .rx_clk_1         (rx_clk[1]),
-@@ -1094,7 +1109,7 @@
+@@ -1094,7 +1107,7 @@
  
      // a configuration write with a bad FCS is not carried out
      void'(cfg_send(OP_WRITE, TARGET_TOP, REG_THRESHOLD_0, 32'd77, 0, 0, 1));
@@ -220,7 +214,7 @@
  
      // so is a read with a MAC error
      void'(cfg_send(OP_READ, TARGET_TOP, REG_ID, 32'h0, 0, 0, 0, 0));
-@@ -1126,7 +1141,7 @@
+@@ -1126,7 +1139,7 @@
      #700;
  
      // With both thresholds at 40 cells, a FIFO holds at most a few frames
@@ -229,7 +223,7 @@
      // at the top once the frames classified before the write have passed.
      note("thresholds lowered to 40 during traffic");
      cfg_write(TARGET_TOP, REG_THRESHOLD_1, 32'd40);
-@@ -1145,8 +1160,8 @@
+@@ -1145,8 +1158,8 @@
      end
      note($sformatf("%0d trimmed headers at 1,518 bytes", sb.trims_seen));
      drain();
@@ -240,7 +234,7 @@
  
      trims_before = sb.trims_seen;
      for (int p = 0; p < 4; p++) begin
-@@ -1170,8 +1185,8 @@
+@@ -1170,8 +1183,8 @@
  
      // identification and reset values
      expect_read(TARGET_TOP, REG_ID, ID_VALUE);
@@ -251,7 +245,7 @@
      expect_read(TARGET_TOP, REG_CREDIT_POOL, 32'd32);
      expect_read(TARGET_TOP, REG_NO_ROOM, 32'd0);
      expect_read(TARGET_TOP, REG_TOP_TRIMS, 32'd0);
-@@ -1239,8 +1254,8 @@
+@@ -1239,8 +1252,8 @@
      #400;
      expect_read(TARGET_TOP, REG_THRESHOLD_0, 32'h1A5, 32'h1FF);
      expect_read(TARGET_TOP, REG_CREDIT_POOL, 32'd32, 32'hFF);
@@ -262,7 +256,7 @@
  
      // class map change during traffic
      set_feed(1, 64, 300, 4, -2, 0);
-@@ -1334,7 +1349,7 @@
+@@ -1334,7 +1347,7 @@
      credit_mode = CREDIT_NORMAL;
      wait_required(4000);
      #300;
@@ -271,7 +265,7 @@
      for (int i = 0; i < 3; i++) begin
        frame = make_frame(3, 1518, 1'b1, 1, FRAME_GOOD);
        queue_frame(frame);
-@@ -1351,11 +1366,9 @@
+@@ -1351,11 +1364,9 @@
      note($sformatf("first body flit %0d cycles after its header on an idle link", sb.first_body_gap[7]));
    endtask
  
@@ -284,7 +278,7 @@
    function automatic int start_pair(int port, int cls);
      return (cls * (BENCH_PAIRS / 2) + port * (BENCH_PAIRS / 4)) % BENCH_PAIRS;
    endfunction
-@@ -1363,9 +1376,9 @@
+@@ -1363,9 +1374,9 @@
    // Three ports write the cells of long frames with a bad FCS, which leave
    // no flit, while port 1 sends frames one at a time on an idle link. Each
    // first body flit must follow its header in the next cycle. A lead frame
@@ -297,7 +291,7 @@
    task automatic latency_under_writes();
      igb_frame frame;
      int lead_cells;
-@@ -1381,7 +1394,7 @@
+@@ -1381,7 +1392,7 @@
        end
      end
      for (int i = 0; i < 40; i++) begin
@@ -306,7 +300,7 @@
        frame.body_gap_max = 1;
        queue_frame(frame, 24);
      end
-@@ -1412,7 +1425,7 @@
+@@ -1412,7 +1423,7 @@
      if (!trimmed.trimmed) fail($sformatf("%s left untrimmed above the threshold", trimmed.describe()));
      if (body_first.trimmed) fail($sformatf("%s trimmed below the threshold", body_first.describe()));
      note("trimmed frame, then a frame with its body first, in queue 1");
@@ -315,7 +309,7 @@
    endtask
  
    // ==========================================================================
-@@ -1620,7 +1633,7 @@
+@@ -1620,7 +1631,7 @@
      wait_mac_empty(0);
      wait_required(4000);
      if (body_first.trimmed) fail($sformatf("%s trimmed below the threshold", body_first.describe()));
@@ -324,7 +318,7 @@
    endtask
  
    // ==========================================================================
-@@ -1740,60 +1753,75 @@
+@@ -1740,60 +1751,75 @@
    // Run 13: three ports at line rate
    // ==========================================================================
  
@@ -418,7 +412,7 @@
      drain();
  
      lost = 0;
-@@ -1803,13 +1831,14 @@
+@@ -1803,13 +1829,14 @@
        missing[p] = sb.tally[p].good - sb.tally[p].forwarded - sb.tally[p].trimmed;
        if (drops[p] != 0 || mac_errors[p] != 0 || missing[p] != 0) lost = 1;
      end
@@ -437,7 +431,7 @@
                       (first_loss < 0.0) ? "none missed at egress" :
                       $sformatf("first missed at egress %0.0f ns after the first SOP", first_loss - start)));
      end
-@@ -1970,8 +1999,8 @@
+@@ -1970,8 +1997,8 @@
    int          writable_address [WRITABLE] = '{REG_CLASS_MAP, REG_CLASS_MAP, REG_CLASS_MAP, REG_CLASS_MAP,
                                                 REG_THRESHOLD_0, REG_THRESHOLD_1, REG_CREDIT_POOL};
    logic [31:0] writable_mask    [WRITABLE] = '{32'h1FF, 32'h1FF, 32'h1FF, 32'h1FF, 32'h1FF, 32'h1FF, 32'hFF};
@@ -448,7 +442,7 @@
  
    // Every writable register and ID are read behind service tags, with all
    // the requests in flight together, and must hold what was last written.
-@@ -2200,7 +2229,7 @@
+@@ -2200,7 +2227,7 @@
    task automatic offset_decoy_reads();
      int          target   [6] = '{TARGET_TOP, 0, TARGET_TOP, 3, TARGET_TOP, TARGET_TOP};
      int          address  [6] = '{REG_ID, REG_CLASS_MAP, REG_THRESHOLD_1, REG_CLASS_MAP, REG_CREDIT_POOL, REG_ID};
@@ -457,7 +451,7 @@
      logic [31:0] mask     [6] = '{32'hFFFFFFFF, 32'h1FF, 32'h1FF, 32'h1FF, 32'hFF, 32'hFFFFFFFF};
      logic [7:0]  decoy    [6] = '{8'd4, 8'd4, 8'd4, 8'd0, 8'd2, 8'd4};
      logic [15:0] tpid     [6] = '{SERVICE_TPID, SERVICE_TPID, SERVICE_TPID, SERVICE_TPID, SERVICE_TPID, CUSTOMER_TPID};
-@@ -2320,8 +2349,8 @@
+@@ -2320,8 +2347,8 @@
        end
        for (int p = 0; p < 4; p++) wait_mac_empty(p);
        wait_required(4000);
@@ -468,7 +462,7 @@
        expect_read(TARGET_TOP, REG_CREDIT_POOL, 32'd32, 32'hFF);
        note($sformatf("double tags and near tag values under map phase %0d, %0d headers so far", phase, sb.headers_seen));
      end
-@@ -2351,7 +2380,7 @@
+@@ -2351,7 +2378,7 @@
      end
      for (int p = 0; p < 4; p++) wait_mac_empty(p);
      wait_required(2000);
@@ -477,7 +471,7 @@
      note("runts behind service tags");
  
      offset_decoy_reads();
-@@ -2401,7 +2430,7 @@
+@@ -2401,7 +2428,7 @@
                       trims_after - trims_before, sb.tally[0].trimmed - trimmed_before));
      end
      note("requests of a class above its threshold carried out behind either tag");
@@ -486,7 +480,7 @@
      drain();
  
      // With credits held back, 24 header-only class 1 frames on port 0 use
-@@ -2429,8 +2458,8 @@
+@@ -2429,8 +2456,8 @@
        fail($sformatf("NO_ROOM rose by %0d with 24 frames for the 16 descriptors of queue 1", no_room_after - no_room_before));
      end
      note("requests carried out while queue 1 had no free descriptor");
@@ -497,7 +491,7 @@
      note($sformatf("%0d frames with a value one bit away from a tag", near_count));
    endtask
  
-@@ -2598,25 +2627,27 @@
+@@ -2598,25 +2625,27 @@
    // One run by name
    task automatic run_one(string name);
      case (name)
@@ -544,7 +538,7 @@
      endcase
    endtask
  
-@@ -2633,11 +2664,16 @@
+@@ -2633,11 +2662,16 @@
      random = new(seed);
      clock_options();
      $display("run %s seed %0d clock set %s core period %0.3f ns", test_name, seed, clock_set, period_ns);

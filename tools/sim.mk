@@ -250,8 +250,9 @@ line-rate-sweep: fix-sources
 
 # Each case is banks:run:list:plusarg, run over the combinations of its list
 # in tests/line_rate_sweep/combinations.txt. The bench is built once for each
-# bank count, in a folder of its own, from the RTL and bench copies named by
-# LINE_CASES_RTL and LINE_CASES_TB.
+# bank count, in a folder of its own, from the bench copy named by
+# LINE_CASES_TB and a copy of the RTL of LINE_CASES_RTL whose top takes that
+# count as its default, since the bench overrides no parameter of the top.
 LINE_CASES_RTL    ?= build/relayout/src/rtl
 LINE_CASES_TB     ?= build/relayout/src/tb
 LINE_CASES_DIR    ?= build/line_cases
@@ -263,6 +264,7 @@ LINE_CASES        := 20:line_rate:a:+line_idle=0 20:line_rate:a:+line_idle=3 \
 LINE_CASES_BANKS  := $(sort $(foreach case,$(LINE_CASES),$(word 1,$(subst :, ,$(case)))))
 
 LINE_CASES_RTL_FILES = $(strip $(foreach folder,common port top,$(sort $(wildcard $(LINE_CASES_RTL)/$(folder)/*.sv))))
+line_cases_copy_files = $(subst $(LINE_CASES_RTL)/,$(LINE_CASES_DIR)/banks_$(1)/rtl/,$(LINE_CASES_RTL_FILES))
 
 .PHONY: sim-line-cases sim-line-cases-build
 
@@ -270,8 +272,22 @@ sim-line-cases-build:
 	@test -n "$(LINE_CASES_RTL_FILES)" || { echo "FAIL sim-line-cases: no RTL in $(LINE_CASES_RTL)"; exit 1; }
 	@test -f $(LINE_CASES_TB)/igb_tb.sv || { echo "FAIL sim-line-cases: no bench in $(LINE_CASES_TB)"; exit 1; }
 	@for banks in $(LINE_CASES_BANKS); do \
+	  copy=$(LINE_CASES_DIR)/banks_$$banks/rtl; \
+	  mkdir -p $$copy; \
+	  for folder in common port top; do \
+	    mkdir -p $$copy/$$folder; \
+	    for file in $(LINE_CASES_RTL)/$$folder/*.sv; do \
+	      test $$file = $(LINE_CASES_RTL)/top/igb_top.sv && continue; \
+	      cmp -s $$file $$copy/$$folder/$$(basename $$file) || cp $$file $$copy/$$folder/; \
+	    done; \
+	  done; \
+	  sed 's/^\(  parameter int PAYLOAD_BANKS = \)[0-9]*$$/\1'$$banks'/' $(LINE_CASES_RTL)/top/igb_top.sv > $$copy/top/igb_top.sv.new; \
+	  test "$$(grep -c "^  parameter int PAYLOAD_BANKS = $$banks$$" $$copy/top/igb_top.sv.new)" = 1 \
+	    || { echo "FAIL sim-line-cases: no PAYLOAD_BANKS default in $(LINE_CASES_RTL)/top/igb_top.sv"; exit 1; }; \
+	  cmp -s $$copy/top/igb_top.sv.new $$copy/top/igb_top.sv && rm $$copy/top/igb_top.sv.new \
+	    || mv $$copy/top/igb_top.sv.new $$copy/top/igb_top.sv; \
 	  $(MAKE) --no-print-directory sim-build SIM_DIR=$(LINE_CASES_DIR)/banks_$$banks \
-	    SIM_PARAMS=-GPAYLOAD_BANKS=$$banks SIM_RTL_ALL="$(LINE_CASES_RTL_FILES)" \
+	    SIM_PARAMS=-GPAYLOAD_BANKS=$$banks SIM_RTL_ALL="$(call line_cases_copy_files,$$banks)" \
 	    SIM_BENCH="$(LINE_CASES_TB)/igb_ref_model.sv $(LINE_CASES_TB)/igb_tb.sv" || exit 1; \
 	done
 

@@ -143,6 +143,7 @@ EQUIV_TOP_STAMP  := build/igb_top/equiv/pass
 -include flow/eco.mk
 -include flow/spare.mk
 -include flow/fix.mk
+-include flow/relayout.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -159,6 +160,8 @@ help:
 	@echo "         eco-pair eco-equiv-fails eco-endpoints eco-handoff sim-eco signoff-release-1.1 eco-images"
 	@echo "         signoff-release-1.2 spare-stage spare-checks spare-check spare-check-fails spare-handoff spare-images"
 	@echo "         signoff-release-1.3 fix-sources fix-synth-top fix-stage fix-checks fix-handoff fix-images"
+	@echo "         relayout-sources relayout-synth-top relayout-top relayout-spare-top relayout-gds-top"
+	@echo "         relayout-checks relayout-power-breakdown signoff-relayout"
 
 synth-port: $(PORT_SYNTH_STAMP)
 
@@ -178,7 +181,8 @@ equiv-top: synth-top
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: early-port early-top signoff-ci signoff signoff-release-1.1 signoff-release-1.2 signoff-release-1.3
+.PHONY: early-port early-top signoff-ci signoff signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 \
+  signoff-relayout
 
 # The partition is judged on its placed DEF, the top on its netlist.
 early-port:
@@ -321,6 +325,37 @@ signoff: synth-port synth-top eco-sources eco-synth-port eco-synth-top fix-sourc
 	cat $(SIGNOFF_LOGS)/igb_top_fix.log; \
 	$(MAKE) --no-print-directory fix-power-breakdown || failed=$$((failed + 1)); \
 	echo "own checks: $$failed of $(words $(FIX_CHECKS) fix-power-breakdown) failed"; \
+	test $$status -eq 0 -a $$failed -eq 0
+
+# Release 1.5: the top is laid out again from its patched RTL, on release
+# 1.3's spare'd partition, and takes the spare stage after routing. The
+# partition's chain is rebuilt as for release 1.4, beside the top's
+# synthesis, since the top's layout reads the spare'd partition's views
+# from its floorplan on. The partition's sign-off runs beside the top's
+# layout, spare stage and stream, and the top's sign-off beside the own
+# checks on the new top. Every step runs, and the last line counts the
+# failures.
+signoff-relayout: synth-port eco-sources eco-synth-port relayout-sources
+	$(MAKE) --no-print-directory final-port
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory relayout-synth-top > $(SIGNOFF_LOGS)/relayout_synth_top.log 2>&1 & synth=$$!; \
+	$(MAKE) --no-print-directory tag-port tag-views-port spare-port spare-gds-port spare-views-port || status=1; \
+	wait $$synth || status=1; \
+	tail -n 20 $(SIGNOFF_LOGS)/relayout_synth_top.log; \
+	$(SIGNOFF) run signoff/igb_port_relayout.toml -j 4 > $(SIGNOFF_LOGS)/igb_port_relayout.log 2>&1 & port=$$!; \
+	$(MAKE) --no-print-directory relayout-top relayout-spare-top relayout-gds-top || status=1; \
+	wait $$port || status=1; \
+	cat $(SIGNOFF_LOGS)/igb_port_relayout.log; \
+	$(SIGNOFF) run signoff/igb_top_relayout.toml -j 4 -D build=$(RELAYOUT_BUILD) \
+	  > $(SIGNOFF_LOGS)/igb_top_relayout.log 2>&1 & top=$$!; \
+	failed=0; \
+	for check in $(RELAYOUT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	wait $$top || status=1; \
+	cat $(SIGNOFF_LOGS)/igb_top_relayout.log; \
+	$(MAKE) --no-print-directory relayout-power-breakdown || failed=$$((failed + 1)); \
+	echo "own checks: $$failed of $(words $(RELAYOUT_CHECKS) relayout-power-breakdown) failed"; \
 	test $$status -eq 0 -a $$failed -eq 0
 
 # ----------------------------------------------------------------------------

@@ -18,6 +18,9 @@ TOP_PORT_LEF  ?= $(PORT_BUILD)/views/igb_port.lef
 TOP_PORT_VIEW ?= $(PORT_BUILD)/views/igb_port_slow.lib
 TOP_PORT_LIB  ?= $(TOP_BUILD)/views/igb_port_slow.lib
 
+# The floorplan is redone when this stamp of the netlist changes.
+TOP_NETLIST_STAMP ?= $(TOP_SYNTH_STAMP)
+
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan/floorplan.odb
 TOP_PDN       := $(TOP_BUILD)/floorplan/igb_top.odb
 TOP_PLACE     := $(TOP_BUILD)/place/igb_top.odb
@@ -47,7 +50,7 @@ floorplan-top: $(TOP_PDN)
 place-top: $(TOP_PLACE)
 groute-top: $(TOP_GROUTE)
 
-$(TOP_FLOORPLAN): $(TOP_SYNTH_STAMP) $(TOP_PORT_LEF) $(TOP_PORT_LIB) $(TOP_SDC) $(TOP_SETTINGS) \
+$(TOP_FLOORPLAN): $(TOP_NETLIST_STAMP) $(TOP_PORT_LEF) $(TOP_PORT_LIB) $(TOP_SDC) $(TOP_SETTINGS) \
                   flow/igb_top/floorplan.tcl $(TOP_COMMON)
 	mkdir -p $(@D)
 	env $(top_env) OUT_DIR=$(abspath $(@D)) $(PNR_RUN) $(PNR_LOG) $(@D)/floorplan.log flow/igb_top/floorplan.tcl

@@ -368,7 +368,7 @@ signoff-relayout: synth-port eco-sources eco-synth-port relayout-sources
 # report too. The last line counts them. The flow's own ci-place-port runs
 # the floorplan and placement with their stage checks.
 CI_STEPS := signoff-ci place-port equiv-placed early-port early-top check-floorplan gating-compare \
-            survivor-proof eco-apply fix-signoff-ci
+            survivor-proof eco-apply fix-signoff-ci relayout-signoff-ci line-cases
 
 ci:
 	@mkdir -p build/ci
@@ -399,14 +399,25 @@ ci-step-survivor-proof: survivor-proof
 # the patched sources. Those of releases 1.2 and 1.3 judge a design that
 # this release replaces, and run in their own rebuilds.
 ci-step-eco-apply:
-	rm -rf $(ECO_SRC) $(FIX_SRC)
-	$(MAKE) --no-print-directory eco-sources fix-sources
+	rm -rf $(ECO_SRC) $(FIX_SRC) $(RELAYOUT_SRC)
+	$(MAKE) --no-print-directory eco-sources fix-sources relayout-sources
 
 ci-step-fix-signoff-ci: fix-sources
 	status=0; \
 	$(SIGNOFF) run signoff/igb_port_fix.toml -j 4 --only lock,design,bench --out build/signoff_ci/igb_port_fix || status=1; \
 	$(SIGNOFF) run signoff/igb_top_fix.toml -j 4 --only lock,design,bench --out build/signoff_ci/igb_top_fix || status=1; \
 	exit $$status
+
+# Release 1.5's configurations on its patched sources, and the line rate
+# cases over their clock lists at 16 and 20 banks.
+ci-step-relayout-signoff-ci: relayout-sources
+	status=0; \
+	$(SIGNOFF) run signoff/igb_port_relayout.toml -j 4 --only lock,design,bench --out build/signoff_ci/igb_port_relayout || status=1; \
+	$(SIGNOFF) run signoff/igb_top_relayout.toml -j 4 --only lock,design,bench --out build/signoff_ci/igb_top_relayout || status=1; \
+	exit $$status
+
+ci-step-line-cases: relayout-sources
+	$(MAKE) --no-print-directory sim-line-cases
 
 ci-step-eco-signoff-ci: eco-sources
 	status=0; \

@@ -24,52 +24,53 @@ that the run did not keep is marked so.
 
 The runs are listed below, oldest first.
 
-============= ========== ======== ========= ======== ======== ======== ========
-Run           Stage      Setup ps TNS ps    Hold ps  Overflow DRC      Area um2
-============= ========== ======== ========= ======== ======== ======== ========
-port_place_01 placement  -1727.5  -179030.7 -4.6     not kept not run  not kept
-port_place_02 placement  -106.6   -15505.3  -4.6     not kept not run  not kept
-port_place_03 placement  +42.1    0.0       -4.6     0        not run  3648.5
-port_place_04 placement  +49.5    0.0       -4.6     0        not run  3647.5
-port_place_05 placement  +26.4    0.0       +20.7    0        not run  3691.7
-port_place_06 placement  +29.6    0.0       +20.6    0        not run  3691.7
-top_place_01  placement  -73.4    -1098.9   -243.3   35       not run  7525.6
-top_place_02  placement  +31.7    0.0       +23.4    153      not run  7690.0
-top_place_03  glob. rte. -115.6   -1756.3   -113.0   0        not run  7926.2
-top_place_04  glob. rte. -135.4   -2938.0   -115.2   0        not run  8082.9
-port_cts_01   clock tree +2.6     0.0       +8.7     not run  not run  4151.7
-port_route_01 routed     +20.6    0.0       +0.6     0        0        4208.0
-port_route_02 routed     +24.8    0.0       +10.0    0        0        4262.9
-top_cts_01    clock tree -148.7   -823.0    +8.6     not run  not run  8485.7
-top_route_01  routed     -192.0   -10617.6  -57.8    0        700      8485.7
-top_route_02t glob. rte. -411.6   -56968.8  -74.7    1238     not run  8485.7
-top_route_02  routed     -192.1   -10957.9  +5.7     0        718      8959.4
-top_route_03  routed     -109.0   -5091.1   +9.9     not run  685      8921.3
-top_route_04  routed     -239.3   -13659.0  +9.5     not run  963      8499.3
-top_route_05  routed     -169.3   -14589.3  +9.9     not run  779      8590.5
-top_route_06  routed     -199.5   -14232.9  +9.9     not run  444      8628.2
-top_route_07  routed     -199.5   -14269.8  +9.9     not run  444      8628.2
-top_route_08  routed     -253.8   -18826.9  +9.9     not run  34       8774.4
-top_route_09  routed     -189.4   -10594.4  +10.1    not run  39       8547.6
-top_place_05  placement  +7.3     not kept  not kept not kept not run  not kept
-top_route_10  routed     +9.7     0.0       +9.6     not run  0        not kept
-top_route_11  routed     +5.1     0.0       +8.7     not run  0        not kept
-top_route_12  clock tree -299.9   not kept  not kept failed   not run  not kept
-port_route_03 routed     +37.1    0.0       +6.3     not run  0        not kept
-top_route_13  routed     +49.9    0.0       +9.4     not run  0        not kept
-top_route_14  clock tree +55.4    0.0       not kept not run  stopped  not kept
-port_route_04 routed     +18.4    0.0       +6.1     not run  0        4249.9
-top_route_15  routed     +24.8    0.0       +5.1     not run  0        10328.5
-port_route_05 routed     +10.1    0.0       +9.8     not run  0        4192.9
-top_route_16  routed     +23.4    0.0       +5.8     13       0        9343.0
-port_eco_01   tag ECO    +10.1    0.0       +9.8     not run  0        4193.6
-top_eco_01    tag ECO    +20.5    0.0       +5.8     not run  0        9337.3
-port_spare_01 spares     +10.1    0.0       +9.9     not run  0        4230.0
-top_spare_01  spares     +21.8    0.0       +5.8     not run  0        9433.2
-port_route_06 routed     +21.7    0.0       +8.4     not run  not kept 4276.4
-top_route_17  routed     +1.0     0.0       +6.5     not run  not kept 9707.6
-top_fix_01    fix ECO    +21.8    0.0       +5.8     not run  0        9440.2
-============= ========== ======== ========= ======== ======== ======== ========
+=============== ========== ======== ========= ======== ======== ======== ========
+Run             Stage      Setup ps TNS ps    Hold ps  Overflow DRC      Area um2
+=============== ========== ======== ========= ======== ======== ======== ========
+port_place_01   placement  -1727.5  -179030.7 -4.6     not kept not run  not kept
+port_place_02   placement  -106.6   -15505.3  -4.6     not kept not run  not kept
+port_place_03   placement  +42.1    0.0       -4.6     0        not run  3648.5
+port_place_04   placement  +49.5    0.0       -4.6     0        not run  3647.5
+port_place_05   placement  +26.4    0.0       +20.7    0        not run  3691.7
+port_place_06   placement  +29.6    0.0       +20.6    0        not run  3691.7
+top_place_01    placement  -73.4    -1098.9   -243.3   35       not run  7525.6
+top_place_02    placement  +31.7    0.0       +23.4    153      not run  7690.0
+top_place_03    glob. rte. -115.6   -1756.3   -113.0   0        not run  7926.2
+top_place_04    glob. rte. -135.4   -2938.0   -115.2   0        not run  8082.9
+port_cts_01     clock tree +2.6     0.0       +8.7     not run  not run  4151.7
+port_route_01   routed     +20.6    0.0       +0.6     0        0        4208.0
+port_route_02   routed     +24.8    0.0       +10.0    0        0        4262.9
+top_cts_01      clock tree -148.7   -823.0    +8.6     not run  not run  8485.7
+top_route_01    routed     -192.0   -10617.6  -57.8    0        700      8485.7
+top_route_02t   glob. rte. -411.6   -56968.8  -74.7    1238     not run  8485.7
+top_route_02    routed     -192.1   -10957.9  +5.7     0        718      8959.4
+top_route_03    routed     -109.0   -5091.1   +9.9     not run  685      8921.3
+top_route_04    routed     -239.3   -13659.0  +9.5     not run  963      8499.3
+top_route_05    routed     -169.3   -14589.3  +9.9     not run  779      8590.5
+top_route_06    routed     -199.5   -14232.9  +9.9     not run  444      8628.2
+top_route_07    routed     -199.5   -14269.8  +9.9     not run  444      8628.2
+top_route_08    routed     -253.8   -18826.9  +9.9     not run  34       8774.4
+top_route_09    routed     -189.4   -10594.4  +10.1    not run  39       8547.6
+top_place_05    placement  +7.3     not kept  not kept not kept not run  not kept
+top_route_10    routed     +9.7     0.0       +9.6     not run  0        not kept
+top_route_11    routed     +5.1     0.0       +8.7     not run  0        not kept
+top_route_12    clock tree -299.9   not kept  not kept failed   not run  not kept
+port_route_03   routed     +37.1    0.0       +6.3     not run  0        not kept
+top_route_13    routed     +49.9    0.0       +9.4     not run  0        not kept
+top_route_14    clock tree +55.4    0.0       not kept not run  stopped  not kept
+port_route_04   routed     +18.4    0.0       +6.1     not run  0        4249.9
+top_route_15    routed     +24.8    0.0       +5.1     not run  0        10328.5
+port_route_05   routed     +10.1    0.0       +9.8     not run  0        4192.9
+top_route_16    routed     +23.4    0.0       +5.8     13       0        9343.0
+port_eco_01     tag ECO    +10.1    0.0       +9.8     not run  0        4193.6
+top_eco_01      tag ECO    +20.5    0.0       +5.8     not run  0        9337.3
+port_spare_01   spares     +10.1    0.0       +9.9     not run  0        4230.0
+top_spare_01    spares     +21.8    0.0       +5.8     not run  0        9433.2
+port_route_06   routed     +21.7    0.0       +8.4     not run  not kept 4276.4
+top_route_17    routed     +1.0     0.0       +6.5     not run  not kept 9707.6
+top_fix_01      fix ECO    +21.8    0.0       +5.8     not run  0        9440.2
+top_relayout_01 routed     +14.0    0.0       +6.5     1        0        9693.1
+=============== ========== ======== ========= ======== ======== ======== ========
 
 2 Records
 =========
@@ -202,3 +203,8 @@ top_fix_01    fix ECO    +21.8    0.0       +5.8     not run  0        9440.2
 - release_06.rst: the release runs of release 1.4 (the top fails on its
   mutant draw alone), make fix-handoff on the same checkout, and make ci
   on a fresh clone.
+- rx_drop_02.rst: the line rate cases and sweeps at 12, 16 and 20 banks on
+  release 1.5's write register change, the stop counts and the descriptor
+  limit.
+- top_relayout_01.rst: the top laid out anew with release 1.5's change,
+  five runs, the best 193.1 um2 over the area goal with its spares.

@@ -4,9 +4,9 @@
    The top laid out anew with the write register change
    ==========================================================================
 
-=========================================================
+==========================================================
 top_relayout_01: the top laid out anew, over its area goal
-=========================================================
+==========================================================
 
 1 Runs
 ======

@@ -986,3 +986,56 @@ comparison without the taken units failed at core cycle 132 on the
 accesses of payload pair 4, which release 1.0 writes five cycles later at
 the same row with other data. The sweep failed on the RTL from before the
 start pairs were spread (33 of 40 combinations, run rx_drop_01).
+
+13 Checks of release 1.5
+========================
+
+13.1 Method
+-----------
+
+``make sim-line-cases`` runs the bench's three line rate runs over the
+fixed clock lists of tests/line_rate_sweep/combinations.txt: ``line_rate``
+at 20 banks with port 0 and with port 3 idle, and ``line_rate_short`` and
+``line_rate_short_full`` at 16 banks. Each bank count is built in a folder
+of its own, on a copy of the RTL whose top takes that count as its
+default, and the build stops when the top has no such default. A case
+fails when any of its runs loses a frame, fails another check, or cannot
+be judged from its log.
+
+Three assertions in the RTL guard the write register: the payload's, that
+no cell is placed into a pair's register while it holds one and that a
+held cell is written within two cycles, and the write scheduler's, that
+each cell's registered pair is its FIFO's tail pair. They act in every
+bench run in both simulators.
+
+The own checks of release 1.4 run on the new top by ``make
+relayout-checks``, with the spare check against the routed top before
+the spare stage.
+
+13.2 Results
+------------
+
+The results on release 1.5's sources are given below (run rx_drop_02).
+
+=================================== ===========================================
+Check                               Result
+=================================== ===========================================
+``make sim-line-cases``             pass, 0 of 64 runs lose frames; on release
+                                    1.4's RTL it fails 4 of 4 cases
+``make line-rate-sweep``-style      320 combinations at 12, 16 and 20 banks,
+sweeps, seed 1                      none lose a frame
+RTL assertions                      none fired in any run
+=================================== ===========================================
+
+``make relayout-checks`` was not run on the new top, which is not signed
+off (run top_relayout_01).
+
+13.3 Seen to fail
+-----------------
+
+The payload's first assertion fired at 221 ns of ``workload`` with the
+scheduler's check of the held register taken out, its second with the
+held pairs kept from the grant loop, and the scheduler's at 92 ns with the
+pair taken from the tail before the cycle's placement. ``make
+sim-line-cases`` stopped on an RTL copy whose top's bank default was not
+on a line of its own, and failed on release 1.4's RTL.

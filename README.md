@@ -47,8 +47,25 @@ checks passing and both DEFs byte-equal to the working runs'. The release
 runs on the same checkout (run release_06) passed at the partition and
 failed at the top on its mutant item alone, where the design's bench by
 itself catches 25 of 30 (Pending below). `make ci` on a fresh clone of
-533567c passed all 10 steps. Frames can still be dropped at an rx FIFO
-below the thresholds in some clock combinations (Open below). Releases
+533567c passed all 10 steps. Release 1.4 can still drop frames at an rx
+FIFO below the thresholds in some clock combinations (Open below).
+
+A fifth change, release 1.5, mends those losses in the RTL and is not
+signed off. A placed body cell that meets a read now waits in its pair's
+write register, so a read never stops a partition's link, and lnk_above
+rises above 8 of a queue's 16 descriptors, so that trimmed frames find a
+descriptor (specification, sections 3.4, 3.5 and 11; design review,
+section 7). Its patches `eco/rtl_relayout.patch` and
+`eco/tb_relayout.patch` follow release 1.4's. On release 1.4's RTL the
+bench's four line rate cases (`make sim-line-cases`) lose frames in 10,
+11, 6 and 8 of their 16 clock combinations; on release 1.5's they and 320
+random combinations at 12, 16 and 20 banks lose none, and every other run
+of the bench passes in both simulators (run rx_drop_02). The change cannot
+be made as an ECO, since only register names survive synthesis, so the
+top is laid out anew (flow/relayout.mk, `make signoff-relayout`). The best
+new layout meets timing by the flow's figures but holds 9,693.1 um2 with
+its spares, 193.1 um2 over release 1.1's area goal of 9,500 um2 (run
+top_relayout_01), so release 1.5 stays open. Releases
 1.3 (commit 2673235), 1.2 (9baf645), 1.1 (e8c3ab0) and 1.0 (1a5f860) stay
 buildable from their commits, and release 1.3's `make signoff` is kept as
 `make signoff-release-1.3`.
@@ -112,9 +129,19 @@ The figures below come from 533567c (run clean_signoff_08 and the release
 runs and hand-off on its checkout, release_06) and the working runs
 top_fix_01, rx_drop_01, mutants_02 and bank12_01 for release 1.4, from 91fa85d
 (run clean_signoff_06) and the release runs on that checkout (release_05)
-for release 1.3, and from the runs named for the earlier releases.
+for release 1.3, and from the runs named for the earlier releases. Those
+of release 1.5 come from the working runs rx_drop_02, top_relayout_01 and
+relayout_signoff_01 on the sources of fac160e.
 
 Closed:
+- Release 1.5's change in simulation: the write register, the registered
+  pair and the descriptor limit (eco/rtl_relayout.patch), with the bench's
+  bank parameter and the runs `line_rate_short` and `line_rate_short_full`
+  (eco/tb_relayout.patch). The line rate cases fail on release 1.4 and
+  pass on release 1.5, every run of the bench passes in both simulators,
+  the clock sets, random starts and runs with plusargs pass, and three new
+  assertions were each seen to fail on a bad copy of the RTL (run
+  rx_drop_02; design review, section 7).
 - Release 1.4's change and ECO (doc/release_1.4.rst): the body FIFOs'
   start pairs (specification, section 3.4) and the ignored write of 0 to
   CREDIT_POOL (interface, section 5.2), made by a scripted ECO on release
@@ -210,24 +237,36 @@ runs pass the item and the sign-off fails a pending row under which
 nothing fails; `signoff/pending` is empty.
 
 Open:
-- Frames can still be dropped at an rx FIFO while every class FIFO is
-  below its threshold. Over 40 random clock combinations within 100 ppm,
-  `line_rate` lost frames in 3 (8 frames, 16 us or more into the run),
-  against 33 before the change, and with 600-byte frames and both
-  thresholds at 511 in 19 (79 frames), against 21 (run rx_drop_01;
-  `make line-rate-sweep`). The bench's own clock sets all pass. A
-  partition places one cell a cycle, and a write that waits for a read or
-  another partition holds its link, so three ports at line rate leave the
-  core side little in hand, the less the shorter the frames
-  (specification, section 11). The losses hang on the phases in which
-  writes and reads meet: a copy of the RTL with the top's mutant 23,
-  which adds waits on pair 2, lost frames in 1 of the 40 combinations at
-  600 bytes but in 8 at 1,518 bytes with both thresholds at 511, against
-  19 and 3 for the design (mutants_02). No fix of ECO size was found. By
-  reckoning, not tried: a body queue at the top that let header beats and
-  reservations pass a waiting write would leave a 600-byte frame about 10
-  core cycles in hand for waits rather than about 7, for a new layout of
-  the top.
+- Release 1.5 is not laid out within its goals and not signed off. The
+  top cannot take its change as an ECO, and of five new layouts of the top
+  (run top_relayout_01) the best meets setup (+14.0 ps at SS) and hold
+  (+6.5 ps at FF) by the flow's figures and holds the spare plan's 70
+  clusters, but its cell area is 9,693.1 um2 against the goal of
+  9,500 um2. Most of the excess is repair buffers (1,414.6 um2 against
+  1,176.2 in release 1.1's layout), much of it on the ingress's link data
+  to the write crossbar; the change itself adds about 39 um2 of
+  synthesized cells. A new layout of release 1.4's RTL by the same flow
+  came out 181.6 um2 over before spares (run 0 of top_relayout_01), and
+  release 1.4's own attempt 207.6 um2 over (route_17), so the top's flow
+  no longer reaches release 1.1's area in a new layout. Only its function checks
+  have passed the sign-off command: lock, design, bench, coverage and
+  mutants at the top (86.7%, 26 of 30, and 85.0% of the control draw;
+  83.3% by the design's bench alone, survivors 7, 28, 29 and 31), and
+  lock, design, bench and coverage at the partition (run
+  relayout_signoff_01).
+- Release 1.4, the signed-off release, still drops frames at an rx FIFO
+  while every class FIFO is below its threshold: over the bench's line
+  rate cases it loses frames in 10, 11, 6 and 8 of 16 clock combinations,
+  and with both thresholds at 511 and frames of 300 or 600 bytes it also
+  drops frames for want of a descriptor (runs rx_drop_01 and rx_drop_02).
+  Release 1.5's change mends both in simulation.
+- No bound on the cycles in which release 1.5's link still stops is
+  proved. A link stops only when two partitions' cells meet on a pair or
+  a cell finds its pair's write register holding a cell, and the counts
+  of run rx_drop_02 (0.013 to 0.119 cycles a cell against 0.46 to 0.49 in
+  hand) are measured, not derived (design review, G6). The bench's 2 ps
+  step holds every rx clock at 1.280 ns, so clocks that drift apart by a
+  few ppm were not run.
 - At a release the top's mutant item fails by the design's bench alone
   (Pending, igb_top_fix:mutants:all).
 - At 12 banks the start pairs are distinct within each class, and the
@@ -289,9 +328,9 @@ Open:
 | `tests/` | the four-state reset check, the scan shift check, the lockstep comparison of the clock gates against release 1.0, the clock gate checks of the extra bench, the survivor proof, the bad DEFs of the spare check and the sweep of `line_rate` over clock combinations |
 | `model/` | Murphi models of the egress protocol and the grant pipeline |
 | `constraints/` | SDC per level and mode (func, shift) |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and views, one Tcl script per stage; `flow/eco/` the ECO engine, the service tag ECO of release 1.2 and the start pair and pool write ECO of release 1.4 (`fix_patch.tcl`, run by `flow/fix.mk`); `flow/spare/` the spare stage of release 1.3 and its trial |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and views, one Tcl script per stage; `flow/eco/` the ECO engine, the service tag ECO of release 1.2 and the start pair and pool write ECO of release 1.4 (`fix_patch.tcl`, run by `flow/fix.mk`); `flow/spare/` the spare stage of release 1.3 and its trial; `flow/relayout.mk` and `flow/relayout/` the new layout of the top for release 1.5 |
 | `scripts/` | the project's own layout checks (floorplan and scan targets, clock targets, the spare check) and the power breakdown |
-| `eco/` | the RTL and bench patches of releases 1.2 and 1.4, and the hashes of release 1.1's and release 1.2's DEFs |
+| `eco/` | the RTL and bench patches of releases 1.2, 1.4 and 1.5, and the hashes of release 1.1's and release 1.2's DEFs |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
 | `doc/` | specification, interface, design review, protocol models, checks, integration notes |
@@ -311,9 +350,10 @@ constraint and tap checks of both levels, the floorplan and scan target
 checks, the lockstep comparison of the RTL against release 1.0 (`make
 gating-compare`) and the equivalence proof of the top's surviving clock
 gate mutant (`make survivor-proof`), applies the patches in `eco/` to a
-clean copy and runs the lock, design and bench checks of release 1.4's
-configurations on the patched sources, and ends with a line of passed and
-failed steps. `.ci/run` installs what it needs and calls it. `make help`
+clean copy and runs the lock, design and bench checks of the
+configurations of releases 1.4 and 1.5 on the patched sources, runs the
+line rate cases (`make sim-line-cases`), and ends with a line of passed
+and failed steps. `.ci/run` installs what it needs and calls it. `make help`
 lists the other targets: `make sim` runs release 1.1's testbench and `make
 sim-fix` release 1.4's (with `sim-fix-four-state`, `sim-fix-clocks`,
 `sim-fix-random` and `sim-fix-args`), `make model` the Murphi models
@@ -325,7 +365,12 @@ igb_top_fix and runs the project's own checks (`make fix-checks`; about
 top's sign-off), `make fix-handoff` gathers each level's GDS, LEF, Liberty
 views, netlist, SPEF, SDCs and list of spares into `build/handoff_fix` and
 checks the views and SDCs, `make line-rate-sweep` runs `line_rate` over
-random clock combinations, `make signoff-release-1.3`, `make
+random clock combinations, `make sim-line-cases` runs release 1.5's line
+rate cases over their fixed clock lists at 16 and 20 banks, `make
+signoff-relayout` lays out release 1.5's top anew (`make relayout-top
+relayout-spare-top relayout-gds-top`, about 16 minutes) and judges
+igb_port_relayout and igb_top_relayout with the own checks of
+`make relayout-checks`, `make signoff-release-1.3`, `make
 signoff-release-1.2` and `make signoff-release-1.1` (with `make
 spare-handoff`, `make eco-handoff` and `make handoff`) do the same for the
 earlier releases, and `make doc-images`, `make eco-images`, `make

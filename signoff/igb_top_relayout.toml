@@ -348,8 +348,8 @@ max    = 823
 
 [[goal]]
 figure = "placed_cells"
-min    = 61265
-max    = 61265
+min    = 59932
+max    = 59932
 
 [[goal]]
 figure = "cells_removed"

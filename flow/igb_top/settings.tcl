@@ -244,6 +244,7 @@ set fill_cells          {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP
 # the hold repair, and as long again over all rounds of the routed repair.
 set eco_setup_margin    0.0
 set eco_hold_margin     5.0
+set shift_hold_margin   $eco_hold_margin
 set eco_rounds          1
 set eco_tap_tolerance   8.0
 set eco_tap_step        14.0

@@ -60,7 +60,7 @@ set stage_start [clock seconds]
 set states_before [cell_states]
 global_route -start_incremental
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin
 set_dont_use $hold_delay_cells
 detailed_placement
 global_connect

@@ -165,15 +165,20 @@ endif
 # ----------------------------------------------------------------------------
 
 # Release 1.4's own checks, pointed at the new top and the spare'd
-# partition. The ECO's comparisons with its start (cells added, moved or
-# removed against release 1.3's top) are left out, since the new layout
-# does not start from that top. The spare check judges the spare stage
-# against the new routed top instead. The top's proof needs no renamed
-# register kinds, since the layout comes from the netlist that it is
-# proved against.
+# partition. The lockstep comparison with release 1.0 is not among them:
+# release 1.5 changes the link's ready and the payload's writes in the
+# ingress, the write scheduler and the payload, whose clocks release 1.1
+# gated, so no copy of release 1.0 can take those units and run in step.
+# The extra bench's gate checks cover the new RTL's gates in the sign-off,
+# and make ci still compares release 1.1's RTL. The ECO's comparisons with
+# its start (cells added, moved or removed against release 1.3's top) are
+# left out, since the new layout does not start from that top. The spare
+# check judges the spare stage against the new routed top instead. The
+# top's proof needs no renamed register kinds, since the layout comes from
+# the netlist that it is proved against.
 RELAYOUT_CHECKS := relayout-spare-check-top spare-check-port spare-check-fails relayout-equiv-top spare-equiv-port \
                    spare-check-floorplan relayout-check-floorplan-top spare-clock-report-port relayout-reset-x \
-                   spare-scan-shift-port relayout-scan-shift-top relayout-gating-compare survivor-proof \
+                   spare-scan-shift-port relayout-scan-shift-top survivor-proof \
                    relayout-flat-timing relayout-skew-schedule relayout-hold-buffers
 
 .PHONY: relayout-checks $(filter relayout-%,$(RELAYOUT_CHECKS)) relayout-power-breakdown
@@ -225,14 +230,6 @@ relayout-reset-x:
 
 relayout-scan-shift-top:
 	$(MAKE) --no-print-directory scan-shift-top $(RELAYOUT_NETLISTS)
-
-# A unit that the patches change against release 1.0 must be listed here,
-# or the lockstep comparison with release 1.0 fails on it.
-RELAYOUT_GATING_TAKEN ?= top/igb_fifo_ctrl.sv top/igb_grant.sv top/igb_config.sv
-
-relayout-gating-compare:
-	$(MAKE) --no-print-directory gating-compare GATING_NEW_RTL=$(RELAYOUT_SRC)/rtl \
-	  GATING_TAKEN="$(RELAYOUT_GATING_TAKEN)" GATING_DIR=$(RELAYOUT_BUILD)/gating_compare
 
 RELAYOUT_FLAT := FLAT_DIR=$(RELAYOUT_BUILD)/flat FLAT_TOP_V=$(RELAYOUT_SPARE)/igb_top.v \
   FLAT_TOP_SPEF=$(RELAYOUT_SPARE)/igb_top.spef FLAT_PORT_V=$(SPARE_PORT)/final/igb_port.v \

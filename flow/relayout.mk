@@ -240,15 +240,20 @@ relayout-flat-timing:
 	$(MAKE) --no-print-directory flat-timing $(RELAYOUT_FLAT)
 
 relayout-skew-schedule: spare-clock-report-port
-	$(MAKE) --no-print-directory skew-schedule $(RELAYOUT_FLAT) PORT_BUILD=$(SPARE_PORT)
+	$(MAKE) --no-print-directory skew-schedule $(RELAYOUT_FLAT) PORT_BUILD=$(SPARE_PORT) \
+	  SKEW_DOC=$(RELAYOUT_OWN)/skew_schedule.rst
 
 # The top's synthesized and stitched cells are read from the relayout's
 # own floorplan and stitch databases.
+# This table and the skew schedule's go to the build until the new top is
+# signed off, so that doc/ keeps those of the signed-off release.
+RELAYOUT_HOLD_DOC ?= $(RELAYOUT_OWN)/hold_buffers.rst
+
 relayout-hold-buffers:
 	$(MAKE) --no-print-directory hold-buffers TOP_PDN=$(RELAYOUT_TOP)/floorplan/igb_top.odb \
 	  TOP_STITCH=$(RELAYOUT_TOP)/stitch/igb_top.odb TOP_FINAL=$(RELAYOUT_SPARE)/igb_top.odb \
 	  PORT_FINAL=$(SPARE_PORT_FINAL) CELLS_DIR=$(RELAYOUT_BUILD)/cells PORT_RUN=$(SPARE_PORT_RUN) \
-	  TOP_RUN=$(RELAYOUT_TOP_RUN)
+	  TOP_RUN=$(RELAYOUT_TOP_RUN) HOLD_DOC=$(RELAYOUT_HOLD_DOC)
 
 # Each level's power from its sign-off, the partition first.
 RELAYOUT_SIGNOFF ?= build/signoff

@@ -13,9 +13,10 @@ Guingamp-IGB release 1.4
 
 Release 1.4 mends two faults of the top and changes no port. The body
 FIFOs start on spread bank pairs, so that ports receiving alike from reset
-no longer lose their writes to one another and to the egress in step and
-drop frames at their rx FIFOs (*Guingamp-IGB specification*, sections 3.4,
-3.5 and 11). A write of 0 to CREDIT_POOL is ignored, so that the pool is
+no longer lose their writes to one another in step (*Guingamp-IGB
+specification*, sections 3.4, 3.5 and 11). Frames can still be dropped at
+an rx FIFO below the thresholds in some clock combinations, which release
+1.5 mends. A write of 0 to CREDIT_POOL is ignored, so that the pool is
 never 0 and a full response queue always drains (*Guingamp-IGB
 interface*, section 5.2; specification, section 3.9). The interface also
 settles how frames with several conditions count, the bits above a

@@ -69,7 +69,7 @@ top_spare_01    spares     +21.8    0.0       +5.8     not run  0        9433.2
 port_route_06   routed     +21.7    0.0       +8.4     not run  not kept 4276.4
 top_route_17    routed     +1.0     0.0       +6.5     not run  not kept 9707.6
 top_fix_01      fix ECO    +21.8    0.0       +5.8     not run  0        9440.2
-top_relayout_01 routed     +14.0    0.0       +6.5     1        0        9693.1
+top_relayout_01 spares     +36.1    0.0       +4.3     1        0        9489.5
 =============== ========== ======== ========= ======== ======== ======== ========
 
 2 Records
@@ -207,4 +207,7 @@ top_relayout_01 routed     +14.0    0.0       +6.5     1        0        9693.1
   release 1.5's write register change, the stop counts and the descriptor
   limit.
 - top_relayout_01.rst: the top laid out anew with release 1.5's change,
-  five runs, the best 193.1 um2 over the area goal with its spares.
+  thirteen runs, the last within the area goal with its spares.
+- relayout_signoff_01.rst: the sign-offs of release 1.5's partition (PASS)
+  and new top (one pin over the slew limit), and the rebuild on a fresh
+  clone.

@@ -28,8 +28,8 @@ releases are listed in doc/images/README.rst.
 
 **Status.** Release 1.4 (doc/release_1.4.rst) mends two faults of the top.
 The body FIFOs start on spread bank pairs, so that ports receiving alike
-from reset no longer drop frames at their rx FIFOs while every class FIFO
-is below its threshold, and a write of 0 to CREDIT_POOL is ignored, so
+from reset no longer write on one pair in step, and a write of 0 to
+CREDIT_POOL is ignored, so
 that the configuration unit can no longer stop for good. The bench gains
 the runs `line_rate` and `config_pool`, which fail on release 1.3's RTL,
 has its counter identities of release 1.1 back, so that a good frame cut
@@ -62,10 +62,16 @@ bench's four line rate cases (`make sim-line-cases`) lose frames in 10,
 random combinations at 12, 16 and 20 banks lose none, and every other run
 of the bench passes in both simulators (run rx_drop_02). The change cannot
 be made as an ECO, since only register names survive synthesis, so the
-top is laid out anew (flow/relayout.mk, `make signoff-relayout`). The best
-new layout meets timing by the flow's figures but holds 9,693.1 um2 with
-its spares, 193.1 um2 over release 1.1's area goal of 9,500 um2 (run
-top_relayout_01), so release 1.5 stays open. Releases
+top is laid out anew (flow/relayout.mk, `make signoff-relayout`) on
+release 1.3's spare'd partition, which stays as it is. The new top holds
+9,489.5 um2 with its spares, under release 1.1's goal of 9,500 um2, with
++36.1 ps of setup at SS and +4.3 ps of hold at FF by the flow's figures
+(run top_relayout_01), and a fresh clone rebuilt both levels' DEFs byte
+for byte. The partition's sign-off with release 1.5's bench gives SIGNOFF
+PASS, and the top's fails on one pin whose slew is 320.2 ps against the
+kit's 320 ps at SS (run relayout_signoff_01, Open below), so release 1.5
+is not signed off and release 1.4 remains the signed-off release.
+Releases
 1.3 (commit 2673235), 1.2 (9baf645), 1.1 (e8c3ab0) and 1.0 (1a5f860) stay
 buildable from their commits, and release 1.3's `make signoff` is kept as
 `make signoff-release-1.3`.
@@ -131,7 +137,8 @@ top_fix_01, rx_drop_01, mutants_02 and bank12_01 for release 1.4, from 91fa85d
 (run clean_signoff_06) and the release runs on that checkout (release_05)
 for release 1.3, and from the runs named for the earlier releases. Those
 of release 1.5 come from the working runs rx_drop_02, top_relayout_01 and
-relayout_signoff_01 on the sources of fac160e.
+relayout_signoff_01 on the sources of d57a504, whose layout files the later
+commits leave as they are.
 
 Closed:
 - Release 1.5's change in simulation: the write register, the registered
@@ -142,6 +149,15 @@ Closed:
   the clock sets, random starts and runs with plusargs pass, and three new
   assertions were each seen to fail on a bad copy of the RTL (run
   rx_drop_02; design review, section 7).
+- Release 1.5's partition, release 1.3's spare'd layout judged with
+  release 1.5's bench: SIGNOFF PASS for igb_port_relayout, 29 passed
+  (run relayout_signoff_01).
+- Release 1.5's new top within the area goal: 9,489.5 um2 with its spares
+  (run top_relayout_01), rebuilt byte for byte on a fresh clone, where
+  `make relayout-checks` passed all 15 own checks.
+- `make ci` on a fresh clone of fac160e with an empty HOME: 12 steps
+  passed in 18 minutes 47 seconds, among them release 1.5's lock, design
+  and bench checks and the line rate cases.
 - Release 1.4's change and ECO (doc/release_1.4.rst): the body FIFOs'
   start pairs (specification, section 3.4) and the ignored write of 0 to
   CREDIT_POOL (interface, section 5.2), made by a scripted ECO on release
@@ -237,23 +253,18 @@ runs pass the item and the sign-off fails a pending row under which
 nothing fails; `signoff/pending` is empty.
 
 Open:
-- Release 1.5 is not laid out within its goals and not signed off. The
-  top cannot take its change as an ECO, and of five new layouts of the top
-  (run top_relayout_01) the best meets setup (+14.0 ps at SS) and hold
-  (+6.5 ps at FF) by the flow's figures and holds the spare plan's 70
-  clusters, but its cell area is 9,693.1 um2 against the goal of
-  9,500 um2. Most of the excess is repair buffers (1,414.6 um2 against
-  1,176.2 in release 1.1's layout), much of it on the ingress's link data
-  to the write crossbar; the change itself adds about 39 um2 of
-  synthesized cells. A new layout of release 1.4's RTL by the same flow
-  came out 181.6 um2 over before spares (run 0 of top_relayout_01), and
-  release 1.4's own attempt 207.6 um2 over (route_17), so the top's flow
-  no longer reaches release 1.1's area in a new layout. Only its function checks
-  have passed the sign-off command: lock, design, bench, coverage and
-  mutants at the top (86.7%, 26 of 30, and 85.0% of the control draw;
-  83.3% by the design's bench alone, survivors 7, 28, 29 and 31), and
-  lock, design, bench and coverage at the partition (run
-  relayout_signoff_01).
+- Release 1.5 is not signed off. The top's sign-off of the new layout
+  (run relayout_signoff_01) fails its electrical item on one pin,
+  rebuffer4308/A, at 320.2 ps of slew against 320 ps at SS in both modes;
+  the flow's own report of the same layout has another pin,
+  rebuffer12294/A, at 322.5 ps after the fill. Both were under the limit
+  when the routed limit repair ran, which repairs only pins over the
+  limit. A repair aimed at 310 ps changed so many drivers that the global
+  route overflowed (2,531% at (68.4, 272.5) um) and the stage stopped; a
+  target just under the limit was not tried. The layout itself is within
+  the area goal by 10.5 um2, a margin smaller than the spread between runs
+  of one RTL at one setting (run top_relayout_01), after its setup margin
+  at the tree and its routed hold margins were lowered to 0 ps.
 - Release 1.4, the signed-off release, still drops frames at an rx FIFO
   while every class FIFO is below its threshold: over the bench's line
   rate cases it loses frames in 10, 11, 6 and 8 of 16 clock combinations,

@@ -44,6 +44,21 @@ igb_port_fix,setup_slack_ns,0.013004
 igb_port_fix,synth_cells,17128
 igb_port_fix,timed_endpoints,29450
 igb_port_fix,wire_length_um,142929
+igb_port_relayout,bench_cycles,3378
+igb_port_relayout,bench_egress_gbps,550.7
+igb_port_relayout,cell_area_um2,4230.02
+igb_port_relayout,core_area_um2,8119.89
+igb_port_relayout,die_area_um2,8538.63
+igb_port_relayout,excepted_endpoints,142
+igb_port_relayout,exceptions,10
+igb_port_relayout,hold_slack_ns,0.00982
+igb_port_relayout,max_delays_ns,1.8889
+igb_port_relayout,period_ns,0.8889
+igb_port_relayout,power_mw,34.1079
+igb_port_relayout,setup_slack_ns,0.013004
+igb_port_relayout,synth_cells,17128
+igb_port_relayout,timed_endpoints,29450
+igb_port_relayout,wire_length_um,142929
 igb_port_spares,bench_cycles,3378
 igb_port_spares,bench_egress_gbps,552.7
 igb_port_spares,cell_area_um2,4230.02
@@ -104,6 +119,21 @@ igb_top_fix,setup_slack_ns,0.032038
 igb_top_fix,synth_cells,38736
 igb_top_fix,timed_endpoints,59910
 igb_top_fix,wire_length_um,1.62611e+06
+igb_top_relayout,bench_cycles,3378
+igb_top_relayout,bench_egress_gbps,550.7
+igb_top_relayout,cell_area_um2,9489.5
+igb_top_relayout,core_area_um2,102681
+igb_top_relayout,die_area_um2,102681
+igb_top_relayout,excepted_endpoints,40
+igb_top_relayout,exceptions,8
+igb_top_relayout,hold_slack_ns,0.004079
+igb_top_relayout,max_delays_ns,1.8889
+igb_top_relayout,period_ns,0.8889
+igb_top_relayout,power_mw,346.38
+igb_top_relayout,setup_slack_ns,0.044406
+igb_top_relayout,synth_cells,39014
+igb_top_relayout,timed_endpoints,60198
+igb_top_relayout,wire_length_um,1.66569e+06
 igb_top_spares,bench_cycles,3378
 igb_top_spares,bench_egress_gbps,552.7
 igb_top_spares,cell_area_um2,9433.19

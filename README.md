@@ -29,8 +29,8 @@ releases are listed in doc/images/README.rst.
 **Status.** Release 1.4 (doc/release_1.4.rst) mends two faults of the top.
 The body FIFOs start on spread bank pairs, so that ports receiving alike
 from reset no longer write on one pair in step, and a write of 0 to
-CREDIT_POOL is ignored, so
-that the configuration unit can no longer stop for good. The bench gains
+CREDIT_POOL is ignored, so that the configuration unit can no longer stop
+for good. The bench gains
 the runs `line_rate` and `config_pool`, which fail on release 1.3's RTL,
 has its counter identities of release 1.1 back, so that a good frame cut
 at an rx FIFO fails every run, and sizes the lead frame of `order`'s
@@ -50,8 +50,7 @@ itself catches 25 of 30 (Pending below). `make ci` on a fresh clone of
 533567c passed all 10 steps. Release 1.4 can still drop frames at an rx
 FIFO below the thresholds in some clock combinations (Open below).
 
-A fifth change, release 1.5, mends those losses in the RTL and is not
-signed off. A placed body cell that meets a read now waits in its pair's
+Release 1.5 mends those losses in the RTL and is not signed off. A placed body cell that meets a read now waits in its pair's
 write register, so a read never stops a partition's link, and lnk_above
 rises above 8 of a queue's 16 descriptors, so that trimmed frames find a
 descriptor (specification, sections 3.4, 3.5 and 11; design review,
@@ -68,13 +67,14 @@ release 1.3's spare'd partition, which stays as it is. The new top holds
 +36.1 ps of setup at SS and +4.3 ps of hold at FF by the flow's figures
 (run top_relayout_01), and a fresh clone rebuilt both levels' DEFs byte
 for byte. The partition's sign-off with release 1.5's bench gives SIGNOFF
-PASS, and the top's fails on one pin whose slew is 320.2 ps against the
-kit's 320 ps at SS (run relayout_signoff_01, Open below), so release 1.5
-is not signed off and release 1.4 remains the signed-off release.
-Releases
-1.3 (commit 2673235), 1.2 (9baf645), 1.1 (e8c3ab0) and 1.0 (1a5f860) stay
-buildable from their commits, and release 1.3's `make signoff` is kept as
-`make signoff-release-1.3`.
+PASS. The top's passes 28 items, its goals among them, and fails two on
+one pin each: a data pin at 320.2 ps of slew against the kit's 320 ps at
+SS, and a register's clock pin at 60.008 ps against 60 ps at TT (run
+relayout_signoff_01, Open below). Release 1.5 is therefore not signed
+off, and release 1.4 remains the signed-off release: `make signoff` is
+still its sign-off. Releases 1.3 (commit 2673235), 1.2 (9baf645), 1.1
+(e8c3ab0) and 1.0 (1a5f860) stay buildable from their commits, and
+release 1.3's `make signoff` is kept as `make signoff-release-1.3`.
 
 ## Targets and results
 
@@ -128,6 +128,23 @@ respect.
 | Route | no faults | 0 | 0 router markers, lvs passes, sign-off |
 | DRC | no class beyond a stock block's | 0, sign-off (36 of 98 windows) | 0, sign-off (sampled windows) |
 | Sign-off verdict | SIGNOFF PASS | 1.4: PASS in `make signoff` on a fresh clone of 533567c (clean_signoff_08) and with `--release` (release_06); 1.3: PASS in `make signoff` (clean_signoff_06) and with `--release` (release_05); 1.2: PASS in `make signoff` (clean_signoff_05) and with `--release` (release_03); 1.1 and 1.0: PASS in both | 1.4: PASS in `make signoff` on a fresh clone of 533567c (clean_signoff_08), `--release` **FAIL** on mutants alone (release_06); 1.3: PASS in `make signoff` (clean_signoff_06), `--release` **FAIL** on mutants alone (release_05); 1.2: PASS, `--release` **FAIL** on mutants alone (release_04); 1.1: PASS, `--release` **FAIL** on mutants alone (release_02); 1.0: PASS in both on 1a5f860 |
+
+Release 1.5's figures, not signed off, are given below from the sign-off
+runs of relayout_signoff_01 on the layouts of d57a504.
+
+| Target | Limit | igb_port, 1.5 | igb_top, 1.5 |
+|---|---|---|---|
+| Clock | 888.9 ps | setup +13.0 ps at SS, sign-off | setup +44.4 ps at SS, +229.2 ps at TT, +271.1 ps at FF, sign-off |
+| Hold, SS, TT and FF | 0 | +9.8 ps at FF (func), +10.6 ps (shift), sign-off | +4.1 ps at FF in both modes, sign-off |
+| Slew | Liberty and SDC limits | met, sign-off | **missed** by one pin: 320.2 ps against 320 at SS; clock pin 60.008 ps against 60 at TT, sign-off |
+| Static IR drop | 0.5% partition, 2.5% top | 0.336%, sign-off | 1.51%, sign-off |
+| Power, goal of 1.1 | 40.0 mW, 405.0 mW | 34.11 mW, sign-off | 346.38 mW, sign-off |
+| Cell area, goal of 1.1 | 4,250 um2, 9,500 um2 | 4,230.0 um2, sign-off | 9,489.5 um2 with 823 spares, sign-off |
+| Throughput | 540 Gb/s | 550.7 Gb/s, workload run | same run |
+| Coverage | 90% | 100% and 100% | 99.6% and 99.5% |
+| Mutants | 85%, control 70% | 93.3%, 85.0% | 86.7%, 85.0%; 83.3% by the design's bench alone |
+| Route, DRC | no faults | 0, sign-off | 0 router markers, 0 DRC, lvs passes, sign-off |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 passed | **FAIL**: 28 passed, electrical and clocks failed |
 
 ## Closed and open
 
@@ -254,17 +271,19 @@ nothing fails; `signoff/pending` is empty.
 
 Open:
 - Release 1.5 is not signed off. The top's sign-off of the new layout
-  (run relayout_signoff_01) fails its electrical item on one pin,
-  rebuffer4308/A, at 320.2 ps of slew against 320 ps at SS in both modes;
-  the flow's own report of the same layout has another pin,
-  rebuffer12294/A, at 322.5 ps after the fill. Both were under the limit
-  when the routed limit repair ran, which repairs only pins over the
-  limit. A repair aimed at 310 ps changed so many drivers that the global
-  route overflowed (2,531% at (68.4, 272.5) um) and the stage stopped; a
-  target just under the limit was not tried. The layout itself is within
-  the area goal by 10.5 um2, a margin smaller than the spread between runs
-  of one RTL at one setting (run top_relayout_01), after its setup margin
-  at the tree and its routed hold margins were lowered to 0 ps.
+  (run relayout_signoff_01) fails its electrical item on rebuffer4308/A,
+  at 320.2 ps of slew against 320 ps at SS in both modes, and its clocks
+  item on the clock pin of g_ingress[1].u_ingress.header_beat0[207], at
+  60.008 ps against 60 ps at TT. The flow's own report of the same layout
+  has another data pin, rebuffer12294/A, at 322.5 ps after the fill. The
+  routed limit repair ran before the fill and the spare stage moved these
+  slews, and it repairs only pins over the limit in its own extraction. A
+  repair aimed at 310 ps changed so many drivers that the global route
+  overflowed (2,531% at (68.4, 272.5) um) and the stage stopped. Neither
+  pin was mended on the routed database. The layout is within the area
+  goal by 10.5 um2, a margin smaller than the spread between runs of one
+  RTL at one setting (run top_relayout_01), after its setup margin at the
+  tree and its routed hold margins were lowered to 0 ps.
 - Release 1.4, the signed-off release, still drops frames at an rx FIFO
   while every class FIFO is below its threshold: over the bench's line
   rate cases it loses frames in 10, 11, 6 and 8 of 16 clock combinations,

@@ -91,9 +91,13 @@ runs/signoff.csv, the top's from this failing run.
 4 Not done
 ==========
 
-The routed limit repair was run once more with a target of 310 ps. It
-changed so many drivers that the global route that follows overflowed
-(2,531% near (68.4, 272.5) um) and the stage stopped, so that layout was
-set aside. No repair of the clock pin's slew was made, and neither pin
-was mended on the routed database. ``make signoff-relayout`` was not run
+The routed limit repair was run twice more with a tighter target, in
+scratch builds. Both runs wrote the target in nanoseconds (0.310 and
+0.318) where the libraries count picoseconds, so the repair aimed at a
+third of a picosecond, changed nearly every driver (97,064 halfway
+buffers in the second run), and stopped when the global route that
+follows overflowed (2,531% near (68.4, 272.5) um). Those runs say nothing
+of a target a few picoseconds under 320 ps, which was not run. No repair
+of the clock pin's slew was made, and neither pin was mended on the
+routed database. ``make signoff-relayout`` was not run
 on a fresh clone, and no release run was made.

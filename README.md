@@ -277,10 +277,13 @@ Open:
   60.008 ps against 60 ps at TT. The flow's own report of the same layout
   has another data pin, rebuffer12294/A, at 322.5 ps after the fill. The
   routed limit repair ran before the fill and the spare stage moved these
-  slews, and it repairs only pins over the limit in its own extraction. A
-  repair aimed at 310 ps changed so many drivers that the global route
-  overflowed (2,531% at (68.4, 272.5) um) and the stage stopped. Neither
-  pin was mended on the routed database. The layout is within the area
+  slews, and it repairs only pins over the limit in its own extraction,
+  and the clock pin lies on the tree, which that repair leaves alone. Two
+  trials of a tighter target wrote it in nanoseconds (0.310 and 0.318)
+  where the libraries count picoseconds, so they aimed at a third of a
+  picosecond, changed nearly every driver and stopped on an overflowed
+  global route; a target of a few picoseconds under 320 was not run.
+  Neither pin was mended on the routed database. The layout is within the area
   goal by 10.5 um2, a margin smaller than the spread between runs of one
   RTL at one setting (run top_relayout_01), after its setup margin at the
   tree and its routed hold margins were lowered to 0 ps.

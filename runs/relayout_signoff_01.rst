@@ -96,8 +96,12 @@ scratch builds. Both runs wrote the target in nanoseconds (0.310 and
 0.318) where the libraries count picoseconds, so the repair aimed at a
 third of a picosecond, changed nearly every driver (97,064 halfway
 buffers in the second run), and stopped when the global route that
-follows overflowed (2,531% near (68.4, 272.5) um). Those runs say nothing
-of a target a few picoseconds under 320 ps, which was not run. No repair
+follows overflowed (2,531% near (68.4, 272.5) um). A third run, at
+316 ps in a scratch build of a fresh clone, changed 40 cells in the ECO
+stage and 5 in the shift stage, left no pin over the limit in the flow's
+reports and 9,491.0 um2 with the spares, and the sign-off's electrical
+item (``--only electrical,slack``) still read rebuffer4308/A at 320.2 ps:
+the flow and the sign-off differ on that pin by more than 4 ps. No repair
 of the clock pin's slew was made, and neither pin was mended on the
 routed database. ``make signoff-relayout`` was not run
 on a fresh clone, and no release run was made.

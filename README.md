@@ -172,9 +172,10 @@ Closed:
 - Release 1.5's new top within the area goal: 9,489.5 um2 with its spares
   (run top_relayout_01), rebuilt byte for byte on a fresh clone, where
   `make relayout-checks` passed all 15 own checks.
-- `make ci` on a fresh clone of fac160e with an empty HOME: 12 steps
-  passed in 18 minutes 47 seconds, among them release 1.5's lock, design
-  and bench checks and the line rate cases.
+- `make ci` on fresh clones with an empty HOME: 12 steps passed on
+  fac160e in 18 minutes 47 seconds and on fa2c1a0 in 19 minutes 20
+  seconds, among them release 1.5's lock, design and bench checks and the
+  line rate cases.
 - Release 1.4's change and ECO (doc/release_1.4.rst): the body FIFOs'
   start pairs (specification, section 3.4) and the ignored write of 0 to
   CREDIT_POOL (interface, section 5.2), made by a scripted ECO on release
@@ -282,8 +283,12 @@ Open:
   trials of a tighter target wrote it in nanoseconds (0.310 and 0.318)
   where the libraries count picoseconds, so they aimed at a third of a
   picosecond, changed nearly every driver and stopped on an overflowed
-  global route; a target of a few picoseconds under 320 was not run.
-  Neither pin was mended on the routed database. The layout is within the area
+  global route. A third, at 316 ps in a scratch build, changed 45 cells,
+  left no pin over in the flow's report and 9,491.0 um2 with the spares,
+  but the sign-off's electrical item still read rebuffer4308/A at
+  320.2 ps, so the flow and the sign-off differ by more than 4 ps on that
+  pin, which needs a fix of its own. Neither pin was mended on the routed
+  database. The layout is within the area
   goal by 10.5 um2, a margin smaller than the spread between runs of one
   RTL at one setting (run top_relayout_01), after its setup margin at the
   tree and its routed hold margins were lowered to 0 ps.

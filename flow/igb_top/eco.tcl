@@ -21,6 +21,7 @@ read_platform_libs $macro_masters FF FF
 read_liberty -corner SS $::env(PORT_SLOW)
 read_liberty -corner FF $::env(PORT_FAST)
 source $flow_dir/common/rc.tcl
+flow_cut_resistances
 set_dont_use $::dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -286,6 +287,141 @@ foreach port {0 1 2 3} {
 }
 delete_clock [get_clocks scan_level]
 set_case_analysis 0 [get_ports scan_mode]
+
+# ----------------------------------------------------------------------------
+# Clock sinks far from their leaf
+# ----------------------------------------------------------------------------
+
+# The tree stage clusters the sinks on placement, and the sizing after it
+# moves some flops away from their leaf buffer. One flop of the new top sat
+# 42 um from its leaf, with 20 fF of wire, and read 60.008 ps of clock slew
+# against the sign-off's 60 ps at TT (71.4 ps at SS), while every other
+# flop read under 50 ps at TT (run relayout_signoff_01). A flop clock pin
+# over clock_sink_slew_limit at SS is moved to the nearest leaf of the same
+# tree, below the same gate or root, when that leaf's buffer stands at
+# most seven tenths as far. The leaves of one tree are balanced, and the
+# hold repair below sees the new latency. Both nets are routed again with
+# the tap's.
+proc clock_tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+proc is_flop_clock {iterm} {
+  return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && \
+                [string match {[DS][FD]F*} [[[$iterm getInst] getMaster] getName]]}]
+}
+
+# Leaf nets below a root: nets driven by a buffer of the tree that reach a
+# flop clock pin
+proc clock_tree_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+          lappend queue $output
+        }
+      } elseif {[is_flop_clock $iterm]} {
+        set flops 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$flops && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc pin_distance {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc move_far_clock_sinks {limit} {
+  set moved {}
+  set far {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![is_flop_clock $iterm]} {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/CLK]
+      if {$pin eq ""} {
+        error "eco: the timer has no pin [[$iterm getInst] getName]/CLK"
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $limit} {
+        lappend far [list $iterm $net $slew]
+      }
+    }
+  }
+  foreach item $far {
+    lassign $item iterm net slew
+    set name [[$iterm getInst] getName]/CLK
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts [format "eco: %s at %.1f ps of clock slew has no driver, left" $name $slew]
+      continue
+    }
+    set distance [pin_distance $iterm $driver]
+    set best ""
+    set best_distance $distance
+    foreach leaf [clock_tree_leaves [clock_tree_root $net]] {
+      if {$leaf eq $net} {
+        continue
+      }
+      set other [pin_distance $iterm [$leaf getFirstOutput]]
+      if {$other < $best_distance} {
+        set best $leaf
+        set best_distance $other
+      }
+    }
+    if {$best eq "" || $best_distance > 0.7 * $distance} {
+      puts [format "eco: %s at %.1f ps of clock slew, %.1f um from its leaf, has no nearer leaf, left" \
+        $name $slew $distance]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    lappend moved $net $best
+    puts [format "eco: %s at %.1f ps of clock slew moved from %s (%.1f um) to %s (%.1f um)" \
+      $name $slew [$net getName] $distance [$best getName] $best_distance]
+  }
+  puts "eco: [expr {[llength $moved] / 2}] of [llength $far] flop clock pins over $limit ps moved"
+  return $moved
+}
+
+if {$clock_sink_slew_limit > 0} {
+  lappend tap_nets {*}[move_far_clock_sinks $clock_sink_slew_limit]
+}
 
 foreach net [lsort -unique $tap_nets] {
   if {[$net getWire] ne "NULL"} {

@@ -20,6 +20,7 @@ read_platform_libs $macro_masters FF FF
 read_liberty -corner SS $::env(PORT_SLOW)
 read_liberty -corner FF $::env(PORT_FAST)
 source $flow_dir/common/rc.tcl
+flow_cut_resistances
 
 set ::clock_tree_built 1
 with_output_to_variable sdc_log { read_sdc $::env(SDC) }

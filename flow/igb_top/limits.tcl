@@ -49,8 +49,14 @@ proc limit_cell_states {} {
 # changed or moved are then routed again. Returns the count of changed
 # cells and nets and the route markers left.
 proc repair_limit_drivers {stage route_limit} {
-  global signal_layers top_layer out_dir limit_buffer
+  global signal_layers top_layer out_dir limit_buffer limit_slew_target
   set block [ord::get_db_block]
+  if {[info exists limit_slew_target] && $limit_slew_target > 0} {
+    # Held for the rest of the session, whose later reports then count
+    # pins over the target too
+    set_max_transition $limit_slew_target [current_design]
+    puts "$stage: pins repaired to a slew target of $limit_slew_target ps"
+  }
   set changed {}
   set detours {}
   set buffers 0

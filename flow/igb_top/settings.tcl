@@ -259,6 +259,15 @@ set eco_route_limit     480
 # drive
 set limit_buffer        BUFx4_ASAP7_75t_R
 
+# The routed repair of pins over their limits works to the libraries' slew
+# limit unless a lower target in ps is given here, and the routed stages
+# extract without via resistance unless it is set (flow/common/rc.tcl).
+# Flop clock pins over clock_sink_slew_limit ps (none when 0) are moved to
+# a nearer leaf of their own tree at the start of the ECO stage.
+set limit_slew_target      0
+set extract_cut_resistance 0
+set clock_sink_slew_limit  0
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

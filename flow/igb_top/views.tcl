@@ -41,6 +41,7 @@ if {[dict exists $corners $view]} {
   read_platform_libs $macro_masters $corner
   read_liberty $::env($port_view)
   source $flow_dir/common/rc.tcl
+  flow_cut_resistances
 
   set ::igb_views 1
   set ::clock_tree_built 1

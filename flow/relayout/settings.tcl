@@ -29,3 +29,18 @@ set setup_margin      0.0
 set hold_margin       4.0
 set eco_hold_margin   0.0
 set shift_hold_margin 0.0
+
+# ----------------------------------------------------------------------------
+# Routed limits
+# ----------------------------------------------------------------------------
+
+# The sign-off extracts with the kit's via resistance and failed two pins
+# by a hair (run relayout_signoff_01): a data pin at 320.2 ps against the
+# libraries' 320 ps at SS, and a flop clock pin at 60.008 ps against 60 ps
+# at TT. The routed stages extract with the same via values, the routed
+# limit repair works to 315 ps, and the ECO stage moves flop clock pins
+# over 65 ps at SS to a nearer leaf. At SS that pin read 71.4 ps, and the
+# next flop 42.2 ps at TT (on the sign-off's own parasitics).
+set extract_cut_resistance 1
+set limit_slew_target      315
+set clock_sink_slew_limit  65.0

@@ -22,6 +22,7 @@ read_platform_libs $macro_masters FF FF
 read_liberty -corner SS $::env(PORT_SLOW)
 read_liberty -corner FF $::env(PORT_FAST)
 source $flow_dir/common/rc.tcl
+flow_cut_resistances
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set ::clock_tree_built 1

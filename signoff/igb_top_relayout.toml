@@ -338,9 +338,9 @@ max    = 9500
 # cell each, but the 17 clusters added for reach, which hold no flop. The
 # command's cells_added counts the 823 spares and leaves the tie-low cells
 # out, so the placed cells hold the 893 spares and ties over the routed
-# top's 64,358. That count follows the layout, and is taken from the
-# routed top that the spare stage starts from. No cell of the routed top
-# is removed, moved or resized.
+# top's 59,079 (run top_relayout_02). That count follows the layout, and is
+# taken from the routed top that the spare stage starts from. No cell of
+# the routed top is removed, moved or resized.
 [[goal]]
 figure = "cells_added"
 min    = 823
@@ -348,8 +348,8 @@ max    = 823
 
 [[goal]]
 figure = "placed_cells"
-min    = 59932
-max    = 59932
+min    = 59972
+max    = 59972
 
 [[goal]]
 figure = "cells_removed"

@@ -338,7 +338,7 @@ max    = 9500
 # cell each, but the 17 clusters added for reach, which hold no flop. The
 # command's cells_added counts the 823 spares and leaves the tie-low cells
 # out, so the placed cells hold the 893 spares and ties over the routed
-# top's 59,079 (run top_relayout_02). That count follows the layout, and is
+# top's 59,085 (run top_relayout_02). That count follows the layout, and is
 # taken from the routed top that the spare stage starts from. No cell of
 # the routed top is removed, moved or resized.
 [[goal]]
@@ -348,8 +348,8 @@ max    = 823
 
 [[goal]]
 figure = "placed_cells"
-min    = 59972
-max    = 59972
+min    = 59978
+max    = 59978
 
 [[goal]]
 figure = "cells_removed"

@@ -292,9 +292,9 @@ set_case_analysis 0 [get_ports scan_mode]
 # Clock sinks far from their leaf
 # ----------------------------------------------------------------------------
 
-# The tree stage clusters the sinks on placement, and the sizing after it
-# moves some flops away from their leaf buffer. One flop of the new top sat
-# 42 um from its leaf, with 20 fF of wire, and read 60.008 ps of clock slew
+# The tree stage clusters the sinks on placement, and one flop of the new
+# top stood 42 um from its leaf from that stage on, with 20 fF of wire. It
+# read 60.008 ps of clock slew
 # against the sign-off's 60 ps at TT (71.4 ps at SS), while every other
 # flop read under 50 ps at TT (run relayout_signoff_01). A flop clock pin
 # over clock_sink_slew_limit at SS is moved to the nearest leaf of the same

@@ -37,10 +37,14 @@ set shift_hold_margin 0.0
 # The sign-off extracts with the kit's via resistance and failed two pins
 # by a hair (run relayout_signoff_01): a data pin at 320.2 ps against the
 # libraries' 320 ps at SS, and a flop clock pin at 60.008 ps against 60 ps
-# at TT. The routed stages extract with the same via values, the routed
-# limit repair works to 315 ps, and the ECO stage moves flop clock pins
-# over 65 ps at SS to a nearer leaf. At SS that pin read 71.4 ps, and the
-# next flop 42.2 ps at TT (on the sign-off's own parasitics).
+# at TT. The routed stages extract with the same via values, and the ECO
+# stage moves flop clock pins over 65 ps at SS to a nearer leaf. At SS that
+# pin read 71.4 ps, and the next flop 42.2 ps at TT (on the sign-off's own
+# parasitics). The sign-off's extraction still differs from the flow's net
+# by net: of the pins over 240 ps at SS, most read lower there, but a few
+# long nets read up to 9.2 ps higher, and the data pin stayed at 320.2 ps
+# with the routed limit repair at 315 ps (run top_relayout_02). That repair
+# therefore works to 305 ps.
 set extract_cut_resistance 1
-set limit_slew_target      315
+set limit_slew_target      305
 set clock_sink_slew_limit  65.0

@@ -16,11 +16,9 @@ set_wire_rc -clock -layer M5
 # of the routed stages leaves the vias out, while the kit's estimate values
 # above hold one for each cut. With extract_cut_resistance set, a routed
 # stage gives each cut layer the kit's value from the same file before it
-# extracts, in ohms (the libraries' resistance unit is the kilohm). Without
-# it, the new top's routed stages read one pin at 316 ps of slew where the
-# sign-off read 320.2 ps (run relayout_signoff_01). Earlier stages are left
-# as they are, since the drop analysis of the grid stage reads the same
-# layer values.
+# extracts, in ohms (the libraries' resistance unit is the kilohm), as the
+# sign-off's extraction does. Earlier stages are left as they are, since
+# the drop analysis of the grid stage reads the same layer values.
 proc flow_cut_resistances {} {
   if {![info exists ::extract_cut_resistance] || !$::extract_cut_resistance} {
     return

@@ -19,7 +19,7 @@ RELAYOUT_SPARE := $(RELAYOUT_TOP)/spare
 RELAYOUT_OWN   := $(RELAYOUT_BUILD)/own
 
 .PHONY: relayout-sources relayout-synth-top relayout-port-views relayout-top relayout-spare-top \
-  relayout-gds-top
+  relayout-gds-top relayout-handoff
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -121,6 +121,13 @@ relayout-spare-top: relayout-synth-top relayout-port-views
 relayout-gds-top: relayout-synth-top relayout-port-views
 	$(MAKE) --no-print-directory $(relayout_top_vars) relayout-gds-stage
 
+# The hand-off set of release 1.5: the new top's views, one corner a
+# session on the spare'd partition's views of the same corner, and release
+# 1.3's spare'd partition, with the model, abstract and SDC checks of
+# release 1.4's hand-off.
+relayout-handoff: relayout-synth-top relayout-port-views spare-gds-port spare-views-port
+	$(MAKE) --no-print-directory $(relayout_top_vars) relayout-handoff-stage
+
 # The spare stage and the stream are defined only in the make that the
 # targets above start, where the top flow's names are the relayout's. The
 # spare stage stops where the layout needs other cluster counts than the
@@ -158,7 +165,86 @@ $(RELAYOUT_SPARE)/igb_top.gds: $(RELAYOUT_SPARE)/igb_top.def $(TOP_PORT_GDS) flo
 	  > $(@D)/stream.log 2>&1 || { cat $(@D)/stream.log; exit 1; }
 	cat $(@D)/stream.log
 
+RELAYOUT_TOP_VIEWS   := $(RELAYOUT_TOP)/top_views
+RELAYOUT_HANDOFF_DIR ?= build/handoff_relayout
+
+$(RELAYOUT_TOP_VIEWS)/igb_top.lef $(RELAYOUT_TOP_VIEWS)/igb_top_%.lib $(RELAYOUT_TOP_VIEWS)/igb_top.%.sdc: \
+  private PNR_THREADS = 4
+
+$(RELAYOUT_TOP_VIEWS)/igb_top.lef: $(RELAYOUT_SPARE_FINAL) flow/igb_top/views.tcl
+	mkdir -p $(@D)
+	env $(top_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) VIEW=abstract \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/abstract.log flow/igb_top/views.tcl
+
+$(RELAYOUT_TOP_VIEWS)/igb_top_%.lib: $(RELAYOUT_SPARE_FINAL) $(TOP_SDC) flow/igb_top/views.tcl \
+  $(SPARE_PORT_VIEWS)/igb_port_%.lib
+	mkdir -p $(@D)
+	env $(top_env) $(spare_top_view_env) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) VIEW=$* \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/$*.log flow/igb_top/views.tcl
+	touch -c $(@:.lib=.spef)
+
+$(RELAYOUT_TOP_VIEWS)/igb_top_%.spef: $(RELAYOUT_TOP_VIEWS)/igb_top_%.lib ;
+
+$(RELAYOUT_TOP_VIEWS)/igb_top.%.sdc: $(RELAYOUT_SPARE_FINAL) $(RELAYOUT_TOP_VIEWS)/igb_top_slow.spef \
+  constraints/igb_top.%.sdc flow/igb_top/views.tcl $(foreach corner,slow typical fast,$(SPARE_PORT_VIEWS)/igb_port_$(corner).lib)
+	mkdir -p $(@D)
+	env $(top_env) $(spare_top_view_env) SDC=$(abspath constraints/igb_top.$*.sdc) \
+	  SPEF=$(abspath $(RELAYOUT_TOP_VIEWS)/igb_top_slow.spef) IN_DB=$(abspath $<) OUT_DIR=$(abspath $(@D)) VIEW=$* \
+	  $(PNR_RUN) $(PNR_LOG) $(@D)/$*_sdc.log flow/igb_top/views.tcl
+
+.PHONY: relayout-handoff-stage
+
+# The model check reads the top's netlist and SPEF from TOP_BUILD/final,
+# which names the spare stage's folder here.
+RELAYOUT_RELEASED := $(RELAYOUT_BUILD)/released_top
+RELAYOUT_VIEW_CHECKS := PORT_BUILD=$(SPARE_PORT) TOP_BUILD=$(RELAYOUT_RELEASED) TOP_FINAL=$(RELAYOUT_SPARE_FINAL) \
+  PORT_VIEWS=$(SPARE_PORT_VIEWS) MODEL_LIB_DIR=$(SPARE_PORT_VIEWS) MODEL_SDC=$(RELAYOUT_TOP_VIEWS)/igb_top.func.sdc \
+  ABSTRACT_LEF=$(SPARE_PORT_VIEWS)/igb_port.lef ABSTRACT_GDS=$(SPARE_PORT)/final/igb_port.gds \
+  VIEW_CHECK_DIR=$(RELAYOUT_BUILD)/view_checks
+
+relayout-handoff-stage: $(RELAYOUT_SPARE)/igb_top.gds $(RELAYOUT_TOP_VIEWS)/igb_top.lef \
+  $(foreach corner,slow typical fast,$(RELAYOUT_TOP_VIEWS)/igb_top_$(corner).lib) \
+  $(RELAYOUT_TOP_VIEWS)/igb_top.func.sdc $(RELAYOUT_TOP_VIEWS)/igb_top.shift.sdc
+	rm -rf $(RELAYOUT_RELEASED)
+	mkdir -p $(RELAYOUT_RELEASED)
+	ln -s $(abspath $(RELAYOUT_SPARE)) $(RELAYOUT_RELEASED)/final
+	$(MAKE) --no-print-directory check-model check-abstract $(RELAYOUT_VIEW_CHECKS)
+	rm -rf $(RELAYOUT_HANDOFF_DIR)
+	mkdir -p $(RELAYOUT_HANDOFF_DIR)/igb_port $(RELAYOUT_HANDOFF_DIR)/igb_top
+	cp $(SPARE_PORT)/final/igb_port.gds $(SPARE_PORT_VIEWS)/igb_port.lef $(SPARE_PORT)/final/igb_port.v \
+	  $(foreach corner,$(CORNER_VIEWS),$(SPARE_PORT_VIEWS)/igb_port_$(corner).lib $(SPARE_PORT_VIEWS)/igb_port_$(corner).spef) \
+	  $(SPARE_PORT_VIEWS)/igb_port.func.sdc $(SPARE_PORT_VIEWS)/igb_port.shift.sdc $(RELAYOUT_HANDOFF_DIR)/igb_port/
+	cp $(RELAYOUT_SPARE)/igb_top.gds $(RELAYOUT_TOP_VIEWS)/igb_top.lef $(RELAYOUT_SPARE)/igb_top.v \
+	  $(foreach corner,$(CORNER_VIEWS),$(RELAYOUT_TOP_VIEWS)/igb_top_$(corner).lib $(RELAYOUT_TOP_VIEWS)/igb_top_$(corner).spef) \
+	  $(RELAYOUT_TOP_VIEWS)/igb_top.func.sdc $(RELAYOUT_TOP_VIEWS)/igb_top.shift.sdc $(RELAYOUT_HANDOFF_DIR)/igb_top/
+	cp $(SPARE_PORT)/final/spares.rpt $(RELAYOUT_HANDOFF_DIR)/igb_port/igb_port.spares.txt
+	cp $(RELAYOUT_SPARE)/spares.rpt $(RELAYOUT_HANDOFF_DIR)/igb_top/igb_top.spares.txt
+	for level in igb_port igb_top; do \
+	  for mode in func shift; do \
+	    cp constraints/$$level.$$mode.sdc $(RELAYOUT_HANDOFF_DIR)/$$level/$$level.$$mode.source.sdc; \
+	  done; \
+	done
+	ls -l $(RELAYOUT_HANDOFF_DIR)/igb_port $(RELAYOUT_HANDOFF_DIR)/igb_top
+	$(MAKE) --no-print-directory check-sdc SDC_HANDOFF=$(RELAYOUT_HANDOFF_DIR) \
+	  SDC_CHECK_DIR=$(RELAYOUT_BUILD)/view_checks/sdc
+
 endif
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The new top with its spares and ties marked against the routed top that
+# the spare stage starts from. The partition is release 1.3's spare'd
+# partition, whose cells are not marked.
+.PHONY: relayout-images
+
+relayout-images:
+	python3 scripts/layout_picture.py --def $(RELAYOUT_SPARE)/igb_top.def --width 640 \
+	  --lef $(CELL_LEFS) $(foreach m,fakeram_256x128 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(m).lef) \
+	    $(RELAYOUT_PORT_VIEWS)/igb_port.lef \
+	  --part-def $(SPARE_PORT)/final/igb_port.def --part-master igb_port \
+	  --base-def $(RELAYOUT_TOP)/final/igb_top.def --out doc/images/igb_top_relayout_routed.png
 
 # ----------------------------------------------------------------------------
 # Own checks on the new top

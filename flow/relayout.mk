@@ -165,7 +165,9 @@ $(RELAYOUT_SPARE)/igb_top.gds: $(RELAYOUT_SPARE)/igb_top.def $(TOP_PORT_GDS) flo
 	  > $(@D)/stream.log 2>&1 || { cat $(@D)/stream.log; exit 1; }
 	cat $(@D)/stream.log
 
-RELAYOUT_TOP_VIEWS   := $(RELAYOUT_TOP)/top_views
+# A folder of its own, since the top flow's view rules would read the
+# routed top before its spares
+RELAYOUT_TOP_VIEWS   := $(RELAYOUT_BUILD)/top_views
 RELAYOUT_HANDOFF_DIR ?= build/handoff_relayout
 
 $(RELAYOUT_TOP_VIEWS)/igb_top.lef $(RELAYOUT_TOP_VIEWS)/igb_top_%.lib $(RELAYOUT_TOP_VIEWS)/igb_top.%.sdc: \

@@ -3,12 +3,13 @@
 # Simulator commands for the testbench runs
 # ============================================================================
 
-VERILATOR   ?= verilator
-POPPY       ?= poppy
-POPPY_FLAGS ?=
-SIM_JOBS    ?= 3
-SIM_DIR     ?= build/tb
-SIM_PARAMS  ?=
+VERILATOR     ?= verilator
+POPPY         ?= poppy
+POPPY_FLAGS   ?=
+SIM_JOBS      ?= 3
+SIM_DIR       ?= build/tb
+SIM_PARAMS    ?=
+SIM_TIMESCALE ?= 1ns/1ps
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -71,7 +72,7 @@ FORCE:
 
 $(SIM_BINARY): $(SIM_DIR)/files.f $(SIM_SOURCES)
 	@mkdir -p $(SIM_DIR)/verilator
-	$(VERILATOR) --binary --timing -j $(SIM_JOBS) --top-module igb_tb --timescale 1ns/1ps \
+	$(VERILATOR) --binary --timing -j $(SIM_JOBS) --top-module igb_tb --timescale $(SIM_TIMESCALE) \
 	  --x-initial unique --x-assign unique $(SIM_PARAMS) \
 	  -Wno-fatal -Wno-lint -Wno-style --Mdir $(SIM_DIR)/verilator -o Vigb_tb \
 	  -f $(SIM_DIR)/files.f > $(SIM_DIR)/verilator.build.log 2>&1 \
@@ -256,6 +257,7 @@ line-rate-sweep: fix-sources
 LINE_CASES_RTL    ?= build/relayout/src/rtl
 LINE_CASES_TB     ?= build/relayout/src/tb
 LINE_CASES_DIR    ?= build/line_cases
+LINE_CASES_NAME   ?= sim-line-cases
 LINE_CASES_PYTHON ?= python3
 LINE_CASES_LIST   := tests/line_rate_sweep/combinations.txt
 LINE_CASES_JOBS   := 4
@@ -269,8 +271,8 @@ line_cases_copy_files = $(subst $(LINE_CASES_RTL)/,$(LINE_CASES_DIR)/banks_$(1)/
 .PHONY: sim-line-cases sim-line-cases-build
 
 sim-line-cases-build:
-	@test -n "$(LINE_CASES_RTL_FILES)" || { echo "FAIL sim-line-cases: no RTL in $(LINE_CASES_RTL)"; exit 1; }
-	@test -f $(LINE_CASES_TB)/igb_tb.sv || { echo "FAIL sim-line-cases: no bench in $(LINE_CASES_TB)"; exit 1; }
+	@test -n "$(LINE_CASES_RTL_FILES)" || { echo "FAIL $(LINE_CASES_NAME): no RTL in $(LINE_CASES_RTL)"; exit 1; }
+	@test -f $(LINE_CASES_TB)/igb_tb.sv || { echo "FAIL $(LINE_CASES_NAME): no bench in $(LINE_CASES_TB)"; exit 1; }
 	@for banks in $(LINE_CASES_BANKS); do \
 	  copy=$(LINE_CASES_DIR)/banks_$$banks/rtl; \
 	  mkdir -p $$copy; \
@@ -283,7 +285,7 @@ sim-line-cases-build:
 	  done; \
 	  sed 's/^\(  parameter int PAYLOAD_BANKS = \)[0-9]*$$/\1'$$banks'/' $(LINE_CASES_RTL)/top/igb_top.sv > $$copy/top/igb_top.sv.new; \
 	  test "$$(grep -c "^  parameter int PAYLOAD_BANKS = $$banks$$" $$copy/top/igb_top.sv.new)" = 1 \
-	    || { echo "FAIL sim-line-cases: no PAYLOAD_BANKS default in $(LINE_CASES_RTL)/top/igb_top.sv"; exit 1; }; \
+	    || { echo "FAIL $(LINE_CASES_NAME): no PAYLOAD_BANKS default in $(LINE_CASES_RTL)/top/igb_top.sv"; exit 1; }; \
 	  cmp -s $$copy/top/igb_top.sv.new $$copy/top/igb_top.sv && rm $$copy/top/igb_top.sv.new \
 	    || mv $$copy/top/igb_top.sv.new $$copy/top/igb_top.sv; \
 	  $(MAKE) --no-print-directory sim-build SIM_DIR=$(LINE_CASES_DIR)/banks_$$banks \
@@ -306,6 +308,68 @@ sim-line-cases: sim-line-cases-build
 	    --out $(LINE_CASES_DIR)/logs/$$name $$plusarg || failed=$$((failed + 1)); \
 	done; \
 	echo "line rate cases: $$failed of $(words $(LINE_CASES)) failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Line rate cases with drifting rx clocks
+# ----------------------------------------------------------------------------
+
+# The bench copy of LINE_DRIFT_TB runs its clocks at 1 fs and takes them as
+# given, so that rx clocks a few ppm apart drift against each other over a
+# run. drift_bench.py makes the copy and stops when a line that it edits is
+# not found as often as expected. Each bank count is then built as for the
+# line rate cases, from LINE_DRIFT_RTL, with 1 fs as the default precision.
+# Cases are banks:run:list:plusarg, over their list in
+# tests/line_rate_sweep/drift.txt, and sweeps are banks:run:plusarg, over
+# LINE_DRIFT_COUNT random combinations.
+LINE_DRIFT_RTL    ?= $(LINE_CASES_RTL)
+LINE_DRIFT_TB     ?= $(LINE_CASES_TB)
+LINE_DRIFT_DIR    ?= build/line_drift
+LINE_DRIFT_PYTHON ?= python3
+LINE_DRIFT_LIST   := tests/line_rate_sweep/drift.txt
+LINE_DRIFT_COUNT  ?= 40
+LINE_DRIFT_SEED   ?= 1
+LINE_DRIFT_JOBS   := 4
+LINE_DRIFT_CASES  := 20:line_rate:a:+line_idle=0 20:line_rate:a_rise:+line_idle=0 16:line_rate_short:b: \
+                     16:line_rate_short:b_rise: 16:line_rate_short_full:b: 16:line_rate_short_full:b_rise:
+LINE_DRIFT_SWEEPS := 20:line_rate:+line_idle=0 16:line_rate: 16:line_rate_short: 16:line_rate_short_full:
+LINE_DRIFT_RUNS    = $(LINE_DRIFT_CASES) $(LINE_DRIFT_SWEEPS)
+LINE_DRIFT_BANKS   = $(sort $(foreach run,$(LINE_DRIFT_RUNS),$(word 1,$(subst :, ,$(run)))))
+
+.PHONY: sim-line-drift sim-line-drift-build
+
+sim-line-drift-build:
+	@test -n "$(strip $(LINE_DRIFT_RUNS))" || { echo "FAIL sim-line-drift: no case or sweep to run"; exit 1; }
+	@$(LINE_DRIFT_PYTHON) tests/line_rate_sweep/drift_bench.py --source $(LINE_DRIFT_TB) --out $(LINE_DRIFT_DIR)/tb
+	@$(MAKE) --no-print-directory sim-line-cases-build LINE_CASES_NAME=sim-line-drift \
+	  LINE_CASES_RTL=$(LINE_DRIFT_RTL) LINE_CASES_TB=$(LINE_DRIFT_DIR)/tb LINE_CASES_DIR=$(LINE_DRIFT_DIR) \
+	  LINE_CASES_BANKS="$(LINE_DRIFT_BANKS)" SIM_TIMESCALE=1ns/1fs
+
+# Every case and sweep runs, and the count of failed ones decides the exit.
+sim-line-drift: sim-line-drift-build
+	@failed=0; \
+	for case in $(LINE_DRIFT_CASES); do \
+	  banks=$$(echo $$case | cut -d: -f1); \
+	  run=$$(echo $$case | cut -d: -f2); \
+	  list=$$(echo $$case | cut -d: -f3); \
+	  plusarg=$$(echo $$case | cut -d: -f4); \
+	  name=$$(echo $$case | tr ':=+' '._.' | sed 's/\.*$$//; s/\.\.*/./g'); \
+	  echo "case $$name: $$run at $$banks banks, list $$list $$plusarg"; \
+	  $(LINE_DRIFT_PYTHON) tests/line_rate_sweep/sweep.py --fine --binary $(LINE_DRIFT_DIR)/banks_$$banks/verilator/Vigb_tb \
+	    --banks $$banks --test $$run --combinations $(LINE_DRIFT_LIST) --case $$list --jobs $(LINE_DRIFT_JOBS) \
+	    --out $(LINE_DRIFT_DIR)/logs/case.$$name $$plusarg || failed=$$((failed + 1)); \
+	done; \
+	for sweep in $(LINE_DRIFT_SWEEPS); do \
+	  banks=$$(echo $$sweep | cut -d: -f1); \
+	  run=$$(echo $$sweep | cut -d: -f2); \
+	  plusarg=$$(echo $$sweep | cut -d: -f3); \
+	  name=$$(echo $$sweep | tr ':=+' '._.' | sed 's/\.*$$//; s/\.\.*/./g'); \
+	  echo "sweep $$name: $$run at $$banks banks, $(LINE_DRIFT_COUNT) combinations of seed $(LINE_DRIFT_SEED) $$plusarg"; \
+	  $(LINE_DRIFT_PYTHON) tests/line_rate_sweep/sweep.py --fine --binary $(LINE_DRIFT_DIR)/banks_$$banks/verilator/Vigb_tb \
+	    --banks $$banks --test $$run --count $(LINE_DRIFT_COUNT) --seed $(LINE_DRIFT_SEED) --jobs $(LINE_DRIFT_JOBS) \
+	    --out $(LINE_DRIFT_DIR)/logs/sweep.$$name $$plusarg || failed=$$((failed + 1)); \
+	done; \
+	echo "line drift cases and sweeps: $$failed of $(words $(LINE_DRIFT_RUNS)) failed"; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------

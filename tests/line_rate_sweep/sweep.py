@@ -16,6 +16,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 CORE_PERIODS = (0.8856, 0.8889, 0.8922)
 RX_NOMINAL = 1.28
 RX_TOLERANCE = 100e-6
+FINE_STEP = 1e-6
 OWN_PLUSARGS = ("+test=", "+seed=", "+clocks=", "+period_ns=", "+rx_period_ns_", "+rx_phase_ns_")
 
 # frame length, thresholds, idle port and traffic time of each run
@@ -48,6 +49,7 @@ def parse_arguments():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=300.0)
     parser.add_argument("--out", default=None)
+    parser.add_argument("--fine", action="store_true")
     parser.add_argument("plusargs", nargs="*")
     args = parser.parse_args()
 
@@ -98,15 +100,43 @@ def draw_combinations(count, seed):
     return combinations
 
 
+# Fine combinations are drawn in whole fs, for a bench copy that runs its
+# clocks at that precision. Every fourth starts the rx clocks on one edge,
+# drawn within the shortest period.
+def draw_fine_combinations(count, seed):
+    generator = random.Random(seed)
+    core_low = round(min(CORE_PERIODS) / FINE_STEP)
+    core_high = round(max(CORE_PERIODS) / FINE_STEP)
+    period_low = round(RX_NOMINAL * (1 - RX_TOLERANCE) / FINE_STEP)
+    period_high = round(RX_NOMINAL * (1 + RX_TOLERANCE) / FINE_STEP)
+    combinations = []
+    for index in range(count):
+        core = generator.randint(core_low, core_high)
+        periods = [generator.randint(period_low, period_high) for port in range(4)]
+        edges = [generator.randrange(period) for period in periods]
+        if index % 4 == 3:
+            edges = [generator.randrange(min(periods))] * 4
+        combinations.append((core * FINE_STEP, [period * FINE_STEP for period in periods],
+                             [edge * FINE_STEP for edge in edges]))
+    return combinations
+
+
 def on_grid(value, step):
     return abs(value / step - round(value / step)) < 1e-6
 
 
 # A listed combination runs exactly as written, so a value off the bench's
 # grid or outside the band of the random draw is refused.
-def read_combinations(path, case):
-    core_low = bench_period(min(CORE_PERIODS))
-    core_high = bench_period(max(CORE_PERIODS))
+def read_combinations(path, case, fine=False):
+    if fine:
+        core_low, core_high = min(CORE_PERIODS), max(CORE_PERIODS)
+        core_step, period_step, edge_step = FINE_STEP, FINE_STEP, FINE_STEP
+        core_grid = "1 fs grid"
+    else:
+        core_low = bench_period(min(CORE_PERIODS))
+        core_high = bench_period(max(CORE_PERIODS))
+        core_step, period_step, edge_step = 0.002, 0.002, 0.001
+        core_grid = "2 ps grid"
     combinations = []
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         words = line.split("#", 1)[0].split()
@@ -122,12 +152,12 @@ def read_combinations(path, case):
         except ValueError:
             raise ValueError(f"{where}: not a number")
         core, periods, edges = values[0], values[1:5], values[5:9]
-        if not on_grid(core, 0.002) or not core_low - 1e-9 <= core <= core_high + 1e-9:
-            raise ValueError(f"{where}: core period {core} ns off the 2 ps grid or outside {core_low} to {core_high} ns")
+        if not on_grid(core, core_step) or not core_low - 1e-9 <= core <= core_high + 1e-9:
+            raise ValueError(f"{where}: core period {core} ns off the {core_grid} or outside {core_low} to {core_high} ns")
         for port in range(4):
-            if not on_grid(periods[port], 0.002) or abs(periods[port] / RX_NOMINAL - 1) > RX_TOLERANCE + 1e-9:
+            if not on_grid(periods[port], period_step) or abs(periods[port] / RX_NOMINAL - 1) > RX_TOLERANCE + 1e-9:
                 raise ValueError(f"{where}: rx_clk_{port} period {periods[port]} ns off the grid or outside 100 ppm")
-            if not on_grid(edges[port], 0.001) or not 0 <= edges[port] < periods[port]:
+            if not on_grid(edges[port], edge_step) or not 0 <= edges[port] < periods[port]:
                 raise ValueError(f"{where}: rx_clk_{port} first edge {edges[port]} ns off the grid or outside one period")
         combinations.append((core, periods, edges))
     if not combinations:
@@ -135,7 +165,12 @@ def read_combinations(path, case):
     return combinations
 
 
-def clock_plusargs(core, periods, edges):
+def clock_plusargs(core, periods, edges, fine=False):
+    if fine:
+        words = [f"+period_ns={core:.6f}"]
+        words += [f"+rx_period_ns_{port}={periods[port]:.6f}" for port in range(4)]
+        words += [f"+rx_phase_ns_{port}={edges[port]:.6f}" for port in range(4)]
+        return words
     words = [f"+period_ns={core}"]
     words += [f"+rx_period_ns_{port}={periods[port]:.3f}" for port in range(4)]
     words += [f"+rx_phase_ns_{port}={edges[port]:.3f}" for port in range(4)]
@@ -148,7 +183,7 @@ def bench_period(value):
 
 # A run is judged from its log alone, and a log that does not show every
 # line looked for is an error, never a pass.
-def judge(log, returncode, timed_out, core, periods, edges, settings, banks):
+def judge(log, returncode, timed_out, core, periods, edges, settings, banks, fine=False):
     result = {"verdict": "ERROR", "reason": "", "drops": None, "cuts": None, "missing": None, "no_room": None,
               "lost": 0}
     if timed_out:
@@ -163,14 +198,34 @@ def judge(log, returncode, timed_out, core, periods, edges, settings, banks):
     if core_match.group(1) != settings[0]:
         result["reason"] = f"ran {core_match.group(1)}, {settings[0]} asked for"
         return result
-    if abs(float(core_match.group(2)) - bench_period(core)) > 1e-6:
-        result["reason"] = f"core period {core_match.group(2)} ns in force, {core} asked for"
-        return result
-    for port in range(4):
-        period, edge = rx_lines[port]
-        if abs(period - periods[port]) > 1e-6 or abs(edge - edges[port]) > 1e-6:
-            result["reason"] = f"rx_clk_{port} runs {period} ns from {edge} ns, other than asked for"
+    # A fine run is judged on the 1 fs grid, and from a bench that prints
+    # its clocks to that grid.
+    if fine:
+        printed = {"core period": core_match.group(2)}
+        asked = {"core period": core}
+        for match in RX_LINE.finditer(log):
+            printed[f"rx_clk_{match.group(1)} period"] = match.group(2)
+            printed[f"rx_clk_{match.group(1)} first edge"] = match.group(3)
+        for port in range(4):
+            asked[f"rx_clk_{port} period"] = periods[port]
+            asked[f"rx_clk_{port} first edge"] = edges[port]
+        for name, wanted in asked.items():
+            shown = printed[name]
+            if len(shown.partition(".")[2]) != 6:
+                result["reason"] = f"{name} printed as {shown} ns, a fine run needs 6 decimals"
+                return result
+            if round(float(shown) / FINE_STEP) != round(wanted / FINE_STEP):
+                result["reason"] = f"{name} {shown} ns in force, {wanted:.6f} asked for"
+                return result
+    else:
+        if abs(float(core_match.group(2)) - bench_period(core)) > 1e-6:
+            result["reason"] = f"core period {core_match.group(2)} ns in force, {core} asked for"
             return result
+        for port in range(4):
+            period, edge = rx_lines[port]
+            if abs(period - periods[port]) > 1e-6 or abs(edge - edges[port]) > 1e-6:
+                result["reason"] = f"rx_clk_{port} runs {period} ns from {edge} ns, other than asked for"
+                return result
     banks_match = BANKS_LINE.search(log)
     if banks is not None and (not banks_match or int(banks_match.group(1)) != banks):
         shown = banks_match.group(1) if banks_match else "no"
@@ -225,7 +280,7 @@ def judge(log, returncode, timed_out, core, periods, edges, settings, banks):
 
 def run_one(index, combination, args, out):
     core, periods, edges = combination
-    plusargs = [f"+test={args.test}", "+seed=1"] + clock_plusargs(core, periods, edges) + args.plusargs
+    plusargs = [f"+test={args.test}", "+seed=1"] + clock_plusargs(core, periods, edges, args.fine) + args.plusargs
     log_path = out / f"combination_{index:03d}.log"
     timed_out = False
     try:
@@ -241,7 +296,7 @@ def run_one(index, combination, args, out):
                           "missing": None, "no_room": None, "lost": 0}
     log = log_path.read_text(errors="replace")
     settings = expected_settings(args.test, args.plusargs)
-    return plusargs, judge(log, returncode, timed_out, core, periods, edges, settings, args.banks)
+    return plusargs, judge(log, returncode, timed_out, core, periods, edges, settings, args.banks, args.fine)
 
 
 def main():
@@ -253,7 +308,9 @@ def main():
     try:
         expected_settings(args.test, args.plusargs)
         if args.combinations:
-            combinations = read_combinations(args.combinations, args.case)
+            combinations = read_combinations(args.combinations, args.case, args.fine)
+        elif args.fine:
+            combinations = draw_fine_combinations(args.count, args.seed)
         else:
             combinations = draw_combinations(args.count, args.seed)
     except (ValueError, OSError) as error:
@@ -264,6 +321,8 @@ def main():
     else:
         words = [args.test] + [word.lstrip("+").replace("=", "_") for word in args.plusargs]
         source = f"case_{args.case}" if args.case else f"seed{args.seed}"
+        if args.fine:
+            source = f"fine_{source}"
         out = ROOT / "build/line_rate_sweep" / f"{'_'.join(words)}_{source}"
     out.mkdir(parents=True, exist_ok=True)
     for old_log in out.glob("combination_*.log"):

@@ -1008,6 +1008,14 @@ held cell is written within two cycles, and the write scheduler's, that
 each cell's registered pair is its FIFO's tail pair. They act in every
 bench run in both simulators.
 
+``make sim-line-drift`` runs the same cases, and sweeps of 40 random
+combinations, on a copy of the bench at 1 fs (tests/line_rate_sweep/
+drift_bench.py), so that each rx clock runs anywhere within 100 ppm and
+the rx clocks drift against each other. Its fixed cases are the clocks of
+the runs that lost frames on release 1.4, read as first edges and as first
+rises, in tests/line_rate_sweep/drift.txt. The copy's build stops when a
+line that it edits is not found as often as expected.
+
 The own checks of release 1.4 run on the new top by ``make
 relayout-checks``, with the spare check against the routed top before
 the spare stage.
@@ -1015,7 +1023,8 @@ the spare stage.
 13.2 Results
 ------------
 
-The results on release 1.5's sources are given below (run rx_drop_02).
+The results on release 1.5's sources are given below (runs rx_drop_02 and
+rx_drift_01).
 
 =================================== ===========================================
 Check                               Result
@@ -1024,6 +1033,9 @@ Check                               Result
                                     1.4's RTL it fails 4 of 4 cases
 ``make line-rate-sweep``-style      320 combinations at 12, 16 and 20 banks,
 sweeps, seed 1                      none lose a frame
+``make sim-line-drift``             pass, 0 of 6 cases and 0 of 160 sweep
+                                    runs lose frames; on release 1.4's RTL 5
+                                    of 10 fail (run rx_drift_01)
 RTL assertions                      none fired in any run
 =================================== ===========================================
 
@@ -1038,4 +1050,6 @@ scheduler's check of the held register taken out, its second with the
 held pairs kept from the grant loop, and the scheduler's at 92 ns with the
 pair taken from the tail before the cycle's placement. ``make
 sim-line-cases`` stopped on an RTL copy whose top's bank default was not
-on a line of its own, and failed on release 1.4's RTL.
+on a line of its own, and failed on release 1.4's RTL. ``make
+sim-line-drift`` stopped on a bench copy with an edited line missing or
+found twice, and failed on release 1.4's RTL.

@@ -693,6 +693,7 @@ listed below with the fix and the check or run that covers each.
      - moderate
      - A held cell goes first on its pair, so a meeting delays one
        partition by a cycle and leaves the two FIFOs a pair apart.
-     - The counts of run rx_drop_02, and the line rate runs over their
-       clock combinations at 12, 16 and 20 banks. Listed as open in the
-       README.
+     - The counts of run rx_drop_02, the line rate runs over their
+       clock combinations at 12, 16 and 20 banks, and the runs of
+       rx_drift_01 with rx clocks apart by up to 100 ppm. Listed as open
+       in the README.

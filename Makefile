@@ -161,7 +161,8 @@ help:
 	@echo "         signoff-release-1.2 spare-stage spare-checks spare-check spare-check-fails spare-handoff spare-images"
 	@echo "         signoff-release-1.3 fix-sources fix-synth-top fix-stage fix-checks fix-handoff fix-images"
 	@echo "         relayout-sources relayout-synth-top relayout-top relayout-spare-top relayout-gds-top"
-	@echo "         relayout-checks relayout-power-breakdown signoff-relayout"
+	@echo "         relayout-checks relayout-power-breakdown signoff-relayout relayout-handoff relayout-images"
+	@echo "         signoff-release-1.4"
 
 synth-port: $(PORT_SYNTH_STAMP)
 
@@ -182,7 +183,7 @@ equiv-top: synth-top
 # ----------------------------------------------------------------------------
 
 .PHONY: early-port early-top signoff-ci signoff signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 \
-  signoff-relayout
+  signoff-release-1.4 signoff-relayout
 
 # The partition is judged on its placed DEF, the top on its netlist.
 early-port:
@@ -301,11 +302,11 @@ signoff-release-1.3: synth-port synth-top eco-sources eco-synth-port eco-synth-t
 # Release 1.4: release 1.3's layouts are rebuilt as above, held to the
 # hashes of releases 1.1 and 1.2, and the ECO of flow/eco/fix_patch.tcl
 # runs on the spare'd top. The partition is release 1.3's spare'd
-# partition, signed off again with this release's bench beside the rebuild
+# partition, signed off again with release 1.4's bench beside the rebuild
 # of the top, its ECOs and its spare stage. The top's sign-off then runs
 # beside the own checks on the ECO'd top. Every step runs, and the last
 # line counts the failures.
-signoff: synth-port synth-top eco-sources eco-synth-port eco-synth-top fix-sources fix-synth-top
+signoff-release-1.4: synth-port synth-top eco-sources eco-synth-port eco-synth-top fix-sources fix-synth-top
 	$(MAKE) --no-print-directory final-port views-port
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) --no-print-directory final-top > $(SIGNOFF_LOGS)/final_top.log 2>&1 & base_top=$$!; \
@@ -327,14 +328,16 @@ signoff: synth-port synth-top eco-sources eco-synth-port eco-synth-top fix-sourc
 	echo "own checks: $$failed of $(words $(FIX_CHECKS) fix-power-breakdown) failed"; \
 	test $$status -eq 0 -a $$failed -eq 0
 
-# Release 1.5: the top is laid out again from its patched RTL, on release
-# 1.3's spare'd partition, and takes the spare stage after routing. The
-# partition's chain is rebuilt as for release 1.4, beside the top's
-# synthesis, since the top's layout reads the spare'd partition's views
-# from its floorplan on. The partition's sign-off runs beside the top's
-# layout, spare stage and stream, and the top's sign-off beside the own
-# checks on the new top. Every step runs, and the last line counts the
-# failures.
+# Release 1.5, which make signoff judges: the top is laid out again from
+# its patched RTL, on release 1.3's spare'd partition, and takes the spare
+# stage after routing. The partition's chain is rebuilt as for release
+# 1.4, beside the top's synthesis, since the top's layout reads the
+# spare'd partition's views from its floorplan on. The partition's
+# sign-off runs beside the top's layout, spare stage and stream, and the
+# top's sign-off beside the own checks on the new top. Every step runs,
+# and the last line counts the failures.
+signoff: signoff-relayout
+
 signoff-relayout: synth-port eco-sources eco-synth-port relayout-sources
 	$(MAKE) --no-print-directory final-port
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \

@@ -10,7 +10,7 @@
 RELAYOUT_BUILD       ?= build/relayout
 RELAYOUT_RTL_PATCHES ?= eco/rtl.patch eco/rtl_fix.patch eco/rtl_relayout.patch
 RELAYOUT_TB_PATCHES  ?= eco/tb.patch eco/tb_fix.patch eco/tb_relayout.patch
-RELAYOUT_TOP_RUN     ?= top_relayout_01
+RELAYOUT_TOP_RUN     ?= top_relayout_02
 
 RELAYOUT_SRC   := $(RELAYOUT_BUILD)/src
 RELAYOUT_TOP   := $(RELAYOUT_BUILD)/igb_top
@@ -327,15 +327,17 @@ RELAYOUT_FLAT := FLAT_DIR=$(RELAYOUT_BUILD)/flat FLAT_TOP_V=$(RELAYOUT_SPARE)/ig
 relayout-flat-timing:
 	$(MAKE) --no-print-directory flat-timing $(RELAYOUT_FLAT)
 
+# The skew schedule and the hold buffer table of the new top are the
+# release's, in doc/.
+RELAYOUT_SKEW_DOC ?= doc/skew_schedule.rst
+RELAYOUT_HOLD_DOC ?= doc/hold_buffers.rst
+
 relayout-skew-schedule: spare-clock-report-port
 	$(MAKE) --no-print-directory skew-schedule $(RELAYOUT_FLAT) PORT_BUILD=$(SPARE_PORT) \
-	  SKEW_DOC=$(RELAYOUT_OWN)/skew_schedule.rst
+	  SKEW_DOC=$(RELAYOUT_SKEW_DOC)
 
 # The top's synthesized and stitched cells are read from the relayout's
 # own floorplan and stitch databases.
-# This table and the skew schedule's go to the build until the new top is
-# signed off, so that doc/ keeps those of the signed-off release.
-RELAYOUT_HOLD_DOC ?= $(RELAYOUT_OWN)/hold_buffers.rst
 
 relayout-hold-buffers:
 	$(MAKE) --no-print-directory hold-buffers TOP_PDN=$(RELAYOUT_TOP)/floorplan/igb_top.odb \

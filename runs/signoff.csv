@@ -121,19 +121,19 @@ igb_top_fix,timed_endpoints,59910
 igb_top_fix,wire_length_um,1.62611e+06
 igb_top_relayout,bench_cycles,3378
 igb_top_relayout,bench_egress_gbps,550.7
-igb_top_relayout,cell_area_um2,9489.5
+igb_top_relayout,cell_area_um2,9493.01
 igb_top_relayout,core_area_um2,102681
 igb_top_relayout,die_area_um2,102681
 igb_top_relayout,excepted_endpoints,40
 igb_top_relayout,exceptions,8
-igb_top_relayout,hold_slack_ns,0.004079
+igb_top_relayout,hold_slack_ns,0.004084
 igb_top_relayout,max_delays_ns,1.8889
 igb_top_relayout,period_ns,0.8889
-igb_top_relayout,power_mw,346.38
-igb_top_relayout,setup_slack_ns,0.044406
+igb_top_relayout,power_mw,346.373
+igb_top_relayout,setup_slack_ns,0.044147
 igb_top_relayout,synth_cells,39014
 igb_top_relayout,timed_endpoints,60198
-igb_top_relayout,wire_length_um,1.66569e+06
+igb_top_relayout,wire_length_um,1.66503e+06
 igb_top_spares,bench_cycles,3378
 igb_top_spares,bench_egress_gbps,552.7
 igb_top_spares,cell_area_um2,9433.19

@@ -75,7 +75,16 @@ dict for {level limit} $limits {
 # Document
 # ----------------------------------------------------------------------------
 
+# A column is widened to its longest cell, since a cell past its rule
+# breaks the table.
 proc table {widths rows} {
+  foreach row $rows {
+    set index 0
+    foreach cell $row {
+      lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+      incr index
+    }
+  }
   set rule [join [lmap width $widths {string repeat = $width}] " "]
   set lines [list $rule]
   foreach row $rows {

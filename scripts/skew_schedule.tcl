@@ -437,7 +437,16 @@ dict for {clock copy} $rx_copies {
 # Document text
 # ----------------------------------------------------------------------------
 
+# A column is widened to its longest cell, since a cell past its rule
+# breaks the table.
 proc table {widths rows} {
+  foreach row $rows {
+    set index 0
+    foreach cell $row {
+      lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+      incr index
+    }
+  }
   set rule [join [lmap width $widths {string repeat = $width}] " "]
   set lines [list $rule]
   foreach row $rows {
@@ -458,7 +467,7 @@ proc ps {value} {
   return [expr {$value eq "" ? "none" : [format "%.1f" $value]}]
 }
 
-set origin "written by the top's final stage"
+set origin "written by the top's last layout stage"
 if {[dict exists $flat SS top_parasitics_origin]} {
   set origin [dict get $flat SS top_parasitics_origin]
 }
@@ -500,7 +509,7 @@ proc relative {name} {
 set origin [relative $origin]
 set inputs [list [list Level Run Input Source] \
   [list igb_top $::env(TOP_RUN) [relative [dict get $flat SS top_netlist]] \
-    [expr {[dict exists $flat SS top_parasitics_origin] ? "written from the same database" : "the top's final stage"}]] \
+    [expr {[dict exists $flat SS top_parasitics_origin] ? "written from the same database" : "the top's last layout stage"}]] \
   [list igb_top $::env(TOP_RUN) [relative [dict get $flat SS top_parasitics]] $origin]]
 foreach name $::env(PORT_INPUTS) {
   lappend inputs [list igb_port $::env(PORT_RUN) $name "the partition's final stage"]

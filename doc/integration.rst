@@ -51,6 +51,14 @@ ports, pins, outline, clock tree, scan chains and spares are release
 1.3's, and its netlist holds 80 cells more. ``make fix-handoff`` gathers
 its hand-off set into build/handoff_fix and runs the checks of section 12
 on it.
+Release 1.5 lays out the top anew from its changed RTL (*Guingamp-IGB
+release 1.5*): the top of run top_relayout_02, judged by
+igb_top_relayout, with release 1.3's spare'd partition, judged again with
+release 1.5's bench by igb_port_relayout. The partition's views and GDS
+are release 1.3's. The top's ports, pins, outline and spare plan are
+those of release 1.3, and its netlist, placement, clock tree, scan
+chains and spares are new. ``make relayout-handoff`` gathers its hand-off
+set into build/handoff_relayout and runs the checks of section 12 on it.
 Figures of the final layouts are given by reference to the README's table
 of targets and results, which follows the layout.
 
@@ -540,12 +548,25 @@ endpoint. The partition's views are release 1.3's, and the set holds the
 ECO'd top's GDS, LEF, Liberty views, netlist, SPEF and SDCs with each
 level's list of spares.
 
+12.7 Release 1.5
+----------------
+
+``make relayout-handoff`` on a fresh clone of 67ceaf9, whose layout files
+are those of release 1.5 (run relayout_signoff_02), passed all three
+checks: the partition's model against flat timing on 2,644 pins with
+worst differences of -2.5 ps (setup) and +1.6 ps (hold) at SS and none
+over 12 ps, the abstract against its GDS on 711 pins, and the hand-off
+SDC against its source with a difference of 0.000 ps at every endpoint of
+both levels and modes. The top's views are written from the spare'd top,
+and the set holds each level's list of spares.
+
 13 Known limits of this release
 ===============================
 
 * The Liberty models are of the functional mode only. The shift mode must
-  be timed flat, as ``make flat-timing`` does (hold +20.4 ps at SS and
-  +5.8 ps at FF on run top_route_16; +18.0 and +5.1 on top_route_15), and
+  be timed flat, as ``make flat-timing`` does (hold +15.8 ps at SS and
+  +4.3 ps at FF on release 1.5's top, run top_relayout_02; +20.4 and +5.8
+  on top_route_16), and
   its SDC is handed over for that.
   Flat timing of the shift mode carries one exception of its own, a hold
   false path to the partitions' synchronizer first stages, whose value is
@@ -568,10 +589,9 @@ level's list of spares.
   registers; that was compared on the earlier partition layout of run
   port_route_02 only, where the worst slacks moved by 0.6 ps (setup at SS)
   and 0.1 ps (hold at FF) (section 2).
-* The placed cell total of the block is about 150,500 (60,012 at the top
-  and 22,612 in each partition), against about 116,000 in the
-  requirements (README). The spares of release 1.3 add 893 at the top
-  and 334 in each partition.
+* The placed cell total of the block is about 151,800 (59,978 at the top
+  and 22,955 in each partition, spares included), against about 116,000
+  in the requirements (README).
 * igb_top has been analysed only in R0 (section 10).
 
 14 Spare cells

@@ -979,7 +979,8 @@ top (run top_route_16), which is 150,460 placed in all and 82,624 unique.
 These figures are now the planned size. The spares of release 1.3
 (section 8.3) bring the partition to 22,955 placed cells and the top to
 60,910 (runs port_spare_01 and top_spare_01), and the ECO of release 1.4
-brings the top to 60,990 (run top_fix_01). A level's cells are its standard
+brings the top to 60,990 (run top_fix_01). Release 1.5's new top holds
+59,978 with its spares (run top_relayout_02). A level's cells are its standard
 cells without fill and tap cells, and the top's count leaves out the
 partitions.
 

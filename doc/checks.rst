@@ -1039,8 +1039,9 @@ sweeps, seed 1                      none lose a frame
 RTL assertions                      none fired in any run
 =================================== ===========================================
 
-``make relayout-checks`` was not run on the new top, which is not signed
-off (run top_relayout_01).
+``make signoff`` on a fresh clone ran the 15 checks of ``make
+relayout-checks`` on the new top and the power breakdown, and all 16
+passed (run relayout_signoff_02).
 
 13.3 Seen to fail
 -----------------

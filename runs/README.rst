@@ -70,6 +70,7 @@ port_route_06   routed     +21.7    0.0       +8.4     not run  not kept 4276.4
 top_route_17    routed     +1.0     0.0       +6.5     not run  not kept 9707.6
 top_fix_01      fix ECO    +21.8    0.0       +5.8     not run  0        9440.2
 top_relayout_01 spares     +36.1    0.0       +4.3     1        0        9489.5
+top_relayout_02 spares     +36.2    0.0       +4.3     1        0        9493.0
 =============== ========== ======== ========= ======== ======== ======== ========
 
 2 Records
@@ -211,3 +212,10 @@ top_relayout_01 spares     +36.1    0.0       +4.3     1        0        9489.5
 - relayout_signoff_01.rst: the sign-offs of release 1.5's partition (PASS)
   and new top (one pin over the slew limit), and the rebuild on a fresh
   clone.
+- top_relayout_02.rst: the new top rebuilt with the kit's via resistance in
+  the routed extraction, a routed slew target of 305 ps and its one far
+  flop clock pin moved to a nearer leaf.
+- relayout_signoff_02.rst: the top's sign-off of that layout, and make
+  signoff on a fresh clone.
+- rx_drift_01.rst: the line rate cases and sweeps on a bench copy at 1 fs,
+  with rx clocks apart by up to 100 ppm, on releases 1.4 and 1.5.

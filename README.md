@@ -12,73 +12,98 @@ against 800 Gb/s offered. A body whose class FIFO is above its threshold is
 trimmed, and its header goes forward alone with a trim flag, the original
 length and a recomputed FCS.
 
-![Routed top level](doc/images/igb_top_fix_routed.png)
+![Routed top level](doc/images/igb_top_relayout_routed.png)
 
-The picture shows the routed top of release 1.4 (runs port_spare_01 and
-top_fix_01), drawn from its DEF by `make fix-images`
+The picture shows the routed top of release 1.5 (runs port_spare_01 and
+top_relayout_02), drawn from its DEF by `make relayout-images`
 (scripts/layout_picture.py) without wires or the supply mesh: the top's
 own standard cells in green, brighter where denser; the four partitions in
 orange outlines with their own cells in amber and their rx FIFO macros in
 blue, P0 and P1 on the west edge and P2 and P3 mirrored on the east edge;
 the sixteen payload banks in two rows of facing pairs, and above them the
 header store and the descriptor queue, in blue. The magenta marks are the
-80 cells that release 1.4's ECO added at the top, beside the grant loop,
-the FIFO control and the configuration unit. The pictures of earlier
-releases are listed in doc/images/README.rst.
+top's 70 spare clusters. The pictures of earlier releases are listed in
+doc/images/README.rst.
 
-**Status.** Release 1.4 (doc/release_1.4.rst) mends two faults of the top.
-The body FIFOs start on spread bank pairs, so that ports receiving alike
-from reset no longer write on one pair in step, and a write of 0 to
-CREDIT_POOL is ignored, so that the configuration unit can no longer stop
-for good. The bench gains
-the runs `line_rate` and `config_pool`, which fail on release 1.3's RTL,
-has its counter identities of release 1.1 back, so that a good frame cut
-at an rx FIFO fails every run, and sizes the lead frame of `order`'s
-latency check from the start pairs, so that its first body flits read
-bank pairs 2 and 3 again. The change is an ECO on release 1.3's routed
-top (flow/eco/fix_patch.tcl, run top_fix_01: 80 cells added, none
-removed, moved or resized), with the RTL and bench changes as patches
-after release 1.2's (`eco/rtl_fix.patch`, `eco/tb_fix.patch`); the
-partition is release 1.3's. Each level has its own sign-off configuration
-(`signoff/igb_port_fix.toml`, `signoff/igb_top_fix.toml`). `make signoff`
-on a fresh clone of 533567c (run clean_signoff_08) gave SIGNOFF PASS for
-igb_port_fix (30 passed) and for igb_top_fix (31 passed), with all 17 own
-checks passing and both DEFs byte-equal to the working runs'. The release
-runs on the same checkout (run release_06) passed at the partition and
-failed at the top on its mutant item alone, where the design's bench by
-itself catches 25 of 30 (Pending below). `make ci` on a fresh clone of
-533567c passed all 10 steps. Release 1.4 can still drop frames at an rx
-FIFO below the thresholds in some clock combinations (Open below).
-
-Release 1.5 mends those losses in the RTL and is not signed off. A placed body cell that meets a read now waits in its pair's
-write register, so a read never stops a partition's link, and lnk_above
-rises above 8 of a queue's 16 descriptors, so that trimmed frames find a
-descriptor (specification, sections 3.4, 3.5 and 11; design review,
-section 7). Its patches `eco/rtl_relayout.patch` and
-`eco/tb_relayout.patch` follow release 1.4's. On release 1.4's RTL the
-bench's four line rate cases (`make sim-line-cases`) lose frames in 10,
-11, 6 and 8 of their 16 clock combinations; on release 1.5's they and 320
-random combinations at 12, 16 and 20 banks lose none, and every other run
-of the bench passes in both simulators (run rx_drop_02). The change cannot
-be made as an ECO, since only register names survive synthesis, so the
-top is laid out anew (flow/relayout.mk, `make signoff-relayout`) on
-release 1.3's spare'd partition, which stays as it is. The new top holds
-9,489.5 um2 with its spares, under release 1.1's goal of 9,500 um2, with
-+36.1 ps of setup at SS and +4.3 ps of hold at FF by the flow's figures
-(run top_relayout_01), and a fresh clone rebuilt both levels' DEFs byte
-for byte. The partition's sign-off with release 1.5's bench gives SIGNOFF
-PASS. The top's passes 28 items, its goals among them, and fails two on
-one pin each: a data pin at 320.2 ps of slew against the kit's 320 ps at
-SS, and a register's clock pin at 60.008 ps against 60 ps at TT (run
-relayout_signoff_01, Open below). Release 1.5 is therefore not signed
-off, and release 1.4 remains the signed-off release: `make signoff` is
-still its sign-off. Releases 1.3 (commit 2673235), 1.2 (9baf645), 1.1
-(e8c3ab0) and 1.0 (1a5f860) stay buildable from their commits, and
-release 1.3's `make signoff` is kept as `make signoff-release-1.3`.
+**Status.** Release 1.5 (doc/release_1.5.rst) is signed off. It mends the
+frame losses at an rx FIFO below the thresholds of release 1.4. A placed
+body cell that meets a read now waits in its pair's write register, so a
+read never stops a partition's link, each ingress registers its cell's
+pair a cycle ahead, and lnk_above rises above 8 of a queue's 16
+descriptors, so that trimmed frames find a descriptor (specification,
+sections 3.4, 3.5, 3.7 and 11; design review, section 7). Its patches
+`eco/rtl_relayout.patch` and `eco/tb_relayout.patch` follow release 1.4's.
+On release 1.4's RTL the bench's four line rate cases (`make
+sim-line-cases`) lose frames in 10, 11, 6 and 8 of their 16 clock
+combinations, and the runs with rx clocks drifting within 100 ppm (`make
+sim-line-drift`) fail 5 of 10; on release 1.5's RTL none of them, and none
+of 320 random combinations at 12, 16 and 20 banks, loses a frame, and
+every other run of the bench passes in both simulators (runs rx_drop_02
+and rx_drift_01). The change cannot be made as an ECO, since only register
+names survive synthesis, so the top is laid out anew (flow/relayout.mk,
+settings in flow/relayout/settings.tcl) on release 1.3's spare'd
+partition, which stays as it is, and takes release 1.3's spare stage. The
+top's sign-off of that layout gave SIGNOFF PASS, 30 passed, with 346.37 mW
+and 9,493.0 um2 against the goals of 405 mW and 9,500 um2 (run
+relayout_signoff_02). `make signoff` on a fresh clone (f7acb1b, layouts of
+ab4a35a rebuilt byte for byte) gave SIGNOFF PASS for igb_port_relayout (30
+passed) and igb_top_relayout (31 passed), with all 16 own checks passing.
+The release runs on the same clone passed at the partition and failed at
+the top on its mutant item alone, where the design's bench by itself
+catches 25 of 30, as in releases 1.1 to 1.4 (Pending below). `make
+signoff` now judges release 1.5 (igb_port_relayout and igb_top_relayout),
+and `make relayout-handoff` gathers its hand-off set. Release 1.4's
+sign-off is kept as `make signoff-release-1.4`, and releases 1.3 (commit
+2673235), 1.2 (9baf645), 1.1 (e8c3ab0) and 1.0 (1a5f860) stay buildable
+from their commits, with release 1.3's `make signoff` kept as `make
+signoff-release-1.3`.
 
 ## Targets and results
 
-The table gives each figure of release 1.4 (the partition of run
+The first table gives release 1.5's figures: the partition of run
+port_spare_01, judged with release 1.5's bench, and the new top of run
+top_relayout_02, pass B. "Sign-off" marks a figure read by the sign-off
+command: the top's from its run with `--record` in run relayout_signoff_02
+(with the same figures in `make signoff` on a fresh clone of f7acb1b,
+section 3 of that run), the partition's from `make signoff` on the same
+clone. The others come from the flow's own extraction or the project's own
+checks (`make relayout-checks` in the same run). The SRAMs have
+typical-only timing views, so every timing figure through them rests on
+those views and is an estimate in that respect.
+
+| Target | Limit | igb_port, 1.5 | igb_top, 1.5 |
+|---|---|---|---|
+| Clock | 1.125 GHz, 888.9 ps | setup +13.0 ps at SS, sign-off | setup +44.1 ps at SS, +234.0 ps at TT, +270.1 ps at FF, sign-off |
+| Hold, SS, TT and FF | 0 | +9.8 ps at FF (func), +10.6 ps (shift), sign-off | +4.1 ps at FF in both modes, sign-off |
+| Flat timing through the hierarchy | setup and hold met, both modes | | func setup +30.8 ps at SS, hold +4.3 ps at FF; shift hold +15.8 ps at SS, +4.3 ps at FF |
+| Slew and load | Liberty and SDC limits | worst slew 269.7 ps against 320, sign-off | worst slew 297.3 ps against 320 at SS, worst flop clock slew 42.3 ps against 60 at TT, every load within limit, both modes, sign-off |
+| Uncertainty | setup 27 ps, hold 8 ps | in the SDC, sdc check passes | in the SDC, sdc check passes |
+| MAC input delay | 45% of 1.28 ns | 600 ps at the partition pin | 576 ps, sdc check passes |
+| Fabric output delay | 50% of 888.9 ps | | 444 ps, sdc check passes |
+| Credit input delay | 45% of 888.9 ps | | 400 ps, sdc check passes |
+| core_clk insertion | 595 ps at partition flops, 380 ps to the pin, 215 ps inside | 193.1 ps inside at SS | 298.2 ps to the pin, 470.6 ps in all at SS (doc/skew_schedule.rst) |
+| rx_clk insertion | 350 ps, 100 ps to the pin, 250 ps inside | 184.0 ps inside at SS | 64.7 to 65.2 ps to the pin, 239.0 ps in all at SS |
+| Skew outside scheduled groups | 80 ps in a partition, 100 ps through the hierarchy | 13.6 ps at SS, 12.3 ps at FF | 50.6 ps at SS, 41.4 ps at FF through the hierarchy |
+| Scheduled offsets | within 20 ps of target at SS and FF, 150 ps at most | FIFO macros -75.3 ps at SS (target -80), -38.4 ps at FF (target -45) | 21 macros -74.2 ps at SS, -36.4 ps at FF |
+| Hold buffers | 8% of cell area in a partition, 10% at the top | 5.09%, spares counted apart | 4.85% (doc/hold_buffers.rst) |
+| SLVT share | 25% of cells | 0.03% | 12.11% (flow's report with spares) |
+| Partition outline | 2:1, 53% starting utilization, 8,539 um2 | 65.34 x 130.68 um, 8,538.6 um2, 53.3% planned, 64.4% final | |
+| Top outline | 102,681 um2 | | 362.88 x 282.96 um, 102,681 um2 |
+| Top channels | 12 um | | 5.40 to 7.56 um (make check-floorplan-top) |
+| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | VDD 0.306%, VSS 0.336%, sign-off | VDD 1.31%, VSS 1.51%, sign-off |
+| Power, goal of 1.1 | 40.0 mW partition, 405.0 mW top | 34.11 mW on the workload run at TT, sign-off | 346.37 mW on the workload run at TT, sign-off |
+| Cell area, goal of 1.1 | 4,250 um2 partition, 9,500 um2 top | 4,230.0 um2, sign-off | 9,493.0 um2 with the spares, sign-off |
+| Spares, plan of 1.3 | spares and ties of the plan | as in 1.3, the same layout: 308 spares and 26 ties in 26 clusters | 823 spares and 70 ties in 70 clusters, 95.86 um2; no cell of the routed top removed, moved or resized, sign-off; reach 36.88 um against 45 (make relayout-spare-check-top) |
+| Throughput | 540 Gb/s | 550.7 Gb/s, workload run (bench) | same run |
+| Cells | about 116,000 placed in all | 22,955 placed | 59,978 placed at the top, 151,798 in all |
+| Macros | 37 | 4 fakeregfile_64x64 | 16 + 4 + 1 |
+| Coverage | 90% lines and branches | 100% and 100% | 99.6% and 99.5%, sign-off |
+| Mutants | 85%, control 70% | 93.3%, 85.0%, sign-off | 86.7% (26 of 30), 85.0% (17 of 20) with the extra bench, sign-off; 83.3% by the design's bench alone (relayout_signoff_01) |
+| Route | no faults | 0 | 0 router markers, lvs passes, sign-off |
+| DRC | no class beyond a stock block's | 0, sign-off | 0, sign-off (sampled windows) |
+| Sign-off verdict | SIGNOFF PASS | PASS in `make signoff` on a fresh clone of f7acb1b (30 passed) and with `--release` (relayout_signoff_02) | PASS with `--record` (30 passed) and in `make signoff` on a fresh clone of f7acb1b (31 passed), `--release` **FAIL** on mutants alone (relayout_signoff_02) |
+
+The table below gives each figure of release 1.4 (the partition of run
 port_spare_01 and the ECO'd top of run top_fix_01, built again by commit
 533567c) first, then those of release 1.3 (runs port_spare_01 and
 top_spare_01, commit 91fa85d), release 1.2 (runs port_eco_01 and
@@ -92,9 +117,7 @@ of 91fa85d (run clean_signoff_06), for 1.2 in clean_signoff_05, for 1.1 in
 clean_signoff_04 and for 1.0 in clean_signoff_03. The others come from the
 flow's own extraction or the project's own checks in the same run (`make
 fix-checks` for 1.4). A figure that a release did not change is given once
-with "same". The SRAMs have typical-only timing views, so every timing
-figure through them rests on those views and is an estimate in that
-respect.
+with "same".
 
 | Target | Limit | igb_port, 1.4 (1.3; 1.2; 1.1; 1.0) | igb_top, 1.4 (1.3; 1.2; 1.1; 1.0) |
 |---|---|---|---|
@@ -129,53 +152,40 @@ respect.
 | DRC | no class beyond a stock block's | 0, sign-off (36 of 98 windows) | 0, sign-off (sampled windows) |
 | Sign-off verdict | SIGNOFF PASS | 1.4: PASS in `make signoff` on a fresh clone of 533567c (clean_signoff_08) and with `--release` (release_06); 1.3: PASS in `make signoff` (clean_signoff_06) and with `--release` (release_05); 1.2: PASS in `make signoff` (clean_signoff_05) and with `--release` (release_03); 1.1 and 1.0: PASS in both | 1.4: PASS in `make signoff` on a fresh clone of 533567c (clean_signoff_08), `--release` **FAIL** on mutants alone (release_06); 1.3: PASS in `make signoff` (clean_signoff_06), `--release` **FAIL** on mutants alone (release_05); 1.2: PASS, `--release` **FAIL** on mutants alone (release_04); 1.1: PASS, `--release` **FAIL** on mutants alone (release_02); 1.0: PASS in both on 1a5f860 |
 
-Release 1.5's figures, not signed off, are given below from the sign-off
-runs of relayout_signoff_01 on the layouts of d57a504.
-
-| Target | Limit | igb_port, 1.5 | igb_top, 1.5 |
-|---|---|---|---|
-| Clock | 888.9 ps | setup +13.0 ps at SS, sign-off | setup +44.4 ps at SS, +229.2 ps at TT, +271.1 ps at FF, sign-off |
-| Hold, SS, TT and FF | 0 | +9.8 ps at FF (func), +10.6 ps (shift), sign-off | +4.1 ps at FF in both modes, sign-off |
-| Slew | Liberty and SDC limits | met, sign-off | **missed** by one pin: 320.2 ps against 320 at SS; clock pin 60.008 ps against 60 at TT, sign-off |
-| Static IR drop | 0.5% partition, 2.5% top | 0.336%, sign-off | 1.51%, sign-off |
-| Power, goal of 1.1 | 40.0 mW, 405.0 mW | 34.11 mW, sign-off | 346.38 mW, sign-off |
-| Cell area, goal of 1.1 | 4,250 um2, 9,500 um2 | 4,230.0 um2, sign-off | 9,489.5 um2 with 823 spares, sign-off |
-| Throughput | 540 Gb/s | 550.7 Gb/s, workload run | same run |
-| Coverage | 90% | 100% and 100% | 99.6% and 99.5% |
-| Mutants | 85%, control 70% | 93.3%, 85.0% | 86.7%, 85.0%; 83.3% by the design's bench alone |
-| Route, DRC | no faults | 0, sign-off | 0 router markers, 0 DRC, lvs passes, sign-off |
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 passed | **FAIL**: 28 passed, electrical and clocks failed |
-
 ## Closed and open
 
-The figures below come from 533567c (run clean_signoff_08 and the release
-runs and hand-off on its checkout, release_06) and the working runs
-top_fix_01, rx_drop_01, mutants_02 and bank12_01 for release 1.4, from 91fa85d
-(run clean_signoff_06) and the release runs on that checkout (release_05)
-for release 1.3, and from the runs named for the earlier releases. Those
-of release 1.5 come from the working runs rx_drop_02, top_relayout_01 and
-relayout_signoff_01 on the sources of d57a504, whose layout files the later
-commits leave as they are.
+The figures of release 1.5 come from the working runs rx_drop_02,
+rx_drift_01, top_relayout_02 and relayout_signoff_02 on the layout files
+of ab4a35a, which the later commits leave as they are, and from `make
+signoff` on a fresh clone (run relayout_signoff_02, section 3). Those of
+release 1.4 come from 533567c (run clean_signoff_08 and the release runs
+and hand-off on its checkout, release_06) and the working runs top_fix_01,
+rx_drop_01, mutants_02 and bank12_01, those of release 1.3 from 91fa85d
+(run clean_signoff_06) and the release runs on that checkout (release_05),
+and those of the earlier releases from the runs named for them.
 
 Closed:
-- Release 1.5's change in simulation: the write register, the registered
+- Release 1.5 (doc/release_1.5.rst): the write register, the registered
   pair and the descriptor limit (eco/rtl_relayout.patch), with the bench's
   bank parameter and the runs `line_rate_short` and `line_rate_short_full`
-  (eco/tb_relayout.patch). The line rate cases fail on release 1.4 and
-  pass on release 1.5, every run of the bench passes in both simulators,
-  the clock sets, random starts and runs with plusargs pass, and three new
-  assertions were each seen to fail on a bad copy of the RTL (run
-  rx_drop_02; design review, section 7).
-- Release 1.5's partition, release 1.3's spare'd layout judged with
-  release 1.5's bench: SIGNOFF PASS for igb_port_relayout, 29 passed
-  (run relayout_signoff_01).
-- Release 1.5's new top within the area goal: 9,489.5 um2 with its spares
-  (run top_relayout_01), rebuilt byte for byte on a fresh clone, where
-  `make relayout-checks` passed all 15 own checks.
-- `make ci` on fresh clones with an empty HOME: 12 steps passed on
-  fac160e in 18 minutes 47 seconds and on fa2c1a0 in 19 minutes 20
-  seconds, among them release 1.5's lock, design and bench checks and the
-  line rate cases.
+  (eco/tb_relayout.patch). The line rate cases and the drift runs fail on
+  release 1.4 and pass on release 1.5, every run of the bench passes in
+  both simulators, the clock sets, random starts and runs with plusargs
+  pass, and three new assertions were each seen to fail on a bad copy of
+  the RTL (runs rx_drop_02 and rx_drift_01; design review, section 7).
+- Release 1.5's layout: the top laid out anew on release 1.3's spare'd
+  partition, with the kit's via resistance in the routed extraction, a
+  routed slew target of 305 ps and its one far flop clock pin moved to a
+  nearer leaf (run top_relayout_02). SIGNOFF PASS for igb_top_relayout, 30
+  passed (relayout_signoff_02), and for igb_port_relayout, 29 passed
+  (relayout_signoff_01). `make signoff` on a fresh clone of f7acb1b gives
+  SIGNOFF PASS at both levels with all 16 own checks passing, `--release`
+  passes at the partition, and `make relayout-handoff` passed its model,
+  abstract and SDC checks (relayout_signoff_02; integration notes, section
+  12.7).
+- The two pins of release 1.5's first sign-off (relayout_signoff_01): the
+  data pin at 320.2 ps is at 297.3 ps of worst slew now, and the flop
+  clock pin at 60.008 ps at 42.3 ps of worst flop clock slew.
 - Release 1.4's change and ECO (doc/release_1.4.rst): the body FIFOs'
   start pairs (specification, section 3.4) and the ignored write of 0 to
   CREDIT_POOL (interface, section 5.2), made by a scripted ECO on release
@@ -188,7 +198,7 @@ Closed:
   (34.07 mW and 4,230.0 um2 in the partition, 346.24 mW and 9,440.2 um2
   at the top); `make signoff` on a fresh clone of 533567c gives SIGNOFF
   PASS for igb_port_fix and igb_top_fix with all 17 own checks passing
-  (clean_signoff_08), `--release` passes at the partition (release_06),
+  (clean_signoff_08; now `make signoff-release-1.4`), `--release` passes at the partition (release_06),
   and `make fix-handoff` on the same checkout passed its model, abstract
   and SDC checks (integration notes, section 12.6).
 - The top's survivor 23 of the fixed RTL's draw: run `order`'s latency
@@ -255,13 +265,18 @@ Closed:
   patched RTL (`make spare-equiv-port`, `make spare-equiv-top`); the
   ECO'd top against the fixed RTL (`make fix-equiv-top`, project checks,
   section 12).
+- `make ci` on a fresh clone of f7acb1b with an empty HOME: 12 steps
+  passed in 19 minutes 48 seconds, beside `make signoff` on another clone
+  (relayout_signoff_02), among them release 1.5's lock, design and bench
+  checks and the line rate cases.
 - `make ci` on a fresh clone of 533567c with an empty HOME: 10 steps passed, in 17 minutes 33 seconds beside a sign-off run (release_06). The step for release 1.4 runs the lock, design and bench checks of igb_port_fix and igb_top_fix on the patched sources, in place of those of releases 1.2 and 1.3.
 
 Pending:
 
 | Item | Reason |
 |---|---|
-| igb_top_fix:mutants:all | tool: at a release only, where the design's bench alone counts: 83.3% (25 of 30, bar 85%) with survivors 8, 14, 28, 29 and 31 (release_06); the ordinary run passes the item (86.7%). Survivor 14 ties high the test pin of the write gate on partition 1's rx FIFO SRAM 3, which the sign-off's rule sets aside when its analysis ends; its proof left an empty log under the command's CPU limit of 20 s and the analysis stopped on "The network is combinational" with a miter output asserted in frame 0, while the project's own proof (`make survivor-proof`) shows that it changes no output. Survivors 8 (a byte of the partition's body mask that the egress masks again), 28 (an FCS bit in a cut frame's status), 29 (a body beat with no reservation since reset) and 31 (`lnk_last` on a beat that the top does not read) no port shows (release 1.2's tb/README.rst, section 3.3). |
+| igb_top_relayout:mutants:all | tool: at a release only, where the design's bench alone counts: 83.3% (25 of 30, bar 85%) with survivors 7, 14, 28, 29 and 31 (relayout_signoff_02); the ordinary run passes the item (86.7%). Survivor 14 is the same mutant as in releases 1.1 to 1.4, the test pin of the write gate on partition 1's rx FIFO SRAM 3 tied high, which the sign-off's rule would set aside when its analysis ends, and which gives no verdict there, while the project's own proof (`make survivor-proof`) shows that it changes no output. Without it the item would read 25 of 29 (86.2%). Survivors 7 (a byte of the partition's body mask that the egress masks again), 28 (an FCS bit in a cut frame's status), 29 (a body beat with no reservation since reset) and 31 (`lnk_last` on a beat that the top does not read) no port shows, as in release 1.4. |
+| igb_top_fix:mutants:all | tool: release 1.4's row; at a release only, where the design's bench alone counts: 83.3% (25 of 30, bar 85%) with survivors 8, 14, 28, 29 and 31 (release_06); the ordinary run passes the item (86.7%). Survivor 14 ties high the test pin of the write gate on partition 1's rx FIFO SRAM 3, which the sign-off's rule sets aside when its analysis ends; its proof left an empty log under the command's CPU limit of 20 s and the analysis stopped on "The network is combinational" with a miter output asserted in frame 0, while the project's own proof (`make survivor-proof`) shows that it changes no output. Survivors 8 (a byte of the partition's body mask that the egress masks again), 28 (an FCS bit in a cut frame's status), 29 (a body beat with no reservation since reset) and 31 (`lnk_last` on a beat that the top does not read) no port shows (release 1.2's tb/README.rst, section 3.3). |
 | igb_top_spares:mutants:all | tool: release 1.3's row, not run again after release_05; the same survivor 14 failed in the same way in release 1.4's release run (release_06); at a release 83.3% by the design's bench with survivors 8, 14, 28, 29 and 31 (release_05); survivor 14's proof gives no verdict within the sign-off's CPU limit of 20 s, while the project's own proof (`make survivor-proof`) shows it changes no output. Release 1.4 replaces this configuration. |
 | igb_top_eco:mutants:all | tool: release 1.2's row, the same draw and survivors at a release (release_04), not run again. |
 | igb_top:mutants:all | tool: release 1.1's row (runs release_02 and release_04), not run again; its survivor 13 is the same gate's mutant. |
@@ -271,42 +286,20 @@ runs pass the item and the sign-off fails a pending row under which
 nothing fails; `signoff/pending` is empty.
 
 Open:
-- Release 1.5 is not signed off. The top's sign-off of the new layout
-  (run relayout_signoff_01) fails its electrical item on rebuffer4308/A,
-  at 320.2 ps of slew against 320 ps at SS in both modes, and its clocks
-  item on the clock pin of g_ingress[1].u_ingress.header_beat0[207], at
-  60.008 ps against 60 ps at TT. The flow's own report of the same layout
-  has another data pin, rebuffer12294/A, at 322.5 ps after the fill. The
-  routed limit repair ran before the fill and the spare stage moved these
-  slews, and it repairs only pins over the limit in its own extraction,
-  and the clock pin lies on the tree, which that repair leaves alone. Two
-  trials of a tighter target wrote it in nanoseconds (0.310 and 0.318)
-  where the libraries count picoseconds, so they aimed at a third of a
-  picosecond, changed nearly every driver and stopped on an overflowed
-  global route. A third, at 316 ps in a scratch build, changed 45 cells,
-  left no pin over in the flow's report and 9,491.0 um2 with the spares,
-  but the sign-off's electrical item still read rebuffer4308/A at
-  320.2 ps, so the flow and the sign-off differ by more than 4 ps on that
-  pin, which needs a fix of its own. Neither pin was mended on the routed
-  database. The layout is within the area
-  goal by 10.5 um2, a margin smaller than the spread between runs of one
-  RTL at one setting (run top_relayout_01), after its setup margin at the
-  tree and its routed hold margins were lowered to 0 ps.
-- Release 1.4, the signed-off release, still drops frames at an rx FIFO
-  while every class FIFO is below its threshold: over the bench's line
-  rate cases it loses frames in 10, 11, 6 and 8 of 16 clock combinations,
-  and with both thresholds at 511 and frames of 300 or 600 bytes it also
-  drops frames for want of a descriptor (runs rx_drop_01 and rx_drop_02).
-  Release 1.5's change mends both in simulation.
 - No bound on the cycles in which release 1.5's link still stops is
   proved. A link stops only when two partitions' cells meet on a pair or
   a cell finds its pair's write register holding a cell, and the counts
   of run rx_drop_02 (0.013 to 0.119 cycles a cell against 0.46 to 0.49 in
-  hand) are measured, not derived (design review, G6). The bench's 2 ps
-  step holds every rx clock at 1.280 ns, so clocks that drift apart by a
-  few ppm were not run.
-- At a release the top's mutant item fails by the design's bench alone
-  (Pending, igb_top_fix:mutants:all).
+  hand) are measured, not derived (design review, G6). The runs with rx
+  clocks drifting within 100 ppm (rx_drift_01) are measured too, over 6
+  fixed and 160 random combinations.
+- The sign-off's extraction and the flow's differ net by net: on release
+  1.5's top most long nets read lower at sign-off, a few up to 9.2 ps of
+  slew higher at SS, so the routed limit repair works to 305 ps against
+  the libraries' 320 ps (run top_relayout_02). The flow's extraction of
+  the sign-off's own layout export gave the flow's figures, so the two
+  extraction tools differ; that was not looked into further.
+- At a release the top's mutant item fails by the design's bench alone (Pending, igb_top_relayout:mutants:all).
 - At 12 banks the start pairs are distinct within each class, and the
   bench's runs with the top at 12 banks pass but for four that expect the
   16-bank threshold reset values and three that lose line rate or frames
@@ -331,10 +324,12 @@ Open:
 - Spares are about 1.5% of each level's cells against an aim near 1%: the
   grid and focus clusters alone are 1.1%, and the reach clusters at the
   die's edges and beside the macros add the rest.
-- Thin margins, all met: hold +4.8 ps at FF at the top and +9.8 ps in
-  the partition; the partition's setup +13.0 ps at SS; the top's worst
-  slew 315.4 ps against 320; the partition's core_clk macro branch at
-  -69.2 ps at SS on its fastest flavours, 10.8 ps inside its tolerance.
+- Thin margins, all met: the top's cell area 7.0 um2 under its goal of
+  9,500 um2, less than the spread between layout runs of one RTL (run
+  top_relayout_01); hold +4.1 ps at FF at the top and +9.8 ps in the
+  partition; the partition's setup +13.0 ps at SS; the partition's
+  core_clk macro branch at -69.2 ps at SS on its fastest flavours, 10.8 ps
+  inside its tolerance.
 - The top's routing-stage global route of release 1.1 overflows 13 edges
   in the centre column; the detailed route closed with no marker. The
   long scan hops that the chain order by gate group makes were bounded in
@@ -342,7 +337,7 @@ Open:
 - A level's GDS stream is not byte for byte the same when made again, and
   the top's sign-off counts a partition only with a run on the same GDS:
   a partition's GDS must not be made again after its sign-off.
-- The cell total: about 152,800 placed cells (60,990 at the top, 22,955 in
+- The cell total: about 151,800 placed cells (59,978 at the top, 22,955 in
   each partition, spares included) against about 116,000 (specification,
   section 10.1).
   PAYLOAD_BANKS stays at 16 (run synth_01).
@@ -363,7 +358,7 @@ Open:
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `port/` the partition, `top/` the top |
 | `tb/` | testbench, reference model, behavioural macro models |
-| `tests/` | the four-state reset check, the scan shift check, the lockstep comparison of the clock gates against release 1.0, the clock gate checks of the extra bench, the survivor proof, the bad DEFs of the spare check and the sweep of `line_rate` over clock combinations |
+| `tests/` | the four-state reset check, the scan shift check, the lockstep comparison of the clock gates against release 1.0, the clock gate checks of the extra bench, the survivor proof, the bad DEFs of the spare check, the sweep of `line_rate` over clock combinations and the bench copy at 1 fs of the drift runs |
 | `model/` | Murphi models of the egress protocol and the grant pipeline |
 | `constraints/` | SDC per level and mode (func, shift) |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and views, one Tcl script per stage; `flow/eco/` the ECO engine, the service tag ECO of release 1.2 and the start pair and pool write ECO of release 1.4 (`fix_patch.tcl`, run by `flow/fix.mk`); `flow/spare/` the spare stage of release 1.3 and its trial; `flow/relayout.mk` and `flow/relayout/` the new layout of the top for release 1.5 |
@@ -395,24 +390,23 @@ and failed steps. `.ci/run` installs what it needs and calls it. `make help`
 lists the other targets: `make sim` runs release 1.1's testbench and `make
 sim-fix` release 1.4's (with `sim-fix-four-state`, `sim-fix-clocks`,
 `sim-fix-random` and `sim-fix-args`), `make model` the Murphi models
-(outside CI), `make signoff` rebuilds release 1.1's layouts and both tag
-ECO stages, checks their DEF hashes, runs the spare stage of both levels
-and the ECO of release 1.4 on the spare'd top, judges igb_port_fix and
-igb_top_fix and runs the project's own checks (`make fix-checks`; about
-107 minutes from a clean checkout in run clean_signoff_08, most of it the
-top's sign-off), `make fix-handoff` gathers each level's GDS, LEF, Liberty
-views, netlist, SPEF, SDCs and list of spares into `build/handoff_fix` and
-checks the views and SDCs, `make line-rate-sweep` runs `line_rate` over
-random clock combinations, `make sim-line-cases` runs release 1.5's line
-rate cases over their fixed clock lists at 16 and 20 banks, `make
-signoff-relayout` lays out release 1.5's top anew (`make relayout-top
-relayout-spare-top relayout-gds-top`, about 16 minutes) and judges
-igb_port_relayout and igb_top_relayout with the own checks of
-`make relayout-checks`, `make signoff-release-1.3`, `make
-signoff-release-1.2` and `make signoff-release-1.1` (with `make
-spare-handoff`, `make eco-handoff` and `make handoff`) do the same for the
-earlier releases, and `make doc-images`, `make eco-images`, `make
-spare-images` and `make fix-images` draw the pictures from the final DEFs.
+(outside CI), `make signoff` rebuilds release 1.3's spare'd partition,
+lays out release 1.5's top anew (`make relayout-top relayout-spare-top
+relayout-gds-top`), judges igb_port_relayout and igb_top_relayout and
+runs the project's own checks (`make relayout-checks`; about 85 minutes from a checkout with the layouts built, and 10 more to build them, in run relayout_signoff_02, most of it the top's sign-off),
+`make relayout-handoff` gathers each level's GDS, LEF, Liberty views,
+netlist, SPEF, SDCs and list of spares into `build/handoff_relayout` and
+checks the views and SDCs, `make relayout-images` draws the picture above,
+`make line-rate-sweep` runs `line_rate` over random clock combinations,
+`make sim-line-cases` runs release 1.5's line rate cases over their fixed
+clock lists at 16 and 20 banks, `make sim-line-drift` runs them and random
+sweeps on a copy of the bench at 1 fs with rx clocks anywhere within 100
+ppm, `make signoff-release-1.4` (with `make fix-handoff`), `make
+signoff-release-1.3`, `make signoff-release-1.2` and `make
+signoff-release-1.1` (with `make spare-handoff`, `make eco-handoff` and
+`make handoff`) do the same for the earlier releases, and `make
+doc-images`, `make eco-images`, `make spare-images` and `make fix-images`
+draw the pictures of the earlier releases from their final DEFs.
 
 The project needs the ASAP7 kit and its platform under `$FLOW_HOME`, the
 `signoff` command, which is the project's sign-off (only SIGNOFF PASS is

@@ -371,7 +371,7 @@ signoff-relayout: synth-port eco-sources eco-synth-port relayout-sources
 # report too. The last line counts them. The flow's own ci-place-port runs
 # the floorplan and placement with their stage checks.
 CI_STEPS := signoff-ci place-port equiv-placed early-port early-top check-floorplan gating-compare \
-            survivor-proof eco-apply fix-signoff-ci relayout-signoff-ci line-cases
+            survivor-proof eco-apply relayout-signoff-ci line-cases
 
 ci:
 	@mkdir -p build/ci
@@ -397,10 +397,11 @@ ci-step-gating-compare: gating-compare
 
 ci-step-survivor-proof: survivor-proof
 
-# The ECO patches must apply to a clean copy of rtl/ and tb/, and this
+# The patches must apply to a clean copy of rtl/ and tb/, and this
 # release's configurations must pass the lock, design and bench checks on
-# the patched sources. Those of releases 1.2 and 1.3 judge a design that
-# this release replaces, and run in their own rebuilds.
+# the patched sources. Those of releases 1.2 to 1.4 judge a design that
+# this release replaces, and run in their own rebuilds (the step below for
+# release 1.4 is kept out of the list).
 ci-step-eco-apply:
 	rm -rf $(ECO_SRC) $(FIX_SRC) $(RELAYOUT_SRC)
 	$(MAKE) --no-print-directory eco-sources fix-sources relayout-sources

@@ -56,7 +56,11 @@ and `make relayout-handoff` gathers its hand-off set. Release 1.4's
 sign-off is kept as `make signoff-release-1.4`, and releases 1.3 (commit
 2673235), 1.2 (9baf645), 1.1 (e8c3ab0) and 1.0 (1a5f860) stay buildable
 from their commits, with release 1.3's `make signoff` kept as `make
-signoff-release-1.3`.
+signoff-release-1.3`. Release 1.4's ECO (flow/fix.mk,
+flow/eco/fix_patch.tcl), which the new layout no longer needs, stays in
+the tree outside `make signoff` and CI, and runs in `make
+signoff-release-1.4` as it did in `make signoff` at 533567c. Its RTL and
+bench patches stay in use, since release 1.5's follow them.
 
 ## Targets and results
 
@@ -383,8 +387,8 @@ constraint and tap checks of both levels, the floorplan and scan target
 checks, the lockstep comparison of the RTL against release 1.0 (`make
 gating-compare`) and the equivalence proof of the top's surviving clock
 gate mutant (`make survivor-proof`), applies the patches in `eco/` to a
-clean copy and runs the lock, design and bench checks of the
-configurations of releases 1.4 and 1.5 on the patched sources, runs the
+clean copy and runs the lock, design and bench checks of release 1.5's
+configurations on the patched sources, runs the
 line rate cases (`make sim-line-cases`), and ends with a line of passed
 and failed steps. `.ci/run` installs what it needs and calls it. `make help`
 lists the other targets: `make sim` runs release 1.1's testbench and `make

@@ -673,7 +673,10 @@ stimulus, and compares every port of both tops and of their partitions each
 cycle, every SRAM access with its address and data, and every SRAM word at
 the end (tests/gating_compare, where its method and stimulus are given).
 It runs three seeds of about 20,000 core cycles each, in about 10 s, in
-``make ci`` and among the own checks of ``make signoff``.
+``make ci`` and among the own checks of releases 1.1 to 1.4. Release
+1.5's own checks leave it out, since its change to the ingress, the write
+scheduler and the payload cannot run in step with release 1.0 (the reason
+is given in flow/relayout.mk).
 
 The sign-off configuration of the top adds an extra bench: the locked
 testbench with tests/gate_checks/igb_clock_gate_check.sv bound into every
@@ -934,7 +937,7 @@ Release 1.4 changes the top's FIFO start pairs and its CREDIT_POOL write
 as an ECO on release 1.3's spare'd top (*Guingamp-IGB release 1.4*). The
 checks below cover what the ECO changes. ``make fix-checks`` runs them
 with the checks of sections 1 to 11 pointed at the ECO'd top and the
-spare'd partition, and ``make signoff`` runs it.
+spare'd partition, and ``make signoff-release-1.4`` runs it.
 
 ``make fix-equiv-top`` proves the ECO'd routed netlist equal to release
 1.4's RTL (release 1.1's with ``eco/rtl.patch`` and ``eco/rtl_fix.patch``)

@@ -55,7 +55,7 @@ rebuilt the spare'd partition's DEF, the top's synthesized netlist and its
 routed and spare'd DEFs byte for byte. At a release the top's mutants are
 judged by the design's bench alone, which catches 25 of 30 (83.3% against
 85%), so the top's release run fails on that item alone (section 7).
-``make ci`` on a fresh clone of f7acb1b passed all 12 steps.
+``make ci`` on a fresh clone of 4d45d24 passed all 11 steps.
 
 3 The change
 ============

@@ -123,5 +123,7 @@ command's own analysis of it gives no verdict (README, Pending).
 layout files, passed its model, abstract and SDC checks in 157 s
 (integration notes, section 12.7). ``make ci`` on a fresh clone of
 f7acb1b with an empty HOME passed 12 of 12 steps in 19 minutes 48
-seconds, beside ``make signoff`` on the other clone.
+seconds, beside ``make signoff`` on the other clone, and on a fresh clone
+of 4d45d24, where release 1.4's configuration step had left the list, 11
+of 11 in 19 minutes 39 seconds.
 

@@ -269,10 +269,11 @@ Closed:
   patched RTL (`make spare-equiv-port`, `make spare-equiv-top`); the
   ECO'd top against the fixed RTL (`make fix-equiv-top`, project checks,
   section 12).
-- `make ci` on a fresh clone of f7acb1b with an empty HOME: 12 steps
-  passed in 19 minutes 48 seconds, beside `make signoff` on another clone
-  (relayout_signoff_02), among them release 1.5's lock, design and bench
-  checks and the line rate cases.
+- `make ci` on fresh clones with an empty HOME: 11 steps passed on
+  4d45d24 in 19 minutes 39 seconds, with release 1.5's lock, design and
+  bench checks and the line rate cases among them, and 12 on f7acb1b in
+  19 minutes 48 seconds beside `make signoff` on another clone, before
+  release 1.4's configuration step left the list (relayout_signoff_02).
 - `make ci` on a fresh clone of 533567c with an empty HOME: 10 steps passed, in 17 minutes 33 seconds beside a sign-off run (release_06). The step for release 1.4 runs the lock, design and bench checks of igb_port_fix and igb_top_fix on the patched sources, in place of those of releases 1.2 and 1.3.
 
 Pending:
